@@ -1,0 +1,25 @@
+include = "signoff/qre_slice.limits.toml"
+design = "designs/qre_slice.json"
+
+[files]
+synth = "build/qre_slice/synth.v"
+odb = "build/qre_slice/final.odb"
+gds = "build/qre_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qre_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qre_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"

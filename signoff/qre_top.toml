@@ -1,0 +1,40 @@
+include = "signoff/qre_top.limits.toml"
+design = "designs/qre_top.json"
+patience = 4
+
+[files]
+synth = "build/qre_top/synth.v"
+odb = "build/qre_top/final.odb"
+gds = "build/qre_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qre_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qre_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "qre_slice"
+lef = "build/views/qre_slice.lef"
+gds = "build/views/qre_slice.gds"
+lib = { slow = "build/views/qre_slice_slow.lib", fast = "build/views/qre_slice_fast.lib", typical = "build/views/qre_slice_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
