@@ -81,4 +81,16 @@ package qre_pkg;
   localparam logic [2:0] CMD_FAIL = 3'd3;
   localparam logic [2:0] CMD_RECOVER = 3'd4;
 
+  // slice to top: release a staging line without a host message
+  localparam logic [3:0] OP_HMSG_DROP = 4'h0;
+
+  // slice pipeline access kinds
+  localparam logic [2:0] ACC_REQUEST = 3'd0;
+  localparam logic [2:0] ACC_REPLAY = 3'd1;
+  localparam logic [2:0] ACC_RECALL_WALK = 3'd3;
+  localparam logic [2:0] ACC_CLEAR_WALK = 3'd4;
+
+  // most host requests a slice holds between taking them and deciding them
+  localparam int SLICE_REQ_MAX = 16;
+
 endpackage

@@ -1,0 +1,17 @@
+Turnstone-QRE
+=============
+
+Turnstone-QRE is the coherent-device quiesce and rejoin engine of a server
+root port, built in ASAP7 for 850 MHz as the top ``qre_top`` with four copies
+of the hardened partition ``qre_slice``.
+
+* `Design plan <plan.rst>`_: levels, clocks, units, pipeline, memories,
+  sizes, floorplan and clocking.
+* `Ports and registers <interface.rst>`_: everything seen at the ports and
+  registers, from which the testbench is written.
+* `Protocol models <models.rst>`_: the Murphi models, what they check and
+  what they leave out.
+* `Design review <design_review.rst>`_: the failing cases found in the plan
+  and their fixes.
+* `Integration notes <integration.rst>`_: views, clocks, port timing, pins,
+  power and scan for chip integration.

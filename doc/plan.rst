@@ -1,0 +1,584 @@
+Design plan
+===========
+
+Turnstone-QRE is the quiesce and rejoin engine of one coherent root port. The
+server processor has eight such ports for cache-holding accelerators, each
+with its own engine. The engine keeps a snoop filter of the lines that the
+device may hold, answers host snoops that miss it without disturbing the
+device, recalls lines from the device, sweeps every device-held line out
+during quiesce, parks requests that must not reach the device yet and replays
+them later, and answers for a failed device with invalid or poisoned
+responses, so that the host never waits on it.
+
+The block runs at 850 MHz in ASAP7. Its behaviour at the ports and registers
+is specified in *Ports and registers*. This document fixes the structure that
+produces it: levels, clocks, units, pipeline, memories, sizes, floorplan and
+clocking.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Value
+   * - top level
+     - ``qre_top``, signal layers M1 to M7, M8 and M9 for power only
+   * - partition
+     - ``qre_slice``, hardened once and placed four times as ``u_slice0``
+       to ``u_slice3``, signal layers M1 to M5
+   * - slice ownership
+     - slice *i* owns the lines whose line address bits [1:0] equal *i*
+   * - set and tag
+     - line address bits [9:2] select one of 256 sets, bits [45:10] are the
+       36-bit tag
+   * - ``RECALL_DEPTH``
+     - tracker entries per slice, 8 to 32, planned 16, fixed after the first
+       synthesis to bring the slice nearest 26,000 cells
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Name
+     - Definition
+   * - ``core_clk``
+     - 1.176 ns (850 MHz), a quarter of the DDR5-6800 I/O clock that the host
+       fabric is locked to. Both levels.
+   * - ``reg_clk``
+     - 5.000 ns (200 MHz), asynchronous to ``core_clk``. Top level only.
+   * - ``func`` mode
+     - ``scan_en`` = 0 and ``test_mode`` = 0.
+   * - ``shift`` mode
+     - ``scan_en`` = 1 and ``test_mode`` = 1, every clock at 10.000 ns
+       (100 MHz).
+   * - resets
+     - ``core_rst_n`` and ``reg_rst_n``, asserted asynchronously at the pin,
+       released through ``qre_reset_sync`` (two flops with an asynchronous
+       reset) and used as a synchronous reset everywhere else, because the
+       ASAP7 scan flops have no reset pin. In test mode the synchronizer is
+       bypassed by the pin.
+
+``reg_clk`` and ``core_clk`` meet only in ``qre_csr_cdc``. A request toggle
+crosses into the core domain through a two-flop synchronizer while the
+address and write data are held stable, and an acknowledge toggle returns the
+same way while the read data are held. While the core domain is in reset, the
+register side acknowledges at once with ``csr_error``, and a core domain that
+leaves reset takes the current request toggle as already seen.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Level
+     - Unit
+     - Work
+   * - top
+     - ``qre_host_ingress``
+     - west port registers
+   * - top
+     - ``qre_steer``
+     - slice choice, replay launch, park queue reservation
+   * - top
+     - ``qre_park_queue``
+     - park-and-replay queue
+   * - top
+     - ``qre_staging``
+     - device data staging and pairing with device messages
+   * - top
+     - ``qre_containment``
+     - containment state machine, completion timeout, fail marker
+   * - top
+     - ``qre_rsp_synth``
+     - host response merge and response synthesis
+   * - top
+     - ``qre_egress``
+     - egress merge to the device and the containment gate
+   * - top
+     - ``qre_dev_ingress``
+     - east port registers
+   * - top
+     - ``qre_csr``, ``qre_csr_cdc``
+     - register block in the core domain, and the handshake from ``reg_clk``
+   * - slice
+     - ``qre_slice_input``
+     - input queues for requests, replays and device messages
+   * - slice
+     - ``qre_snoop_filter``
+     - four SRAM ways, port arbiter, SEC-DED
+   * - slice
+     - ``qre_recall_tracker``
+     - open device transactions and parked lines
+   * - slice
+     - ``qre_set_walker``
+     - reset-time invalidation, quiesce sweep and recovery walk
+   * - slice
+     - ``qre_slice_decide``
+     - decision and output registers
+   * - wrappers
+     - ``qre_sram_256x64``, ``qre_sram_256x128``, ``qre_sram_64x256``,
+       ``qre_clock_gate``, ``qre_sync``, ``qre_reset_sync``
+     - every SRAM, clock gate and synchronizer stands behind a wrapper
+
+Pipeline
+--------
+
+A forwarded host request takes the path below. Each row is the clock edge
+that registers the stage, counted from the edge that samples the transfer at
+the west port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 12 72
+
+   * - Edge
+     - Level
+     - Stage
+     - Work
+   * - 0
+     - top
+     - west port
+     - ``host_h2d_req`` registered
+   * - 1
+     - top
+     - steer
+     - slice chosen, park queue entry reserved, registered beside the slice's
+       west edge
+   * - 2
+     - slice
+     - input
+     - input queue, bypassed when empty
+   * - 3
+     - slice
+     - issue
+     - set interlock, busy ways of the set, tracker entry reserved, SRAM port
+       granted; the SRAMs capture the address and the tracker compare is
+       registered
+   * - 4
+     - slice
+     - read
+     - each way's read data registered beside its macro
+   * - 5
+     - slice
+     - check
+     - SEC-DED correction, tag compare, hit way and state
+   * - 6
+     - slice
+     - decide
+     - park, forward or answer; tracker allocation; filter write queued;
+       slice output register
+   * - 7
+     - top
+     - merge
+     - egress arbitration among the four slices, recalls and replays
+   * - 8
+     - top
+     - east port
+     - ``dev_h2d_req`` valid from this edge
+
+With the device ready, the east port samples the transfer at edge 9, so the
+latency is 9 cycles transfer to transfer against the cap of 10. Both boundary
+crossings are flop to flop with wire and buffers only. The merge register
+sits in the middle of the east strip, and its longest input wire is about
+230 um.
+
+Slice pipeline rules
+--------------------
+
+Set interlock
+   A request, replay or walker read enters issue only when no other access to
+   the same set is in issue, read, check or decide. A queued filter write,
+   with the tracker close that it carries, also waits while any access to its
+   set is in read, check or decide. A filter read therefore sees every earlier
+   write, and a tracker compare sees every earlier allocation and close. There
+   is no other bypass.
+
+SRAM port
+   In each cycle the port goes first to queued writes, then to lookups and
+   replays, then to the walker. In QUIESCING the walker takes the port in two
+   of every three cycles in which lookups also wait, so a sweep of 256 sets
+   ends in about 400 cycles whatever the address mix.
+
+Tracker
+   Every message to the device that expects a response (a forwarded snoop or
+   a recall) holds one entry from its decision until its response is in. The
+   entry keeps the line, its set and way, the filter state at the decision and
+   a 4-bit generation. The device returns the tag {slice, generation, entry},
+   so a response needs no address compare, and one whose generation differs
+   from its entry's is discarded. At issue a compare of the set against all
+   entries marks the ways with a device transaction open. A grant's victim is
+   chosen among the other ways, and a grant whose set has all four ways busy
+   waits at issue. A request or walker read that needs a device-transaction
+   entry waits at issue until a response frees one.
+
+Recalls
+   A recall (capacity victim or walker) clears its way in the filter when it
+   is issued. Until the device answers, its tracker entry covers the line, and
+   the response writes nothing to the filter. A forwarded snoop's response
+   writes the final state into the way kept in its entry. Every line that the
+   device may hold therefore has a valid way or an open entry.
+
+Parked lines and the hold flag
+   An entry also marks a line that has parked requests, with their count.
+   Parked lines may use at most ``RECALL_DEPTH`` - 4 entries. A request that
+   must park and finds no entry for its line parks without one and sets the
+   slice's hold flag. The slice counts its parked requests that are not yet
+   decided (one up at each park, one down at each replay decided), and the
+   flag clears only when that count is zero. While the flag is set, every new
+   request to the slice parks in QUIESCED, QUIESCING and RECOVERING, and waits
+   at issue in ONLINE, REJOINING and FAILED while replays keep flowing. No request ever waits at
+   issue for a parked-line entry.
+
+Decision
+   At decide a new request is parked when its line has an open entry, when
+   the hold flag says so, or when the containment state holds it back.
+   Otherwise a snoop that misses is answered invalid at once, a snoop that
+   hits is forwarded, and a grant takes a way, with a recall of the victim
+   when the set is full. The list of poisoned sets is checked at decide in
+   every state.
+
+Data on its way to the host
+   A line whose writeback or answer data is still in staging counts as open.
+   Each slice keeps a table of 8 such lines, keyed by staging line. A new
+   request or replay to one of them waits at issue until the top reports that
+   the host has taken both beats. When the table is full, the slice takes no
+   more device messages with data.
+
+Walker
+   After a core reset the walker writes every set invalid. In QUIESCING it
+   reads each set and, at decide, recalls each valid way that has no device
+   transaction open, reusing the line's parked-line entry where it has one.
+   Parked requests never hold it back. A set with a busy way is read again
+   once that transaction closes. In RECOVERING it reports each exclusive way
+   as a poisoned writeback and clears every way. The slice starts a sweep by
+   itself when it sees the new state.
+
+Same-line order
+   Requests to one line leave the engine, to the device or as host answers,
+   in the order in which they arrived at the west port, replays included.
+
+Park and replay
+---------------
+
+The park-and-replay queue is one first-in first-out queue of 256 headers.
+Steering accepts a host request only while free entries exceed reservations
+in flight, so a park never finds the queue full. Replays leave the queue in
+order and back to back, and enter each slice through a replay register of
+their own, one waiting per slice. The issue stage takes a replay only when it
+can be decided without parking (no device transaction open on its line and,
+for a grant, a state that lets grants pass or refuses them), and meanwhile
+issues the walker and other requests. A replay ignores its line's parked
+count and the hold flag, and decrements the count when it is decided. A
+replay never parks again, so the queue pops at launch and the order holds.
+
+The queue replays in every state except QUIESCING and RECOVERING, and each
+replay is decided in the state of its moment. REJOINING ends once every entry that was in the
+queue at the rejoin command has left it, so a steady host load cannot hold it
+open.
+
+Containment
+-----------
+
+The containment controller (``qre_containment``) sits in the east strip
+beside ``qre_egress`` and ``qre_dev_ingress``. Its states, commands and
+events are specified in *Ports and registers*, section Containment states.
+The state reaches every slice's decide stage through registers of equal
+depth.
+
+From the cycle its state becomes FAILED, no message leaves on ``dev_h2d_*``
+and every device message or data beat is discarded. A device message that
+carries data passes to its slice only when both beats are in staging, and at
+FAILED staging frees every line whose message has not passed, complete or
+partial. A snoop or recall that a slice forwarded before it saw FAILED is
+dropped at the egress and is answered by the slice's fail handling, because
+it holds a tracker entry. A grant dropped there needs no answer, because the
+filter already records the line.
+
+The controller sends a fail marker down each slice's device-message path,
+behind the last message passed before FAILED. A slice answers its open
+entries (invalid or poisoned, from the filter state kept in the entry) only
+after both the marker and its own copy of FAILED have arrived, and advances
+each entry's generation as it frees it. Every host request is answered
+exactly once, and a late response to a freed entry is discarded.
+
+The completion timeout counter runs while any slice reports an open device
+transaction and restarts at every accepted device message.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 22 46
+
+   * - Macro
+     - Count
+     - Place
+     - Contents
+   * - ``fakeram_256x64``
+     - 16
+     - slice, four each, one a way
+     - one filter way of 256 sets
+   * - ``fakeram_256x128``
+     - 1
+     - top, west strip
+     - park queue, one 96-bit header a word with its slice, reason and
+       sequence fields
+   * - ``fakeram7_64x256``
+     - 1
+     - top, west strip
+     - device data staging, 32 lines of two beats
+
+.. list-table:: Filter word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [35:0]
+     - tag
+   * - [37:36]
+     - state: 0 invalid, 1 shared, 2 exclusive
+   * - [55:38]
+     - zero
+   * - [63:56]
+     - SEC-DED check bits over [55:0]
+
+The code is a Hsiao code. Each of the 56 data bits has its own check column
+of weight three (there are exactly 56 such columns of eight bits), and each
+check bit has a column of weight one, so a syndrome that matches a column is a
+single-bit error, and any other nonzero syndrome, which every double-bit error
+gives, is uncorrectable. An
+all-zero word is a valid invalid way. A single-bit error is corrected on read
+and written back. A double-bit error
+leaves the tag unknown, so the line that the device may hold can no longer be
+found. The slice logs the set and way, keeps the set in a list of four
+poisoned sets (every set of the slice once the list overflows), never picks
+that way as a victim, and the engine moves to FAILED. A snoop to a poisoned
+set is answered poisoned in every state, and the list is cleared only by a
+core reset. ``CSR_ECC_INJECT`` makes the next filter write flip chosen bits,
+so both cases can be tested.
+
+Every write replaces a whole word. The kit's fakeram models merge write data
+into the word and drive unknown values while not selected, so the project
+keeps its own behavioural model of each macro, and ``fakeram7_64x256`` ships
+no model at all. The fakeram views are abstract and characterized at the
+typical corner only (0.7 V, 25 C), and every figure below that rests on them
+is marked as an estimate.
+
+Sizes
+-----
+
+Cells
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Unit
+     - Planned cells
+   * - recall tracker, 16 entries
+     - 9,000
+   * - filter pipeline, SEC-DED and port arbiter
+     - 7,000
+   * - input queues, decision and output registers
+     - 7,500
+   * - set walker and counters
+     - 2,500
+   * - slice total
+     - 26,000
+   * - top: steering and ingress 2,000, park queue 1,500, staging and data
+       pipeline 4,000, egress merge 3,000, response synthesis 2,000,
+       containment 1,000, registers and crossing 2,500
+     - 16,000
+
+The tracker dominates, because every entry compares a full line address in
+every cycle. The first synthesis counts cells, and ``RECALL_DEPTH`` is then
+set within 8 to 32 to come nearest 26,000 a slice. At most 32% of the cells
+may be SLVT.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The four ways take 4 x 16.72 x 42.0 = 2,809 um\ :sup:`2`. At an average of
+about 0.185 um\ :sup:`2` a cell with taps, clock tree and repair buffers (a
+scan flop is 0.36 um\ :sup:`2`, a two-input gate 0.09 um\ :sup:`2`), 26,000
+cells take about 4,810 um\ :sup:`2`. At 54% final utilization the core is
+(2,809 + 4,810) / 0.54 = 14,100 um\ :sup:`2`, and at 1.6:1 it is
+sqrt(1.6 x 14,100) = 150 um wide and 94 um tall (estimate, resting on the
+abstract macro views and an assumed cell mix). The outline is fixed at RTL
+freeze from the first synthesis by the same arithmetic.
+
+The way row is 4 x 16.72 um of macros and four pin channels of 6 um, so 91 um
+wide and 42 um tall. It leaves a band 52 um tall above it and a block 59 um
+wide east of it for the logic.
+
+Top outline and channels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four slices and five channels of 10 um stack to 4 x 94 + 5 x 10 = 426 um.
+With the core margin the top is 432 um tall, and at 1 wide by 1.5 tall it is
+288 um wide. The 150 um column leaves a west strip of 66 um and an east strip
+of 72 um. The top's own 16,000 cells (about 2,960 um\ :sup:`2`) and its two
+macros (1,404 and 1,556 um\ :sup:`2`) fill only a small part of the strips,
+because the outline follows from the column's height and the aspect ratio.
+
+Every east-west signal of the top crosses in the channels: the two 256-bit
+data buses with their side fields, the parked headers, the merged host
+responses and the device messages, about 170 wires a channel. A 10 um channel
+holds 208 tracks of M4 (48 nm pitch) and 156 of M6 (64 nm pitch), 364 in all,
+so the wires take under half of them and leave room for straps and repeater
+access. Each channel has a register at each mouth and repeaters inside.
+
+Latency
+~~~~~~~
+
+The pipeline gives 9 cycles from the west transfer to the east transfer
+against a cap of 10, one cycle in hand. The SRAM read fits in one cycle: the
+macro's clock-to-output of 218 ps and setup of 50 ps (estimate, typical view)
+leave about 850 ps for the address and data wires and the read register
+beside the macro. Both boundary crossings are single wires of at most about
+230 um between registers. Because the fakeram views are typical only, the
+SRAM cells carry an extra derate of 10% each way in every timing mode, on top
+of the 5% OCV, so SRAM paths at SS and FF remain estimates.
+
+Stage setup margins
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Stage
+     - Margin
+     - Left out of that stage's view
+   * - synthesis
+     - 185 ps
+     - placement wires, clock skew, repair buffers
+   * - placement
+     - 135 ps
+     - clock skew and insertion delay, detailed wires
+   * - clock tree
+     - 95 ps
+     - routed wires and coupling
+   * - global route
+     - 60 ps
+     - the difference between global-route RC and sign-off extraction
+   * - sign-off
+     - 35 ps
+     - the clock uncertainty
+
+Each margin covers what its stage cannot yet see, so the margins taper as the
+view improves. The last step is 25 ps because per-layer R and C are
+correlated to sign-off extraction within 5% on the 500 worst paths, and 5% of
+a path's wire-dominated delay of about 500 ps is 25 ps. No endpoint that
+meets its global-route margin may miss sign-off setup by more than that.
+
+IR drop
+~~~~~~~
+
+The static drop allowed per rail is 2.5% of the 0.7 V typical supply,
+17.5 mV. The slice takes 1.0% (7.0 mV) and the top 1.5% (10.5 mV), because
+the drops of the two levels add. The slice's share is the larger per unit of
+area because its way row is its densest load: four macros at 2.5 mW draw
+10 mW from 91 by 42 um. With M5 straps at the stock 12 um pitch that row alone
+drops 4 to 8 mV, so the slice places M5 straps at about 3 um over the way
+row (2.7 um on the grid), which divides the strap current by four and brings
+the row to about 1 to 2 mV (estimate, from the stated macro power and not
+from a characterized view). Elsewhere in the slice the M5 straps stand at
+5.4 um. The top feeds each rail through bumps on a 50 um pitch, 16 um square,
+landing on M9, which are the sources of its drop analysis. The top macros
+are taken at 5 mW each.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the port registers. Every top
+port is registered, so each budget covers one wire and one register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Ports
+     - Outside
+     - Inside
+     - Period
+   * - west (``host_*``)
+     - 530 ps
+     - 611 ps
+     - 1,176 ps
+   * - east (``dev_*``)
+     - 470 ps
+     - 671 ps
+     - 1,176 ps
+   * - register port (``csr_*``)
+     - 2,500 ps
+     - 2,465 ps
+     - 5,000 ps
+   * - slice ports, both edges
+     - 470 ps (40%)
+     - 671 ps
+     - 1,176 ps
+
+The inside budget is the period less the outside budget and the 35 ps
+uncertainty. The east budget is tighter outside because the device's link
+layer sits closer. The slice's own budgets give the outside 40% of the period
+in each direction and are not part of the locked limits. Input hold budgets
+assume at least 50 ps outside.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+Requests, replays and device messages enter on the west edge, results leave
+on the east edge, and the clock pin is at the middle of the west edge. The
+four ways stand in a row along the south edge in R0, so that their pins (all
+on the left edge, M4) face west into a pin channel of at least 6 um each. The
+read register of each way sits in its pin channel. The tracker fills the west
+half of the band above the row, and the check and decide stages the east
+half. The slice grid has M1 and M2 followpins and M5 straps, and its supply
+pins are M6 straps on a 4.32 um pitch, which the top joins with M7. All slice
+signal pins are on M4. The die is 150.12 by 94.5 um on the row and track
+grid, with a 1.08 um core margin, until the outline is fixed at RTL freeze.
+
+Top
+~~~
+
+The four slices are stacked in the center column, ``u_slice0`` at the south,
+with 10 um channels between them and at both ends of the column. The west
+strip holds the host ports, steering, the park queue and the staging macro.
+The east strip holds the device ports, the egress merge, the containment
+controller and the response synthesis. Steering registers stand beside each
+slice's west edge, and the merge register in the middle of the east strip
+takes the slices' output registers directly. The register port is on the
+north edge in its west half, and scan is on the south edge. The top grid has
+M1 and M2 followpins, M5 and M6 straps in the strips and channels, and M7, M8
+and M9 over the whole die.
+
+Clocking
+--------
+
+``core_clk`` enters at the middle of the west edge of the top. The top's tree
+reaches each slice's clock pin early by that slice's own insertion delay, so
+that slice and top registers see one arrival. ``reg_clk`` drives only the
+register side of ``qre_csr_cdc`` and the register port, near the north-west
+corner. Clock nets carry only clock buffers, inverters and clock gates, and
+delay cells appear only in hold repair. Every clock gate is a
+``qre_clock_gate`` whose test enable is driven by ``scan_en``, so shift clocks
+every flop.
+
+Sign-off is at SS, 0.63 V and 100 C with 5% OCV for setup, and at FF as well
+for hold, with 35 ps setup and 10 ps hold uncertainty. SLVT cells are used
+only where a path fails without them.

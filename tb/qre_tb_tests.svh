@@ -1,0 +1,1223 @@
+  // host view of each line: 0 not granted, 1 granted shared, 2 granted exclusive
+  int host_view[line_t];
+  longint fresh_tag = 64'h1000;
+
+  function automatic line_t fresh_line(int slice, int set = -1);
+    fresh_tag++;
+    return make_line(slice, set < 0 ? $urandom_range(255) : set, fresh_tag);
+  endfunction
+
+  function automatic int view_of(line_t line);
+    if (!host_view.exists(line)) return 0;
+    return host_view[line];
+  endfunction
+
+  // queue a request and keep the host's own view of the line
+  function automatic void host_send(bit [3:0] opcode, line_t line);
+    int v = view_of(line);
+    if (opcode == OP_GNT_S && v != 0) opcode = OP_SNP_INV;
+    if (opcode == OP_GNT_E && v == 2) opcode = OP_SNP_DATA;
+    case (opcode)
+      OP_GNT_S: host_view[line] = 1;
+      OP_GNT_E: host_view[line] = 2;
+      OP_SNP_INV: host_view[line] = 0;
+      OP_SNP_DATA, OP_SNP_CUR: if (v == 2) host_view[line] = 1;
+      default: ;
+    endcase
+    send(opcode, line);
+  endfunction
+
+  function automatic bit [3:0] random_op(line_t line, int grant_share = 300, int bad_share = 5);
+    int v = view_of(line);
+    int r = $urandom_range(999);
+    if (r < bad_share) return 4'(($urandom_range(1) == 0) ? 0 : $urandom_range(15, 6));
+    if (r < grant_share) begin
+      if (v == 0) return $urandom_range(1) ? OP_GNT_E : OP_GNT_S;
+      if (v == 1) return OP_GNT_E;
+      return OP_SNP_INV;
+    end
+    case ($urandom_range(2))
+      0: return OP_SNP_INV;
+      1: return OP_SNP_DATA;
+      default: return OP_SNP_CUR;
+    endcase
+  endfunction
+
+  function automatic void forget_views();
+    host_view.delete();
+  endfunction
+
+  function automatic int last_id(line_t line);
+    if (!model.last_of_line.exists(line)) return 0;
+    return model.last_of_line[line];
+  endfunction
+
+  // grant a list of lines and wait until the device holds them with their data
+  task automatic grant_all(line_t lines[$], int exclusive_share = 500);
+    foreach (lines[i]) host_send(chance(exclusive_share) ? OP_GNT_E : OP_GNT_S, lines[i]);
+    drain(20000, "grant_all");
+  endtask
+
+  task automatic quiet_device();
+    dev.evict_rate = 0;
+    dev.modify_rate = 0;
+    dev.invalidate_rate = 0;
+    dev.delay_min = 0;
+    dev.delay_max = 0;
+  endtask
+
+  task automatic all_ready();
+    host_gap = 0;
+    host_every = 1;
+    host_rsp_stall = 0;
+    host_data_stall = 0;
+    host_wdata_gap = 0;
+    dev_req_stall = 0;
+    dev_wdata_stall = 0;
+    dev_rsp_gap = 0;
+    dev_data_gap = 0;
+  endtask
+
+  task automatic set_timeout(bit [19:0] value);
+    csr_write_reg(CSR_TIMEOUT, 32'(value));
+  endtask
+
+  task automatic wait_answer(int id, int max = 5000);
+    int n = 0;
+    while (id == 0 || model.req_waiting(id)) begin
+      if (n++ > max) begin
+        fail($sformatf("request %0d not answered in %0d cycles", id, max));
+        return;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_sent(line_t line, output int id);
+    int n = 0;
+    id = 0;
+    while (n++ < 5000) begin
+      @(posedge core_clk);
+      if (host_q.size() == 0 && !host_h2d_req_valid) begin
+        id = last_id(line);
+        return;
+      end
+    end
+    fail("host queue did not empty");
+  endtask
+
+  task automatic wait_forwarded(int id, int max = 2000);
+    int n = 0;
+    while (!model.req_forwarded(id) && n < max) begin
+      @(posedge core_clk);
+      n++;
+    end
+    if (n >= max) fail($sformatf("request %0d not forwarded in %0d cycles", id, max));
+  endtask
+
+  function automatic bit answered(int id);
+    return model.req_answered(id);
+  endfunction
+
+  // ---------------------------------------------------------------
+  // sustained snoops, one offered every cycle
+  task automatic test_workload();
+    line_t held[$];
+    int n_snoops = 4000;
+    int first;
+    int count;
+    longint start_cycle;
+    longint stop_cycle;
+    int figure;
+    quiet_device();
+    all_ready();
+    go_online();
+    for (int i = 0; i < 1024; i++) held.push_back(make_line(i % 4, (i / 4) % 256, 64'h2000 + i));
+    grant_all(held, 300);
+    dev.delay_max = 2;
+    first = host_accepted;
+    for (int i = 0; i < n_snoops; i++) begin
+      line_t l;
+      if (i % 4 == 1 && held.size() > 0) l = held.pop_front();
+      else l = make_line(i % 4, $urandom_range(255), 64'h10_0000 + i);
+      host_send(i % 3 == 0 ? OP_SNP_CUR : (i % 3 == 1 ? OP_SNP_DATA : OP_SNP_INV), l);
+    end
+    while (host_accepted == first) @(posedge core_clk);
+    start_cycle = last_accept_cycle;
+    while (host_q.size() > 0) @(posedge core_clk);
+    stop_cycle = last_accept_cycle;
+    count = host_accepted - first;
+    figure = int'((longint'(count) * 1000) / (stop_cycle - start_cycle + 1));
+    $display("workload: %0d snoops accepted in %0d cycles", count, stop_cycle - start_cycle + 1);
+    $display("FIGURE requests_per_kcycle %0d", figure);
+    if (figure < 1000) fail($sformatf("sustained rate %0d requests per 1000 cycles, below one a cycle", figure));
+    drain(20000, "workload");
+    dev.evict_rate = 2;
+    dev.modify_rate = 20;
+    for (int i = 0; i < 600; i++) host_send(random_op(make_line(i % 4, i % 256, 64'h2000 + i)), make_line(i % 4, i % 256, 64'h2000 + i));
+    drain(20000, "workload mix");
+    go_quiesced();
+  endtask
+
+  // ---------------------------------------------------------------
+  // west to east latency of lone forwarded requests
+  task automatic test_latency();
+    line_t held[$];
+    int worst = 0;
+    quiet_device();
+    all_ready();
+    go_online();
+    for (int i = 0; i < 8; i++) held.push_back(make_line(i % 4, 3 + i * 17, 64'h3000 + i));
+    grant_all(held);
+    for (int i = 0; i < 16; i++) begin
+      line_t l = (i < 8) ? held[i] : fresh_line(i % 4);
+      int id;
+      wait_cycles(40);
+      host_send(i < 8 ? (i % 2 ? OP_SNP_DATA : OP_SNP_CUR) : OP_GNT_E, l);
+      wait_sent(l, id);
+      wait_forwarded(id);
+      wait_answer(id);
+      if (model.req_forwarded(id)) begin
+        int lat = int'(model.reqs[id].forward_cycle - model.reqs[id].accept_cycle);
+        $display("latency: request %0d opcode %0h slice %0d: %0d cycles", id, model.reqs[id].opcode, l[1:0], lat);
+        if (lat > worst) worst = lat;
+      end
+    end
+    $display("FIGURE west_east_cycles %0d", worst);
+    if (worst > 10) fail($sformatf("west to east latency %0d cycles, over 10", worst));
+    drain(5000, "latency");
+    go_quiesced();
+  endtask
+
+  // ---------------------------------------------------------------
+  // sweep with no device-held line under a snoop every other cycle
+  task automatic sweep_once(bit one_slice, output int cycles);
+    bit [31:0] v;
+    bit err;
+    real t0;
+    int n = 0;
+    go_online();
+    host_every = 2;
+    for (int i = 0; i < 1200; i++) send(OP_SNP_DATA, fresh_line(one_slice ? 0 : i % 4));
+    wait_cycles(60);
+    model.add_state(CS_QUIESCING);
+    csr_access(1, CSR_COMMAND, 32'(CMD_QUIESCE), v, err);
+    t0 = last_ack_time;
+    if (err) fail("quiesce command refused");
+    model.set_states((6'd1 << CS_QUIESCING) | (6'd1 << CS_QUIESCED));
+    do begin
+      read_state(v);
+      n++;
+    end while (v[2:0] != CS_QUIESCED && n < 400);
+    if (v[2:0] != CS_QUIESCED) fail("sweep did not reach QUIESCED");
+    cycles = int'((last_ack_time - t0) / period_ns + 0.999);
+    model.only_state(CS_QUIESCED);
+    model.quiet = 1;
+    $display("sweep %s: %0d cycles", one_slice ? "one slice" : "spread", cycles);
+    for (int i = host_q.size() - 1; i >= 1; i--) begin
+      if (host_q[i].id == 0) host_q.delete(i);
+    end
+    host_every = 1;
+    drain(5000, "sweep");
+  endtask
+
+  task automatic test_sweep();
+    int spread;
+    int single;
+    quiet_device();
+    all_ready();
+    sweep_once(0, spread);
+    sweep_once(1, single);
+    $display("FIGURE sweep_cycles %0d", spread > single ? spread : single);
+    if (spread > 512 || single > 512) fail($sformatf("sweep took %0d and %0d cycles, over 512", spread, single));
+  endtask
+
+  // ---------------------------------------------------------------
+  // register port
+  task automatic test_csr();
+    bit [31:0] v;
+    bit [31:0] fixed[9];
+    bit [7:0] ro[6];
+    quiet_device();
+    all_ready();
+    csr_read(CSR_ID, v);
+    if (v != QRE_ID) fail($sformatf("CSR_ID %08h", v));
+    csr_read(CSR_STATE, v);
+    if (v != 32'h0000_1000) fail($sformatf("CSR_STATE after the invalidation %08h, expected 00001000", v));
+    csr_read(CSR_TIMEOUT, v);
+    if (v != 32'h0000_1000) fail($sformatf("CSR_TIMEOUT reset value %08h", v));
+    foreach (ro[i]) ro[i] = 0;
+    csr_read(CSR_FAIL_CAUSE, v);
+    if (v != 0) fail($sformatf("CSR_FAIL_CAUSE reset value %08h", v));
+    csr_read(CSR_ECC_INJECT, v);
+    if (v != 0) fail($sformatf("CSR_ECC_INJECT reset value %08h", v));
+    csr_read(CSR_ECC_LOG, v);
+    if (v != 0) fail($sformatf("CSR_ECC_LOG reset value %08h", v));
+    csr_read(CSR_ECC_COUNT, v);
+    if (v != 0) fail($sformatf("CSR_ECC_COUNT reset value %08h", v));
+    csr_read(CSR_QUEUE, v);
+    if (v != 0) fail($sformatf("CSR_QUEUE reset value %08h", v));
+    csr_read(CSR_COMMAND, v);
+    if (v != 0) fail($sformatf("CSR_COMMAND read %08h", v));
+
+    // read-write fields
+    step("read-write fields");
+    csr_write_reg(CSR_TIMEOUT, 32'h0001_2345);
+    csr_read(CSR_TIMEOUT, v);
+    if (v != 32'h0001_2345) fail($sformatf("CSR_TIMEOUT read back %08h", v));
+    csr_write_reg(CSR_TIMEOUT, 32'hffff_ffff);
+    csr_read(CSR_TIMEOUT, v);
+    if (v != 32'h000f_ffff) fail($sformatf("CSR_TIMEOUT all ones read back %08h", v));
+    csr_write_reg(CSR_TIMEOUT, 32'h0000_0000);
+    csr_read(CSR_TIMEOUT, v);
+    if (v != 0) fail($sformatf("CSR_TIMEOUT zero read back %08h", v));
+    csr_write_reg(CSR_TIMEOUT, 32'h0000_1000);
+    csr_write_reg(CSR_ECC_INJECT, 32'hffff_fffe);
+    csr_read(CSR_ECC_INJECT, v);
+    if (v != 32'h0000_fffe) fail($sformatf("CSR_ECC_INJECT read back %08h", v));
+    csr_write_reg(CSR_ECC_INJECT, 32'h0000_5554);
+    csr_read(CSR_ECC_INJECT, v);
+    if (v != 32'h0000_5554) fail($sformatf("CSR_ECC_INJECT read back %08h", v));
+    csr_write_reg(CSR_ECC_INJECT, 0);
+
+    // refused accesses change nothing
+    step("refused accesses change nothing");
+    foreach (fixed[i]) fixed[i] = 0;
+    csr_read(8'h24, v, 1);
+    csr_read(8'h40, v, 1);
+    csr_read(8'hfc, v, 1);
+    csr_read(8'h01, v, 1);
+    csr_read(8'h06, v, 1);
+    csr_read(8'h0f, v, 1);
+    csr_write_reg(8'h24, 32'h1234_5678, 1);
+    csr_write_reg(8'h0d, 32'h0000_0005, 1);
+    csr_read(CSR_TIMEOUT, v);
+    if (v != 32'h0000_1000) fail($sformatf("CSR_TIMEOUT changed by a refused write: %08h", v));
+    ro[0] = CSR_ID;
+    ro[1] = CSR_STATE;
+    ro[2] = CSR_FAIL_CAUSE;
+    ro[3] = CSR_ECC_LOG;
+    ro[4] = CSR_ECC_COUNT;
+    ro[5] = CSR_QUEUE;
+    foreach (ro[i]) begin
+      bit [31:0] earlier;
+      csr_read(ro[i], earlier);
+      csr_write_reg(ro[i], 32'hffff_ffff, 1);
+      csr_read(ro[i], v);
+      if (v != earlier) fail($sformatf("read-only register %02h changed by a write: %08h to %08h", ro[i], earlier, v));
+    end
+
+    // commands by state
+    step("commands by state");
+    command(CMD_QUIESCE, 1);
+    command(CMD_RECOVER, 1);
+    for (int c = 5; c < 8; c++) command(3'(c), 1);
+    command(3'd0, 1);
+    csr_read(CSR_STATE, v);
+    if (v[2:0] != CS_QUIESCED) fail($sformatf("refused commands changed the state: %08h", v));
+    go_online();
+    command(CMD_REJOIN, 1);
+    command(CMD_RECOVER, 1);
+    for (int i = 0; i < 40; i++) host_send(random_op(fresh_line(i % 4)), fresh_line(i % 4));
+    drain(5000, "csr traffic");
+    go_quiesced();
+    command(CMD_FAIL);
+    csr_read(CSR_STATE, v);
+    if (v[2:0] != CS_FAILED) fail($sformatf("fail command: CSR_STATE %08h", v));
+    csr_read(CSR_FAIL_CAUSE, v);
+    if (v != 32'h8) fail($sformatf("fail command: CSR_FAIL_CAUSE %08h", v));
+    command(CMD_FAIL);
+    command(CMD_QUIESCE, 1);
+    command(CMD_REJOIN, 1);
+    csr_read(CSR_STATE, v);
+    if (v[2:0] != CS_FAILED) fail($sformatf("second fail command: CSR_STATE %08h", v));
+    recover();
+    csr_read(CSR_FAIL_CAUSE, v);
+    if (v != 0) fail($sformatf("CSR_FAIL_CAUSE not cleared by recovery: %08h", v));
+    go_online();
+    command(CMD_FAIL);
+    for (int i = 0; i < 20; i++) host_send(random_op(fresh_line(i % 4)), fresh_line(i % 4));
+    drain(5000, "csr failed traffic");
+    recover();
+    csr_read(CSR_STATE, v);
+    if (v != 32'h0000_1000) fail($sformatf("CSR_STATE after recovery %08h", v));
+    park_queue_registers();
+  endtask
+
+  // queue occupancy and hold flags while QUIESCING is held open by an unanswered recall
+  task automatic park_queue_registers();
+    bit [31:0] v;
+    line_t k = make_line(0, 9, 64'h5000);
+    set_timeout(0);
+    go_online();
+    grant_all('{k});
+    dev.stalled[k] = 1;
+    command(CMD_QUIESCE);
+    wait_cycles(400);
+    for (int i = 0; i < 10; i++) host_send(OP_GNT_E, fresh_line(1 + i % 3));
+    wait_cycles(200);
+    csr_read(CSR_QUEUE, v);
+    if (v[8:0] != 10) fail($sformatf("CSR_QUEUE occupancy %0d with 10 parked grants", v[8:0]));
+    if (v[24:16] != 10) fail($sformatf("CSR_QUEUE high-water %0d with 10 parked grants", v[24:16]));
+    csr_read(CSR_STATE, v);
+    if (v[2:0] != CS_QUIESCING) fail($sformatf("CSR_STATE %08h while a recall is unanswered", v));
+    if (v[24:16] != 10) fail($sformatf("CSR_STATE queue occupancy %0d with 10 parked grants", v[24:16]));
+    if (v[4] != 0) fail($sformatf("CSR_STATE walker 0 still busy after 600 cycles: %08h", v));
+    dev.stalled.delete();
+    wait_state(CS_QUIESCED, 400, v);
+    model.only_state(CS_QUIESCED);
+    model.quiet = 1;
+    drain(3000, "parked grants");
+    csr_read(CSR_QUEUE, v);
+    if (v[8:0] != 0 || v[24:16] != 10) fail($sformatf("CSR_QUEUE after the replays %08h, expected 000a0000", v));
+    set_timeout(20'h1000);
+  endtask
+
+  // ---------------------------------------------------------------
+  // quiesce and rejoin
+  task automatic test_quiesce();
+    bit [31:0] v;
+    line_t lines[$];
+    line_t k;
+    line_t l;
+    int id;
+    int ids[$];
+    dev.evict_rate = 1;
+    dev.modify_rate = 30;
+    set_timeout(0);
+
+    // plain quiesce with modified lines
+    step("plain quiesce with modified lines");
+    go_online();
+    for (int i = 0; i < 300; i++) lines.push_back(fresh_line(i % 4));
+    grant_all(lines, 600);
+    wait_cycles(400);
+    for (int i = 0; i < 200; i++) begin
+      l = lines[$urandom_range(lines.size() - 1)];
+      host_send(random_op(l), l);
+    end
+    go_quiesced();
+    forget_views();
+    drain(5000, "quiesce");
+
+    // R1: a grant parks behind an open snoop, the walker still recalls the line
+    step("R1: a grant parks behind an open snoop, the walker still recalls the line");
+    quiet_device();
+    go_online();
+    l = make_line(2, 200, 64'h6000);
+    grant_all('{l}, 0);
+    dev.stalled[l] = 1;
+    host_send(OP_SNP_DATA, l);
+    wait_sent(l, id);
+    wait_forwarded(id);
+    command(CMD_QUIESCE);
+    wait_cycles(300);
+    host_send(OP_GNT_E, l);
+    wait_cycles(50);
+    dev.stalled.delete();
+    wait_state(CS_QUIESCED, 200, v);
+    model.only_state(CS_QUIESCED);
+    model.quiet = 1;
+    if (dev.count_held() != 0) fail("R1: device still holds lines at QUIESCED");
+    drain(3000, "R1");
+    forget_views();
+
+    // snoop parked behind a walker recall is answered in QUIESCED
+    step("snoop parked behind a walker recall is answered in QUIESCED");
+    go_online();
+    k = make_line(3, 41, 64'h6100);
+    grant_all('{k}, 1000);
+    dev.stalled[k] = 1;
+    command(CMD_QUIESCE);
+    while (dev.snoops_pending() == 0) @(posedge core_clk);
+    host_send(OP_SNP_DATA, k);
+    wait_sent(k, id);
+    wait_cycles(100);
+    if (answered(id)) fail("snoop to a line with an open recall answered before QUIESCED");
+    dev.stalled.delete();
+    wait_state(CS_QUIESCED, 200, v);
+    model.only_state(CS_QUIESCED);
+    model.quiet = 1;
+    wait_answer(id);
+    forget_views();
+
+    // R2: more parked lines in one slice than tracker entries, hold flag, replays in QUIESCED
+    step("R2: more parked lines in one slice than tracker entries, hold flag, replays in QUIESCED");
+    go_online();
+    k = make_line(0, 5, 64'h6200);
+    grant_all('{k});
+    dev.stalled[k] = 1;
+    command(CMD_QUIESCE);
+    while (dev.snoops_pending() == 0) @(posedge core_clk);
+    for (int i = 0; i < 40; i++) host_send(i % 2 ? OP_GNT_E : OP_GNT_S, fresh_line(1));
+    for (int i = 0; i < 8; i++) send(OP_SNP_DATA, fresh_line(1));
+    wait_cycles(300);
+    csr_read(CSR_STATE, v);
+    if (v[9] != 1) fail($sformatf("R2: hold flag of slice 1 not set with 40 parked lines: CSR_STATE %08h", v));
+    if (v[24:16] != 48) fail($sformatf("R2: queue occupancy %0d, expected 48", v[24:16]));
+    l = fresh_line(2);
+    send(OP_SNP_CUR, l);
+    wait_sent(l, id);
+    wait_answer(id, 100);
+    dev.stalled.delete();
+    wait_state(CS_QUIESCED, 200, v);
+    model.only_state(CS_QUIESCED);
+    model.quiet = 1;
+    drain(3000, "R2");
+    csr_read(CSR_STATE, v);
+    if (v[11:8] != 0) fail($sformatf("R2: hold flag still set after the replays: CSR_STATE %08h", v));
+    forget_views();
+
+    // rejoin under full load: grants keep parking and replaying in QUIESCED across the rejoin
+    step("rejoin under full load: grants keep parking and replaying in QUIESCED across the rejoin");
+    for (int i = 0; i < 600; i++) host_send(i % 3 ? OP_GNT_E : OP_SNP_DATA, fresh_line(i % 4));
+    wait_cycles(150);
+    command(CMD_REJOIN);
+    wait_state(CS_ONLINE, 400, v);
+    model.only_state(CS_ONLINE);
+    drain(10000, "rejoin under load");
+
+    // R8: parked snoops to one line replayed after the transaction closes
+    step("R8: parked snoops to one line replayed after the transaction closes");
+    l = make_line(1, 77, 64'h6300);
+    grant_all('{l}, 1000);
+    dev.stalled[l] = 1;
+    host_send(OP_SNP_CUR, l);
+    wait_sent(l, id);
+    wait_forwarded(id);
+    host_send(OP_SNP_DATA, l);
+    host_send(OP_SNP_CUR, l);
+    host_send(OP_SNP_INV, l);
+    host_send(OP_GNT_E, l);
+    host_send(OP_SNP_DATA, l);
+    wait_cycles(200);
+    dev.stalled.delete();
+    drain(3000, "R8");
+
+    // R9: replay drain after a quiesce with many parked requests
+    step("R9: replay drain after a quiesce with many parked requests");
+    k = make_line(0, 6, 64'h6400);
+    grant_all('{k});
+    dev.stalled[k] = 1;
+    command(CMD_QUIESCE);
+    while (dev.snoops_pending() == 0) @(posedge core_clk);
+    for (int i = 0; i < 200; i++) host_send(OP_GNT_E, fresh_line(i % 4));
+    wait_cycles(400);
+    csr_read(CSR_QUEUE, v);
+    if (v[8:0] != 200) begin
+      bit [31:0] st;
+      csr_read(CSR_STATE, st);
+      fail($sformatf("R9: %0d parked, expected 200 (%0d not yet accepted, %0d accepted and unanswered, CSR_STATE %08h)", v[8:0], host_q.size(), model.outstanding(), st));
+    end
+    begin
+      int earlier = model.answered;
+      longint t_first = 0;
+      longint t_last = 0;
+      dev.stalled.delete();
+      while (model.answered == earlier) @(posedge core_clk);
+      t_first = cycle;
+      while (model.answered < earlier + 200 && cycle - t_first < 3000) @(posedge core_clk);
+      t_last = cycle;
+      $display("R9: 200 replays answered in %0d cycles", t_last - t_first);
+      if (t_last - t_first > 400) fail($sformatf("R9: 200 replays took %0d cycles, more than two a replay", t_last - t_first));
+    end
+    wait_state(CS_QUIESCED, 200, v);
+    model.only_state(CS_QUIESCED);
+    model.quiet = 1;
+    drain(3000, "R9");
+    forget_views();
+    set_timeout(20'h1000);
+  endtask
+
+  // ---------------------------------------------------------------
+  // failure handling
+  task automatic fatal_at(int edge_offset);
+    // dev_fatal rises so that the first edge sampling it high is edge_offset cycles from now
+    repeat (edge_offset) @(posedge core_clk);
+    dev_fatal <= 1;
+    fatal_edge = cycle + 1;
+    model.add_state(CS_FAILED);
+    if (model.fail_cycle < 0) model.fail_cycle = cycle;
+  endtask
+
+  task automatic release_fatal();
+    @(posedge core_clk);
+    dev_fatal <= 0;
+  endtask
+
+  task automatic test_fail();
+    bit [31:0] v;
+    line_t lines[$];
+    line_t l;
+    int id;
+    dev.evict_rate = 2;
+    dev.modify_rate = 30;
+
+    // fail command under traffic
+    step("fail command under traffic");
+    go_online();
+    for (int i = 0; i < 120; i++) lines.push_back(fresh_line(i % 4));
+    grant_all(lines, 700);
+    for (int i = 0; i < 300; i++) begin
+      l = lines[$urandom_range(lines.size() - 1)];
+      host_send(random_op(l), l);
+    end
+    wait_cycles(150);
+    command(CMD_FAIL);
+    csr_read(CSR_FAIL_CAUSE, v);
+    if (v != 32'h8) fail($sformatf("fail command: CSR_FAIL_CAUSE %08h", v));
+    for (int i = 0; i < 100; i++) begin
+      l = lines[$urandom_range(lines.size() - 1)];
+      host_send(random_op(l), l);
+    end
+    drain(5000, "fail command");
+    csr_read(CSR_STATE, v);
+    if (!v[12]) fail($sformatf("staging not empty in FAILED after the host took every line: %08h", v));
+    recover();
+    forget_views();
+    lines.delete();
+
+    // dev_fatal under traffic, held high across a recover command
+    step("dev_fatal under traffic, held high across a recover command");
+    go_online();
+    for (int i = 0; i < 120; i++) lines.push_back(fresh_line(i % 4));
+    grant_all(lines, 700);
+    for (int i = 0; i < 300; i++) begin
+      l = lines[$urandom_range(lines.size() - 1)];
+      host_send(random_op(l), l);
+    end
+    wait_cycles(100);
+    fatal_at(0);
+    wait_failed();
+    csr_read(CSR_FAIL_CAUSE, v);
+    if (v[0] != 1) fail($sformatf("dev_fatal: CSR_FAIL_CAUSE %08h", v));
+    drain(5000, "dev_fatal");
+    command(CMD_RECOVER);
+    wait_cycles(600);
+    csr_read(CSR_STATE, v);
+    if (v[2:0] != CS_FAILED) fail($sformatf("recovery completed while dev_fatal is high: CSR_STATE %08h", v));
+    model.only_state(CS_FAILED);
+    release_fatal();
+    recover();
+    forget_views();
+    lines.delete();
+
+    // R4: dev_fatal in each cycle around a response with data and its two beats
+    step("R4: dev_fatal in each cycle around a response with data and its two beats");
+    for (int order = 0; order < 2; order++) begin
+      for (int k = -1; k <= 5; k++) fatal_around_response(order, k);
+    end
+
+    // completion timeout, then R3: the late response after recovery and rejoin
+    step("completion timeout, then R3: the late response after recovery and rejoin");
+    timeout_and_late_response();
+  endtask
+
+  task automatic fatal_around_response(int order, int k);
+    line_t l = fresh_line(order * 2 + 1);
+    int id;
+    quiet_device();
+    all_ready();
+    go_online();
+    grant_all('{l}, 1000);
+    dev.modify(l);
+    dev.stalled[l] = 1;
+    host_send(OP_SNP_INV, l);
+    wait_sent(l, id);
+    wait_forwarded(id);
+    wait_cycles(5);
+    // order 0: header first, beats three cycles later; order 1: beats first
+    if (order == 0) ddata_block = 1;
+    else drsp_block = 1;
+    dev.stalled.delete();
+    @(posedge core_clk);
+    fork
+      begin
+        wait_cycles(3);
+        ddata_block = 0;
+        drsp_block = 0;
+      end
+      begin
+        if (k + 1 > 0) fatal_at(k + 1);
+        else fatal_at(0);
+      end
+    join
+    wait_failed();
+    drain(3000, "fatal around a response");
+    begin
+      bit [31:0] v;
+      csr_read(CSR_STATE, v);
+      if (!v[12]) fail($sformatf("R4 order %0d offset %0d: staging not empty in FAILED: %08h", order, k, v));
+    end
+    release_fatal();
+    recover();
+    forget_views();
+  endtask
+
+  task automatic timeout_and_late_response();
+    bit [31:0] v;
+    line_t a;
+    line_t b;
+    line_t lines[$];
+    int id_a;
+    int id_b;
+    dev_snoop_t late;
+    longint start;
+    longint t_req;
+    bit seen_failed;
+    int n;
+    quiet_device();
+    all_ready();
+    go_online();
+    set_timeout(200);
+    a = make_line(1, 33, 64'h7000);
+    b = make_line(2, 34, 64'h7001);
+    grant_all('{a, b}, 1000);
+    dev.stalled[a] = 1;
+    host_send(OP_SNP_DATA, a);
+    wait_sent(a, id_a);
+    wait_forwarded(id_a);
+    model.add_state(CS_FAILED);
+    start = model.reqs[id_a].forward_cycle;
+    seen_failed = 0;
+    n = 0;
+    while (!seen_failed && n < 100) begin
+      t_req = cycle;
+      read_state(v);
+      n++;
+      if (v[2:0] == CS_FAILED) begin
+        seen_failed = 1;
+        if (cycle < start + 200 - 4) fail($sformatf("timeout: FAILED read %0d cycles after the forward, before %0d", cycle - start, 200 - 4));
+      end else if (t_req > start + 200 + 8 + 4) begin
+        fail($sformatf("timeout: not FAILED at a read issued %0d cycles after the forward", t_req - start));
+      end
+    end
+    model.only_state(CS_FAILED);
+    model.enter_failed();
+    csr_read(CSR_FAIL_CAUSE, v);
+    if (v != 32'h2) fail($sformatf("timeout: CSR_FAIL_CAUSE %08h", v));
+    wait_answer(id_a);
+    foreach (dev.snoops[i]) if (dev.snoops[i].line == a) late = dev.snoops[i];
+    // a late response in FAILED is discarded
+    step("a late response in FAILED is discarded");
+    dev.stalled.delete();
+    wait_cycles(50);
+    recover();
+    forget_views();
+    set_timeout(0);
+
+    // R3: reuse the entry of the timed-out snoop with a new generation, then send its late response
+    step("R3: reuse the entry of the timed-out snoop with a new generation, then send its late response");
+    go_online();
+    for (int i = 0; i < 40; i++) lines.push_back(make_line(1, 100 + i, 64'h7100 + i));
+    grant_all(lines, 500);
+    foreach (lines[i]) dev.stalled[lines[i]] = 1;
+    foreach (lines[i]) host_send(OP_SNP_CUR, lines[i]);
+    wait_cycles(300);
+    begin
+      bit reused = 0;
+      foreach (model.open_tags[t]) begin
+        if (t[4:0] == late.tag[4:0] && t[10:9] == late.tag[10:9]) begin
+          reused = 1;
+          if (t[8:5] == late.tag[8:5]) fail($sformatf("R3: entry %0d reused with the same generation %0d after the fail handling freed it", t[4:0], t[8:5]));
+        end
+      end
+      if (!reused) fail($sformatf("R3: entry of tag %03h not in use with 40 snoops open in its slice", late.tag));
+    end
+    dev.push_msg(OP_DRSP_I, late.tag, late.line, 0, 0, 0);
+    wait_cycles(50);
+    dev.stalled.delete();
+    drain(5000, "R3");
+    foreach (lines[i]) host_send(OP_SNP_INV, lines[i]);
+    drain(5000, "R3 check");
+    set_timeout(20'h1000);
+    go_quiesced();
+  endtask
+
+  // ---------------------------------------------------------------
+  // SEC-DED
+  task automatic test_ecc();
+    bit [31:0] v;
+    line_t l;
+    line_t l2;
+    line_t others[$];
+    int id;
+    quiet_device();
+    all_ready();
+    set_timeout(0);
+
+    // single-bit error in ONLINE
+    step("single-bit error in ONLINE");
+    go_online();
+    l = make_line(1, 10, 64'h8000);
+    csr_write_reg(CSR_ECC_INJECT, {16'h0, 1'b0, 6'd0, 6'd5, 2'd1, 1'b1});
+    grant_all('{l}, 1000);
+    csr_read(CSR_ECC_INJECT, v);
+    if (v[0]) fail("ECC_INJECT still armed after a filter write in its slice");
+    host_send(OP_SNP_DATA, l);
+    drain(2000, "single ONLINE");
+    wait_cycles(20);
+    host_send(OP_SNP_CUR, l);
+    drain(2000, "single ONLINE again");
+    csr_read(CSR_ECC_COUNT, v);
+    if (v != 1) fail($sformatf("CSR_ECC_COUNT %0d after one single-bit error", v));
+    csr_read(CSR_STATE, v);
+    if (v[2:0] != CS_ONLINE) fail($sformatf("single-bit error changed the state: %08h", v));
+
+    // single-bit error in QUIESCING, written by a snoop response
+    step("single-bit error in QUIESCING, written by a snoop response");
+    l2 = make_line(2, 20, 64'h8001);
+    for (int i = 0; i < 30; i++) others.push_back(make_line(i % 2 == 0 ? 0 : 3, 50 + i, 64'h8100 + i));
+    grant_all(others, 500);
+    grant_all('{l2}, 1000);
+    dev.stalled[l2] = 1;
+    host_send(OP_SNP_DATA, l2);
+    wait_sent(l2, id);
+    wait_forwarded(id);
+    command(CMD_QUIESCE);
+    csr_write_reg(CSR_ECC_INJECT, {16'h0, 1'b0, 6'd0, 6'd37, 2'd2, 1'b1});
+    wait_cycles(400);
+    dev.stalled.delete();
+    wait_state(CS_QUIESCED, 300, v);
+    model.only_state(CS_QUIESCED);
+    model.quiet = 1;
+    if (dev.count_held() != 0) fail("single-bit error in QUIESCING: device still holds lines at QUIESCED");
+    csr_read(CSR_ECC_COUNT, v);
+    if (v != 2) fail($sformatf("CSR_ECC_COUNT %0d after two single-bit errors", v));
+    drain(2000, "single QUIESCING");
+    forget_views();
+
+    // R5 in QUIESCING: double-bit error written by a snoop response, found by the walker
+    step("R5 in QUIESCING: double-bit error written by a snoop response, found by the walker");
+    go_online();
+    others.delete();
+    for (int i = 0; i < 30; i++) others.push_back(make_line(i % 2 == 0 ? 0 : 3, 90 + i, 64'h8200 + i));
+    grant_all(others, 500);
+    l2 = make_line(2, 20, 64'h8002);
+    grant_all('{l2}, 1000);
+    dev.stalled[l2] = 1;
+    host_send(OP_SNP_DATA, l2);
+    wait_sent(l2, id);
+    wait_forwarded(id);
+    command(CMD_QUIESCE);
+    csr_write_reg(CSR_ECC_INJECT, {16'h0, 1'b1, 6'd50, 6'd3, 2'd2, 1'b1});
+    wait_cycles(200);
+    dev.stalled.delete();
+    model.poison_set(2, 20);
+    model.add_state(CS_FAILED);
+    wait_failed();
+    csr_read(CSR_FAIL_CAUSE, v);
+    if (v != 32'h4) fail($sformatf("double-bit error: CSR_FAIL_CAUSE %08h", v));
+    csr_read(CSR_ECC_LOG, v);
+    if (v[0] != 1 || v[2:1] != 2 || v[12:5] != 20) fail($sformatf("double-bit error in slice 2 set 20: CSR_ECC_LOG %08h", v));
+    host_send(OP_SNP_DATA, l2);
+    host_send(OP_SNP_INV, make_line(2, 20, 64'h8003));
+    host_send(OP_GNT_E, make_line(2, 20, 64'h8004));
+    host_send(OP_SNP_CUR, make_line(2, 21, 64'h8005));
+    drain(2000, "R5 QUIESCING");
+    recover();
+    forget_views();
+
+    // the poisoned set survives recovery, and the pinned way does not fail the engine again
+    step("the poisoned set survives recovery, and the pinned way does not fail the engine again");
+    go_online();
+    host_send(OP_SNP_DATA, make_line(2, 20, 64'h8006));
+    host_send(OP_GNT_E, make_line(2, 20, 64'h8007));
+    host_send(OP_GNT_S, make_line(2, 21, 64'h8008));
+    drain(2000, "poisoned set after recovery");
+    csr_read(CSR_STATE, v);
+    if (v[2:0] != CS_ONLINE) fail($sformatf("a pinned way moved the engine out of ONLINE again: CSR_STATE %08h", v));
+    csr_read(CSR_ECC_LOG, v);
+    if (v[0] != 1 || v[2:1] != 2 || v[12:5] != 20) fail($sformatf("CSR_ECC_LOG changed: %08h", v));
+    go_quiesced();
+    forget_views();
+
+    // R5 in ONLINE after a core reset: the snoop that finds the error is answered poisoned
+    step("R5 in ONLINE after a core reset: the snoop that finds the error is answered poisoned");
+    core_reset();
+    wait_ready();
+    go_online();
+    l = make_line(1, 30, 64'h8010);
+    csr_write_reg(CSR_ECC_INJECT, {16'h0, 1'b1, 6'd40, 6'd3, 2'd1, 1'b1});
+    grant_all('{l}, 1000);
+    model.poison_set(1, 30);
+    model.add_state(CS_FAILED);
+    host_send(OP_SNP_DATA, l);
+    drain(2000, "R5 ONLINE");
+    wait_failed();
+    csr_read(CSR_ECC_LOG, v);
+    if (v[0] != 1 || v[2:1] != 1 || v[12:5] != 30) fail($sformatf("double-bit error in slice 1 set 30: CSR_ECC_LOG %08h", v));
+    host_send(OP_SNP_CUR, make_line(1, 30, 64'h8011));
+    drain(2000, "R5 ONLINE after");
+    recover();
+    forget_views();
+    set_timeout(20'h1000);
+  endtask
+
+  // ---------------------------------------------------------------
+  // resets
+  task automatic random_traffic(int n, int pool = 64);
+    line_t lines[$];
+    for (int i = 0; i < pool; i++) lines.push_back(make_line(i % 4, $urandom_range(255), 64'h9000 + fresh_tag + i));
+    fresh_tag += pool;
+    for (int i = 0; i < n; i++) begin
+      line_t l = lines[$urandom_range(pool - 1)];
+      host_send(random_op(l), l);
+    end
+  endtask
+
+  task automatic test_reset();
+    bit [31:0] v;
+    bit [31:0] rdata;
+    bit err;
+    dev.evict_rate = 2;
+    dev.modify_rate = 20;
+
+    // commands are refused during the reset-time invalidation
+    step("commands are refused during the reset-time invalidation");
+    core_reset();
+    wait_cycles(20);
+    command(CMD_REJOIN, 1);
+    wait_ready();
+
+    // core reset alone in mid-traffic, with a register access during it
+    step("core reset alone in mid-traffic, with a register access during it");
+    go_online();
+    set_timeout(20'h0777);
+    random_traffic(400);
+    wait_cycles(200);
+    fork
+      core_reset();
+      begin
+        #(40);
+        csr_access(0, CSR_ID, 0, rdata, err);
+        if (!err || rdata != 0) fail($sformatf("register read during core reset: error %0d data %08h", err, rdata));
+      end
+    join
+    forget_views();
+    csr_access(0, CSR_ID, 0, rdata, err);
+    if (!err && rdata != QRE_ID) fail($sformatf("CSR_ID read right after core reset: %08h", rdata));
+    send(OP_SNP_DATA, fresh_line(0));
+    wait_ready();
+    drain(2000, "after core reset");
+    csr_read(CSR_TIMEOUT, v);
+    if (v != 32'h1000) fail($sformatf("CSR_TIMEOUT not reset by core reset: %08h", v));
+    csr_read(CSR_STATE, v);
+    if (v != 32'h1000) fail($sformatf("CSR_STATE after core reset %08h", v));
+
+    // register reset alone in mid-traffic
+    step("register reset alone in mid-traffic");
+    go_online();
+    random_traffic(600);
+    wait_cycles(100);
+    reg_reset();
+    csr_ack_extra = 3;
+    csr_read(CSR_ID, v);
+    csr_ack_extra = 0;
+    if (v != QRE_ID) fail($sformatf("CSR_ID after register reset %08h", v));
+    csr_read(CSR_STATE, v);
+    if (v[2:0] != CS_ONLINE) fail($sformatf("register reset changed the containment state: %08h", v));
+    drain(10000, "register reset");
+
+    // each reset at its minimum length in each cycle of a register write
+    step("each reset at its minimum length in each cycle of a register write");
+    for (int both = 0; both < 3; both++) begin
+      for (int k = 0; k < 14; k++) reset_in_transfer(both, k);
+    end
+
+    // core reset from QUIESCING and from FAILED
+    step("core reset from QUIESCING and from FAILED");
+    go_online();
+    random_traffic(200);
+    wait_cycles(50);
+    command(CMD_QUIESCE);
+    core_reset(RESET_NS, 1);
+    forget_views();
+    wait_ready();
+    drain(5000, "after core reset in QUIESCING");
+    csr_read(CSR_STATE, v);
+    if (v != 32'h1000) fail($sformatf("CSR_STATE after core reset in QUIESCING %08h", v));
+    go_online();
+    random_traffic(200);
+    command(CMD_FAIL);
+    core_reset();
+    forget_views();
+    wait_ready();
+    csr_read(CSR_FAIL_CAUSE, v);
+    if (v != 0) fail($sformatf("CSR_FAIL_CAUSE after core reset %08h", v));
+    go_online();
+    random_traffic(200);
+    drain(5000, "after resets");
+    go_quiesced();
+  endtask
+
+  // which: 0 register reset, 1 core reset, 2 both
+  task automatic reset_in_transfer(int which, int k);
+    bit [31:0] earlier;
+    bit [31:0] v;
+    bit [31:0] value = 32'h100 + 32'(k) + 32'(which) * 16;
+    bit err;
+    csr_read(CSR_TIMEOUT, earlier);
+    fork
+      begin
+        bit [31:0] r;
+        bit e;
+        csr_access(1, CSR_TIMEOUT, value, r, e, 0);
+      end
+      begin
+        @(posedge csr_req);
+        repeat (k) @(posedge reg_clk);
+        if (which == 0) reg_reset();
+        else core_reset(RESET_NS, which == 2);
+      end
+    join
+    if (which != 0) begin
+      forget_views();
+      csr_access(0, CSR_TIMEOUT, 0, v, err);
+      wait_ready();
+      csr_read(CSR_TIMEOUT, v);
+      if (v != 32'h1000) fail($sformatf("core reset in cycle %0d of a write: CSR_TIMEOUT %08h, expected the reset value", k, v));
+    end else begin
+      csr_ack_extra = 3;
+      csr_read(CSR_TIMEOUT, v);
+      csr_ack_extra = 0;
+      if (v != earlier && v != value) fail($sformatf("register reset in cycle %0d of a write: CSR_TIMEOUT %08h, neither %08h nor %08h", k, v, earlier, value));
+    end
+    csr_write_reg(CSR_TIMEOUT, 32'h1000);
+  endtask
+
+  // ---------------------------------------------------------------
+  // requests that meet on one line, set, way or staging line
+  task automatic test_collide();
+    bit [31:0] v;
+    line_t l;
+    line_t set_lines[$];
+    int id;
+    int g;
+    dev.evict_rate = 3;
+    dev.modify_rate = 40;
+    dev.delay_max = 12;
+    set_timeout(0);
+    go_online();
+
+    // one line, back to back
+    step("one line, back to back");
+    l = make_line(2, 99, 64'ha000);
+    for (int i = 0; i < 80; i++) host_send(random_op(l, 350, 20), l);
+    drain(5000, "one line");
+
+    // one set, more lines than ways
+    step("one set, more lines than ways");
+    for (int i = 0; i < 12; i++) set_lines.push_back(make_line(3, 77, 64'ha100 + i));
+    foreach (set_lines[i]) host_send(OP_GNT_E, set_lines[i]);
+    foreach (set_lines[i]) host_send(random_op(set_lines[i]), set_lines[i]);
+    foreach (set_lines[i]) host_send(OP_SNP_DATA, set_lines[i]);
+    drain(5000, "one set");
+
+    // R7: a grant to a full set whose ways all have open transactions
+    step("R7: a grant to a full set whose ways all have open transactions");
+    quiet_device();
+    set_lines.delete();
+    for (int i = 0; i < 4; i++) set_lines.push_back(make_line(0, 140, 64'ha200 + i));
+    grant_all(set_lines, 1000);
+    foreach (set_lines[i]) dev.stalled[set_lines[i]] = 1;
+    foreach (set_lines[i]) host_send(OP_SNP_DATA, set_lines[i]);
+    wait_cycles(100);
+    l = make_line(0, 140, 64'ha204);
+    host_send(OP_GNT_E, l);
+    wait_sent(l, g);
+    wait_cycles(300);
+    if (answered(g)) fail("R7: grant to a set whose four ways are busy was decided");
+    dev.stalled.delete(set_lines[2]);
+    wait_answer(g, 500);
+    dev.stalled.delete();
+    drain(3000, "R7");
+    foreach (set_lines[i]) host_send(OP_SNP_CUR, set_lines[i]);
+    host_send(OP_SNP_CUR, l);
+    drain(3000, "R7 check");
+
+    // R6: a snoop in each cycle around the write of its line's previous response
+    step("R6: a snoop in each cycle around the write of its line's previous response");
+    l = make_line(1, 150, 64'ha300);
+    grant_all('{l}, 0);
+    for (int d = -3; d <= 10; d++) begin
+      dev.stalled[l] = 1;
+      host_send(OP_SNP_CUR, l);
+      wait_sent(l, id);
+      wait_forwarded(id);
+      wait_cycles(8);
+      host_block = 1;
+      host_send(OP_SNP_DATA, l);
+      host_send(OP_SNP_CUR, l);
+      if (d < 0) begin
+        repeat (-d) @(posedge core_clk);
+        host_block = 0;
+        @(posedge core_clk);
+        dev.stalled.delete();
+      end else begin
+        dev.stalled.delete();
+        repeat (d) @(posedge core_clk);
+        host_block = 0;
+      end
+      drain(2000, "R6");
+    end
+
+    // dirty data held in staging, then a snoop to its line
+    step("dirty data held in staging, then a snoop to its line");
+    l = make_line(2, 160, 64'ha400);
+    grant_all('{l}, 1000);
+    wait_cycles(4);
+    dev.modify(l);
+    hdata_block = 1;
+    dev.evict(l);
+    host_view[l] = 0;
+    while (model.host_lines.size() == 0) @(posedge core_clk);
+    host_send(OP_SNP_DATA, l);
+    wait_sent(l, id);
+    wait_cycles(200);
+    if (answered(id)) fail("snoop answered while the writeback of its line was still in staging");
+    hdata_block = 0;
+    drain(2000, "writeback in staging");
+
+    // answer data in staging, then a snoop to its line
+    step("answer data in staging, then a snoop to its line");
+    l = make_line(3, 161, 64'ha401);
+    grant_all('{l}, 1000);
+    wait_cycles(4);
+    dev.modify(l);
+    hdata_block = 1;
+    host_send(OP_SNP_DATA, l);
+    while (model.host_lines.size() == 0) @(posedge core_clk);
+    host_send(OP_SNP_CUR, l);
+    wait_sent(l, id);
+    wait_cycles(200);
+    if (answered(id)) fail("snoop answered while the answer data of its line was still in staging");
+    hdata_block = 0;
+    drain(2000, "answer data in staging");
+
+    // staging full: 48 dirty evictions while the host takes no data
+    step("staging full: 48 dirty evictions while the host takes no data");
+    set_lines.delete();
+    for (int i = 0; i < 48; i++) set_lines.push_back(make_line(i % 4, 170 + i / 4, 64'ha500 + i));
+    grant_all(set_lines, 1000);
+    wait_cycles(4);
+    hdata_block = 1;
+    foreach (set_lines[i]) begin
+      dev.modify(set_lines[i]);
+      dev.evict(set_lines[i]);
+      host_view[set_lines[i]] = 0;
+    end
+    for (int i = 0; i < 40; i++) host_send(OP_SNP_DATA, fresh_line(i % 4));
+    wait_cycles(500);
+    hdata_block = 0;
+    drain(5000, "staging full");
+    set_timeout(20'h1000);
+    go_quiesced();
+  endtask
+
+  // ---------------------------------------------------------------
+  // back-pressure on every channel
+  task automatic test_backpressure();
+    dev.evict_rate = 3;
+    dev.modify_rate = 40;
+    dev.delay_max = 20;
+    go_online();
+    for (int phase = 0; phase < 9; phase++) begin
+      all_ready();
+      case (phase)
+        0: host_rsp_stall = 800;
+        1: host_data_stall = 800;
+        2: dev_req_stall = 800;
+        3: dev_wdata_stall = 800;
+        4: dev_rsp_gap = 800;
+        5: dev_data_gap = 800;
+        6: host_wdata_gap = 800;
+        7: host_gap = 600;
+        default: begin
+          host_rsp_stall = 300;
+          host_data_stall = 300;
+          dev_req_stall = 300;
+          dev_wdata_stall = 300;
+          dev_rsp_gap = 300;
+          dev_data_gap = 300;
+          host_wdata_gap = 300;
+          host_gap = 300;
+        end
+      endcase
+      random_traffic(250, 48);
+      drain(15000, $sformatf("back-pressure phase %0d", phase));
+    end
+    all_ready();
+
+    // long stops of the host response channel and of the device request channel
+    step("long stops of the host response channel and of the device request channel");
+    random_traffic(500, 200);
+    wait_cycles(20);
+    rsp_block = 1;
+    wait_cycles(1500);
+    rsp_block = 0;
+    drain(10000, "host response channel stopped");
+    random_traffic(500, 200);
+    wait_cycles(20);
+    dreq_block = 1;
+    wait_cycles(1500);
+    dreq_block = 0;
+    drain(10000, "device request channel stopped");
+    go_quiesced();
+  endtask
+
+  // ---------------------------------------------------------------
+  // random mixed traffic with state changes
+  task automatic test_random();
+    line_t pool[$];
+    bit [31:0] v;
+    for (int i = 0; i < 96; i++) pool.push_back(make_line($urandom_range(3), $urandom_range(7) * 32 + $urandom_range(1), 64'hb000 + i));
+    go_online();
+    for (int round = 0; round < 6; round++) begin
+      host_gap = $urandom_range(500);
+      host_rsp_stall = $urandom_range(300);
+      host_data_stall = $urandom_range(300);
+      dev_req_stall = $urandom_range(300);
+      dev_wdata_stall = $urandom_range(300);
+      dev_rsp_gap = $urandom_range(300);
+      dev_data_gap = $urandom_range(300);
+      host_wdata_gap = $urandom_range(300);
+      dev.delay_max = $urandom_range(30);
+      dev.evict_rate = $urandom_range(10);
+      dev.modify_rate = $urandom_range(80);
+      dev.invalidate_rate = $urandom_range(500);
+      for (int i = 0; i < 400; i++) begin
+        line_t l = ($urandom_range(3) == 0) ? fresh_line($urandom_range(3)) : pool[$urandom_range(pool.size() - 1)];
+        host_send(random_op(l, 300, 10), l);
+      end
+      wait_cycles(200 + $urandom_range(400));
+      case (round % 3)
+        0: begin
+          command(CMD_QUIESCE);
+          wait_state(CS_QUIESCED, 2000, v);
+          model.only_state(CS_QUIESCED);
+          model.quiet = 1;
+          if (dev.count_held() != 0) fail($sformatf("QUIESCED while the device holds %0d lines", dev.count_held()));
+          forget_views();
+          drain(20000, "random quiesce");
+          go_online();
+        end
+        1: begin
+          if ($urandom_range(1)) command(CMD_FAIL);
+          else begin
+            fatal_at($urandom_range(3));
+            wait_failed();
+          end
+          drain(20000, "random fail");
+          release_fatal();
+          recover();
+          forget_views();
+          go_online();
+        end
+        default: drain(20000, "random");
+      endcase
+    end
+    all_ready();
+    drain(20000, "random end");
+    go_quiesced();
+  endtask
