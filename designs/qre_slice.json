@@ -2,20 +2,21 @@
   "top": "qre_slice",
   "files": [
     "rtl/qre_pkg.sv",
+    "rtl/qre_clock_gate.sv",
+    "rtl/qre_recall_tracker.sv",
+    "rtl/qre_secded_decode.sv",
+    "rtl/qre_secded_encode.sv",
+    "rtl/qre_set_walker.sv",
     "rtl/qre_slice.sv",
-    "rtl/qre_slice_input.sv",
-    "rtl/qre_slice_issue.sv",
     "rtl/qre_slice_decide.sv",
     "rtl/qre_slice_fifo.sv",
+    "rtl/qre_slice_head_fifo.sv",
+    "rtl/qre_slice_input.sv",
+    "rtl/qre_slice_issue.sv",
     "rtl/qre_slice_out_fifo.sv",
     "rtl/qre_slice_response.sv",
     "rtl/qre_snoop_filter.sv",
-    "rtl/qre_recall_tracker.sv",
-    "rtl/qre_set_walker.sv",
-    "rtl/qre_secded_decode.sv",
-    "rtl/qre_secded_encode.sv",
-    "rtl/qre_sram_256x64.sv",
-    "rtl/qre_clock_gate.sv"
+    "rtl/qre_sram_256x64.sv"
   ],
   "inc": [],
   "clocks": [
@@ -72,12 +73,15 @@
       "+test=csr",
       "+test=collide",
       "+test=backpressure",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/qre_ref_model.sv",
-  "macros": [],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
   "flow": null,
   "goal": null,

@@ -21,6 +21,7 @@
     "rtl/qre_slice.sv",
     "rtl/qre_slice_decide.sv",
     "rtl/qre_slice_fifo.sv",
+    "rtl/qre_slice_head_fifo.sv",
     "rtl/qre_slice_input.sv",
     "rtl/qre_slice_issue.sv",
     "rtl/qre_slice_out_fifo.sv",
@@ -83,12 +84,18 @@
       "+test=csr",
       "+test=collide",
       "+test=backpressure",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/qre_ref_model.sv",
-  "macros": [],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "qre_slice"
+  ],
   "platform": "asap7",
   "flow": null,
   "goal": null,

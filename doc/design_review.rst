@@ -30,7 +30,7 @@ Plan review
      - The walker waits only for entries with a device transaction open. It
        recalls a line with parked requests, and the entry becomes that
        transaction and keeps its parked count.
-     - message and pipeline models; ``test=quiesce``
+     - message and pipeline models, ``test=quiesce``
    * - R2
      - One slice runs out of parked-line entries. The next request to park
        waits at issue, fills the input queue and stops the west port, and at
@@ -39,7 +39,8 @@ Plan review
      - No request waits at issue for a parked-line entry. One that finds
        none parks without one and sets the slice's hold flag. Replays enter
        through their own register.
-     - pipeline model with a tracker of two; ``test=collide``
+     - pipeline model with a tracker of two, ``test=quiesce``, 40 parked
+       lines in one slice
    * - R3
      - After a timeout, recovery and rejoin, a tracker entry is reused for
        another line. The old snoop's late response closes the new entry and
@@ -77,7 +78,7 @@ Plan review
      - The set interlock also holds a queued write, and the tracker close
        that it carries, while any access to its set is in read, check or
        decide.
-     - pipeline model; ``test=collide``
+     - pipeline model, ``test=collide``
    * - R7
      - A response writes a stored way after a grant has given that way to
        another line, and the filter loses a line that the device holds.
@@ -85,7 +86,7 @@ Plan review
      - Entries keep set and way, busy ways are masked from victim choice, a
        grant with all four ways busy waits, and a recall clears its way when
        issued.
-     - message model with one way a set and two entries; ``test=collide``
+     - message model with one way a set and two entries, ``test=collide``
    * - R8
      - A replay finds its own line's parked count and parks again, so the
        queue head never moves.
@@ -93,7 +94,8 @@ Plan review
      - A replay ignores the parked count and the hold flag, decrements the
        count when decided, and issues only when it can be decided without
        parking.
-     - message model; ``test=collide``
+     - message model, ``test=quiesce``, five requests parked behind one
+       snoop
    * - R9
      - With one replay in flight at a time the queue drains about one
        request in 10 cycles, so a steady trickle of collisions fills it and
@@ -108,7 +110,7 @@ Plan review
      - The capture register at each slice's east edge is removed, and the
        merge register takes the slice output registers directly, giving 9
        cycles.
-     - ``test=latency``; sign-off timing of the slice-to-merge paths
+     - ``test=latency``, sign-off timing of the slice-to-merge paths
    * - R11
      - At half host load aimed at one slice, lookups take every other SRAM
        cycle and the walker's 256 reads span 511 cycles, over the 512-cycle
@@ -151,7 +153,7 @@ Second review
      - The queue also replays in QUIESCED. A replayed snoop is answered
        invalid and a replayed grant is refused. New grants in QUIESCED park
        so that they keep their order, and the replay refuses them.
-     - message model; ``test=quiesce``
+     - message model, ``test=quiesce``
    * - S2
      - A snoop is answered invalid while the dirty data of its line, from a
        recall or eviction, is still in staging on its way to the host.
@@ -159,7 +161,7 @@ Second review
      - A line with data in staging counts as open. Each slice keeps a table
        of 8 such lines, and a request or replay to one waits until the host
        has taken both beats. QUIESCED needs an empty staging memory.
-     - message model; ``test=collide``
+     - message model, ``test=collide``
    * - S3
      - The hold flag clears when the queue holds no request of the slice,
        before the last replay is decided. A new snoop then overtakes a
@@ -167,7 +169,7 @@ Second review
      - high
      - The slice counts its parked requests not yet decided, and the flag
        clears only when that count is zero.
-     - pipeline model; ``test=collide``
+     - pipeline model, ``test=quiesce``, hold flag set and cleared
    * - S4
      - After an uncorrectable filter error the engine answers a snoop to the
        lost line invalid, although the device may hold it modified.
@@ -196,9 +198,9 @@ Second review
 Specification
 -------------
 
-These cases were found while the specification was written. Their fixes are
-written into *Ports and registers* and are open until the slice and the
-message model confirm them.
+These cases were found while the specification was written, and P4 also by
+a random test of the slice. Their fixes are written into *Ports and
+registers*.
 
 .. list-table::
    :header-rows: 1
@@ -240,5 +242,47 @@ message model confirm them.
        line. The eviction then clears the way, and the filter loses a line
        that the device holds.
      - high
-     - Not fixed yet.
-     - message model
+     - An eviction no longer changes the filter. The filter stays a superset
+       of the device's lines, and a stale way is answered by the device or
+       recalled by the walker.
+     - message model, ``test=collide``
+
+Known weaknesses
+----------------
+
+These were found by reasoning about the implementation. None breaks a
+requirement, and each is kept with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Case
+     - Severity
+     - Reason for no fix
+     - Covered by
+   * - W1
+     - The west port stops accepting when 176 requests are parked, although
+       the queue holds 256, because steering cannot see when a slice has
+       decided a request and reserves room for 80 that may still park.
+     - low
+     - 176 parked requests are far more than any quiesce collects at the
+       rated load, and the port resumes as replays drain.
+     - ``test=quiesce``, queue filled until the west port stops
+   * - W2
+     - Data to the host leaves staging at two beats in three cycles, because
+       a read is issued only when the port register will have room, to avoid
+       a path from ``host_d2h_data_ready`` to the SRAM pins.
+     - low
+     - Only long bursts of writebacks are slowed, and no figure depends on
+       them.
+     - ``test=random``
+   * - W3
+     - A core reset that arrives within about two ``reg_clk`` cycles of a
+       completed register access can change the answer while the register
+       side captures it, so that access may return mixed read data.
+     - low
+     - The access is still acknowledged, and a core reset discards the core
+       state that the read data would describe.
+     - ``test=reset``

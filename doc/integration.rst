@@ -77,8 +77,8 @@ Clocks and resets
      - As ``core_rst_n``, for ``reg_clk``.
 
 The two clocks are asynchronous and meet only in the register crossing, which
-carries its own synchronizers. The SDC declares them as asynchronous clock
-groups. A core reset alone may be applied only while the device link is held
+carries its own synchronizers, so the chip's constraints must treat them as
+asynchronous. A core reset alone may be applied only while the device link is held
 in reset.
 
 Port timing
@@ -177,10 +177,12 @@ flop shifts.
      - ``reg_clk``
      - ``scan_in[8]`` to ``scan_out[8]``, through the register-side flops
 
-Each slice has eight chains of its own on ``core_clk``. Scan flops are
-inserted after the floorplan and the chains are stitched by location after
-global placement, so the chain order is given by the delivered netlist and
-its scan definition. The flops of the reset synchronizers have an
+Each slice has eight chains of its own on ``core_clk``, from ``scan_in[i]``
+to ``scan_out[i]``. Scan flops are inserted after the floorplan and the chains
+are stitched by location after global placement, so the chain order and
+length are given by the delivered netlist and the chain list written with it.
+The scan flops have only an inverted output, so the data inverts at every
+flop along a chain, and a pattern must be prepared for that. The flops of the reset synchronizers have an
 asynchronous reset, have no scan version and are on no chain. Only shift is a
 timed mode. Capture runs at the shift
 clock with the ``func`` paths, and no at-speed capture mode is constrained.

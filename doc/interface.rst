@@ -370,8 +370,9 @@ Every channel on the host and device edges follows one rule.
   from a flop as well.
 * The engine drives valid and payload from flops. Once it raises valid, it
   keeps valid and payload unchanged until the transfer. The only exception is
-  ``dev_h2d_req`` and ``dev_h2d_data`` at the entry to FAILED (see
-  `Failure handling`_).
+  ``dev_h2d_req`` and ``dev_h2d_data``, whose valid falls without a transfer
+  when the engine enters FAILED, QUIESCED or RECOVERING (see `Failure
+  handling`_).
 * The engine does not require a sender to keep valid high until the transfer,
   and it accepts a valid that is raised while its ready is low.
 * Ready may fall in any cycle. The engine must tolerate its ready inputs being
@@ -543,10 +544,9 @@ no response from the device.
 planned build and at most 32. The device returns the device tag on its
 response. A tracker entry is given a new transaction only after the response
 to its last one has been accepted, so no two open transactions share a device
-tag. An entry's generation advances
-only when the fail handling frees the entry. A response whose generation
-differs from its entry's, or whose entry has no open transaction, is
-discarded together with its data. The generation has 4 bits, so a response
+tag. An entry's generation advances only when the fail handling frees the
+entry. A response whose generation differs from its entry's, or whose entry
+has no open transaction, is discarded together with its data. The generation has 4 bits, so a response
 that arrives after its entry has been freed by the fail handling 16 times is
 not recognized as late.
 
@@ -614,13 +614,17 @@ Recalls and evictions
 
 A recall is an ``OP_SNP_INV`` with a device tag and zero attributes. It clears
 the line's way in the filter when it is sent, and its response writes nothing
-to the filter. ``OP_DRSP_I`` to a recall sends nothing to the host.
-``OP_DRSP_I_D`` to a recall sends the host ``OP_HWB_DIRTY`` and the line.
+to the filter. ``OP_DRSP_I`` to a recall sends nothing to the host, and
+``OP_DRSP_I_D`` sends the host ``OP_HWB_DIRTY`` and the line. A response with
+a final state of shared is taken as invalid for a recall.
 
-An eviction carries the line address. ``OP_EVICT_CLEAN`` clears the line's
-way, if the filter holds the line, and sends nothing to the host.
-``OP_EVICT_DIRTY`` also sends the host ``OP_HWB_DIRTY`` and the line. The
-engine sends nothing to the device for an eviction.
+An eviction carries the line address and leaves the filter as it is.
+``OP_EVICT_CLEAN`` sends nothing to the host, and ``OP_EVICT_DIRTY`` sends the
+host ``OP_HWB_DIRTY`` and the line. The engine sends nothing to the device for
+an eviction. Because an eviction can cross a later grant of the same line on
+the link, clearing the way could lose a line that the device holds again. The
+filter therefore keeps the line, and a later snoop to it is forwarded and
+answered by the device, or the walker recalls it.
 
 Device data
 ~~~~~~~~~~~
@@ -759,9 +763,11 @@ the ports, with ``dev_h2d_req_ready`` high, FAILED is entered between
 ``dev_d2h_rsp`` transfer and the ``dev_h2d_req`` transfer of the oldest open
 transaction.
 
-A protocol error is any of the following on ``dev_d2h_rsp``: an opcode that
-is not a device message, a snoop response whose tag has bit 11 set, or a
-message with data whose line in staging carries another tag.
+A protocol error is any of the following: an opcode on ``dev_d2h_rsp`` that
+is not a device message, a snoop response whose tag has bit 11 set, a message
+with data whose line in staging carries another tag, a beat 1 on
+``dev_d2h_data`` that does not follow a beat 0, or a beat 1 whose tag differs
+from its beat 0.
 
 Failure handling
 ~~~~~~~~~~~~~~~~
@@ -822,8 +828,11 @@ set and checks each word.
   covers every set of the slice. The way is pinned: it is never chosen as a
   victim. The engine moves to FAILED, and the access that found the error is
   answered as a poisoned set. The list is cleared only by a core reset.
-* An uncorrectable error found again in a pinned way is not logged again and
-  does not move the engine to FAILED.
+* A pinned way is one recorded with its set in the list. An uncorrectable
+  error found again in a pinned way is not logged again and does not move the
+  engine to FAILED, and the snoop that finds it is still answered
+  ``OP_HRSP_POISON``. After the list has overflowed, a new double-bit error in
+  a set that was not recorded still moves the engine to FAILED.
 
 ``CSR_ECC_INJECT`` makes the next filter write in the chosen slice flip one or
 two chosen bits of the 64-bit word, after the code has been computed. Any
@@ -854,9 +863,8 @@ The register port uses a four-phase handshake on ``reg_clk``.
 ``csr_ack`` rises at most 10 ``reg_clk`` cycles after the edge at which
 ``csr_req`` is first sampled high, and falls at most 4 ``reg_clk`` cycles
 after the edge at which ``csr_req`` is first sampled low. A write takes effect
-before its ``csr_ack`` rises. ``csr_rdata`` is 0 for every refused access and
-for a write to ``CSR_COMMAND``. A write to a read-write register returns the
-register's value from before the write.
+before its ``csr_ack`` rises. ``csr_rdata`` is 0 for every write and for
+every refused access.
 
 An access is refused with ``csr_error`` when its address is not in the map, or
 not a multiple of 4, when it writes a read-only register, when it carries a
@@ -972,10 +980,11 @@ the outcome wherever two requests or messages can meet.
      - The request parks behind the recall. In QUIESCING it stays parked, and
        it is answered in QUIESCED.
    * - line
-     - An eviction crosses a forwarded snoop or a recall of its line.
+     - An eviction crosses a forwarded snoop, a recall or a grant of its line.
      - Both are acted on, in the order in which they reach the slice. The host
-       gets the writeback of a dirty eviction and the snoop's answer, and the
-       filter ends invalid when the device's response says invalid.
+       gets the writeback of a dirty eviction and the snoop's answer. The
+       eviction never changes the filter, so the filter state is that of the
+       snoop response or the grant.
    * - line
      - A snoop to a line follows a forwarded grant of it.
      - The snoop is forwarded after the grant on ``dev_h2d_req``, possibly
@@ -999,10 +1008,11 @@ the outcome wherever two requests or messages can meet.
        flag clears when none of the slice's parked requests is left undecided.
    * - park queue
      - Requests from all slices park.
-     - One queue of 256 entries, replayed in the order of parking. Each
-       accepted request reserves an entry until it is decided, and
-       ``host_h2d_req_ready`` falls early enough that a request never finds
-       the queue full.
+     - One queue of 256 entries, replayed in the order of parking.
+       ``host_h2d_req_ready`` falls when the queue reaches 176 requests,
+       which leaves room for the 80 requests that may still park. While no
+       request parks and every replay can be decided at once, the queue
+       replays at least one request every two cycles on average.
    * - staging line
      - Device data arrives for more lines than staging holds.
      - ``dev_d2h_data_ready`` falls. Each message with data takes the oldest
@@ -1058,7 +1068,8 @@ Performance
      - at most 512
 
 A stream of grants can reach at most one grant every two cycles, because each
-grant needs two data beats.
+grant needs two data beats. ``host_d2h_data`` carries at most two beats in
+every three cycles.
 
 Resets
 ------
@@ -1093,20 +1104,28 @@ the filter, tracker, park queue and staging are emptied, the poisoned sets are
 forgotten, and every register returns to its reset value. Host requests and
 device messages in flight are lost. A core reset alone is allowed only with the
 device link held in reset, because the device's open responses would meet
-reused device tags. While the core domain is in reset, every ready and valid
-output on the host and device edges is low, and the register port answers every
-access with ``csr_error`` within the bound of the handshake.
+reused device tags. Every ready and valid output on the host and device
+edges is low from the first ``core_clk`` edge after ``core_rst_n`` falls until
+the reset-time invalidation ends, and a transfer at that first edge is lost
+with the rest of the traffic in flight. While the core domain is in reset, the
+register port answers every access with ``csr_error`` within the bound of the
+handshake. A register
+access in progress when ``core_rst_n`` is asserted is acknowledged, either
+with ``csr_error`` or with its normal answer, and its read data is then not
+defined.
 
-After ``core_rst_n`` is released, every slice writes all 256 sets invalid. No
-host or device port is ready until this is done, at most 300 cycles after the
-release at the pin, and ``CSR_STATE`` bit 3 is high meanwhile. The first
+After ``core_rst_n`` is released, every slice writes all 256 sets invalid,
+one set a cycle. No host or device port is ready until this is done, no
+earlier than 256 and no later than 300 cycles after the release at the pin,
+and ``CSR_STATE`` bit 3 is high meanwhile. The first
 transfer on each port therefore meets an empty filter in QUIESCED. An access to
 the register port in the first ``reg_clk`` cycle after the release is either
 refused with ``csr_error`` or served, and it is acknowledged within the bound of
 the handshake.
 
 A register reset alone resets only the register side: ``csr_ack``,
-``csr_rdata`` and ``csr_error`` fall to 0 and stay there while it is asserted.
+``csr_rdata`` and ``csr_error`` fall to 0 at the first ``reg_clk`` edge after
+``reg_rst_n`` falls and stay there while it is asserted.
 The core domain, its registers and all traffic on the host and device edges are
 not affected. An access in progress when the register reset is asserted may or
 may not take effect, and a write takes effect at most once. An access that

@@ -150,8 +150,7 @@ the west port.
    * - 1
      - top
      - steer
-     - slice chosen, park queue entry reserved, registered beside the slice's
-       west edge
+     - slice chosen and registered beside the slice's west edge
    * - 2
      - slice
      - input
@@ -159,9 +158,8 @@ the west port.
    * - 3
      - slice
      - issue
-     - set interlock, busy ways of the set, tracker entry reserved, SRAM port
-       granted; the SRAMs capture the address and the tracker compare is
-       registered
+     - set interlock, room reserved in the tracker and output queues, SRAM
+       port granted, address captured by the SRAMs
    * - 4
      - slice
      - read
@@ -169,12 +167,13 @@ the west port.
    * - 5
      - slice
      - check
-     - SEC-DED correction, tag compare, hit way and state
+     - SEC-DED correction, tag compare, hit way and state, tracker compare
+       of the line and set
    * - 6
      - slice
      - decide
-     - park, forward or answer; tracker allocation; filter write queued;
-       slice output register
+     - park, forward or answer, tracker allocation, filter write queued,
+       slice output queues
    * - 7
      - top
      - merge
@@ -195,17 +194,27 @@ Slice pipeline rules
 
 Set interlock
    A request, replay or walker read enters issue only when no other access to
-   the same set is in issue, read, check or decide. A queued filter write,
-   with the tracker close that it carries, also waits while any access to its
-   set is in read, check or decide. A filter read therefore sees every earlier
-   write, and a tracker compare sees every earlier allocation and close. There
-   is no other bypass.
+   the same set is in issue, read, check or decide. A device response's filter
+   write, with the tracker close that it carries, waits while its set is in
+   issue, read or check, and lookups of that set wait while it is pending. A
+   filter read therefore sees every earlier write, and the tracker compare,
+   made from the read stage and registered with the check stage, sees every
+   earlier allocation and close. There is no other bypass.
+
+No stalls
+   No stage stalls once an access has issued. Each access reserves at issue
+   the room that its decision may need in the output queues (two device
+   requests for a grant, one for a snoop or walker recall, one host message
+   and one park) and one tracker entry, and it issues only when that room is
+   there. The decision uses the containment state sampled at issue, so the
+   issue checks and the decision always agree.
 
 SRAM port
-   In each cycle the port goes first to queued writes, then to lookups and
-   replays, then to the walker. In QUIESCING the walker takes the port in two
-   of every three cycles in which lookups also wait, so a sweep of 256 sets
-   ends in about 400 cycles whatever the address mix.
+   In each cycle the port goes first to the decide stage's filter write, then
+   to a response's filter write, then to lookups (a replay before a new
+   request), then to the walker. In QUIESCING and RECOVERING the walker takes
+   the port in two of every three cycles in which a lookup also waits, so a
+   sweep of 256 sets ends in about 400 cycles whatever the address mix.
 
 Tracker
    Every message to the device that expects a response (a forwarded snoop or
@@ -213,10 +222,12 @@ Tracker
    entry keeps the line, its set and way, the filter state at the decision and
    a 4-bit generation. The device returns the tag {slice, generation, entry},
    so a response needs no address compare, and one whose generation differs
-   from its entry's is discarded. At issue a compare of the set against all
-   entries marks the ways with a device transaction open. A grant's victim is
-   chosen among the other ways, and a grant whose set has all four ways busy
-   waits at issue. A request or walker read that needs a device-transaction
+   from its entry's is discarded. A compare of the set against all entries
+   marks the ways with a forwarded snoop open as busy. A recall's way is
+   already invalid, so a grant may take it at once. A grant's way is chosen
+   among the ways that are not busy, and a grant whose set has all four ways
+   busy waits at issue. Entries are taken lowest first, and there is one entry
+   per line. A request or walker read that needs a device-transaction
    entry waits at issue until a response frees one.
 
 Recalls
@@ -230,12 +241,14 @@ Parked lines and the hold flag
    An entry also marks a line that has parked requests, with their count.
    Parked lines may use at most ``RECALL_DEPTH`` - 4 entries. A request that
    must park and finds no entry for its line parks without one and sets the
-   slice's hold flag. The slice counts its parked requests that are not yet
+   slice's hold flag. A transaction that closes with parked requests keeps
+   its entry as a parked-line entry only while that limit allows, and is
+   otherwise freed with the hold flag set. The slice counts its parked requests that are not yet
    decided (one up at each park, one down at each replay decided), and the
    flag clears only when that count is zero. While the flag is set, every new
    request to the slice parks in QUIESCED, QUIESCING and RECOVERING, and waits
-   at issue in ONLINE, REJOINING and FAILED while replays keep flowing. No request ever waits at
-   issue for a parked-line entry.
+   at issue in ONLINE, REJOINING and FAILED while replays keep flowing. No
+   request ever waits at issue for a parked-line entry.
 
 Decision
    At decide a new request is parked when its line has an open entry, when
@@ -257,9 +270,10 @@ Walker
    reads each set and, at decide, recalls each valid way that has no device
    transaction open, reusing the line's parked-line entry where it has one.
    Parked requests never hold it back. A set with a busy way is read again
-   once that transaction closes. In RECOVERING it reports each exclusive way
-   as a poisoned writeback and clears every way. The slice starts a sweep by
-   itself when it sees the new state.
+   once that transaction closes. In RECOVERING it starts once the fail
+   handling is done, reports each exclusive way as a poisoned writeback and
+   clears every way except the pinned ones. The slice starts a sweep by
+   itself when it sees the new state, and abandons it if the state changes.
 
 Same-line order
    Requests to one line leave the engine, to the device or as host answers,
@@ -269,10 +283,14 @@ Park and replay
 ---------------
 
 The park-and-replay queue is one first-in first-out queue of 256 headers.
-Steering accepts a host request only while free entries exceed reservations
-in flight, so a park never finds the queue full. Replays leave the queue in
-order and back to back, and enter each slice through a replay register of
-their own, one waiting per slice. The issue stage takes a replay only when it
+Parks from the four slices enter through a register each, and a round-robin
+choice among them sets the queue order. A request may still park while it is
+in a steering register (two a slice), in its slice (at most 16) or in a park
+register (two a slice), so up to 80 requests may still arrive. Steering
+therefore accepts a host request only while the queue holds at most 175, and
+a park never finds the queue full. Replays leave the queue in order and back
+to back, and enter each slice through a replay register of their own, one
+waiting per slice. The issue stage takes a replay only when it
 can be decided without parking (no device transaction open on its line and,
 for a grant, a state that lets grants pass or refuses them), and meanwhile
 issues the walker and other requests. A replay ignores its line's parked
@@ -280,9 +298,9 @@ count and the hold flag, and decrements the count when it is decided. A
 replay never parks again, so the queue pops at launch and the order holds.
 
 The queue replays in every state except QUIESCING and RECOVERING, and each
-replay is decided in the state of its moment. REJOINING ends once every entry that was in the
-queue at the rejoin command has left it, so a steady host load cannot hold it
-open.
+replay is decided in the state of its moment. REJOINING ends once every entry
+that was in the queue at the rejoin command has left it, so a steady host
+load cannot hold it open.
 
 Containment
 -----------
@@ -293,8 +311,10 @@ events are specified in *Ports and registers*, section Containment states.
 The state reaches every slice's decide stage through registers of equal
 depth.
 
-From the cycle its state becomes FAILED, no message leaves on ``dev_h2d_*``
-and every device message or data beat is discarded. A device message that
+Whenever the next state is QUIESCED, FAILED or RECOVERING, the controller
+clears the merge registers and the east port registers, so no message leaves
+on ``dev_h2d_*`` from the first cycle of such a state, and every device
+message or data beat that arrives is discarded. A device message that
 carries data passes to its slice only when both beats are in staging, and at
 FAILED staging frees every line whose message has not passed, complete or
 partial. A snoop or recall that a slice forwarded before it saw FAILED is
@@ -306,7 +326,9 @@ The controller sends a fail marker down each slice's device-message path,
 behind the last message passed before FAILED. A slice answers its open
 entries (invalid or poisoned, from the filter state kept in the entry) only
 after both the marker and its own copy of FAILED have arrived, and advances
-each entry's generation as it frees it. Every host request is answered
+each entry's generation as it frees it. An open recall whose line was
+exclusive is reported to the host as a poisoned writeback, since the recall
+has already cleared its way. Every host request is answered
 exactly once, and a late response to a freed entry is discarded.
 
 The completion timeout counter runs while any slice reports an open device
@@ -330,8 +352,7 @@ Memories
    * - ``fakeram_256x128``
      - 1
      - top, west strip
-     - park queue, one 96-bit header a word with its slice, reason and
-       sequence fields
+     - park queue, one 96-bit header a word with its slice in bits [97:96]
    * - ``fakeram7_64x256``
      - 1
      - top, west strip

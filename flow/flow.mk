@@ -7,6 +7,17 @@ OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 QRE_RTL := $(abspath rtl/qre_pkg.sv $(filter-out rtl/qre_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 PLATFORM_FILES := $(FLOW_PLATFORM)/config.mk $(FLOW_PLATFORM)/setRC.tcl
 
+KIT_LIBS := $(FLOW_PLATFORM)/lib/NLDM
+KIT_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+# $(1) SS, TT or FF: the kit's standard cell Liberty of every threshold voltage
+std_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(KIT_LIBS)/asap7sc7p5t_, \
+	AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+SLOW_STD_LIBS = $(call std_libs,SS)
+VIEW_DIR := $(abspath $(BUILD))/views
+platform_setting = $(shell sed -n 's/^export $(1) = //p' $(FLOW_PLATFORM)/config.mk)
+
 .PHONY: flow-platform flow-ci FORCE
 FORCE:
 
@@ -33,12 +44,12 @@ $(3)_SETTINGS ?=
 $(3)_RTL ?= $$(QRE_RTL)
 $(3)_RESULTS = $(FLOW_WORK)/$(1)/results/asap7/$(1)/$$($(3)_VARIANT)
 $(3)_STAMPS = $(FLOW_WORK)/$(1)/stamps/$$($(3)_VARIANT)
-$(3)_INPUTS = flow/$(1)/config.mk $(PLATFORM_FILES) $$($(3)_EXTRA_INPUTS)
+$(3)_INPUTS = flow/$(1)/config.mk flow/$(1)/layout.mk $(PLATFORM_FILES) $$($(3)_EXTRA_INPUTS)
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-global-place $(2)-place $(2)-check
+.PHONY: $(2)-synth $(2)-floorplan $(2)-global-place $(2)-place $(2)-check $(2)-check-sdc $(2)-report
 
 $(2)-synth: flow-platform FORCE
-	@$(FLOW_STAGE) $$($(3)_STAMPS)/synth "$$($(3)_SETTINGS)" $$($(3)_RTL) constraints/$(1).func.sdc $$($(3)_INPUTS) -- \
+	@$(FLOW_STAGE) $$($(3)_STAMPS)/synth "$$($(3)_SETTINGS)" $$($(3)_RTL) constraints/$(1).func.sdc flow/$(1)/config.mk $(PLATFORM_FILES) -- \
 	$$(call orfs,$(1),$$($(3)_VARIANT),$$($(3)_RTL),$$($(3)_SETTINGS) QRE_STAGE=synth) \
 		do-yosys-canonicalize do-yosys do-1_synth
 
@@ -46,7 +57,7 @@ $(2)-synth: flow-platform FORCE
 # placer's step is replaced by a copy.
 $(2)-floorplan: $(2)-synth FORCE
 	@$(FLOW_STAGE) $$($(3)_STAMPS)/floorplan "$$($(3)_SETTINGS)" $$($(3)_RESULTS)/1_synth.odb $$($(3)_RESULTS)/1_synth.sdc $$($(3)_INPUTS) \
-		flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/lib.tcl flow/scan_insert.tcl -- \
+		flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/lib.tcl flow/scan_insert.tcl flow/size_outline.tcl -- \
 	bash -c '$$(call orfs,$(1),$$($(3)_VARIANT),,$$($(3)_SETTINGS) QRE_STAGE=floorplan) do-2_1_floorplan \
 		&& cp $$($(3)_RESULTS)/2_1_floorplan.odb $$($(3)_RESULTS)/2_2_floorplan_macro.odb \
 		&& $$(call orfs,$(1),$$($(3)_VARIANT),,$$($(3)_SETTINGS) QRE_STAGE=floorplan) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc'
@@ -58,13 +69,72 @@ $(2)-global-place: $(2)-floorplan FORCE
 
 $(2)-place: $(2)-global-place FORCE
 	@$(FLOW_STAGE) $$($(3)_STAMPS)/place "$$($(3)_SETTINGS)" $$($(3)_RESULTS)/3_3_place_gp.odb $$($(3)_RESULTS)/2_floorplan.sdc $$($(3)_INPUTS) \
-		flow/place_repair.tcl -- \
+		flow/place_repair.tcl flow/place_finish.tcl -- \
 	$$(call orfs,$(1),$$($(3)_VARIANT),,$$($(3)_SETTINGS) QRE_STAGE=place) \
 		do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(2)-check: FORCE
-	$(OPENROAD) flow/check_floorplan.tcl -- $(1) $$($(3)_RESULTS)/3_place.odb $$($(3)_RESULTS)/scan_chains.txt
+# constraints of both modes on the placed design, or the one in CHECK_DB
+$(2)-check-sdc: flow-platform FORCE
+	@for mode in func shift; do \
+	QRE_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_PLATFORM) QRE_CHECK_DIR=$$($(3)_RESULTS) \
+	QRE_CHECK_DB=$$(or $$(CHECK_DB),$$($(3)_RESULTS)/3_place.odb) QRE_CHECK_SDC=constraints/$(1).$$$$mode.sdc \
+	QRE_CHECK_LIBS="$$(SLOW_STD_LIBS) $$($(3)_MACRO_LIBS)" \
+	$(OPENROAD) flow/check_constraints.tcl > $$($(3)_RESULTS)/check_sdc_$$$$mode.log 2>&1; status=$$$$?; \
+	grep -E "^(PASS|FAIL|  )" $$($(3)_RESULTS)/check_sdc_$$$$mode.log; \
+	grep -q "check_constraints .*: 0 failed" $$($(3)_RESULTS)/check_sdc_$$$$mode.log || exit 1; \
+	done
+
+# slack and worst paths of the placed design, slow and fast corner
+$(2)-report: flow-platform FORCE
+	@for corner in slow:SS fast:FF; do \
+	QRE_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_PLATFORM) QRE_REPORT_CORNER=$$$${corner%%:*} \
+	QRE_REPORT_DB=$$(or $$(CHECK_DB),$$($(3)_RESULTS)/3_place.odb) QRE_REPORT_SDC=constraints/$(1).func.sdc \
+	QRE_REPORT_LIBS="$$$$(make -s --no-print-directory flow-libs-$$$${corner##*:}) $$($(3)_MACRO_LIBS_$$$${corner##*:})" \
+	$(OPENROAD) flow/report_paths.tcl > $$($(3)_RESULTS)/paths_$$$${corner%%:*}.txt 2>&1 || exit 1; \
+	grep -A1 "^worst slack\|^tns" $$($(3)_RESULTS)/paths_$$$${corner%%:*}.txt | head -8; \
+	done
+
+# floorplan and scan targets on the placed design
+$(2)-check: flow-platform FORCE
+	QRE_ROOT=$(CURDIR) QRE_CHECK_DESIGN=$(1) \
+	QRE_CHECK_DB=$$(or $$(CHECK_DB),$$($(3)_RESULTS)/3_place.odb) QRE_CHECK_SDC=$$($(3)_RESULTS)/2_floorplan.sdc \
+	QRE_CHECK_LIBS="$$(SLOW_STD_LIBS) $$($(3)_MACRO_LIBS)" \
+	QRE_CLOCK_CELLS="$$(call platform_setting,QRE_CLOCK_CELLS)" QRE_DELAY_CELLS="$$(call platform_setting,QRE_DELAY_CELLS)" \
+	$(OPENROAD) flow/check_floorplan.tcl
 endef
 
+SLICE_MACRO_LIBS = $(KIT_LIBS)/fakeram_256x64.lib
+SLICE_MACRO_LIBS_SS = $(SLICE_MACRO_LIBS)
+SLICE_MACRO_LIBS_FF = $(SLICE_MACRO_LIBS)
+SLICE_MACRO_LEFS = $(FLOW_PLATFORM)/lef/fakeram_256x64.lef
+TOP_MACRO_LIBS = $(KIT_LIBS)/fakeram_256x128.lib $(KIT_LIBS)/fakeram7_64x256.lib $(VIEW_DIR)/qre_slice_slow.lib
+TOP_MACRO_LIBS_SS = $(TOP_MACRO_LIBS)
+TOP_MACRO_LIBS_FF = $(KIT_LIBS)/fakeram_256x128.lib $(KIT_LIBS)/fakeram7_64x256.lib $(VIEW_DIR)/qre_slice_fast.lib
+
 $(eval $(call block_flow,qre_slice,slice,SLICE))
+
+# views of the placed slice for the top, one corner a session
+# $(1) corner, $(2) its Liberty tag
+define slice_view
+QRE_VIEW_CORNER=$(1) QRE_VIEW_DIR=$(VIEW_DIR) QRE_VIEW_NAME=qre_slice PLATFORM_DIR=$(FLOW_PLATFORM) \
+	QRE_VIEW_DB=$(SLICE_RESULTS)/3_place.odb QRE_VIEW_SDC=constraints/qre_slice.func.sdc \
+	QRE_VIEW_LEFS="$(KIT_LEFS) $(SLICE_MACRO_LEFS)" QRE_VIEW_LIBS="$(call std_libs,$(2)) $(SLICE_MACRO_LIBS)" \
+	$(OPENROAD) flow/abstract.tcl > $(VIEW_DIR)/qre_slice_$(1).log 2>&1
+endef
+
+.PHONY: slice-views
+slice-views: slice-place FORCE
+	@mkdir -p $(VIEW_DIR)
+	@$(FLOW_STAGE) $(SLICE_STAMPS)/views "$(SLICE_SETTINGS)" $(SLICE_RESULTS)/3_place.odb constraints/qre_slice.func.sdc \
+		flow/abstract.tcl $(PLATFORM_FILES) -- \
+	bash -c '$(call slice_view,slow,SS) && $(call slice_view,fast,FF) && $(call slice_view,typical,TT)'
 $(eval $(call block_flow,qre_top,top,TOP))
+
+# CI: the slice through global placement, then its constraints in both modes
+# and its floorplan and scan targets on that database
+flow-ci: slice-global-place
+	$(MAKE) --no-print-directory slice-check-sdc CHECK_DB=$(SLICE_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory slice-check CHECK_DB=$(SLICE_RESULTS)/3_3_place_gp.odb
+
+flow-libs-%:
+	@echo $(call std_libs,$*)

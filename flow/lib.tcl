@@ -74,7 +74,7 @@ proc place_edge_pins {edge layer low high names} {
             north { set location [list $along [dbu_to_um [$die yMax]]] }
         }
         place_pin -pin_name $name -layer $layer -location $location \
-            -pin_size [pin_size $edge $layer] -force_to_die_boundary -placed_status
+            -pin_size [pin_size $edge $layer] -force_to_die_boundary
         incr index $step
     }
 }
@@ -99,7 +99,7 @@ proc place_one_pin {edge layer along name} {
         north { set location [list $along [dbu_to_um [$die yMax]]] }
     }
     place_pin -pin_name $name -layer $layer -location $location \
-        -pin_size [pin_size $edge $layer] -force_to_die_boundary -placed_status
+        -pin_size [pin_size $edge $layer] -force_to_die_boundary
 }
 
 # pins are the layer's minimum width and reach 0.24 um into the die

@@ -44,6 +44,8 @@ proc synchronizer_stage {inst members} {
     return 0
 }
 
+set blocks [expr {[info exists ::env(QRE_SCAN_BLOCKS)] ? $::env(QRE_SCAN_BLOCKS) : {}}]
+
 # clock:first_port:chains
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 foreach spec $::env(QRE_SCAN_CHAINS) {
@@ -99,12 +101,34 @@ foreach spec $::env(QRE_SCAN_CHAINS) {
         set ordered [lsort -integer -index 1 $ordered]
         set insts [lmap item $ordered {lindex $item 0}]
 
+        # Chains that thread hardened blocks pass through them first, from
+        # the input pin, and then collect the band towards the output pin.
+        set previous [port_net "scan_in\[$chain\]"]
+        set threaded 0
+        foreach name $blocks {
+            set inst [$block findInst $name]
+            set block_in [$inst findITerm "scan_in\[$chain\]"]
+            if {$block_in eq "NULL"} continue
+            if {[$block_in getNet] ne "NULL"} {
+                $block_in disconnect
+            }
+            $block_in connect $previous
+            set block_out [$inst findITerm "scan_out\[$chain\]"]
+            set previous [$block_out getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "scan_through_${name}_$chain"]
+                $block_out connect $previous
+            }
+            incr threaded
+        }
+        if {$threaded} {
+            set insts [lreverse $insts]
+        }
         if {[llength $insts] > 1 && [synchronizer_stage [lindex $insts end] $members]} {
             set insts [lreplace $insts end-1 end [lindex $insts end] [lindex $insts end-1]]
         }
 
         # stitch
-        set previous [port_net "scan_in\[$chain\]"]
         foreach inst $insts {
             set si [$inst findITerm SI]
             if {[$si getNet] ne "NULL"} {
@@ -118,20 +142,32 @@ foreach spec $::env(QRE_SCAN_CHAINS) {
         set old [$out_port getNet]
         $out_port disconnect
         $out_port connect $previous
-        if {$old ne "NULL"} {
-            foreach iterm [$old getITerms] {
-                set tie [$iterm getInst]
-                if {[string match TIE* [[$tie getMaster] getName]] && [llength [[$iterm getNet] getITerms]] == 1} {
-                    odb::dbInst_destroy $tie
-                }
-            }
-            if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-                odb::dbNet_destroy $old
-            }
+        if {$old ne "NULL" && [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+            odb::dbNet_destroy $old
         }
 
         puts $report "chain $chain $clock [llength $insts] [join [lmap inst $insts {$inst getName}] { }]"
-        puts "scan: chain $chain on $clock, [llength $insts] flops"
+        puts "scan: chain $chain on $clock, [llength $insts] flops, through $threaded blocks"
     }
 }
 close $report
+
+# ties left without a load
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output [$iterm getNet]
+        }
+    }
+    if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+            odb::dbNet_destroy $output
+        }
+    }
+}
+
+# cells added since the grid was built
+global_connect

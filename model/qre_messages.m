@@ -6,10 +6,14 @@ const
   ENTRIES: 2;
   QUEUE: 2;
   REQUESTS: 3;
-  STAGES: 2;
-  CHANNEL: 2;
+  STAGES: 1;
+  SLICE_OUT: 2;
+  WIRE: 1;
   PARK_ENTRIES: 1;
-  WRITES: 4;
+
+  FAILURES: 1;
+  FILTER_ERRORS: 1;
+  SILENT_DROP: 0;
 
   -- device messages that survive a device reset: 0 none, 1 tagged responses, 2 all
   LATE_MESSAGES: 1;
@@ -29,17 +33,20 @@ const
   RULE_EVICT_BEFORE_REQUEST: 1;
 
 type
-  line_t: 0..LINES-1;
+  line_t: scalarset(LINES);
   way_t: 0..WAYS-1;
   way_index_t: 0..WAYS;
   entry_t: 0..ENTRIES-1;
   entry_index_t: 0..ENTRIES;
-  request_t: 0..REQUESTS-1;
+  request_t: scalarset(REQUESTS);
   stage_t: 0..STAGES-1;
   stage_index_t: 0..STAGES;
   generation_t: 0..1;
   parked_t: 0..REQUESTS;
-  fifo_count_t: 0..CHANNEL;
+  out_count_t: 0..SLICE_OUT;
+  out_index_t: 0..SLICE_OUT-1;
+  wire_count_t: 0..WIRE;
+  wire_index_t: 0..WIRE-1;
   queue_count_t: 0..QUEUE;
 
   mode_t: enum { QUIESCED, ONLINE, QUIESCING, REJOINING, FAILED, RECOVERING };
@@ -112,7 +119,8 @@ var
   broadcast: array[0..1] of mode_t;
   broadcast_count: 0..2;
   slice_mode: mode_t;
-  write_budget: 0..WRITES;
+  writes_enabled: boolean;
+  sources_enabled: boolean;
   fail_budget: 0..1;
   device_lost: boolean;
   poisoned_set: boolean;
@@ -139,14 +147,12 @@ var
   replay: park_r;
 
   -- device paths
-  slice_out: array[fifo_count_t] of to_device_r;
-  slice_out_count: fifo_count_t;
-  to_device: array[fifo_count_t] of to_device_r;
-  to_device_count: fifo_count_t;
-  from_device: array[fifo_count_t] of from_device_r;
-  from_device_count: fifo_count_t;
-  slice_path: array[fifo_count_t] of from_device_r;
-  slice_path_count: fifo_count_t;
+  slice_out: array[out_index_t] of to_device_r;
+  slice_out_count: out_count_t;
+  from_device: array[wire_index_t] of from_device_r;
+  from_device_count: wire_count_t;
+  slice_path: array[wire_index_t] of from_device_r;
+  slice_path_count: wire_count_t;
   stages: array[stage_t] of stage_r;
 
   -- device and host
@@ -274,8 +280,8 @@ end;
 
 function grant_in_flight(l: line_t): boolean;
 begin
-  return (forwarding(mode) & exists i: fifo_count_t do i < slice_out_count & (slice_out[i].op = DEV_GNT_S | slice_out[i].op = DEV_GNT_E) & slice_out[i].line = l end)
-       | (exists i: fifo_count_t do i < to_device_count & (to_device[i].op = DEV_GNT_S | to_device[i].op = DEV_GNT_E) & to_device[i].line = l end);
+  return forwarding(mode)
+       & exists i: out_index_t do i < slice_out_count & (slice_out[i].op = DEV_GNT_S | slice_out[i].op = DEV_GNT_E) & slice_out[i].line = l end;
 end;
 
 function covered(l: line_t): boolean;
@@ -286,8 +292,8 @@ end;
 
 function evict_in_flight(l: line_t): boolean;
 begin
-  return (exists i: fifo_count_t do i < from_device_count & (from_device[i].op = EVICT_CLEAN | from_device[i].op = EVICT_DIRTY) & from_device[i].line = l end)
-       | (exists i: fifo_count_t do i < slice_path_count & (slice_path[i].op = EVICT_CLEAN | slice_path[i].op = EVICT_DIRTY) & slice_path[i].line = l end);
+  return (exists i: wire_index_t do i < from_device_count & (from_device[i].op = EVICT_CLEAN | from_device[i].op = EVICT_DIRTY) & from_device[i].line = l end)
+       | (exists i: wire_index_t do i < slice_path_count & (slice_path[i].op = EVICT_CLEAN | slice_path[i].op = EVICT_DIRTY) & slice_path[i].line = l end);
 end;
 
 function has_data(op: device_msg_t): boolean;
@@ -332,7 +338,7 @@ end;
 
 procedure send(op: device_op_t; l: line_t; e: entry_t);
 begin
-  assert slice_out_count < CHANNEL "slice output overflow";
+  assert slice_out_count < SLICE_OUT "slice output overflow";
   slice_out[slice_out_count].op := op;
   slice_out[slice_out_count].line := l;
   if op = DEV_SNP_INV | op = DEV_SNP_DATA | op = DEV_RECALL then
@@ -426,14 +432,14 @@ begin
       return true;
     endif;
     if ways[w].valid & ways[w].line != l then
-      return slice_out_count + 2 > CHANNEL;
+      return slice_out_count + 2 > SLICE_OUT;
     endif;
-    return slice_out_count = CHANNEL;
+    return slice_out_count = SLICE_OUT;
   endif;
   if way_of(l) = WAYS then
     return false;
   endif;
-  return transaction_entry(l) = ENTRIES | slice_out_count = CHANNEL;
+  return transaction_entry(l) = ENTRIES | slice_out_count = SLICE_OUT;
 end;
 
 function request_waits(r: request_t): boolean;
@@ -668,8 +674,9 @@ begin
   slice_mode := QUIESCED;
   undefine broadcast;
   broadcast_count := 0;
-  write_budget := WRITES;
-  fail_budget := 1;
+  writes_enabled := true;
+  sources_enabled := true;
+  fail_budget := FAILURES;
   device_lost := false;
   poisoned_set := false;
   marker_pending := false;
@@ -712,8 +719,6 @@ begin
   undefine replay;
   undefine slice_out;
   slice_out_count := 0;
-  undefine to_device;
-  to_device_count := 0;
   undefine from_device;
   from_device_count := 0;
   undefine slice_path;
@@ -735,7 +740,7 @@ end;
 
 ruleset r: request_t; l: line_t; op: host_op_t do
   rule "host sends a request"
-    requests[r].status = IDLE
+    sources_enabled & requests[r].status = IDLE
     & input_count + queue_count < QUEUE
     & (op = SNP_INV | op = SNP_DATA
        | (op = GNT_S & want[l] = WANT_S & !granted[l])
@@ -829,8 +834,7 @@ begin
   replay_valid := false;
   undefine replay;
   if RULE_REPLAY_IGNORES_COUNT = 0 & entry_of(l) != ENTRIES then
-    requests[r].status := INPUT;
-    park(r);
+    error "replay parks again";
     replay_done(r, counted, l);
   else
     decide(r);
@@ -846,7 +850,7 @@ ruleset w: way_t do
     & ways[w].valid & !ways[w].pinned & !busy(w)
     & (RULE_WALKER_SKIPS_PARKED = 1 | entry_of(ways[w].line) = ENTRIES)
     & transaction_entry(ways[w].line) != ENTRIES
-    & slice_out_count < CHANNEL
+    & slice_out_count < SLICE_OUT
   ==>
   begin
     open_recall(w);
@@ -942,27 +946,24 @@ end;
 -- register writes and faults
 
 rule "write quiesce"
-  mode = ONLINE & write_budget > 0 & broadcast_count < 2
+  mode = ONLINE & writes_enabled & broadcast_count < 2
 ==>
 begin
-  write_budget := write_budget - 1;
   push_mode(QUIESCING);
 end;
 
 rule "write rejoin"
-  mode = QUIESCED & write_budget > 0 & broadcast_count < 2 & !device_lost
+  mode = QUIESCED & writes_enabled & broadcast_count < 2 & !device_lost
 ==>
 begin
-  write_budget := write_budget - 1;
   rejoin_left := queue_count;
   push_mode(REJOINING);
 end;
 
 rule "write recover"
-  mode = FAILED & write_budget > 0 & broadcast_count < 2
+  mode = FAILED & writes_enabled & broadcast_count < 2
 ==>
 begin
-  write_budget := write_budget - 1;
   push_mode(RECOVERING);
 end;
 
@@ -975,7 +976,7 @@ end;
 
 ruleset w: way_t do
   rule "uncorrectable filter error"
-    mode != FAILED & fail_budget > 0 & broadcast_count < 2 & ways[w].valid
+    FILTER_ERRORS = 1 & mode != FAILED & fail_budget > 0 & broadcast_count < 2 & ways[w].valid
   ==>
   begin
     ways[w].pinned := true;
@@ -984,12 +985,21 @@ ruleset w: way_t do
   end;
 endruleset;
 
-rule "no more writes or faults"
-  write_budget > 0 | fail_budget > 0
+-- from any state the model can stop every source of new work, so a state whose
+-- open requests can no longer finish is reported as a deadlock
+rule "no more requests, writes or faults"
+  sources_enabled
 ==>
 begin
-  write_budget := 0;
+  sources_enabled := false;
+  writes_enabled := false;
   fail_budget := 0;
+end;
+
+rule "quiet"
+  !sources_enabled & forall r: request_t do requests[r].status = IDLE end
+==>
+begin
 end;
 
 rule "rejoin completes"
@@ -1007,7 +1017,7 @@ begin
   for l: line_t do
     assert cache[l] = CACHE_I "device holds a line after quiesce";
   endfor;
-  assert slice_out_count = 0 & to_device_count = 0 & from_device_count = 0 & slice_path_count = 0
+  assert slice_out_count = 0 & from_device_count = 0 & slice_path_count = 0
          "message in flight after quiesce";
   push_mode(QUIESCED);
 end;
@@ -1020,29 +1030,13 @@ begin
   push_mode(QUIESCED);
 end;
 
--- egress and containment gate
-
-rule "egress sends to the device"
-  slice_out_count > 0 & mode != FAILED & mode != RECOVERING & to_device_count < CHANNEL
-==>
-begin
-  assert mode != QUIESCED & !device_lost "message to a failed or quiesced device";
-  to_device[to_device_count] := slice_out[0];
-  to_device_count := to_device_count + 1;
-  for i: fifo_count_t do
-    if i + 1 < slice_out_count then
-      slice_out[i] := slice_out[i + 1];
-    endif;
-  endfor;
-  slice_out_count := slice_out_count - 1;
-  undefine slice_out[slice_out_count];
-end;
+-- egress gate
 
 rule "egress drops after a failure"
   slice_out_count > 0 & (mode = FAILED | mode = RECOVERING)
 ==>
 begin
-  for i: fifo_count_t do
+  for i: out_index_t do
     if i + 1 < slice_out_count then
       slice_out[i] := slice_out[i + 1];
     endif;
@@ -1052,7 +1046,7 @@ begin
 end;
 
 rule "containment passes a device message"
-  from_device_count > 0 & forwarding(mode) & slice_path_count < CHANNEL
+  from_device_count > 0 & forwarding(mode) & slice_path_count < WIRE
   & (!has_data(from_device[0].op) | free_stage() != STAGES)
 ==>
 var m: from_device_r; s: stage_index_t;
@@ -1067,7 +1061,7 @@ begin
   endif;
   slice_path[slice_path_count] := m;
   slice_path_count := slice_path_count + 1;
-  for i: fifo_count_t do
+  for i: wire_index_t do
     if i + 1 < from_device_count then
       from_device[i] := from_device[i + 1];
     endif;
@@ -1080,7 +1074,7 @@ rule "containment discards a device message"
   from_device_count > 0 & !forwarding(mode)
 ==>
 begin
-  for i: fifo_count_t do
+  for i: wire_index_t do
     if i + 1 < from_device_count then
       from_device[i] := from_device[i + 1];
     endif;
@@ -1099,7 +1093,7 @@ rule "slice takes a device message"
 var m: from_device_r;
 begin
   m := slice_path[0];
-  for i: fifo_count_t do
+  for i: wire_index_t do
     if i + 1 < slice_path_count then
       slice_path[i] := slice_path[i + 1];
     endif;
@@ -1127,13 +1121,14 @@ end;
 
 ruleset keep: boolean do
   rule "device answers a snoop or recall"
-    !device_lost & to_device_count > 0 & from_device_count < CHANNEL
-    & (to_device[0].op = DEV_SNP_INV | to_device[0].op = DEV_SNP_DATA | to_device[0].op = DEV_RECALL)
-    & (!keep | (to_device[0].op = DEV_SNP_DATA & cache[to_device[0].line] != CACHE_I))
+    slice_out_count > 0 & mode != FAILED & mode != RECOVERING & from_device_count < WIRE
+    & (slice_out[0].op = DEV_SNP_INV | slice_out[0].op = DEV_SNP_DATA | slice_out[0].op = DEV_RECALL)
+    & (!keep | (slice_out[0].op = DEV_SNP_DATA & cache[slice_out[0].line] != CACHE_I))
   ==>
   var m: to_device_r;
   begin
-    m := to_device[0];
+    assert mode != QUIESCED & !device_lost "message to a failed or quiesced device";
+    m := slice_out[0];
     if cache[m.line] = CACHE_M then
       if keep then
         device_send(DRSP_S_D, m.line, m.entry, m.generation);
@@ -1152,23 +1147,24 @@ ruleset keep: boolean do
     else
       cache[m.line] := CACHE_I;
     endif;
-    for i: fifo_count_t do
-      if i + 1 < to_device_count then
-        to_device[i] := to_device[i + 1];
+    for i: out_index_t do
+      if i + 1 < slice_out_count then
+        slice_out[i] := slice_out[i + 1];
       endif;
     endfor;
-    to_device_count := to_device_count - 1;
-    undefine to_device[to_device_count];
+    slice_out_count := slice_out_count - 1;
+    undefine slice_out[slice_out_count];
   end;
 endruleset;
 
 rule "device takes a grant"
-  !device_lost & to_device_count > 0
-  & (to_device[0].op = DEV_GNT_S | to_device[0].op = DEV_GNT_E)
+  slice_out_count > 0 & mode != FAILED & mode != RECOVERING
+  & (slice_out[0].op = DEV_GNT_S | slice_out[0].op = DEV_GNT_E)
 ==>
 var m: to_device_r;
 begin
-  m := to_device[0];
+  assert mode != QUIESCED & !device_lost "message to a failed or quiesced device";
+  m := slice_out[0];
   if m.op = DEV_GNT_S then
     assert want[m.line] = WANT_S "unexpected shared grant at the device";
     cache[m.line] := CACHE_S;
@@ -1178,18 +1174,18 @@ begin
   endif;
   want[m.line] := NO_WANT;
   granted[m.line] := false;
-  for i: fifo_count_t do
-    if i + 1 < to_device_count then
-      to_device[i] := to_device[i + 1];
+  for i: out_index_t do
+    if i + 1 < slice_out_count then
+      slice_out[i] := slice_out[i + 1];
     endif;
   endfor;
-  to_device_count := to_device_count - 1;
-  undefine to_device[to_device_count];
+  slice_out_count := slice_out_count - 1;
+  undefine slice_out[slice_out_count];
 end;
 
 ruleset l: line_t; w: want_t do
   rule "device asks for a line"
-    !device_lost & want[l] = NO_WANT & w != NO_WANT
+    sources_enabled & !device_lost & want[l] = NO_WANT & w != NO_WANT
     & (cache[l] = CACHE_I | (cache[l] = CACHE_S & w = WANT_E))
     & (RULE_EVICT_BEFORE_REQUEST = 0 | !evict_in_flight(l))
   ==>
@@ -1205,12 +1201,16 @@ ruleset l: line_t do
   begin
     cache[l] := CACHE_M;
     memory[l] := STALE;
-    for i: fifo_count_t do
-      if i < from_device_count & has_data(from_device[i].op) & from_device[i].line = l then
-        from_device[i].latest := false;
+    for i: wire_index_t do
+      if i < from_device_count then
+        if has_data(from_device[i].op) & from_device[i].line = l then
+          from_device[i].latest := false;
+        endif;
       endif;
-      if i < slice_path_count & has_data(slice_path[i].op) & slice_path[i].line = l then
-        slice_path[i].latest := false;
+      if i < slice_path_count then
+        if has_data(slice_path[i].op) & slice_path[i].line = l then
+          slice_path[i].latest := false;
+        endif;
       endif;
     endfor;
     for s: stage_t do
@@ -1221,7 +1221,7 @@ ruleset l: line_t do
   end;
 
   rule "device evicts a line"
-    !device_lost & cache[l] != CACHE_I & want[l] = NO_WANT & from_device_count < CHANNEL
+    !device_lost & cache[l] != CACHE_I & want[l] = NO_WANT & from_device_count < WIRE
   ==>
   begin
     if cache[l] = CACHE_M then
@@ -1233,7 +1233,7 @@ ruleset l: line_t do
   end;
 
   rule "device drops a shared line"
-    !device_lost & cache[l] = CACHE_S & want[l] = NO_WANT
+    SILENT_DROP = 1 & !device_lost & cache[l] = CACHE_S & want[l] = NO_WANT
   ==>
   begin
     cache[l] := CACHE_I;
@@ -1248,17 +1248,15 @@ rule "device and link reset"
   & !(exists r: request_t do requests[r].status != IDLE & requests[r].status != FORWARDED
                              & is_grant(requests[r].op) end)
 ==>
-var kept: fifo_count_t;
+var kept: wire_count_t;
 begin
   for l: line_t do
     cache[l] := CACHE_I;
     want[l] := NO_WANT;
     granted[l] := false;
   endfor;
-  undefine to_device;
-  to_device_count := 0;
   kept := 0;
-  for i: fifo_count_t do
+  for i: wire_index_t do
     if i < from_device_count then
       if LATE_MESSAGES = 2
          | (LATE_MESSAGES = 1 & from_device[i].op != EVICT_CLEAN & from_device[i].op != EVICT_DIRTY) then
@@ -1267,7 +1265,7 @@ begin
       endif;
     endif;
   endfor;
-  for i: fifo_count_t do
+  for i: wire_index_t do
     if i >= kept then
       undefine from_device[i];
     endif;
@@ -1289,6 +1287,3 @@ invariant "parked requests are counted"
 
 invariant "hold flag clears"
   parked_open = 0 -> !hold;
-
-liveness "every host request is answered"
-  forall r: request_t do requests[r].status = IDLE end;

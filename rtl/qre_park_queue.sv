@@ -56,6 +56,7 @@ module qre_park_queue
   logic [1:0]       buffer_tail;
   logic [1:0]       buffer_count;
   logic [BUFFER_DEPTH-1:0][97:0] buffer_word;
+  logic [97:0]      head_word;
 
   // park registers, one per slice
   for (genvar slice = 0; slice < 4; slice++) begin : g_lane
@@ -196,8 +197,9 @@ module qre_park_queue
   end
 
   assign head_valid = buffer_count != 2'd0;
-  assign head_slice = buffer_word[buffer_head][97:96];
-  assign head_hdr = buffer_word[buffer_head][95:0];
+  assign head_word = buffer_word[buffer_head];
+  assign head_slice = head_word[97:96];
+  assign head_hdr = head_word[95:0];
 
   // occupancy counts from the take to the launch
   always_ff @(posedge clk) begin

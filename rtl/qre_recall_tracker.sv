@@ -7,12 +7,13 @@ module qre_recall_tracker
   input  logic                    core_rst_n,
   input  logic                    scan_en,
 
-  // issue queries
+  // flags of the queue heads, registered; a request head loaded at this edge uses the incoming set
+  input  logic                    request_loading,
+  input  logic [7:0]              request_incoming_set,
+  input  logic [7:0]              request_set,
   input  logic [43:0]             replay_line,
   output logic                    replay_open,
-  input  logic [7:0]              request_set,
   output logic                    request_set_full,
-  input  logic [7:0]              replay_set,
   output logic                    replay_set_full,
   output logic [5:0]              free_count,
 
@@ -46,17 +47,14 @@ module qre_recall_tracker
   input  logic [1:0]              alloc_state,
   input  logic [11:0]             alloc_host_tag,
   input  logic                    inc_valid,
-  input  logic [4:0]              inc_index,
   input  logic                    dec_valid,
-  input  logic [4:0]              dec_index,
   input  logic                    take_valid,
-  input  logic [4:0]              take_index,
+  input  logic                    take_line_entry,
   input  logic                    take_recall,
   input  logic [1:0]              take_way,
   input  logic [1:0]              take_state,
   input  logic [11:0]             take_host_tag,
   input  logic                    way_set_valid,
-  input  logic [4:0]              way_set_index,
   input  logic [1:0]              way_set_way,
   input  logic [RECALL_DEPTH-1:0] way_clear_mask,
   input  logic [RECALL_DEPTH-1:0] revisit_mask,
@@ -79,12 +77,10 @@ module qre_recall_tracker
 
   // walker revisits
   output logic                    revisit_valid,
-  output logic [4:0]              revisit_index,
   output logic [7:0]              revisit_set,
   output logic                    revisit_free,
   output logic                    revisit_any,
   input  logic                    revisit_clear,
-  input  logic [4:0]              revisit_clear_index,
   input  logic                    revisit_clear_all,
 
   output logic                    dev_open
@@ -110,6 +106,7 @@ module qre_recall_tracker
   logic [RECALL_DEPTH-1:0] free;
   logic [RECALL_DEPTH-1:0] parked;
   logic                    convert_ok;
+  logic [5:0]              parked_sum;
 
   // registered compare
   logic [RECALL_DEPTH-1:0] line_match_q;
@@ -122,60 +119,144 @@ module qre_recall_tracker
   assign free = ~valid & ~revisit;
   assign parked = valid & ~open;
 
-  // counts
-  always_comb begin
-    free_count = '0;
-    parked_count = '0;
-    for (int index = 0; index < RECALL_DEPTH; index++) begin
-      free_count = free_count + 6'(free[index]);
-      parked_count = parked_count + 6'(parked[index]);
-    end
-  end
+  // The count is registered together with the entries added at the last edge (a park and a
+  // conversion); entries removed at that edge are counted once more, which only errs high.
+  logic [5:0] parked_now;
+  logic [1:0] parked_added;
+  logic       converted;
+  logic       park_added;
 
-  // a close may convert to a parked-line entry only with room for a decide allocation in the same cycle
+  assign parked_count = parked_now + 6'(parked_added);
   assign convert_ok = parked_count < 6'(PARK_LIMIT - 1);
+  assign converted = close_valid & (count[close_index[INDEX_W-1:0]] != '0) & convert_ok;
+  assign park_added = alloc_valid & ~alloc_open;
 
-  // lowest free entry
-  always_comb begin
-    free_index = '0;
-    for (int index = RECALL_DEPTH - 1; index >= 0; index--) begin
-      if (free[index]) begin
-        free_index = 5'(index);
-      end
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      parked_now <= '0;
+      parked_added <= '0;
+    end else begin
+      parked_now <= parked_sum;
+      parked_added <= 2'(park_added) + 2'(converted);
     end
   end
 
-  assign free_gen = gen[free_index[INDEX_W-1:0]];
-
-  // issue queries
   always_comb begin
-    replay_open = 1'b0;
-    request_set_full = 1'b1;
-    replay_set_full = 1'b1;
+    parked_sum = '0;
     for (int index = 0; index < RECALL_DEPTH; index++) begin
-      if (valid[index] & open[index] & (line[index] == replay_line)) begin
-        replay_open = 1'b1;
-      end
+      parked_sum = parked_sum + 6'(parked[index]);
     end
-    for (int way_index = 0; way_index < 4; way_index++) begin
-      logic request_busy;
-      logic replay_busy;
-      request_busy = 1'b0;
-      replay_busy = 1'b0;
-      for (int index = 0; index < RECALL_DEPTH; index++) begin
-        if (valid[index] & open[index] & ~recall[index] & (way[index] == 2'(way_index))) begin
-          if (line[index][7:0] == request_set) begin
-            request_busy = 1'b1;
-          end
-          if (line[index][7:0] == replay_set) begin
-            replay_busy = 1'b1;
-          end
+  end
+
+
+  // Allocation takes a spare entry chosen a cycle ahead from the entries free before the last edge.
+  // Entries freed at that edge are left out, so the spare and the count of free entries only err low.
+  logic [RECALL_DEPTH-1:0] spare_q;
+  logic [RECALL_DEPTH-1:0] spare_first;
+  logic [RECALL_DEPTH-1:0] spare_second;
+  logic [5:0]              free_now;
+
+  // each bit looks at all lower bits at once, so that the pick is a tree and not a chain
+  function automatic logic [RECALL_DEPTH-1:0] lowest(input logic [RECALL_DEPTH-1:0] entries);
+    logic [RECALL_DEPTH-1:0] pick;
+    for (int index = 0; index < RECALL_DEPTH; index++) begin
+      logic below;
+      below = 1'b0;
+      for (int lower = 0; lower < RECALL_DEPTH; lower++) begin
+        if (lower < index) begin
+          below = below | entries[lower];
         end
       end
-      request_set_full = request_set_full & request_busy;
-      replay_set_full = replay_set_full & replay_busy;
+      pick[index] = entries[index] & ~below;
+    end
+    return pick;
+  endfunction
+
+  assign spare_first = lowest(free);
+  assign spare_second = lowest(free & ~spare_q);
+
+  always_comb begin
+    free_now = '0;
+    for (int index = 0; index < RECALL_DEPTH; index++) begin
+      free_now = free_now + 6'(free[index]);
     end
   end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      spare_q <= '0;
+      free_count <= '0;
+    end else begin
+      spare_q <= alloc_valid ? spare_second : spare_first;
+      free_count <= alloc_valid ? free_now - 6'd1 : free_now;
+    end
+  end
+
+  always_comb begin
+    free_index = '0;
+    free_gen = '0;
+    for (int index = 0; index < RECALL_DEPTH; index++) begin
+      if (spare_q[index]) begin
+        free_index = free_index | 5'(index);
+        free_gen = free_gen | gen[index];
+      end
+    end
+  end
+
+  // head flags against the entries before this edge
+  function automatic logic set_full(input logic [7:0] set);
+    logic [3:0] busy;
+    busy = '0;
+    for (int index = 0; index < RECALL_DEPTH; index++) begin
+      if (valid[index] & open[index] & ~recall[index] & (line[index][7:0] == set)) begin
+        busy[way[index]] = 1'b1;
+      end
+    end
+    return &busy;
+  endfunction
+
+  logic       replay_open_next;
+  logic       request_full_next;
+  logic       replay_open_q;
+  logic       request_full_q;
+  logic       replay_full_q;
+  logic       opened_q;
+  logic [7:0] opened_set_q;
+  logic [7:0] replay_set;
+
+  assign replay_set = replay_line[7:0];
+
+  always_comb begin
+    replay_open_next = 1'b0;
+    for (int index = 0; index < RECALL_DEPTH; index++) begin
+      if (valid[index] & open[index] & (line[index] == replay_line)) begin
+        replay_open_next = 1'b1;
+      end
+    end
+  end
+
+  // both request sets are compared, and the late load strobe only selects
+  assign request_full_next = request_loading ? set_full(request_incoming_set) : set_full(request_set);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      opened_q <= 1'b0;
+    end else begin
+      opened_q <= (alloc_valid & alloc_open) | take_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    replay_open_q <= replay_open_next;
+    request_full_q <= request_full_next;
+    replay_full_q <= set_full(replay_set);
+    opened_set_q <= alloc_line[7:0];
+  end
+
+  // a transaction opened at the last edge is not in the registered flags; it is in the decided set
+  assign replay_open = replay_open_q | (opened_q & (opened_set_q == replay_set));
+  assign request_set_full = request_full_q | (opened_q & (opened_set_q == request_set));
+  assign replay_set_full = replay_full_q | (opened_q & (opened_set_q == replay_set));
 
   // read-stage compare
   always_comb begin
@@ -250,20 +331,37 @@ module qre_recall_tracker
   assign entry_state = state[entry_pick];
   assign entry_host_tag = host_tag[entry_pick];
 
-  // revisit pick, once the transaction has closed
+  // revisit pick, once the transaction has closed; registered, and void for a cycle after a pick
+  // is taken so that one entry is never read twice
+  logic [RECALL_DEPTH-1:0] revisit_pick;
+  logic [RECALL_DEPTH-1:0] revisit_pick_q;
+  logic [7:0]              revisit_pick_set;
+
+  assign revisit_pick = lowest(revisit & ~(valid & open));
+
   always_comb begin
-    revisit_valid = 1'b0;
-    revisit_index = '0;
-    for (int index = RECALL_DEPTH - 1; index >= 0; index--) begin
-      if (revisit[index] & ~(valid[index] & open[index])) begin
-        revisit_valid = 1'b1;
-        revisit_index = 5'(index);
+    revisit_pick_set = '0;
+    for (int index = 0; index < RECALL_DEPTH; index++) begin
+      if (revisit_pick[index]) begin
+        revisit_pick_set = revisit_pick_set | line[index][7:0];
       end
     end
   end
 
-  assign revisit_set = line[revisit_index[INDEX_W-1:0]][7:0];
-  assign revisit_free = ~valid[revisit_index[INDEX_W-1:0]];
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      revisit_valid <= 1'b0;
+    end else begin
+      revisit_valid <= (revisit_pick != '0) & ~revisit_clear & ~revisit_clear_all;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    revisit_pick_q <= revisit_pick;
+    revisit_set <= revisit_pick_set;
+    revisit_free <= (revisit_pick & valid) == '0;
+  end
+
   assign revisit_any = |revisit;
   assign dev_open = |(valid & open);
 
@@ -281,11 +379,11 @@ module qre_recall_tracker
     logic       open_next;
     logic       load;
 
-    assign alloc_here = alloc_valid & (free_index == 5'(index));
-    assign inc_here = inc_valid & (inc_index == 5'(index));
-    assign dec_here = dec_valid & (dec_index == 5'(index)) & (count[index] != '0);
-    assign take_here = take_valid & (take_index == 5'(index));
-    assign way_set_here = way_set_valid & (way_set_index == 5'(index));
+    assign alloc_here = alloc_valid & spare_q[index];
+    assign inc_here = inc_valid & line_match_q[index];
+    assign dec_here = dec_valid & line_match_q[index] & (count[index] != '0);
+    assign take_here = take_valid & (take_line_entry ? line_match_q[index] : parked_match_q[take_way][index]);
+    assign way_set_here = way_set_valid & line_match_q[index];
     assign close_here = close_valid & (close_index == 5'(index));
     assign count_next = count[index] + 9'(inc_here) - 9'(dec_here);
     assign open_next = (open[index] & ~close_here) | take_here;
@@ -336,7 +434,7 @@ module qre_recall_tracker
         revisit[index] <= 1'b0;
       end else if (revisit_mask[index]) begin
         revisit[index] <= 1'b1;
-      end else if (revisit_clear & (revisit_clear_index == 5'(index))) begin
+      end else if (revisit_clear & revisit_pick_q[index]) begin
         revisit[index] <= 1'b0;
       end
     end

@@ -36,24 +36,31 @@ module qre_rsp_synth
   logic [3:0]       lane_valid;
   logic [3:0]       lane_ready;
   logic [3:0][67:0] lane_word;
-  logic [3:0]       eligible;
   logic             grant_valid;
   logic [1:0]       grant_index;
+  logic             merge_ready;
+  // the slice's line bits [1:0] are replaced by its number
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [67:0]      grant_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic             merged_valid;
+  logic             merged_ready;
+  logic [67:0]      merged_word;
   logic             rsp_ready;
   logic             rsp_push;
+  logic [1:0]       sel_slice;
   logic [3:0]       sel_opcode;
   logic [11:0]      sel_tag;
   logic [45:0]      sel_line;
   logic             sel_data;
   logic [4:0]       sel_stage;
   logic             sel_drop;
+  logic             sel_job;
   logic [11:0]      out_tag;
   logic [2:0]       tag_high [STAGE_LINES];
 
-  // message registers, {opcode, tag, line, data, stage}
+  // message registers beside the slices, {opcode, tag, line, data, stage}
   for (genvar slice = 0; slice < 4; slice++) begin : g_lane
-    logic lane_drop;
-
     qre_skid #(
       .WIDTH (68),
       .GATED (1'b0)
@@ -71,10 +78,7 @@ module qre_rsp_synth
       .out_data  (lane_word[slice])
     );
 
-    // a drop needs a job, a message with data both a job and the response register
-    assign lane_drop = lane_word[slice][67:64] == OP_HMSG_DROP;
-    assign eligible[slice] = lane_valid[slice] & (lane_drop | rsp_ready) & (job_ready | ~(lane_drop | lane_word[slice][5]));
-    assign lane_ready[slice] = grant_valid & (grant_index == 2'(slice));
+    assign lane_ready[slice] = grant_valid & merge_ready & (grant_index == 2'(slice));
   end
 
   qre_rr_arb #(
@@ -83,28 +87,53 @@ module qre_rsp_synth
   ) u_arb (
     .clk         (clk),
     .rst_n       (rst_n),
-    .request     (eligible),
-    .advance     (1'b1),
+    .request     (lane_valid),
+    .advance     (merge_ready),
     .grant_valid (grant_valid),
     .grant_index (grant_index)
   );
 
-  assign sel_opcode = lane_word[grant_index][67:64];
-  assign sel_tag = lane_word[grant_index][63:52];
-  assign sel_line = {lane_word[grant_index][51:8], grant_index};
-  assign sel_data = lane_word[grant_index][5];
-  assign sel_stage = lane_word[grant_index][4:0];
+  assign grant_word = lane_word[grant_index];
+
+  // merge register, {slice, opcode, tag, line bits [45:2], data, stage}
+  qre_skid #(
+    .WIDTH (68),
+    .GATED (1'b0)
+  ) u_merge (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_en   (test_en),
+    .flush     (1'b0),
+    .in_allow  (1'b1),
+    .in_valid  (grant_valid),
+    .in_ready  (merge_ready),
+    .in_data   ({grant_index, grant_word[67:8], grant_word[5:0]}),
+    .out_valid (merged_valid),
+    .out_ready (merged_ready),
+    .out_data  (merged_word)
+  );
+
+  assign sel_slice = merged_word[67:66];
+  assign sel_opcode = merged_word[65:62];
+  assign sel_tag = merged_word[61:50];
+  assign sel_line = {merged_word[49:6], sel_slice};
+  assign sel_data = merged_word[5];
+  assign sel_stage = merged_word[4:0];
   assign sel_drop = sel_opcode == OP_HMSG_DROP;
+  assign sel_job = sel_drop | sel_data;
+
+  // a drop needs a job, a message with data both a job and the response register
+  assign merged_ready = (sel_drop | rsp_ready) & (job_ready | ~sel_job);
 
   // a writeback carries the device tag of the line's message
   assign out_tag = (sel_opcode == OP_HWB_DIRTY) ? {tag_high[sel_stage], sel_tag[8:0]} : sel_tag;
 
-  assign rsp_push = grant_valid & ~sel_drop;
-  assign job_push = grant_valid & (sel_drop | sel_data);
+  assign rsp_push = merged_valid & merged_ready & ~sel_drop;
+  assign job_push = merged_valid & merged_ready & sel_job;
   assign job_drop = sel_drop;
   assign job_line = sel_stage;
   assign job_tag = out_tag;
-  assign job_slice = grant_index;
+  assign job_slice = sel_slice;
 
   for (genvar line = 0; line < STAGE_LINES; line++) begin : g_tag
     always_ff @(posedge clk) begin

@@ -24,12 +24,10 @@ module qre_set_walker
   input  logic       reread_push,
   input  logic [7:0] reread_set,
   input  logic       revisit_valid,
-  input  logic [4:0] revisit_index,
   input  logic [7:0] revisit_set,
   input  logic       revisit_free,
   input  logic       revisit_any,
   output logic       revisit_clear,
-  output logic [4:0] revisit_clear_index,
   output logic       revisit_clear_all,
 
   // recovery waits for the fail sweep
@@ -113,7 +111,6 @@ module qre_set_walker
 
   assign reread_pop = walk_grant & source_reread;
   assign revisit_clear = walk_grant & source_revisit;
-  assign revisit_clear_index = revisit_index;
 
   assign done = walk_busy & ~sweep_left & (reread_count == '0) & (walk_in_flight == '0) & ~revisit_any & ~reread_push;
 

@@ -1,7 +1,7 @@
 module qre_slice
   import qre_pkg::*;
 #(
-  parameter int RECALL_DEPTH = 16
+  parameter int RECALL_DEPTH = 8
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -72,6 +72,9 @@ module qre_slice
   logic        head_req_valid;
   logic [95:0] head_req_hdr;
   logic        head_req_pop;
+  logic        req_loading;
+  logic [43:0] req_incoming_line;
+  logic        head_rpl_fresh;
   logic        head_rpl_valid;
   logic [95:0] head_rpl_hdr;
   logic        head_rpl_pop;
@@ -120,9 +123,12 @@ module qre_slice
     .head_req_valid    (head_req_valid),
     .head_req_hdr      (head_req_hdr),
     .head_req_pop      (head_req_pop),
+    .req_loading       (req_loading),
+    .req_incoming_line (req_incoming_line),
     .head_rpl_valid    (head_rpl_valid),
     .head_rpl_hdr      (head_rpl_hdr),
     .head_rpl_pop      (head_rpl_pop),
+    .head_rpl_fresh    (head_rpl_fresh),
     .head_dmsg_valid   (head_dmsg_valid),
     .head_dmsg_marker  (head_dmsg_marker),
     .head_dmsg_opcode  (head_dmsg_opcode),
@@ -152,12 +158,10 @@ module qre_slice
   logic       reread_push;
   logic [7:0] reread_set;
   logic       revisit_valid;
-  logic [4:0] revisit_index;
   logic [7:0] revisit_set;
   logic       revisit_free;
   logic       revisit_any;
   logic       revisit_clear;
-  logic [4:0] revisit_clear_index;
   logic       revisit_clear_all;
   logic       tracker_open;
   logic       sweep_busy;
@@ -180,12 +184,10 @@ module qre_slice
     .reread_push         (reread_push),
     .reread_set          (reread_set),
     .revisit_valid       (revisit_valid),
-    .revisit_index       (revisit_index),
     .revisit_set         (revisit_set),
     .revisit_free        (revisit_free),
     .revisit_any         (revisit_any),
     .revisit_clear       (revisit_clear),
-    .revisit_clear_index (revisit_clear_index),
     .revisit_clear_all   (revisit_clear_all),
     .dev_open            (tracker_open),
     .sweep_busy          (sweep_busy)
@@ -199,14 +201,10 @@ module qre_slice
   logic               request_staged;
   logic               replay_staged;
   logic               write_pending;
+  logic               response_write;
   logic               response_pending;
-  logic               response_draining;
-  logic [7:0]         response_pending_set;
-  logic [4:0]         response_close;
-  logic               response_keep;
-  logic [4:0]         response_close_index;
-  logic               response_keep_way;
-  logic               response_load;
+  logic [7:0]         response_set;
+  logic               response_hmsg;
   logic [COUNT_W-1:0] dreq_count;
   logic [COUNT_W-1:0] hmsg_count;
   logic [COUNT_W-1:0] park_count;
@@ -236,6 +234,7 @@ module qre_slice
     .request_hdr      (head_req_hdr),
     .request_pop      (head_req_pop),
     .replay_valid     (head_rpl_valid),
+    .replay_fresh     (head_rpl_fresh),
     .replay_hdr       (head_rpl_hdr),
     .replay_pop       (head_rpl_pop),
     .walk_valid       (walk_valid),
@@ -250,10 +249,11 @@ module qre_slice
     .free_count       (free_count),
     .request_staged   (request_staged),
     .replay_staged    (replay_staged),
-    .write_pending     (write_pending),
-    .response_pending  (response_pending),
-    .response_draining (response_draining),
-    .response_set      (response_pending_set),
+    .write_pending    (write_pending),
+    .response_write   (response_write),
+    .response_pending (response_pending),
+    .response_set     (response_set),
+    .response_hmsg    (response_hmsg),
     .dreq_count       (dreq_count),
     .hmsg_count       (hmsg_count),
     .park_count       (park_count),
@@ -275,7 +275,6 @@ module qre_slice
   logic [3:0]       write_mask;
   logic [3:0][35:0] write_tag;
   logic [3:0][1:0]  write_state;
-  logic [7:0]       response_set;
   logic [1:0]       response_way;
   logic [35:0]      response_tag;
   logic [1:0]       response_state;
@@ -295,20 +294,11 @@ module qre_slice
     .write_tag_in    (write_tag),
     .write_state_in  (write_state),
     .write_pending   (write_pending),
-    .response_load     (response_load),
-    .response_set_in   (response_set),
-    .response_way_in   (response_way),
-    .response_tag_in   (response_tag),
-    .response_state_in (response_state),
-    .response_close_in (response_close_index),
-    .response_keep_in  (response_keep_way),
-    .flight_valid      (flight_valid),
-    .flight_set        (flight_set),
-    .response_pending  (response_pending),
-    .response_draining (response_draining),
-    .response_set      (response_pending_set),
-    .response_close    (response_close),
-    .response_keep     (response_keep),
+    .response_write  (response_write),
+    .response_set    (response_set),
+    .response_way    (response_way),
+    .response_tag    (response_tag),
+    .response_state  (response_state),
     .init_write      (init_write),
     .init_set        (init_set),
     .read_en         (read_en),
@@ -351,17 +341,14 @@ module qre_slice
   logic [1:0]              alloc_state;
   logic [11:0]             alloc_host_tag;
   logic                    inc_valid;
-  logic [4:0]              inc_index;
   logic                    dec_valid;
-  logic [4:0]              dec_index;
   logic                    take_valid;
-  logic [4:0]              take_index;
+  logic                    take_line_entry;
   logic                    take_recall;
   logic [1:0]              take_way;
   logic [1:0]              take_state;
   logic [11:0]             take_host_tag;
   logic                    way_set_valid;
-  logic [4:0]              way_set_index;
   logic [1:0]              way_set_way;
   logic [RECALL_DEPTH-1:0] way_clear_mask;
   logic [RECALL_DEPTH-1:0] revisit_mask;
@@ -386,11 +373,12 @@ module qre_slice
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
     .scan_en             (scan_en),
-    .replay_line         (head_rpl_hdr[61:18]),
+    .request_loading      (req_loading),
+    .request_incoming_set (req_incoming_line[7:0]),
+    .request_set          (head_req_hdr[25:18]),
+    .replay_line          (head_rpl_hdr[61:18]),
     .replay_open         (replay_open),
-    .request_set         (head_req_hdr[25:18]),
     .request_set_full    (request_set_full),
-    .replay_set          (head_rpl_hdr[25:18]),
     .replay_set_full     (replay_set_full),
     .free_count          (free_count),
     .read_line           (read_stage_line),
@@ -418,17 +406,14 @@ module qre_slice
     .alloc_state         (alloc_state),
     .alloc_host_tag      (alloc_host_tag),
     .inc_valid           (inc_valid),
-    .inc_index           (inc_index),
     .dec_valid           (dec_valid),
-    .dec_index           (dec_index),
     .take_valid          (take_valid),
-    .take_index          (take_index),
+    .take_line_entry     (take_line_entry),
     .take_recall         (take_recall),
     .take_way            (take_way),
     .take_state          (take_state),
     .take_host_tag       (take_host_tag),
     .way_set_valid       (way_set_valid),
-    .way_set_index       (way_set_index),
     .way_set_way         (way_set_way),
     .way_clear_mask      (way_clear_mask),
     .revisit_mask        (revisit_mask),
@@ -447,12 +432,10 @@ module qre_slice
     .close_advance_gen   (close_advance_gen),
     .hold_set            (tracker_hold_set),
     .revisit_valid       (revisit_valid),
-    .revisit_index       (revisit_index),
     .revisit_set         (revisit_set),
     .revisit_free        (revisit_free),
     .revisit_any         (revisit_any),
     .revisit_clear       (revisit_clear),
-    .revisit_clear_index (revisit_clear_index),
     .revisit_clear_all   (revisit_clear_all),
     .dev_open            (tracker_open)
   );
@@ -501,17 +484,14 @@ module qre_slice
     .close_index       (close_index),
     .close_keep_way    (close_keep_way),
     .close_advance_gen (close_advance_gen),
-    .response_load     (response_load),
+    .write_pending     (write_pending),
     .response_pending  (response_pending),
-    .response_draining (response_draining),
-    .response_close    (response_close),
-    .response_keep     (response_keep),
     .response_set      (response_set),
+    .response_hmsg     (response_hmsg),
+    .response_write    (response_write),
     .response_way      (response_way),
     .response_tag      (response_tag),
     .response_state    (response_state),
-    .response_close_index (response_close_index),
-    .response_keep_way (response_keep_way),
     .pinned_valid      (pinned_valid),
     .pinned_set        (pinned_set),
     .pinned_ways       (pinned_ways),
@@ -525,10 +505,12 @@ module qre_slice
     .hmsg_stage        (response_hmsg_stage),
     .wb_done_valid     (wb_done_valid_q),
     .wb_done_stage     (wb_done_stage_q),
-    .request_line      (head_req_hdr[61:18]),
-    .request_staged    (request_staged),
-    .replay_line       (head_rpl_hdr[61:18]),
-    .replay_staged     (replay_staged),
+    .request_loading       (req_loading),
+    .request_incoming_line (req_incoming_line),
+    .request_line          (head_req_hdr[61:18]),
+    .request_staged        (request_staged),
+    .replay_line           (head_rpl_hdr[61:18]),
+    .replay_staged         (replay_staged),
     .stage_open        (staged),
     .sweep_busy        (sweep_busy)
   );
@@ -546,6 +528,7 @@ module qre_slice
     .core_clk             (core_clk),
     .core_rst_n           (core_rst_n),
     .scan_en              (scan_en),
+    .read_stage_set       (read_stage_line[7:0]),
     .check_valid          (check_valid),
     .check_kind           (check_kind),
     .check_cstate         (check_cstate),
@@ -585,17 +568,14 @@ module qre_slice
     .alloc_state          (alloc_state),
     .alloc_host_tag       (alloc_host_tag),
     .inc_valid            (inc_valid),
-    .inc_index            (inc_index),
     .dec_valid            (dec_valid),
-    .dec_index            (dec_index),
     .take_valid           (take_valid),
-    .take_index           (take_index),
+    .take_line_entry      (take_line_entry),
     .take_recall          (take_recall),
     .take_way             (take_way),
     .take_state           (take_state),
     .take_host_tag        (take_host_tag),
     .way_set_valid        (way_set_valid),
-    .way_set_index        (way_set_index),
     .way_set_way          (way_set_way),
     .way_clear_mask       (way_clear_mask),
     .revisit_mask         (revisit_mask),

@@ -12,6 +12,7 @@ module qre_slice_decide
   input  logic                    scan_en,
 
   // access in the check stage
+  input  logic [7:0]              read_stage_set,
   input  logic                    check_valid,
   input  logic [2:0]              check_kind,
   input  logic [2:0]              check_cstate,
@@ -57,17 +58,14 @@ module qre_slice_decide
   output logic [1:0]              alloc_state,
   output logic [11:0]             alloc_host_tag,
   output logic                    inc_valid,
-  output logic [4:0]              inc_index,
   output logic                    dec_valid,
-  output logic [4:0]              dec_index,
   output logic                    take_valid,
-  output logic [4:0]              take_index,
+  output logic                    take_line_entry,
   output logic                    take_recall,
   output logic [1:0]              take_way,
   output logic [1:0]              take_state,
   output logic [11:0]             take_host_tag,
   output logic                    way_set_valid,
-  output logic [4:0]              way_set_index,
   output logic [1:0]              way_set_way,
   output logic [RECALL_DEPTH-1:0] way_clear_mask,
   output logic [RECALL_DEPTH-1:0] revisit_mask,
@@ -177,13 +175,20 @@ module qre_slice_decide
   logic listed;
   logic poisoned;
 
+  // the list is matched against the read stage's set; entries added meanwhile are for other sets
+  logic listed_next;
+
   always_comb begin
-    listed = 1'b0;
+    listed_next = 1'b0;
     for (int index = 0; index < 4; index++) begin
-      if (pinned_valid[index] & (pinned_set[index] == set)) begin
-        listed = 1'b1;
+      if (pinned_valid[index] & (pinned_set[index] == read_stage_set)) begin
+        listed_next = 1'b1;
       end
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    listed <= listed_next;
   end
 
   assign poisoned = listed | poison_all | any_fatal;
@@ -294,7 +299,7 @@ module qre_slice_decide
     alloc_state = hit_state;
     alloc_host_tag = host_tag;
     take_valid = 1'b0;
-    take_index = line_index;
+    take_line_entry = 1'b1;
     take_recall = 1'b0;
     take_way = hit_way;
     take_state = hit_state;
@@ -310,7 +315,7 @@ module qre_slice_decide
       alloc_way_valid = 1'b0;
       alloc_state = check_state[recall_way];
       take_valid = recall_reuse;
-      take_index = recall_index;
+      take_line_entry = 1'b0;
       take_recall = 1'b1;
       take_way = recall_way;
       take_state = check_state[recall_way];
@@ -321,11 +326,8 @@ module qre_slice_decide
   end
 
   assign inc_valid = park & line_hit;
-  assign inc_index = line_index;
   assign dec_valid = is_replay & line_hit;
-  assign dec_index = line_index;
   assign way_set_valid = is_replay & line_hit & grant_pass & grant_has_way;
-  assign way_set_index = line_index;
   assign way_set_way = grant_way;
 
   // filter write: corrections, grant way, cleared ways

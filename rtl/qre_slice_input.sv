@@ -33,13 +33,16 @@ module qre_slice_input
   input  logic [5:0]  inject_bit1,
   input  logic        inject_double,
 
-  // queue heads
+  // queue heads, and the heads after this edge
   output logic        head_req_valid,
   output logic [95:0] head_req_hdr,
   input  logic        head_req_pop,
+  output logic        req_loading,
+  output logic [43:0] req_incoming_line,
   output logic        head_rpl_valid,
   output logic [95:0] head_rpl_hdr,
   input  logic        head_rpl_pop,
+  output logic        head_rpl_fresh,
   output logic        head_dmsg_valid,
   output logic        head_dmsg_marker,
   output logic [3:0]  head_dmsg_opcode,
@@ -75,59 +78,74 @@ module qre_slice_input
   logic [DMSG_COUNT_W-1:0]   dmsg_count_next;
   logic [DMSG_W-1:0]         dmsg_word;
   logic [DMSG_W-1:0]         dmsg_head;
+  // only the line of an incoming request is used
+  // verilator lint_off UNUSEDSIGNAL
+  logic [95:0]               req_incoming;
+  logic [95:0]               rpl_incoming;
+  // verilator lint_on UNUSEDSIGNAL
+  logic                      rpl_loading;
 
   // host requests
   assign req_push = req_valid & req_ready;
   assign req_count_next = req_count + REQ_COUNT_W'(req_push) - REQ_COUNT_W'(head_req_pop);
 
-  qre_slice_fifo #(
+  qre_slice_head_fifo #(
     .WIDTH   (96),
     .DEPTH   (REQ_DEPTH),
     .COUNT_W (REQ_COUNT_W)
   ) u_req_queue (
-    .clk              (core_clk),
-    .rst_n            (core_rst_n),
-    .scan_en          (scan_en),
-    .push             (req_push),
-    .push_data        (req_hdr),
-    .push_second      (1'b0),
-    .push_second_data (96'd0),
-    .pop              (head_req_pop),
-    .head             (head_req_hdr),
-    .count            (req_count)
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
+    .push       (req_push),
+    .push_data  (req_hdr),
+    .pop        (head_req_pop),
+    .head_valid (head_req_valid),
+    .head       (head_req_hdr),
+    .loading    (req_loading),
+    .incoming   (req_incoming),
+    .count      (req_count)
   );
 
-  assign head_req_valid = req_count != '0;
+  assign req_incoming_line = req_incoming[61:18];
 
   // replays
   assign rpl_push = rpl_valid & rpl_ready;
   assign rpl_count_next = rpl_count + REPLAY_COUNT_W'(rpl_push) - REPLAY_COUNT_W'(head_rpl_pop);
 
-  qre_slice_fifo #(
+  qre_slice_head_fifo #(
     .WIDTH   (96),
     .DEPTH   (REPLAY_DEPTH),
     .COUNT_W (REPLAY_COUNT_W)
   ) u_replay_queue (
-    .clk              (core_clk),
-    .rst_n            (core_rst_n),
-    .scan_en          (scan_en),
-    .push             (rpl_push),
-    .push_data        (rpl_hdr),
-    .push_second      (1'b0),
-    .push_second_data (96'd0),
-    .pop              (head_rpl_pop),
-    .head             (head_rpl_hdr),
-    .count            (rpl_count)
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
+    .push       (rpl_push),
+    .push_data  (rpl_hdr),
+    .pop        (head_rpl_pop),
+    .head_valid (head_rpl_valid),
+    .head       (head_rpl_hdr),
+    .loading    (rpl_loading),
+    .incoming   (rpl_incoming),
+    .count      (rpl_count)
   );
 
-  assign head_rpl_valid = rpl_count != '0;
+  // a replay head loaded at the last edge has no flags yet
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      head_rpl_fresh <= 1'b0;
+    end else begin
+      head_rpl_fresh <= rpl_loading;
+    end
+  end
 
   // device messages
   assign dmsg_push = dmsg_valid & dmsg_ready;
   assign dmsg_count_next = dmsg_count + DMSG_COUNT_W'(dmsg_push) - DMSG_COUNT_W'(head_dmsg_pop);
   assign dmsg_word = {dmsg_marker, dmsg_opcode, dmsg_tag, dmsg_dev_tag, dmsg_line, dmsg_stage};
 
-  qre_slice_fifo #(
+  qre_slice_out_fifo #(
     .WIDTH   (DMSG_W),
     .DEPTH   (DMSG_DEPTH),
     .COUNT_W (DMSG_COUNT_W)
@@ -139,12 +157,12 @@ module qre_slice_input
     .push_data        (dmsg_word),
     .push_second      (1'b0),
     .push_second_data ({DMSG_W{1'b0}}),
-    .pop              (head_dmsg_pop),
-    .head             (dmsg_head),
+    .out_valid        (head_dmsg_valid),
+    .out_data         (dmsg_head),
+    .out_ready        (head_dmsg_pop),
     .count            (dmsg_count)
   );
 
-  assign head_dmsg_valid = dmsg_count != '0;
   assign head_dmsg_marker = dmsg_head[74];
   assign head_dmsg_opcode = dmsg_head[73:70];
   assign head_dmsg_tag = dmsg_head[69:61];

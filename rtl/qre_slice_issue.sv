@@ -17,6 +17,7 @@ module qre_slice_issue
   input  logic [95:0]        request_hdr,
   output logic               request_pop,
   input  logic               replay_valid,
+  input  logic               replay_fresh,
   input  logic [95:0]        replay_hdr,
   output logic               replay_pop,
   input  logic               walk_valid,
@@ -36,9 +37,10 @@ module qre_slice_issue
 
   // port and output room
   input  logic               write_pending,
+  input  logic               response_write,
   input  logic               response_pending,
-  input  logic               response_draining,
   input  logic [7:0]         response_set,
+  input  logic               response_hmsg,
   input  logic [COUNT_W-1:0] dreq_count,
   input  logic [COUNT_W-1:0] hmsg_count,
   input  logic [COUNT_W-1:0] park_count,
@@ -67,35 +69,21 @@ module qre_slice_issue
   logic [2:0][2:0]   stage_kind;
   logic [2:0][2:0]   stage_cstate;
   logic [2:0][95:0]  stage_hdr;
-  logic [2:0]        stage_need_entry;
-  logic [2:0][1:0]   stage_need_dreq;
-  logic [2:0]        stage_need_hmsg;
-  logic [2:0]        stage_need_park;
+  logic [1:0]        stage_need_entry;
+  logic [1:0][1:0]   stage_need_dreq;
+  logic [1:0]        stage_need_hmsg;
+  logic [1:0]        stage_need_park;
+  logic [1:0]        stage_walk;
   logic [2:0]        stage_clk;
 
-  // reservations of accesses in flight
+  // Reservations of the accesses in issue, read and check, registered: the sums for the next cycle
+  // are formed from the access being issued and the first two stages.
   logic [2:0]         reserved_entry;
   logic [COUNT_W-1:0] reserved_dreq;
+  logic [COUNT_W-1:0] reserved_hmsg;
   logic [COUNT_W-1:0] reserved_park;
 
-  always_comb begin
-    reserved_entry = '0;
-    reserved_dreq = '0;
-    hmsg_reserved = '0;
-    reserved_park = '0;
-    walk_in_flight = '0;
-    for (int stage = 0; stage < 3; stage++) begin
-      if (stage_valid[stage]) begin
-        reserved_entry = reserved_entry + 3'(stage_need_entry[stage]);
-        reserved_dreq = reserved_dreq + COUNT_W'(stage_need_dreq[stage]);
-        hmsg_reserved = hmsg_reserved + COUNT_W'(stage_need_hmsg[stage]);
-        reserved_park = reserved_park + COUNT_W'(stage_need_park[stage]);
-        if ((stage_kind[stage] == ACC_RECALL_WALK) | (stage_kind[stage] == ACC_CLEAR_WALK)) begin
-          walk_in_flight = walk_in_flight + 2'd1;
-        end
-      end
-    end
-  end
+  assign hmsg_reserved = reserved_hmsg + COUNT_W'(response_hmsg);
 
   // set interlock
   function automatic logic set_in_flight(input logic [7:0] set);
@@ -118,7 +106,7 @@ module qre_slice_issue
     if ((dreq_count + reserved_dreq + COUNT_W'(need_dreq)) > COUNT_W'(DREQ_DEPTH)) begin
       fits = 1'b0;
     end
-    if ((hmsg_count + hmsg_reserved + COUNT_W'(need_hmsg)) > COUNT_W'(HMSG_DEPTH)) begin
+    if ((hmsg_count + reserved_hmsg + COUNT_W'(response_hmsg) + COUNT_W'(need_hmsg)) > COUNT_W'(HMSG_DEPTH)) begin
       fits = 1'b0;
     end
     if ((park_count + reserved_park + COUNT_W'(need_park)) > COUNT_W'(PARK_DEPTH)) begin
@@ -154,7 +142,7 @@ module qre_slice_issue
   logic walk_recall;
   logic lookup_ok;
 
-  assign port_free = ~write_pending & ~response_draining;
+  assign port_free = ~write_pending & ~response_write;
   assign walk_recall = walk_kind == ACC_RECALL_WALK;
 
   assign request_ok = request_valid
@@ -166,6 +154,7 @@ module qre_slice_issue
 
   // a replay issues only when it can be decided without parking
   assign replay_ok = replay_valid
+                   & ~replay_fresh
                    & ~replay_staged
                    & ~replay_open
                    & ~(replay_grant & (cstate == CS_QUIESCING))
@@ -241,6 +230,22 @@ module qre_slice_issue
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reserved_entry <= '0;
+      reserved_dreq <= '0;
+      reserved_hmsg <= '0;
+      reserved_park <= '0;
+      walk_in_flight <= '0;
+    end else begin
+      walk_in_flight <= 2'(pick_walk) + 2'(stage_valid[0] & stage_walk[0]) + 2'(stage_valid[1] & stage_walk[1]);
+      reserved_entry <= 3'(issue_valid & issue_need_entry) + 3'(stage_valid[0] & stage_need_entry[0]) + 3'(stage_valid[1] & stage_need_entry[1]);
+      reserved_dreq <= (issue_valid ? COUNT_W'(issue_need_dreq) : '0) + (stage_valid[0] ? COUNT_W'(stage_need_dreq[0]) : '0) + (stage_valid[1] ? COUNT_W'(stage_need_dreq[1]) : '0);
+      reserved_hmsg <= COUNT_W'(issue_valid & issue_need_hmsg) + COUNT_W'(stage_valid[0] & stage_need_hmsg[0]) + COUNT_W'(stage_valid[1] & stage_need_hmsg[1]);
+      reserved_park <= COUNT_W'(issue_valid & issue_need_park) + COUNT_W'(stage_valid[0] & stage_need_park[0]) + COUNT_W'(stage_valid[1] & stage_need_park[1]);
+    end
+  end
+
   assign read_en = issue_valid;
   assign read_set = issue_hdr[25:18];
 
@@ -256,10 +261,11 @@ module qre_slice_issue
   always_ff @(posedge core_clk) begin
     stage_kind <= {stage_kind[1:0], issue_kind};
     stage_cstate <= {stage_cstate[1:0], cstate};
-    stage_need_entry <= {stage_need_entry[1:0], issue_need_entry};
-    stage_need_dreq <= {stage_need_dreq[1:0], issue_need_dreq};
-    stage_need_hmsg <= {stage_need_hmsg[1:0], issue_need_hmsg};
-    stage_need_park <= {stage_need_park[1:0], issue_need_park};
+    stage_need_entry <= {stage_need_entry[0], issue_need_entry};
+    stage_need_dreq <= {stage_need_dreq[0], issue_need_dreq};
+    stage_need_hmsg <= {stage_need_hmsg[0], issue_need_hmsg};
+    stage_need_park <= {stage_need_park[0], issue_need_park};
+    stage_walk <= {stage_walk[0], pick_walk};
   end
 
   qre_clock_gate u_issue_gate (

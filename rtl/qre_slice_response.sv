@@ -24,6 +24,10 @@ module qre_slice_response
   // set interlock
   input  logic [2:0]             flight_valid,
   input  logic [2:0][7:0]        flight_set,
+  input  logic                   write_pending,
+  output logic                   response_pending,
+  output logic [7:0]             response_set,
+  output logic                   response_hmsg,
 
   // tracker entry
   output logic [4:0]             entry_index,
@@ -41,17 +45,10 @@ module qre_slice_response
   output logic                   close_advance_gen,
 
   // filter write of a snoop response
-  output logic                   response_load,
-  input  logic                   response_pending,
-  input  logic                   response_draining,
-  input  logic [4:0]             response_close,
-  input  logic                   response_keep,
-  output logic [7:0]             response_set,
+  output logic                   response_write,
   output logic [1:0]             response_way,
   output logic [35:0]            response_tag,
   output logic [1:0]             response_state,
-  output logic [4:0]             response_close_index,
-  output logic                   response_keep_way,
   input  logic [3:0]             pinned_valid,
   input  logic [3:0][7:0]        pinned_set,
   input  logic [3:0][3:0]        pinned_ways,
@@ -69,6 +66,8 @@ module qre_slice_response
   // staging lines on their way to the host
   input  logic                   wb_done_valid,
   input  logic [4:0]             wb_done_stage,
+  input  logic                   request_loading,
+  input  logic [43:0]            request_incoming_line,
   input  logic [43:0]            request_line,
   output logic                   request_staged,
   input  logic [43:0]            replay_line,
@@ -82,24 +81,23 @@ module qre_slice_response
   // message classes
   logic head_response;
   logic head_evict;
+  logic head_dirty;
   logic head_data;
   logic head_shared;
 
   assign head_response = ~head_marker & ((head_opcode == OP_DRSP_I) | (head_opcode == OP_DRSP_S) | (head_opcode == OP_DRSP_I_D) | (head_opcode == OP_DRSP_S_D));
   assign head_evict = ~head_marker & ((head_opcode == OP_EVICT_CLEAN) | (head_opcode == OP_EVICT_DIRTY));
+  assign head_dirty = head_opcode == OP_EVICT_DIRTY;
   assign head_data = (head_opcode == OP_DRSP_I_D) | (head_opcode == OP_DRSP_S_D);
   assign head_shared = (head_opcode == OP_DRSP_S) | (head_opcode == OP_DRSP_S_D);
 
   // staging table
-  logic [TABLE_DEPTH-1:0]       table_valid;
-  logic [4:0]                   table_stage [TABLE_DEPTH];
-  logic [43:0]                  table_line [TABLE_DEPTH];
-  logic [3:0]                   table_count;
-  logic                         table_room;
-  logic                         table_add;
-  logic [TABLE_DEPTH-1:0]       table_first;
-  logic [43:0]                  table_add_line;
-  logic [TABLE_DEPTH-1:0]       table_clk;
+  logic [TABLE_DEPTH-1:0] table_valid;
+  logic [43:0]            table_line [TABLE_DEPTH];
+  logic [3:0]             table_count;
+  logic                   table_add;
+  logic [TABLE_DEPTH-1:0] table_first;
+  logic [TABLE_DEPTH-1:0] table_clk;
 
   always_comb begin
     table_count = '0;
@@ -108,37 +106,62 @@ module qre_slice_response
     end
   end
 
-  assign table_room = table_count < 4'(TABLE_DEPTH);
   assign stage_open = |table_valid;
-
-  always_comb begin
-    request_staged = 1'b0;
-    replay_staged = 1'b0;
-    for (int index = 0; index < TABLE_DEPTH; index++) begin
-      if (table_valid[index] & (table_line[index] == request_line)) begin
-        request_staged = 1'b1;
-      end
-      if (table_valid[index] & (table_line[index] == replay_line)) begin
-        replay_staged = 1'b1;
-      end
-    end
-  end
 
   // lowest free slot
   always_comb begin
-    logic found;
-    found = 1'b0;
-    table_first = '0;
     for (int index = 0; index < TABLE_DEPTH; index++) begin
-      if (~table_valid[index] & ~found) begin
-        table_first[index] = 1'b1;
-        found = 1'b1;
+      logic below;
+      below = 1'b0;
+      for (int lower = 0; lower < TABLE_DEPTH; lower++) begin
+        if (lower < index) begin
+          below = below | ~table_valid[lower];
+        end
       end
+      table_first[index] = ~table_valid[index] & ~below;
     end
   end
 
-  // fail sweep
+  // head flags, registered; a line added at the last edge holds every head for a cycle
+  function automatic logic staged(input logic [43:0] line);
+    logic found;
+    found = 1'b0;
+    for (int index = 0; index < TABLE_DEPTH; index++) begin
+      if (table_valid[index] & (table_line[index] == line)) begin
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  logic request_staged_next;
+  logic replay_staged_next;
+  logic request_staged_q;
+  logic replay_staged_q;
+  logic table_added_q;
+
+  assign request_staged_next = request_loading ? staged(request_incoming_line) : staged(request_line);
+  assign replay_staged_next = staged(replay_line);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      table_added_q <= 1'b0;
+    end else begin
+      table_added_q <= table_add;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    request_staged_q <= request_staged_next;
+    replay_staged_q <= replay_staged_next;
+  end
+
+  assign request_staged = request_staged_q | table_added_q;
+  assign replay_staged = replay_staged_q | table_added_q;
+
+  // fail sweep state
   logic       failed_seen;
+  logic       was_failed;
   logic       marker_seen;
   logic [2:0] drain;
   logic [4:0] sweep_ptr;
@@ -154,21 +177,12 @@ module qre_slice_response
   // entry of the head response
   logic       entry_match;
   logic [7:0] entry_set;
-  logic       entry_blocked;
   logic       entry_pinned;
-  logic       hmsg_room;
 
   assign entry_set = entry_line[7:0];
-  assign entry_match = (head_tag[4:0] < 5'(RECALL_DEPTH)) & entry_valid & entry_open & (entry_gen == head_tag[8:5]);
-  assign hmsg_room = (hmsg_count + hmsg_reserved + COUNT_W'(2)) <= COUNT_W'(HMSG_DEPTH);
+  assign entry_match = (6'(head_tag[4:0]) < 6'(RECALL_DEPTH)) & entry_valid & entry_open & (entry_gen == head_tag[8:5]);
 
   always_comb begin
-    entry_blocked = 1'b0;
-    for (int stage = 0; stage < 3; stage++) begin
-      if (flight_valid[stage] & (flight_set[stage] == entry_set)) begin
-        entry_blocked = 1'b1;
-      end
-    end
     entry_pinned = 1'b0;
     for (int index = 0; index < 4; index++) begin
       logic [3:0] ways;
@@ -179,105 +193,195 @@ module qre_slice_response
     end
   end
 
-  // head response
-  logic response_ready;
-  logic response_write_needed;
-  logic response_done;
-  logic discard_done;
-  logic discard;
+  // Response register. A device message with an effect waits here. Lookups of its set wait behind
+  // it, and it acts (filter write, tracker close, host message, staging line) only when no access
+  // to its set is in issue, read or check, so those accesses never see half of it.
+  logic        held_valid;
+  logic        held_lock;
+  logic [7:0]  held_set;
+  logic        held_write;
+  logic [1:0]  held_way;
+  logic [35:0] held_tag;
+  logic [1:0]  held_state;
+  logic        held_close;
+  logic [4:0]  held_entry;
+  logic        held_keep;
+  logic        held_advance;
+  logic        held_hmsg;
+  logic [3:0]  held_opcode;
+  logic [11:0] held_host_tag;
+  logic [43:0] held_line;
+  logic        held_data;
+  logic [4:0]  held_stage;
+  logic        held_clk;
+  logic        held_blocked;
+  logic        held_drain;
 
-  assign discard = head_valid & head_response & ~entry_match;
-  assign discard_done = ~sweep_active & discard & (~head_data | hmsg_room);
-  assign response_ready = ~sweep_active & head_valid & head_response & entry_match & ~entry_blocked
-                        & (hmsg_room | (entry_recall & ~head_data))
-                        & (table_room | ~head_data);
-  // a response that writes closes its entry when the write register drains; others close here,
-  // but never in the cycle the write register closes one
-  assign response_write_needed = ~entry_recall & ~entry_pinned;
-  assign response_done = response_ready & (response_write_needed ? (~response_pending | response_draining) : ~response_draining);
-  assign response_load = response_done & response_write_needed;
-
-  assign response_set = entry_set;
-  assign response_way = entry_way;
-  assign response_tag = entry_line[43:8];
-  assign response_state = head_shared ? FS_SHARED : FS_INVALID;
-  assign response_close_index = entry_index;
-  assign response_keep_way = head_shared;
-
-  // sweep step
-  logic sweep_open;
-  logic sweep_answer;
-
-  assign sweep_open = entry_valid & entry_open;
-  assign sweep_answer = ~entry_recall | (entry_state == FS_EXCLUSIVE);
-  assign sweep_step = sweep_active & ~response_pending & (~sweep_open | (~entry_blocked & (hmsg_room | ~sweep_answer)));
-
-  // evictions leave the filter as it is, because an eviction can cross a later grant of the same line
-  logic evict_dirty;
-  logic evict_done;
-
-  assign evict_dirty = head_opcode == OP_EVICT_DIRTY;
-  assign evict_done = ~sweep_active & head_valid & head_evict & (~evict_dirty | (hmsg_room & table_room));
-
-  assign head_pop = response_done
-                  | discard_done
-                  | evict_done
-                  | (~sweep_active & head_valid & ~head_response & ~head_evict);
-
-  // closes
-  assign close_valid = response_draining | (response_done & ~response_write_needed) | (sweep_step & sweep_open);
-  assign close_index = response_draining ? response_close : entry_index;
-  assign close_keep_way = response_draining ? response_keep : (sweep_active & ~entry_recall);
-  assign close_advance_gen = sweep_active;
-
-  // host message
   always_comb begin
-    hmsg_push = 1'b0;
-    hmsg_opcode = OP_HMSG_DROP;
-    hmsg_tag = entry_host_tag;
-    hmsg_line = entry_line;
-    hmsg_data = 1'b0;
-    hmsg_stage = head_stage;
-    if (sweep_active) begin
-      hmsg_push = sweep_step & sweep_open & sweep_answer;
-      if (entry_recall) begin
-        hmsg_opcode = OP_HWB_POISON;
-        hmsg_tag = '0;
-      end else begin
-        hmsg_opcode = (entry_state == FS_EXCLUSIVE) ? OP_HRSP_POISON : OP_HRSP_I;
-      end
-    end else if (discard_done) begin
-      hmsg_push = head_data;
-      hmsg_data = head_data;
-    end else if (evict_done) begin
-      hmsg_push = evict_dirty;
-      hmsg_opcode = OP_HWB_DIRTY;
-      hmsg_tag = head_dev_tag;
-      hmsg_line = head_line;
-      hmsg_data = 1'b1;
-    end else begin
-      hmsg_push = response_done & (~entry_recall | head_data);
-      hmsg_data = head_data;
-      if (entry_recall) begin
-        hmsg_opcode = OP_HWB_DIRTY;
-        hmsg_tag = {3'd0, entry_gen, entry_index};
-      end else begin
-        case (head_opcode)
-          OP_DRSP_S: hmsg_opcode = OP_HRSP_S;
-          OP_DRSP_I_D: hmsg_opcode = OP_HRSP_I_D;
-          OP_DRSP_S_D: hmsg_opcode = OP_HRSP_S_D;
-          default: hmsg_opcode = OP_HRSP_I;
-        endcase
+    held_blocked = 1'b0;
+    for (int stage = 0; stage < 3; stage++) begin
+      if (flight_valid[stage] & (flight_set[stage] == held_set)) begin
+        held_blocked = 1'b1;
       end
     end
   end
 
+  assign held_drain = held_valid & ~(held_lock & held_blocked) & ~(held_write & write_pending);
+  assign response_pending = held_valid & held_lock;
+  assign response_set = held_set;
+  assign response_hmsg = held_valid & held_hmsg;
+  assign response_write = held_drain & held_write;
+  assign response_way = held_way;
+  assign response_tag = held_tag;
+  assign response_state = held_state;
+
+  // what the head or the sweep asks for
+  logic        load_ready;
+  logic        load;
+  logic        load_lock;
+  logic [7:0]  load_set;
+  logic        load_write;
+  logic        load_close;
+  logic        load_advance;
+  logic        load_keep;
+  logic        load_hmsg;
+  logic [3:0]  load_opcode;
+  logic [11:0] load_host_tag;
+  logic [43:0] load_line;
+  logic        load_data;
+  logic        skip;
+  logic        room;
+  logic        sweep_open;
+
+  // rooms are checked for every load, whether or not the message needs them
+  assign room = ((hmsg_count + hmsg_reserved + COUNT_W'(held_valid) + COUNT_W'(2)) <= COUNT_W'(HMSG_DEPTH))
+              & ((table_count + 4'(held_valid)) < 4'(TABLE_DEPTH));
+  assign sweep_open = entry_valid & entry_open;
+  assign skip = head_marker | ~(head_response | (head_evict & head_dirty));
+
+  always_comb begin
+    load_lock = 1'b0;
+    load_set = entry_set;
+    load_write = 1'b0;
+    load_close = 1'b0;
+    load_advance = 1'b0;
+    load_keep = ~entry_recall & head_shared & ~entry_pinned;
+    load_hmsg = 1'b0;
+    load_opcode = OP_HMSG_DROP;
+    load_host_tag = entry_host_tag;
+    load_line = entry_line;
+    load_data = 1'b0;
+    if (sweep_active) begin
+      // an open entry is answered invalid or poisoned from the state kept in it
+      load_lock = 1'b1;
+      load_close = 1'b1;
+      load_advance = 1'b1;
+      load_keep = ~entry_recall;
+      load_hmsg = ~entry_recall | (entry_state == FS_EXCLUSIVE);
+      if (entry_recall) begin
+        load_opcode = OP_HWB_POISON;
+        load_host_tag = '0;
+      end else begin
+        load_opcode = (entry_state == FS_EXCLUSIVE) ? OP_HRSP_POISON : OP_HRSP_I;
+      end
+    end else if (head_response & entry_match) begin
+      load_lock = 1'b1;
+      load_write = ~entry_recall & ~entry_pinned;
+      load_close = 1'b1;
+      load_hmsg = ~entry_recall | head_data;
+      load_data = head_data;
+      if (entry_recall) begin
+        load_opcode = OP_HWB_DIRTY;
+        load_host_tag = {3'd0, entry_gen, entry_index};
+      end else begin
+        case (head_opcode)
+          OP_DRSP_S: load_opcode = OP_HRSP_S;
+          OP_DRSP_I_D: load_opcode = OP_HRSP_I_D;
+          OP_DRSP_S_D: load_opcode = OP_HRSP_S_D;
+          default: load_opcode = OP_HRSP_I;
+        endcase
+      end
+    end else if (head_response) begin
+      // a stale response only returns its staging line, if it has one
+      load_hmsg = head_data;
+      load_data = head_data;
+    end else begin
+      // dirty eviction; clean evictions leave the filter as it is, because an eviction can cross a
+      // later grant of the same line
+      load_lock = 1'b1;
+      load_set = head_line[7:0];
+      load_hmsg = 1'b1;
+      load_opcode = OP_HWB_DIRTY;
+      load_host_tag = head_dev_tag;
+      load_line = head_line;
+      load_data = 1'b1;
+    end
+  end
+
+  // the sweep reads an entry only while the register is empty, since a draining register may be
+  // closing that very entry
+  assign load_ready = (~held_valid | held_drain) & room;
+  assign sweep_step = sweep_active & (~sweep_open | (~held_valid & room));
+  assign load = sweep_active ? (sweep_step & sweep_open) : (load_ready & head_valid & ~skip);
+  assign head_pop = ~sweep_active & head_valid & (skip | load_ready);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      held_valid <= 1'b0;
+    end else if (load) begin
+      held_valid <= 1'b1;
+    end else if (held_drain) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  qre_clock_gate u_held_gate (
+    .clk     (core_clk),
+    .en      (load),
+    .test_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_lock <= load_lock;
+    held_set <= load_set;
+    held_write <= load_write;
+    held_way <= entry_way;
+    held_tag <= entry_line[43:8];
+    held_state <= head_shared ? FS_SHARED : FS_INVALID;
+    held_close <= load_close;
+    held_advance <= load_advance;
+    held_entry <= entry_index;
+    held_keep <= load_keep;
+    held_hmsg <= load_hmsg;
+    held_opcode <= load_opcode;
+    held_host_tag <= load_host_tag;
+    held_line <= load_line;
+    held_data <= load_data;
+    held_stage <= head_stage;
+  end
+
+  // closes and host messages leave from the register
+  assign close_valid = held_drain & held_close;
+  assign close_index = held_entry;
+  assign close_keep_way = held_keep;
+  assign close_advance_gen = held_advance;
+
+  assign hmsg_push = held_drain & held_hmsg;
+  assign hmsg_opcode = held_opcode;
+  assign hmsg_tag = held_host_tag;
+  assign hmsg_line = held_line;
+  assign hmsg_data = held_data;
+  assign hmsg_stage = held_stage;
+
   // staging table update
-  assign table_add = (response_done & head_data) | (evict_done & evict_dirty);
-  assign table_add_line = evict_done ? head_line : entry_line;
+  assign table_add = held_drain & held_lock & held_data;
+
 
   for (genvar index = 0; index < TABLE_DEPTH; index++) begin : g_table
-    logic add_here;
+    logic        add_here;
+    logic [4:0]  stage_q;
+    logic [43:0] line_q;
 
     assign add_here = table_add & table_first[index];
 
@@ -286,7 +390,7 @@ module qre_slice_response
         table_valid[index] <= 1'b0;
       end else if (add_here) begin
         table_valid[index] <= 1'b1;
-      end else if (wb_done_valid & (table_stage[index] == wb_done_stage)) begin
+      end else if (wb_done_valid & (stage_q == wb_done_stage)) begin
         table_valid[index] <= 1'b0;
       end
     end
@@ -298,15 +402,11 @@ module qre_slice_response
       .gclk    (table_clk[index])
     );
 
-    logic [4:0]  stage_q;
-    logic [43:0] line_q;
-
     always_ff @(posedge table_clk[index]) begin
-      stage_q <= head_stage;
-      line_q <= table_add_line;
+      stage_q <= held_stage;
+      line_q <= held_line;
     end
 
-    assign table_stage[index] = stage_q;
     assign table_line[index] = line_q;
   end
 
@@ -314,26 +414,30 @@ module qre_slice_response
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       failed_seen <= 1'b0;
-      marker_seen <= 1'b0;
-      drain <= '0;
-      sweep_ptr <= '0;
-    end else if (sweep_step & sweep_last) begin
-      failed_seen <= 1'b0;
+      was_failed <= 1'b0;
       marker_seen <= 1'b0;
       drain <= '0;
       sweep_ptr <= '0;
     end else begin
-      if (cstate == CS_FAILED) begin
-        failed_seen <= 1'b1;
-      end
-      if (head_valid & head_marker & ~sweep_active) begin
-        marker_seen <= 1'b1;
-      end
-      if (failed_seen & (drain != 3'd4)) begin
-        drain <= drain + 3'd1;
-      end
-      if (sweep_step) begin
-        sweep_ptr <= sweep_ptr + 5'd1;
+      was_failed <= cstate == CS_FAILED;
+      if (sweep_step & sweep_last) begin
+        failed_seen <= 1'b0;
+        marker_seen <= 1'b0;
+        drain <= '0;
+        sweep_ptr <= '0;
+      end else begin
+        if ((cstate == CS_FAILED) & ~was_failed) begin
+          failed_seen <= 1'b1;
+        end
+        if (~sweep_active & head_valid & head_marker) begin
+          marker_seen <= 1'b1;
+        end
+        if (failed_seen & (drain != 3'd4)) begin
+          drain <= drain + 3'd1;
+        end
+        if (sweep_step) begin
+          sweep_ptr <= sweep_ptr + 5'd1;
+        end
       end
     end
   end

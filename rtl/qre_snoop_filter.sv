@@ -13,21 +13,12 @@ module qre_snoop_filter
   input  logic [3:0][1:0]  write_state_in,
   output logic             write_pending,
 
-  // device response write register
-  input  logic             response_load,
-  input  logic [7:0]       response_set_in,
-  input  logic [1:0]       response_way_in,
-  input  logic [35:0]      response_tag_in,
-  input  logic [1:0]       response_state_in,
-  input  logic [4:0]       response_close_in,
-  input  logic             response_keep_in,
-  input  logic [2:0]       flight_valid,
-  input  logic [2:0][7:0]  flight_set,
-  output logic             response_pending,
-  output logic             response_draining,
-  output logic [7:0]       response_set,
-  output logic [4:0]       response_close,
-  output logic             response_keep,
+  // device response write, from the response register
+  input  logic             response_write,
+  input  logic [7:0]       response_set,
+  input  logic [1:0]       response_way,
+  input  logic [35:0]      response_tag,
+  input  logic [1:0]       response_state,
 
   // reset-time invalidation
   input  logic             init_write,
@@ -85,54 +76,6 @@ module qre_snoop_filter
 
   assign write_pending = write_valid;
 
-  // response write register; it carries the tracker close and waits while its set is in flight
-  logic        response_valid;
-  logic        response_write;
-  logic        response_blocked;
-  logic [1:0]  response_way;
-  logic [35:0] response_tag;
-  logic [1:0]  response_state;
-  logic        response_clk;
-
-  always_comb begin
-    response_blocked = 1'b0;
-    for (int stage = 0; stage < 3; stage++) begin
-      if (flight_valid[stage] & (flight_set[stage] == response_set)) begin
-        response_blocked = 1'b1;
-      end
-    end
-  end
-
-  assign response_write = response_valid & ~write_valid & ~response_blocked;
-  assign response_pending = response_valid;
-  assign response_draining = response_write;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      response_valid <= 1'b0;
-    end else if (response_load) begin
-      response_valid <= 1'b1;
-    end else if (response_write) begin
-      response_valid <= 1'b0;
-    end
-  end
-
-  qre_clock_gate u_response_gate (
-    .clk     (core_clk),
-    .en      (response_load),
-    .test_en (scan_en),
-    .gclk    (response_clk)
-  );
-
-  always_ff @(posedge response_clk) begin
-    response_set <= response_set_in;
-    response_way <= response_way_in;
-    response_tag <= response_tag_in;
-    response_state <= response_state_in;
-    response_close <= response_close_in;
-    response_keep <= response_keep_in;
-  end
-
   // port mux: queued write, response write, init write, lookup
   logic             port_ce;
   logic             port_we;
@@ -146,8 +89,6 @@ module qre_snoop_filter
     port_we = 1'b0;
     port_addr = read_set;
     port_way_we = '0;
-    port_tag = write_tag;
-    port_state = write_state;
     if (write_valid) begin
       port_ce = 1'b1;
       port_we = 1'b1;
@@ -159,18 +100,30 @@ module qre_snoop_filter
       port_addr = response_set;
       for (int way = 0; way < 4; way++) begin
         port_way_we[way] = response_way == 2'(way);
-        port_tag[way] = response_tag;
-        port_state[way] = response_state;
       end
     end else if (init_write) begin
       port_ce = 1'b1;
       port_we = 1'b1;
       port_addr = init_set;
       port_way_we = 4'b1111;
-      port_tag = '0;
-      port_state = '0;
     end else if (read_en) begin
       port_ce = 1'b1;
+    end
+  end
+
+  // write data is selected by flops only, so that the encoder does not wait for the arbitration
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      if (write_valid) begin
+        port_tag[way] = write_tag[way];
+        port_state[way] = write_state[way];
+      end else if (init_write) begin
+        port_tag[way] = '0;
+        port_state[way] = FS_INVALID;
+      end else begin
+        port_tag[way] = response_tag;
+        port_state[way] = response_state;
+      end
     end
   end
 

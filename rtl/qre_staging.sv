@@ -100,6 +100,7 @@ module qre_staging
   logic [5:0]   order_count;
   logic [STAGE_LINES-1:0][16:0] order_word;
   logic         order_take;
+  logic [16:0]  order_first;
 
   // jobs and reads
   logic [1:0]   job_head;
@@ -322,6 +323,7 @@ module qre_staging
 
   // the oldest line waits in a register of its own, so the pairing sees no mux in front of it
   assign order_take = (order_count != 6'd0) & (~pair_valid | pair_pop);
+  assign order_first = order_word[order_head];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -335,8 +337,8 @@ module qre_staging
 
   always_ff @(posedge clk) begin
     if (order_take) begin
-      pair_line <= order_word[order_head][4:0];
-      pair_tag <= order_word[order_head][16:5];
+      pair_line <= order_first[4:0];
+      pair_tag <= order_first[16:5];
     end
   end
 

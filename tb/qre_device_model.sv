@@ -4,7 +4,7 @@ package qre_device_pkg;
 
   typedef bit [45:0] line_t;
 
-  // device cache line, state 1 shared, 2 exclusive, 3 modified
+  // line state: 1 shared, 2 exclusive, 3 modified
   typedef struct {
     bit [1:0] state;
     longint since;
@@ -74,7 +74,7 @@ package qre_device_pkg;
     bit [11:0] evict_tag;
     int errors;
 
-    // behaviour knobs, per mille unless named
+    // knobs, per mille unless named
     int delay_min = 0;
     int delay_max = 6;
     int evict_rate = 2;
@@ -131,7 +131,6 @@ package qre_device_pkg;
       end
     endfunction
 
-    // grant header or snoop from dev_h2d_req
     function void take_request(bit [95:0] hdr, longint cycle);
       bit [3:0] opcode = hdr[3:0];
       bit [11:0] tag = hdr[15:4];
@@ -174,7 +173,7 @@ package qre_device_pkg;
       end
     endfunction
 
-    // grant data from dev_h2d_data, matched by tag in either order with its header
+    // grant data and header meet by tag, in either order
     function void take_data(bit [11:0] tag, bit beat, bit poison, bit [255:0] payload);
       dev_grant_t g;
       if (grants.exists(tag)) g = grants[tag];
@@ -275,7 +274,6 @@ package qre_device_pkg;
       lines[line].p1 = ($urandom_range(999) < poison_rate);
     endfunction
 
-    // one cycle of the device: answer due snoops, then maybe modify or evict a line
     function void step(longint cycle, bit active);
       int i = 0;
       if (!active) return;

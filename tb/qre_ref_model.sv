@@ -35,7 +35,7 @@ package qre_ref_model_pkg;
     bit grant_data_done;
   } req_t;
 
-  // a host message whose line is still due on host_d2h_data
+  // host line owed on host_d2h_data
   typedef struct {
     bit [11:0] tag;
     line_t line;
@@ -48,7 +48,7 @@ package qre_ref_model_pkg;
     longint header_cycle;
   } host_line_t;
 
-  // a device message with data that must come back as a writeback
+  // dirty device message
   typedef struct {
     bit [11:0] tag;
     line_t line;
@@ -60,7 +60,7 @@ package qre_ref_model_pkg;
     bit must;
   } dirty_t;
 
-  // an open device transaction (forwarded snoop or recall)
+  // open device transaction
   typedef struct {
     line_t line;
     int id;
@@ -77,7 +77,7 @@ package qre_ref_model_pkg;
     int errors;
     int checks;
 
-    // containment states the engine may be in, kept per epoch
+    // possible containment states per epoch
     bit [NSTATES-1:0] states;
     bit [NSTATES-1:0] state_history[$];
 
@@ -90,26 +90,29 @@ package qre_ref_model_pkg;
     int accepted;
     int answered;
 
-    // host data expected on host_d2h_data, in order of their messages
+    // host data, in message order
     host_line_t host_lines[$];
     host_line_t early_lines[$];
 
-    // dirty device messages waiting for their writeback
+    // writebacks due
     dirty_t dirty[$];
 
-    // open device transactions by device tag
+    // open transactions by device tag
     open_t open_tags[bit [11:0]];
 
-    // filter knowledge per line, as cycles of events seen at the ports
+    // filter events per line, by cycle
     longint last_e_grant[line_t];
     longint last_s_grant[line_t];
     longint last_clear[line_t];
     longint filter_cleared;
 
-    // failure bookkeeping
+    // failure
     bit quiet;
     longint fail_cycle;
     bit poison_seen[line_t];
+    bit sweep_poison[line_t];
+    bit i_pending[line_t];
+    bit recovering;
     bit poisoned_set[int];
     int hwb_poison_count;
     int hwb_dirty_count;
@@ -135,7 +138,6 @@ package qre_ref_model_pkg;
       end
     endfunction
 
-    // ---------------------------------------------------------------
     // containment state
     function void set_states(bit [NSTATES-1:0] s);
       if (s != states) begin
@@ -172,7 +174,6 @@ package qre_ref_model_pkg;
       quiet = 1;
     endfunction
 
-    // ---------------------------------------------------------------
     // filter knowledge
     function bit must_e(line_t line);
       longint e = -1;
@@ -190,6 +191,12 @@ package qre_ref_model_pkg;
       if (last_e_grant.exists(line)) e = last_e_grant[line];
       if (last_s_grant.exists(line)) s = last_s_grant[line];
       return e >= 0 && e > s && e > filter_cleared;
+    endfunction
+
+    function bit ever_granted(line_t line);
+      if (last_e_grant.exists(line)) if (last_e_grant[line] > filter_cleared) return 1;
+      if (last_s_grant.exists(line)) if (last_s_grant[line] > filter_cleared) return 1;
+      return 0;
     endfunction
 
     function void clear_event(line_t line);
@@ -213,9 +220,13 @@ package qre_ref_model_pkg;
       poisoned_set[slice * 256 + set] = 1;
     endfunction
 
-    // ---------------------------------------------------------------
+    // list overflow
+    function void poison_slice(int slice);
+      poisoned_set[slice * 256 + 256 * 4] = 1;
+    endfunction
+
     // host requests
-    // lookups that never create an entry
+    // read entries only after exists(), since a read of a missing key may create it.
     function bit req_open(int id);
       if (!reqs.exists(id)) return 0;
       return reqs[id].accept_cycle >= 0 && !reqs[id].answered && !reqs[id].lost;
@@ -296,7 +307,7 @@ package qre_ref_model_pkg;
       endcase
     endfunction
 
-    // every allowed answer to request r as a bit mask over opcodes
+    // allowed answers, one bit per opcode
     function bit [15:0] allowed_answers(req_t r, output bit [15:0] required);
       bit [NSTATES-1:0] m = states_since(r.accept_epoch);
       bit [15:0] a = '0;
@@ -387,6 +398,11 @@ package qre_ref_model_pkg;
                         r.line, opname(op), id, r.tag, r.prev, reqs[r.prev].tag));
       end
       allowed = allowed_answers(r, required);
+      // A recall decided just before FAILED clears the way unseen, and only its HWB_POISON shows it later.
+      if (!allowed[op] && op == OP_HRSP_I && is_snoop(r.opcode) && !r.forwarded && allowed[OP_HRSP_POISON] && !in_poisoned_set(r.line)) begin
+        allowed[op] = 1;
+        i_pending[r.line] = 1;
+      end
       if (!allowed[op]) begin
         error($sformatf("line %012h request %0d op %0h tag %03h: answer %s not allowed (allowed mask %04h, states %06b, forwarded %0d, device answer %0h)",
                         r.line, id, r.opcode, r.tag, opname(op), allowed, states_since(r.accept_epoch), r.forwarded, r.dev_opcode));
@@ -426,7 +442,7 @@ package qre_ref_model_pkg;
       if (tag_owner[reqs[id].tag] == id) tag_owner.delete(reqs[id].tag);
     endfunction
 
-    // a snoop answered invalid by the engine itself must not find the line held by the device for its whole stay
+    // the device must not have held the line for the whole stay of a snoop that the engine answered itself.
     function void check_not_held(req_t r);
       bit [NSTATES-1:0] m = states_since(r.accept_epoch);
       if (has(m, CS_FAILED) || has(m, CS_RECOVERING)) return;
@@ -436,7 +452,7 @@ package qre_ref_model_pkg;
       end
     endfunction
 
-    // an answer must follow host data of its line that was already announced when it arrived
+    // staged data before a later answer
     function void check_staged_data(req_t r);
       foreach (host_lines[i]) begin
         if (host_lines[i].line == r.line && host_lines[i].header_cycle < r.accept_cycle) begin
@@ -477,7 +493,7 @@ package qre_ref_model_pkg;
       expect_line(h);
     endfunction
 
-    // a host message with data; its line may already have arrived
+    // data may lead its message
     function void expect_line(host_line_t h);
       if (early_lines.size() == 0) begin
         host_lines.push_back(h);
@@ -490,7 +506,6 @@ package qre_ref_model_pkg;
           check_beat(h, e.tag, 1, e.p1, e.d1);
           void'(early_lines.pop_front());
         end else begin
-          // beat 1 of this line is still to come
           void'(early_lines.pop_front());
           h.beats = 1;
           host_lines.push_front(h);
@@ -511,15 +526,15 @@ package qre_ref_model_pkg;
       if (!has(m, CS_FAILED) && !has(m, CS_RECOVERING)) error($sformatf("HWB_POISON line %012h outside FAILED and RECOVERING (states %06b)", line, m));
       if (poison_seen.exists(line)) error($sformatf("HWB_POISON line %012h reported twice", line));
       poison_seen[line] = 1;
+      if (!recovering) sweep_poison[line] = 1;
+      clear_event(line);
       if (!may_e(line) && !in_poisoned_set(line)) error($sformatf("HWB_POISON line %012h that was never granted exclusive", line));
     endfunction
 
-    // host_d2h_data beat
     function void host_data(bit [11:0] tag, bit beat, bit poison, bit [255:0] payload);
       host_line_t h;
       checks++;
       if (host_lines.size() == 0) begin
-        // data ahead of its message
         if (early_lines.size() > 0 && early_lines[$].beats == 1) begin
           h = early_lines[$];
           if (beat != 1 || tag != h.tag) error($sformatf("host_d2h_data tag %03h beat %0d after beat 0 of tag %03h", tag, beat, h.tag));
@@ -547,7 +562,6 @@ package qre_ref_model_pkg;
       else host_lines[0] = h;
     endfunction
 
-    // ---------------------------------------------------------------
     // device side
     function void device_request(bit [95:0] hdr);
       bit [3:0] op = hdr[3:0];
@@ -559,6 +573,7 @@ package qre_ref_model_pkg;
       if (hdr[95:62] == 0) begin
         recalls++;
         if (op != OP_SNP_INV) error($sformatf("recall line %012h with opcode %0h", line, op));
+        if (!ever_granted(line)) error($sformatf("recall of line %012h, which was not granted since the filter was cleared", line));
         check_dev_tag(tag, line);
         begin
           open_t o;
@@ -592,6 +607,7 @@ package qre_ref_model_pkg;
         r.may_e_at_forward = may_e(line);
         if (is_snoop(op)) begin
           if (r.answered) error($sformatf("snoop %0d forwarded after it was answered", id));
+          if (!ever_granted(line)) error($sformatf("snoop %0d to line %012h forwarded, but the line was not granted since the filter was cleared", id, line));
           check_dev_tag(tag, line);
           r.dev_tag = tag;
           begin
@@ -622,13 +638,14 @@ package qre_ref_model_pkg;
       if (open_tags.exists(tag)) error($sformatf("device tag %03h reused while its transaction for line %012h is open", tag, open_tags[tag].line));
     endfunction
 
-    // a device message taken by the engine; acted_on is 0 where the state says it is discarded
+    // device message taken
     function void device_message(dev_msg_t m);
       bit [3:0] op = m.hdr[3:0];
       bit [11:0] tag = m.hdr[15:4];
       line_t line = m.hdr[61:16];
       bit failed = has(states, CS_FAILED) || has(states, CS_RECOVERING) || quiet;
-      clear_event(line);
+      // evictions leave the filter as it is
+      if (op != OP_EVICT_CLEAN && op != OP_EVICT_DIRTY) clear_event(line);
       if (op == OP_EVICT_CLEAN || op == OP_EVICT_DIRTY) begin
         if (op == OP_EVICT_DIRTY) add_dirty(tag, line, m, !failed);
         return;
@@ -654,6 +671,8 @@ package qre_ref_model_pkg;
 
     function void add_dirty(bit [11:0] tag, line_t line, dev_msg_t m, bit must);
       dirty_t d;
+      // discarded in QUIESCED and FAILED
+      if (quiet) return;
       d.tag = tag;
       d.line = line;
       d.d0 = m.d0;
@@ -665,7 +684,6 @@ package qre_ref_model_pkg;
       dirty.push_back(d);
     endfunction
 
-    // grant data leaves the host
     function void grant_data_sent(int id, bit [255:0] d0, bit [255:0] d1, bit p0, bit p1);
       reqs[id].g0 = d0;
       reqs[id].g1 = d1;
@@ -674,7 +692,6 @@ package qre_ref_model_pkg;
       reqs[id].grant_data_sent = 1;
     endfunction
 
-    // grant data reaches the device
     function void device_data(bit [11:0] tag, bit beat, bit poison, bit [255:0] payload, int id);
       checks++;
       if (quiet) error($sformatf("dev_h2d_data tag %03h sent in QUIESCED or FAILED", tag));
@@ -687,7 +704,6 @@ package qre_ref_model_pkg;
       if (beat) reqs[id].grant_data_done = 1;
     endfunction
 
-    // ---------------------------------------------------------------
     // resets and recovery
     function void lose_all();
       foreach (reqs[id]) begin
@@ -701,14 +717,28 @@ package qre_ref_model_pkg;
       filter_cleared = cycle;
       poisoned_set.delete();
       poison_seen.delete();
+      sweep_poison.delete();
+      i_pending.delete();
+      recovering = 0;
       fail_cycle = -1;
     endfunction
 
     function void recovery_started();
       filter_cleared = cycle;
+      recovering = 0;
     endfunction
 
-    // after a recovery walk: every line that was surely exclusive has been reported
+    // an HRSP_I for a surely exclusive line stands only if the fail handling reported its open recall.
+    function void recover_command();
+      foreach (i_pending[l]) begin
+        if (!sweep_poison.exists(l)) error($sformatf("line %012h answered HRSP_I in FAILED while the filter held it exclusive, and no open recall of it was reported", l));
+      end
+      i_pending.delete();
+      sweep_poison.delete();
+      recovering = 1;
+    endfunction
+
+    // recovery reports
     function void check_recovery(line_t lines_e[$]);
       foreach (lines_e[i]) begin
         if (!poison_seen.exists(lines_e[i]) && !in_poisoned_set(lines_e[i])) error($sformatf("recovery gave no HWB_POISON for line %012h, granted exclusive and held", lines_e[i]));
@@ -725,14 +755,25 @@ package qre_ref_model_pkg;
       end
     endfunction
 
-    // ---------------------------------------------------------------
-    // end of a phase with the engine idle
+    // idle checks
     function int outstanding();
       int n = 0;
       foreach (reqs[id]) begin
         if (reqs[id].accept_cycle >= 0 && !reqs[id].answered && !reqs[id].lost) n++;
       end
       return n;
+    endfunction
+
+    function void list_open(string where);
+      int n = 0;
+      foreach (reqs[id]) begin
+        req_t r = reqs[id];
+        if (r.accept_cycle >= 0 && !r.answered && !r.lost && n < 8) begin
+          $display("  %s: open request %0d op %0h tag %03h line %012h accepted %0d forwarded %0d at %0d device tag %03h device answer %0h",
+                   where, id, r.opcode, r.tag, r.line, r.accept_cycle, r.forwarded, r.forward_cycle, r.dev_tag, r.dev_opcode);
+          n++;
+        end
+      end
     endfunction
 
     function void check_idle(string where);
@@ -748,7 +789,7 @@ package qre_ref_model_pkg;
       end
     endfunction
 
-    // drop finished requests to keep the tables small
+    // drop finished requests
     function void prune();
       int ids[$];
       foreach (reqs[id]) begin

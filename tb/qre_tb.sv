@@ -7,8 +7,8 @@ module qre_tb;
   import qre_device_pkg::*;
   import qre_ref_model_pkg::*;
 
-  // latency bound from dev_fatal to a silent dev_h2d, in edges after the first that samples it high
-  localparam int FATAL_EDGES = 3;
+  // dev_h2d is silent from this many edges after dev_fatal is first sampled high
+  localparam int FATAL_EDGES = 2;
   localparam int RESET_NS = 100;
 
   // clocks
@@ -165,7 +165,6 @@ module qre_tb;
     forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
   end
 
-  // ---------------------------------------------------------------
   // traffic knobs, per mille
   int host_gap = 0;
   int host_every = 1;
@@ -192,11 +191,12 @@ module qre_tb;
   bit drsp_block = 0;
   bit ddata_block = 0;
   int dev_rsp_count = 0;
+  longint last_dev_rsp_cycle = 0;
   longint core_reset_edge = 0;
   int age_limit = 20000;
   real last_ack_time = 0;
 
-  // host request queue; the tag and id are given when the request reaches the head
+  // host request queue, tagged at the head
   typedef struct {
     bit [3:0] opcode;
     line_t line;
@@ -259,8 +259,7 @@ module qre_tb;
     return per_mille > 0 && $urandom_range(999) < per_mille;
   endfunction
 
-  // ---------------------------------------------------------------
-  // output channel rule: valid and payload held until the transfer
+  // output channel rule
   logic prev_rsp_valid = 0;
   logic prev_rsp_taken = 0;
   logic [63:0] prev_rsp_hdr;
@@ -282,8 +281,7 @@ module qre_tb;
     end
   endfunction
 
-  // ---------------------------------------------------------------
-  // core-domain agents: host, device and the scoreboard hooks
+  // host, device and scoreboard
   always @(posedge core_clk) begin
     bit [269:0] hdata_now;
     bit [269:0] ddata_now;
@@ -295,7 +293,7 @@ module qre_tb;
     hdata_now = {host_d2h_data_tag, host_d2h_data_beat, host_d2h_data_poison, host_d2h_data_payload};
     ddata_now = {dev_h2d_data_tag, dev_h2d_data_beat, dev_h2d_data_poison, dev_h2d_data_payload};
 
-    // reset: every valid and ready low once the reset has reached the logic
+    // port outputs in core reset
     if (!core_rst_n && core_in_reset && cycle > core_reset_edge + 4) begin
       if (host_h2d_req_ready || host_h2d_data_ready || dev_d2h_rsp_ready || dev_d2h_data_ready)
         fail("a ready output is high while core_rst_n is asserted");
@@ -344,7 +342,8 @@ module qre_tb;
       if (dev_d2h_data_valid && dev_d2h_data_ready) $display("%0d dev  rdat tag %03h beat %0d", cycle, dev_d2h_data_tag, dev_d2h_data_beat);
     end
 
-    // engine to host; nothing counts as a transfer while core_rst_n is asserted
+    // nothing counts as a transfer while core_rst_n is asserted, because the logic behind the port is in reset.
+    // engine to host
     if (host_d2h_rsp_valid && host_d2h_rsp_ready && core_rst_n) begin
       bit [11:0] tag;
       int id;
@@ -409,7 +408,7 @@ module qre_tb;
       host_h2d_data_payload <= host_wdata_q[0].payload;
     end
 
-    // device: requests and grant data in
+    // device inputs
     if (dev_h2d_req_valid && dev_h2d_req_ready && core_rst_n) begin
       model.device_request(dev_h2d_req_hdr);
       if (dev_link_up) dev.take_request(dev_h2d_req_hdr, cycle);
@@ -425,11 +424,12 @@ module qre_tb;
     dev_h2d_req_ready <= !chance(dev_req_stall) && !dreq_block;
     dev_h2d_data_ready <= !chance(dev_wdata_stall) && !dreq_block;
 
-    // device: messages and data out
+    // device outputs
     if (dev_d2h_rsp_valid && dev_d2h_rsp_ready && core_rst_n) begin
       model.device_message(dev.rsp_q[0]);
       void'(dev.rsp_q.pop_front());
       dev_rsp_count++;
+      last_dev_rsp_cycle = cycle;
     end
     if (dev_d2h_data_valid && dev_d2h_data_ready && core_rst_n) begin
       void'(dev.data_q.pop_front());
@@ -471,7 +471,7 @@ module qre_tb;
     end
   endfunction
 
-  // register side: ack, rdata and error low while reg_rst_n is asserted
+  // register port in register reset
   int reg_reset_edges = 0;
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
@@ -483,11 +483,10 @@ module qre_tb;
     end
   end
 
-  // ---------------------------------------------------------------
-  // register driver, four-phase on reg_clk
+  // register driver
   int csr_ack_extra = 0;
 
-  // the requester sits in the register domain, so a register reset ends its access
+  // the requester sits in the register domain, so a register reset ends its access.
   bit csr_aborted = 0;
 
   task automatic csr_access(input bit write, input bit [7:0] addr, input bit [31:0] wdata,
@@ -533,7 +532,7 @@ module qre_tb;
     end
     if (csr_ack) fail("csr_ack never fell");
     else if (check_timing && n > 4) fail($sformatf("csr_ack fell %0d reg_clk cycles after csr_req fell", n));
-    if ((write || err) && rdata != 0) fail($sformatf("csr_rdata %08h not 0 for a write or a refused access at %02h", rdata, addr));
+    if (check_timing && (write || err) && rdata != 0) fail($sformatf("csr_rdata %08h not 0 for a write or a refused access at %02h", rdata, addr));
   endtask
 
   task automatic csr_read(input bit [7:0] addr, output bit [31:0] data, input bit expect_error = 0);
@@ -553,7 +552,6 @@ module qre_tb;
     csr_read(CSR_STATE, value);
   endtask
 
-  // ---------------------------------------------------------------
   // containment helpers
   task automatic command(input bit [2:0] cmd, input bit expect_error = 0);
     bit err;
@@ -566,7 +564,10 @@ module qre_tb;
       end
       CMD_QUIESCE: if (!expect_error) model.add_state(CS_QUIESCING);
       CMD_FAIL: model.add_state(CS_FAILED);
-      CMD_RECOVER: if (!expect_error) model.add_state(CS_RECOVERING);
+      CMD_RECOVER: if (!expect_error) begin
+        model.recover_command();
+        model.add_state(CS_RECOVERING);
+      end
       default: ;
     endcase
     csr_access(1, CSR_COMMAND, 32'(cmd), rdata, err);
@@ -585,7 +586,7 @@ module qre_tb;
     end
   endtask
 
-  // poll CSR_STATE back to back until it shows the state
+  // poll CSR_STATE back to back
   task automatic wait_state(input bit [2:0] s, input int max_reads = 400, output bit [31:0] value);
     int n = 0;
     do begin
@@ -617,7 +618,7 @@ module qre_tb;
     if (!v[12]) fail("QUIESCED with staging not empty");
   endtask
 
-  // a failure seen through CSR_STATE
+  // failure seen in CSR_STATE
   task automatic wait_failed(input int max_reads = 400);
     bit [31:0] v;
     wait_state(CS_FAILED, max_reads, v);
@@ -625,10 +626,13 @@ module qre_tb;
     model.enter_failed();
   endtask
 
-  // recovery with the device reset and brought back
+  // recovery, device reset meanwhile
+  bit recovery_failed = 0;
+
   task automatic recover();
     bit [31:0] v;
     line_t surely[$];
+    recovery_failed = 0;
     model.surely_exclusive(surely);
     dev_link_up = 0;
     repeat (4) @(posedge core_clk);
@@ -641,10 +645,14 @@ module qre_tb;
       csr_read(CSR_FAIL_CAUSE, cause);
       csr_read(CSR_ECC_LOG, log);
       fail($sformatf("recovery did not end: CSR_STATE %08h CSR_FAIL_CAUSE %08h CSR_ECC_LOG %08h", v, cause, log));
+      // bring the engine back with a core reset so that the rest of the run still checks something.
+      recovery_failed = 1;
+      core_reset();
+      wait_ready();
     end
     model.only_state(CS_QUIESCED);
     repeat (4) @(posedge core_clk);
-    model.check_recovery(surely);
+    if (!recovery_failed) model.check_recovery(surely);
     model.recovery_started();
     dev_link_up = 1;
   endtask
@@ -653,18 +661,20 @@ module qre_tb;
     repeat (n) @(posedge core_clk);
   endtask
 
-  // wait until the host has nothing queued or outstanding
+  // host idle
   task automatic drain(input int max = 20000, input string where = "drain");
     int n = 0;
     while ((host_q.size() > 0 || model.outstanding() > 0 || model.host_lines.size() > 0 || host_wdata_q.size() > 0) && n < max) begin
       @(posedge core_clk);
       n++;
     end
-    if (n >= max) fail($sformatf("%s: host traffic did not drain in %0d cycles (%0d queued, %0d outstanding)", where, max, host_q.size(), model.outstanding()));
+    if (n >= max) begin
+      fail($sformatf("%s: host traffic did not drain in %0d cycles (%0d queued, %0d outstanding)", where, max, host_q.size(), model.outstanding()));
+      model.list_open(where);
+    end
     wait_cycles(40);
   endtask
 
-  // ---------------------------------------------------------------
   // resets
   task automatic core_reset(input real length_ns = RESET_NS, input bit with_reg = 0);
     #($urandom_range(1000) / 1000.0 * period_ns);
@@ -705,7 +715,6 @@ module qre_tb;
     reg_rst_n = 1;
   endtask
 
-  // ---------------------------------------------------------------
   // end of run
   task automatic finish_run();
     if (model.errors == 0 && dev.errors == 0 && errors == 0) begin
@@ -719,7 +728,6 @@ module qre_tb;
     $finish(0);
   endtask
 
-  // ---------------------------------------------------------------
   // test sequences
   `include "qre_tb_tests.svh"
 

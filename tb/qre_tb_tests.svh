@@ -1,4 +1,4 @@
-  // host view of each line: 0 not granted, 1 granted shared, 2 granted exclusive
+  // host view of a line: 0 not granted, 1 shared, 2 exclusive
   int host_view[line_t];
   longint fresh_tag = 64'h1000;
 
@@ -12,7 +12,7 @@
     return host_view[line];
   endfunction
 
-  // queue a request and keep the host's own view of the line
+  // A grant goes only to a line that the host sees as not granted, or as shared for an upgrade.
   function automatic void host_send(bit [3:0] opcode, line_t line);
     int v = view_of(line);
     if (opcode == OP_GNT_S && v != 0) opcode = OP_SNP_INV;
@@ -43,16 +43,17 @@
     endcase
   endfunction
 
-  function automatic void forget_views();
+  // requests still queued were chosen with the old view, so they drain first.
+  task automatic forget_views();
+    drain(20000, "before the host view is cleared");
     host_view.delete();
-  endfunction
+  endtask
 
   function automatic int last_id(line_t line);
     if (!model.last_of_line.exists(line)) return 0;
     return model.last_of_line[line];
   endfunction
 
-  // grant a list of lines and wait until the device holds them with their data
   task automatic grant_all(line_t lines[$], int exclusive_share = 500);
     foreach (lines[i]) host_send(chance(exclusive_share) ? OP_GNT_E : OP_GNT_S, lines[i]);
     drain(20000, "grant_all");
@@ -119,8 +120,7 @@
     return model.req_answered(id);
   endfunction
 
-  // ---------------------------------------------------------------
-  // sustained snoops, one offered every cycle
+  // sustained snoops
   task automatic test_workload();
     line_t held[$];
     int n_snoops = 4000;
@@ -159,8 +159,7 @@
     go_quiesced();
   endtask
 
-  // ---------------------------------------------------------------
-  // west to east latency of lone forwarded requests
+  // west to east latency
   task automatic test_latency();
     line_t held[$];
     int worst = 0;
@@ -189,8 +188,7 @@
     go_quiesced();
   endtask
 
-  // ---------------------------------------------------------------
-  // sweep with no device-held line under a snoop every other cycle
+  // sweep time
   task automatic sweep_once(bit one_slice, output int cycles);
     bit [31:0] v;
     bit err;
@@ -232,7 +230,6 @@
     if (spread > 512 || single > 512) fail($sformatf("sweep took %0d and %0d cycles, over 512", spread, single));
   endtask
 
-  // ---------------------------------------------------------------
   // register port
   task automatic test_csr();
     bit [31:0] v;
@@ -260,7 +257,6 @@
     csr_read(CSR_COMMAND, v);
     if (v != 0) fail($sformatf("CSR_COMMAND read %08h", v));
 
-    // read-write fields
     step("read-write fields");
     csr_write_reg(CSR_TIMEOUT, 32'h0001_2345);
     csr_read(CSR_TIMEOUT, v);
@@ -280,7 +276,6 @@
     if (v != 32'h0000_5554) fail($sformatf("CSR_ECC_INJECT read back %08h", v));
     csr_write_reg(CSR_ECC_INJECT, 0);
 
-    // refused accesses change nothing
     step("refused accesses change nothing");
     foreach (fixed[i]) fixed[i] = 0;
     csr_read(8'h24, v, 1);
@@ -307,7 +302,6 @@
       if (v != earlier) fail($sformatf("read-only register %02h changed by a write: %08h to %08h", ro[i], earlier, v));
     end
 
-    // commands by state
     step("commands by state");
     command(CMD_QUIESCE, 1);
     command(CMD_RECOVER, 1);
@@ -341,10 +335,23 @@
     recover();
     csr_read(CSR_STATE, v);
     if (v != 32'h0000_1000) fail($sformatf("CSR_STATE after recovery %08h", v));
+
+    // fail command in RECOVERING
+    command(CMD_FAIL);
+    dev_link_up = 0;
+    command(CMD_RECOVER);
+    model.add_state(CS_FAILED);
+    csr_write_reg(CSR_COMMAND, 32'(CMD_FAIL));
+    csr_read(CSR_STATE, v);
+    if (v[2:0] != CS_FAILED) fail($sformatf("fail command in RECOVERING: CSR_STATE %08h", v));
+    csr_read(CSR_FAIL_CAUSE, v);
+    if (v != 32'h8) fail($sformatf("fail command in RECOVERING: CSR_FAIL_CAUSE %08h", v));
+    model.only_state(CS_FAILED);
+    recover();
     park_queue_registers();
   endtask
 
-  // queue occupancy and hold flags while QUIESCING is held open by an unanswered recall
+  // an unanswered recall holds QUIESCING open.
   task automatic park_queue_registers();
     bit [31:0] v;
     line_t k = make_line(0, 9, 64'h5000);
@@ -362,7 +369,11 @@
     csr_read(CSR_STATE, v);
     if (v[2:0] != CS_QUIESCING) fail($sformatf("CSR_STATE %08h while a recall is unanswered", v));
     if (v[24:16] != 10) fail($sformatf("CSR_STATE queue occupancy %0d with 10 parked grants", v[24:16]));
-    if (v[4] != 0) fail($sformatf("CSR_STATE walker 0 still busy after 600 cycles: %08h", v));
+    if (v[7:4] != 0) fail($sformatf("CSR_STATE walkers still busy 600 cycles into the sweep: %08h", v));
+    if (v[12] != 1) fail($sformatf("CSR_STATE staging not empty with no data on its way: %08h", v));
+    command(CMD_QUIESCE, 1);
+    command(CMD_REJOIN, 1);
+    command(CMD_RECOVER, 1);
     dev.stalled.delete();
     wait_state(CS_QUIESCED, 400, v);
     model.only_state(CS_QUIESCED);
@@ -373,7 +384,6 @@
     set_timeout(20'h1000);
   endtask
 
-  // ---------------------------------------------------------------
   // quiesce and rejoin
   task automatic test_quiesce();
     bit [31:0] v;
@@ -386,10 +396,10 @@
     dev.modify_rate = 30;
     set_timeout(0);
 
-    // plain quiesce with modified lines
     step("plain quiesce with modified lines");
     go_online();
-    for (int i = 0; i < 300; i++) lines.push_back(fresh_line(i % 4));
+    // full sets
+    for (int i = 0; i < 300; i++) lines.push_back(fresh_line(i % 4, (i / 4) % 16 * 16));
     grant_all(lines, 600);
     wait_cycles(400);
     for (int i = 0; i < 200; i++) begin
@@ -400,7 +410,6 @@
     forget_views();
     drain(5000, "quiesce");
 
-    // R1: a grant parks behind an open snoop, the walker still recalls the line
     step("R1: a grant parks behind an open snoop, the walker still recalls the line");
     quiet_device();
     go_online();
@@ -422,7 +431,6 @@
     drain(3000, "R1");
     forget_views();
 
-    // snoop parked behind a walker recall is answered in QUIESCED
     step("snoop parked behind a walker recall is answered in QUIESCED");
     go_online();
     k = make_line(3, 41, 64'h6100);
@@ -441,7 +449,6 @@
     wait_answer(id);
     forget_views();
 
-    // R2: more parked lines in one slice than tracker entries, hold flag, replays in QUIESCED
     step("R2: more parked lines in one slice than tracker entries, hold flag, replays in QUIESCED");
     go_online();
     k = make_line(0, 5, 64'h6200);
@@ -468,7 +475,6 @@
     if (v[11:8] != 0) fail($sformatf("R2: hold flag still set after the replays: CSR_STATE %08h", v));
     forget_views();
 
-    // rejoin under full load: grants keep parking and replaying in QUIESCED across the rejoin
     step("rejoin under full load: grants keep parking and replaying in QUIESCED across the rejoin");
     for (int i = 0; i < 600; i++) host_send(i % 3 ? OP_GNT_E : OP_SNP_DATA, fresh_line(i % 4));
     wait_cycles(150);
@@ -477,7 +483,6 @@
     model.only_state(CS_ONLINE);
     drain(10000, "rejoin under load");
 
-    // R8: parked snoops to one line replayed after the transaction closes
     step("R8: parked snoops to one line replayed after the transaction closes");
     l = make_line(1, 77, 64'h6300);
     grant_all('{l}, 1000);
@@ -494,32 +499,33 @@
     dev.stalled.delete();
     drain(3000, "R8");
 
-    // R9: replay drain after a quiesce with many parked requests
     step("R9: replay drain after a quiesce with many parked requests");
     k = make_line(0, 6, 64'h6400);
     grant_all('{k});
     dev.stalled[k] = 1;
     command(CMD_QUIESCE);
     while (dev.snoops_pending() == 0) @(posedge core_clk);
-    for (int i = 0; i < 200; i++) host_send(OP_GNT_E, fresh_line(i % 4));
-    wait_cycles(400);
-    csr_read(CSR_QUEUE, v);
-    if (v[8:0] != 200) begin
-      bit [31:0] st;
-      csr_read(CSR_STATE, st);
-      fail($sformatf("R9: %0d parked, expected 200 (%0d not yet accepted, %0d accepted and unanswered, CSR_STATE %08h)", v[8:0], host_q.size(), model.outstanding(), st));
-    end
     begin
       int earlier = model.answered;
+      int taken = host_accepted;
+      int parked;
       longint t_first = 0;
       longint t_last = 0;
+      for (int i = 0; i < 256; i++) host_send(OP_GNT_E, fresh_line(i % 4));
+      wait_cycles(600);
+      taken = host_accepted - taken;
+      csr_read(CSR_QUEUE, v);
+      parked = int'(v[8:0]);
+      $display("R9: %0d grants accepted, %0d parked", taken, parked);
+      if (taken < 176) fail($sformatf("R9: the west port stopped after %0d grants, before the queue reached 176", taken));
+      if (model.answered != earlier) fail("R9: a grant was answered in QUIESCING");
       dev.stalled.delete();
       while (model.answered == earlier) @(posedge core_clk);
       t_first = cycle;
-      while (model.answered < earlier + 200 && cycle - t_first < 3000) @(posedge core_clk);
+      while (model.answered < earlier + parked && cycle - t_first < 3000) @(posedge core_clk);
       t_last = cycle;
-      $display("R9: 200 replays answered in %0d cycles", t_last - t_first);
-      if (t_last - t_first > 400) fail($sformatf("R9: 200 replays took %0d cycles, more than two a replay", t_last - t_first));
+      $display("R9: %0d replays answered in %0d cycles", parked, t_last - t_first);
+      if (t_last - t_first > 2 * parked) fail($sformatf("R9: %0d replays took %0d cycles, more than two a replay", parked, t_last - t_first));
     end
     wait_state(CS_QUIESCED, 200, v);
     model.only_state(CS_QUIESCED);
@@ -529,10 +535,8 @@
     set_timeout(20'h1000);
   endtask
 
-  // ---------------------------------------------------------------
   // failure handling
   task automatic fatal_at(int edge_offset);
-    // dev_fatal rises so that the first edge sampling it high is edge_offset cycles from now
     repeat (edge_offset) @(posedge core_clk);
     dev_fatal <= 1;
     fatal_edge = cycle + 1;
@@ -553,7 +557,6 @@
     dev.evict_rate = 2;
     dev.modify_rate = 30;
 
-    // fail command under traffic
     step("fail command under traffic");
     go_online();
     for (int i = 0; i < 120; i++) lines.push_back(fresh_line(i % 4));
@@ -577,7 +580,6 @@
     forget_views();
     lines.delete();
 
-    // dev_fatal under traffic, held high across a recover command
     step("dev_fatal under traffic, held high across a recover command");
     go_online();
     for (int i = 0; i < 120; i++) lines.push_back(fresh_line(i % 4));
@@ -602,15 +604,114 @@
     forget_views();
     lines.delete();
 
-    // R4: dev_fatal in each cycle around a response with data and its two beats
     step("R4: dev_fatal in each cycle around a response with data and its two beats");
     for (int order = 0; order < 2; order++) begin
       for (int k = -1; k <= 5; k++) fatal_around_response(order, k);
     end
 
-    // completion timeout, then R3: the late response after recovery and rejoin
+    step("protocol errors");
+    for (int kind = 0; kind < 5; kind++) protocol_error(kind);
+
+    step("completion timeout disabled and restarted");
+    timeout_restart();
+
     step("completion timeout, then R3: the late response after recovery and rejoin");
     timeout_and_late_response();
+  endtask
+
+  // kind 0 line tag differs from its message, 1 unknown opcode, 2 snoop response tag bit 11,
+  // 3 beat 1 without beat 0, 4 beat 1 tag differs from its beat 0
+  task automatic protocol_error(int kind);
+    bit [31:0] v;
+    line_t l = fresh_line(kind % 4);
+    int id;
+    dev_msg_t m;
+    dev_beat_t b;
+    quiet_device();
+    all_ready();
+    go_online();
+    grant_all('{l}, 1000);
+    dev.modify(l);
+    dev.stalled[l] = 1;
+    host_send(OP_SNP_INV, l);
+    wait_sent(l, id);
+    wait_forwarded(id);
+    wait_cycles(5);
+    model.add_state(CS_FAILED);
+    m.hdr = '0;
+    m.hdr[15:4] = model.reqs[id].dev_tag;
+    m.hdr[61:16] = l;
+    m.has_data = 0;
+    m.recall = 0;
+    m.attr = 0;
+    b.tag = model.reqs[id].dev_tag;
+    b.beat = 0;
+    b.poison = 0;
+    b.payload = '1;
+    case (kind)
+      0: begin
+        m.hdr[3:0] = OP_DRSP_I_D;
+        b.tag = b.tag ^ 12'h001;
+        dev.data_q.push_back(b);
+        b.beat = 1;
+        dev.data_q.push_back(b);
+      end
+      1: m.hdr[3:0] = 4'h6;
+      2: begin
+        m.hdr[3:0] = OP_DRSP_I;
+        m.hdr[15] = 1;
+      end
+      3: begin
+        m.hdr[3:0] = OP_DRSP_I;
+        b.beat = 1;
+        dev.data_q.push_back(b);
+      end
+      default: begin
+        m.hdr[3:0] = OP_DRSP_I;
+        dev.data_q.push_back(b);
+        b.beat = 1;
+        b.tag = b.tag ^ 12'h010;
+        dev.data_q.push_back(b);
+      end
+    endcase
+    if (kind < 3) dev.rsp_q.push_back(m);
+    wait_failed();
+    csr_read(CSR_FAIL_CAUSE, v);
+    if (v != 32'h10) fail($sformatf("protocol error %0d: CSR_FAIL_CAUSE %08h, expected 00000010", kind, v));
+    drain(3000, "protocol error");
+    dev.stalled.delete();
+    recover();
+    forget_views();
+  endtask
+
+  task automatic timeout_restart();
+    bit [31:0] v;
+    line_t a = make_line(1, 40, 64'h7200);
+    line_t b = make_line(2, 41, 64'h7201);
+    int id;
+    quiet_device();
+    all_ready();
+    go_online();
+    grant_all('{a, b}, 0);
+    set_timeout(0);
+    dev.stalled[a] = 1;
+    host_send(OP_SNP_CUR, a);
+    wait_sent(a, id);
+    wait_forwarded(id);
+    wait_cycles(4500);
+    csr_read(CSR_STATE, v);
+    if (v[2:0] != CS_ONLINE) fail($sformatf("CSR_TIMEOUT 0: state left ONLINE with a response outstanding: %08h", v));
+    set_timeout(300);
+    for (int i = 0; i < 8; i++) begin
+      host_send(OP_SNP_CUR, b);
+      wait_cycles(150);
+    end
+    csr_read(CSR_STATE, v);
+    if (v[2:0] != CS_ONLINE) fail($sformatf("CSR_TIMEOUT 300: FAILED although a device message came every 150 cycles: %08h", v));
+    dev.stalled.delete();
+    drain(2000, "timeout restart");
+    set_timeout(20'h1000);
+    go_quiesced();
   endtask
 
   task automatic fatal_around_response(int order, int k);
@@ -626,7 +727,7 @@
     wait_sent(l, id);
     wait_forwarded(id);
     wait_cycles(5);
-    // order 0: header first, beats three cycles later; order 1: beats first
+    // order 0 sends the header three cycles before the beats, order 1 the beats first
     if (order == 0) ddata_block = 1;
     else drsp_block = 1;
     dev.stalled.delete();
@@ -677,8 +778,12 @@
     host_send(OP_SNP_DATA, a);
     wait_sent(a, id_a);
     wait_forwarded(id_a);
+    host_send(OP_SNP_DATA, a);
+    host_send(OP_SNP_INV, a);
+    host_send(OP_GNT_E, a);
     model.add_state(CS_FAILED);
     start = model.reqs[id_a].forward_cycle;
+    if (last_dev_rsp_cycle > start) start = last_dev_rsp_cycle;
     seen_failed = 0;
     n = 0;
     while (!seen_failed && n < 100) begin
@@ -698,7 +803,6 @@
     if (v != 32'h2) fail($sformatf("timeout: CSR_FAIL_CAUSE %08h", v));
     wait_answer(id_a);
     foreach (dev.snoops[i]) if (dev.snoops[i].line == a) late = dev.snoops[i];
-    // a late response in FAILED is discarded
     step("a late response in FAILED is discarded");
     dev.stalled.delete();
     wait_cycles(50);
@@ -706,7 +810,6 @@
     forget_views();
     set_timeout(0);
 
-    // R3: reuse the entry of the timed-out snoop with a new generation, then send its late response
     step("R3: reuse the entry of the timed-out snoop with a new generation, then send its late response");
     go_online();
     for (int i = 0; i < 40; i++) lines.push_back(make_line(1, 100 + i, 64'h7100 + i));
@@ -734,7 +837,6 @@
     go_quiesced();
   endtask
 
-  // ---------------------------------------------------------------
   // SEC-DED
   task automatic test_ecc();
     bit [31:0] v;
@@ -746,7 +848,6 @@
     all_ready();
     set_timeout(0);
 
-    // single-bit error in ONLINE
     step("single-bit error in ONLINE");
     go_online();
     l = make_line(1, 10, 64'h8000);
@@ -764,7 +865,6 @@
     csr_read(CSR_STATE, v);
     if (v[2:0] != CS_ONLINE) fail($sformatf("single-bit error changed the state: %08h", v));
 
-    // single-bit error in QUIESCING, written by a snoop response
     step("single-bit error in QUIESCING, written by a snoop response");
     l2 = make_line(2, 20, 64'h8001);
     for (int i = 0; i < 30; i++) others.push_back(make_line(i % 2 == 0 ? 0 : 3, 50 + i, 64'h8100 + i));
@@ -787,7 +887,6 @@
     drain(2000, "single QUIESCING");
     forget_views();
 
-    // R5 in QUIESCING: double-bit error written by a snoop response, found by the walker
     step("R5 in QUIESCING: double-bit error written by a snoop response, found by the walker");
     go_online();
     others.delete();
@@ -818,8 +917,11 @@
     recover();
     forget_views();
 
-    // the poisoned set survives recovery, and the pinned way does not fail the engine again
     step("the poisoned set survives recovery, and the pinned way does not fail the engine again");
+    if (recovery_failed) begin
+      $display("skipped: recovery did not end, and the core reset cleared the poisoned set");
+      model.poisoned_set.delete();
+    end
     go_online();
     host_send(OP_SNP_DATA, make_line(2, 20, 64'h8006));
     host_send(OP_GNT_E, make_line(2, 20, 64'h8007));
@@ -828,11 +930,10 @@
     csr_read(CSR_STATE, v);
     if (v[2:0] != CS_ONLINE) fail($sformatf("a pinned way moved the engine out of ONLINE again: CSR_STATE %08h", v));
     csr_read(CSR_ECC_LOG, v);
-    if (v[0] != 1 || v[2:1] != 2 || v[12:5] != 20) fail($sformatf("CSR_ECC_LOG changed: %08h", v));
+    if (!recovery_failed && (v[0] != 1 || v[2:1] != 2 || v[12:5] != 20)) fail($sformatf("CSR_ECC_LOG changed: %08h", v));
     go_quiesced();
     forget_views();
 
-    // R5 in ONLINE after a core reset: the snoop that finds the error is answered poisoned
     step("R5 in ONLINE after a core reset: the snoop that finds the error is answered poisoned");
     core_reset();
     wait_ready();
@@ -851,10 +952,36 @@
     drain(2000, "R5 ONLINE after");
     recover();
     forget_views();
+
+    step("poisoned list overflow");
+    core_reset();
+    wait_ready();
+    go_online();
+    for (int i = 0; i < 5; i++) begin
+      csr_write_reg(CSR_ECC_INJECT, {16'h0, 1'b1, 6'(20 + i), 6'(i), 2'd3, 1'b1});
+      grant_all('{make_line(3, 60 + i * 7, 64'h8400 + i)}, 1000);
+      csr_read(CSR_ECC_INJECT, v);
+      if (v[0]) fail($sformatf("ECC_INJECT still armed after grant %0d", i));
+    end
+    model.add_state(CS_FAILED);
+    for (int i = 0; i < 5; i++) begin
+      model.poison_set(3, 60 + i * 7);
+      host_send(OP_SNP_DATA, make_line(3, 60 + i * 7, 64'h8400 + i));
+      drain(2000, "poisoned list");
+    end
+    model.poison_slice(3);
+    wait_failed();
+    host_send(OP_SNP_DATA, make_line(3, 200, 64'h8500));
+    host_send(OP_SNP_INV, make_line(3, 3, 64'h8501));
+    host_send(OP_SNP_CUR, make_line(2, 3, 64'h8502));
+    drain(2000, "every set poisoned");
+    csr_read(CSR_ECC_LOG, v);
+    if (v[0] != 1 || v[2:1] != 3 || v[12:5] != 60) fail($sformatf("first double-bit error in slice 3 set 60: CSR_ECC_LOG %08h", v));
+    recover();
+    forget_views();
     set_timeout(20'h1000);
   endtask
 
-  // ---------------------------------------------------------------
   // resets
   task automatic random_traffic(int n, int pool = 64);
     line_t lines[$];
@@ -873,14 +1000,15 @@
     dev.evict_rate = 2;
     dev.modify_rate = 20;
 
-    // commands are refused during the reset-time invalidation
     step("commands are refused during the reset-time invalidation");
     core_reset();
     wait_cycles(20);
+    csr_access(0, CSR_STATE, 0, v, err);
+    if (!err && v != 32'h0000_1008) fail($sformatf("CSR_STATE during the reset-time invalidation %08h, expected 00001008", v));
     command(CMD_REJOIN, 1);
+    command(CMD_FAIL, 1);
     wait_ready();
 
-    // core reset alone in mid-traffic, with a register access during it
     step("core reset alone in mid-traffic, with a register access during it");
     go_online();
     set_timeout(20'h0777);
@@ -894,18 +1022,24 @@
         if (!err || rdata != 0) fail($sformatf("register read during core reset: error %0d data %08h", err, rdata));
       end
     join
-    forget_views();
+    send(OP_SNP_DATA, fresh_line(0));
+    begin
+      // dirty eviction offered from the first cycle
+      line_t stale = fresh_line(1);
+      dev.lines[stale] = '{state: 2'd3, since: cycle, data_in: 1, version: 1, d0: '1, d1: '0, p0: 0, p1: 0};
+      dev.held.push_back(stale);
+      dev.evict(stale);
+    end
     csr_access(0, CSR_ID, 0, rdata, err);
     if (!err && rdata != QRE_ID) fail($sformatf("CSR_ID read right after core reset: %08h", rdata));
-    send(OP_SNP_DATA, fresh_line(0));
     wait_ready();
+    forget_views();
     drain(2000, "after core reset");
     csr_read(CSR_TIMEOUT, v);
     if (v != 32'h1000) fail($sformatf("CSR_TIMEOUT not reset by core reset: %08h", v));
     csr_read(CSR_STATE, v);
     if (v != 32'h1000) fail($sformatf("CSR_STATE after core reset %08h", v));
 
-    // register reset alone in mid-traffic
     step("register reset alone in mid-traffic");
     go_online();
     random_traffic(600);
@@ -919,13 +1053,11 @@
     if (v[2:0] != CS_ONLINE) fail($sformatf("register reset changed the containment state: %08h", v));
     drain(10000, "register reset");
 
-    // each reset at its minimum length in each cycle of a register write
     step("each reset at its minimum length in each cycle of a register write");
     for (int both = 0; both < 3; both++) begin
       for (int k = 0; k < 14; k++) reset_in_transfer(both, k);
     end
 
-    // core reset from QUIESCING and from FAILED
     step("core reset from QUIESCING and from FAILED");
     go_online();
     random_traffic(200);
@@ -972,9 +1104,9 @@
       end
     join
     if (which != 0) begin
-      forget_views();
       csr_access(0, CSR_TIMEOUT, 0, v, err);
       wait_ready();
+      forget_views();
       csr_read(CSR_TIMEOUT, v);
       if (v != 32'h1000) fail($sformatf("core reset in cycle %0d of a write: CSR_TIMEOUT %08h, expected the reset value", k, v));
     end else begin
@@ -986,8 +1118,7 @@
     csr_write_reg(CSR_TIMEOUT, 32'h1000);
   endtask
 
-  // ---------------------------------------------------------------
-  // requests that meet on one line, set, way or staging line
+  // collisions
   task automatic test_collide();
     bit [31:0] v;
     line_t l;
@@ -1000,13 +1131,11 @@
     set_timeout(0);
     go_online();
 
-    // one line, back to back
     step("one line, back to back");
     l = make_line(2, 99, 64'ha000);
     for (int i = 0; i < 80; i++) host_send(random_op(l, 350, 20), l);
     drain(5000, "one line");
 
-    // one set, more lines than ways
     step("one set, more lines than ways");
     for (int i = 0; i < 12; i++) set_lines.push_back(make_line(3, 77, 64'ha100 + i));
     foreach (set_lines[i]) host_send(OP_GNT_E, set_lines[i]);
@@ -1014,7 +1143,6 @@
     foreach (set_lines[i]) host_send(OP_SNP_DATA, set_lines[i]);
     drain(5000, "one set");
 
-    // R7: a grant to a full set whose ways all have open transactions
     step("R7: a grant to a full set whose ways all have open transactions");
     quiet_device();
     set_lines.delete();
@@ -1036,7 +1164,6 @@
     host_send(OP_SNP_CUR, l);
     drain(3000, "R7 check");
 
-    // R6: a snoop in each cycle around the write of its line's previous response
     step("R6: a snoop in each cycle around the write of its line's previous response");
     l = make_line(1, 150, 64'ha300);
     grant_all('{l}, 0);
@@ -1062,7 +1189,6 @@
       drain(2000, "R6");
     end
 
-    // dirty data held in staging, then a snoop to its line
     step("dirty data held in staging, then a snoop to its line");
     l = make_line(2, 160, 64'ha400);
     grant_all('{l}, 1000);
@@ -1079,7 +1205,6 @@
     hdata_block = 0;
     drain(2000, "writeback in staging");
 
-    // answer data in staging, then a snoop to its line
     step("answer data in staging, then a snoop to its line");
     l = make_line(3, 161, 64'ha401);
     grant_all('{l}, 1000);
@@ -1095,7 +1220,23 @@
     hdata_block = 0;
     drain(2000, "answer data in staging");
 
-    // staging full: 48 dirty evictions while the host takes no data
+    step("eviction, then the line granted again 32 cycles after the eviction was taken");
+    set_lines.delete();
+    for (int i = 0; i < 8; i++) set_lines.push_back(make_line(i % 4, 180, 64'ha600 + i));
+    grant_all(set_lines, 1000);
+    foreach (set_lines[i]) begin
+      int sent = dev_rsp_count;
+      if (i % 2) dev.modify(set_lines[i]);
+      dev.evict(set_lines[i]);
+      while (dev_rsp_count == sent) @(posedge core_clk);
+      wait_cycles(32);
+      host_view[set_lines[i]] = 0;
+      host_send(i % 3 ? OP_GNT_E : OP_GNT_S, set_lines[i]);
+    end
+    drain(3000, "grant after eviction");
+    foreach (set_lines[i]) host_send(OP_SNP_DATA, set_lines[i]);
+    drain(3000, "snoop after the new grant");
+
     step("staging full: 48 dirty evictions while the host takes no data");
     set_lines.delete();
     for (int i = 0; i < 48; i++) set_lines.push_back(make_line(i % 4, 170 + i / 4, 64'ha500 + i));
@@ -1115,8 +1256,7 @@
     go_quiesced();
   endtask
 
-  // ---------------------------------------------------------------
-  // back-pressure on every channel
+  // back-pressure
   task automatic test_backpressure();
     dev.evict_rate = 3;
     dev.modify_rate = 40;
@@ -1149,7 +1289,6 @@
     end
     all_ready();
 
-    // long stops of the host response channel and of the device request channel
     step("long stops of the host response channel and of the device request channel");
     random_traffic(500, 200);
     wait_cycles(20);
@@ -1166,14 +1305,17 @@
     go_quiesced();
   endtask
 
-  // ---------------------------------------------------------------
-  // random mixed traffic with state changes
+  // random traffic
   task automatic test_random();
     line_t pool[$];
+    line_t hot[$];
     bit [31:0] v;
     for (int i = 0; i < 96; i++) pool.push_back(make_line($urandom_range(3), $urandom_range(7) * 32 + $urandom_range(1), 64'hb000 + i));
+    for (int i = 0; i < 10; i++) hot.push_back(make_line(1, 17 + (i % 2) * 128, 64'hb800 + i));
     go_online();
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 12; round++) begin
+      int grant_share = 100 + $urandom_range(400);
+      int mode = $urandom_range(2);
       host_gap = $urandom_range(500);
       host_rsp_stall = $urandom_range(300);
       host_data_stall = $urandom_range(300);
@@ -1187,10 +1329,26 @@
       dev.modify_rate = $urandom_range(80);
       dev.invalidate_rate = $urandom_range(500);
       for (int i = 0; i < 400; i++) begin
-        line_t l = ($urandom_range(3) == 0) ? fresh_line($urandom_range(3)) : pool[$urandom_range(pool.size() - 1)];
-        host_send(random_op(l, 300, 10), l);
+        line_t l;
+        case (mode)
+          0: l = hot[$urandom_range(hot.size() - 1)];
+          1: l = pool[$urandom_range(pool.size() - 1)];
+          default: l = ($urandom_range(3) == 0) ? fresh_line($urandom_range(3)) : pool[$urandom_range(pool.size() - 1)];
+        endcase
+        host_send(random_op(l, grant_share, 10), l);
       end
-      wait_cycles(200 + $urandom_range(400));
+      wait_cycles(100 + $urandom_range(300));
+      if ($urandom_range(3) == 0) begin
+        rsp_block = 1;
+        wait_cycles($urandom_range(400));
+        rsp_block = 0;
+      end
+      if ($urandom_range(3) == 0) begin
+        hdata_block = 1;
+        wait_cycles($urandom_range(400));
+        hdata_block = 0;
+      end
+      step($sformatf("round %0d: %s", round, round % 3 == 0 ? "quiesce" : (round % 3 == 1 ? "failure" : "traffic")));
       case (round % 3)
         0: begin
           command(CMD_QUIESCE);
@@ -1199,12 +1357,19 @@
           model.quiet = 1;
           if (dev.count_held() != 0) fail($sformatf("QUIESCED while the device holds %0d lines", dev.count_held()));
           forget_views();
-          drain(20000, "random quiesce");
-          go_online();
+          step("rejoin under load");
+          for (int i = 0; i < 100; i++) host_send(random_op(pool[i % pool.size()], grant_share, 10), pool[i % pool.size()]);
+          wait_cycles($urandom_range(200));
+          command(CMD_REJOIN);
+          wait_state(CS_ONLINE, 400, v);
+          model.only_state(CS_ONLINE);
         end
         1: begin
-          if ($urandom_range(1)) command(CMD_FAIL);
-          else begin
+          if ($urandom_range(1)) begin
+            step("fail command");
+            command(CMD_FAIL);
+          end else begin
+            step("dev_fatal");
             fatal_at($urandom_range(3));
             wait_failed();
           end

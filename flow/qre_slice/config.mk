@@ -20,20 +20,5 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA ?= 0
 export ABC_CLOCK_PERIOD_IN_PS = $(shell echo $$((1176 - $(QRE_MARGIN_SYNTH))))
 
-# floorplan
-export DIE_AREA = 0 0 150.12 94.5
-export CORE_AREA = 1.08 1.08 149.04 93.42
-export POST_FLOORPLAN_TCL = $(QRE_ROOT)/flow/qre_slice/floorplan.tcl
-export MACRO_PLACEMENT_TCL = $(QRE_ROOT)/flow/qre_slice/macros.tcl
-export PDN_TCL = $(QRE_ROOT)/flow/qre_slice/pdn.tcl
-export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 2
 
-# placement
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M5
-export MIN_CLK_ROUTING_LAYER = M4
-export PLACE_DENSITY ?= 0.62
-export POST_GLOBAL_PLACE_TCL = $(QRE_ROOT)/flow/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = $(QRE_ROOT)/flow/place_repair.tcl
-export QRE_SCAN_CHAINS = core_clk:0:8
+include $(QRE_ROOT)/flow/qre_slice/layout.mk

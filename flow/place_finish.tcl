@@ -1,0 +1,2 @@
+# repair and port buffers since the grid was built
+global_connect

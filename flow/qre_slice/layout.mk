@@ -1,0 +1,21 @@
+# floorplan
+# The outline follows the netlist until it is frozen here as DIE_AREA and
+# CORE_AREA at RTL freeze.
+export PRE_FLOORPLAN_TCL = $(QRE_ROOT)/flow/size_outline.tcl
+export QRE_FINAL_UTILIZATION = 54
+export QRE_ASPECT = 1.6
+export QRE_GROWTH = 1.15
+export POST_FLOORPLAN_TCL = $(QRE_ROOT)/flow/qre_slice/floorplan.tcl
+export PDN_TCL = $(QRE_ROOT)/flow/qre_slice/pdn.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# placement
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4
+export PLACE_DENSITY ?= 0.62
+export POST_GLOBAL_PLACE_TCL = $(QRE_ROOT)/flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(QRE_ROOT)/flow/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(QRE_ROOT)/flow/place_finish.tcl
+export QRE_SCAN_CHAINS = core_clk:0:8
