@@ -4,7 +4,7 @@ NUM_CORES ?= 8
 BUILD := build
 SIGNOFF_JOBS ?= 4
 
-.PHONY: all test test-function test-flow test-early model sim synth place signoff views clean
+.PHONY: xcheck all test test-function test-flow test-early model sim synth place signoff views clean
 
 all: test
 
@@ -21,3 +21,7 @@ test-function:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# four-state check of the reset values of every control output
+xcheck:
+	tests/xcheck/run.sh $(BUILD)/xcheck

@@ -246,6 +246,16 @@ registers*.
        of the device's lines, and a stale way is answered by the device or
        recalled by the walker.
      - message model, ``test=collide``
+   * - P5
+     - A dirty eviction crosses a forwarded snoop of the same line. Its
+       writeback is sent to the host, and the device's response to the snoop
+       (invalid, no data) is answered while the writeback's data is still in
+       staging, so the host may read memory before the modified data lands.
+       The staging rule holds back new requests and replays only.
+     - high
+     - Not decided. A device response to a line with data in staging would
+       have to wait until the host has taken it.
+     - message model, ``test=collide``
 
 Known weaknesses
 ----------------

@@ -540,8 +540,9 @@ no response from the device.
    * - [4:0]
      - tracker entry, 0 to ``RECALL_DEPTH`` - 1
 
-``RECALL_DEPTH`` is the number of tracker entries in each slice, 16 in the
-planned build and at most 32. The device returns the device tag on its
+``RECALL_DEPTH`` is the number of tracker entries in each slice. It is 8 in
+this build (at most 4 of them mark parked lines), and the tag has room for
+32. The device returns the device tag on its
 response. A tracker entry is given a new transaction only after the response
 to its last one has been accepted, so no two open transactions share a device
 tag. An entry's generation advances only when the fail handling frees the
@@ -982,9 +983,11 @@ the outcome wherever two requests or messages can meet.
    * - line
      - An eviction crosses a forwarded snoop, a recall or a grant of its line.
      - Both are acted on, in the order in which they reach the slice. The host
-       gets the writeback of a dirty eviction and the snoop's answer. The
-       eviction never changes the filter, so the filter state is that of the
-       snoop response or the grant.
+       gets the writeback of a dirty eviction and the snoop's answer, in the
+       order in which they reach the slice. The snoop's answer can be sent
+       before the host has taken the writeback's data, which is an open case
+       (*Design review*, P5). The eviction never changes the filter, so the
+       filter state is that of the snoop response or the grant.
    * - line
      - A snoop to a line follows a forwarded grant of it.
      - The snoop is forwarded after the grant on ``dev_h2d_req``, possibly

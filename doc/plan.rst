@@ -35,8 +35,8 @@ Levels and names
      - line address bits [9:2] select one of 256 sets, bits [45:10] are the
        36-bit tag
    * - ``RECALL_DEPTH``
-     - tracker entries per slice, 8 to 32, planned 16, fixed after the first
-       synthesis to bring the slice nearest 26,000 cells
+     - tracker entries per slice, 8 to 32, planned 16 and set to 8 after the
+       first synthesis to bring the slice nearest 26,000 cells
 
 Clocks, resets and modes
 ------------------------
@@ -424,7 +424,12 @@ Cells
 
 The tracker dominates, because every entry compares a full line address in
 every cycle. The first synthesis counts cells, and ``RECALL_DEPTH`` is then
-set within 8 to 32 to come nearest 26,000 a slice. At most 32% of the cells
+set within 8 to 32 to come nearest 26,000 a slice. The first synthesis of the
+slice (flow run slice main r01) counted 38,970 cells at 16 entries, and the
+same RTL at 8 entries (variant depth8, synthesis only) 32,791, so
+``RECALL_DEPTH`` is 8. The slice is still above its plan, mostly in the input
+queues and the decide stage, and the outline below is derived from the
+planned count until the outline is fixed at RTL freeze. At most 32% of the cells
 may be SLVT.
 
 Slice outline

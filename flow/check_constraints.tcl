@@ -20,18 +20,20 @@ proc verdict {ok name detail} {
 
 # OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
 # which shift mode does, and would leave every gated register untimed. This
-# session therefore takes the gates' SE off scan_en before the constraints
-# are read, so that the gates pass the clock as they do on silicon. The
-# database is not written.
+# session therefore moves the gates' SE from scan_en onto their own enable
+# before the constraints are read, so that the clock reaches the gated
+# registers. The database is not written.
 if {[regexp {shift} [file tail $::env(QRE_CHECK_SDC)]]} {
     set opened 0
     foreach inst [$block getInsts] {
         if {[string match ICG* [[$inst getMaster] getName]]} {
-            [$inst findITerm SE] disconnect
+            set enable [$inst findITerm SE]
+            $enable disconnect
+            $enable connect [[$inst findITerm ENA] getNet]
             incr opened
         }
     }
-    puts "NOTE clock gates: SE of $opened gates taken off scan_en in this session"
+    puts "NOTE clock gates: SE of $opened gates moved from scan_en to their enable in this session"
 }
 
 # names that match nothing

@@ -35,6 +35,16 @@ $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) QRE_RTL_FILES="$(3)" $(4)
 endef
 
+# $(1) block, $(2) variable prefix, $(3) corner, $(4) its Liberty tag
+define report_corner
+@QRE_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_PLATFORM) QRE_REPORT_CORNER=$(3) \
+	QRE_REPORT_DB=$(or $(CHECK_DB),$($(2)_RESULTS)/3_place.odb) QRE_REPORT_SDC=constraints/$(1).func.sdc \
+	QRE_REPORT_LIBS="$(call std_libs,$(4)) $($(2)_MACRO_LIBS_$(4))" \
+	$(OPENROAD) flow/report_paths.tcl > $($(2)_RESULTS)/paths_$(3).txt 2>&1
+@grep -A1 "^corner\|^worst slack\|^tns" $($(2)_RESULTS)/paths_$(3).txt | grep -v "^--"
+@! grep -q "STA-0354\|not found" $($(2)_RESULTS)/paths_$(3).txt
+endef
+
 # Each block runs its stages in build/flow/BLOCK/results/asap7/BLOCK/VARIANT.
 # A stage reruns only when the content of its inputs or its settings change.
 # $(1) block, $(2) target prefix, $(3) variable prefix
@@ -49,7 +59,7 @@ $(3)_INPUTS = flow/$(1)/config.mk flow/$(1)/layout.mk $(PLATFORM_FILES) $$($(3)_
 .PHONY: $(2)-synth $(2)-floorplan $(2)-global-place $(2)-place $(2)-check $(2)-check-sdc $(2)-report
 
 $(2)-synth: flow-platform FORCE
-	@$(FLOW_STAGE) $$($(3)_STAMPS)/synth "$$($(3)_SETTINGS)" $$($(3)_RTL) constraints/$(1).func.sdc flow/$(1)/config.mk $(PLATFORM_FILES) -- \
+	@$(FLOW_STAGE) $$($(3)_STAMPS)/synth "$$($(3)_SETTINGS)" $$($(3)_RTL) constraints/$(1).func.sdc flow/$(1)/config.mk $(PLATFORM_FILES) $$($(3)_EXTRA_INPUTS) -- \
 	$$(call orfs,$(1),$$($(3)_VARIANT),$$($(3)_RTL),$$($(3)_SETTINGS) QRE_STAGE=synth) \
 		do-yosys-canonicalize do-yosys do-1_synth
 
@@ -86,13 +96,8 @@ $(2)-check-sdc: flow-platform FORCE
 
 # slack and worst paths of the placed design, slow and fast corner
 $(2)-report: flow-platform FORCE
-	@for corner in slow:SS fast:FF; do \
-	QRE_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_PLATFORM) QRE_REPORT_CORNER=$$$${corner%%:*} \
-	QRE_REPORT_DB=$$(or $$(CHECK_DB),$$($(3)_RESULTS)/3_place.odb) QRE_REPORT_SDC=constraints/$(1).func.sdc \
-	QRE_REPORT_LIBS="$$$$(make -s --no-print-directory flow-libs-$$$${corner##*:}) $$($(3)_MACRO_LIBS_$$$${corner##*:})" \
-	$(OPENROAD) flow/report_paths.tcl > $$($(3)_RESULTS)/paths_$$$${corner%%:*}.txt 2>&1 || exit 1; \
-	grep -A1 "^worst slack\|^tns" $$($(3)_RESULTS)/paths_$$$${corner%%:*}.txt | head -8; \
-	done
+	$$(call report_corner,$(1),$(3),slow,SS)
+	$$(call report_corner,$(1),$(3),fast,FF)
 
 # floorplan and scan targets on the placed design
 $(2)-check: flow-platform FORCE
@@ -128,6 +133,11 @@ slice-views: slice-place FORCE
 	@$(FLOW_STAGE) $(SLICE_STAMPS)/views "$(SLICE_SETTINGS)" $(SLICE_RESULTS)/3_place.odb constraints/qre_slice.func.sdc \
 		flow/abstract.tcl $(PLATFORM_FILES) -- \
 	bash -c '$(call slice_view,slow,SS) && $(call slice_view,fast,FF) && $(call slice_view,typical,TT)'
+# The top reads the slice as the Liberty cell of its views, so the slice's
+# own module is left out of the top's sources.
+TOP_RTL ?= $(filter-out %/qre_slice.sv,$(QRE_RTL))
+TOP_EXTRA_INPUTS = $(VIEW_DIR)/qre_slice.lef $(VIEW_DIR)/qre_slice_slow.lib $(VIEW_DIR)/qre_slice_fast.lib
+
 $(eval $(call block_flow,qre_top,top,TOP))
 
 # CI: the slice through global placement, then its constraints in both modes

@@ -53,10 +53,10 @@ type
   filter_state_t: enum { SHARED, EXCLUSIVE };
   cache_t: enum { CACHE_I, CACHE_S, CACHE_E, CACHE_M };
   want_t: enum { NO_WANT, WANT_S, WANT_E };
-  host_op_t: enum { SNP_INV, SNP_DATA, GNT_S, GNT_E };
+  host_op_t: enum { SNP_DATA, GNT_S, GNT_E };
   status_t: enum { IDLE, INPUT, PARKED, REPLAYING, FORWARDED };
   transaction_t: enum { NO_TX, SNOOP_TX, RECALL_TX };
-  device_op_t: enum { DEV_SNP_INV, DEV_SNP_DATA, DEV_RECALL, DEV_GNT_S, DEV_GNT_E };
+  device_op_t: enum { DEV_SNP_DATA, DEV_RECALL, DEV_GNT_S, DEV_GNT_E };
   device_msg_t: enum { DRSP_I, DRSP_S, DRSP_I_D, DRSP_S_D, EVICT_CLEAN, EVICT_DIRTY };
   answer_t: enum { ANS_I, ANS_S, ANS_DATA, ANS_POISON, ANS_PULL, ANS_ERROR };
   memory_t: enum { FRESH, STALE, POISONED };
@@ -109,6 +109,7 @@ type
 
   stage_r: record
     used: boolean;
+    sent: boolean;
     line: line_t;
     latest: boolean;
   end;
@@ -341,7 +342,7 @@ begin
   assert slice_out_count < SLICE_OUT "slice output overflow";
   slice_out[slice_out_count].op := op;
   slice_out[slice_out_count].line := l;
-  if op = DEV_SNP_INV | op = DEV_SNP_DATA | op = DEV_RECALL then
+  if op = DEV_SNP_DATA | op = DEV_RECALL then
     slice_out[slice_out_count].entry := e;
     slice_out[slice_out_count].generation := entries[e].generation;
   endif;
@@ -549,11 +550,7 @@ begin
   entries[e].request := r;
   requests[r].status := FORWARDED;
   requests[r].entry := e;
-  if requests[r].op = SNP_INV then
-    send(DEV_SNP_INV, l, e);
-  else
-    send(DEV_SNP_DATA, l, e);
-  endif;
+  send(DEV_SNP_DATA, l, e);
 end;
 
 procedure park(r: request_t);
@@ -619,13 +616,20 @@ begin
       undefine ways[w].line;
       undefine ways[w].state;
     endif;
+    if m.op = EVICT_DIRTY then
+      stages[m.stage].sent := true;
+    endif;
     return;
   endif;
 
   e := m.entry;
+  if has_data(m.op) then
+    stages[m.stage].sent := true;
+  endif;
   if RULE_GENERATION = 1 & entries[e].generation != m.generation then
     if has_data(m.op) then
       stages[m.stage].used := false;
+      stages[m.stage].sent := false;
       undefine stages[m.stage].line;
       undefine stages[m.stage].latest;
     endif;
@@ -725,6 +729,7 @@ begin
   slice_path_count := 0;
   for s: stage_t do
     stages[s].used := false;
+    stages[s].sent := false;
     undefine stages[s].line;
     undefine stages[s].latest;
   endfor;
@@ -742,7 +747,7 @@ ruleset r: request_t; l: line_t; op: host_op_t do
   rule "host sends a request"
     sources_enabled & requests[r].status = IDLE
     & input_count + queue_count < QUEUE
-    & (op = SNP_INV | op = SNP_DATA
+    & (op = SNP_DATA
        | (op = GNT_S & want[l] = WANT_S & !granted[l])
        | (op = GNT_E & want[l] = WANT_E & !granted[l]))
   ==>
@@ -764,12 +769,13 @@ endruleset;
 
 ruleset s: stage_t do
   rule "host takes staged data"
-    stages[s].used
+    stages[s].used & stages[s].sent
   ==>
   begin
     assert stages[s].latest "stale data written to host memory";
     memory[stages[s].line] := FRESH;
     stages[s].used := false;
+    stages[s].sent := false;
     undefine stages[s].line;
     undefine stages[s].latest;
   end;
@@ -1017,8 +1023,19 @@ begin
   for l: line_t do
     assert cache[l] = CACHE_I "device holds a line after quiesce";
   endfor;
-  assert slice_out_count = 0 & from_device_count = 0 & slice_path_count = 0
-         "message in flight after quiesce";
+  assert slice_out_count = 0 "message to the device in flight after quiesce";
+  for i: wire_index_t do
+    if i < from_device_count then
+      assert from_device[i].op != EVICT_CLEAN & from_device[i].op != EVICT_DIRTY
+             & entries[from_device[i].entry].generation != from_device[i].generation
+             "device message in flight after quiesce";
+    endif;
+    if i < slice_path_count then
+      assert slice_path[i].op != EVICT_CLEAN & slice_path[i].op != EVICT_DIRTY
+             & entries[slice_path[i].entry].generation != slice_path[i].generation
+             "device message in flight after quiesce";
+    endif;
+  endfor;
   push_mode(QUIESCED);
 end;
 
@@ -1122,7 +1139,7 @@ end;
 ruleset keep: boolean do
   rule "device answers a snoop or recall"
     slice_out_count > 0 & mode != FAILED & mode != RECOVERING & from_device_count < WIRE
-    & (slice_out[0].op = DEV_SNP_INV | slice_out[0].op = DEV_SNP_DATA | slice_out[0].op = DEV_RECALL)
+    & (slice_out[0].op = DEV_SNP_DATA | slice_out[0].op = DEV_RECALL)
     & (!keep | (slice_out[0].op = DEV_SNP_DATA & cache[slice_out[0].line] != CACHE_I))
   ==>
   var m: to_device_r;

@@ -148,7 +148,6 @@ module qre_recall_tracker
     end
   end
 
-
   // Allocation takes a spare entry chosen a cycle ahead from the entries free before the last edge.
   // Entries freed at that edge are left out, so the spare and the count of free entries only err low.
   logic [RECALL_DEPTH-1:0] spare_q;
@@ -278,12 +277,45 @@ module qre_recall_tracker
     end
   end
 
+  // encodings are formed before the register; gen only changes at a close, which waits for the set
+  logic [4:0]             line_index_next;
+  logic [GEN_W-1:0]       line_gen_next;
+  logic [3:0][4:0]        way_parked_index_next;
+  logic [3:0][GEN_W-1:0]  way_parked_gen_next;
+
+  always_comb begin
+    line_index_next = '0;
+    line_gen_next = '0;
+    for (int index = 0; index < RECALL_DEPTH; index++) begin
+      if (line_match[index]) begin
+        line_index_next = line_index_next | 5'(index);
+        line_gen_next = line_gen_next | gen[index];
+      end
+    end
+    for (int way_index = 0; way_index < 4; way_index++) begin
+      way_parked_index_next[way_index] = '0;
+      way_parked_gen_next[way_index] = '0;
+      for (int index = 0; index < RECALL_DEPTH; index++) begin
+        if (parked_match[way_index][index]) begin
+          way_parked_index_next[way_index] = way_parked_index_next[way_index] | 5'(index);
+          way_parked_gen_next[way_index] = way_parked_gen_next[way_index] | gen[index];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     line_match_q <= line_match;
+    line_hit <= |line_match;
+    line_index <= line_index_next;
+    line_gen <= line_gen_next;
     busy_ways <= busy_ways_next;
     set_snoops <= set_snoops_next;
+    way_parked_index <= way_parked_index_next;
+    way_parked_gen <= way_parked_gen_next;
     for (int way_index = 0; way_index < 4; way_index++) begin
       parked_match_q[way_index] <= parked_match[way_index];
+      way_parked[way_index] <= |parked_match[way_index];
     end
   end
 
@@ -291,30 +323,6 @@ module qre_recall_tracker
   assign way_parked_mask_1 = parked_match_q[1];
   assign way_parked_mask_2 = parked_match_q[2];
   assign way_parked_mask_3 = parked_match_q[3];
-
-  // encode the registered matches
-  always_comb begin
-    line_hit = |line_match_q;
-    line_index = '0;
-    line_gen = '0;
-    for (int index = 0; index < RECALL_DEPTH; index++) begin
-      if (line_match_q[index]) begin
-        line_index = line_index | 5'(index);
-        line_gen = line_gen | gen[index];
-      end
-    end
-    for (int way_index = 0; way_index < 4; way_index++) begin
-      way_parked[way_index] = |parked_match_q[way_index];
-      way_parked_index[way_index] = '0;
-      way_parked_gen[way_index] = '0;
-      for (int index = 0; index < RECALL_DEPTH; index++) begin
-        if (parked_match_q[way_index][index]) begin
-          way_parked_index[way_index] = way_parked_index[way_index] | 5'(index);
-          way_parked_gen[way_index] = way_parked_gen[way_index] | gen[index];
-        end
-      end
-    end
-  end
 
   // read port; a device tag may name an entry beyond the depth
   logic [INDEX_W-1:0] entry_pick;
@@ -396,7 +404,6 @@ module qre_recall_tracker
         recall[index] <= 1'b0;
         way_valid[index] <= 1'b0;
         count[index] <= '0;
-        gen[index] <= '0;
       end else if (alloc_here) begin
         valid[index] <= 1'b1;
         open[index] <= alloc_open;
@@ -408,9 +415,6 @@ module qre_recall_tracker
         open[index] <= open_next;
         if (take_here) begin
           recall[index] <= take_recall;
-        end
-        if (close_here) begin
-          gen[index] <= gen[index] + GEN_W'(close_advance_gen);
         end
         if (close_here & ((count_next == '0) | ~convert_ok)) begin
           valid[index] <= 1'b0;
@@ -424,6 +428,14 @@ module qre_recall_tracker
         end else if (way_clear_mask[index]) begin
           way_valid[index] <= 1'b0;
         end
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        gen[index] <= '0;
+      end else if (close_here & close_advance_gen) begin
+        gen[index] <= gen[index] + GEN_W'(1);
       end
     end
 

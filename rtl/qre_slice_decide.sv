@@ -187,9 +187,28 @@ module qre_slice_decide
     end
   end
 
+  // ways already pinned in this set are not logged or listed again
+  logic [3:0] pinned_here_next;
+  logic [3:0] pinned_here;
+  logic [3:0] fresh_fatal;
+  logic       fresh;
+
+  always_comb begin
+    pinned_here_next = '0;
+    for (int index = 0; index < 4; index++) begin
+      if (pinned_valid[index] & (pinned_set[index] == read_stage_set)) begin
+        pinned_here_next = pinned_here_next | pinned_ways[index];
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     listed <= listed_next;
+    pinned_here <= pinned_here_next;
   end
+
+  assign fresh_fatal = check_fatal & ~pinned_here;
+  assign fresh = check_valid & (fresh_fatal != '0);
 
   assign poisoned = listed | poison_all | any_fatal;
 
@@ -536,8 +555,8 @@ module qre_slice_decide
       ecc_fatal <= 1'b0;
     end else begin
       ecc_corrected <= check_valid & (check_corrected != '0);
-      ecc_fatal <= check_valid & any_fatal;
-      if (check_valid & any_fatal) begin
+      ecc_fatal <= fresh;
+      if (fresh) begin
         if (!list_hit) begin
           if (list_free == '0) begin
             poison_all <= 1'b1;
@@ -549,15 +568,15 @@ module qre_slice_decide
   end
 
   always_ff @(posedge core_clk) begin
-    if (check_valid & any_fatal) begin
+    if (fresh) begin
       ecc_set <= set;
-      ecc_way <= lowest(check_fatal);
+      ecc_way <= lowest(fresh_fatal);
       for (int index = 0; index < 4; index++) begin
         if (list_match[index]) begin
-          pinned_ways[index] <= pinned_ways[index] | check_fatal;
+          pinned_ways[index] <= pinned_ways[index] | fresh_fatal;
         end else if (~list_hit & list_free[index]) begin
           pinned_set[index] <= set;
-          pinned_ways[index] <= check_fatal;
+          pinned_ways[index] <= fresh_fatal;
         end
       end
     end

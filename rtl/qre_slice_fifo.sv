@@ -35,6 +35,13 @@ module qre_slice_fifo #(
   endfunction
 
   assign push_any = push | push_second;
+
+  // the pop arrives late, so both counts are formed before it selects
+  logic [COUNT_W-1:0] count_more;
+  logic [COUNT_W-1:0] count_less;
+
+  assign count_more = count + COUNT_W'(push) + COUNT_W'(push_second);
+  assign count_less = count_more - COUNT_W'(1);
   assign write_ptr_second = push ? advance(write_ptr) : write_ptr;
   assign write_ptr_next = (push & push_second) ? advance(write_ptr_second) : (push_any ? advance(write_ptr) : write_ptr);
 
@@ -49,7 +56,7 @@ module qre_slice_fifo #(
         read_ptr <= advance(read_ptr);
       end
       write_ptr <= write_ptr_next;
-      count <= count + COUNT_W'(push) + COUNT_W'(push_second) - COUNT_W'(pop);
+      count <= pop ? count_less : count_more;
     end
   end
 

@@ -489,50 +489,85 @@ module qre_tb;
   // the requester sits in the register domain, so a register reset ends its access.
   bit csr_aborted = 0;
 
+  // One process drives every access, and the tasks below only queue them. The tasks are inlined at every
+  // call, so keeping them small keeps the generated C++ small.
+  typedef struct {
+    bit write;
+    bit [7:0] addr;
+    bit [31:0] wdata;
+    bit check_timing;
+  } csr_op_t;
+
+  csr_op_t csr_ops[$];
+  int csr_issued = 0;
+  int csr_done = 0;
+  bit [31:0] csr_result = 0;
+  bit csr_result_error = 0;
+
+  initial begin : csr_driver
+    forever begin
+      csr_op_t op;
+      bit [31:0] rdata;
+      bit err;
+      int n;
+      @(posedge reg_clk);
+      if (csr_ops.size() == 0) continue;
+      op = csr_ops.pop_front();
+      csr_aborted = 0;
+      while (!reg_rst_n) @(posedge reg_clk);
+      csr_req <= 1;
+      csr_write <= op.write;
+      csr_addr <= op.addr;
+      csr_wdata <= op.wdata;
+      n = 0;
+      do begin
+        @(posedge reg_clk or negedge reg_rst_n);
+        n++;
+      end while (!csr_ack && n < 200 && reg_rst_n);
+      if (!reg_rst_n) begin
+        csr_req <= 0;
+        csr_aborted = 1;
+        csr_result = 0;
+        csr_result_error = 1;
+        while (!reg_rst_n) @(posedge reg_clk);
+        csr_done++;
+        continue;
+      end
+      last_ack_time = $realtime;
+      if (!csr_ack) fail($sformatf("csr_ack never rose for %s of %02h", op.write ? "write" : "read", op.addr));
+      else if (op.check_timing && n > 11 + csr_ack_extra) fail($sformatf("csr_ack rose %0d reg_clk cycles after csr_req for %02h", n - 1, op.addr));
+      rdata = csr_rdata;
+      err = csr_error;
+      csr_result = rdata;
+      csr_result_error = err;
+      csr_req <= 0;
+      @(posedge reg_clk or negedge reg_rst_n);
+      n = 0;
+      while (csr_ack && n < 200 && reg_rst_n) begin
+        if (csr_rdata != rdata || csr_error != err) fail($sformatf("csr_rdata or csr_error changed while csr_ack was high (addr %02h)", op.addr));
+        @(posedge reg_clk or negedge reg_rst_n);
+        n++;
+      end
+      if (!reg_rst_n) begin
+        csr_aborted = 1;
+        while (!reg_rst_n) @(posedge reg_clk);
+      end else begin
+        if (csr_ack) fail("csr_ack never fell");
+        else if (op.check_timing && n > 4) fail($sformatf("csr_ack fell %0d reg_clk cycles after csr_req fell", n));
+        if (op.check_timing && (op.write || err) && rdata != 0) fail($sformatf("csr_rdata %08h not 0 for a write or a refused access at %02h", rdata, op.addr));
+      end
+      csr_done++;
+    end
+  end
+
   task automatic csr_access(input bit write, input bit [7:0] addr, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit err, input bit check_timing = 1);
-    int n;
-    csr_aborted = 0;
-    @(posedge reg_clk);
-    while (!reg_rst_n) @(posedge reg_clk);
-    csr_req <= 1;
-    csr_write <= write;
-    csr_addr <= addr;
-    csr_wdata <= wdata;
-    n = 0;
-    do begin
-      @(posedge reg_clk or negedge reg_rst_n);
-      n++;
-    end while (!csr_ack && n < 200 && reg_rst_n);
-    if (!reg_rst_n) begin
-      csr_req <= 0;
-      csr_aborted = 1;
-      rdata = 0;
-      err = 1;
-      while (!reg_rst_n) @(posedge reg_clk);
-      return;
-    end
-    last_ack_time = $realtime;
-    if (!csr_ack) fail($sformatf("csr_ack never rose for %s of %02h", write ? "write" : "read", addr));
-    else if (check_timing && n > 11 + csr_ack_extra) fail($sformatf("csr_ack rose %0d reg_clk cycles after csr_req for %02h", n - 1, addr));
-    rdata = csr_rdata;
-    err = csr_error;
-    csr_req <= 0;
-    @(posedge reg_clk or negedge reg_rst_n);
-    n = 0;
-    while (csr_ack && n < 200 && reg_rst_n) begin
-      if (csr_rdata != rdata || csr_error != err) fail($sformatf("csr_rdata or csr_error changed while csr_ack was high (addr %02h)", addr));
-      @(posedge reg_clk or negedge reg_rst_n);
-      n++;
-    end
-    if (!reg_rst_n) begin
-      csr_aborted = 1;
-      while (!reg_rst_n) @(posedge reg_clk);
-      return;
-    end
-    if (csr_ack) fail("csr_ack never fell");
-    else if (check_timing && n > 4) fail($sformatf("csr_ack fell %0d reg_clk cycles after csr_req fell", n));
-    if (check_timing && (write || err) && rdata != 0) fail($sformatf("csr_rdata %08h not 0 for a write or a refused access at %02h", rdata, addr));
+    int ticket;
+    csr_ops.push_back('{write: write, addr: addr, wdata: wdata, check_timing: check_timing});
+    ticket = ++csr_issued;
+    wait (csr_done >= ticket);
+    rdata = csr_result;
+    err = csr_result_error;
   endtask
 
   task automatic csr_read(input bit [7:0] addr, output bit [31:0] data, input bit expect_error = 0);
@@ -747,23 +782,37 @@ module qre_tb;
     core_rst_n = 1;
     core_release_cycle = cycle;
     wait_ready();
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "sweep": test_sweep();
-      "csr": test_csr();
-      "quiesce": test_quiesce();
-      "fail": test_fail();
-      "ecc": test_ecc();
-      "reset": test_reset();
-      "collide": test_collide();
-      "backpressure": test_backpressure();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (!known_test(test_name)) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    started = 1;
+  end
+
+  function automatic bit known_test(string name);
+    return name inside {"workload", "latency", "sweep", "csr", "quiesce", "fail", "ecc", "reset", "collide",
+                        "backpressure", "random"};
+  endfunction
+
+  // one process per run, so that the tasks inlined into each stay a separate C++ function
+  bit started = 0;
+
+  task automatic end_of_run();
     drain(20000, "end of run");
     model.check_idle("end of run");
     finish_run();
-  end
+  endtask
+
+  initial begin wait (started); if (test_name == "workload") begin test_workload(); end_of_run(); end end
+  initial begin wait (started); if (test_name == "latency") begin test_latency(); end_of_run(); end end
+  initial begin wait (started); if (test_name == "sweep") begin test_sweep(); end_of_run(); end end
+  initial begin wait (started); if (test_name == "csr") begin test_csr(); end_of_run(); end end
+  initial begin wait (started); if (test_name == "quiesce") begin test_quiesce(); end_of_run(); end end
+  initial begin wait (started); if (test_name == "fail") begin test_fail(); end_of_run(); end end
+  initial begin wait (started); if (test_name == "ecc") begin test_ecc(); end_of_run(); end end
+  initial begin wait (started); if (test_name == "reset") begin test_reset(); end_of_run(); end end
+  initial begin wait (started); if (test_name == "collide") begin test_collide(); end_of_run(); end end
+  initial begin wait (started); if (test_name == "backpressure") begin test_backpressure(); end_of_run(); end end
+  initial begin wait (started); if (test_name == "random") begin test_random(); end_of_run(); end end
 
 endmodule
