@@ -52,6 +52,8 @@
       "rtl/qre_steer.sv",
       "rtl/qre_sync.sv",
       "rtl/qre_top.sv",
+      "tb/models/fakeram_256x128.sv",
+      "tb/models/fakeram7_64x256.sv",
       "tb/qre_device_model.sv",
       "tb/qre_ref_model.sv",
       "tb/qre_tb.sv"

@@ -56,7 +56,7 @@ $(3)_RESULTS = $(FLOW_WORK)/$(1)/results/asap7/$(1)/$$($(3)_VARIANT)
 $(3)_STAMPS = $(FLOW_WORK)/$(1)/stamps/$$($(3)_VARIANT)
 $(3)_INPUTS = flow/$(1)/config.mk flow/$(1)/layout.mk $(PLATFORM_FILES) $$($(3)_EXTRA_INPUTS)
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-global-place $(2)-place $(2)-check $(2)-check-sdc $(2)-report
+.PHONY: $(2)-synth $(2)-floorplan $(2)-global-place $(2)-place $(2)-check $(2)-check-sdc $(2)-report $(2)-picture
 
 $(2)-synth: flow-platform FORCE
 	@$(FLOW_STAGE) $$($(3)_STAMPS)/synth "$$($(3)_SETTINGS)" $$($(3)_RTL) constraints/$(1).func.sdc flow/$(1)/config.mk $(PLATFORM_FILES) $$($(3)_EXTRA_INPUTS) -- \
@@ -98,6 +98,12 @@ $(2)-check-sdc: flow-platform FORCE
 $(2)-report: flow-platform FORCE
 	$$(call report_corner,$(1),$(3),slow,SS)
 	$$(call report_corner,$(1),$(3),fast,FF)
+
+# layout picture of the placed design, runs/$(1)_placed.png
+$(2)-picture: FORCE
+	QT_QPA_PLATFORM=offscreen QRE_PICTURE_DB=$$(or $$(CHECK_DB),$$($(3)_RESULTS)/3_place.odb) \
+	QRE_PICTURE_PNG=$(CURDIR)/runs/$(1)_placed.png openroad -gui -no_splash flow/picture.tcl > $$($(3)_RESULTS)/picture.log 2>&1
+	@test -s runs/$(1)_placed.png
 
 # floorplan and scan targets on the placed design
 $(2)-check: flow-platform FORCE

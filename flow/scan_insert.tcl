@@ -61,7 +61,10 @@ foreach name $kept {
     puts "scan: no scan twin, kept out of the chains: $name"
 }
 
-# The flow times shift paths as well, so that their hold is repaired, and
-# leaves the scan enable and the test mode free from here on. Each sign-off
-# mode holds them by case analysis.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# The flow leaves scan_en free, so that the shift paths (QN to SI) are timed
+# and their hold is repaired. Each sign-off mode holds it by case analysis.
+# scan_en is constant in functional mode and sign-off times it at the shift
+# period, so its own setup paths are not repaired here. test_mode keeps its
+# functional value, since no shift path depends on it.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]

@@ -38,7 +38,7 @@ set core_area [expr {$final / ($::env(QRE_FINAL_UTILIZATION) / 100.0)}]
 set aspect $::env(QRE_ASPECT)
 set margin 1.08
 set core_height [expr {ceil(sqrt($core_area / $aspect) / 2.16) * 2.16}]
-set core_width [expr {ceil($core_area / $core_height / 0.216) * 0.216}]
+set core_width [expr {ceil($aspect * $core_height / 0.216) * 0.216}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 

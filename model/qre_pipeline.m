@@ -14,7 +14,7 @@ const
   -- rules under test, 1 as specified, 0 to show the counterexample without the rule
   RULE_WRITE_INTERLOCK: 1;
   RULE_CLOSE_VIA_QUEUE: 1;
-  RULE_QUIESCE_HANDSHAKE: 0;
+  RULE_QUIESCE_HANDSHAKE: 1;
   RULE_SWEEP_AFTER_WRITES: 0;
   RULE_ISSUE_CHECKS_QUEUE: 0;
 
@@ -251,6 +251,25 @@ begin
   return op = DRSP_I_D | op = DRSP_S_D | op = EVICT_DIRTY;
 end;
 
+function same_way(x: way_r; y: way_r): boolean;
+begin
+  if x.valid != y.valid then
+    return false;
+  endif;
+  return !x.valid | x.state = y.state;
+end;
+
+-- what a read of line l must see: the filter with every queued write applied
+function pending_write(l: line_t): boolean;
+begin
+  return exists w: write_index_t do w < write_count & writes[w].line = l & writes[w].update end;
+end;
+
+function pending_close(l: line_t): boolean;
+begin
+  return exists w: write_index_t do w < write_count & writes[w].close != ENTRIES & writes[w].line = l end;
+end;
+
 -- request bookkeeping
 
 procedure leave(r: request_t);
@@ -442,7 +461,7 @@ procedure decide(a: access_r);
 var r: request_t; e: entry_index_t; reserved_used: boolean;
 begin
   reserved_used := false;
-  assert !pending_write(a.line) & a.way = ways[a.line] "filter read misses an earlier write";
+  assert !pending_write(a.line) & same_way(a.way, ways[a.line]) "filter read misses an earlier write";
   assert !pending_close(a.line) & a.entry = entry_of(a.line) "tracker compare misses an earlier change";
 
   if a.kind = NEW_REQUEST then
@@ -614,17 +633,6 @@ begin
     return false;
   endif;
   return RULE_WRITE_INTERLOCK = 0 | !set_in_flight(writes[0].line);
-end;
-
--- what a read of line l must see: the filter with every queued write applied
-function pending_write(l: line_t): boolean;
-begin
-  return exists w: write_index_t do w < write_count & writes[w].line = l & writes[w].update end;
-end;
-
-function pending_close(l: line_t): boolean;
-begin
-  return exists w: write_index_t do w < write_count & writes[w].close != ENTRIES & writes[w].line = l end;
 end;
 
 -- capture at issue: the filter word read and the registered tracker compare

@@ -7,10 +7,12 @@ module qre_recall_tracker
   input  logic                    core_rst_n,
   input  logic                    scan_en,
 
-  // flags of the queue heads, registered; a request head loaded at this edge uses the incoming set
+  // flags of the queue heads, registered; a head loaded at this edge uses the incoming one
   input  logic                    request_loading,
   input  logic [7:0]              request_incoming_set,
   input  logic [7:0]              request_set,
+  input  logic                    replay_loading,
+  input  logic [43:0]             replay_incoming_line,
   input  logic [43:0]             replay_line,
   output logic                    replay_open,
   output logic                    request_set_full,
@@ -225,17 +227,23 @@ module qre_recall_tracker
 
   assign replay_set = replay_line[7:0];
 
-  always_comb begin
-    replay_open_next = 1'b0;
+  function automatic logic line_open(input logic [43:0] head_line);
+    logic found;
+    found = 1'b0;
     for (int index = 0; index < RECALL_DEPTH; index++) begin
-      if (valid[index] & open[index] & (line[index] == replay_line)) begin
-        replay_open_next = 1'b1;
+      if (valid[index] & open[index] & (line[index] == head_line)) begin
+        found = 1'b1;
       end
     end
-  end
+    return found;
+  endfunction
 
-  // both request sets are compared, and the late load strobe only selects
+  // both heads are compared, and the late load strobe only selects
+  logic replay_full_next;
+
   assign request_full_next = request_loading ? set_full(request_incoming_set) : set_full(request_set);
+  assign replay_open_next = replay_loading ? line_open(replay_incoming_line) : line_open(replay_line);
+  assign replay_full_next = replay_loading ? set_full(replay_incoming_line[7:0]) : set_full(replay_set);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -248,7 +256,7 @@ module qre_recall_tracker
   always_ff @(posedge core_clk) begin
     replay_open_q <= replay_open_next;
     request_full_q <= request_full_next;
-    replay_full_q <= set_full(replay_set);
+    replay_full_q <= replay_full_next;
     opened_set_q <= alloc_line[7:0];
   end
 

@@ -60,8 +60,8 @@ module qre_slice
   output logic [7:0]  scan_out
 );
 
-  localparam int DREQ_DEPTH = 8;
-  localparam int HMSG_DEPTH = 8;
+  localparam int DREQ_DEPTH = 4;
+  localparam int HMSG_DEPTH = 6;
   localparam int PARK_DEPTH = 4;
   localparam int COUNT_W = 4;
 
@@ -74,7 +74,8 @@ module qre_slice
   logic        head_req_pop;
   logic        req_loading;
   logic [43:0] req_incoming_line;
-  logic        head_rpl_fresh;
+  logic        rpl_loading;
+  logic [43:0] rpl_incoming_line;
   logic        head_rpl_valid;
   logic [95:0] head_rpl_hdr;
   logic        head_rpl_pop;
@@ -128,7 +129,8 @@ module qre_slice
     .head_rpl_valid    (head_rpl_valid),
     .head_rpl_hdr      (head_rpl_hdr),
     .head_rpl_pop      (head_rpl_pop),
-    .head_rpl_fresh    (head_rpl_fresh),
+    .rpl_loading       (rpl_loading),
+    .rpl_incoming_line (rpl_incoming_line),
     .head_dmsg_valid   (head_dmsg_valid),
     .head_dmsg_marker  (head_dmsg_marker),
     .head_dmsg_opcode  (head_dmsg_opcode),
@@ -234,7 +236,6 @@ module qre_slice
     .request_hdr      (head_req_hdr),
     .request_pop      (head_req_pop),
     .replay_valid     (head_rpl_valid),
-    .replay_fresh     (head_rpl_fresh),
     .replay_hdr       (head_rpl_hdr),
     .replay_pop       (head_rpl_pop),
     .walk_valid       (walk_valid),
@@ -376,6 +377,8 @@ module qre_slice
     .request_loading      (req_loading),
     .request_incoming_set (req_incoming_line[7:0]),
     .request_set          (head_req_hdr[25:18]),
+    .replay_loading       (rpl_loading),
+    .replay_incoming_line (rpl_incoming_line),
     .replay_line          (head_rpl_hdr[61:18]),
     .replay_open         (replay_open),
     .request_set_full    (request_set_full),
@@ -509,6 +512,8 @@ module qre_slice
     .request_incoming_line (req_incoming_line),
     .request_line          (head_req_hdr[61:18]),
     .request_staged        (request_staged),
+    .replay_loading        (rpl_loading),
+    .replay_incoming_line  (rpl_incoming_line),
     .replay_line           (head_rpl_hdr[61:18]),
     .replay_staged         (replay_staged),
     .stage_open        (staged),

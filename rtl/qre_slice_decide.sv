@@ -207,8 +207,10 @@ module qre_slice_decide
     pinned_here <= pinned_here_next;
   end
 
+  // Once the list has overflowed no way is recorded any more, so an error found again could not be
+  // told from a new one; every set already answers poisoned, so nothing is logged after that.
   assign fresh_fatal = check_fatal & ~pinned_here;
-  assign fresh = check_valid & (fresh_fatal != '0);
+  assign fresh = check_valid & (fresh_fatal != '0) & ~poison_all;
 
   assign poisoned = listed | poison_all | any_fatal;
 

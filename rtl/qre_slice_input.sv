@@ -42,7 +42,8 @@ module qre_slice_input
   output logic        head_rpl_valid,
   output logic [95:0] head_rpl_hdr,
   input  logic        head_rpl_pop,
-  output logic        head_rpl_fresh,
+  output logic        rpl_loading,
+  output logic [43:0] rpl_incoming_line,
   output logic        head_dmsg_valid,
   output logic        head_dmsg_marker,
   output logic [3:0]  head_dmsg_opcode,
@@ -78,12 +79,11 @@ module qre_slice_input
   logic [DMSG_COUNT_W-1:0]   dmsg_count_next;
   logic [DMSG_W-1:0]         dmsg_word;
   logic [DMSG_W-1:0]         dmsg_head;
-  // only the line of an incoming request is used
+  // only the line of an incoming head is used
   // verilator lint_off UNUSEDSIGNAL
   logic [95:0]               req_incoming;
   logic [95:0]               rpl_incoming;
   // verilator lint_on UNUSEDSIGNAL
-  logic                      rpl_loading;
 
   // host requests
   assign req_push = req_valid & req_ready;
@@ -131,14 +131,7 @@ module qre_slice_input
     .count      (rpl_count)
   );
 
-  // a replay head loaded at the last edge has no flags yet
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      head_rpl_fresh <= 1'b0;
-    end else begin
-      head_rpl_fresh <= rpl_loading;
-    end
-  end
+  assign rpl_incoming_line = rpl_incoming[61:18];
 
   // device messages
   assign dmsg_push = dmsg_valid & dmsg_ready;

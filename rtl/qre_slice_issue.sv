@@ -17,7 +17,6 @@ module qre_slice_issue
   input  logic [95:0]        request_hdr,
   output logic               request_pop,
   input  logic               replay_valid,
-  input  logic               replay_fresh,
   input  logic [95:0]        replay_hdr,
   output logic               replay_pop,
   input  logic               walk_valid,
@@ -124,6 +123,8 @@ module qre_slice_issue
   logic       held_waits;
   logic [1:0] request_need_dreq;
   logic [1:0] replay_need_dreq;
+  logic       snoops_pass;
+  logic       replay_need_entry;
 
   assign request_snoop = (request_hdr[3:0] == OP_SNP_INV) | (request_hdr[3:0] == OP_SNP_DATA) | (request_hdr[3:0] == OP_SNP_CUR);
   assign request_grant = (request_hdr[3:0] == OP_GNT_S) | (request_hdr[3:0] == OP_GNT_E);
@@ -131,8 +132,13 @@ module qre_slice_issue
   assign replay_grant = (replay_hdr[3:0] == OP_GNT_S) | (replay_hdr[3:0] == OP_GNT_E);
   assign grants_pass = (cstate == CS_ONLINE) | (cstate == CS_REJOINING);
   assign held_waits = hold & ((cstate == CS_ONLINE) | (cstate == CS_REJOINING) | (cstate == CS_FAILED));
-  assign request_need_dreq = request_grant ? 2'd2 : (request_snoop ? 2'd1 : 2'd0);
-  assign replay_need_dreq = replay_grant ? 2'd2 : (replay_snoop ? 2'd1 : 2'd0);
+  assign snoops_pass = grants_pass | (cstate == CS_QUIESCING);
+
+  // device requests are reserved only where the state can forward; a new request may still park and
+  // then needs an entry, a replay needs one only to forward
+  assign request_need_dreq = (request_grant & grants_pass) ? 2'd2 : ((request_snoop & snoops_pass) ? 2'd1 : 2'd0);
+  assign replay_need_dreq = (replay_grant & grants_pass) ? 2'd2 : ((replay_snoop & snoops_pass) ? 2'd1 : 2'd0);
+  assign replay_need_entry = replay_need_dreq != 2'd0;
 
   // eligibility
   logic port_free;
@@ -154,13 +160,12 @@ module qre_slice_issue
 
   // a replay issues only when it can be decided without parking
   assign replay_ok = replay_valid
-                   & ~replay_fresh
                    & ~replay_staged
                    & ~replay_open
                    & ~(replay_grant & (cstate == CS_QUIESCING))
                    & ~(replay_grant & grants_pass & replay_set_full)
                    & ~set_in_flight(replay_hdr[25:18])
-                   & room(replay_snoop | replay_grant, replay_need_dreq, 1'b1, 1'b0, 1'b0);
+                   & room(replay_need_entry, replay_need_dreq, 1'b1, 1'b0, 1'b0);
 
   assign walk_ok = walk_valid
                  & ~set_in_flight(walk_set)
@@ -224,7 +229,7 @@ module qre_slice_issue
     end else if (pick_replay) begin
       issue_kind = ACC_REPLAY;
       issue_hdr = replay_hdr;
-      issue_need_entry = replay_snoop | replay_grant;
+      issue_need_entry = replay_need_entry;
       issue_need_dreq = replay_need_dreq;
       issue_need_park = 1'b0;
     end

@@ -70,6 +70,8 @@ module qre_slice_response
   input  logic [43:0]            request_incoming_line,
   input  logic [43:0]            request_line,
   output logic                   request_staged,
+  input  logic                   replay_loading,
+  input  logic [43:0]            replay_incoming_line,
   input  logic [43:0]            replay_line,
   output logic                   replay_staged,
   output logic                   stage_open,
@@ -141,7 +143,7 @@ module qre_slice_response
   logic table_added_q;
 
   assign request_staged_next = request_loading ? staged(request_incoming_line) : staged(request_line);
-  assign replay_staged_next = staged(replay_line);
+  assign replay_staged_next = replay_loading ? staged(replay_incoming_line) : staged(replay_line);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

@@ -81,8 +81,6 @@ package qre_device_pkg;
     int modify_rate = 20;
     int invalidate_rate = 200;
     int poison_rate = 10;
-    int hold_all = 0;
-    int no_evict_until_data = 1;
 
     function new();
       evict_tag = 12'h800;
@@ -279,7 +277,7 @@ package qre_device_pkg;
       if (!active) return;
       while (i < snoops.size()) begin
         dev_snoop_t s = snoops[i];
-        if (hold_all == 0 && s.due <= cycle && !stalled.exists(s.line) && !waiting_data(s.line)) begin
+        if (s.due <= cycle && !stalled.exists(s.line) && !waiting_data(s.line)) begin
           snoops.delete(i);
           answer(s);
         end else begin

@@ -118,7 +118,6 @@ package qre_ref_model_pkg;
     int hwb_dirty_count;
     int recalls;
     int forwards;
-    bit [NSTATES-1:0] live_states;
 
     function new(qre_device_cache device);
       dev = device;
@@ -308,12 +307,11 @@ package qre_ref_model_pkg;
     endfunction
 
     // allowed answers, one bit per opcode
-    function bit [15:0] allowed_answers(req_t r, output bit [15:0] required);
+    function bit [15:0] allowed_answers(req_t r);
       bit [NSTATES-1:0] m = states_since(r.accept_epoch);
       bit [15:0] a = '0;
       bit failed = has(m, CS_FAILED) || has(m, CS_RECOVERING);
       bit normal = has(m, CS_ONLINE) || has(m, CS_QUIESCING) || has(m, CS_REJOINING);
-      required = '0;
       if (!is_snoop(r.opcode) && !is_grant(r.opcode)) begin
         a[OP_HRSP_ERROR] = 1;
         return a;
@@ -386,7 +384,6 @@ package qre_ref_model_pkg;
 
     function void answer(int id, bit [3:0] op, line_t line);
       req_t r = reqs[id];
-      bit [15:0] required;
       bit [15:0] allowed;
       if (r.accept_cycle < 0) begin
         error($sformatf("%s tag %03h for a request not yet accepted", opname(op), r.tag));
@@ -397,7 +394,7 @@ package qre_ref_model_pkg;
         error($sformatf("line %012h: answer %s to request %0d (tag %03h) overtakes the answer to earlier request %0d (tag %03h)",
                         r.line, opname(op), id, r.tag, r.prev, reqs[r.prev].tag));
       end
-      allowed = allowed_answers(r, required);
+      allowed = allowed_answers(r);
       // A recall decided just before FAILED clears the way unseen, and only its HWB_POISON shows it later.
       if (!allowed[op] && op == OP_HRSP_I && is_snoop(r.opcode) && !r.forwarded && allowed[OP_HRSP_POISON] && !in_poisoned_set(r.line)) begin
         allowed[op] = 1;

@@ -168,7 +168,6 @@ module qre_tb;
   // traffic knobs, per mille
   int host_gap = 0;
   int host_every = 1;
-  int host_withdraw = 0;
   int host_rsp_stall = 0;
   int host_data_stall = 0;
   int host_wdata_gap = 0;
@@ -208,7 +207,6 @@ module qre_tb;
   bit [11:0] next_tag = 0;
   int host_accepted = 0;
   longint last_accept_cycle = 0;
-  longint first_accept_cycle = 0;
 
   typedef struct {
     int id;
@@ -486,9 +484,6 @@ module qre_tb;
   // register driver
   int csr_ack_extra = 0;
 
-  // the requester sits in the register domain, so a register reset ends its access.
-  bit csr_aborted = 0;
-
   // One process drives every access, and the tasks below only queue them. The tasks are inlined at every
   // call, so keeping them small keeps the generated C++ small.
   typedef struct {
@@ -513,7 +508,6 @@ module qre_tb;
       @(posedge reg_clk);
       if (csr_ops.size() == 0) continue;
       op = csr_ops.pop_front();
-      csr_aborted = 0;
       while (!reg_rst_n) @(posedge reg_clk);
       csr_req <= 1;
       csr_write <= op.write;
@@ -525,8 +519,8 @@ module qre_tb;
         n++;
       end while (!csr_ack && n < 200 && reg_rst_n);
       if (!reg_rst_n) begin
+        // the requester sits in the register domain, so a register reset ends its access
         csr_req <= 0;
-        csr_aborted = 1;
         csr_result = 0;
         csr_result_error = 1;
         while (!reg_rst_n) @(posedge reg_clk);
@@ -549,7 +543,6 @@ module qre_tb;
         n++;
       end
       if (!reg_rst_n) begin
-        csr_aborted = 1;
         while (!reg_rst_n) @(posedge reg_clk);
       end else begin
         if (csr_ack) fail("csr_ack never fell");

@@ -233,7 +233,6 @@
   // register port
   task automatic test_csr();
     bit [31:0] v;
-    bit [31:0] fixed[9];
     bit [7:0] ro[6];
     quiet_device();
     all_ready();
@@ -277,7 +276,6 @@
     csr_write_reg(CSR_ECC_INJECT, 0);
 
     step("refused accesses change nothing");
-    foreach (fixed[i]) fixed[i] = 0;
     csr_read(8'h24, v, 1);
     csr_read(8'h40, v, 1);
     csr_read(8'hfc, v, 1);
@@ -553,7 +551,6 @@
     bit [31:0] v;
     line_t lines[$];
     line_t l;
-    int id;
     dev.evict_rate = 2;
     dev.modify_rate = 30;
 
@@ -761,7 +758,6 @@
     line_t b;
     line_t lines[$];
     int id_a;
-    int id_b;
     dev_snoop_t late;
     longint start;
     longint t_req;
@@ -1120,7 +1116,6 @@
 
   // collisions
   task automatic test_collide();
-    bit [31:0] v;
     line_t l;
     line_t set_lines[$];
     int id;
