@@ -14,9 +14,12 @@ const
   -- rules under test, 1 as specified, 0 to show the counterexample without the rule
   RULE_WRITE_INTERLOCK: 1;
   RULE_CLOSE_VIA_QUEUE: 1;
-  RULE_QUIESCE_HANDSHAKE: 1;
-  RULE_SWEEP_AFTER_WRITES: 0;
+  RULE_STATE_ECHO: 1;
+  RULE_SWEEP_VIA_QUEUE: 1;
   RULE_ISSUE_CHECKS_QUEUE: 0;
+  RULE_HOLD_AT_ISSUE: 1;
+  RULE_WRITE_ROOM: 1;
+  RULE_OUTPUT_CREDIT: 1;
 
 type
   -- line l is the only line of set l, so the set index is the line
@@ -80,6 +83,8 @@ type
     way: way_r;
     entry: entry_index_t;
     reserved: boolean;
+    older_write: boolean;
+    held: boolean;
   end;
 
   write_r: record
@@ -87,6 +92,8 @@ type
     update: boolean;
     way: way_r;
     close: entry_index_t;
+    generation: generation_t;
+    sweep: boolean;
     request: request_t;
     answer: answer_t;
   end;
@@ -118,7 +125,7 @@ var
   slice_mode: mode_t;
   status_walking: boolean;
   status_open: boolean;
-  seen_walking: boolean;
+  status_mode: mode_t;
   writes_enabled: boolean;
   sources_enabled: boolean;
   fail_budget: 0..1;
@@ -223,6 +230,38 @@ begin
   return exists s: stage_t do pipe[s].valid & pipe[s].line = l end;
 end;
 
+function in_flight(): 0..3;
+var n: 0..3;
+begin
+  n := 0;
+  for s: stage_t do
+    if pipe[s].valid then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+function sends(a: access_r): boolean;
+begin
+  return a.valid & a.kind != EVICTION;
+end;
+
+function output_free(): boolean;
+var n: 0..OUTPUT+3;
+begin
+  if RULE_OUTPUT_CREDIT = 0 then
+    return true;
+  endif;
+  n := output_count;
+  for s: stage_t do
+    if sends(pipe[s]) then
+      n := n + 1;
+    endif;
+  endfor;
+  return n < OUTPUT;
+end;
+
 function is_grant(op: host_op_t): boolean;
 begin
   return op = GNT_S | op = GNT_E;
@@ -259,15 +298,9 @@ begin
   return !x.valid | x.state = y.state;
 end;
 
--- what a read of line l must see: the filter with every queued write applied
-function pending_write(l: line_t): boolean;
+function close_queued(e: entry_t): boolean;
 begin
-  return exists w: write_index_t do w < write_count & writes[w].line = l & writes[w].update end;
-end;
-
-function pending_close(l: line_t): boolean;
-begin
-  return exists w: write_index_t do w < write_count & writes[w].close != ENTRIES & writes[w].line = l end;
+  return exists w: write_index_t do w < write_count & writes[w].close = e end;
 end;
 
 -- request bookkeeping
@@ -329,6 +362,10 @@ begin
       endif;
     endif;
     w.close := close;
+    w.sweep := false;
+    if close != ENTRIES then
+      w.generation := entries[close].generation;
+    endif;
   endalias;
   write_count := write_count + 1;
 end;
@@ -392,6 +429,22 @@ begin
   if parked_open = 0 then
     hold := false;
   endif;
+end;
+
+-- fail sweep of one entry: answer it from the state kept at the decision
+procedure sweep_entry(e: entry_t);
+begin
+  if entries[e].tx = SNOOP_TX then
+    if entries[e].state = EXCLUSIVE then
+      answer(entries[e].request, ANS_POISON);
+    else
+      answer(entries[e].request, ANS_I);
+    endif;
+  elsif entries[e].state = EXCLUSIVE then
+    memory[entries[e].line] := POISONED;
+  endif;
+  close_entry(e);
+  entries[e].generation := (entries[e].generation + 1) % 2;
 end;
 
 -- decide stage
@@ -461,12 +514,12 @@ procedure decide(a: access_r);
 var r: request_t; e: entry_index_t; reserved_used: boolean;
 begin
   reserved_used := false;
-  assert !pending_write(a.line) & same_way(a.way, ways[a.line]) "filter read misses an earlier write";
-  assert !pending_close(a.line) & a.entry = entry_of(a.line) "tracker compare misses an earlier change";
+  assert !a.older_write & same_way(a.way, ways[a.line]) "filter read misses an earlier write";
+  assert a.entry = entry_of(a.line) "tracker compare misses an earlier change";
 
   if a.kind = NEW_REQUEST then
     r := a.request;
-    if a.entry != ENTRIES | hold | (is_grant(requests[r].op) & (slice_mode = QUIESCED | slice_mode = QUIESCING)) then
+    if a.entry != ENTRIES | hold | (RULE_HOLD_AT_ISSUE = 1 & a.held) | (is_grant(requests[r].op) & (slice_mode = QUIESCED | slice_mode = QUIESCING)) then
       park(r, a.entry);
     else
       reserved_used := a.reserved & a.entry = ENTRIES & a.way.valid & forwarding(slice_mode) & !is_grant(requests[r].op);
@@ -574,7 +627,7 @@ begin
   endif;
   r := replay.request;
   l := requests[r].line;
-  if !may_issue(l) | transaction_open(l) then
+  if !may_issue(l) | transaction_open(l) | !output_free() then
     return false;
   endif;
   if is_grant(requests[r].op) & slice_mode = QUIESCING then
@@ -599,7 +652,7 @@ begin
   endif;
   r := input[0];
   l := requests[r].line;
-  if !may_issue(l) then
+  if !may_issue(l) | !output_free() then
     return false;
   endif;
   if hold & (slice_mode = ONLINE | slice_mode = REJOINING | slice_mode = FAILED) then
@@ -618,7 +671,7 @@ begin
     return false;
   endif;
   l := walk_next;
-  if !may_issue(l) | transaction_open(l) then
+  if !may_issue(l) | transaction_open(l) | !output_free() then
     return false;
   endif;
   if ways[l].valid & entry_of(l) = ENTRIES then
@@ -644,6 +697,8 @@ begin
   a.way := ways[l];
   a.entry := entry_of(l);
   a.reserved := false;
+  a.held := hold;
+  a.older_write := exists w: write_index_t do w < write_count & writes[w].line = l end;
 end;
 
 -- start
@@ -657,7 +712,7 @@ begin
   slice_mode := QUIESCED;
   status_walking := false;
   status_open := false;
-  seen_walking := false;
+  status_mode := QUIESCED;
   writes_enabled := true;
   sources_enabled := true;
   fail_budget := FAILURES;
@@ -719,7 +774,7 @@ end;
 -- one clock edge of the slice and of the top's queue, broadcast and status registers
 
 rule "clock"
-  !(pipe[DECIDE].valid & output_count = OUTPUT)
+  RULE_OUTPUT_CREDIT = 1 | !(pipe[DECIDE].valid & output_count = OUTPUT)
 ==>
 var
   decided: access_r;
@@ -818,10 +873,16 @@ begin
       ways[w.line] := w.way;
     endif;
     if w.close != ENTRIES then
-      if entries[w.close].tx = SNOOP_TX then
-        answer(w.request, w.answer);
+      if entries[w.close].tx != NO_TX & entries[w.close].generation = w.generation then
+        if w.sweep then
+          sweep_entry(w.close);
+        else
+          if entries[w.close].tx = SNOOP_TX then
+            answer(w.request, w.answer);
+          endif;
+          close_entry(w.close);
+        endif;
       endif;
-      close_entry(w.close);
     endif;
   endif;
 
@@ -831,7 +892,9 @@ begin
   endif;
 
   -- a device response becomes a queued write; an eviction waits for its lookup
-  if device_in_valid & device_in.op != EVICT_CLEAN & device_in.op != EVICT_DIRTY & write_count < WRITES_QUEUED then
+  if device_in_valid & device_in.op != EVICT_CLEAN & device_in.op != EVICT_DIRTY
+     & (RULE_WRITE_ROOM = 0 & write_count < WRITES_QUEUED
+        | RULE_WRITE_ROOM = 1 & write_count + in_flight() < WRITES_QUEUED) then
     m := device_in;
     device_in_valid := false;
     undefine device_in;
@@ -843,25 +906,27 @@ begin
     marker_pending := false;
     marker_seen := true;
   endif;
-  if marker_seen & !swept & (slice_mode = FAILED | slice_mode = RECOVERING)
-     & (RULE_SWEEP_AFTER_WRITES = 0 | write_count = 0) then
-    for e: entry_t do
-      if entries[e].tx = SNOOP_TX then
-        if entries[e].state = EXCLUSIVE then
-          answer(entries[e].request, ANS_POISON);
-        else
-          answer(entries[e].request, ANS_I);
+  if marker_seen & !swept & (slice_mode = FAILED | slice_mode = RECOVERING) then
+    if RULE_SWEEP_VIA_QUEUE = 1 then
+      for e: entry_t do
+        if entries[e].tx != NO_TX & !close_queued(e) & write_count + in_flight() < WRITES_QUEUED then
+          queue_write(entries[e].line, false, false, SHARED, e);
+          writes[write_count - 1].sweep := true;
         endif;
-      elsif entries[e].tx = RECALL_TX & entries[e].state = EXCLUSIVE then
-        memory[entries[e].line] := POISONED;
+      endfor;
+      if !any_transaction() then
+        marker_seen := false;
+        swept := true;
       endif;
-      if entries[e].tx != NO_TX then
-        close_entry(e);
-        entries[e].generation := (entries[e].generation + 1) % 2;
-      endif;
-    endfor;
-    marker_seen := false;
-    swept := true;
+    else
+      for e: entry_t do
+        if entries[e].tx != NO_TX then
+          sweep_entry(e);
+        endif;
+      endfor;
+      marker_seen := false;
+      swept := true;
+    endif;
   endif;
 
   -- recovery walk, once the sweep is done and the pipe is empty
@@ -918,25 +983,23 @@ begin
   endif;
 
   -- containment reads the slice status one register late
-  if status_walking then
-    seen_walking := true;
-  endif;
   if mode = QUIESCING & !status_walking & !status_open & output_count = 0
-     & (RULE_QUIESCE_HANDSHAKE = 0 | seen_walking) then
+     & (RULE_STATE_ECHO = 0 | status_mode = mode) then
     for l: line_t do
       assert cache[l] = CACHE_I "device holds a line after quiesce";
     endfor;
     mode := QUIESCED;
   elsif mode = RECOVERING & swept & !status_walking & !status_open & output_count = 0
-        & (RULE_QUIESCE_HANDSHAKE = 0 | seen_walking) then
+        & (RULE_STATE_ECHO = 0 | status_mode = mode) then
     mode := QUIESCED;
-  elsif mode = REJOINING & rejoin_left = 0 then
+  elsif mode = REJOINING & rejoin_left = 0 & (RULE_STATE_ECHO = 0 | status_mode = mode) then
     mode := ONLINE;
   endif;
   if mode != QUIESCING & mode != RECOVERING then
-    seen_walking := false;
+    status_mode := QUIESCED;
   endif;
   status_walking := walking;
+  status_mode := slice_mode;
   status_open := any_transaction();
 end;
 
@@ -972,6 +1035,7 @@ endruleset;
 rule "write quiesce"
   writes_enabled & mode = ONLINE
   & !mode_changed
+  & (RULE_STATE_ECHO = 0 | status_mode = mode)
 ==>
 begin
   mode := QUIESCING;
@@ -981,6 +1045,7 @@ end;
 rule "write rejoin"
   writes_enabled & mode = QUIESCED & !device_lost
   & !mode_changed
+  & (RULE_STATE_ECHO = 0 | status_mode = mode)
 ==>
 begin
   rejoin_left := queue_count;
@@ -991,6 +1056,7 @@ end;
 rule "write recover"
   writes_enabled & mode = FAILED
   & !mode_changed
+  & (RULE_STATE_ECHO = 0 | status_mode = mode)
 ==>
 begin
   mode := RECOVERING;
@@ -1180,7 +1246,7 @@ endruleset;
 -- a device reset takes far longer than the fail sweep, and software resets the
 -- device only once the engine holds no grant from before the failure
 rule "device and link reset"
-  device_lost & (swept | slice_mode = QUIESCED)
+  device_lost & (swept | mode = QUIESCED & slice_mode = QUIESCED)
   & !(exists r: request_t do requests[r].status != IDLE & requests[r].status != FORWARDED
                              & is_grant(requests[r].op) end)
 ==>

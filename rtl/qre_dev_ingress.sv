@@ -77,7 +77,7 @@ module qre_dev_ingress
   // port registers, emptied while the device is cut off
   qre_skid #(
     .WIDTH (64),
-    .GATED (1'b0)
+    .GATED (1'b1)
   ) u_rsp (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -93,15 +93,14 @@ module qre_dev_ingress
   );
 
   // second register at the west end of the channel, beside staging and the slices' inputs
-  qre_skid #(
+  qre_stage #(
     .WIDTH (64),
-    .GATED (1'b0)
+    .GATED (1'b1)
   ) u_rsp_west (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_en   (test_en),
     .flush     (discard),
-    .in_allow  (1'b1),
     .in_valid  (east_valid),
     .in_ready  (east_ready),
     .in_data   (east_hdr),
@@ -207,15 +206,14 @@ module qre_dev_ingress
       end
     end
 
-    qre_skid #(
+    qre_stage #(
       .WIDTH (77),
-      .GATED (1'b0)
+      .GATED (1'b1)
     ) u_lane (
       .clk       (clk),
       .rst_n     (rst_n),
       .test_en   (test_en),
       .flush     (1'b0),
-      .in_allow  (1'b1),
       .in_valid  (lane_valid),
       .in_ready  (lane_ready[slice]),
       .in_data   (lane_word),

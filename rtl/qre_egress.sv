@@ -43,7 +43,7 @@ module qre_egress
   for (genvar slice = 0; slice < 4; slice++) begin : g_lane
     qre_skid #(
       .WIDTH (96),
-      .GATED (1'b0)
+      .GATED (1'b1)
     ) u_lane (
       .clk       (clk),
       .rst_n     (rst_n),
@@ -88,15 +88,14 @@ module qre_egress
   end
 
   // east port registers; everything inside is dropped while the device is cut off
-  qre_skid #(
+  qre_stage #(
     .WIDTH (96),
-    .GATED (1'b0)
+    .GATED (1'b1)
   ) u_req (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_en   (test_en),
     .flush     (block),
-    .in_allow  (1'b1),
     .in_valid  (take),
     .in_ready  (port_ready),
     .in_data   (out_hdr),
@@ -105,7 +104,7 @@ module qre_egress
     .out_data  (dev_h2d_req_hdr)
   );
 
-  qre_skid #(
+  qre_stage #(
     .WIDTH (270),
     .GATED (1'b1)
   ) u_data (
@@ -113,7 +112,6 @@ module qre_egress
     .rst_n     (rst_n),
     .test_en   (test_en),
     .flush     (block),
-    .in_allow  (1'b1),
     .in_valid  (data_valid),
     .in_ready  (data_ready),
     .in_data   (data_word),

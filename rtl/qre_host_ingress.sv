@@ -29,7 +29,7 @@ module qre_host_ingress (
   // request port register
   qre_skid #(
     .WIDTH (96),
-    .GATED (1'b0)
+    .GATED (1'b1)
   ) u_req (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -58,11 +58,12 @@ module qre_park_queue
   logic [BUFFER_DEPTH-1:0][97:0] buffer_word;
   logic [97:0]      head_word;
 
-  // park registers, one per slice
+  // park registers, one per slice; one entry is enough because the queue writes one a cycle
   for (genvar slice = 0; slice < 4; slice++) begin : g_lane
     qre_skid #(
       .WIDTH (96),
-      .GATED (1'b0)
+      .DEPTH (1),
+      .GATED (1'b1)
     ) u_lane (
       .clk       (clk),
       .rst_n     (rst_n),

@@ -63,7 +63,7 @@ module qre_rsp_synth
   for (genvar slice = 0; slice < 4; slice++) begin : g_lane
     qre_skid #(
       .WIDTH (68),
-      .GATED (1'b0)
+      .GATED (1'b1)
     ) u_lane (
       .clk       (clk),
       .rst_n     (rst_n),
@@ -98,7 +98,7 @@ module qre_rsp_synth
   // merge register, {slice, opcode, tag, line bits [45:2], data, stage}
   qre_skid #(
     .WIDTH (68),
-    .GATED (1'b0)
+    .GATED (1'b1)
   ) u_merge (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -144,15 +144,14 @@ module qre_rsp_synth
   end
 
   // response port register
-  qre_skid #(
+  qre_stage #(
     .WIDTH (64),
-    .GATED (1'b0)
+    .GATED (1'b1)
   ) u_rsp (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_en   (test_en),
     .flush     (1'b0),
-    .in_allow  (1'b1),
     .in_valid  (rsp_push),
     .in_ready  (rsp_ready),
     .in_data   ({2'b00, sel_line, out_tag, sel_opcode}),

@@ -204,6 +204,7 @@ module qre_slice
   logic               replay_staged;
   logic               write_pending;
   logic               response_write;
+  logic               response_port;
   logic               response_pending;
   logic [7:0]         response_set;
   logic               response_hmsg;
@@ -251,7 +252,7 @@ module qre_slice
     .request_staged   (request_staged),
     .replay_staged    (replay_staged),
     .write_pending    (write_pending),
-    .response_write   (response_write),
+    .response_port    (response_port),
     .response_pending (response_pending),
     .response_set     (response_set),
     .response_hmsg    (response_hmsg),
@@ -489,6 +490,7 @@ module qre_slice
     .close_advance_gen (close_advance_gen),
     .write_pending     (write_pending),
     .response_pending  (response_pending),
+    .response_port     (response_port),
     .response_set      (response_set),
     .response_hmsg     (response_hmsg),
     .response_write    (response_write),

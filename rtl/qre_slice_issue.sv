@@ -36,7 +36,7 @@ module qre_slice_issue
 
   // port and output room
   input  logic               write_pending,
-  input  logic               response_write,
+  input  logic               response_port,
   input  logic               response_pending,
   input  logic [7:0]         response_set,
   input  logic               response_hmsg,
@@ -148,7 +148,7 @@ module qre_slice_issue
   logic walk_recall;
   logic lookup_ok;
 
-  assign port_free = ~write_pending & ~response_write;
+  assign port_free = ~write_pending & ~response_port;
   assign walk_recall = walk_kind == ACC_RECALL_WALK;
 
   assign request_ok = request_valid
@@ -156,7 +156,7 @@ module qre_slice_issue
                     & ~held_waits
                     & ~(request_grant & grants_pass & request_set_full)
                     & ~set_in_flight(request_hdr[25:18])
-                    & room(request_snoop | request_grant, request_need_dreq, 1'b1, 1'b1, 1'b0);
+                    & room(1'b1, request_need_dreq, 1'b1, 1'b1, 1'b0);
 
   // a replay issues only when it can be decided without parking
   assign replay_ok = replay_valid
@@ -215,7 +215,7 @@ module qre_slice_issue
   always_comb begin
     issue_kind = ACC_REQUEST;
     issue_hdr = request_hdr;
-    issue_need_entry = request_snoop | request_grant;
+    issue_need_entry = 1'b1;
     issue_need_dreq = request_need_dreq;
     issue_need_hmsg = 1'b1;
     issue_need_park = 1'b1;

@@ -26,6 +26,7 @@ module qre_slice_response
   input  logic [2:0][7:0]        flight_set,
   input  logic                   write_pending,
   output logic                   response_pending,
+  output logic                   response_port,
   output logic [7:0]             response_set,
   output logic                   response_hmsg,
 
@@ -228,8 +229,18 @@ module qre_slice_response
     end
   end
 
-  assign held_drain = held_valid & ~(held_lock & held_blocked) & ~(held_write & write_pending);
+  // A device message also waits while an earlier host message of its line still has data in staging,
+  // so that its answer never passes that data. The flag is registered; a line added at the last edge
+  // holds the register for one more cycle.
+  logic held_staged;
+  logic held_waits;
+
+  assign held_drain = held_valid & ~(held_lock & held_blocked) & ~(held_write & write_pending) & ~(held_waits & held_staged);
   assign response_pending = held_valid & held_lock;
+
+  // a held write keeps the port from lookups until it is done, so that the port does not wait for
+  // the set compare
+  assign response_port = held_valid & held_write;
   assign response_set = held_set;
   assign response_hmsg = held_valid & held_hmsg;
   assign response_write = held_drain & held_write;
@@ -323,6 +334,14 @@ module qre_slice_response
   // the sweep reads an entry only while the register is empty, since a draining register may be
   // closing that very entry
   assign load_ready = (~held_valid | held_drain) & room;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      held_staged <= 1'b0;
+    end else begin
+      held_staged <= (load ? staged(load_line) : staged(held_line)) | table_add;
+    end
+  end
   assign sweep_step = sweep_active & (~sweep_open | (~held_valid & room));
   assign load = sweep_active ? (sweep_step & sweep_open) : (load_ready & head_valid & ~skip);
   assign head_pop = ~sweep_active & head_valid & (skip | load_ready);
@@ -346,6 +365,7 @@ module qre_slice_response
 
   always_ff @(posedge held_clk) begin
     held_lock <= load_lock;
+    held_waits <= load_lock & ~sweep_active;
     held_set <= load_set;
     held_write <= load_write;
     held_way <= entry_way;

@@ -29,7 +29,7 @@ module qre_steer
 
   // Every accepted request may still park: it can sit in a steering register, in its slice
   // or in a park register, so that many queue entries stay reserved.
-  localparam int RESERVE = 4 * (SLICE_REQ_MAX + 4);
+  localparam int RESERVE = 4 * (SLICE_REQ_MAX + 2);
   localparam logic [8:0] CREDIT_LIMIT = 9'(256 - RESERVE - 1);
 
   logic       credit;
@@ -51,15 +51,14 @@ module qre_steer
   assign in_ready = credit & lane_ready[target];
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_lane
-    qre_skid #(
+    qre_stage #(
       .WIDTH (96),
-      .GATED (1'b0)
+      .GATED (1'b1)
     ) u_lane (
       .clk       (clk),
       .rst_n     (rst_n),
       .test_en   (test_en),
       .flush     (1'b0),
-      .in_allow  (1'b1),
       .in_valid  (in_valid & credit & (target == 2'(slice))),
       .in_ready  (lane_ready[slice]),
       .in_data   (in_hdr),

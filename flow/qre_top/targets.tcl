@@ -10,7 +10,7 @@ set targets {
         west {core_clk core_rst_n host_*}
         east {dev_*}
         north {reg_clk reg_rst_n csr_*}
-        south {scan_*}
+        south {scan_* test_mode}
     }
     north_west_half {reg_clk reg_rst_n csr_*}
     clock_pins {core_clk {west 0.5}}
