@@ -30,6 +30,7 @@
     "rtl/qre_sram_256x128.sv",
     "rtl/qre_sram_256x64.sv",
     "rtl/qre_sram_64x256.sv",
+    "rtl/qre_stage.sv",
     "rtl/qre_staging.sv",
     "rtl/qre_steer.sv",
     "rtl/qre_sync.sv",

@@ -123,8 +123,15 @@ foreach inst [$block getInsts] {
     }
 }
 verdict [expr {$floating == 0}] "supply pins" "$floating supply pins off their net"
+# The top has no supply pins: the bumps feed M9, so its grid is checked for
+# connectivity alone and the bumps are the sources of the drop analysis.
 foreach supply {VDD VSS} {
-    set failed [catch {check_power_grid -net $supply} result]
+    set terminals {}
+    if {[$block findBTerm $supply] eq "NULL"} {
+        set terminals -dont_require_terminals
+        puts "NOTE grid $supply: no supply pin, checked for connectivity without terminals"
+    }
+    set failed [catch {check_power_grid -net $supply {*}$terminals} result]
     set ok [expr {!$failed && $result eq "1"}]
     verdict $ok "grid $supply" "check_power_grid: $result"
 }

@@ -103,7 +103,7 @@ $(2)-report: flow-platform FORCE
 $(2)-picture: FORCE
 	QT_QPA_PLATFORM=offscreen QRE_PICTURE_DB=$$(or $$(CHECK_DB),$$($(3)_RESULTS)/3_place.odb) \
 	QRE_PICTURE_PNG=$(CURDIR)/runs/$(1)_placed.png openroad -gui -no_splash flow/picture.tcl > $$($(3)_RESULTS)/picture.log 2>&1
-	@test -s runs/$(1)_placed.png
+	QRE_PICTURE_PNG=$(CURDIR)/runs/$(1)_placed.png klayout -zz -r flow/picture_palette.py
 
 # floorplan and scan targets on the placed design
 $(2)-check: flow-platform FORCE
@@ -146,6 +146,9 @@ TOP_EXTRA_INPUTS = $(VIEW_DIR)/qre_slice.lef $(VIEW_DIR)/qre_slice_slow.lib $(VI
 
 $(eval $(call block_flow,qre_top,top,TOP))
 
+# the top starts from the views of the placed slice
+top-synth: slice-views
+
 # CI: the slice through global placement, then its constraints in both modes
 # and its floorplan and scan targets on that database
 flow-ci: slice-global-place
@@ -154,3 +157,9 @@ flow-ci: slice-global-place
 
 flow-libs-%:
 	@echo $(call std_libs,$*)
+
+# bump feed points of the top's grid, for the sign-off configuration
+.PHONY: top-bumps
+top-bumps: FORCE
+	QRE_BUMPS_DB=$(TOP_RESULTS)/2_floorplan.odb QRE_BUMPS_TOML=$(FLOW_WORK)/qre_top/bumps.toml \
+	$(OPENROAD) flow/bumps.tcl

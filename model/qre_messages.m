@@ -12,6 +12,7 @@ const
   PARK_ENTRIES: 1;
 
   FAILURES: 1;
+  SHARED_GRANTS: 1;
   FILTER_ERRORS: 1;
   SILENT_DROP: 0;
 
@@ -748,7 +749,7 @@ ruleset r: request_t; l: line_t; op: host_op_t do
     sources_enabled & requests[r].status = IDLE
     & input_count + queue_count < QUEUE
     & (op = SNP_DATA
-       | (op = GNT_S & want[l] = WANT_S & !granted[l])
+       | (SHARED_GRANTS = 1 & op = GNT_S & want[l] = WANT_S & !granted[l])
        | (op = GNT_E & want[l] = WANT_E & !granted[l]))
   ==>
   begin
@@ -1202,7 +1203,7 @@ end;
 
 ruleset l: line_t; w: want_t do
   rule "device asks for a line"
-    sources_enabled & !device_lost & want[l] = NO_WANT & w != NO_WANT
+    sources_enabled & !device_lost & want[l] = NO_WANT & w != NO_WANT & (SHARED_GRANTS = 1 | w = WANT_E)
     & (cache[l] = CACHE_I | (cache[l] = CACHE_S & w = WANT_E))
     & (RULE_EVICT_BEFORE_REQUEST = 0 | !evict_in_flight(l))
   ==>

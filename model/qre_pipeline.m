@@ -10,6 +10,7 @@ const
   OUTPUT: 2;
   PARK_ENTRIES: 1;
   FAILURES: 1;
+  SHARED_GRANTS: 1;
 
   -- rules under test, 1 as specified, 0 to show the counterexample without the rule
   RULE_WRITE_INTERLOCK: 1;
@@ -1010,7 +1011,7 @@ ruleset r: request_t; l: line_t; op: host_op_t do
     sources_enabled & requests[r].status = IDLE
     & input_count + queue_count < QUEUE
     & (op = SNP_DATA
-       | (op = GNT_S & want[l] = WANT_S & !granted[l])
+       | (SHARED_GRANTS = 1 & op = GNT_S & want[l] = WANT_S & !granted[l])
        | (op = GNT_E & want[l] = WANT_E & !granted[l]))
   ==>
   begin
@@ -1193,7 +1194,7 @@ end;
 
 ruleset l: line_t; v: want_t do
   rule "device asks for a line"
-    sources_enabled & !device_lost & want[l] = NO_WANT & v != NO_WANT
+    sources_enabled & !device_lost & want[l] = NO_WANT & v != NO_WANT & (SHARED_GRANTS = 1 | v = WANT_E)
     & (cache[l] = CACHE_I | (cache[l] = CACHE_S & v = WANT_E))
     & !(wire_valid & (wire.op = EVICT_CLEAN | wire.op = EVICT_DIRTY) & wire.line = l)
     & !(device_in_valid & (device_in.op = EVICT_CLEAN | device_in.op = EVICT_DIRTY) & device_in.line = l)

@@ -81,7 +81,7 @@ module qre_containment
   assign init_busy_any = |init_busy_seen;
   assign walk_busy_status = walk_busy_seen;
 
-  // The slices raise init_busy and walk_busy a few cycles after reset or a state change,
+  // the slices raise init_busy and walk_busy a few cycles after reset or a state change,
   // so both are ignored until the settle count has run out.
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -117,7 +117,7 @@ module qre_csr_cdc (
     .q   ({req_at_core, reg_up_at_core})
   );
 
-  // A core domain in reset, or facing a register side in reset, takes the request toggle as seen.
+  // a core domain in reset, or facing a register side in reset, takes the request toggle as seen.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n | !reg_up_at_core) begin
       served <= req_at_core;

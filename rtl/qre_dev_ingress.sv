@@ -170,7 +170,7 @@ module qre_dev_ingress
   assign tag_match = pair_tag == head_tag;
   assign line_ready = ~with_data | (pair_valid & tag_match);
 
-  // A message that carries data passes only with its line complete in staging. Messages
+  // a message that carries data passes only with its line complete in staging. Messages
   // pass until the edge that enters a blocked state; the port registers are emptied there.
   assign pass = head_valid & ~blocked & ~staging_flush & known & line_ready & lane_ready[target] & ~marker_pending[target];
   assign malformed = head_valid & ~blocked & (~known | (with_data & pair_valid & ~tag_match));

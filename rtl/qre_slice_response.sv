@@ -230,8 +230,8 @@ module qre_slice_response
   end
 
   // A device message also waits while an earlier host message of its line still has data in staging,
-  // so that its answer never passes that data. The flag is registered; a line added at the last edge
-  // holds the register for one more cycle.
+  // so that its answer never passes that data. The flag is registered from the held line, so a message
+  // waits at least one cycle after it is loaded, and a line added at the last edge holds it one more.
   logic held_staged;
   logic held_waits;
 
@@ -239,8 +239,8 @@ module qre_slice_response
   assign response_pending = held_valid & held_lock;
 
   // a held write keeps the port from lookups until it is done, so that the port does not wait for
-  // the set compare
-  assign response_port = held_valid & held_write;
+  // the set compare; not while it waits for a staging line, which may take long
+  assign response_port = held_valid & held_write & ~(held_waits & held_staged);
   assign response_set = held_set;
   assign response_hmsg = held_valid & held_hmsg;
   assign response_write = held_drain & held_write;
@@ -339,7 +339,7 @@ module qre_slice_response
     if (!core_rst_n) begin
       held_staged <= 1'b0;
     end else begin
-      held_staged <= (load ? staged(load_line) : staged(held_line)) | table_add;
+      held_staged <= (load ? (load_lock & ~sweep_active) : staged(held_line)) | table_add;
     end
   end
   assign sweep_step = sweep_active & (~sweep_open | (~held_valid & room));

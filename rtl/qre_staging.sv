@@ -131,7 +131,7 @@ module qre_staging
   logic [4:0]   release_line;
   logic [1:0]   release_slice;
 
-  // Lowest free line, registered. It is one cycle old when used, which is safe because a
+  // lowest free line, registered. It is one cycle old when used, which is safe because a
   // line is taken only by a first beat and two first beats are never written back to back.
   always_comb begin
     free_found = 1'b0;
@@ -182,7 +182,7 @@ module qre_staging
     write_payload <= in_payload;
   end
 
-  // A beat out of order or with another tag than its line's first is a protocol error and is dropped.
+  // a beat out of order or with another tag than its line's first is a protocol error and is dropped.
   assign write_ok = write_beat ? (filling & (write_tag == filling_tag)) : ~filling;
 
   // ram port, writes and reads take turns when both wait; a first beat waits for a free line

@@ -27,7 +27,7 @@ module qre_steer
   output logic [3:0][95:0] rpl_hdr
 );
 
-  // Every accepted request may still park: it can sit in a steering register, in its slice
+  // every accepted request may still park: it can sit in a steering register, in its slice
   // or in a park register, so that many queue entries stay reserved.
   localparam int RESERVE = 4 * (SLICE_REQ_MAX + 2);
   localparam logic [8:0] CREDIT_LIMIT = 9'(256 - RESERVE - 1);

@@ -250,6 +250,15 @@ package qre_ref_model_pkg;
       return tag_owner.exists(tag);
     endfunction
 
+    // attributes carry the id in [16:0] and its complement in [33:17], so that every bit is seen both ways
+    static function bit [33:0] attr_of(int id);
+      return {~17'(id), 17'(id)};
+    endfunction
+
+    static function int id_of(bit [33:0] attr);
+      return int'(attr[16:0]);
+    endfunction
+
     function int new_request(bit [3:0] opcode, line_t line, bit [11:0] tag, output bit [95:0] hdr);
       req_t r;
       r.id = next_id++;
@@ -264,12 +273,12 @@ package qre_ref_model_pkg;
       hdr[3:0] = opcode;
       hdr[15:4] = tag;
       hdr[61:16] = line;
-      hdr[95:62] = 34'(r.id);
+      hdr[95:62] = attr_of(r.id);
       return r.id;
     endfunction
 
     function void request_accepted(bit [95:0] hdr);
-      int id = int'(hdr[95:62]);
+      int id = id_of(hdr[95:62]);
       line_t line = hdr[61:16];
       if (!reqs.exists(id)) begin
         error($sformatf("host request with unknown id %0d", id));
@@ -564,7 +573,7 @@ package qre_ref_model_pkg;
       bit [3:0] op = hdr[3:0];
       bit [11:0] tag = hdr[15:4];
       line_t line = hdr[61:16];
-      int id = int'(hdr[95:62]);
+      int id = id_of(hdr[95:62]);
       checks++;
       if (quiet) error($sformatf("dev_h2d_req %0h line %012h sent in QUIESCED or FAILED", op, line));
       if (hdr[95:62] == 0) begin
@@ -585,7 +594,7 @@ package qre_ref_model_pkg;
         clear_event(line);
         return;
       end
-      if (!reqs.exists(id)) begin
+      if (!reqs.exists(id) || hdr[95:62] != attr_of(id)) begin
         error($sformatf("dev_h2d_req attributes %09h name no host request", hdr[95:62]));
         return;
       end

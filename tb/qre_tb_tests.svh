@@ -2,9 +2,12 @@
   int host_view[line_t];
   longint fresh_tag = 64'h1000;
 
+  // upper tag bits vary too, and their top bit keeps fresh lines apart from the fixed ones
   function automatic line_t fresh_line(int slice, int set = -1);
+    longint upper;
     fresh_tag++;
-    return make_line(slice, set < 0 ? $urandom_range(255) : set, fresh_tag);
+    upper = ((fresh_tag * 64'h9e37) & 64'h7ffff) | 64'h80000;
+    return make_line(slice, set < 0 ? $urandom_range(255) : set, (upper << 16) | (fresh_tag & 64'hffff));
   endfunction
 
   function automatic int view_of(line_t line);
@@ -386,6 +389,7 @@
   task automatic test_quiesce();
     bit [31:0] v;
     line_t lines[$];
+    line_t parked_lines[$];
     line_t k;
     line_t l;
     int id;
@@ -397,7 +401,7 @@
     step("plain quiesce with modified lines");
     go_online();
     // full sets
-    for (int i = 0; i < 300; i++) lines.push_back(fresh_line(i % 4, (i / 4) % 16 * 16));
+    for (int i = 0; i < 300; i++) lines.push_back(fresh_line(i % 4, 200 + (i / 4) % 16));
     grant_all(lines, 600);
     wait_cycles(400);
     for (int i = 0; i < 200; i++) begin
@@ -408,26 +412,12 @@
     forget_views();
     drain(5000, "quiesce");
 
-    step("R1: a grant parks behind an open snoop, the walker still recalls the line");
     quiet_device();
-    go_online();
-    l = make_line(2, 200, 64'h6000);
-    grant_all('{l}, 0);
-    dev.stalled[l] = 1;
-    host_send(OP_SNP_DATA, l);
-    wait_sent(l, id);
-    wait_forwarded(id);
-    command(CMD_QUIESCE);
-    wait_cycles(300);
-    host_send(OP_GNT_E, l);
-    wait_cycles(50);
-    dev.stalled.delete();
-    wait_state(CS_QUIESCED, 200, v);
-    model.only_state(CS_QUIESCED);
-    model.quiet = 1;
-    if (dev.count_held() != 0) fail("R1: device still holds lines at QUIESCED");
-    drain(3000, "R1");
-    forget_views();
+    r1_parked_grant(2);
+    r1_parked_grant(0);
+
+    step("open snoops in three sets of every slice during the sweep, with snoops to slice 0 meanwhile");
+    revisits();
 
     step("snoop parked behind a walker recall is answered in QUIESCED");
     go_online();
@@ -481,21 +471,8 @@
     model.only_state(CS_ONLINE);
     drain(10000, "rejoin under load");
 
-    step("R8: parked snoops to one line replayed after the transaction closes");
-    l = make_line(1, 77, 64'h6300);
-    grant_all('{l}, 1000);
-    dev.stalled[l] = 1;
-    host_send(OP_SNP_CUR, l);
-    wait_sent(l, id);
-    wait_forwarded(id);
-    host_send(OP_SNP_DATA, l);
-    host_send(OP_SNP_CUR, l);
-    host_send(OP_SNP_INV, l);
-    host_send(OP_GNT_E, l);
-    host_send(OP_SNP_DATA, l);
-    wait_cycles(200);
-    dev.stalled.delete();
-    drain(3000, "R8");
+    r8_parked_snoops(1, 0);
+    r8_parked_snoops(0, 6);
 
     step("R9: replay drain after a quiesce with many parked requests");
     k = make_line(0, 6, 64'h6400);
@@ -509,7 +486,10 @@
       int parked;
       longint t_first = 0;
       longint t_last = 0;
-      for (int i = 0; i < 256; i++) host_send(OP_GNT_E, fresh_line(i % 4));
+      for (int i = 0; i < 256; i++) begin
+        parked_lines.push_back(fresh_line(i % 4));
+        host_send(OP_GNT_E, parked_lines[$]);
+      end
       wait_cycles(600);
       taken = host_accepted - taken;
       csr_read(CSR_QUEUE, v);
@@ -530,7 +510,104 @@
     model.quiet = 1;
     drain(3000, "R9");
     forget_views();
+
+    // their parked-line entries must be gone, or the snoops below park again
+    step("lines parked in QUIESCING are forwarded at once after the rejoin");
+    go_online();
+    parked_lines = parked_lines[0:15];
+    grant_all(parked_lines, 1000);
+    foreach (parked_lines[i]) begin
+      wait_cycles(40);
+      host_send(OP_SNP_CUR, parked_lines[i]);
+      wait_sent(parked_lines[i], id);
+      wait_answer(id);
+      if (!model.req_forwarded(id)) fail($sformatf("snoop to line %012h, granted after the rejoin, not forwarded", parked_lines[i]));
+      else if (model.reqs[id].forward_cycle - model.reqs[id].accept_cycle > 10)
+        fail($sformatf("snoop to line %012h, parked in QUIESCING earlier, forwarded after %0d cycles", parked_lines[i], model.reqs[id].forward_cycle - model.reqs[id].accept_cycle));
+    end
+    go_quiesced();
+    forget_views();
     set_timeout(20'h1000);
+  endtask
+
+  // The line sits in way 2 behind two others, so that the walker recalls it through its parked-line entry.
+  task automatic r1_parked_grant(int sl);
+    bit [31:0] v;
+    line_t l = make_line(sl, 200, 64'h6000);
+    int id;
+    step($sformatf("R1 in slice %0d: a grant parks behind an open snoop, the walker still recalls the line", sl));
+    go_online();
+    grant_all('{make_line(sl, 200, 64'h6001), make_line(sl, 200, 64'h6002)}, 1000);
+    grant_all('{l}, 0);
+    dev.stalled[l] = 1;
+    host_send(OP_SNP_DATA, l);
+    wait_sent(l, id);
+    wait_forwarded(id);
+    command(CMD_QUIESCE);
+    wait_cycles(300);
+    host_send(OP_GNT_E, l);
+    wait_cycles(50);
+    dev.stalled.delete();
+    wait_state(CS_QUIESCED, 200, v);
+    model.only_state(CS_QUIESCED);
+    model.quiet = 1;
+    if (dev.count_held() != 0) fail("R1: device still holds lines at QUIESCED");
+    drain(3000, "R1");
+    forget_views();
+  endtask
+
+  task automatic revisits();
+    bit [31:0] v;
+    line_t open_lines[$];
+    go_online();
+    for (int sl = 0; sl < 4; sl++) begin
+      for (int i = 0; i < 3; i++) open_lines.push_back(make_line(sl, 40 + i * 50, 64'h6500 + i));
+    end
+    grant_all(open_lines, 500);
+    foreach (open_lines[i]) dev.stalled[open_lines[i]] = 1;
+    foreach (open_lines[i]) host_send(OP_SNP_CUR, open_lines[i]);
+    wait_cycles(50);
+    command(CMD_QUIESCE);
+    for (int i = 0; i < 300; i++) send(OP_SNP_CUR, fresh_line(0));
+    wait_cycles(200);
+    dev.stalled.delete();
+    wait_state(CS_QUIESCED, 400, v);
+    model.only_state(CS_QUIESCED);
+    model.quiet = 1;
+    if (dev.count_held() != 0) fail($sformatf("open snoops during the sweep: device still holds %0d lines at QUIESCED", dev.count_held()));
+    drain(3000, "revisits");
+    forget_views();
+  endtask
+
+  // busy lines take the lower tracker entries first, so the line of the test takes a higher one
+  task automatic r8_parked_snoops(int sl, int busy);
+    bit [31:0] v;
+    line_t l = make_line(sl, 77, 64'h6300);
+    line_t others[$];
+    int id;
+    step($sformatf("R8 in slice %0d with %0d other snoops open: parked snoops replayed after the transaction closes", sl, busy));
+    for (int i = 0; i < busy; i++) others.push_back(make_line(sl, 90 + i, 64'h6310 + i));
+    grant_all(others, 1000);
+    grant_all('{l}, 1000);
+    foreach (others[i]) dev.stalled[others[i]] = 1;
+    foreach (others[i]) host_send(OP_SNP_CUR, others[i]);
+    dev.stalled[l] = 1;
+    host_send(OP_SNP_CUR, l);
+    wait_sent(l, id);
+    wait_forwarded(id);
+    host_send(OP_SNP_DATA, l);
+    host_send(OP_SNP_CUR, l);
+    host_send(OP_SNP_INV, l);
+    host_send(OP_GNT_E, l);
+    host_send(OP_SNP_DATA, l);
+    wait_cycles(200);
+    // one parked line leaves free entries, so the hold flag stays clear
+    csr_read(CSR_STATE, v);
+    if (v[8 + sl]) fail($sformatf("R8: hold flag of slice %0d set with one parked line: CSR_STATE %08h", sl, v));
+    dev.stalled.delete(l);
+    wait_answer(last_id(l), 3000);
+    dev.stalled.delete();
+    drain(3000, "R8 other lines");
   endtask
 
   // failure handling
@@ -949,33 +1026,102 @@
     recover();
     forget_views();
 
-    step("poisoned list overflow");
+    single_bits();
+    for (int s = 0; s < 4; s++) begin
+      if (s != 2) poisoned_list(s);
+    end
+    set_timeout(20'h1000);
+  endtask
+
+  // a single-bit error in each bit of the word of way 2, written by a grant and found by the next snoop
+  task automatic single_bits();
+    bit [31:0] v;
+    line_t fill[$];
+    step("single-bit error in each of the 64 bits of way 2 in slice 0");
     core_reset();
     wait_ready();
     go_online();
-    for (int i = 0; i < 5; i++) begin
-      csr_write_reg(CSR_ECC_INJECT, {16'h0, 1'b1, 6'(20 + i), 6'(i), 2'd3, 1'b1});
-      grant_all('{make_line(3, 60 + i * 7, 64'h8400 + i)}, 1000);
-      csr_read(CSR_ECC_INJECT, v);
-      if (v[0]) fail($sformatf("ECC_INJECT still armed after grant %0d", i));
+    fill.push_back(make_line(0, 230, 64'h8600));
+    fill.push_back(make_line(0, 230, 64'h8601));
+    grant_all(fill, 1000);
+    for (int b = 0; b < 64; b++) begin
+      line_t x = make_line(0, 230, 64'h8700 + b);
+      int id;
+      csr_write_reg(CSR_ECC_INJECT, {16'h0, 1'b0, 6'd0, 6'(b), 2'd0, 1'b1});
+      host_send(OP_GNT_E, x);
+      wait_sent(x, id);
+      wait_answer(id);
+      host_send(OP_SNP_INV, x);
+      wait_sent(x, id);
+      wait_answer(id);
+      if (!model.req_forwarded(id)) fail($sformatf("snoop to line %012h with bit %0d of its filter word flipped not forwarded", x, b));
     end
+    drain(2000, "single bits");
+    csr_read(CSR_ECC_COUNT, v);
+    if (v != 64) fail($sformatf("CSR_ECC_COUNT %0d after 64 single-bit errors", v));
+    csr_read(CSR_STATE, v);
+    if (v[2:0] != CS_ONLINE) fail($sformatf("single-bit errors changed the state: %08h", v));
+    go_quiesced();
+    forget_views();
+  endtask
+
+  // double-bit errors in way 0 of sets 60, 67 and 74, then 81 and 88, which overflow the list
+  task automatic poisoned_list(int s);
+    bit [31:0] v;
+    step($sformatf("poisoned list of slice %0d: three sets listed, then overflow", s));
+    core_reset();
+    wait_ready();
+    go_online();
+    for (int i = 0; i < 3; i++) poison_grant(s, i);
     model.add_state(CS_FAILED);
-    for (int i = 0; i < 5; i++) begin
-      model.poison_set(3, 60 + i * 7);
-      host_send(OP_SNP_DATA, make_line(3, 60 + i * 7, 64'h8400 + i));
+    for (int i = 0; i < 3; i++) begin
+      model.poison_set(s, 60 + i * 7);
+      host_send(OP_SNP_DATA, make_line(s, 60 + i * 7, 64'h8400 + i));
       drain(2000, "poisoned list");
     end
-    model.poison_slice(3);
     wait_failed();
-    host_send(OP_SNP_DATA, make_line(3, 200, 64'h8500));
-    host_send(OP_SNP_INV, make_line(3, 3, 64'h8501));
-    host_send(OP_SNP_CUR, make_line(2, 3, 64'h8502));
-    drain(2000, "every set poisoned");
+
+    // only the listed sets answer poisoned
+    for (int set = 0; set < 256; set++) send(OP_SNP_CUR, fresh_line(s, set));
+    drain(3000, "listed sets");
     csr_read(CSR_ECC_LOG, v);
-    if (v[0] != 1 || v[2:1] != 3 || v[12:5] != 60) fail($sformatf("first double-bit error in slice 3 set 60: CSR_ECC_LOG %08h", v));
+    if (v != {19'd0, 8'd60, 2'd0, 2'(s), 1'b1}) fail($sformatf("first double-bit error in slice %0d way 0 set 60: CSR_ECC_LOG %08h", s, v));
     recover();
     forget_views();
-    set_timeout(20'h1000);
+
+    // pinned ways are found again without a new failure
+    go_online();
+    for (int i = 0; i < 3; i++) host_send(OP_SNP_DATA, fresh_line(s, 60 + i * 7));
+    host_send(OP_GNT_E, fresh_line(s, 67));
+    drain(2000, "pinned ways");
+    csr_read(CSR_STATE, v);
+    if (v[2:0] != CS_ONLINE) fail($sformatf("slice %0d: a pinned way moved the engine out of ONLINE: CSR_STATE %08h", s, v));
+
+    for (int i = 3; i < 5; i++) poison_grant(s, i);
+    model.add_state(CS_FAILED);
+    for (int i = 3; i < 5; i++) begin
+      model.poison_set(s, 60 + i * 7);
+      host_send(OP_SNP_DATA, make_line(s, 60 + i * 7, 64'h8400 + i));
+      drain(2000, "poisoned list");
+    end
+    model.poison_slice(s);
+    wait_failed();
+    host_send(OP_SNP_DATA, make_line(s, 200, 64'h8500));
+    host_send(OP_SNP_INV, make_line(s, 3, 64'h8501));
+    host_send(OP_SNP_CUR, make_line((s + 1) % 4, 3, 64'h8502));
+    drain(2000, "every set poisoned");
+    csr_read(CSR_ECC_LOG, v);
+    if (v != {19'd0, 8'd60, 2'd0, 2'(s), 1'b1}) fail($sformatf("CSR_ECC_LOG changed by later errors in slice %0d: %08h", s, v));
+    recover();
+    forget_views();
+  endtask
+
+  task automatic poison_grant(int s, int i);
+    bit [31:0] v;
+    csr_write_reg(CSR_ECC_INJECT, {16'h0, 1'b1, 6'(20 + i), 6'(i), 2'(s), 1'b1});
+    grant_all('{make_line(s, 60 + i * 7, 64'h8400 + i)}, 1000);
+    csr_read(CSR_ECC_INJECT, v);
+    if (v[0]) fail($sformatf("ECC_INJECT still armed after grant %0d in slice %0d", i, s));
   endtask
 
   // resets
@@ -1215,6 +1361,11 @@
     hdata_block = 0;
     drain(2000, "answer data in staging");
 
+    for (int sl = 0; sl < 4; sl++) staged_lines(sl);
+    for (int sl = 0; sl < 4; sl++) response_ways(sl);
+    replay_beside_open(0);
+    replay_beside_open(2);
+
     step("eviction, then the line granted again 32 cycles after the eviction was taken");
     set_lines.delete();
     for (int i = 0; i < 8; i++) set_lines.push_back(make_line(i % 4, 180, 64'ha600 + i));
@@ -1249,6 +1400,88 @@
     drain(5000, "staging full");
     set_timeout(20'h1000);
     go_quiesced();
+  endtask
+
+  // Staging entries fill from the lowest, so the last of n writebacks takes entry n - 1. Only that line is
+  // snooped, because a waiting snoop holds back every later request of its slice.
+  task automatic staged_lines(int sl);
+    step($sformatf("one to eight writebacks of slice %0d held in staging, then a snoop to the last", sl));
+    for (int n = 1; n <= 8; n++) begin
+      line_t lines[$];
+      int id;
+      int k = 0;
+      for (int i = 0; i < n; i++) lines.push_back(make_line(sl, 190 + i, 64'ha700 + n * 8 + i));
+      grant_all(lines, 1000);
+      wait_cycles(4);
+      hdata_block = 1;
+      foreach (lines[i]) begin
+        dev.modify(lines[i]);
+        dev.evict(lines[i]);
+        host_view[lines[i]] = 0;
+      end
+      while ((dev.rsp_q.size() > 0 || dev.data_q.size() > 0) && k < 500) begin
+        @(posedge core_clk);
+        k++;
+      end
+      wait_cycles(20);
+      host_send(OP_SNP_DATA, lines[n - 1]);
+      wait_sent(lines[n - 1], id);
+      wait_cycles(60);
+      if (answered(id)) fail($sformatf("snoop to line %012h answered while its writeback, %0d of %0d, was in staging", lines[n - 1], n, n));
+      hdata_block = 0;
+      drain(2000, "staged lines");
+    end
+  endtask
+
+  // a device response writes its own way of a full set and no other
+  task automatic response_ways(int sl);
+    line_t lines[$];
+    step($sformatf("snoop responses to each way of a full set in slice %0d", sl));
+    for (int i = 0; i < 4; i++) lines.push_back(make_line(sl, 210, 64'ha800 + i));
+    foreach (lines[i]) begin
+      host_send(OP_GNT_E, lines[i]);
+      drain(1000, "response ways");
+    end
+    for (int i = 0; i < 4; i++) ways_forwarded(lines, i);
+    host_send(OP_SNP_INV, lines[3]);
+    host_send(OP_SNP_INV, lines[2]);
+    drain(1000, "response ways");
+    ways_forwarded(lines, 0);
+    ways_forwarded(lines, 1);
+    foreach (lines[i]) host_send(OP_SNP_INV, lines[i]);
+    drain(1000, "response ways");
+  endtask
+
+  task automatic ways_forwarded(line_t lines[$], int i);
+    int id;
+    host_send(OP_SNP_DATA, lines[i]);
+    wait_sent(lines[i], id);
+    wait_answer(id, 500);
+    if (!model.req_forwarded(id)) fail($sformatf("snoop to line %012h in way %0d, still held by the device, not forwarded", lines[i], i));
+  endtask
+
+  // replays of one line flow while another line of the slice stays open
+  task automatic replay_beside_open(int sl);
+    line_t a = make_line(sl, 220, 64'ha900);
+    line_t b = make_line(sl, 221, 64'ha901);
+    int id;
+    step($sformatf("parked requests of slice %0d replayed while another line stays open", sl));
+    grant_all('{a, b}, 1000);
+    dev.stalled[a] = 1;
+    dev.stalled[b] = 1;
+    host_send(OP_SNP_CUR, a);
+    host_send(OP_SNP_CUR, b);
+    wait_sent(b, id);
+    wait_forwarded(id);
+    host_send(OP_SNP_DATA, b);
+    host_send(OP_SNP_CUR, b);
+    host_send(OP_SNP_INV, b);
+    wait_sent(b, id);
+    wait_cycles(50);
+    dev.stalled.delete(b);
+    wait_answer(id, 300);
+    dev.stalled.delete();
+    drain(2000, "replay beside an open line");
   endtask
 
   // back-pressure

@@ -1,0 +1,9 @@
+# Rewrites a layout picture with an 8-bit palette, which keeps it near 100 kB.
+import os
+
+import pya
+
+path = os.environ["QRE_PICTURE_PNG"]
+image = pya.QImage(path).convertToFormat(pya.QImage.Format_Indexed8)
+if not image.save(path):
+    raise SystemExit(f"picture: could not write {path}")
