@@ -131,6 +131,12 @@ foreach supply {VDD VSS} {
         set terminals -dont_require_terminals
         puts "NOTE grid $supply: no supply pin, checked for connectivity without terminals"
     }
+    # Cells of a global placement stand off their rows, so there the grid is
+    # checked alone and the cells by their supply nets above.
+    if {[info exists ::env(QRE_CHECK_GLOBAL)] && $::env(QRE_CHECK_GLOBAL) eq "1"} {
+        lappend terminals -floorplanning
+        puts "NOTE grid $supply: global placement, cells not yet on rows, grid shapes checked alone"
+    }
     set failed [catch {check_power_grid -net $supply {*}$terminals} result]
     set ok [expr {!$failed && $result eq "1"}]
     verdict $ok "grid $supply" "check_power_grid: $result"

@@ -155,8 +155,10 @@ dict for {master_name rule} [dict get $targets macros] {
 
 # keep-outs
 # No standard cell may enter a macro or the halo that cuts the rows around it.
-set halo_x [expr {[info exists ::env(MACRO_ROWS_HALO_X)] ? $::env(MACRO_ROWS_HALO_X) : 2.0}]
-set halo_y [expr {[info exists ::env(MACRO_ROWS_HALO_Y)] ? $::env(MACRO_ROWS_HALO_Y) : 2.0}]
+# A global placement is not yet legal, so there they are only counted.
+set global [expr {[info exists ::env(QRE_CHECK_GLOBAL)] && $::env(QRE_CHECK_GLOBAL) ne "" && $::env(QRE_CHECK_GLOBAL)}]
+set halo_x [expr {$global ? 0.0 : ([info exists ::env(MACRO_ROWS_HALO_X)] ? $::env(MACRO_ROWS_HALO_X) : 2.0)}]
+set halo_y [expr {$global ? 0.0 : ([info exists ::env(MACRO_ROWS_HALO_Y)] ? $::env(MACRO_ROWS_HALO_Y) : 2.0)}]
 set intruders 0
 foreach macro $macros {
     lassign [box_um [$macro getBBox]] mx0 my0 mx1 my1
@@ -166,7 +168,11 @@ foreach macro $macros {
     set my1 [expr {$my1 + $halo_y - 0.001}]
     foreach inst $std_cells {
         lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-        if {$x1 > $mx0 && $x0 < $mx1 && $y1 > $my0 && $y0 < $my1} {
+        if {$global} {
+            set x0 [set x1 [expr {($x0 + $x1) / 2}]]
+            set y0 [set y1 [expr {($y0 + $y1) / 2}]]
+        }
+        if {$x1 >= $mx0 && $x0 <= $mx1 && $y1 >= $my0 && $y0 <= $my1} {
             incr intruders
             if {$intruders <= 5} {
                 puts "  [$inst getName] within the keep-out of [$macro getName]"
@@ -174,7 +180,11 @@ foreach macro $macros {
         }
     }
 }
-verdict [expr {$intruders == 0}] keep-outs "$intruders cells inside a macro keep-out ($halo_x by $halo_y um)"
+if {$global} {
+    puts "NOTE keep-outs: not judged on a global placement, which legalization still moves ($intruders cell centres inside a macro)"
+} else {
+    verdict [expr {$intruders == 0}] keep-outs "$intruders cells inside a macro keep-out ($halo_x by $halo_y um)"
+}
 
 set overlaps 0
 for {set i 0} {$i < [llength $macros]} {incr i} {

@@ -86,11 +86,11 @@ $(2)-place: $(2)-global-place FORCE
 # constraints of both modes on the placed design, or the one in CHECK_DB
 $(2)-check-sdc: flow-platform FORCE
 	@for mode in func shift; do \
-	QRE_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_PLATFORM) QRE_CHECK_DIR=$$($(3)_RESULTS) \
+	QRE_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_PLATFORM) QRE_CHECK_DIR=$$($(3)_RESULTS) QRE_CHECK_GLOBAL=$$(CHECK_GLOBAL) \
 	QRE_CHECK_DB=$$(or $$(CHECK_DB),$$($(3)_RESULTS)/3_place.odb) QRE_CHECK_SDC=constraints/$(1).$$$$mode.sdc \
 	QRE_CHECK_LIBS="$$(SLOW_STD_LIBS) $$($(3)_MACRO_LIBS)" \
 	$(OPENROAD) flow/check_constraints.tcl > $$($(3)_RESULTS)/check_sdc_$$$$mode.log 2>&1; status=$$$$?; \
-	grep -E "^(PASS|FAIL|  )" $$($(3)_RESULTS)/check_sdc_$$$$mode.log; \
+	grep -E "^(PASS|FAIL|NOTE|  )" $$($(3)_RESULTS)/check_sdc_$$$$mode.log; \
 	grep -q "check_constraints .*: 0 failed" $$($(3)_RESULTS)/check_sdc_$$$$mode.log || exit 1; \
 	done
 
@@ -107,7 +107,7 @@ $(2)-picture: FORCE
 
 # floorplan and scan targets on the placed design
 $(2)-check: flow-platform FORCE
-	QRE_ROOT=$(CURDIR) QRE_CHECK_DESIGN=$(1) \
+	QRE_ROOT=$(CURDIR) QRE_CHECK_DESIGN=$(1) QRE_CHECK_GLOBAL=$$(CHECK_GLOBAL) \
 	QRE_CHECK_DB=$$(or $$(CHECK_DB),$$($(3)_RESULTS)/3_place.odb) QRE_CHECK_SDC=$$($(3)_RESULTS)/2_floorplan.sdc \
 	QRE_CHECK_LIBS="$$(SLOW_STD_LIBS) $$($(3)_MACRO_LIBS)" \
 	QRE_CLOCK_CELLS="$$(call platform_setting,QRE_CLOCK_CELLS)" QRE_DELAY_CELLS="$$(call platform_setting,QRE_DELAY_CELLS)" \
@@ -152,8 +152,8 @@ top-synth: slice-views
 # CI: the slice through global placement, then its constraints in both modes
 # and its floorplan and scan targets on that database
 flow-ci: slice-global-place
-	$(MAKE) --no-print-directory slice-check-sdc CHECK_DB=$(SLICE_RESULTS)/3_3_place_gp.odb
-	$(MAKE) --no-print-directory slice-check CHECK_DB=$(SLICE_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory slice-check-sdc CHECK_DB=$(SLICE_RESULTS)/3_3_place_gp.odb CHECK_GLOBAL=1
+	$(MAKE) --no-print-directory slice-check CHECK_DB=$(SLICE_RESULTS)/3_3_place_gp.odb CHECK_GLOBAL=1
 
 flow-libs-%:
 	@echo $(call std_libs,$*)

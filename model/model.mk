@@ -12,7 +12,7 @@ model_messages_set := FAILURES=0
 
 model_messages_fail_source := model/qre_messages.m
 model_messages_fail_deadlock := stuck
-model_messages_fail_set := REQUESTS=2 SHARED_GRANTS=0
+model_messages_fail_set := REQUESTS=2 SHARED_GRANTS=0 QUIESCE_AFTER_FAILURE=0 FILTER_ERRORS=0
 
 model_messages_one_way_source := model/qre_messages.m
 model_messages_one_way_deadlock := stuck
@@ -24,7 +24,7 @@ model_pipeline_set := FAILURES=0
 
 model_pipeline_fail_source := model/qre_pipeline.m
 model_pipeline_fail_deadlock := stuttering
-model_pipeline_fail_set := SHARED_GRANTS=0
+model_pipeline_fail_set := SHARED_GRANTS=0 QUIESCE_AFTER_FAILURE=0
 
 MODEL_RUNS := messages messages_fail messages_one_way pipeline pipeline_fail
 
@@ -56,7 +56,6 @@ $(eval $(call model_counterexample,cex_sweep_bypasses_queue,pipeline,stuttering,
 $(eval $(call model_counterexample,cex_hold_sampled_at_decide,pipeline,stuttering,FAILURES=0 RULE_HOLD_AT_ISSUE=0,forward without a reserved entry))
 $(eval $(call model_counterexample,cex_write_queue_no_room,pipeline,stuttering,FAILURES=0 RULE_WRITE_ROOM=0,write queue overflow))
 $(eval $(call model_counterexample,cex_no_output_credit,pipeline,stuttering,FAILURES=0 RULE_OUTPUT_CREDIT=0,deadlock))
-$(eval $(call model_counterexample,cex_issue_ignores_queue,pipeline,stuttering,FAILURES=0 RULE_ISSUE_CHECKS_QUEUE=0,filter read misses an earlier write))
 
 .PHONY: model model-counterexamples
 

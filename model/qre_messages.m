@@ -13,6 +13,8 @@ const
 
   FAILURES: 1;
   SHARED_GRANTS: 1;
+  QUIESCE_AFTER_FAILURE: 1;
+  PLAIN_FAILURES: 1;
   FILTER_ERRORS: 1;
   SILENT_DROP: 0;
 
@@ -124,6 +126,7 @@ var
   writes_enabled: boolean;
   sources_enabled: boolean;
   fail_budget: 0..1;
+  failed_once: boolean;
   device_lost: boolean;
   poisoned_set: boolean;
   marker_pending: boolean;
@@ -390,6 +393,7 @@ end;
 procedure fail();
 begin
   fail_budget := 0;
+  failed_once := true;
   push_mode(FAILED);
   device_lost := true;
   marker_pending := true;
@@ -682,6 +686,7 @@ begin
   writes_enabled := true;
   sources_enabled := true;
   fail_budget := FAILURES;
+  failed_once := false;
   device_lost := false;
   poisoned_set := false;
   marker_pending := false;
@@ -954,6 +959,7 @@ end;
 
 rule "write quiesce"
   mode = ONLINE & writes_enabled & broadcast_count < 2
+  & (QUIESCE_AFTER_FAILURE = 1 | !failed_once)
 ==>
 begin
   push_mode(QUIESCING);
@@ -976,6 +982,7 @@ end;
 
 rule "fail by register, dev_fatal or timeout"
   mode != FAILED & fail_budget > 0 & broadcast_count < 2
+  & PLAIN_FAILURES = 1
 ==>
 begin
   fail();

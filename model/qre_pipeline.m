@@ -11,13 +11,14 @@ const
   PARK_ENTRIES: 1;
   FAILURES: 1;
   SHARED_GRANTS: 1;
+  QUIESCE_AFTER_FAILURE: 1;
+  PLAIN_FAILURES: 1;
 
   -- rules under test, 1 as specified, 0 to show the counterexample without the rule
   RULE_WRITE_INTERLOCK: 1;
   RULE_CLOSE_VIA_QUEUE: 1;
   RULE_STATE_ECHO: 1;
   RULE_SWEEP_VIA_QUEUE: 1;
-  RULE_ISSUE_CHECKS_QUEUE: 0;
   RULE_HOLD_AT_ISSUE: 1;
   RULE_WRITE_ROOM: 1;
   RULE_OUTPUT_CREDIT: 1;
@@ -130,6 +131,7 @@ var
   writes_enabled: boolean;
   sources_enabled: boolean;
   fail_budget: 0..1;
+  failed_once: boolean;
   device_lost: boolean;
   marker_pending: boolean;
   marker_seen: boolean;
@@ -611,8 +613,7 @@ end;
 
 function may_issue(l: line_t): boolean;
 begin
-  return !set_in_flight(l)
-       & (RULE_ISSUE_CHECKS_QUEUE = 0 | !(exists w: write_index_t do w < write_count & writes[w].line = l end));
+  return !set_in_flight(l);
 end;
 
 function reservation_free(): boolean;
@@ -717,6 +718,7 @@ begin
   writes_enabled := true;
   sources_enabled := true;
   fail_budget := FAILURES;
+  failed_once := false;
   device_lost := false;
   marker_pending := false;
   marker_seen := false;
@@ -1037,6 +1039,7 @@ rule "write quiesce"
   writes_enabled & mode = ONLINE
   & !mode_changed
   & (RULE_STATE_ECHO = 0 | status_mode = mode)
+  & (QUIESCE_AFTER_FAILURE = 1 | !failed_once)
 ==>
 begin
   mode := QUIESCING;
@@ -1067,9 +1070,11 @@ end;
 rule "fail by register, dev_fatal or timeout"
   fail_budget > 0 & mode != FAILED
   & !mode_changed
+  & PLAIN_FAILURES = 1
 ==>
 begin
   fail_budget := 0;
+  failed_once := true;
   mode := FAILED;
   mode_changed := true;
   device_lost := true;

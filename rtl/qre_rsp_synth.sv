@@ -35,13 +35,13 @@ module qre_rsp_synth
 
   logic [3:0]       lane_valid;
   logic [3:0]       lane_ready;
-  logic [3:0][67:0] lane_word;
+  logic [3:0][65:0] lane_word;
   logic             grant_valid;
   logic [1:0]       grant_index;
   logic             merge_ready;
   // the slice's line bits [1:0] are replaced by its number
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [67:0]      grant_word;
+  logic [65:0]      grant_word;
   /* verilator lint_on UNUSEDSIGNAL */
   logic             merged_valid;
   logic             merged_ready;
@@ -59,10 +59,10 @@ module qre_rsp_synth
   logic [11:0]      out_tag;
   logic [2:0]       tag_high [STAGE_LINES];
 
-  // message registers beside the slices, {opcode, tag, line, data, stage}
+  // message registers beside the slices, {opcode, tag, line bits [45:2], data, stage}
   for (genvar slice = 0; slice < 4; slice++) begin : g_lane
     qre_skid #(
-      .WIDTH (68),
+      .WIDTH (66),
       .GATED (1'b1)
     ) u_lane (
       .clk       (clk),
@@ -72,7 +72,7 @@ module qre_rsp_synth
       .in_allow  (1'b1),
       .in_valid  (hmsg_valid[slice]),
       .in_ready  (hmsg_ready[slice]),
-      .in_data   ({hmsg_opcode[slice], hmsg_tag[slice], hmsg_line[slice], hmsg_data[slice], hmsg_stage[slice]}),
+      .in_data   ({hmsg_opcode[slice], hmsg_tag[slice], hmsg_line[slice][45:2], hmsg_data[slice], hmsg_stage[slice]}),
       .out_valid (lane_valid[slice]),
       .out_ready (lane_ready[slice]),
       .out_data  (lane_word[slice])
@@ -107,7 +107,7 @@ module qre_rsp_synth
     .in_allow  (1'b1),
     .in_valid  (grant_valid),
     .in_ready  (merge_ready),
-    .in_data   ({grant_index, grant_word[67:8], grant_word[5:0]}),
+    .in_data   ({grant_index, grant_word}),
     .out_valid (merged_valid),
     .out_ready (merged_ready),
     .out_data  (merged_word)

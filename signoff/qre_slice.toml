@@ -14,6 +14,23 @@ sdc = ["constraints/qre_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/qre_slice.shift.sdc"]
 
+# slice port budgets: the outside gets 40% of the period in each direction
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.05, 0.4704]
+output_ns = [0.0, 0.4704]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.05, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]

@@ -15,6 +15,19 @@ sdc = ["constraints/qre_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/qre_top.shift.sdc"]
 
+# clock and reset pins, driven like the other ports
+[[timing.port]]
+name = "core_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]

@@ -416,7 +416,7 @@
     r1_parked_grant(2);
     r1_parked_grant(0);
 
-    step("open snoops in three sets of every slice during the sweep, with snoops to slice 0 meanwhile");
+    step("open snoops in four sets of every slice during the sweep, with snoops to slice 0 meanwhile");
     revisits();
 
     step("snoop parked behind a walker recall is answered in QUIESCED");
@@ -561,15 +561,15 @@
     line_t open_lines[$];
     go_online();
     for (int sl = 0; sl < 4; sl++) begin
-      for (int i = 0; i < 3; i++) open_lines.push_back(make_line(sl, 40 + i * 50, 64'h6500 + i));
+      for (int i = 0; i < 4; i++) open_lines.push_back(make_line(sl, 40 + i * 50, 64'h6500 + i));
     end
     grant_all(open_lines, 500);
     foreach (open_lines[i]) dev.stalled[open_lines[i]] = 1;
     foreach (open_lines[i]) host_send(OP_SNP_CUR, open_lines[i]);
     wait_cycles(50);
     command(CMD_QUIESCE);
-    for (int i = 0; i < 300; i++) send(OP_SNP_CUR, fresh_line(0));
-    wait_cycles(200);
+    for (int i = 0; i < 600; i++) send(OP_SNP_CUR, fresh_line(0));
+    wait_cycles(400);
     dev.stalled.delete();
     wait_state(CS_QUIESCED, 400, v);
     model.only_state(CS_QUIESCED);
@@ -1362,6 +1362,7 @@
     drain(2000, "answer data in staging");
 
     for (int sl = 0; sl < 4; sl++) staged_lines(sl);
+    staged_lines(0, 1);
     for (int sl = 0; sl < 4; sl++) response_ways(sl);
     replay_beside_open(0);
     replay_beside_open(2);
@@ -1404,13 +1405,14 @@
 
   // Staging entries fill from the lowest, so the last of n writebacks takes entry n - 1. Only that line is
   // snooped, because a waiting snoop holds back every later request of its slice.
-  task automatic staged_lines(int sl);
-    step($sformatf("one to eight writebacks of slice %0d held in staging, then a snoop to the last", sl));
-    for (int n = 1; n <= 8; n++) begin
+  task automatic staged_lines(int sl, bit second_last = 0);
+    step($sformatf("one to eight writebacks of slice %0d held in staging, then a snoop to the %s", sl, second_last ? "one before the last" : "last"));
+    for (int n = second_last ? 2 : 1; n <= 8; n++) begin
+      int target = second_last ? n - 2 : n - 1;
       line_t lines[$];
       int id;
       int k = 0;
-      for (int i = 0; i < n; i++) lines.push_back(make_line(sl, 190 + i, 64'ha700 + n * 8 + i));
+      for (int i = 0; i < n; i++) lines.push_back(make_line(sl, 190 + i, 64'ha700 + second_last * 64 + n * 8 + i));
       grant_all(lines, 1000);
       wait_cycles(4);
       hdata_block = 1;
@@ -1424,10 +1426,10 @@
         k++;
       end
       wait_cycles(20);
-      host_send(OP_SNP_DATA, lines[n - 1]);
-      wait_sent(lines[n - 1], id);
+      host_send(OP_SNP_DATA, lines[target]);
+      wait_sent(lines[target], id);
       wait_cycles(60);
-      if (answered(id)) fail($sformatf("snoop to line %012h answered while its writeback, %0d of %0d, was in staging", lines[n - 1], n, n));
+      if (answered(id) || model.req_forwarded(id)) fail($sformatf("snoop to line %012h acted on while its writeback, %0d of %0d, was in staging", lines[target], target + 1, n));
       hdata_block = 0;
       drain(2000, "staged lines");
     end
@@ -1448,31 +1450,38 @@
     drain(1000, "response ways");
     ways_forwarded(lines, 0);
     ways_forwarded(lines, 1);
+    ways_forwarded(lines, 3, 0);
+    ways_forwarded(lines, 2, 0);
     foreach (lines[i]) host_send(OP_SNP_INV, lines[i]);
     drain(1000, "response ways");
   endtask
 
-  task automatic ways_forwarded(line_t lines[$], int i);
+  // a line invalidated by its own response misses, so its next snoop is answered at once
+  task automatic ways_forwarded(line_t lines[$], int i, bit held = 1);
     int id;
     host_send(OP_SNP_DATA, lines[i]);
     wait_sent(lines[i], id);
     wait_answer(id, 500);
-    if (!model.req_forwarded(id)) fail($sformatf("snoop to line %012h in way %0d, still held by the device, not forwarded", lines[i], i));
+    if (held && !model.req_forwarded(id)) fail($sformatf("snoop to line %012h in way %0d, still held by the device, not forwarded", lines[i], i));
+    if (!held && model.req_forwarded(id)) fail($sformatf("snoop to line %012h in way %0d forwarded after the device answered OP_DRSP_I", lines[i], i));
   endtask
 
-  // replays of one line flow while another line of the slice stays open
+  // replays of one line flow while every other tracker entry of the slice stays open
   task automatic replay_beside_open(int sl);
-    line_t a = make_line(sl, 220, 64'ha900);
     line_t b = make_line(sl, 221, 64'ha901);
+    line_t others[$];
     int id;
-    step($sformatf("parked requests of slice %0d replayed while another line stays open", sl));
-    grant_all('{a, b}, 1000);
-    dev.stalled[a] = 1;
+    step($sformatf("parked requests of slice %0d replayed while seven other lines stay open", sl));
+    for (int i = 0; i < 7; i++) others.push_back(make_line(sl, 222 + i, 64'ha910 + i));
+    grant_all(others, 1000);
+    grant_all('{b}, 1000);
     dev.stalled[b] = 1;
-    host_send(OP_SNP_CUR, a);
     host_send(OP_SNP_CUR, b);
     wait_sent(b, id);
     wait_forwarded(id);
+    foreach (others[i]) dev.stalled[others[i]] = 1;
+    foreach (others[i]) host_send(OP_SNP_CUR, others[i]);
+    wait_cycles(30);
     host_send(OP_SNP_DATA, b);
     host_send(OP_SNP_CUR, b);
     host_send(OP_SNP_INV, b);
@@ -1481,7 +1490,7 @@
     dev.stalled.delete(b);
     wait_answer(id, 300);
     dev.stalled.delete();
-    drain(2000, "replay beside an open line");
+    drain(2000, "replay beside open lines");
   endtask
 
   // back-pressure
