@@ -89,7 +89,7 @@ $(2)-check-sdc: flow-platform FORCE
 	QRE_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_PLATFORM) QRE_CHECK_DIR=$$($(3)_RESULTS) QRE_CHECK_GLOBAL=$$(CHECK_GLOBAL) \
 	QRE_CHECK_DB=$$(or $$(CHECK_DB),$$($(3)_RESULTS)/3_place.odb) QRE_CHECK_SDC=constraints/$(1).$$$$mode.sdc \
 	QRE_CHECK_LIBS="$$(SLOW_STD_LIBS) $$($(3)_MACRO_LIBS)" \
-	$(OPENROAD) flow/check_constraints.tcl > $$($(3)_RESULTS)/check_sdc_$$$$mode.log 2>&1; status=$$$$?; \
+	$(OPENROAD) flow/check_constraints.tcl > $$($(3)_RESULTS)/check_sdc_$$$$mode.log 2>&1; \
 	grep -E "^(PASS|FAIL|NOTE|  )" $$($(3)_RESULTS)/check_sdc_$$$$mode.log; \
 	grep -q "check_constraints .*: 0 failed" $$($(3)_RESULTS)/check_sdc_$$$$mode.log || exit 1; \
 	done
@@ -139,6 +139,7 @@ slice-views: slice-place FORCE
 	@$(FLOW_STAGE) $(SLICE_STAMPS)/views "$(SLICE_SETTINGS)" $(SLICE_RESULTS)/3_place.odb constraints/qre_slice.func.sdc \
 		flow/abstract.tcl $(PLATFORM_FILES) -- \
 	bash -c '$(call slice_view,slow,SS) && $(call slice_view,fast,FF) && $(call slice_view,typical,TT)'
+
 # The top reads the slice as the Liberty cell of its views, so the slice's
 # own module is left out of the top's sources.
 TOP_RTL ?= $(filter-out %/qre_slice.sv,$(QRE_RTL))
@@ -154,9 +155,6 @@ top-synth: slice-views
 flow-ci: slice-global-place
 	$(MAKE) --no-print-directory slice-check-sdc CHECK_DB=$(SLICE_RESULTS)/3_3_place_gp.odb CHECK_GLOBAL=1
 	$(MAKE) --no-print-directory slice-check CHECK_DB=$(SLICE_RESULTS)/3_3_place_gp.odb CHECK_GLOBAL=1
-
-flow-libs-%:
-	@echo $(call std_libs,$*)
 
 # bump feed points of the top's grid, for the sign-off configuration
 .PHONY: top-bumps

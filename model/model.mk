@@ -14,6 +14,10 @@ model_messages_fail_source := model/qre_messages.m
 model_messages_fail_deadlock := stuck
 model_messages_fail_set := REQUESTS=2 SHARED_GRANTS=0 QUIESCE_AFTER_FAILURE=0 FILTER_ERRORS=0
 
+model_messages_filter_error_source := model/qre_messages.m
+model_messages_filter_error_deadlock := stuck
+model_messages_filter_error_set := REQUESTS=2 SHARED_GRANTS=0 QUIESCE_AFTER_FAILURE=0 PLAIN_FAILURES=0
+
 model_messages_one_way_source := model/qre_messages.m
 model_messages_one_way_deadlock := stuck
 model_messages_one_way_set := WAYS=1 FAILURES=0
@@ -26,7 +30,7 @@ model_pipeline_fail_source := model/qre_pipeline.m
 model_pipeline_fail_deadlock := stuttering
 model_pipeline_fail_set := SHARED_GRANTS=0 QUIESCE_AFTER_FAILURE=0
 
-MODEL_RUNS := messages messages_fail messages_one_way pipeline pipeline_fail
+MODEL_RUNS := messages messages_fail messages_filter_error messages_one_way pipeline pipeline_fail
 
 # counterexamples: the rule that the run switches off, and the error it must hit
 define model_counterexample
@@ -38,7 +42,7 @@ MODEL_COUNTEREXAMPLES += $(1)
 endef
 
 $(eval $(call model_counterexample,cex_walker_waits_parked,messages,stuck,FAILURES=0 REQUESTS=2 RULE_WALKER_SKIPS_PARKED=0,deadlock))
-$(eval $(call model_counterexample,cex_no_hold_flag,messages,stuck,FAILURES=0 RULE_HOLD_FLAG=0 RULE_QUIESCED_REPLAY=0,deadlock))
+$(eval $(call model_counterexample,cex_no_hold_flag,messages,stuck,FAILURES=0 RULE_HOLD_FLAG=0,deadlock))
 $(eval $(call model_counterexample,cex_no_generation,messages,stuck,REQUESTS=2 RULE_GENERATION=0,response with no open transaction))
 $(eval $(call model_counterexample,cex_busy_way_victim,messages,stuck,WAYS=1 FAILURES=0 RULE_BUSY_MASK=0,snoop response writes a way that holds another line))
 $(eval $(call model_counterexample,cex_replay_parks_again,messages,stuck,FAILURES=0 RULE_REPLAY_IGNORES_COUNT=0,replay parks again))
@@ -49,11 +53,11 @@ $(eval $(call model_counterexample,cex_evict_regrant,messages,stuck,FAILURES=0 R
 $(eval $(call model_counterexample,cex_response_overtakes_writeback,messages,stuck,FAILURES=0 REQUESTS=2 RULE_RESPONSE_WAITS_STAGING=0,stale answer to a snoop))
 $(eval $(call model_counterexample,cex_sweep_skips_recall,messages,stuck,REQUESTS=2 RULE_SWEEP_RECALLS=0,stale answer to a snoop))
 $(eval $(call model_counterexample,cex_late_eviction,messages,stuck,REQUESTS=2 LATE_MESSAGES=2,eviction of a line that the filter does not hold))
-$(eval $(call model_counterexample,cex_no_write_interlock,pipeline,stuttering,FAILURES=0 RULE_WRITE_INTERLOCK=0,tracker compare misses an earlier change))
+$(eval $(call model_counterexample,cex_no_write_interlock,pipeline,stuttering,FAILURES=0 RULE_WRITE_INTERLOCK=0,filter read misses an earlier write))
 $(eval $(call model_counterexample,cex_recall_close_bypasses_queue,pipeline,stuttering,FAILURES=0 RULE_CLOSE_VIA_QUEUE=0,tracker compare misses an earlier change))
 $(eval $(call model_counterexample,cex_no_state_echo,pipeline,stuttering,FAILURES=0 RULE_STATE_ECHO=0,message to a failed or quiesced device))
 $(eval $(call model_counterexample,cex_sweep_bypasses_queue,pipeline,stuttering,RULE_SWEEP_VIA_QUEUE=0,tracker compare misses an earlier change))
-$(eval $(call model_counterexample,cex_hold_sampled_at_decide,pipeline,stuttering,FAILURES=0 RULE_HOLD_AT_ISSUE=0,forward without a reserved entry))
+$(eval $(call model_counterexample,cex_hold_sampled_at_decide,pipeline,stuttering,RULE_HOLD_AT_ISSUE=0,forward without a reserved entry))
 $(eval $(call model_counterexample,cex_write_queue_no_room,pipeline,stuttering,FAILURES=0 RULE_WRITE_ROOM=0,write queue overflow))
 $(eval $(call model_counterexample,cex_no_output_credit,pipeline,stuttering,FAILURES=0 RULE_OUTPUT_CREDIT=0,deadlock))
 

@@ -1,0 +1,79 @@
+set block [ord::get_db_block]
+
+# SRAM clock pins onto the register tree
+# Each way takes the leaf net of the register nearest its clock pin, so that
+# it is clocked with the flops around it.
+# a leaf is ungated when its buffers lead back to the clock port alone
+proc ungated_leaf {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]]} { return 1 }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+    }
+    return 0
+}
+
+proc nearest_register_net {block x y} {
+    set best ""
+    set best_distance 1e18
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock]} continue
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lassign [$inst getLocation] ix iy
+        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$distance < $best_distance && [ungated_leaf $net]} {
+            set best_distance $distance
+            set best $net
+        }
+    }
+    return $best
+}
+
+if {[info exists ::qre_sram_clocks]} {
+    foreach entry $::qre_sram_clocks {
+        lassign $entry name root
+        set inst [$block findInst $name]
+        set iterm [$inst findITerm clk]
+        set box [$iterm getBBox]
+        set net [nearest_register_net $block [$box xMin] [$box yMin]]
+        $iterm connect $net
+        puts "cts: $name/clk on [$net getName] (was $root)"
+    }
+}
+
+# constraints against the built tree
+# The port budgets count from the tree's mean arrival, so the SDC is read
+# again now. The flow leaves scan_en free as the floorplan hook does.
+set ::clock_tree_built 1
+read_sdc $::env(QRE_BACKEND_SDC)
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay min -format full_clock_expanded -fields {fanout cap slew}
+report_checks -path_delay max -format full_clock_expanded
+
+# setup and hold repair after the tree
+# Every scan flop's SI and every SRAM input needs hold buffers, so the
+# default cap of 20% new buffers is raised.
+repair_timing_helper -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew

@@ -1,0 +1,86 @@
+# hold and setup ECO on the routed block
+# Reads RESULTS/5_route.odb (kept as 5_route_pre_eco.odb), repairs against
+# extracted parasitics, reroutes the touched nets and writes 5_route.odb.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc extract {} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file join $::env(RESULTS_DIR) 5_eco.spef]
+    write_spef $spef
+    foreach corner [sta::corners] {
+        read_spef -corner [$corner name] $spef
+    }
+}
+
+proc slack_report {label} {
+    puts "eco $label: setup [format %.1f [sta::worst_slack_cmd max]] ps, hold [format %.1f [sta::worst_slack_cmd min]] ps, tns [format %.1f [sta::total_negative_slack_cmd max]] ps"
+}
+
+extract
+slack_report before
+set_dont_use $::env(DONT_USE_CELLS)
+
+# cell state before the repair
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# The guides of the flow's global route seed the incremental one.
+read_guides [file join $::env(RESULTS_DIR) route.guide]
+global_route -start_incremental
+remove_fillers
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin 0 -verbose
+
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        incr changed
+    }
+}
+puts "eco: $changed cells added or resized"
+
+if {$changed > 0} {
+    # only new and resized cells move
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+
+    # wires of every net whose pins changed or moved
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+        }
+    }
+    puts "eco: [dict size $touched] nets rerouted"
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    extract
+    slack_report after
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
