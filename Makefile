@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 NUM_CORES ?= 8
 BUILD := build
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 
 .PHONY: xcheck all test test-function test-flow test-early model sim synth place signoff views clean
 

@@ -3,10 +3,12 @@ set block [ord::get_db_block]
 # SRAM clock pins onto the register tree
 # Each way takes the leaf net of the register nearest its clock pin, so that
 # it is clocked with the flops around it.
-# a leaf is ungated when its buffers lead back to the clock port alone
-proc ungated_leaf {net} {
+# a leaf is ungated when its buffers lead back to the way's own clock port alone
+proc ungated_leaf {net port} {
     for {set depth 0} {$depth < 32} {incr depth} {
-        if {[llength [$net getBTerms]]} { return 1 }
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq $port}]
+        }
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
@@ -18,7 +20,17 @@ proc ungated_leaf {net} {
     return 0
 }
 
-proc nearest_register_net {block x y} {
+proc ungated_parent {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set above [[[$iterm getInst] findITerm A] getNet]
+            if {$above ne "NULL"} { return $above }
+        }
+    }
+    return $net
+}
+
+proc nearest_register_net {block x y port} {
     set best ""
     set best_distance 1e18
     foreach inst [$block getInsts] {
@@ -30,7 +42,7 @@ proc nearest_register_net {block x y} {
         if {$net eq "NULL"} continue
         lassign [$inst getLocation] ix iy
         set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-        if {$distance < $best_distance && [ungated_leaf $net]} {
+        if {$distance < $best_distance && [ungated_leaf $net $port]} {
             set best_distance $distance
             set best $net
         }
@@ -38,15 +50,29 @@ proc nearest_register_net {block x y} {
     return $best
 }
 
+# Each way gets a clock buffer of its own beside its pin, fed from the net
+# above that leaf, so that its large pin load leaves the leaf's slew alone and
+# it is clocked about as late as the leaf's flops.
 if {[info exists ::qre_sram_clocks]} {
+    set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set index 0
     foreach entry $::qre_sram_clocks {
         lassign $entry name root
         set inst [$block findInst $name]
         set iterm [$inst findITerm clk]
         set box [$iterm getBBox]
-        set net [nearest_register_net $block [$box xMin] [$box yMin]]
+        set leaf [nearest_register_net $block [$box xMin] [$box yMin] $root]
+        set feed [ungated_parent $leaf]
+        set buffer [odb::dbInst_create $block $buffer_master sram_clkbuf_$index]
+        set net [odb::dbNet_create $block sram_clk_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
         $iterm connect $net
-        puts "cts: $name/clk on [$net getName] (was $root)"
+        $buffer setLocation [expr {[$box xMin] - [$buffer_master getWidth] - 500}] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        puts "cts: $name/clk by sram_clkbuf_$index from [$feed getName] (leaf [$leaf getName], was $root)"
+        incr index
     }
 }
 

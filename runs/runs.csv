@@ -3,4 +3,9 @@ slice-r01,qre_slice,main,RECALL_DEPTH 16 (16:57),ABC_AREA 0,detailed placement,+
 slice-r02,qre_slice,main,RECALL_DEPTH 16 (17:20),ABC_AREA 0,detailed placement,-99.7,-398.4,+6.9,not routed,not routed,8437,49.6,40612,slice_r02_rtl_path.rst
 slice-r03,qre_slice,abcarea,RECALL_DEPTH 8 (17:43),ABC_AREA 1,detailed placement,+96.1,0,+5.0,not routed,not routed,7987,49.6,38573,slice_r03_abc_script.rst
 slice-r04,qre_slice,main,RECALL_DEPTH 8 (17:43),ABC_AREA 0,detailed placement,+93.0,0,-2.4,not routed,not routed,7616,49.6,33895,slice_r03_abc_script.rst
-top-r01,qre_top,main,slice views of slice-r02,ABC_AREA 0,global placement (stopped in repair),-217.3,-362419,not read,not routed,not routed,,,,top_r01_flow_sdc.rst
+slice-r05,qre_slice,main,RECALL_DEPTH 8 (18:20),ABC_AREA 0,detailed placement,+94.5,0,-1.9,not routed,not routed,7759,49.1,34927,final_placement.rst
+slice-r06,qre_slice,main,RECALL_DEPTH 8 (19:42),ABC_AREA 0,detailed placement,+92.0,0,-0.4,not routed,not routed,7443,49.2,32743,final_placement.rst
+top-r01,qre_top,main,views of slice-r02,ABC_AREA 0,detailed placement (stopped in repair),-217.3,-362419,not read,not routed,not routed,,,,top_r01_flow_sdc.rst
+top-r02,qre_top,main,views of slice-r02,ABC_AREA 0,detailed placement,+99.8,0,-2.6,not routed,not routed,79872,54.1,42058,top_r03_first_placement.rst
+top-r03,qre_top,main,views of slice-r05 (top RTL 19:13),ABC_AREA 0,detailed placement,+73.2,0,+4.5,not routed,not routed,73358,53.6,28397,top_r03_first_placement.rst
+top-r04,qre_top,main,views of slice-r06 (top RTL 19:42),ABC_AREA 0,detailed placement,+65.6,0,+1.9,not routed,not routed,70502,53.5,28361,final_placement.rst

@@ -2,9 +2,9 @@ include = "signoff/qre_slice.limits.toml"
 design = "designs/qre_slice.json"
 
 [files]
-synth = "build/qre_slice/synth.v"
-odb = "build/qre_slice/final.odb"
-gds = "build/qre_slice/final.gds"
+synth = "build/flow/qre_slice/results/asap7/qre_slice/signoff/1_2_yosys.v"
+odb = "build/flow/qre_slice/results/asap7/qre_slice/signoff/6_final.odb"
+gds = "build/flow/qre_slice/results/asap7/qre_slice/signoff/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,11 +1,11 @@
-include = "signoff/qre_top.limits.toml"
+include = ["signoff/qre_top.limits.toml", "build/backend/qre_top_power.toml"]
 design = "designs/qre_top.json"
 patience = 4
 
 [files]
-synth = "build/qre_top/synth.v"
-odb = "build/qre_top/final.odb"
-gds = "build/qre_top/final.gds"
+synth = "build/flow/qre_top/results/asap7/qre_top/signoff/1_2_yosys.v"
+odb = "build/flow/qre_top/results/asap7/qre_top/signoff/6_final.odb"
+gds = "build/flow/qre_top/results/asap7/qre_top/signoff/6_final.gds"
 
 [[mode]]
 name = "func"
