@@ -50,6 +50,25 @@ proc nearest_register_net {block x y port} {
     return $best
 }
 
+# Where every register near the way is gated (the top), the way is fed from
+# the nearest clock buffer of the ungated tree instead.
+proc nearest_tree_net {block x y port} {
+    set best ""
+    set best_distance 1e18
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        lassign [$inst getLocation] ix iy
+        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$distance < $best_distance && [ungated_leaf $net $port]} {
+            set best_distance $distance
+            set best $net
+        }
+    }
+    return $best
+}
+
 # Each way gets a clock buffer of its own beside its pin, fed from the net
 # above that leaf, so that its large pin load leaves the leaf's slew alone and
 # it is clocked about as late as the leaf's flops.
@@ -62,7 +81,12 @@ if {[info exists ::qre_sram_clocks]} {
         set iterm [$inst findITerm clk]
         set box [$iterm getBBox]
         set leaf [nearest_register_net $block [$box xMin] [$box yMin] $root]
-        set feed [ungated_parent $leaf]
+        if {$leaf ne ""} {
+            set feed [ungated_parent $leaf]
+        } else {
+            set leaf [nearest_tree_net $block [$box xMin] [$box yMin] $root]
+            set feed $leaf
+        }
         set buffer [odb::dbInst_create $block $buffer_master sram_clkbuf_$index]
         set net [odb::dbNet_create $block sram_clk_$index]
         $net setSigType CLOCK

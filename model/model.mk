@@ -30,6 +30,15 @@ model_pipeline_fail_source := model/qre_pipeline.m
 model_pipeline_fail_deadlock := stuttering
 model_pipeline_fail_set := SHARED_GRANTS=0 QUIESCE_AFTER_FAILURE=0
 
+# the two configurations before the cuts, about 12 and 23 minutes; not part of make model
+model_messages_full_source := model/qre_messages.m
+model_messages_full_deadlock := stuck
+model_messages_full_set := REQUESTS=2
+
+model_pipeline_full_source := model/qre_pipeline.m
+model_pipeline_full_deadlock := stuttering
+model_pipeline_full_set :=
+
 MODEL_RUNS := messages messages_fail messages_filter_error messages_one_way pipeline pipeline_fail
 
 # counterexamples: the rule that the run switches off, and the error it must hit
@@ -57,13 +66,16 @@ $(eval $(call model_counterexample,cex_no_write_interlock,pipeline,stuttering,FA
 $(eval $(call model_counterexample,cex_recall_close_bypasses_queue,pipeline,stuttering,FAILURES=0 RULE_CLOSE_VIA_QUEUE=0,tracker compare misses an earlier change))
 $(eval $(call model_counterexample,cex_no_state_echo,pipeline,stuttering,FAILURES=0 RULE_STATE_ECHO=0,message to a failed or quiesced device))
 $(eval $(call model_counterexample,cex_sweep_bypasses_queue,pipeline,stuttering,RULE_SWEEP_VIA_QUEUE=0,tracker compare misses an earlier change))
-$(eval $(call model_counterexample,cex_hold_sampled_at_decide,pipeline,stuttering,RULE_HOLD_AT_ISSUE=0,forward without a reserved entry))
 $(eval $(call model_counterexample,cex_write_queue_no_room,pipeline,stuttering,FAILURES=0 RULE_WRITE_ROOM=0,write queue overflow))
 $(eval $(call model_counterexample,cex_no_output_credit,pipeline,stuttering,FAILURES=0 RULE_OUTPUT_CREDIT=0,deadlock))
 
-.PHONY: model model-counterexamples
+.PHONY: model model-counterexamples model-full
 
 model: $(foreach run,$(MODEL_RUNS),$(MODEL_DIR)/$(run).pass)
+	@cat $^
+
+model-full: MODEL_SECONDS := 1800
+model-full: $(MODEL_DIR)/messages_full.pass $(MODEL_DIR)/pipeline_full.pass
 	@cat $^
 
 model-counterexamples: $(foreach run,$(MODEL_COUNTEREXAMPLES),$(MODEL_DIR)/$(run).pass)

@@ -14,7 +14,7 @@ grid of M4, so the slices' pins meet the top's tracks.
 .. code-block:: text
 
    outline: die 0 0 304.128 456.000, core 1.080 1.080 303.048 454.920, slice height 101.52
-   scan: 9006 flops replaced by scan flops
+   scan: 7418 flops replaced by scan flops
    scan: chain 0 on core_clk, 918 flops, through 4 blocks
    scan: chain 8 on reg_clk, 72 flops, through 0 blocks
    worst slack max 71.01     (before placement repair)

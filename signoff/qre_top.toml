@@ -1,4 +1,4 @@
-include = ["signoff/qre_top.limits.toml", "build/backend/qre_top_power.toml"]
+include = ["signoff/qre_top.limits.toml", "signoff/qre_top.power.toml"]
 design = "designs/qre_top.json"
 patience = 4
 
