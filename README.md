@@ -1,0 +1,54 @@
+# Turnstone-QRE
+
+Turnstone-QRE is the quiesce and rejoin engine of one coherent root port of a server processor. It sits between the host coherent fabric (west) and the CXL.cache link of a cache-holding accelerator (east). It keeps a snoop filter of the lines that the device may hold, answers host snoops that miss it, recalls lines from the device, sweeps every device-held line out during quiesce, parks requests that must not reach the device yet and replays them later, and answers for a failed device with invalid or poisoned responses. A 32-bit register port on its own clock controls it.
+
+The block is built in ASAP7 at 850 MHz as `qre_top` with four copies of one hardened partition, `qre_slice` (`u_slice0` to `u_slice3`), and 18 SRAMs: four `fakeram_256x64` ways in each slice, and a `fakeram_256x128` park-and-replay queue and a `fakeram7_64x256` recall data staging memory at the top. The specification is in `doc/` (start with `doc/interface.rst` for the ports and registers and `doc/plan.rst` for the structure).
+
+![qre_top after detailed placement, slices in the centre column, the two SRAMs in the west strip](runs/qre_top_placed.png)
+
+## Status
+
+Every figure below was measured on the RTL of commit `c05d13a`, which is unchanged since. The design is **not signed off**. Both levels are placed with their clock at 1.176 ns; routing, extraction and the full sign-off run are in progress and have no figure yet.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| host requests per 1,000 cycles, sustained | at least 1000 | 1000 | `signoff run --only bench`, qre_top, run test=workload |
+| west port to east port, no contention | at most 10 cycles | 9 | same, run test=latency |
+| quiesce sweep at half host load | at most 512 cycles | 392 | same, run test=sweep |
+| slice setup at SS after placement (135 ps margin) | WNS at least 0 | +92.0 ps | runs.csv slice-r06 |
+| top setup at SS after placement | WNS at least 0 | +65.6 ps | runs.csv top-r04 |
+| SLVT share | at most 32% | 0.4% slice, 0.0% top | slice-r06, top-r04 (`make slice-check`, `make top-check`) |
+| slice outline | 1.6:1, 54% final | 157.68 x 99.36 um (1.587:1), 49.2% placed | slice-r06 |
+| top outline | 1:1.5, channels at most 10 um | 298.51 x 447.36 um (1:1.499), 9.984 um channels | top-r04 |
+| slice cells (planned 26,000) | size check 1.5 x 52,000 | 32,289 synthesized | slice-r06 |
+| top cells of its own (planned 16,000) | size check 1.5 x 32,000 | 23,888 synthesized | top-r04 |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 27 / 17, slice 23 / 14 | mutation runs of the top and the slice |
+| coverage, lines and branches | 90% | passes at both levels | `signoff run --only coverage` |
+| sign-off setup and hold, SS and FF, both modes | no negative slack | not measured yet | |
+| static IR drop | 1.0% slice, 1.5% top | not measured yet | |
+| RC correlation, 500 worst paths | within 5% | not measured yet | |
+| stage margins | no miss over 25 ps | not measured yet | |
+
+## Closed and open
+
+Closed: the specification, the design-review table and integration notes in `doc/`; two Murphi models (`make model`); the full RTL of both levels; the self-checking testbench with its twelve runs, which pass at both levels; the constraints of both levels and modes; the flow library with its floorplans, power grids, scan insertion and stitching; both levels through detailed placement with positive setup slack at SS.
+
+Open, each listed in `signoff/pending` or below:
+
+- The slice's mutation run catches 23 of 30 mutants over all modules (26 needed). The survivors are listed in `signoff/pending`.
+- Clock trees, routing, GDS, hand-off views and a full sign-off run at both levels. The back-end stages exist (`flow/backend.mk`) and are being brought up; no level has a routed database yet.
+- The project's own checks for flat timing, RC correlation, stage margins and the scan shift simulation are not written yet. The four-state reset check (`make xcheck`) and the floorplan and scan check (`make slice-check`) exist.
+- The size estimates of the plan are exceeded (slice 32,289 cells against 26,000, top 23,888 against 16,000), within the size check's bound.
+- Known weaknesses of the design are listed in `doc/design_review.rst`.
+
+## Use
+
+Tools the project needs: the sign-off command `signoff` (only its SIGNOFF PASS signs the design off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog, KLayout and, for `make model` only, Debian's `rumur`. `build/` may be a link to a cache folder.
+
+| command | what it does |
+|---|---|
+| `make test` | the CI test: function checks at both levels, the reset check, the slice through global placement with its checks, early sign-off of both levels |
+| `make sim` | the testbench's twelve runs in Verilator |
+| `make model` | the Murphi models (outside CI) |
+| `make slice-place`, `make top-place` | either level through detailed placement |
+| `make slice-check`, `make slice-check-sdc` | floorplan, scan and constraint checks of the placed slice |
