@@ -541,15 +541,17 @@ no response from the device.
      - tracker entry, 0 to ``RECALL_DEPTH`` - 1
 
 ``RECALL_DEPTH`` is the number of tracker entries in each slice. It is 8 in
-this build (at most 4 of them mark parked lines), and the tag has room for
-32. The device returns the device tag on its
-response. A tracker entry is given a new transaction only after the response
+this build, at most 4 of them mark parked lines, and the tag has room for 32.
+The device returns the device tag on its response. A tracker entry is given a new transaction only after the response
 to its last one has been accepted, so no two open transactions share a device
 tag. An entry's generation advances only when the fail handling frees the
 entry. A response whose generation differs from its entry's, or whose entry
 has no open transaction, is discarded together with its data. The generation has 4 bits, so a response
 that arrives after its entry has been freed by the fail handling 16 times is
 not recognized as late.
+A second response to one transaction (same tag and generation) that arrives
+while the first is still being acted on is answered a second time. A correct
+device never sends it.
 
 An ``OP_HWB_DIRTY`` carries the tag of the device message that brought the
 data: the device tag of a recall, or the device's own tag of an eviction.
@@ -622,10 +624,11 @@ a final state of shared is taken as invalid for a recall.
 An eviction carries the line address and leaves the filter as it is.
 ``OP_EVICT_CLEAN`` sends nothing to the host, and ``OP_EVICT_DIRTY`` sends the
 host ``OP_HWB_DIRTY`` and the line. The engine sends nothing to the device for
-an eviction. Because an eviction can cross a later grant of the same line on
-the link, clearing the way could lose a line that the device holds again. The
-filter therefore keeps the line, and a later snoop to it is forwarded and
-answered by the device, or the walker recalls it.
+an eviction. An eviction never changes the filter, because it can cross a
+later grant of the same line on the link, and clearing the way would then lose
+a line that the device holds again. The filter stays a superset of the
+device's lines, and a later snoop to an evicted line is forwarded and answered
+by the device, or the walker recalls it.
 
 Device data
 ~~~~~~~~~~~
@@ -638,6 +641,14 @@ the staging memory has room for every beat that may still arrive. A message
 with data is acted on only when both beats of its line are in staging. A line
 whose tag differs from its message's tag is a protocol error (see
 `Containment states`_).
+
+A device message that changes state (a snoop or recall response, or a dirty
+eviction) waits in its slice while an earlier writeback or answer of the same
+line still has data in staging, and is acted on once the host has taken both
+beats of that data. The answer to a snoop therefore never reaches the host
+ahead of the modified data of a crossing eviction. The answers of the fail
+handling do not wait. Such messages are acted on at most one every two cycles
+in each slice.
 
 On ``host_d2h_data`` a line's two beats are sent in order, and the lines are
 sent in the order of their messages on ``host_d2h_rsp``. The order between a

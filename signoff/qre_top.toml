@@ -28,6 +28,21 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# scan ports in functional mode, held by case analysis there; they get the slice's 40% share
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.05, 0.4704]
+output_ns = [0.0, 0.4704]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
