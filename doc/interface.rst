@@ -841,10 +841,14 @@ set and checks each word.
   victim. The engine moves to FAILED, and the access that found the error is
   answered as a poisoned set. The list is cleared only by a core reset.
 * A pinned way is one recorded with its set in the list. An uncorrectable
-  error found again in a pinned way is not logged again and does not move the
-  engine to FAILED, and the snoop that finds it is still answered
-  ``OP_HRSP_POISON``. After the list has overflowed, a new double-bit error in
-  a set that was not recorded still moves the engine to FAILED.
+  error found again in a pinned way is not logged again, does not change the
+  list and does not move the engine to FAILED, and the snoop that finds it is
+  still answered ``OP_HRSP_POISON``.
+* The error that overflows the list moves the engine to FAILED like any
+  other. After that no way is recorded, so the slice cannot tell a new
+  double-bit error from an old one found again, and no further uncorrectable
+  error in that slice is logged or moves the engine to FAILED. Every set of
+  the slice is answered poisoned by then.
 
 ``CSR_ECC_INJECT`` makes the next filter write in the chosen slice flip one or
 two chosen bits of the 64-bit word, after the code has been computed. Any
@@ -908,7 +912,7 @@ Bits that the table does not name read as 0 and are ignored on a write.
      - RO
      - [2:0] containment state, [3] reset-time invalidation running, [7:4]
        walker busy (one bit per slice), [11:8] hold flag (per slice), [12]
-       staging empty, [24:16] park queue occupancy
+       staging empty, [24:16] park queue occupancy (see below)
      - 0x00001008
    * - 0x08
      - ``CSR_COMMAND``
@@ -953,18 +957,26 @@ Bits that the table does not name read as 0 and are ignored on a write.
      - 0x00000000
 
 Containment state values in ``CSR_STATE``: 0 QUIESCED, 1 ONLINE, 2 QUIESCING,
-3 REJOINING, 4 FAILED, 5 RECOVERING. The reset value of ``CSR_STATE`` is the
+3 REJOINING, 4 FAILED, 5 RECOVERING.
+
+The park queue occupancy in ``CSR_STATE`` and ``CSR_QUEUE`` counts the
+entries still in the queue. A request is counted from its park until its
+replay is launched towards its slice, so a replay that waits in the slice's
+replay register for its line is no longer counted. The reset value of ``CSR_STATE`` is the
 value read while the reset-time invalidation runs, after which it reads
 0x00001000.
 
 Where requests meet
 -------------------
 
-Requests to one line leave the engine in the order in which they arrived on
-``host_h2d_req``, replays included. On ``host_d2h_rsp``, and on
-``dev_h2d_req``, the messages for two requests to one line appear in the order
-of the requests. Between the two channels the order is free. The table gives
-the outcome wherever two requests or messages can meet.
+Requests to one line are decided in the order in which they arrived on
+``host_h2d_req``, replays included. The order holds on each output channel:
+on ``host_d2h_rsp`` the messages for two requests to one line appear in the
+order of the requests, and so do those on ``dev_h2d_req``. Between the two
+channels the order is free, so the answer to one request and the device
+request of a later request to the same line can leave in either order when
+``host_d2h_rsp_ready`` and ``dev_h2d_req_ready`` stall independently. The
+table gives the outcome wherever two requests or messages can meet.
 
 .. list-table::
    :header-rows: 1
@@ -993,11 +1005,10 @@ the outcome wherever two requests or messages can meet.
        it is answered in QUIESCED.
    * - line
      - An eviction crosses a forwarded snoop, a recall or a grant of its line.
-     - Both are acted on, in the order in which they reach the slice. The host
-       gets the writeback of a dirty eviction and the snoop's answer, in the
-       order in which they reach the slice. The snoop's answer can be sent
-       before the host has taken the writeback's data, which is an open case
-       (*Design review*, P5). The eviction never changes the filter, so the
+     - Both are acted on, in the order in which they reach the slice. The
+       writeback header of a dirty eviction leaves on ``host_d2h_rsp`` ahead
+       of the snoop's answer, and the answer waits until the host has taken
+       the writeback's data. The eviction never changes the filter, so the
        filter state is that of the snoop response or the grant.
    * - line
      - A snoop to a line follows a forwarded grant of it.
@@ -1023,10 +1034,11 @@ the outcome wherever two requests or messages can meet.
    * - park queue
      - Requests from all slices park.
      - One queue of 256 entries, replayed in the order of parking.
-       ``host_h2d_req_ready`` falls when the queue reaches 176 requests,
-       which leaves room for the 80 requests that may still park. While no
-       request parks and every replay can be decided at once, the queue
-       replays at least one request every two cycles on average.
+       ``host_h2d_req_ready`` falls when 184 entries are used, which leaves
+       a fixed reservation of 72 for requests that may still park. Each
+       slice takes one replay per cycle. While no request parks and every
+       replay can be decided at once, the queue replays at least one request
+       every two cycles on average.
    * - staging line
      - Device data arrives for more lines than staging holds.
      - ``dev_d2h_data_ready`` falls. Each message with data takes the oldest
@@ -1123,10 +1135,11 @@ edges is low from the first ``core_clk`` edge after ``core_rst_n`` falls until
 the reset-time invalidation ends, and a transfer at that first edge is lost
 with the rest of the traffic in flight. While the core domain is in reset, the
 register port answers every access with ``csr_error`` within the bound of the
-handshake. A register
-access in progress when ``core_rst_n`` is asserted is acknowledged, either
-with ``csr_error`` or with its normal answer, and its read data is then not
-defined.
+handshake. A register access in progress when ``core_rst_n`` is asserted
+is acknowledged with ``csr_error``. The design has one limitation here: when
+the core reset arrives in the two ``reg_clk`` cycles before the register side
+captures the answer of a completed access, that answer is undefined. It can
+be either answer, and its read data can be a mix of both.
 
 After ``core_rst_n`` is released, every slice writes all 256 sets invalid,
 one set a cycle. No host or device port is ready until this is done, no
@@ -1163,4 +1176,12 @@ The engine relies on the following.
 * The device answers a snoop or recall of a line that was granted to it only
   after it has received the grant's data. A grant's data therefore reaches the
   device before the line can be recalled, and before QUIESCED.
+* After FAILED the device and its link are reset before the rejoin command,
+  and the link reset discards every device message sent before it. A late
+  response is discarded by its generation, but an eviction carries none.
+* Software resets the device and writes the rejoin command only after the
+  engine is QUIESCED with an empty park queue (``CSR_STATE`` [24:16] = 0),
+  so that no grant held from before the failure reaches the reset device.
+* The host sends a grant only for an outstanding request of the device, one
+  grant per request. A grant answered ``OP_HRSP_ERROR`` is finished.
 * ``dev_fatal`` is synchronous to ``core_clk``.

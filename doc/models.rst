@@ -111,30 +111,42 @@ The table gives the figures of ``make model`` (logs in ``build/model/<run>.log``
    * - ``messages_fail``
      - message, two ways, two host requests, one fault by register, ``dev_fatal`` or timeout
      - 28,613,942
-     - 129 s
+     - 121 s
    * - ``messages_filter_error``
      - message, two ways, two host requests, one uncorrectable filter error
      - 27,860,292
-     - 121 s
+     - 118 s
    * - ``messages_one_way``
      - message, one way, three host requests, no fault
      - 3,343,446
-     - 18 s
+     - 20 s
    * - ``pipeline``
      - pipeline, two host requests, no fault
      - 7,979,272
-     - 30 s
+     - 34 s
    * - ``pipeline_fail``
      - pipeline, two host requests, one fault
      - 57,281,374
-     - 238 s
+     - 232 s
 
 Three cuts were made to keep every run under five minutes. Runs with a fault use two host requests
 and exclusive grants only. After a fault they allow no second quiesce, although traffic after the
-rejoin is still checked. The filter error has a run of its own. Without these cuts, the message
-model with a fault and both grant kinds took 731 s (145,358,050 states), and the pipeline model
-with a fault took 1,372 s (299,147,383 states). Both passed. Those two runs came from the same
-models before the cuts, with the same rules, and are not part of ``make model``.
+rejoin is still checked. The filter error has a run of its own. ``make model-full`` runs the message
+and pipeline models with two host requests, one fault of any kind and both grant kinds, and no
+other cut, with a limit of 30 minutes. Its figures are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Time
+   * - ``messages_full``
+     - FULL_MESSAGES_STATES
+     - FULL_MESSAGES_TIME
+   * - ``pipeline_full``
+     - FULL_PIPELINE_STATES
+     - FULL_PIPELINE_TIME
 
 Findings
 --------
@@ -191,6 +203,14 @@ given, which the models now contain, and each has a testbench case in ``tests/ca
        output path.
      - An access that can send to the device takes an output credit at issue. Decide never waits,
        and eviction lookups always pass.
+
+The hold-flag finding came from the pipeline model before the write-room and output-credit rules
+were added. With all rules in place, the pipeline model at the size of ``pipeline_full`` reaches no
+error with this rule switched off (284,484,898 states in 1,247 s, a run of that configuration by
+hand). With the output-credit rule also off, the output deadlock is found first. So
+``make model-counterexamples`` has no run for it. The window, in which a replay in decide clears the
+flag while a request issued under it is in read or check, is not closed by any rule of the RTL's
+timing, so the rule is kept. This last point rests on reasoning, not on a model run.
 
 The models also show that the following rules of the plan are needed: with each one switched off,
 the named error follows.

@@ -53,14 +53,15 @@ slice-final: FORCE
 slice-backend: slice-cts slice-route slice-eco slice-final
 
 # views of the routed slice for the top, one corner a session
-# SLICE_VIEW_DB=.../5_route.odb gives early views from the detailed route,
-# before the ECO; `views` then skips the GDS and netlist.
+# SLICE_VIEW_DB=.../4_cts.odb gives early views from the built tree with
+# placement parasitics, .../5_route.odb views before the ECO; `views` then
+# skips the GDS and netlist.
 SLICE_VIEW_DB ?= $(SLICE_BACKEND)/6_final.odb
 
 # $(1) corner, $(2) its Liberty tag
 define routed_view
 QRE_VIEW_CORNER=$(1) QRE_VIEW_DIR=$(VIEW_DIR) QRE_VIEW_NAME=qre_slice PLATFORM_DIR=$(FLOW_PLATFORM) \
-	QRE_VIEW_DB=$(SLICE_VIEW_DB) QRE_VIEW_SDC=constraints/qre_slice.func.sdc \
+	QRE_VIEW_DB=$(SLICE_VIEW_DB) QRE_VIEW_ESTIMATE=$(if $(filter 4_cts.odb,$(notdir $(SLICE_VIEW_DB))),1,0) QRE_VIEW_SDC=constraints/qre_slice.func.sdc \
 	QRE_VIEW_RCX=$(FLOW_PLATFORM)/rcx_patterns.rules \
 	QRE_VIEW_LEFS="$(KIT_LEFS) $(SLICE_MACRO_LEFS)" QRE_VIEW_LIBS="$(call std_libs,$(2)) $(SLICE_MACRO_LIBS)" \
 	openroad -no_init -threads 4 -exit flow/views.tcl > $(VIEW_DIR)/qre_slice_$(1).log 2>&1

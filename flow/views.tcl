@@ -28,17 +28,25 @@ foreach line [split $text \n] {
 }
 close $sdc
 
-# extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(QRE_VIEW_RCX)
-write_spef [file join $views ${name}_$corner.spef]
-read_spef [file join $views ${name}_$corner.spef]
+# extracted parasitics, or placement estimates for an early view of a
+# database that is not yet routed
+if {[info exists ::env(QRE_VIEW_ESTIMATE)] && $::env(QRE_VIEW_ESTIMATE)} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+} else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(QRE_VIEW_RCX)
+    write_spef [file join $views ${name}_$corner.spef]
+    read_spef [file join $views ${name}_$corner.spef]
+}
 
 # The scan pins stay free, so the view holds the shift paths too.
 set ::clock_tree_built 1
 read_sdc $stripped
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
+if {[info exists ::env(QRE_VIEW_ESTIMATE)] && $::env(QRE_VIEW_ESTIMATE)} {
+    estimate_parasitics -placement
+}
 report_worst_slack -max
 report_worst_slack -min
 report_clock_latency -include_internal_latency

@@ -66,3 +66,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# the four-state reset check must see an output that reset leaves unknown
+[[fault]]
+patch = "tests/faults/csr_ack_no_reset.patch"
+command = "tests/xcheck/run.sh build/xcheck_fault"
+says = "XCHECK FAIL"
