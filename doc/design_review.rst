@@ -1,271 +1,313 @@
 Design review
 =============
 
-Before design work the plan was read against the requirements alone, and
-each fault was reported with a concrete case that fails. The plan was then
-fixed. A second reading of the fixed plan found six more cases, and writing
-the specification and the protocol models found the rest. Each row gives the
-failing case, its severity, the fix or the reason for none, and the model,
-testbench run or sign-off check that must cover it. Results are recorded with
-the runs.
+The plan was read against the requirements before design work, and each fault
+was reported with a concrete failing case. A second reading of the fixed plan
+found six more cases, the protocol models found further ones, and the
+implementation left the weaknesses listed at the end. Each row gives the case,
+its severity, the fix as built or the reason for none, and what covers it.
+
+Model runs are named by their ``make model-counterexamples`` entry, which
+switches the rule off and passes only if the model then stops on the named
+error. The plain runs of ``make model`` check every rule switched on. Event
+lists for the testbench are in ``tests/cases/``. A testbench run is named only
+where it contains a scenario aimed at the case.
 
 Plan review
 -----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 32 18
+   :widths: 5 30 7 30 28
 
    * - ID
      - Failing case
      - Severity
-     - Fix
+     - Fix as built
      - Covered by
    * - R1
      - A grant parked in QUIESCING opens a parked-line entry for a
-       device-held line. The walker waits for that entry to close, which
-       needs a replay, which needs REJOINING, which needs the sweep to end.
-       The engine deadlocks.
+       device-held line. The walker waits for that entry, which closes only
+       at replay after the sweep. Deadlock.
      - high
      - The walker waits only for entries with a device transaction open. It
-       recalls a line with parked requests, and the entry becomes that
-       transaction and keeps its parked count.
-     - message and pipeline models, ``test=quiesce``
+       recalls a line with parked requests, and the line's entry becomes the
+       recall and keeps its parked count.
+     - ``cex_walker_waits_parked``, ``model_walker_skips_parked.txt``,
+       ``test=quiesce`` (grant parked behind an open snoop in slices 2 and 0)
    * - R2
-     - One slice runs out of parked-line entries. The next request to park
-       waits at issue, fills the input queue and stops the west port, and at
-       rejoin the queue head's replay is stuck behind it.
+     - One slice runs out of parked-line entries. The next parked line waits
+       at issue, stops the west port, and at rejoin the head's replay is
+       stuck behind it.
      - high
-     - No request waits at issue for a parked-line entry. One that finds
-       none parks without one and sets the slice's hold flag. Replays enter
+     - No request waits at issue for a parked-line entry. One that finds none
+       parks without one and sets the slice's hold flag. Replays enter
        through their own register.
-     - pipeline model with a tracker of two, ``test=quiesce``, 40 parked
-       lines in one slice
+     - ``cex_no_hold_flag``, ``model_hold_flag.txt``, ``test=quiesce`` (40
+       parked lines in one slice against 4 entries)
    * - R3
-     - After a timeout, recovery and rejoin, a tracker entry is reused for
-       another line. The old snoop's late response closes the new entry and
-       writes invalid for a line that the device holds modified.
+     - After a timeout, recovery and rejoin, a reused tracker entry is closed
+       by the old snoop's late response, which writes invalid for a line held
+       modified.
      - high
      - A 4-bit generation in the device tag advances when the fail handling
-       frees an entry, and a response with another generation is discarded.
-       A core reset alone is allowed only with the device link in reset.
-     - ``test=fail``
+       frees an entry, and a response of another generation is discarded.
+     - ``cex_no_generation``, ``model_generation.txt``, ``test=fail`` (entry
+       reused after a timeout, old response discarded)
    * - R4
-     - A snoop response with data is accepted just before FAILED and its
-       beats are discarded after it. The host answer waits for a staging
-       line that never fills. In the other order a partial line leaks.
+     - A response with data is accepted just before FAILED and its beats are
+       discarded. The host answer waits for a line that never fills, or a
+       partial line leaks.
      - high
-     - A message with data passes to its slice only when both beats are in
-       staging. At FAILED staging frees its lines and the fail handling
-       answers the open entry.
-     - ``test=fail``, with ``dev_fatal`` in each cycle between a response
-       and its second beat
+     - A message with data passes to its slice only with both beats in
+       staging. At FAILED staging frees every line whose message has not
+       passed.
+     - ``test=fail`` (``dev_fatal`` at each of 7 edges around a response with
+       data, header first and beats first). Not modelled.
    * - R5
-     - A double-bit error leaves a way's tag unknown. A recall of that way
-       names a wrong line and clears the way, and the device keeps the real
-       line modified after QUIESCED.
+     - A double-bit error leaves a way's tag unknown. A recall names a wrong
+       line, and the device keeps the real line after QUIESCED.
      - high
-     - The way is pinned, its set is listed as poisoned, and the engine
-       enters FAILED, where every snoop to a poisoned set is answered
-       poisoned.
-     - ``test=ecc``, in QUIESCING and in ONLINE
+     - The way is pinned and never chosen, its set is listed as poisoned, and
+       the engine enters FAILED. After the list overflows, every set of the
+       slice is poisoned and no further error is reported.
+     - message model filter-error run (``make model``), ``test=ecc`` (in
+       QUIESCING, in ONLINE, list overflow)
    * - R6
-     - A filter write from a response lands while a read of the same set is
-       in flight. The read decides on a stale tracker match, parks on an
-       entry that is then given to another line, and a later request
-       overtakes it.
+     - A response's filter write lands while a read of the set is in flight.
+       The read parks on an entry that is then given to another line, and a
+       later request overtakes it.
      - high
-     - The set interlock also holds a queued write, and the tracker close
-       that it carries, while any access to its set is in read, check or
-       decide.
-     - pipeline model, ``test=collide``
+     - The set interlock holds the response write, and the tracker close it
+       carries, while any access to its set is in issue, read or check.
+     - ``cex_no_write_interlock``, ``model_write_interlock.txt``,
+       ``test=collide`` (14 offsets around the response, the exact cycle
+       cannot be aimed at from the ports)
    * - R7
-     - A response writes a stored way after a grant has given that way to
-       another line, and the filter loses a line that the device holds.
+     - A response writes a way after a grant gave it to another line, and
+       the filter loses a device-held line.
      - high
-     - Entries keep set and way, busy ways are masked from victim choice, a
-       grant with all four ways busy waits, and a recall clears its way when
+     - Entries keep set and way, busy and pinned ways are never victims, a
+       grant with no eligible way waits, and a recall clears its way when
        issued.
-     - message model with one way a set and two entries, ``test=collide``
+     - ``cex_busy_way_victim``, ``model_busy_way_victim.txt``,
+       ``test=collide`` (four busy ways)
    * - R8
      - A replay finds its own line's parked count and parks again, so the
        queue head never moves.
      - high
-     - A replay ignores the parked count and the hold flag, decrements the
-       count when decided, and issues only when it can be decided without
-       parking.
-     - message model, ``test=quiesce``, five requests parked behind one
-       snoop
+     - A replay ignores the parked count and the hold flag, and issues only
+       when it can be decided without parking.
+     - ``cex_replay_parks_again``, ``model_replay_ignores_count.txt``,
+       ``test=quiesce`` (five requests behind one snoop)
    * - R9
-     - With one replay in flight at a time the queue drains about one
-       request in 10 cycles, so a steady trickle of collisions fills it and
-       throttles the west port.
+     - One replay in flight at a time drains about one request in 10 cycles,
+       and a trickle of collisions throttles the west port.
      - medium
-     - Replays leave the queue in order and back to back, one waiting per
-       slice, and the queue pops at launch.
-     - ``test=quiesce``, drain after a full queue
+     - Replays leave back to back, each slice takes one per cycle through its
+       replay register, and the queue pops at launch.
+     - ``test=quiesce`` (drain after a full queue: 214 replays in 255
+       cycles, run of 18:33)
    * - R10
      - The drawn path took 10 cycles transfer to transfer, exactly the cap.
      - medium
-     - The capture register at each slice's east edge is removed, and the
-       merge register takes the slice output registers directly, giving 9
-       cycles.
-     - ``test=latency``, sign-off timing of the slice-to-merge paths
+     - The merge register takes the slice output registers directly, giving
+       9 cycles.
+     - ``test=latency`` (``west_east_cycles`` 9). Sign-off timing of the
+       slice-to-merge paths is not yet run.
    * - R11
-     - At half host load aimed at one slice, lookups take every other SRAM
-       cycle and the walker's 256 reads span 511 cycles, over the 512-cycle
-       target once the broadcast and report are added.
+     - At half load on one slice the walker's 256 reads span 511 cycles, over
+       the 512-cycle target with the broadcast and report.
      - medium
-     - In QUIESCING the walker takes the port in two of every three cycles
-       in which lookups also wait, which bounds the sweep near 400 cycles.
-     - ``test=sweep``, spread stream and single-slice stream
+     - In QUIESCING and RECOVERING the walker takes two of every three port
+       cycles in which lookups also wait.
+     - ``test=sweep`` (``sweep_cycles`` 392, one-slice stream)
    * - R12
-     - With 0.5% of the drop for the slice, M5 straps at a stock 12 um pitch
-       drop 4 to 8 mV feeding the way row, against 3.5 mV allowed.
+     - With 0.5% of the drop for the slice, M5 straps at 12 um drop 4 to 8 mV
+       at the way row, against 3.5 mV.
      - medium
-     - The slice takes 1.0% and the top 1.5%, and the slice places M5
-       straps at about 3 um over the way row.
-     - sign-off IR drop at both levels
-   * - R13
-     - A stream of grants cannot reach one request per cycle, because each
-       grant needs two data beats.
-     - low
-     - None needed. The throughput figure is defined on snoops.
-     - ``test=workload``
+     - The slice takes 1.0% and the top 1.5%, with M5 straps at about 3 um
+       over the way row.
+     - sign-off IR drop at both levels, not yet run
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 32 18
+   :widths: 5 30 7 30 28
 
    * - ID
      - Failing case
      - Severity
-     - Fix
+     - Fix as built
      - Covered by
    * - S1
-     - A snoop that parks behind a recall during QUIESCING is never answered
-       once the engine reaches QUIESCED, because the queue did not replay
-       there.
+     - A snoop parked during QUIESCING gets no answer in QUIESCED, because
+       the queue does not replay there.
      - high
-     - The queue also replays in QUIESCED. A replayed snoop is answered
-       invalid and a replayed grant is refused. New grants in QUIESCED park
-       so that they keep their order, and the replay refuses them.
-     - message model, ``test=quiesce``
+     - The queue replays in QUIESCED. A replayed snoop is answered invalid,
+       and a replayed grant is refused. New grants in QUIESCED park to keep
+       their order.
+     - ``cex_quiesced_no_replay``, ``model_quiesced_replay.txt``,
+       ``test=quiesce`` (snoop parked behind a walker recall)
    * - S2
-     - A snoop is answered invalid while the dirty data of its line, from a
-       recall or eviction, is still in staging on its way to the host.
+     - A snoop is answered invalid while its line's dirty data is still in
+       staging.
      - high
-     - A line with data in staging counts as open. Each slice keeps a table
-       of 8 such lines, and a request or replay to one waits until the host
-       has taken both beats. QUIESCED needs an empty staging memory.
-     - message model, ``test=collide``
+     - Each slice lists up to 8 lines with data in staging, and a request or
+       replay to one waits until the host has taken both beats. QUIESCED
+       needs empty staging.
+     - ``cex_staging_not_open``, ``model_staging_open.txt``,
+       ``test=collide`` (1 to 8 writebacks held, then a snoop)
    * - S3
-     - The hold flag clears when the queue holds no request of the slice,
-       before the last replay is decided. A new snoop then overtakes a
-       parked grant to the same line.
+     - The hold flag clears before the last replay is decided, so a new snoop
+       overtakes a parked grant to the same line.
      - high
-     - The slice counts its parked requests not yet decided, and the flag
-       clears only when that count is zero.
-     - pipeline model, ``test=quiesce``, hold flag set and cleared
+     - The flag clears only when the slice's count of parked requests not
+       yet decided is zero.
+     - ``cex_hold_ignores_register``, ``model_hold_counts_register.txt``,
+       ``test=quiesce`` (hold flag set and cleared). No run aims a snoop at
+       the clearing cycle.
    * - S4
-     - After an uncorrectable filter error the engine answers a snoop to the
-       lost line invalid, although the device may hold it modified.
+     - After an uncorrectable filter error, a snoop to the lost modified
+       line is answered invalid.
      - high
-     - The poisoned-set list is checked at decide in every state, starting
-       with the access that found the error, and survives recovery. A snoop
-       to a listed set is answered poisoned and a grant is refused.
-     - ``test=ecc``
+     - The poisoned-set list is checked at decide in every state, from the
+       access that found the error, and is cleared only by a core reset.
+     - message model filter-error run, ``test=ecc`` (poisoned sets answered
+       in FAILED, after recovery and in ONLINE)
    * - S5
-     - At full host load REJOINING never ends, because the queue is never
-       empty, and every quiesce command is refused.
+     - At full host load REJOINING never ends and every quiesce is refused.
      - medium
-     - With the hold flag set outside QUIESCED and QUIESCING, new requests
-       wait at issue instead of parking, and REJOINING ends once every entry
-       that was in the queue at the rejoin command has been replayed.
-     - ``test=quiesce``, rejoin under full load
+     - REJOINING ends once the entries present at the rejoin command have
+       launched. With the hold flag set in ONLINE, REJOINING and FAILED, new
+       requests wait at issue.
+     - ``test=quiesce`` (rejoin under full load), ``test=random``. No run
+       sets the hold flag in ONLINE.
    * - S6
-     - Each device failure can leave complete lines in staging whose message
-       has not passed to a slice, and nothing frees them. Staging fills over
-       repeated failures and the device data channel stops.
+     - Each device failure can leave complete lines in staging that nothing
+       frees, until the device data channel stops.
      - high
      - At FAILED staging frees every line whose message has not passed to
        its slice, complete or partial.
-     - ``test=fail``, repeated failures
+     - ``test=fail`` (staging empty after a fail under traffic),
+       ``test=random`` (failures and recoveries in every third round)
 
-Specification
--------------
-
-These cases were found while the specification was written, and P4 also by
-a random test of the slice. Their fixes are written into *Ports and
-registers*.
+Models and specification
+------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 32 18
+   :widths: 5 30 7 30 28
 
    * - ID
      - Failing case
      - Severity
-     - Fix
+     - Rule, and fix as built
      - Covered by
-   * - P1
-     - A recall of an exclusive line is open at FAILED. The fail handling
-       frees its entry, and since the recall cleared its way nothing records
-       the line any more. A later snoop is answered invalid and the recovery
-       walk does not report the line.
+   * - F1
+     - An eviction crosses a new grant of its line, clears the way, and the
+       device holds a line that the filter has lost.
      - high
-     - The fail handling reports such a recall to the host as a poisoned
-       writeback.
-     - ``test=fail``, ``dev_fatal`` with a recall open
-   * - P2
-     - The recovery walk reads a pinned way again, finds the double-bit
-       error, and moves the engine back to FAILED, so recovery never ends.
-       Every later lookup of that set would do the same.
+     - An eviction never changes the filter. The message model instead
+       assumes that the device asks again only after its eviction arrived,
+       so the built rule is not modelled.
+     - ``cex_evict_regrant``, ``model_evict_regrant.txt``. ``test=collide``
+       regrants 32 cycles after the eviction, which does not cross.
+   * - F2
+     - A dirty eviction crosses a forwarded snoop, and the snoop's answer
+       reaches the host while the writeback's data is still in staging.
      - high
-     - An uncorrectable error found again in a pinned way is not logged
-       again and does not move the engine to FAILED. The recovery walk skips
-       pinned ways.
-     - ``test=ecc``, recovery after a double-bit error
-   * - P3
-     - The host's data for a grant pulled in ONLINE arrives after QUIESCED,
-       when nothing may go to the device.
+     - A device message waits in its slice while an earlier writeback or
+       answer of its line still has data in staging.
+     - ``cex_response_overtakes_writeback``,
+       ``model_response_overtakes_writeback.txt``. No testbench run aims at
+       it yet.
+   * - F3
+     - A recall of an exclusive line is open at FAILED. Its way is already
+       cleared, so the line is lost and later answered invalid.
+     - high
+     - The fail handling sends ``OP_HWB_POISON`` (tag 0) for an open recall
+       kept exclusive, and nothing for a shared one.
+     - ``cex_sweep_skips_recall``, ``model_sweep_recall_poison.txt``. The
+       recovery check of ``test=fail`` and ``test=random`` applies, but no
+       run aims a failure at an open recall.
+   * - F4
+     - The controller ends QUIESCING or RECOVERING on a ``walk_busy`` that
+       predates the state change.
+     - high
+     - The model's rule is a state echo from each slice. As built, the
+       controller reads ``walk_busy`` only after a 10-cycle settle, while the
+       slices' ``walk_busy`` reaches it 4 cycles after the change. The settle
+       is not modelled.
+     - ``cex_no_state_echo``, ``model_quiesce_stale_status.txt``,
+       ``model_recover_stale_status.txt``,
+       ``model_quiesce_echo_of_previous.txt``. Every QUIESCED in the bench
+       checks that the device holds no line.
+   * - F5
+     - The fail handling frees an entry while a request that matched it is
+       in flight, and the request parks on a freed entry.
+     - high
+     - The fail handling starts four cycles after FAILED, closes entries
+       through the response register under the set interlock, and advances
+       the generation.
+     - ``cex_sweep_bypasses_queue``, ``model_sweep_close_in_flight.txt``,
+       ``test=fail`` (requests parked behind a timed-out snoop)
+   * - F6
+     - The hold flag clears while a request issued under it is in flight,
+       and the request forwards without a tracker entry.
      - medium
-     - The device answers a snoop or recall of a granted line only after it
-       has the grant's data, so QUIESCED, which needs every recall answered,
-       follows the data.
-     - ``test=quiesce``, grant data delayed across a quiesce
-   * - P4
-     - A grant reaches the decide stage before an older eviction of the same
-       line. The eviction then clears the way, and the filter loses a line
-       that the device holds.
+     - Every new request reserves a tracker entry at issue.
+     - ``model_hold_clears_in_flight.txt``. With the final rules the model
+       reaches no error with this rule off, so there is no counterexample run.
+   * - F7
+     - A full write queue meets a decide that must queue a write. Deadlock.
      - high
-     - An eviction no longer changes the filter. The filter stays a superset
-       of the device's lines, and a stale way is answered by the device or
-       recalled by the walker.
-     - message model, ``test=collide``
-   * - P5
-     - A dirty eviction crosses a forwarded snoop of the same line. Its
-       writeback is sent to the host, and the device's response to the snoop
-       (invalid, no data) is answered while the writeback's data is still in
-       staging, so the host may read memory before the modified data lands.
-       The staging rule holds back new requests and replays only.
+     - The decide write register has the SRAM port first and never blocks,
+       and a device response's write waits in the response register.
+     - ``cex_write_queue_no_room``, ``model_write_queue_full.txt``
+   * - F8
+     - Device messages stall behind a full output path, and the device waits
+       for them. Deadlock.
      - high
-     - Not decided. A device response to a line with data in staging would
-       have to wait until the host has taken it.
-     - message model, ``test=collide``
+     - Every access reserves its output room at issue, so decide never waits,
+       and device messages do not use the lookup pipeline.
+     - ``cex_no_output_credit``, ``model_eviction_behind_full_output.txt``,
+       ``test=backpressure``
+   * - F9
+     - An eviction sent before a device reset arrives after it and overwrites
+       newer data.
+     - high
+     - System rule: the link reset discards every device message sent before
+       it.
+     - ``cex_late_eviction``, ``model_late_eviction.txt``
+   * - F10
+     - A grant held from before a failure reaches the reset device after the
+       rejoin.
+     - medium
+     - System rule: rejoin only in QUIESCED with an empty park queue.
+     - ``model_stale_grant_after_reset.txt``
+   * - P1
+     - The recovery walk finds a pinned way's error again and returns to
+       FAILED, so recovery never ends.
+     - high
+     - An error found again in a pinned way, and every error after the list
+       overflows, is not reported.
+     - ``test=ecc`` (recovery with pinned ways, then the list overflow)
+   * - P2
+     - The host's data for a grant pulled in ONLINE arrives after QUIESCED.
+     - medium
+     - Device rule: a granted line is answered only after its data arrived.
+       Late grant data is discarded.
+     - none. No run delays grant data across a quiesce.
 
 Known weaknesses
 ----------------
 
-These were found by reasoning about the implementation. None breaks a
-requirement, and each is kept with its reason.
-
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 32 18
+   :widths: 5 30 7 30 28
 
    * - ID
      - Case
@@ -273,26 +315,44 @@ requirement, and each is kept with its reason.
      - Reason for no fix
      - Covered by
    * - W1
-     - The west port stops accepting when 176 requests are parked, although
-       the queue holds 256, because steering cannot see when a slice has
-       decided a request and reserves room for 80 that may still park.
+     - The west port stops when 184 entries are used, because steering
+       cannot see when a slice has decided a request and keeps a fixed
+       reservation of 72.
      - low
-     - 176 parked requests are far more than any quiesce collects at the
-       rated load, and the port resumes as replays drain.
-     - ``test=quiesce``, queue filled until the west port stops
+     - 184 parked requests exceed what a quiesce collects at the rated load,
+       and the port resumes as replays drain.
+     - ``test=quiesce`` (216 accepted until the port stopped)
    * - W2
-     - Data to the host leaves staging at two beats in three cycles, because
-       a read is issued only when the port register will have room, to avoid
-       a path from ``host_d2h_data_ready`` to the SRAM pins.
+     - Data leaves staging for the host at most two beats in three cycles.
      - low
-     - Only long bursts of writebacks are slowed, and no figure depends on
-       them.
-     - ``test=random``
+     - Removing it needs a path from ``host_d2h_data_ready`` to the SRAM
+       pins. Only long writeback bursts slow down.
+     - none. No run measures the rate.
    * - W3
-     - A core reset that arrives within about two ``reg_clk`` cycles of a
-       completed register access can change the answer while the register
-       side captures it, so that access may return mixed read data.
+     - A core reset in the two ``reg_clk`` cycles before a completed
+       register access is captured leaves its answer undefined.
      - low
-     - The access is still acknowledged, and a core reset discards the core
-       state that the read data would describe.
-     - ``test=reset``
+     - The core state that the answer describes is reset anyway.
+     - ``test=reset`` cuts accesses at 14 offsets, but not in that window.
+   * - W4
+     - A duplicate device response, arriving while the first is still acted
+       on, is answered twice.
+     - low
+     - The device must answer each transaction exactly once.
+     - none
+   * - W5
+     - The slice's mutation run catches 23 of 30 mutants over all modules,
+       against 26 needed.
+     - medium
+     - Better tests are owed. Survivors are in the walker's reads in flight,
+       the poisoned-set list's way and set, and the replay-open compare.
+     - sign-off mutants check of ``qre_slice``, failing
+   * - W6
+     - Eight survivors are judged unobservable at the ports: the park
+       arbiter's reset value, the crossing's capture enable, two terms of
+       the walker's start, the walker's abort, the park queue's port turn, a
+       cleared way's tag bit and a held tracker tag bit.
+     - low
+     - Judged by reasoning from the RTL and this specification only. No
+       proof was run.
+     - none

@@ -12,6 +12,6 @@ of the hardened partition ``qre_slice``.
 * `Protocol models <models.rst>`_: the Murphi models, what they check and
   what they leave out.
 * `Design review <design_review.rst>`_: the failing cases found in the plan
-  and their fixes.
+  and by the models, their fixes as built, and the weaknesses still open.
 * `Integration notes <integration.rst>`_: views, clocks, port timing, pins,
   power and scan for chip integration.

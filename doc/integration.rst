@@ -11,37 +11,49 @@ in *Design plan*.
 Views
 -----
 
-``make views`` builds the views of both levels from a clean checkout into
-``build/views/``. The slice views are used inside the top and are handed over
-for reference, and the top views are the ones that chip integration uses.
+The views are built by the flow's make targets into ``build/views/``. The
+slice views are used inside the top, and the top's own views are the ones
+that chip integration uses.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 22 34 44
 
-   * - View
-     - Content
+   * - Target
+     - Writes
      - Notes
-   * - GDS
-     - final layout of each level
-     - the top contains the slice layout
-   * - LEF
-     - abstract: outline, pins, obstructions and supply pins
-     - the top's LEF blocks M1 to M7 over the die and shows M9 supply
-   * - Liberty
-     - timing model of each level at the SS corner (0.63 V, 100 C) and the
-       FF corner, plus the typical corner for power
-     - written from the final layout with extracted parasitics, one corner
-       a session
-   * - netlist
-     - final Verilog netlist with scan inserted
-     - the top's netlist instantiates the slice four times
-   * - SPEF
-     - extracted parasitics, one file per corner
-     - 
-   * - SDC
-     - one file per mode, ``func`` and ``shift``
-     - the constraints that each level was closed with
+   * - ``make slice-views``
+     - ``qre_slice.lef`` and ``qre_slice_{slow,fast,typical}.lib``
+     - from the placed slice with ideal clocks, one corner a session. The
+       top's synthesis and placement read these, so they are estimates.
+   * - ``make views``
+     - the same LEF and Liberty files, and ``qre_slice_<corner>.spef``, from
+       the routed slice, and ``qre_slice.gds`` and ``qre_slice.v`` when read
+       from the final database
+     - needs ``make slice-backend``. For early views ``SLICE_VIEW_DB`` can
+       point at the clock-tree database (placement parasitics, no SPEF) or
+       at the detailed route before the ECO, and then no GDS or netlist is
+       written.
+   * - ``make top-backend``
+     - the top's clock tree, route, fill and GDS in its back-end run folder
+     - no target writes the top's LEF, Liberty or SPEF into
+       ``build/views/`` yet
+
+Both levels are constrained in two modes, ``func`` and ``shift``, with one
+SDC file each in ``constraints/``. The Liberty views are written at SS
+(slow, 0.63 V, 100 C), FF (fast) and typical (for power).
+
+The stages in front of the views are run per level (``slice`` or ``top``):
+``-synth``, ``-floorplan``, ``-global-place``, ``-place``, ``-check`` (floorplan
+and scan targets), ``-check-sdc``, ``-report`` and ``-picture``. The back end
+adds ``slice-backend-seed``, ``slice-backend-place``, ``slice-cts``,
+``slice-route``, ``slice-eco`` and ``slice-final`` (together
+``slice-backend``), and ``top-backend-seed``, ``top-cts``, ``top-route`` and
+``top-final`` (together ``top-backend``). ``make top-bumps`` writes the bump
+feed points of the top's floorplan, and ``make top-bumps-power`` turns them
+into the generated power section of the top's sign-off configuration. As
+delivered, neither level has a routed database, so no GDS, SPEF or routed
+Liberty view exists yet.
 
 The SRAM views inside the block are the kit's abstract fakeram views, which
 are characterized at the typical corner only. The SRAM cells are timed with
@@ -76,10 +88,14 @@ Clocks and resets
      - north
      - As ``core_rst_n``, for ``reg_clk``.
 
-The two clocks are asynchronous and meet only in the register crossing, which
-carries its own synchronizers, so the chip's constraints must treat them as
-asynchronous. A core reset alone may be applied only while the device link is held
-in reset.
+The two clocks are asynchronous and meet only in the register crossing,
+where a toggle passes a two-flop synchronizer while the fields it qualifies
+are held. The SDC does not declare them as clock groups. It bounds every path
+between them to one ``core_clk`` period (1,176 ps, clock latency ignored) in
+each direction and removes their hold checks, and the chip's constraints must
+keep that bound. Each reset pin is bounded to one period of its own clock up
+to its synchronizer, with no hold check. A core reset alone may be applied
+only while the device link is held in reset.
 
 Port timing
 -----------
@@ -109,6 +125,14 @@ the outside of each port as follows.
      - 50 ps, 2,500 ps
      - 0 ps, 2,500 ps
      - ``BUFx4_ASAP7_75t_R``, 5 fF
+   * - ``scan_*`` chains 0 to 7 and ``test_mode`` in ``func``
+     - 50 ps, 470 ps
+     - 0 ps, 470 ps
+     - ``BUFx4_ASAP7_75t_R``, 5 fF
+   * - ``scan_in[8]``, ``scan_out[8]`` in ``func``
+     - 50 ps, 2,000 ps
+     - 0 ps, 2,000 ps
+     - ``BUFx4_ASAP7_75t_R``, 5 fF
    * - all ports in ``shift``
      - 50 ps, 3,000 ps
      - 0 ps, 3,000 ps
@@ -126,19 +150,21 @@ Pins
 
    * - Edge
      - Pins
-   * - west
-     - ``core_clk``, ``core_rst_n`` and every ``host_*`` port (about 710
+   * - west, M4
+     - ``core_clk`` at the middle of the edge with ``core_rst_n`` 1 um below
+       it, and every ``host_*`` port spread above and below them (about 710
        pins)
-   * - east
+   * - east, M4
      - every ``dev_*`` port and ``dev_fatal`` (about 710 pins)
-   * - north
+   * - north, M5
      - ``reg_clk``, ``reg_rst_n`` and every ``csr_*`` port, in the west half
-   * - south
-     - ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``
+   * - south, M5
+     - ``scan_en``, ``test_mode``, and ``scan_in`` and ``scan_out`` with each
+       chain's input and output side by side
 
-Pins on the west and east edges are on horizontal layers and those on the
-north and south edges on vertical layers, and the LEF gives each pin's layer.
-The block routes signals up to M7, and M8 and M9 carry power only.
+The block routes signals up to M7, and M8 and M9 carry power only. Inside,
+every slice pin is on M4, with inputs on the slice's west edge and outputs on
+its east edge.
 
 Power
 -----
@@ -148,8 +174,9 @@ and M2 followpins, M5 and M6 straps in the strips and channels, and M7, M8
 and M9 over the whole die. The slices' M6 supply straps are joined by the
 top's M7. The package feeds each rail through bumps on a 50 um pitch, 16 um
 square, landing on the block's M9, so the chip's bump plan must place
-``VDD`` and ``VSS`` bumps over the block on that pitch. The 288 by 432 um
-outline holds about 5 by 8 bump sites. The static drop allowed is shared
+``VDD`` and ``VSS`` bumps over the block on that pitch, with the ``VSS``
+array offset by 25 um in x and y. The outline is 298.51 by 447.36 um (run
+top-r04) until it is frozen with the slice's. The static drop allowed is shared
 between the levels as *Design plan*, section IR drop, gives, and the chip's
 own drop above the bumps is not part of it.
 
@@ -171,22 +198,27 @@ flop shifts.
      - Route
    * - 0 to 7
      - ``core_clk``
-     - ``scan_in[k]`` to ``scan_out[k]``, through the top's core flops and
-       chain *k* of each slice
+     - ``scan_in[k]``, then chain *k* of ``u_slice0``, ``u_slice1``,
+       ``u_slice2`` and ``u_slice3`` in turn, then the top's own core flops
+       of band *k*, to ``scan_out[k]``
    * - 8
      - ``reg_clk``
      - ``scan_in[8]`` to ``scan_out[8]``, through the register-side flops
 
-Each slice has eight chains of its own on ``core_clk``, from ``scan_in[i]``
-to ``scan_out[i]``. Scan flops are inserted after the floorplan and the chains
-are stitched by location after global placement, so the chain order and
-length are given by the delivered netlist and the chain list written with it.
-The scan flops have only an inverted output, so the data inverts at every
-flop along a chain, and a pattern must be prepared for that. The flops of the reset synchronizers have an
-asynchronous reset, have no scan version and are on no chain. Only shift is a
-timed mode. Capture runs at the shift
-clock with the ``func`` paths, and no at-speed capture mode is constrained.
+Each slice has eight chains of its own on ``core_clk``, from ``scan_in[i]`` to
+``scan_out[i]``. Every flop of the functional D type is swapped for its scan
+version of the same threshold voltage after the floorplan, and the chains are
+stitched by location after global placement, in horizontal bands served in
+serpentine columns of 2 um. The chain order and length are given by the
+delivered netlist and the chain list (``scan_chains.txt``) written with it. No
+scan shift simulation has been run on a stitched netlist. The scan flops have
+only an inverted output, so the data inverts at every flop along a chain, and
+a pattern must be prepared for that. The flops of the reset synchronizers have
+an asynchronous reset, have no scan version and are on no chain. Only shift is
+a timed mode. Capture runs at the shift clock with the ``func`` paths, and no
+at-speed capture mode is constrained.
 
 Open items
 ----------
 
+The open items are listed in the README and signoff/pending.

@@ -542,16 +542,16 @@ no response from the device.
 
 ``RECALL_DEPTH`` is the number of tracker entries in each slice. It is 8 in
 this build, at most 4 of them mark parked lines, and the tag has room for 32.
-The device returns the device tag on its response. A tracker entry is given a new transaction only after the response
-to its last one has been accepted, so no two open transactions share a device
-tag. An entry's generation advances only when the fail handling frees the
-entry. A response whose generation differs from its entry's, or whose entry
-has no open transaction, is discarded together with its data. The generation has 4 bits, so a response
-that arrives after its entry has been freed by the fail handling 16 times is
-not recognized as late.
-A second response to one transaction (same tag and generation) that arrives
-while the first is still being acted on is answered a second time. A correct
-device never sends it.
+The device returns the device tag on its response. A tracker entry is given a
+new transaction only after the response to its last one has been accepted, so
+no two open transactions share a device tag. An entry's generation advances
+only when the fail handling frees the entry. A response whose generation
+differs from its entry's, or whose entry has no open transaction, is discarded
+together with its data. The generation has 4 bits, so a response that arrives
+after its entry has been freed by the fail handling 16 times is not recognized
+as late. A second response to one transaction (same tag and generation) that
+arrives while the first is still being acted on is answered a second time. A
+correct device never sends it.
 
 An ``OP_HWB_DIRTY`` carries the tag of the device message that brought the
 data: the device tag of a recall, or the device's own tag of an eviction.
@@ -957,14 +957,14 @@ Bits that the table does not name read as 0 and are ignored on a write.
      - 0x00000000
 
 Containment state values in ``CSR_STATE``: 0 QUIESCED, 1 ONLINE, 2 QUIESCING,
-3 REJOINING, 4 FAILED, 5 RECOVERING.
+3 REJOINING, 4 FAILED, 5 RECOVERING. The reset value of ``CSR_STATE`` is
+the value read while the reset-time invalidation runs, after which it reads
+0x00001000.
 
 The park queue occupancy in ``CSR_STATE`` and ``CSR_QUEUE`` counts the
 entries still in the queue. A request is counted from its park until its
 replay is launched towards its slice, so a replay that waits in the slice's
-replay register for its line is no longer counted. The reset value of ``CSR_STATE`` is the
-value read while the reset-time invalidation runs, after which it reads
-0x00001000.
+replay register for its line is no longer counted.
 
 Where requests meet
 -------------------
@@ -1170,6 +1170,9 @@ The engine relies on the following.
 * The host keeps each host tag unique among its outstanding requests, sends a
   grant's data only after its ``OP_HRSP_PULL``, and sends it with the grant's
   tag, beat 0 first.
+* The host takes an ``OP_HWB_DIRTY`` header as the line's newest value from
+  the header on, even when its data beats arrive after a later answer for
+  that line, as they can after FAILED.
 * The device answers each forwarded snoop and each recall exactly once, with
   its device tag, and sends data lines in the order of its messages with data.
 * The device answers ``OP_SNP_INV`` with a final state of invalid.

@@ -132,8 +132,8 @@ The table gives the figures of ``make model`` (logs in ``build/model/<run>.log``
 Three cuts were made to keep every run under five minutes. Runs with a fault use two host requests
 and exclusive grants only. After a fault they allow no second quiesce, although traffic after the
 rejoin is still checked. The filter error has a run of its own. ``make model-full`` runs the message
-and pipeline models with two host requests, one fault of any kind and both grant kinds, and no
-other cut, with a limit of 30 minutes. Its figures are given in the table below.
+and pipeline models with two host requests, one fault (in the message model also the filter error)
+and both grant kinds, and no other cut, with a limit of 30 minutes. Its figures are given in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -142,8 +142,8 @@ other cut, with a limit of 30 minutes. Its figures are given in the table below.
      - States
      - Time
    * - ``messages_full``
-     - FULL_MESSAGES_STATES
-     - FULL_MESSAGES_TIME
+     - 146,370,856
+     - 714 s
    * - ``pipeline_full``
      - FULL_PIPELINE_STATES
      - FULL_PIPELINE_TIME

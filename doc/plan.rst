@@ -194,7 +194,7 @@ Slice pipeline rules
 
 Set interlock
    A request, replay or walker read enters issue only when no other access to
-   the same set is in issue, read, check or decide. A device response's filter
+   the same set is in issue, read or check. A device response's filter
    write, with the tracker close that it carries, waits while its set is in
    issue, read or check, and lookups of that set wait while it is pending. A
    filter read therefore sees every earlier write, and the tracker compare,
@@ -241,14 +241,14 @@ Parked lines and the hold flag
    An entry also marks a line that has parked requests, with their count.
    Parked lines may use at most ``RECALL_DEPTH`` - 4 entries. A request that
    must park and finds no entry for its line parks without one and sets the
-   slice's hold flag. A transaction that closes with parked requests keeps
-   its entry as a parked-line entry only while that limit allows, and is
-   otherwise freed with the hold flag set. The slice counts its parked requests that are not yet
-   decided (one up at each park, one down at each replay decided), and the
-   flag clears only when that count is zero. While the flag is set, every new
-   request to the slice parks in QUIESCED, QUIESCING and RECOVERING, and waits
-   at issue in ONLINE, REJOINING and FAILED while replays keep flowing. No
-   request ever waits at issue for a parked-line entry.
+   slice's hold flag. A transaction that closes with parked requests keeps its
+   entry as a parked-line entry only while that limit allows, and is otherwise
+   freed with the hold flag set. The slice counts its parked requests that are
+   not yet decided (one up at each park, one down at each replay decided), and
+   the flag clears only when that count is zero. While the flag is set, every
+   new request to the slice parks in QUIESCED, QUIESCING and RECOVERING, and
+   waits at issue in ONLINE, REJOINING and FAILED while replays keep flowing.
+   No request ever waits at issue for a parked-line entry.
 
 Decision
    At decide a new request is parked when its line has an open entry, when
@@ -262,8 +262,10 @@ Data on its way to the host
    A line whose writeback or answer data is still in staging counts as open.
    Each slice keeps a table of 8 such lines, keyed by staging line. A new
    request or replay to one of them waits at issue until the top reports that
-   the host has taken both beats. When the table is full, the slice takes no
-   more device messages with data.
+   the host has taken both beats. A device message that changes state (a
+   response or a dirty eviction) waits in the response register in the same
+   way, except during the fail handling. When the table is full, the slice
+   takes no more device messages with data.
 
 Walker
    After a core reset the walker writes every set invalid. In QUIESCING it
@@ -276,8 +278,10 @@ Walker
    itself when it sees the new state, and abandons it if the state changes.
 
 Same-line order
-   Requests to one line leave the engine, to the device or as host answers,
-   in the order in which they arrived at the west port, replays included.
+   Requests to one line are decided in the order in which they arrived at the
+   west port, replays included, and leave in that order on each output
+   channel. The order between the device requests and the host answers of one
+   line is free, because the two output queues stall independently.
 
 Park and replay
 ---------------
@@ -285,12 +289,16 @@ Park and replay
 The park-and-replay queue is one first-in first-out queue of 256 headers.
 Parks from the four slices enter through a register each, and a round-robin
 choice among them sets the queue order. A request may still park while it is
-in a steering register (two a slice), in its slice (at most 16) or in a park
-register (two a slice), so up to 80 requests may still arrive. Steering
-therefore accepts a host request only while the queue holds at most 175, and
-a park never finds the queue full. Replays leave the queue in order and back
-to back, and enter each slice through a replay register of their own, one
-waiting per slice. The issue stage takes a replay only when it
+in a steering register (one a slice), in its slice (``SLICE_REQ_MAX``, 16) or
+in a park register (one a slice), so up to 4 x (16 + 2) = 72 requests may
+still arrive. Steering cannot see when a slice has decided a request, so the
+72 entries stay reserved. It accepts a host request only while at most 183
+entries are used, which is registered, so ready falls at 184 and a park never
+finds the queue full. The slice holds at most 15 requests that may still park
+(8 in its request queue, 3 in issue, read and check, 4 in its park output).
+Replays leave the queue in order and back to back, and enter each slice
+through a replay register of their own, one waiting per slice, which the
+slice takes at one replay per cycle. The issue stage takes a replay only when it
 can be decided without parking (no device transaction open on its line and,
 for a grant, a state that lets grants pass or refuses them), and meanwhile
 issues the walker and other requests. A replay ignores its line's parked
@@ -310,6 +318,13 @@ beside ``qre_egress`` and ``qre_dev_ingress``. Its states, commands and
 events are specified in *Ports and registers*, section Containment states.
 The state reaches every slice's decide stage through registers of equal
 depth.
+
+QUIESCING ends no earlier than 10 cycles after the state change, once every
+slice reports its walker idle, no device transaction open and no line in its
+staging table, and staging is empty. RECOVERING ends after the same 10 cycles
+once every walker is idle. The slices' ``walk_busy`` reaches the controller 4
+cycles after the change, so the 10-cycle settle keeps a report from before the
+change from ending the new sweep.
 
 Whenever the next state is QUIESCED, FAILED or RECOVERING, the controller
 clears the merge registers and the east port registers, so no message leaves
@@ -427,22 +442,61 @@ every cycle. The first synthesis counts cells, and ``RECALL_DEPTH`` is then
 set within 8 to 32 to come nearest 26,000 a slice. The first synthesis of the
 slice (flow run slice main r01) counted 38,970 cells at 16 entries, and the
 same RTL at 8 entries (variant depth8, synthesis only) 32,791, so
-``RECALL_DEPTH`` is 8. The slice is still above its plan, mostly in the input
-queues and the decide stage, and the outline below is derived from the
-planned count until the outline is fixed at RTL freeze. At most 32% of the cells
-may be SLVT.
+``RECALL_DEPTH`` is 8. At most 32% of the cells may be SLVT.
+
+.. list-table:: Cells as measured (flow variant main)
+   :header-rows: 1
+   :widths: 28 14 14 14 30
+
+   * - Level
+     - Planned
+     - Synthesized
+     - Placed
+     - Run
+   * - slice, first synthesis
+     - 26,000
+     - 32,791
+     - 
+     - slice main r01, variant depth8
+   * - slice, latest
+     - 26,000
+     - 32,289
+     - 32,743
+     - slice-r06 (RTL of 19:42)
+   * - top's own logic, first synthesis
+     - 16,000
+     - 39,034
+     - 
+     - top variant synthcount, before the top's register stages were halved
+   * - top's own logic, latest
+     - 16,000
+     - 23,888
+     - 28,361
+     - top-r04 (slice views of slice-r06)
+
+The slice stays above its plan mostly in the decide stage and the input
+queues (9,144 and 6,859 cells in slice-r06, against 7,500 planned for both
+together with the output registers), and the top mostly in the 256-bit data
+registers of staging and the data paths. Both are within the size check's
+bound of 1.5 times the locked limit.
 
 Slice outline
 ~~~~~~~~~~~~~
 
 The four ways take 4 x 16.72 x 42.0 = 2,809 um\ :sup:`2`. At an average of
 about 0.185 um\ :sup:`2` a cell with taps, clock tree and repair buffers (a
-scan flop is 0.36 um\ :sup:`2`, a two-input gate 0.09 um\ :sup:`2`), 26,000
-cells take about 4,810 um\ :sup:`2`. At 54% final utilization the core is
-(2,809 + 4,810) / 0.54 = 14,100 um\ :sup:`2`, and at 1.6:1 it is
-sqrt(1.6 x 14,100) = 150 um wide and 94 um tall (estimate, resting on the
-abstract macro views and an assumed cell mix). The outline is fixed at RTL
-freeze from the first synthesis by the same arithmetic.
+scan flop is 0.36 um\ :sup:`2`, a two-input gate 0.09 um\ :sup:`2`), the
+planned 26,000 cells take about 4,810 um\ :sup:`2`. At 54% final utilization
+the core is (2,809 + 4,810) / 0.54 = 14,100 um\ :sup:`2`, and at 1.6:1 it is
+150 um wide and 94 um tall.
+
+The flow sizes the outline by the same rule from the netlist: the cell area
+with the scan swap counted exactly, 15% growth for taps, clock tree and
+repair, and 54% final utilization at 1.6:1. For the slice of slice-r06 this
+gives a die of 157.68 by 99.36 um (1.587:1, about 158 x 99 um) at 49.2%
+placed utilization. The outline is frozen at RTL freeze. Until then it
+follows the netlist, and the 15% growth is an assumption that the routed
+slice has not yet confirmed.
 
 The way row is 4 x 16.72 um of macros and four pin channels of 6 um, so 91 um
 wide and 42 um tall. It leaves a band 52 um tall above it and a block 59 um
@@ -451,16 +505,16 @@ wide east of it for the logic.
 Top outline and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The four slices and five channels of 10 um stack to 4 x 94 + 5 x 10 = 426 um.
-With the core margin the top is 432 um tall, and at 1 wide by 1.5 tall it is
-288 um wide. The 150 um column leaves a west strip of 66 um and an east strip
-of 72 um. The top's own 16,000 cells (about 2,960 um\ :sup:`2`) and its two
-macros (1,404 and 1,556 um\ :sup:`2`) fill only a small part of the strips,
-because the outline follows from the column's height and the aspect ratio.
+The four slices and five channels of 9.984 um stack to
+4 x 99.36 + 5 x 9.984 = 447.36 um, and at 1 wide by 1.5 tall the top is
+298.51 um wide (run top-r04, 1:1.499). The 157.68 um column leaves about
+141 um for the west and east strips together. The top's own 28,361 placed
+cells and its two macros (1,404 and 1,556 um\ :sup:`2`) fill the strips at
+53.5% placed utilization (top-r04).
 
 Every east-west signal of the top crosses in the channels: the two 256-bit
 data buses with their side fields, the parked headers, the merged host
-responses and the device messages, about 170 wires a channel. A 10 um channel
+responses and the device messages, about 170 wires a channel. A 9.984 um channel
 holds 208 tracks of M4 (48 nm pitch) and 156 of M6 (64 nm pitch), 364 in all,
 so the wires take under half of them and leave room for straps and repeater
 access. Each channel has a register at each mouth and repeaters inside.
@@ -475,7 +529,11 @@ leave about 850 ps for the address and data wires and the read register
 beside the macro. Both boundary crossings are single wires of at most about
 230 um between registers. Because the fakeram views are typical only, the
 SRAM cells carry an extra derate of 10% each way in every timing mode, on top
-of the 5% OCV, so SRAM paths at SS and FF remain estimates.
+of the 5% OCV, so SRAM paths at SS and FF remain estimates. After placement
+with ideal clocks the worst setup slack at SS is +92.0 ps in the slice
+(slice-r06) and +65.6 ps in the top (top-r04), both on top of the 135 ps
+placement margin. Both are estimates for the same reason, and neither level
+has been routed.
 
 Stage setup margins
 ~~~~~~~~~~~~~~~~~~~
@@ -576,14 +634,15 @@ read register of each way sits in its pin channel. The tracker fills the west
 half of the band above the row, and the check and decide stages the east
 half. The slice grid has M1 and M2 followpins and M5 straps, and its supply
 pins are M6 straps on a 4.32 um pitch, which the top joins with M7. All slice
-signal pins are on M4. The die is 150.12 by 94.5 um on the row and track
-grid, with a 1.08 um core margin, until the outline is fixed at RTL freeze.
+signal pins are on M4. The die is 157.68 by 99.36 um on the row and track
+grid (slice-r06), with a 1.08 um core margin, until the outline is frozen at
+RTL freeze.
 
 Top
 ~~~
 
 The four slices are stacked in the center column, ``u_slice0`` at the south,
-with 10 um channels between them and at both ends of the column. The west
+with 9.984 um channels between them and at both ends of the column. The west
 strip holds the host ports, steering, the park queue and the staging macro.
 The east strip holds the device ports, the egress merge, the containment
 controller and the response synthesis. Steering registers stand beside each
