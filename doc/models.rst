@@ -145,8 +145,14 @@ and both grant kinds, and no other cut, with a limit of 30 minutes. Its figures 
      - 146,370,856
      - 714 s
    * - ``pipeline_full``
-     - FULL_PIPELINE_STATES
-     - FULL_PIPELINE_TIME
+     - stopped at 286,920,000
+     - killed at 1,254 s
+
+The last ``make model-full`` run of ``pipeline_full`` was stopped by the operating system for lack
+of memory at about 17.7 GB, while other jobs on the machine held 15 GB, so that run failed. The same
+configuration passed once when run by hand, with the same rules, before the constants that make the
+cuts were added: 299,147,383 states in 1,372 s, with a peak of 18.4 GB. ``pipeline_full`` needs
+about 20 GB of free memory.
 
 Findings
 --------

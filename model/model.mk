@@ -56,7 +56,7 @@ $(eval $(call model_counterexample,cex_no_generation,messages,stuck,REQUESTS=2 R
 $(eval $(call model_counterexample,cex_busy_way_victim,messages,stuck,WAYS=1 FAILURES=0 RULE_BUSY_MASK=0,snoop response writes a way that holds another line))
 $(eval $(call model_counterexample,cex_replay_parks_again,messages,stuck,FAILURES=0 RULE_REPLAY_IGNORES_COUNT=0,replay parks again))
 $(eval $(call model_counterexample,cex_quiesced_no_replay,messages,stuck,FAILURES=0 REQUESTS=2 RULE_QUIESCED_REPLAY=0,deadlock))
-$(eval $(call model_counterexample,cex_staging_not_open,messages,stuck,FAILURES=0 RULE_STAGING_OPEN=0 RULE_RESPONSE_WAITS_STAGING=0,stale answer to a snoop))
+$(eval $(call model_counterexample,cex_staging_not_open,messages,stuck,FAILURES=0 RULE_STAGING_OPEN=0,stale answer to a snoop))
 $(eval $(call model_counterexample,cex_hold_ignores_register,messages,stuck,FAILURES=0 RULE_HOLD_COUNTS_REGISTER=0,same-line order))
 $(eval $(call model_counterexample,cex_evict_regrant,messages,stuck,FAILURES=0 REQUESTS=2 RULE_EVICT_BEFORE_REQUEST=0,ownership))
 $(eval $(call model_counterexample,cex_response_overtakes_writeback,messages,stuck,FAILURES=0 REQUESTS=2 RULE_RESPONSE_WAITS_STAGING=0,stale answer to a snoop))

@@ -1,5 +1,3 @@
--- message model of one slice, its containment controller, the host and the device
-
 const
   LINES: 2;
   WAYS: 2;

@@ -1,6 +1,3 @@
--- cycle model of one slice pipeline (issue, read, check, decide, write queue) with
--- the top's park queue, replay register, egress gate and containment broadcast
-
 const
   LINES: 2;
   ENTRIES: 2;

@@ -170,6 +170,7 @@
     all_ready();
     go_online();
     for (int i = 0; i < 8; i++) held.push_back(make_line(i % 4, 3 + i * 17, 64'h3000 + i));
+    for (int i = 0; i < 4; i++) held.push_back(make_line(i, 0, 64'h3010 + i));
     grant_all(held);
     for (int i = 0; i < 16; i++) begin
       line_t l = (i < 8) ? held[i] : fresh_line(i % 4);
@@ -187,6 +188,15 @@
     end
     $display("FIGURE west_east_cycles %0d", worst);
     if (worst > 10) fail($sformatf("west to east latency %0d cycles, over 10", worst));
+
+    // no sweep runs in ONLINE, so the lines of set 0 are still held and their snoops are forwarded
+    for (int i = 8; i < 12; i++) begin
+      int id;
+      host_send(OP_SNP_CUR, held[i]);
+      wait_sent(held[i], id);
+      wait_forwarded(id);
+      wait_answer(id);
+    end
     drain(5000, "latency");
     go_quiesced();
   endtask
@@ -419,6 +429,9 @@
     step("open snoops in four sets of every slice during the sweep, with snoops to slice 0 meanwhile");
     revisits();
 
+    step("revisits of several closed entries at once: entries 0, 1, 2 and 5 open across the sweep");
+    revisit_burst();
+
     step("snoop parked behind a walker recall is answered in QUIESCED");
     go_online();
     k = make_line(3, 41, 64'h6100);
@@ -576,6 +589,38 @@
     model.quiet = 1;
     if (dev.count_held() != 0) fail($sformatf("open snoops during the sweep: device still holds %0d lines at QUIESCED", dev.count_held()));
     drain(3000, "revisits");
+    forget_views();
+  endtask
+
+  // Six snoops take tracker entries 0 to 5 of slice 1 in order. Entries 3 and 4 close before the
+  // quiesce, the others close together after the walker has passed their sets, so that several
+  // revisits wait at once and must each be taken on their own set.
+  task automatic revisit_burst();
+    bit [31:0] v;
+    line_t open_lines[$];
+    int ids[6];
+    int sets[6] = '{8'h11, 8'h48, 8'h5c, 8'h66, 8'h77, 8'h22};
+    go_online();
+    for (int i = 0; i < 6; i++) open_lines.push_back(make_line(1, sets[i], 64'h6600 + i));
+    grant_all(open_lines, 1000);
+    foreach (open_lines[i]) dev.stalled[open_lines[i]] = 1;
+    foreach (open_lines[i]) begin
+      host_send(OP_SNP_DATA, open_lines[i]);
+      wait_sent(open_lines[i], ids[i]);
+      wait_forwarded(ids[i]);
+    end
+    dev.stalled.delete(open_lines[3]);
+    dev.stalled.delete(open_lines[4]);
+    wait_answer(ids[3]);
+    wait_answer(ids[4]);
+    command(CMD_QUIESCE);
+    wait_cycles(400);
+    dev.stalled.delete();
+    wait_state(CS_QUIESCED, 400, v);
+    model.only_state(CS_QUIESCED);
+    model.quiet = 1;
+    if (dev.count_held() != 0) fail($sformatf("revisits of several entries: device still holds %0d lines at QUIESCED", dev.count_held()));
+    drain(3000, "revisit burst");
     forget_views();
   endtask
 
@@ -1030,6 +1075,38 @@
     for (int s = 0; s < 4; s++) begin
       if (s != 2) poisoned_list(s);
     end
+
+    // The error is written by a grant and first found by the walk of a recovery, which is the only
+    // read of its set. The second recovery walk must then find the way pinned.
+    step("double-bit error first found by the recovery walk, then a second recovery");
+    core_reset();
+    wait_ready();
+    go_online();
+    l = make_line(3, 40, 64'h8800);
+    csr_write_reg(CSR_ECC_INJECT, {16'h0, 1'b1, 6'd33, 6'd12, 2'd3, 1'b1});
+    grant_all('{l}, 0);
+    model.poison_set(3, 40);
+    command(CMD_FAIL);
+    dev_link_up = 0;
+    repeat (4) @(posedge core_clk);
+    dev.reset();
+    command(CMD_RECOVER);
+    model.add_state(CS_FAILED);
+    wait_state(CS_FAILED, 100, v);
+    model.only_state(CS_FAILED);
+    model.enter_failed();
+    csr_read(CSR_FAIL_CAUSE, v);
+    if (v != 32'h4) fail($sformatf("double-bit error found by the recovery walk: CSR_FAIL_CAUSE %08h", v));
+    recover();
+    forget_views();
+    go_online();
+    host_send(OP_SNP_CUR, make_line(3, 40, 64'h8801));
+    host_send(OP_SNP_CUR, make_line(3, 41, 64'h8802));
+    drain(2000, "pinned by the recovery walk");
+    csr_read(CSR_STATE, v);
+    if (v[2:0] != CS_ONLINE) fail($sformatf("way 0 of slice 3 set 40 failed the engine again: CSR_STATE %08h", v));
+    go_quiesced();
+    forget_views();
     set_timeout(20'h1000);
   endtask
 
@@ -1072,7 +1149,8 @@
     core_reset();
     wait_ready();
     go_online();
-    for (int i = 0; i < 3; i++) poison_grant(s, i);
+    for (int i = 0; i < 2; i++) poison_grant(s, i);
+    poison_two_ways(s);
     model.add_state(CS_FAILED);
     for (int i = 0; i < 3; i++) begin
       model.poison_set(s, 60 + i * 7);
@@ -1086,24 +1164,44 @@
     drain(3000, "listed sets");
     csr_read(CSR_ECC_LOG, v);
     if (v != {19'd0, 8'd60, 2'd0, 2'(s), 1'b1}) fail($sformatf("first double-bit error in slice %0d way 0 set 60: CSR_ECC_LOG %08h", s, v));
+    csr_read(CSR_ECC_INJECT, v);
+    if (v[0]) fail($sformatf("slice %0d: ECC_INJECT still armed after set 74 was read with a single-bit error in way 1", s));
     recover();
     forget_views();
 
-    // pinned ways are found again without a new failure
+    // pinned ways are found again without a new failure, and the list still holds exactly sets 60, 67 and 74
     go_online();
     for (int i = 0; i < 3; i++) host_send(OP_SNP_DATA, fresh_line(s, 60 + i * 7));
     host_send(OP_GNT_E, fresh_line(s, 67));
     drain(2000, "pinned ways");
+    for (int set = 0; set < 256; set++) send(OP_SNP_CUR, fresh_line(s, set));
+    drain(3000, "listed sets after recovery");
     csr_read(CSR_STATE, v);
     if (v[2:0] != CS_ONLINE) fail($sformatf("slice %0d: a pinned way moved the engine out of ONLINE: CSR_STATE %08h", s, v));
 
-    for (int i = 3; i < 5; i++) poison_grant(s, i);
+    // set 81 fills the list, and the recovery walk must find its way pinned
+    poison_grant(s, 3);
     model.add_state(CS_FAILED);
-    for (int i = 3; i < 5; i++) begin
-      model.poison_set(s, 60 + i * 7);
-      host_send(OP_SNP_DATA, make_line(s, 60 + i * 7, 64'h8400 + i));
-      drain(2000, "poisoned list");
-    end
+    model.poison_set(s, 81);
+    host_send(OP_SNP_DATA, make_line(s, 81, 64'h8403));
+    drain(2000, "poisoned list");
+    wait_failed();
+
+    // four sets listed is a full list, not an overflow
+    wait_cycles(20);
+    host_send(OP_SNP_CUR, fresh_line(s, 200));
+    host_send(OP_SNP_INV, fresh_line(s, 3));
+    drain(2000, "full list");
+    recover();
+    forget_views();
+
+    // set 88 overflows the list
+    go_online();
+    poison_grant(s, 4);
+    model.add_state(CS_FAILED);
+    model.poison_set(s, 88);
+    host_send(OP_SNP_DATA, make_line(s, 88, 64'h8404));
+    drain(2000, "poisoned list");
     model.poison_slice(s);
     wait_failed();
     host_send(OP_SNP_DATA, make_line(s, 200, 64'h8500));
@@ -1114,6 +1212,43 @@
     if (v != {19'd0, 8'd60, 2'd0, 2'(s), 1'b1}) fail($sformatf("CSR_ECC_LOG changed by later errors in slice %0d: %08h", s, v));
     recover();
     forget_views();
+  endtask
+
+  // Set 74 gets its errors from snoop responses, which write without a lookup: way 0 double, way 1
+  // single. The lookup that finds way 0 corrects way 1, and that write-back takes a second double-bit
+  // error, so the next read of the set finds a new error in a set that is already listed.
+  task automatic poison_two_ways(int s);
+    bit [31:0] v;
+    line_t first = make_line(s, 74, 64'h8410);
+    line_t second = make_line(s, 74, 64'h8411);
+    int first_id;
+    int second_id;
+    grant_all('{first, second}, 1000);
+    dev.stalled[first] = 1;
+    dev.stalled[second] = 1;
+    host_send(OP_SNP_DATA, first);
+    wait_sent(first, first_id);
+    host_send(OP_SNP_DATA, second);
+    wait_sent(second, second_id);
+    wait_forwarded(first_id);
+    wait_forwarded(second_id);
+
+    // way 0 double
+    csr_write_reg(CSR_ECC_INJECT, {16'h0, 1'b1, 6'd22, 6'd2, 2'(s), 1'b1});
+    dev.stalled.delete(first);
+    wait_answer(first_id);
+    csr_read(CSR_ECC_INJECT, v);
+    if (v[0]) fail($sformatf("ECC_INJECT still armed after the response to way 0 of set 74 in slice %0d", s));
+
+    // way 1 single
+    csr_write_reg(CSR_ECC_INJECT, {16'h0, 1'b0, 6'd0, 6'd9, 2'(s), 1'b1});
+    dev.stalled.delete(second);
+    wait_answer(second_id);
+    csr_read(CSR_ECC_INJECT, v);
+    if (v[0]) fail($sformatf("ECC_INJECT still armed after the response to way 1 of set 74 in slice %0d", s));
+
+    // for the correction write-back of way 1
+    csr_write_reg(CSR_ECC_INJECT, {16'h0, 1'b1, 6'd31, 6'd30, 2'(s), 1'b1});
   endtask
 
   task automatic poison_grant(int s, int i);
