@@ -8,7 +8,7 @@ The block is built in ASAP7 at 850 MHz as `qre_top` with four copies of one hard
 
 ## Status
 
-Every figure below was measured on the RTL of commit `c05d13a`, which is unchanged since. The design is **not signed off**. Both levels are placed with their clock at 1.176 ns; routing, extraction and the full sign-off run are in progress and have no figure yet.
+Every figure below was measured on the RTL of commit `c05d13a`, which is unchanged since. The design is **not signed off**. Both levels are placed with their clock at 1.176 ns. The top reaches global routing with no overflow (runs/top_b01_clock_tree.rst); the slice's first detailed route is cut short (runs/slice_b01_backend.rst). No level has a full sign-off run yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -22,7 +22,7 @@ Every figure below was measured on the RTL of commit `c05d13a`, which is unchang
 | top outline | 1:1.5, channels at most 10 um | 298.51 x 447.36 um (1:1.499), 9.984 um channels | top-r04 |
 | slice cells (planned 26,000) | size check 1.5 x 52,000 | 32,289 synthesized | slice-r06 |
 | top cells of its own (planned 16,000) | size check 1.5 x 32,000 | 23,888 synthesized | top-r04 |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 27 / 17, slice 23 / 14 | mutation runs of the top and the slice |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 27 / 17, slice 27 / 15 | `signoff run --only mutants` of each level |
 | coverage, lines and branches | 90% | passes at both levels | `signoff run --only coverage` |
 | sign-off setup and hold, SS and FF, both modes | no negative slack | not measured yet | |
 | static IR drop | 1.0% slice, 1.5% top | not measured yet | |
@@ -31,14 +31,16 @@ Every figure below was measured on the RTL of commit `c05d13a`, which is unchang
 
 ## Closed and open
 
-Closed: the specification, the design-review table and integration notes in `doc/`; two Murphi models (`make model`); the full RTL of both levels; the self-checking testbench with its twelve runs, which pass at both levels; the constraints of both levels and modes; the flow library with its floorplans, power grids, scan insertion and stitching; both levels through detailed placement with positive setup slack at SS.
+Closed: the specification, the design-review table and integration notes in `doc/`; two Murphi models (`make model` passes six runs, `make model-counterexamples` shows each of 18 rules failing when it is switched off); the full RTL of both levels; the self-checking testbench with its twelve runs, which pass at both levels; the constraints of both levels and modes; the flow library with its floorplans, power grids, scan insertion and stitching; both levels through detailed placement with positive setup slack at SS.
 
 Open, each listed in `signoff/pending` or below:
 
-- The slice's mutation run catches 23 of 30 mutants over all modules (26 needed). The survivors are listed in `signoff/pending`.
-- Clock trees, routing, GDS, hand-off views and a full sign-off run at both levels. The back-end stages exist (`flow/backend.mk`) and are being brought up; no level has a routed database yet.
+- Clock trees, routing, GDS, hand-off views and a full sign-off run at both levels. The back-end stages exist (`flow/backend.mk`). The slice has a clock tree (setup +60.9 ps, hold +0.3 ps with CTS parasitics) and global routing without overflow, but its hold at global-route parasitics was -183.7 ps before repair and its detailed route left 13,684 markers after the first iteration. The top's tree reaches the slices' clock pins about 520 ps early against its latest registers, with hold at -127.3 ps after repair, and stops at global routing.
+- The RC table is not yet fitted to this block's extraction, and the views of the slice used by the top come from its clock-tree database, so boundary timing at the top is an estimate.
 - The project's own checks for flat timing, RC correlation, stage margins and the scan shift simulation are not written yet. The four-state reset check (`make xcheck`) and the floorplan and scan check (`make slice-check`) exist.
 - The size estimates of the plan are exceeded (slice 32,289 cells against 26,000, top 23,888 against 16,000), within the size check's bound.
+- `make model-full`, the uncut failure configurations of the models, needs about 20 GB; its pipeline run was stopped by the memory limit in its last run (`doc/models.rst`).
+- RTL freeze is not declared: it follows the first full pass.
 - Known weaknesses of the design are listed in `doc/design_review.rst`.
 
 ## Use
