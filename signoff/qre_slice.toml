@@ -40,3 +40,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["hmsg_line[0]", "hmsg_line[1]"]
+reason = "line addresses are aligned, so the slice drives the two low bits of a host message's line as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["dmsg_line[0]", "dmsg_line[1]"]
+reason = "line addresses are aligned, so the slice reads only bits 45 to 2 of a device message's line"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice RTL has no test logic of its own; the port stands for the top's scan wiring"
