@@ -8,7 +8,7 @@ The block is built in ASAP7 at 850 MHz as `qre_top` with four copies of one hard
 
 ## Status
 
-Every figure below was measured on the RTL of commit `c05d13a`, which is unchanged since. The design is **not signed off**. Both levels are placed with their clock at 1.176 ns. The top reaches global routing with no overflow (runs/top_b01_clock_tree.rst); the slice's first detailed route is cut short (runs/slice_b01_backend.rst). No level has a full sign-off run yet.
+Every figure below was measured on the RTL of commit `c05d13a`, which is unchanged since. The design is **not signed off**. Both levels are placed with their clock at 1.176 ns. The top reaches global routing with no overflow (runs/top_b01_clock_tree.rst); the slice's first detailed route is cut short (runs/slice_b01_backend.rst). The slice's first sign-off run on that database is in `build/signoff/qre_slice`; its misses so far (setup -292 ps at SS, hold -132 ps at FF, 156 LVS shorts from router markers, slew and port buffers) stand in `signoff/pending`. The top has no sign-off run beyond the early checks.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -24,7 +24,7 @@ Every figure below was measured on the RTL of commit `c05d13a`, which is unchang
 | top cells of its own (planned 16,000) | size check 1.5 x 32,000 | 23,888 synthesized | top-r04 |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 27 / 17, slice 27 / 15 | `signoff run --only mutants` of each level |
 | coverage, lines and branches | 90% | passes at both levels | `signoff run --only coverage` |
-| sign-off setup and hold, SS and FF, both modes | no negative slack | not measured yet | |
+| sign-off setup and hold, SS and FF, both modes | no negative slack | slice: setup -292 ps (SS, func), hold -132 ps (FF); top not measured | slice sign-off run on its first routed database |
 | static IR drop | 1.0% slice, 1.5% top | not measured yet | |
 | RC correlation, 500 worst paths | within 5% | not measured yet | |
 | stage margins | no miss over 25 ps | not measured yet | |
