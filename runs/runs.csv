@@ -9,3 +9,5 @@ top-r01,qre_top,main,views of slice-r02,ABC_AREA 0,detailed placement (stopped i
 top-r02,qre_top,main,views of slice-r02,ABC_AREA 0,detailed placement,+99.8,0,-2.6,not routed,not routed,79872,54.1,42058,top_r03_first_placement.rst
 top-r03,qre_top,main,views of slice-r05 (top RTL 19:13),ABC_AREA 0,detailed placement,+73.2,0,+4.5,not routed,not routed,73358,53.6,28397,top_r03_first_placement.rst
 top-r04,qre_top,main,views of slice-r06 (top RTL 19:42),ABC_AREA 0,detailed placement,+65.6,0,+1.9,not routed,not routed,70502,53.5,28361,final_placement.rst
+slice-b01,qre_slice,signoff,RECALL_DEPTH 8 (18:59),"CTS margin 60, hold margin 5, GRT without repair, 2 DRT iterations",GDS (no ECO),-292.2,-5361,-132.5,0,2827,7906,52,not read,slice_b01_backend.rst
+top-b01,qre_top,signoff,19:49 synthesis,"CTS margin 60, hold margin 20, GRT without repair",global route,-7.8,-7.8,-127.3,0,not routed,not read,not read,not read,top_b01_clock_tree.rst

@@ -8,7 +8,7 @@ The block is built in ASAP7 at 850 MHz as `qre_top` with four copies of one hard
 
 ## Status
 
-Every figure below was measured on the RTL of commit `c05d13a`, which is unchanged since. The design is **not signed off**. Both levels are placed with their clock at 1.176 ns. The top reaches global routing with no overflow (runs/top_b01_clock_tree.rst); the slice's first detailed route is cut short (runs/slice_b01_backend.rst). The slice's first sign-off run on that database is in `build/signoff/qre_slice`; its misses so far (setup -292 ps at SS, hold -132 ps at FF, 156 LVS shorts from router markers, slew and port buffers) stand in `signoff/pending`. The top has no sign-off run beyond the early checks.
+Every figure below was measured on the RTL of commit `c05d13a`, which is unchanged since. The design is **not signed off**. Both levels are placed with their clock at 1.176 ns. The top reaches global routing with no overflow (runs/top_b01_clock_tree.rst); the slice's first detailed route is cut short (runs/slice_b01_backend.rst). The slice's first sign-off run on that database is in `build/signoff/qre_slice`; its misses so far (setup -292 ps at SS, hold -132 ps at FF, 2,827 router markers and the DRC and LVS faults at them, slew, clock slew and port skew, port buffers, and a gate-level failure of every bench run at cycle 8, where the register port's outputs are not yet low from a random start while reg_rst_n is asserted) stand in `signoff/pending`. The top has no sign-off run beyond the early checks.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -40,6 +40,7 @@ Open, each listed in `signoff/pending` or below:
 - The project's own checks for flat timing, RC correlation, stage margins and the scan shift simulation are not written yet. The four-state reset check (`make xcheck`) and the floorplan and scan check (`make slice-check`) exist.
 - The size estimates of the plan are exceeded (slice 32,289 cells against 26,000, top 23,888 against 16,000), within the size check's bound.
 - `make model-full`, the uncut failure configurations of the models, needs about 20 GB; its pipeline run was stopped by the memory limit in its last run (`doc/models.rst`).
+- The gate-level bench failure at the start of reset is not traced yet: either the register block's outputs need an asynchronous path to their reset value, or the bench judges them before a reg_clk edge has passed in reset.
 - RTL freeze is not declared: it follows the first full pass.
 - Known weaknesses of the design are listed in `doc/design_review.rst`.
 
