@@ -4,7 +4,7 @@ NUM_CORES ?= 8
 BUILD := build
 SIGNOFF_JOBS ?= 8
 
-.PHONY: xcheck all test test-function test-flow test-early model sim synth place signoff views clean
+.PHONY: xcheck all test test-function test-flow test-early model sim synth place signoff signoff-slice signoff-top signoff-checks views clean
 
 all: test
 
@@ -12,13 +12,15 @@ include tb/tb.mk
 include model/model.mk
 include flow/flow.mk
 -include flow/backend.mk
+-include flow/checks/checks.mk
+-include tests/scan/scan.mk
 
 # ci: function checks at both levels, the slice through global placement, early checks
 test: test-function xcheck test-flow test-early
 
 test-function:
-	signoff run signoff/qre_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_slice_function
-	signoff run signoff/qre_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top_function
+	signoff run signoff/qre_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_slice_function
+	signoff run signoff/qre_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top_function
 
 # the slice through global placement, its constraints and floorplan targets
 test-flow: flow-ci
@@ -38,3 +40,25 @@ clean:
 # four-state check of the reset values of every control output
 xcheck:
 	tests/xcheck/run.sh $(BUILD)/xcheck
+
+# sign-off: both levels from the checkout to GDS, ECO stages included, then
+# the signoff command at each level and the project's own checks
+# Outside CI: about three hours on eight cores.
+signoff: signoff-slice signoff-top signoff-checks
+
+signoff-slice: views
+	signoff run signoff/qre_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/qre_slice
+
+signoff-top: top-final signoff-slice
+	signoff run signoff/qre_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/qre_top
+
+# each own check under its key in signoff/pending
+OWN_CHECKS = qre_slice.scan_shift=scan-shift-slice qre_top.scan_shift=scan-shift-top \
+	qre_slice.physical=check-phys-slice qre_top.physical=check-phys-top \
+	qre_top.flat_timing=check-flat-timing \
+	qre_slice.rc_correlation=check-rc-correlation-slice qre_top.rc_correlation=check-rc-correlation-top \
+	qre_slice.stage_margins=check-stage-margins-slice qre_top.stage_margins=check-stage-margins-top \
+	qre_top.reset_xcheck=xcheck
+
+signoff-checks: top-final
+	flow/signoff_checks.sh $(BUILD)/checks/summary.txt $(OWN_CHECKS)

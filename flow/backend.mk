@@ -1,14 +1,22 @@
 # back end: clock tree, routing, ECO, GDS and views, in a run folder of its own
+# Each stage reruns only when the content of its inputs or its settings
+# change (flow/stage.sh); remove its stamp to force a rerun.
 BACKEND_VARIANT ?= signoff
 BACKEND_CORES ?= 8
+TOP_CORES ?= $(BACKEND_CORES)
 
-# Hold repair against global-route parasitics reroutes after every buffer and
-# ran at about 10 iterations a minute on the slice, so it is left to the ECO
-# on extracted parasitics. GRT_SKIP_REPAIR=0 restores the stock repair.
+# Repair against global-route parasitics runs in flow/grt_repair.tcl, so the
+# stock incremental repair is off.
 GRT_SKIP_REPAIR ?= 1
 
 SLICE_BACKEND = $(FLOW_WORK)/qre_slice/results/asap7/qre_slice/$(BACKEND_VARIANT)
 TOP_BACKEND = $(FLOW_WORK)/qre_top/results/asap7/qre_top/$(BACKEND_VARIANT)
+SLICE_BACKEND_STAMPS = $(FLOW_WORK)/qre_slice/stamps/$(BACKEND_VARIANT)
+TOP_BACKEND_STAMPS = $(FLOW_WORK)/qre_top/stamps/$(BACKEND_VARIANT)
+BACKEND_SCRIPTS = flow/lib.tcl $(PLATFORM_FILES)
+SLICE_BACKEND_INPUTS = flow/qre_slice/backend.cfg flow/qre_slice/config.mk flow/qre_slice/layout.mk $(BACKEND_SCRIPTS)
+TOP_BACKEND_INPUTS = flow/qre_top/backend.cfg flow/qre_top/config.mk flow/qre_top/layout.mk $(BACKEND_SCRIPTS)
+SLICE_VIEWS = $(addprefix $(VIEW_DIR)/qre_slice,.lef .gds _slow.lib _fast.lib _typical.lib)
 
 # $(1) block, $(2) ORFS targets, $(3) stage for the repair margin
 define backend_orfs
@@ -18,44 +26,53 @@ $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(BACKEND_CORES) QRE_STAGE=$(3) $(2)
 endef
 
-# front end's placement, copied in
+# slice: the front end's global placement, copied in
 # The placement steps run with the front end's settings on a copy of its
 # global placement, so that its reruns and these stages never share a folder.
-.PHONY: slice-backend-seed slice-backend-place
-slice-backend-seed: FORCE
-	mkdir -p $(SLICE_BACKEND)
-	cd $(SLICE_RESULTS) && cp -p 1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc 1_synth.odb 2_floorplan.odb 2_floorplan.sdc \
-		3_3_place_gp.odb scan_chains.txt mem.json clock_period.txt $(SLICE_BACKEND)/
+.PHONY: slice-backend-seed slice-backend-place slice-cts slice-route slice-detail-route slice-eco slice-final slice-backend
+slice-backend-seed: slice-global-place FORCE
+	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/seed "" $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/3_3_place_gp.odb -- \
+	bash -c 'mkdir -p $(SLICE_BACKEND) && cd $(SLICE_RESULTS) && cp -p 1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc 1_synth.odb \
+		2_floorplan.odb 2_floorplan.sdc 3_3_place_gp.odb scan_chains.txt mem.json clock_period.txt $(SLICE_BACKEND)/'
 
-slice-backend-place: flow-platform FORCE
+slice-backend-place: slice-backend-seed FORCE
+	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/place "$(SLICE_SETTINGS)" $(SLICE_BACKEND)/3_3_place_gp.odb $(SLICE_INPUTS) \
+		flow/place_repair.tcl flow/place_finish.tcl -- \
 	$(call orfs,qre_slice,$(BACKEND_VARIANT),,NUM_CORES=$(BACKEND_CORES) QRE_STAGE=place) \
 		do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # slice: clock tree to GDS
-.PHONY: slice-cts slice-route slice-eco slice-final slice-backend
-slice-cts: flow-platform FORCE
+slice-cts: slice-backend-place FORCE
+	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/cts "" $(SLICE_BACKEND)/3_place.odb $(SLICE_BACKEND_INPUTS) \
+		constraints/qre_slice.func.sdc flow/cts_pre.tcl flow/cts.tcl -- \
 	$(call backend_orfs,qre_slice,do-4_1_cts do-4_cts,cts)
 
-slice-route: FORCE
-	$(call backend_orfs,qre_slice,do-5_1_grt SKIP_INCREMENTAL_REPAIR=$(GRT_SKIP_REPAIR),grt)
+slice-route: slice-cts FORCE
+	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/route "" $(SLICE_BACKEND)/4_cts.odb $(SLICE_BACKEND_INPUTS) flow/grt_repair.tcl -- \
+	bash -c '$(call backend_orfs,qre_slice,do-5_1_grt SKIP_INCREMENTAL_REPAIR=$(GRT_SKIP_REPAIR),grt) && \
+		$(call backend_orfs,qre_slice,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,grt)'
+
+# detailed route alone, from an existing global route (working target)
+slice-detail-route: FORCE
 	$(call backend_orfs,qre_slice,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,grt)
 
 # The ECO reads 5_route.odb and writes it again, so the routed database
 # before it is kept as 5_route_pre_eco.odb.
-slice-eco: FORCE
-	cp -p $(SLICE_BACKEND)/5_3_fillcell.odb $(SLICE_BACKEND)/5_route_pre_eco.odb
-	cp -p $(SLICE_BACKEND)/5_3_fillcell.odb $(SLICE_BACKEND)/5_route.odb
-	$(call backend_orfs,qre_slice,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,grt)
+slice-eco: slice-route FORCE
+	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/eco "" $(SLICE_BACKEND)/5_3_fillcell.odb $(SLICE_BACKEND_INPUTS) flow/eco.tcl -- \
+	bash -c 'cp -p $(SLICE_BACKEND)/5_3_fillcell.odb $(SLICE_BACKEND)/5_route_pre_eco.odb && \
+		cp -p $(SLICE_BACKEND)/5_3_fillcell.odb $(SLICE_BACKEND)/5_route.odb && \
+		$(call backend_orfs,qre_slice,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,grt)'
 
-slice-final: FORCE
+slice-final: slice-eco FORCE
+	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/final "" $(SLICE_BACKEND)/5_route.odb $(SLICE_BACKEND_INPUTS) -- \
 	$(call backend_orfs,qre_slice,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,grt)
 
-slice-backend: slice-cts slice-route slice-eco slice-final
+slice-backend: slice-final
 
 # views of the routed slice for the top, one corner a session
 # SLICE_VIEW_DB=.../4_cts.odb gives early views from the built tree with
-# placement parasitics, .../5_route.odb views before the ECO; `views` then
-# skips the GDS and netlist.
+# placement parasitics; `views` then skips the GDS and netlist.
 SLICE_VIEW_DB ?= $(SLICE_BACKEND)/6_final.odb
 
 # $(1) corner, $(2) its Liberty tag
@@ -68,36 +85,46 @@ QRE_VIEW_CORNER=$(1) QRE_VIEW_DIR=$(VIEW_DIR) QRE_VIEW_NAME=qre_slice PLATFORM_D
 endef
 
 .PHONY: views
-views: FORCE
+views: $(if $(filter 6_final.odb,$(notdir $(SLICE_VIEW_DB))),slice-final) FORCE
 	@mkdir -p $(VIEW_DIR)
-	$(call routed_view,slow,SS)
-	$(call routed_view,fast,FF)
-	$(call routed_view,typical,TT)
-	if [ "$(notdir $(SLICE_VIEW_DB))" = 6_final.odb ]; then \
-		cp $(SLICE_BACKEND)/6_final.gds $(VIEW_DIR)/qre_slice.gds && cp $(SLICE_BACKEND)/6_final.v $(VIEW_DIR)/qre_slice.v; fi
+	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/views "" $(SLICE_VIEW_DB) constraints/qre_slice.func.sdc flow/views.tcl $(PLATFORM_FILES) -- \
+	bash -c '$(call routed_view,slow,SS) && $(call routed_view,fast,FF) && $(call routed_view,typical,TT) && \
+		if [ "$(notdir $(SLICE_VIEW_DB))" = 6_final.odb ]; then \
+		cp $(SLICE_BACKEND)/6_final.gds $(VIEW_DIR)/qre_slice.gds && cp $(SLICE_BACKEND)/6_final.v $(VIEW_DIR)/qre_slice.v; fi'
 
 # top: the front end's placement, copied in, then clock tree to GDS
-# The top's synthesis and placement take the slice views present at the time
-# (build/views); the clock tree and later stages read those in build/views then.
-TOP_CORES ?= $(BACKEND_CORES)
+# The top's synthesis and placement take the views of the placed slice; the
+# clock tree and later stages read the routed slice's views in build/views.
+.PHONY: top-backend-seed top-cts top-route top-detail-route top-eco top-final top-backend
+top-backend-seed: top-place FORCE
+	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/seed "" $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/3_place.odb -- \
+	bash -c 'mkdir -p $(TOP_BACKEND) && cd $(TOP_RESULTS) && cp -p 1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc 2_floorplan.odb \
+		2_floorplan.sdc 3_place.odb 3_place.sdc scan_chains.txt mem.json clock_period.txt $(TOP_BACKEND)/'
 
-.PHONY: top-backend-seed top-cts top-route top-final top-backend
-top-backend-seed: FORCE
-	mkdir -p $(TOP_BACKEND)
-	cd $(TOP_RESULTS) && cp -p 1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc 2_floorplan.odb 2_floorplan.sdc \
-		3_place.odb 3_place.sdc scan_chains.txt mem.json clock_period.txt $(TOP_BACKEND)/
-
-top-cts: flow-platform FORCE
+top-cts: top-backend-seed views FORCE
+	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/cts "" $(TOP_BACKEND)/3_place.odb $(SLICE_VIEWS) $(TOP_BACKEND_INPUTS) \
+		constraints/qre_top.func.sdc flow/cts_pre.tcl flow/cts.tcl -- \
 	$(call backend_orfs,qre_top,do-4_1_cts do-4_cts NUM_CORES=$(TOP_CORES),cts)
 
-top-route: FORCE
-	$(call backend_orfs,qre_top,do-5_1_grt SKIP_INCREMENTAL_REPAIR=$(GRT_SKIP_REPAIR) NUM_CORES=$(TOP_CORES),grt)
+top-route: top-cts FORCE
+	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/route "" $(TOP_BACKEND)/4_cts.odb $(TOP_BACKEND_INPUTS) flow/grt_repair.tcl -- \
+	bash -c '$(call backend_orfs,qre_top,do-5_1_grt SKIP_INCREMENTAL_REPAIR=$(GRT_SKIP_REPAIR) NUM_CORES=$(TOP_CORES),grt) && \
+		$(call backend_orfs,qre_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(TOP_CORES),grt)'
+
+top-detail-route: FORCE
 	$(call backend_orfs,qre_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(TOP_CORES),grt)
 
-top-final: FORCE
+top-eco: top-route FORCE
+	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/eco "" $(TOP_BACKEND)/5_3_fillcell.odb $(SLICE_VIEWS) $(TOP_BACKEND_INPUTS) flow/eco.tcl -- \
+	bash -c 'cp -p $(TOP_BACKEND)/5_3_fillcell.odb $(TOP_BACKEND)/5_route_pre_eco.odb && \
+		cp -p $(TOP_BACKEND)/5_3_fillcell.odb $(TOP_BACKEND)/5_route.odb && \
+		$(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(TOP_CORES),grt)'
+
+top-final: top-eco FORCE
+	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/final "" $(TOP_BACKEND)/5_route.odb $(SLICE_VIEWS) $(TOP_BACKEND_INPUTS) -- \
 	$(call backend_orfs,qre_top,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds NUM_CORES=$(TOP_CORES),grt)
 
-top-backend: top-cts top-route top-final
+top-backend: top-final
 
 # bump feed points under [power], from the front end's top-bumps file, whose
 # keys stand at the top level of the TOML
@@ -106,11 +133,3 @@ top-bumps-power: FORCE
 	@mkdir -p $(BUILD)/backend
 	{ echo "# generated by make top-bumps-power (flow/bumps.tcl on the top floorplan): the bump feed points"; echo "[power]"; \
 		grep -v "^#" $(FLOW_WORK)/qre_top/bumps.toml; } > signoff/qre_top.power.toml
-
-# detailed route alone, from an existing global route
-.PHONY: slice-detail-route top-detail-route
-slice-detail-route: FORCE
-	$(call backend_orfs,qre_slice,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,grt)
-
-top-detail-route: FORCE
-	$(call backend_orfs,qre_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(TOP_CORES),grt)

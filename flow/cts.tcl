@@ -100,6 +100,10 @@ if {[info exists ::qre_sram_clocks]} {
     }
 }
 
+if {[info exists ::env(QRE_BALANCE_BLOCKS)]} {
+    source $::env(QRE_ROOT)/flow/cts_balance.tcl
+}
+
 # constraints against the built tree
 # The port budgets count from the tree's mean arrival, so the SDC is read
 # again now. The flow leaves scan_en free as the floorplan hook does.

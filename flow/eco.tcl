@@ -17,7 +17,7 @@ proc extract {} {
 }
 
 proc slack_report {label} {
-    puts "eco $label: setup [format %.1f [sta::worst_slack_cmd max]] ps, hold [format %.1f [sta::worst_slack_cmd min]] ps, tns [format %.1f [sta::total_negative_slack_cmd max]] ps"
+    puts "eco $label: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps, tns [format %.1f [total_negative_slack -max]] ps"
 }
 
 extract
@@ -76,7 +76,7 @@ if {$changed > 0} {
     }
 
     global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
     filler_placement $::env(FILL_CELLS)
     global_connect
     extract

@@ -124,18 +124,22 @@ TOP_MACRO_LIBS_FF = $(KIT_LIBS)/fakeram_256x128.lib $(KIT_LIBS)/fakeram7_64x256.
 
 $(eval $(call block_flow,qre_slice,slice,SLICE))
 
-# views of the placed slice for the top, one corner a session
+# views of the placed slice for the top's front end, one corner a session
+# They stand apart from the routed slice's views in build/views, which the
+# top's back end reads.
+PLACED_VIEW_DIR := $(VIEW_DIR)/placed
+
 # $(1) corner, $(2) its Liberty tag
 define slice_view
-QRE_VIEW_CORNER=$(1) QRE_VIEW_DIR=$(VIEW_DIR) QRE_VIEW_NAME=qre_slice PLATFORM_DIR=$(FLOW_PLATFORM) \
+QRE_VIEW_CORNER=$(1) QRE_VIEW_DIR=$(PLACED_VIEW_DIR) QRE_VIEW_NAME=qre_slice PLATFORM_DIR=$(FLOW_PLATFORM) \
 	QRE_VIEW_DB=$(SLICE_RESULTS)/3_place.odb QRE_VIEW_SDC=constraints/qre_slice.func.sdc \
 	QRE_VIEW_LEFS="$(KIT_LEFS) $(SLICE_MACRO_LEFS)" QRE_VIEW_LIBS="$(call std_libs,$(2)) $(SLICE_MACRO_LIBS)" \
-	$(OPENROAD) flow/abstract.tcl > $(VIEW_DIR)/qre_slice_$(1).log 2>&1
+	$(OPENROAD) flow/abstract.tcl > $(PLACED_VIEW_DIR)/qre_slice_$(1).log 2>&1
 endef
 
 .PHONY: slice-views
 slice-views: slice-place FORCE
-	@mkdir -p $(VIEW_DIR)
+	@mkdir -p $(PLACED_VIEW_DIR)
 	@$(FLOW_STAGE) $(SLICE_STAMPS)/views "$(SLICE_SETTINGS)" $(SLICE_RESULTS)/3_place.odb constraints/qre_slice.func.sdc \
 		flow/abstract.tcl $(PLATFORM_FILES) -- \
 	bash -c '$(call slice_view,slow,SS) && $(call slice_view,fast,FF) && $(call slice_view,typical,TT)'
@@ -143,7 +147,8 @@ slice-views: slice-place FORCE
 # The top reads the slice as the Liberty cell of its views, so the slice's
 # own module is left out of the top's sources.
 TOP_RTL ?= $(filter-out %/qre_slice.sv,$(QRE_RTL))
-TOP_EXTRA_INPUTS = $(VIEW_DIR)/qre_slice.lef $(VIEW_DIR)/qre_slice_slow.lib $(VIEW_DIR)/qre_slice_fast.lib
+TOP_EXTRA_INPUTS = $(PLACED_VIEW_DIR)/qre_slice.lef $(PLACED_VIEW_DIR)/qre_slice_slow.lib $(PLACED_VIEW_DIR)/qre_slice_fast.lib
+TOP_SETTINGS ?= QRE_VIEWS=$(PLACED_VIEW_DIR)
 
 $(eval $(call block_flow,qre_top,top,TOP))
 

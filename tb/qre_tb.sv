@@ -16,8 +16,10 @@ module qre_tb;
   real reg_period_ns = 5.0;
   logic core_clk = 0;
   logic reg_clk = 0;
-  logic core_rst_n = 0;
-  logic reg_rst_n = 0;
+  // both resets start released and fall at 0.1 ns, so that the asynchronous
+  // assertion in each reset synchronizer sees an edge from a random start
+  logic core_rst_n = 1;
+  logic reg_rst_n = 1;
 
   // host edge
   logic host_h2d_req_valid = 0;
