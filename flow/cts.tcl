@@ -100,6 +100,7 @@ if {[info exists ::qre_sram_clocks]} {
     }
 }
 
+source $::env(QRE_ROOT)/flow/clock_fixes.tcl
 if {[info exists ::env(QRE_BALANCE_BLOCKS)]} {
     source $::env(QRE_ROOT)/flow/cts_balance.tcl
 }

@@ -1,10 +1,12 @@
-# register tree against the hardened blocks' own trees
-# The tree builder delays the register tree by a chain of delay buffers so
-# that it matches the blocks' insertion delay, but it counts the register
-# tree itself far too short, so the top's registers end up about 300 ps after
-# the blocks' registers. Buffers are taken off that chain until the mean
-# arrival at the top's registers equals the mean arrival at the blocks' clock
-# pins plus the midpoint of the blocks' own tree (their Liberty view).
+# hardened blocks' clock pins against the top's registers
+# The tree builder's delay chains for the blocks' insertion delay count the
+# register tree far too short: they put the top's registers about 180 ps after
+# the blocks' registers, with a chain in front of every gated branch. With
+# -no_insertion_delay the blocks' pins are leaves of the one tree, and each is
+# then fed early instead, by a buffer of its own from the ancestor net of its
+# leaf that brings the mean arrival at the blocks' registers (pin arrival
+# plus the midpoint of the block's own tree from its Liberty view) nearest
+# the mean arrival at the top's registers.
 proc liberty_tree_midpoint {lib} {
     set text [read [set channel [open $lib]]]
     close $channel
@@ -34,39 +36,63 @@ foreach pin [all_registers -clock_pins -clock $clock] {
     lappend register_pins $pin
 }
 set block_tree [liberty_tree_midpoint $::env(QRE_BALANCE_LIB)]
-set target [expr {[mean_arrival $block_pins] + $block_tree}]
 set registers [mean_arrival $register_pins]
-puts "cts balance: blocks' pins [format %.1f [mean_arrival $block_pins]] ps, their own tree [format %.1f $block_tree] ps, top registers [format %.1f $registers] ps"
+set target [expr {$registers - $block_tree}]
+puts "cts balance: blocks' pins [format %.1f [mean_arrival $block_pins]] ps, their own tree [format %.1f $block_tree] ps, top registers [format %.1f $registers] ps, pins wanted at [format %.1f $target] ps"
 
-# the chain of delay buffers above the register tree's root buffer
-set chain {}
-set root [$block findInst clkbuf_regs_0_$clock]
-set net [[$root findITerm A] getNet]
-while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![string match delaybuf_* [$driver getName]] || [llength [$net getITerms]] != 2} break
-    set chain [linsert $chain 0 $driver]
-    set net [[$driver findITerm A] getNet]
-}
-puts "cts balance: [llength $chain] delay buffers above clkbuf_regs_0_$clock"
+set buffer_master [[ord::get_db] findMaster $::env(QRE_BALANCE_BUFFER)]
+foreach name $::env(QRE_BALANCE_BLOCKS) {
+    set iterm [[$block findInst $name] findITerm $clock]
+    set pin [get_pins $name/$clock]
 
-# one buffer at a time, measured again after each
-set removed 0
-while {[llength $chain] > 0 && $registers - $target > 10.0} {
-    set buffer [lindex $chain 0]
-    set chain [lrange $chain 1 end]
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $buffer} { $iterm connect $input }
+    # ancestor nets of the pin's leaf, up to the clock port
+    set ancestors {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set ancestors [linsert $ancestors 0 $net]
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
     }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
+
+    set buffer [odb::dbInst_create $block $buffer_master qre_${name}_clkbuf]
+    set feed [odb::dbNet_create $block qre_${name}_clk]
+    $feed setSigType CLOCK
+    [$buffer findITerm Y] connect $feed
+    $iterm connect $feed
+    set box [$iterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+
+    set best ""
+    set best_error 1e9
+    foreach net $ancestors {
+        [$buffer findITerm A] connect $net
+        estimate_parasitics -placement
+        set arrival [get_property $pin arrival_max_rise]
+        set error [expr {abs($arrival - $target)}]
+        puts "cts balance: $name from [$net getName] at [format %.1f $arrival] ps"
+        if {$error < $best_error} {
+            set best_error $error
+            set best $net
+        }
+    }
+    [$buffer findITerm A] connect $best
+
+    # leaf buffers left without a load
+    set net [lindex $ancestors end]
+    while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        set above [[$driver findITerm A] getNet]
+        puts "cts balance: [$driver getName] left without a load, removed"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $above
+    }
     estimate_parasitics -placement
-    set registers [mean_arrival $register_pins]
-    incr removed
+    puts "cts balance: $name fed from [$best getName], pin at [format %.1f [get_property $pin arrival_max_rise]] ps"
 }
-puts "cts balance: $removed taken off, top registers now [format %.1f $registers] ps against [format %.1f $target] ps"
+puts "cts balance: blocks' pins now [format %.1f [mean_arrival $block_pins]] ps, top registers [format %.1f [mean_arrival $register_pins]] ps"

@@ -1,6 +1,8 @@
 # floorplan
-# The outline follows the netlist until it is frozen here as DIE_AREA and
-# CORE_AREA at RTL freeze.
+# The outline was sized from the netlist (flow/size_outline.tcl) and is
+# frozen here at RTL freeze: core 155.52 x 97.20 um, 1.6:1.
+export DIE_AREA = 0 0 157.680 99.360
+export CORE_AREA = 1.080 1.080 156.600 98.280
 export PRE_FLOORPLAN_TCL = $(QRE_ROOT)/flow/size_outline.tcl
 export QRE_FINAL_UTILIZATION = 54
 export QRE_ASPECT = 1.6
