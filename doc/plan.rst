@@ -494,9 +494,18 @@ The flow sizes the outline by the same rule from the netlist: the cell area
 with the scan swap counted exactly, 15% growth for taps, clock tree and
 repair, and 54% final utilization at 1.6:1. For the slice of slice-r06 this
 gives a die of 157.68 by 99.36 um (1.587:1, about 158 x 99 um) at 49.2%
-placed utilization. The outline is frozen at RTL freeze. Until then it
-follows the netlist, and the 15% growth is an assumption that the routed
-slice has not yet confirmed.
+placed utilization. The outline is frozen at RTL freeze with a core of
+155.52 x 97.20 um (1.6:1, 15,117 um\ :sup:`2`) in a die of 157.68 x 99.36 um
+(15,667 um\ :sup:`2`).
+
+Utilization is the area of the standard cells (taps, clock tree and repair
+buffers included, fill and decap left out) and the macros over the core. The
+sizing rule rounds the core height up to a whole row pair (2.16 um) and lets
+the width follow at 1.6:1, so the core is never smaller than the rule asks.
+For the frozen core the target of 54% therefore stands as a band from 51.63%
+to 54.00%. The aspect holds when the core width lies within one 0.216 um
+placement step of 1.6 times its height, and the top's die width within one
+0.432 um step of its height over 1.5.
 
 The way row is 4 x 16.72 um of macros and four pin channels of 6 um, so 91 um
 wide and 42 um tall. It leaves a band 52 um tall above it and a block 59 um
@@ -657,7 +666,16 @@ Clocking
 
 ``core_clk`` enters at the middle of the west edge of the top. The top's tree
 reaches each slice's clock pin early by that slice's own insertion delay, so
-that slice and top registers see one arrival. ``reg_clk`` drives only the
+that slice and top registers see one arrival. The tree builder's own delay
+chains for a macro's insertion delay count the register tree too short and
+put the top's registers about 180 ps after the slices' registers, so the top's
+tree is built as one tree over every sink. Each slice's clock pin is then fed
+by a buffer of its own from the net among its leaf's ancestors that brings the
+slice's registers (pin arrival plus the midpoint of the slice's own tree in its
+Liberty view) nearest the mean arrival at the top's registers. A clock leaf
+whose sinks spread over more than 40 um, or that has more than 32 sinks, is
+split into buffers of at most 24 sinks and about 30 um each, because placement
+parasitics count such a leaf's wire short. ``reg_clk`` drives only the
 register side of ``qre_csr_cdc`` and the register port, near the north-west
 corner. Clock nets carry only clock buffers, inverters and clock gates, and
 delay cells appear only in hold repair. Every clock gate is a

@@ -5,7 +5,8 @@
 # bounding box), is split into copies of its buffer with at most 24 sinks and
 # about 30 um each, in strips along its longer side, each copy placed at its
 # sinks' centre and fed from the leaf's own input net. A leaf over the slew
-# limit that stays whole gets the largest buffer.
+# limit that stays whole gets the largest buffer. Only leaves are touched:
+# splitting a buffer that drives other clock buffers unbalances the tree.
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -29,14 +30,16 @@ dict for {inst slew} $worst_by_driver {
     set sinks {}
     set xs {}
     set ys {}
+    set leaf 1
     foreach iterm [$output getITerms] {
         if {[$iterm getInst] eq $inst} continue
+        if {[regexp {^(BUF|INV|ICG|CKINV)} [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
         lassign [[$iterm getInst] getLocation] x y
         lappend sinks [list $x $y $iterm]
         lappend xs $x
         lappend ys $y
     }
-    if {[llength $sinks] == 0} continue
+    if {[llength $sinks] == 0 || !$leaf} continue
     set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / 1000.0}]
     set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
     set groups [expr {[llength $sinks] > 32 ? int(ceil([llength $sinks] / 24.0)) : 1}]

@@ -6,7 +6,8 @@
 # then fed early instead, by a buffer of its own from the ancestor net of its
 # leaf that brings the mean arrival at the blocks' registers (pin arrival
 # plus the midpoint of the block's own tree from its Liberty view) nearest
-# the mean arrival at the top's registers.
+# the mean arrival at the top's registers. The port's own net is left out:
+# loaded by the blocks' wires, its edge slowed every clock pin by 100 ps.
 proc liberty_tree_midpoint {lib} {
     set text [read [set channel [open $lib]]]
     close $channel
@@ -56,6 +57,7 @@ foreach name $::env(QRE_BALANCE_BLOCKS) {
         }
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
         set net [[$driver findITerm A] getNet]
+        if {[llength [$net getBTerms]] > 0} break
     }
 
     set buffer [odb::dbInst_create $block $buffer_master qre_${name}_clkbuf]
