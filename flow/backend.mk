@@ -5,9 +5,6 @@ BACKEND_VARIANT ?= signoff
 BACKEND_CORES ?= 8
 TOP_CORES ?= $(BACKEND_CORES)
 
-# Repair against global-route parasitics runs in flow/grt_repair.tcl, so the
-# stock incremental repair is off.
-GRT_SKIP_REPAIR ?= 1
 
 SLICE_BACKEND = $(FLOW_WORK)/qre_slice/results/asap7/qre_slice/$(BACKEND_VARIANT)
 TOP_BACKEND = $(FLOW_WORK)/qre_top/results/asap7/qre_top/$(BACKEND_VARIANT)
@@ -48,8 +45,8 @@ slice-cts: slice-backend-place FORCE
 	$(call backend_orfs,qre_slice,do-4_1_cts do-4_cts,cts)
 
 slice-route: slice-cts FORCE
-	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/route "" $(SLICE_BACKEND)/4_cts.odb $(SLICE_BACKEND_INPUTS) flow/grt_repair.tcl -- \
-	bash -c '$(call backend_orfs,qre_slice,do-5_1_grt SKIP_INCREMENTAL_REPAIR=$(GRT_SKIP_REPAIR),grt) && \
+	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/route "" $(SLICE_BACKEND)/4_cts.odb $(SLICE_BACKEND_INPUTS) flow/global_route.tcl -- \
+	bash -c '$(call backend_orfs,qre_slice,run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt,grt) && \
 		$(call backend_orfs,qre_slice,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,grt)'
 
 # detailed route alone, from an existing global route (working target)
@@ -107,8 +104,8 @@ top-cts: top-backend-seed views FORCE
 	$(call backend_orfs,qre_top,do-4_1_cts do-4_cts NUM_CORES=$(TOP_CORES),cts)
 
 top-route: top-cts FORCE
-	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/route "" $(TOP_BACKEND)/4_cts.odb $(TOP_BACKEND_INPUTS) flow/grt_repair.tcl -- \
-	bash -c '$(call backend_orfs,qre_top,do-5_1_grt SKIP_INCREMENTAL_REPAIR=$(GRT_SKIP_REPAIR) NUM_CORES=$(TOP_CORES),grt) && \
+	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/route "" $(TOP_BACKEND)/4_cts.odb $(TOP_BACKEND_INPUTS) flow/global_route.tcl -- \
+	bash -c '$(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt NUM_CORES=$(TOP_CORES),grt) && \
 		$(call backend_orfs,qre_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(TOP_CORES),grt)'
 
 top-detail-route: FORCE

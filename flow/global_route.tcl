@@ -1,0 +1,50 @@
+# global route, repair against its parasitics, and a reroute of what changed
+# In place of the stock step, whose reroute after power recovery stops on the
+# slice's few overflowing gcells without the option to let them stand.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+set block [ord::get_db_block]
+
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
+    -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -global_routing
+
+proc slack_line {label} {
+    puts "grt repair $label: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps, tns [format %.1f [total_negative_slack -max]] ps"
+}
+proc reroute {label} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_$label.rpt
+    estimate_parasitics -global_routing
+    slack_line "after $label"
+}
+slack_line before
+
+# slew, capacitance and setup on global-route parasitics
+repair_design -slew_margin 10 -cap_margin 10
+reroute repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_buffer_percent 20 -repair_tns 100
+reroute repair_setup
+
+# hold on placement parasitics
+# On global-route parasitics every hold buffer reroutes its nets at once, and
+# the top's 4,270 endpoints had not passed the first iteration after four
+# minutes. Placement parasitics count wires short, so the margin is raised to
+# cover the difference; what is left goes to the ECO on extracted parasitics.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(QRE_GRT_HOLD_MARGIN) -max_buffer_percent 40
+reroute repair_hold
+
+check_placement -verbose
+global_connect
+report_tns
+report_clock_skew
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
