@@ -45,8 +45,9 @@ slice-cts: slice-backend-place FORCE
 	$(call backend_orfs,qre_slice,do-4_1_cts do-4_cts,cts)
 
 slice-route: slice-cts FORCE
-	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/route "" $(SLICE_BACKEND)/4_cts.odb $(SLICE_BACKEND_INPUTS) flow/global_route.tcl -- \
+	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/route "" $(SLICE_BACKEND)/4_cts.odb $(SLICE_BACKEND_INPUTS) flow/global_route.tcl flow/global_route_final.tcl -- \
 	bash -c '$(call backend_orfs,qre_slice,run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt,grt) && \
+		$(call backend_orfs,qre_slice,run RUN_SCRIPT=$(CURDIR)/flow/global_route_final.tcl RUN_LOG_NAME_STEM=5_1_grt_final,grt) && \
 		$(call backend_orfs,qre_slice,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,grt)'
 
 # detailed route alone, from an existing global route (working target)
@@ -104,8 +105,9 @@ top-cts: top-backend-seed views FORCE
 	$(call backend_orfs,qre_top,do-4_1_cts do-4_cts NUM_CORES=$(TOP_CORES),cts)
 
 top-route: top-cts FORCE
-	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/route "" $(TOP_BACKEND)/4_cts.odb $(TOP_BACKEND_INPUTS) flow/global_route.tcl -- \
+	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/route "" $(TOP_BACKEND)/4_cts.odb $(TOP_BACKEND_INPUTS) flow/global_route.tcl flow/global_route_final.tcl -- \
 	bash -c '$(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt NUM_CORES=$(TOP_CORES),grt) && \
+		$(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/global_route_final.tcl RUN_LOG_NAME_STEM=5_1_grt_final NUM_CORES=$(TOP_CORES),grt) && \
 		$(call backend_orfs,qre_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(TOP_CORES),grt)'
 
 top-detail-route: FORCE

@@ -1,4 +1,4 @@
-# global route, repair against its parasitics, and a reroute of what changed
+# global route and repair against its parasitics
 # In place of the stock step, whose reroute after power recovery stops on the
 # slice's few overflowing gcells without the option to let them stand.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -37,14 +37,13 @@ reroute repair_setup
 # the top's 4,270 endpoints had not passed the first iteration after four
 # minutes. Placement parasitics count wires short, so the margin is raised to
 # cover the difference; what is left goes to the ECO on extracted parasitics.
+# The incremental router then crashed in legalisation (GlobalRouter::
+# addDirtyNet), so the design is saved here and routed afresh in a session of
+# its own (flow/global_route_final.tcl).
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(QRE_GRT_HOLD_MARGIN) -max_buffer_percent 40
-reroute repair_hold
-
+detailed_placement
 check_placement -verbose
 global_connect
-report_tns
-report_clock_skew
-write_guides $::env(RESULTS_DIR)/route.guide
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt_repaired.sdc

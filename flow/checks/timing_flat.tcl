@@ -38,6 +38,19 @@ set ::clock_tree_built 1
 read_sdc $::env(QRE_FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# OpenSTA passes no rising edge through an ICG whose test enable is held at 1,
+# which leaves every gated flop untimed in shift. There the scan enable is
+# held on the flops' own SE pins instead, and the clock gates see it free.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set enables {}
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
+        lappend enables [get_pins [get_full_name $cell]/SE]
+    }
+    set_case_analysis 1 $enables
+    puts "shift: scan enable held on [llength $enables] flop SE pins"
+}
+
 # The slice's filter ways have only a typical view. The top's constraints
 # derate its own macros, so the slice's are derated here as its own
 # constraints do.
