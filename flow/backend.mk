@@ -82,8 +82,12 @@ QRE_VIEW_CORNER=$(1) QRE_VIEW_DIR=$(VIEW_DIR) QRE_VIEW_NAME=qre_slice PLATFORM_D
 	openroad -no_init -threads 4 -exit flow/views.tcl > $(VIEW_DIR)/qre_slice_$(1).log 2>&1
 endef
 
-.PHONY: views
+.PHONY: views views-only
 views: $(if $(filter 6_final.odb,$(notdir $(SLICE_VIEW_DB))),slice-final) FORCE
+	@$(MAKE) --no-print-directory views-only
+
+# the views alone, from the database as it stands
+views-only: FORCE
 	@mkdir -p $(VIEW_DIR)
 	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/views "" $(SLICE_VIEW_DB) constraints/qre_slice.func.sdc flow/views.tcl $(PLATFORM_FILES) -- \
 	bash -c '$(call routed_view,slow,SS) && $(call routed_view,fast,FF) && $(call routed_view,typical,TT) && \
