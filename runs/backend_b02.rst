@@ -1,0 +1,102 @@
+Back end b02: clock trees, global routing and repair at both levels
+===================================================================
+
+Both levels were taken again from their placed databases (slice-r06 and
+top-r04 netlists, variant ``signoff``) with the fixes that the first pass
+(b01) called for. RTL unchanged since commit ``c05d13a``.
+
+Slice clock tree
+----------------
+
+The b01 route showed 248 ps of clock slew at SS on ``clkbuf_leaf_42`` and
+198 ps on ``clkbuf_leaf_0_u_filter/read_clk``. Neither leaf had many sinks
+(16 and 17), but their sinks spread over 96 and 57 um, which placement
+parasitics count short. ``flow/clock_fixes.tcl`` now splits every leaf with
+more than 32 sinks or with sinks over more than 40 um (half the bounding box)
+into buffers of at most 24 sinks and about 30 um each::
+
+    clock fixes: clkbuf_leaf_42_core_clk_regs at 61.5 ps split into 4 buffers for 16 sinks over 95.5 um
+    clock fixes: clkbuf_leaf_0_u_filter\/read_clk at 34.3 ps split into 2 buffers for 17 sinks over 56.7 um
+
+It also puts a buffer at each of the twelve scan ports that met a chain end
+directly (sign-off's port_buffers item). After the tree and its repair:
+setup +60.1 ps, hold +4.4 ps (3,223 hold buffers), placement parasitics.
+
+Top clock tree
+--------------
+
+With the stock tree (b01 and the first b02 try) the tree builder delays the
+register tree by chains of delay buffers to meet the slices' insertion delay
+from their Liberty views. It counts the register tree far too short, and puts
+a chain in front of every gated branch: the top's registers arrived at a mean
+of 841 ps against 663 ps wanted (slice pins plus the midpoint of the slice's
+own tree), and the worst hold before repair was -304 ps. Taking buffers off
+the main chain did not help (mean 792 ps, hold -540 ps), because the gated
+branches keep their own chains and the main chain is strung along 70 um of
+wire.
+
+The tree is now built with ``-no_insertion_delay`` as one tree over every
+sink, and ``flow/cts_balance.tcl`` feeds each slice's clock pin from the net
+among its leaf's ancestors that brings the slice's registers nearest the
+top's. Feeding from the port's own net loaded it with four long wires and
+slowed every edge by about 100 ps (slew 242 ps at the port), so that net is
+left out::
+
+    cts balance: blocks' pins 337.4 ps, their own tree 379.7 ps, top registers 489.8 ps, pins wanted at 110.2 ps
+    cts balance: blocks' pins now 207.7 ps, top registers 530.0 ps
+
+The slices' registers then arrive at about 588 ps against 530 ps for the
+top's. Splitting leaves was first applied to buffers that drive other clock
+buffers as well; that unbalanced the tree and is now limited to leaves. After
+repair: setup +13.9 ps, hold -165.4 ps (14,230 hold buffers, RSZ-0064). The
+remaining hold misses are scan paths into ``u_egress/u_data`` and
+``u_staging``, whose gated branches arrive up to 330 ps after the egress
+lanes' branches.
+
+Global routing
+--------------
+
+The stock step's incremental repair rerouted after every hold buffer (the
+top's 4,270 endpoints had not passed the first iteration after four minutes),
+and its reroute after power recovery stopped on the slice's one-track
+overflows. ``flow/global_route.tcl`` replaces it: global routing, slew and
+setup repair on global-route parasitics, hold repair on placement parasitics
+with a 40 ps margin, legalisation, and a fresh global route of the repaired
+design in a session of its own (``flow/global_route_final.tcl``), because the
+incremental router crashed in legalisation after the hold repair
+(``GlobalRouter::addDirtyNet``, signal 11).
+
+The slice's global route keeps about 20 gcells one track over on M3 and M5
+at the way row (x 70 to 77 um, y 37 to 44 um), where the ways' inputs and
+their hold buffers meet. The stock adjustment of 0.25, 0.15 to 0.20 on every
+layer, and full resources in that region alone all left 21 to 43 overflows,
+so they are left to the detailed router.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slice setup / hold (ps)
+     - top setup / hold (ps)
+   * - global route, before repair
+     - -442.7 / -101.0
+     - -141.8 / -172.2
+   * - after slew and setup repair
+     - +11.9 / -101.0
+     - -121.2 / -172.2
+   * - hold buffers on placement parasitics
+     - 13,318
+     - 20,034
+   * - fresh global route
+     - -166.8 / -166.3
+     - -156.3 / -110.7
+   * - overflow (M2 to M5 or M7)
+     - 14
+     - 0
+
+The slice's remaining misses are on ``u_filter``: the read data registers'
+clock leaves (``clkbuf_leaf_4`` and ``_5`` of ``u_filter/read_clk``) take
+180 to 200 ps at global-route parasitics, and they stand at the crowded way
+row. Setup misses by 166.8 ps on ``read_q`` to ``check_hit[3]``, hold by
+166.3 ps on ``read_q[111]`` to ``read_q[171]`` SI. The 13,318 hold buffers
+raise the slice's utilization well above the 54% of the plan.
