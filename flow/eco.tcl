@@ -11,8 +11,8 @@ proc extract {} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef [file join $::env(RESULTS_DIR) 5_eco.spef]
     write_spef $spef
-    foreach corner [sta::corners] {
-        read_spef -corner [$corner name] $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
     }
 }
 
@@ -35,7 +35,9 @@ read_guides [file join $::env(RESULTS_DIR) route.guide]
 global_route -start_incremental
 remove_fillers
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-repair_timing -setup -setup_margin 0 -verbose
+# Buffering from the global routes stopped on the slice (RSZ-0074, a route
+# that reached one pin of two), so setup is mended by sizing and swaps only.
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -verbose
 
 set changed 0
 foreach inst [$block getInsts] {
