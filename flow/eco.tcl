@@ -35,9 +35,10 @@ read_guides [file join $::env(RESULTS_DIR) route.guide]
 global_route -start_incremental
 remove_fillers
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-# Buffering from the global routes stopped on the slice (RSZ-0074, a route
-# that reached one pin of two), so setup is mended by sizing and swaps only.
-repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -verbose
+# Setup repair stops here on the slice, with or without buffering (RSZ-0074,
+# a global route of a net that reaches one pin of two after the hold
+# buffers), so the ECO mends hold alone and setup stays with the stages
+# before it.
 
 set changed 0
 foreach inst [$block getInsts] {
