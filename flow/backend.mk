@@ -55,12 +55,17 @@ slice-detail-route: FORCE
 	$(call backend_orfs,qre_slice,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,grt)
 
 # The ECO reads 5_route.odb and writes it again, so the routed database
-# before it is kept as 5_route_pre_eco.odb.
+# before it is kept as 5_route_pre_eco.odb. In the b02 pass its hold repair
+# ran (364 cells), but the detailed route of the 2,753 touched nets on the
+# routed database started from over a million markers and was stopped, so
+# the ECO is off unless ECO=1 and the routed database passes on unchanged.
+ECO ?= 0
+
 slice-eco: slice-route FORCE
-	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/eco "" $(SLICE_BACKEND)/5_3_fillcell.odb $(SLICE_BACKEND_INPUTS) flow/eco.tcl -- \
+	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/eco "ECO=$(ECO)" $(SLICE_BACKEND)/5_3_fillcell.odb $(SLICE_BACKEND_INPUTS) flow/eco.tcl -- \
 	bash -c 'cp -p $(SLICE_BACKEND)/5_3_fillcell.odb $(SLICE_BACKEND)/5_route_pre_eco.odb && \
 		cp -p $(SLICE_BACKEND)/5_3_fillcell.odb $(SLICE_BACKEND)/5_route.odb && \
-		$(call backend_orfs,qre_slice,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,grt)'
+		if [ $(ECO) = 1 ]; then $(call backend_orfs,qre_slice,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,grt); fi'
 
 slice-final: slice-eco FORCE
 	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/final "" $(SLICE_BACKEND)/5_route.odb $(SLICE_BACKEND_INPUTS) -- \
@@ -118,10 +123,10 @@ top-detail-route: FORCE
 	$(call backend_orfs,qre_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(TOP_CORES),grt)
 
 top-eco: top-route FORCE
-	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/eco "" $(TOP_BACKEND)/5_3_fillcell.odb $(SLICE_VIEWS) $(TOP_BACKEND_INPUTS) flow/eco.tcl -- \
+	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/eco "ECO=$(ECO)" $(TOP_BACKEND)/5_3_fillcell.odb $(SLICE_VIEWS) $(TOP_BACKEND_INPUTS) flow/eco.tcl -- \
 	bash -c 'cp -p $(TOP_BACKEND)/5_3_fillcell.odb $(TOP_BACKEND)/5_route_pre_eco.odb && \
 		cp -p $(TOP_BACKEND)/5_3_fillcell.odb $(TOP_BACKEND)/5_route.odb && \
-		$(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(TOP_CORES),grt)'
+		if [ $(ECO) = 1 ]; then $(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(TOP_CORES),grt); fi'
 
 top-final: top-eco FORCE
 	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/final "" $(TOP_BACKEND)/5_route.odb $(SLICE_VIEWS) $(TOP_BACKEND_INPUTS) -- \
