@@ -4,44 +4,51 @@ Turnstone-QRE is the quiesce and rejoin engine of one coherent root port of a se
 
 The block is built in ASAP7 at 850 MHz as `qre_top` with four copies of one hardened partition, `qre_slice` (`u_slice0` to `u_slice3`), and 18 SRAMs: four `fakeram_256x64` ways in each slice, and a `fakeram_256x128` park-and-replay queue and a `fakeram7_64x256` recall data staging memory at the top. The specification is in `doc/` (start with `doc/interface.rst` for the ports and registers and `doc/plan.rst` for the structure).
 
-![qre_top after detailed placement, slices in the centre column, the two SRAMs in the west strip](runs/qre_top_placed.png)
+![qre_slice after detailed routing (run slice-b02): the four ways along the south-west, the filter and tracker logic above and east of them](runs/qre_slice_routed.png)
 
 ## Status
 
-Every figure below was measured on the RTL of commit `c05d13a`, which is unchanged since. The design is **not signed off**. Both levels are placed with their clock at 1.176 ns. The top reaches global routing with no overflow (runs/top_b01_clock_tree.rst); the slice's first detailed route is cut short (runs/slice_b01_backend.rst). The slice's first sign-off run on that database is in `build/signoff/qre_slice`; its misses so far (setup -292 ps at SS, hold -132 ps at FF, 2,827 router markers and the DRC and LVS faults at them, slew, clock slew and port skew, port buffers, and a gate-level failure of every bench run at cycle 8, where the register port's outputs are not yet low from a random start while reg_rst_n is asserted) stand in `signoff/pending`. The top has no sign-off run beyond the early checks.
+The RTL is frozen at commit `c05d13a` (runs/rtl_freeze.rst), and every figure below was measured on it, in the second back-end pass b02 (runs/backend_b02.rst, runs/runs.csv). The design is **not signed off**.
+
+`qre_slice` is routed to GDS with no router marker, and its full `signoff run` (build/signoff/qre_slice, the run recorded in runs/signoff.csv) passes the deck's DRC, LVS, equivalence, the RTL check, gate-level simulation, IR drop, power, constraints and coverage. It misses setup and hold on the snoop filter's read path, clock slew and port skew on the same read-clock leaves, and slew on one unbuffered 96-load net; each miss is a row in `signoff/pending`. The ECO stage exists as a script (`flow/eco.tcl`) but is off: its hold repair ran, and the reroute of the touched nets on the routed database began from over a million router markers and was stopped.
+
+`qre_top` has its clock tree and global routing (no overflow) on the b02 slice's views of that time, and its detailed route was still running at the end of this pass (two router markers left from its fourth iteration on). The top has no GDS, no final views and no full sign-off run yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| host requests per 1,000 cycles, sustained | at least 1000 | 1000 | `signoff run --only bench`, qre_top, run test=workload |
-| west port to east port, no contention | at most 10 cycles | 9 | same, run test=latency |
-| quiesce sweep at half host load | at most 512 cycles | 392 | same, run test=sweep |
-| slice setup at SS after placement (135 ps margin) | WNS at least 0 | +92.0 ps | runs.csv slice-r06 |
-| top setup at SS after placement | WNS at least 0 | +65.6 ps | runs.csv top-r04 |
-| SLVT share | at most 32% | 0.4% slice, 0.0% top | slice-r06, top-r04 (`make slice-check`, `make top-check`) |
-| slice outline | 1.6:1, 54% final | 157.68 x 99.36 um (1.587:1), 49.2% placed | slice-r06 |
-| top outline | 1:1.5, channels at most 10 um | 298.51 x 447.36 um (1:1.499), 9.984 um channels | top-r04 |
-| slice cells (planned 26,000) | size check 1.5 x 52,000 | 32,289 synthesized | slice-r06 |
-| top cells of its own (planned 16,000) | size check 1.5 x 32,000 | 23,888 synthesized | top-r04 |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 27 / 17, slice 27 / 15 | `signoff run --only mutants` of each level |
-| coverage, lines and branches | 90% | passes at both levels | `signoff run --only coverage` |
-| sign-off setup and hold, SS and FF, both modes | no negative slack | slice: setup -292 ps (SS, func), hold -132 ps (FF); top not measured | slice sign-off run on its first routed database |
-| static IR drop | 1.0% slice, 1.5% top | not measured yet | |
-| RC correlation, 500 worst paths | within 5% | not measured yet | |
-| stage margins | no miss over 25 ps | not measured yet | |
+| host requests per 1,000 cycles, sustained | at least 1000 | 1000 | `signoff run` of qre_slice b02, bench (test=workload) |
+| west port to east port, no contention | at most 10 cycles | 9 | same, test=latency |
+| quiesce sweep at half host load | at most 512 cycles | 392 | same, test=sweep |
+| slice setup at SS, sign-off | WNS at least 0 | -127.0 ps (13 endpoints, `u_filter/check_hit`) | slice b02 sign-off |
+| slice hold at FF, sign-off | WNS at least 0 | -169.8 ps (111 endpoints, `u_filter/read_q` SI) | slice b02 sign-off |
+| slice clock slew at TT / port skew at SS | 60 ps / 59 ps | 233 ps / 186 ps | slice b02 sign-off |
+| slice DRC and LVS | clean | pass (DRC on the windows that signoff drew) | slice b02 sign-off |
+| slice static IR drop | 1.0% | pass | slice b02 sign-off |
+| top setup / hold at global route | WNS at least 0 | -156.3 ps / -110.7 ps | top-b02, `flow/global_route_final.tcl` |
+| SLVT share | at most 32% | slice 1.18%, top 0.6% at global route | `make check-phys-slice`, `check-phys-top` |
+| slice outline | 1.6:1, 54% | core 155.52 x 97.20 um (1.6000:1), die 157.68 x 99.36 um; utilization 59.52% | `make check-phys-slice` on slice-b02 |
+| top outline | 1:1.5, channels at most 10 um | die 298.512 x 447.36 um (1:1.4986), core 296.352 x 444.96 um, channels 9.984 um | `make check-phys-top` on top-b02 global route |
+| RC correlation, 500 worst setup paths | within 5% | slice: 16 over 5%, worst +9.02%, median 0.61%; top not measured | `make check-rc-correlation-slice` on slice-b02 |
+| stage margins | no endpoint over 25 ps | slice: 0 of 10,329 endpoints meeting the global-route margin; top not measured | `make check-stage-margins-slice` on slice-b02 |
+| scan shift through every chain | every bit right | slice 8 of 8 chains (608 and 609 flops) | `make scan-shift-slice` on slice-b02 |
+| slice cells (planned 26,000) | size check 1.5 x 52,000 | 32,285 synthesized, 50,992 placed with repair and hold buffers | slice b02 sign-off, `check-phys-slice` |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 27 / 17, slice pass | `signoff run --only mutants`, slice b02 sign-off |
+| coverage, lines and branches | 90% | passes at both levels | `signoff run --only coverage` (in CI) |
 
 ## Closed and open
 
-Closed: the specification, the design-review table and integration notes in `doc/`; two Murphi models (`make model` passes six runs, `make model-counterexamples` shows each of 18 rules failing when it is switched off); the full RTL of both levels; the self-checking testbench with its twelve runs, which pass at both levels; the constraints of both levels and modes; the flow library with its floorplans, power grids, scan insertion and stitching; both levels through detailed placement with positive setup slack at SS.
+Closed: the specification, design review and integration notes in `doc/`; two Murphi models; the full RTL of both levels, frozen; the self-checking testbench with its twelve runs, at both levels and on the slice's synthesized and final netlists; the constraints of both levels and modes; the flow library (set-up, floorplans, power grids, scan insertion and stitching, clock-tree fixes, the top's clock balance, the global-route stage, the ECO script, views); the slice routed to GDS with clean DRC and LVS; the project's own checks (`make signoff-checks`: scan shift, physical targets, flat timing, RC correlation and fit, stage margins, the four-state reset check), each seen to fail on a bad input (runs/*_bad_input.rst); `make signoff`, which rebuilds both levels from the checkout and runs `signoff` and the own checks (written, with every stage stamped by its inputs' content, but not yet run end to end from a clean checkout: this pass ran the same stages one by one); coverage in CI.
 
 Open, each listed in `signoff/pending` or below:
 
-- Clock trees, routing, GDS, hand-off views and a full sign-off run at both levels. The back-end stages exist (`flow/backend.mk`). The slice has a clock tree (setup +60.9 ps, hold +0.3 ps with CTS parasitics) and global routing without overflow, but its hold at global-route parasitics was -183.7 ps before repair and its detailed route left 13,684 markers after the first iteration. The top's tree reaches the slices' clock pins about 520 ps early against its latest registers, with hold at -127.3 ps after repair, and stops at global routing.
-- The RC table is not yet fitted to this block's extraction, and the views of the slice used by the top come from its clock-tree database, so boundary timing at the top is an estimate.
-- The project's own checks for flat timing, RC correlation, stage margins and the scan shift simulation are not written yet. The four-state reset check (`make xcheck`) and the floorplan and scan check (`make slice-check`) exist.
-- The size estimates of the plan are exceeded (slice 32,289 cells against 26,000, top 23,888 against 16,000), within the size check's bound.
-- `make model-full`, the uncut failure configurations of the models, needs about 20 GB; its pipeline run was stopped by the memory limit in its last run (`doc/models.rst`).
-- The gate-level bench failure at the start of reset is not traced yet: either the register block's outputs need an asynchronous path to their reset value, or the bench judges them before a reg_clk edge has passed in reset.
-- RTL freeze is not declared: it follows the first full pass.
+- The slice's timing on its snoop-filter read path (setup -127 ps, hold -170 ps, clock slew 233 ps, port skew 186 ps). The read data registers' clock leaves stand in the crowded pin channels of the way row, where global routing kept 14 one-track overflows, and take 180 to 200 ps. The fix is in the floorplan: wider pin channels between the ways, or the read registers kept out of them.
+- Slew on `u_input/u_req_queue/u_backing/_3054_`, a NAND3x1 driving 96 loads that repair_design left unbuffered (2,573 pins over 0.32 ns at SS); not traced.
+- The slice's utilization is 59.52% against the 54% band: hold repair at global route added 13,318 buffers on placement parasitics with a 40 ps margin.
+- The slice's RC correlation misses 5% on 16 of 500 paths. `make rc-fit` fits the per-layer table (flow/rc_fit.tcl) to this block's extraction, but the fitted table is not applied yet: it changes the platform and so reruns every stage.
+- The ECO stage is off (`ECO=1` turns it on) because its reroute on the routed database did not converge; setup repair on the routed slice also stopped with RSZ-0074.
+- The top: detailed route still running at the end of the pass, then GDS, views, flat timing on final files, RC correlation, stage margins, the scan shift on the final netlist and a full sign-off run. Its hold after the tree was -165 ps on scan paths into `u_egress/u_data` and `u_staging`, whose gated branches arrive up to 330 ps after the egress lanes' branches.
+- In shift mode OpenSTA passes no rising edge through an ICG whose test enable is held at 1; the flat-timing check therefore holds the scan enable on the flops' SE pins instead (the sign-off command times these flops itself).
+- `make model-full` needs about 20 GB; its pipeline run was stopped by the memory limit (`doc/models.rst`).
 - Known weaknesses of the design are listed in `doc/design_review.rst`.
 
 ## Use
@@ -55,3 +62,7 @@ Tools the project needs: the sign-off command `signoff` (only its SIGNOFF PASS s
 | `make model` | the Murphi models (outside CI) |
 | `make slice-place`, `make top-place` | either level through detailed placement |
 | `make slice-check`, `make slice-check-sdc` | floorplan, scan and constraint checks of the placed slice |
+| `make slice-backend`, `make top-backend` | clock tree, global and detailed routing, ECO (off unless `ECO=1`) and GDS of either level |
+| `make views` | hand-off views of the routed slice: GDS, LEF, Liberty and SPEF per corner, netlist, SDC |
+| `make signoff` | both levels from the checkout to GDS, `signoff run` at each level and `make signoff-checks` (outside CI, about three hours on eight cores) |
+| `make signoff-checks` | the project's own checks under their keys in `signoff/pending` |
