@@ -100,3 +100,44 @@ clock leaves (``clkbuf_leaf_4`` and ``_5`` of ``u_filter/read_clk``) take
 row. Setup misses by 166.8 ps on ``read_q`` to ``check_hit[3]``, hold by
 166.3 ps on ``read_q[111]`` to ``read_q[171]`` SI. The 13,318 hold buffers
 raise the slice's utilization well above the 54% of the plan.
+
+Detailed routing, ECO and sign-off of the slice
+-----------------------------------------------
+
+The slice's detailed route ended with no marker after 50 minutes on ten
+threads (16,232 markers after the first iteration, 3,501 after the second),
+499,502 vias. The ECO (``flow/eco.tcl``) read the extraction at both corners::
+
+    eco before: setup -127.0 ps, hold -169.8 ps, tns -457.2 ps
+    eco: 364 cells added or resized
+    eco: 2753 nets rerouted
+
+Its setup repair stopped twice with RSZ-0074 (a global route of net4852 that
+reached one pin of two), with and without buffering, so it now repairs hold
+only. The detailed route of the touched nets then began from 1,179,527
+markers at 70% of its first pass and was stopped. The final database is the
+routed one without ECO (``ECO=0``).
+
+Sign-off of that database (``signoff run signoff/qre_slice.toml``): 21
+checks pass, among them drc, lvs, equiv, rtl, gatesim, ir, power, bench,
+coverage and mutants. Open: setup -127.0 ps at SS (13 endpoints,
+``u_filter/read_q[242]`` to ``check_hit[3]``), hold -169.8 ps at FF (111
+endpoints, ``read_q[111]`` to ``read_q[171]`` SI), clock slew 233 ps at TT on
+``read_q[171]``, port skew 186 ps at SS, and slew on 2,573 pins behind
+``u_input/u_req_queue/u_backing/_3054_``, a NAND3x1 with 96 loads. The
+read-clock leaves at the way row take 180 to 200 ps, and the way row's pin
+channels are where global routing kept its overflow: the next floorplan must
+give those channels more width or keep the read registers out of them.
+
+Own checks on the slice: scan shift 8 of 8 chains; stage margins pass (0 of
+10,329 endpoints that meet the global-route margin miss sign-off by more than
+25 ps; 514 lose more than 25 ps of slack, worst 65.3 ps); RC correlation 16 of
+500 paths over 5%, worst +9.02%; utilization 59.52% against the 54% band.
+
+Top detailed routing
+--------------------
+
+The top's detailed route on four threads took 55 minutes for its first
+iteration (13,959 markers), and from the fourth iteration on two markers
+stayed. At two to three minutes an iteration it could not reach its 64th
+iteration, the GDS and a sign-off run within this pass.
