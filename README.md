@@ -10,7 +10,7 @@ The block is built in ASAP7 at 850 MHz as `qre_top` with four copies of one hard
 
 The RTL is frozen at commit `c05d13a` (runs/rtl_freeze.rst), and every figure below was measured on it, in the second back-end pass b02 (runs/backend_b02.rst, runs/runs.csv). The design is **not signed off**.
 
-`qre_slice` is routed to GDS with no router marker, and its full `signoff run` (build/signoff/qre_slice, the run recorded in runs/signoff.csv) passes the deck's DRC, LVS, equivalence, the RTL check, gate-level simulation, IR drop, power, constraints and coverage. It misses setup and hold on the snoop filter's read path, clock slew and port skew on the same read-clock leaves, and slew on one unbuffered 96-load net; each miss is a row in `signoff/pending`. The ECO stage exists as a script (`flow/eco.tcl`) but is off: its hold repair ran, and the reroute of the touched nets on the routed database began from over a million router markers and was stopped.
+`qre_slice` is routed to GDS with no router marker, and its full `signoff run` ends SIGNOFF OPEN (every failing item is a pending row; excerpt in runs/slice_b02_signoff.txt, figures recorded in runs/signoff.csv). It passes the deck's DRC, LVS, equivalence, the RTL check, gate-level simulation, IR drop, power, constraints and coverage. It misses setup and hold on the snoop filter's read path, clock slew and port skew on the same read-clock leaves, and slew on one unbuffered 96-load net; each miss is a row in `signoff/pending`. The ECO stage exists as a script (`flow/eco.tcl`) but is off: its hold repair ran, and the reroute of the touched nets on the routed database began from over a million router markers and was stopped.
 
 `qre_top` has its clock tree and global routing (no overflow) on the b02 slice's views of that time, and its detailed route was still running at the end of this pass (two router markers left from its fourth iteration on). The top has no GDS, no final views and no full sign-off run yet.
 
@@ -25,7 +25,7 @@ The RTL is frozen at commit `c05d13a` (runs/rtl_freeze.rst), and every figure be
 | slice DRC and LVS | clean | pass (DRC on the windows that signoff drew) | slice b02 sign-off |
 | slice static IR drop | 1.0% | pass | slice b02 sign-off |
 | top setup / hold at global route | WNS at least 0 | -156.3 ps / -110.7 ps | top-b02, `flow/global_route_final.tcl` |
-| SLVT share | at most 32% | slice 1.18%, top 0.6% at global route | `make check-phys-slice`, `check-phys-top` |
+| SLVT share | at most 32% | slice 1.18%, top 0.63% at global route | `make check-phys-slice`, `check-phys-top` |
 | slice outline | 1.6:1, 54% | core 155.52 x 97.20 um (1.6000:1), die 157.68 x 99.36 um; utilization 59.52% | `make check-phys-slice` on slice-b02 |
 | top outline | 1:1.5, channels at most 10 um | die 298.512 x 447.36 um (1:1.4986), core 296.352 x 444.96 um, channels 9.984 um | `make check-phys-top` on top-b02 global route |
 | RC correlation, 500 worst setup paths | within 5% | slice: 16 over 5%, worst +9.02%, median 0.61%; top not measured | `make check-rc-correlation-slice` on slice-b02 |
