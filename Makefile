@@ -32,6 +32,8 @@ TOP_EARLY_NETLIST := $(BUILD)/flow/qre_top/results/asap7/qre_top/main/1_2_yosys.
 test-early: test-flow
 	signoff run signoff/qre_slice.toml -j $(SIGNOFF_JOBS) --early $(SLICE_EARLY_DB) --out $(BUILD)/signoff/ci_slice_early
 	$(MAKE) --no-print-directory top-synth
+	@# CI has no routed slice, so the top's early check reads the placed slice's views
+	for view in $(PLACED_VIEW_DIR)/qre_slice*; do [ -e $(VIEW_DIR)/$$(basename $$view) ] || cp $$view $(VIEW_DIR)/; done
 	signoff run signoff/qre_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_EARLY_NETLIST) --out $(BUILD)/signoff/ci_top_early
 
 clean:

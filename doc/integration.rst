@@ -24,13 +24,15 @@ that chip integration uses.
      - Notes
    * - ``make slice-views``
      - ``qre_slice.lef`` and ``qre_slice_{slow,fast,typical}.lib``
-     - from the placed slice with ideal clocks, one corner a session. The
-       top's synthesis and placement read these, so they are estimates.
+     - from the placed slice with ideal clocks, one corner a session, into
+       ``build/views/placed/``. The top's synthesis and placement read
+       these, so they are estimates.
    * - ``make views``
      - the same LEF and Liberty files, and ``qre_slice_<corner>.spef``, from
        the routed slice, and ``qre_slice.gds`` and ``qre_slice.v`` when read
        from the final database
-     - needs ``make slice-backend``. For early views ``SLICE_VIEW_DB`` can
+     - needs ``make slice-backend``; ``make views-only`` writes them from
+       the database as it stands. For early views ``SLICE_VIEW_DB`` can
        point at the clock-tree database (placement parasitics, no SPEF) or
        at the detailed route before the ECO, and then no GDS or netlist is
        written.
@@ -48,12 +50,14 @@ The stages in front of the views are run per level (``slice`` or ``top``):
 and scan targets), ``-check-sdc``, ``-report`` and ``-picture``. The back end
 adds ``slice-backend-seed``, ``slice-backend-place``, ``slice-cts``,
 ``slice-route``, ``slice-eco`` and ``slice-final`` (together
-``slice-backend``), and ``top-backend-seed``, ``top-cts``, ``top-route`` and
-``top-final`` (together ``top-backend``). ``make top-bumps`` writes the bump
+``slice-backend``), and ``top-backend-seed``, ``top-cts``, ``top-route``,
+``top-eco`` and ``top-final`` (together ``top-backend``). Each stage reruns
+only when the content of its inputs changes. The ECO stages run
+``flow/eco.tcl`` only with ``ECO=1``. ``make top-bumps`` writes the bump
 feed points of the top's floorplan, and ``make top-bumps-power`` turns them
-into the generated power section of the top's sign-off configuration. As
-delivered, neither level has a routed database, so no GDS, SPEF or routed
-Liberty view exists yet.
+into the generated power section of the top's sign-off configuration. In the
+b02 pass the slice was routed to GDS and its views were written from that
+database; the top ended in detailed routing, so it has no GDS or views yet.
 
 The SRAM views inside the block are the kit's abstract fakeram views, which
 are characterized at the typical corner only. The SRAM cells are timed with

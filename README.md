@@ -66,3 +66,5 @@ Tools the project needs: the sign-off command `signoff` (only its SIGNOFF PASS s
 | `make views` | hand-off views of the routed slice: GDS, LEF, Liberty and SPEF per corner, netlist, SDC |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` at each level and `make signoff-checks` (outside CI, about three hours on eight cores) |
 | `make signoff-checks` | the project's own checks under their keys in `signoff/pending` |
+
+`runs/signoff.csv` is written by `signoff run --record` and holds the figures that the check `record` compares against.
