@@ -103,14 +103,17 @@ foreach bterm [$block getBTerms] {
     if {!$direct} continue
     set buffer [odb::dbInst_create $block $buffer_master scan_port_buf_$index]
     set inner [odb::dbNet_create $block scan_port_net_$index]
+    # The port keeps its own net, whose name the netlist gives the port. At
+    # the top, moving an output port to the new net left its old net, named
+    # like the port, on the chain's last flop and its functional loads, which
+    # the written netlist joined to the port as a loop with two drivers.
+    foreach iterm [$net getITerms] { $iterm connect $inner }
     if {[$bterm getIoType] eq "INPUT"} {
-        foreach iterm [$net getITerms] { $iterm connect $inner }
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $inner
     } else {
-        $bterm connect $inner
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $inner
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
     }
     set box [$bterm getBBox]
     $buffer setLocation [$box xMin] [$box yMin]

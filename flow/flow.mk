@@ -140,7 +140,7 @@ endef
 .PHONY: slice-views
 slice-views: slice-place FORCE
 	@mkdir -p $(PLACED_VIEW_DIR)
-	@$(FLOW_STAGE) $(SLICE_STAMPS)/views "$(SLICE_SETTINGS)" $(SLICE_RESULTS)/3_place.odb constraints/qre_slice.func.sdc \
+	@$(FLOW_STAGE) $(SLICE_STAMPS)/views "$(SLICE_SETTINGS) $(PLACED_VIEW_DIR)" $(SLICE_RESULTS)/3_place.odb constraints/qre_slice.func.sdc \
 		flow/abstract.tcl $(PLATFORM_FILES) -- \
 	bash -c '$(call slice_view,slow,SS) && $(call slice_view,fast,FF) && $(call slice_view,typical,TT)'
 

@@ -134,10 +134,47 @@ Own checks on the slice: scan shift 8 of 8 chains; stage margins pass (0 of
 25 ps; 514 lose more than 25 ps of slack, worst 65.3 ps); RC correlation 16 of
 500 paths over 5%, worst +9.02%; utilization 59.52% against the 54% band.
 
-Top detailed routing
---------------------
+Top detailed routing and sign-off
+---------------------------------
 
 The top's detailed route on four threads took 55 minutes for its first
-iteration (13,959 markers), and from the fourth iteration on two markers
-stayed. At two to three minutes an iteration it could not reach its 64th
-iteration, the GDS and a sign-off run within this pass.
+iteration (13,959 markers); two markers stayed from the fourth iteration to
+about the thirtieth, and the route then ended with none. Fill, extraction and
+GDS followed without ECO (``ECO=0``).
+
+Sign-off of that database (``signoff run signoff/qre_top.toml --record``)
+fails. The structure check found a loop and two drivers on ``scan_out[4]``::
+
+    fail loop: 1 combinational loops not listed under [[allow]] what = "loop": (scan_port_buf_8)
+    fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[4]
+
+``flow/clock_fixes.tcl`` had moved each output port onto a new net behind
+its buffer. At the top the old net kept the port's name (``scan_out[4]``)
+and still fed the chain's last flop's functional load
+(``u_dev_ingress/g_lane[0].u_lane/load_slew14164``), so the written netlist
+joins the functional net to the port's buffer. The same fault makes 33 slice
+scan inputs differ in the equivalence check, 1,801 registers differ from the
+RTL, and test=collide, backpressure and random seed=1 fail on the final
+netlist while they pass on the synthesized one. The script now leaves every
+port on its own net and moves the cells' pins instead. The slice's ports were
+buffered by the earlier form of the script; its output nets had names of
+their own (``u_response/_0073_`` and the like), and its structure,
+equivalence, RTL and gate-level checks pass, but a rebuild of the slice with
+the fixed script will differ from slice-b02 in those twelve buffers.
+
+Further top misses, each a pending row: hold -105.6 ps at FF in func
+(``u_egress`` lanes to ``u_egress/u_data`` SI) and -317.7 ps at SS in shift
+(``u_csr_cdc/req_toggle`` to ``u_sync_core/stage[1]``, reg_clk and core_clk
+timed together with trees about 300 ps apart), setup -35.8 ps, port skew
+176 ps, clock slew 128 ps at TT, slew on 88 pins (worst in ``u_reg_reset``),
+static IR drop 1.75% on VSS and 1.63% on VDD against 1.5%, 70 crossings with
+no ``[[crossing]]`` entry, and a slice abstract in the top's database taken
+from the placed slice's LEF, so the GDS and the database differ in the
+slice's threshold-voltage obstructions and LVS traced no connection.
+
+Own checks on the top: physical targets pass (die 1:1.4986, channels
+9.984 um, SLVT 0.63%, utilization 55.70%); stage margins miss on 4 endpoints
+(worst -35.8 ps at ``u_staging/job_word[0][14]``, +31.6 ps at global route);
+RC correlation misses on 211 of 500 paths (worst +15.81%, median 4.51%); flat
+timing fails at both corners and modes, with two drivers of the faulty
+``scan_out[4]`` nets unannotated.
