@@ -12,4 +12,4 @@ top-r04,qre_top,main,views of slice-r06 (top RTL 19:42),ABC_AREA 0,detailed plac
 slice-b01,qre_slice,signoff,RECALL_DEPTH 8 (18:59),"CTS margin 60, hold margin 5, GRT without repair, 2 DRT iterations",GDS (no ECO),-292.2,-5361,-132.5,0,2827,7906,52,not read,slice_b01_backend.rst
 top-b01,qre_top,signoff,19:49 synthesis,"CTS margin 60, hold margin 20, GRT without repair",global route,-7.8,-7.8,-127.3,0,not routed,not read,not read,not read,top_b01_clock_tree.rst
 slice-b02,qre_slice,signoff,c05d13a (frozen),"leaf splits, scan port buffers, own global-route stage (hold margin 40 on placement parasitics), detailed route to 0 markers, no ECO",GDS and full sign-off,-127.0,-457.2,-169.8,14 one-track gcells at global route,0 router markers; sign-off drc and lvs pass,8997 (cells 6189 with taps and macros 2809),59.5,50992,backend_b02.rst
-top-b02,qre_top,signoff,c05d13a (frozen),"one tree with -no_insertion_delay, slice pins fed early, leaf splits, own global-route stage",detailed route (2 markers from iteration 4 on; not ended),-156.3,-570.3,-110.7,0,2 (router),not read,not read,not read,backend_b02.rst
+top-b02,qre_top,signoff,c05d13a (frozen),"one tree with -no_insertion_delay, slice pins fed early, leaf splits, own global-route stage (hold margin 40), detailed route to 0 markers, no ECO",GDS and full sign-off,-35.8,-509.6,-105.6,0,0 router markers; sign-off lvs not traced (slice abstract differs),not read,55.7,64327,backend_b02.rst

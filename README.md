@@ -12,7 +12,7 @@ The RTL is frozen at commit `c05d13a` (runs/rtl_freeze.rst), and every figure be
 
 `qre_slice` is routed to GDS with no router marker, and its full `signoff run` ends SIGNOFF OPEN (every failing item is a pending row; excerpt in runs/slice_b02_signoff.txt, figures recorded in runs/signoff.csv). It passes the deck's DRC, LVS, equivalence, the RTL check, gate-level simulation, IR drop, power, constraints and coverage. It misses setup and hold on the snoop filter's read path, clock slew and port skew on the same read-clock leaves, and slew on one unbuffered 96-load net; each miss is a row in `signoff/pending`. The ECO stage exists as a script (`flow/eco.tcl`) but is off: its hold repair ran, and the reroute of the touched nets on the routed database began from over a million router markers and was stopped.
 
-`qre_top` is routed to GDS as well, with no router marker, and its full `signoff run` (excerpt in runs/top_b02_signoff.txt) fails. Most of its misses come from one fault of the flow: the buffer that the clock-tree stage put on the output port `scan_out[4]` left the port's old net, which carries the name of the port, on chain 4's last flop and a functional load, so the written netlist joins that functional net to the port's buffer. That breaks the structure, equivalence and RTL checks and three gate-level runs. The script is fixed, but the top was not rebuilt with the fix in this pass. Further misses: hold at FF in func (-105.6 ps) and in shift (-317.7 ps), setup -35.8 ps, port skew and clock slew, slew on 88 pins, IR drop (1.75% against 1.5%), 70 crossings without a `[[crossing]]` entry, and a slice abstract in the top's database that differs from the routed slice's LEF. Each miss is a row in `signoff/pending`.
+`qre_top` is routed to GDS as well, with no router marker, and its full `signoff run` (excerpt in runs/top_b02_signoff.txt, figures in runs/signoff.csv) ends SIGNOFF FAIL with 17 checks passed, among them bench, coverage, mutants, routing, power, grid, constraints and the physical goals. Most of its misses come from one fault of the flow: the buffer that the clock-tree stage put on the output port `scan_out[4]` left the port's old net, which carries the name of the port, on chain 4's last flop and a functional load, so the written netlist joins that functional net to the port's buffer. That breaks the structure, equivalence and RTL checks and three gate-level runs. The script is fixed, but the top was not rebuilt with the fix in this pass. Further misses: hold at FF in func (-105.6 ps) and in shift (-317.7 ps), setup -35.8 ps, port skew and clock slew, slew on 88 pins, IR drop (1.75% against 1.5%), 70 crossings without a `[[crossing]]` entry, 12 DRC markers of M6.AUX.3 (M6 may not bend) in the channel between `u_slice2` and `u_slice3`, and a slice abstract in the top's database that differs from the routed slice's LEF. Each miss is a row in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
