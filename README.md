@@ -8,7 +8,7 @@ The block is built in ASAP7 at 850 MHz as `qre_top` with four copies of one hard
 
 ## Status
 
-The RTL is frozen at commit `c05d13a` (runs/rtl_freeze.rst), and every figure below was measured on it, in the second back-end pass b02 (runs/backend_b02.rst, runs/runs.csv). The design is **not signed off**.
+The RTL is frozen at commit `c05d13a` (runs/rtl_freeze.rst), and every figure below was measured on it, in the second back-end pass b02 (runs/backend_b02.rst, runs/runs.csv), with the flow of commit `3745b2a`; the scan-port buffer fix of commit `99c5df4` came after both levels were built. The design is **not signed off**.
 
 `qre_slice` is routed to GDS with no router marker, and its full `signoff run` ends SIGNOFF OPEN (every failing item is a pending row; excerpt in runs/slice_b02_signoff.txt, figures recorded in runs/signoff.csv). It passes the deck's DRC, LVS, equivalence, the RTL check, gate-level simulation, IR drop, power, constraints and coverage. It misses setup and hold on the snoop filter's read path, clock slew and port skew on the same read-clock leaves, and slew on one unbuffered 96-load net; each miss is a row in `signoff/pending`. The ECO stage exists as a script (`flow/eco.tcl`) but is off: its hold repair ran, and the reroute of the touched nets on the routed database began from over a million router markers and was stopped.
 
