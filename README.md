@@ -31,7 +31,7 @@ The RTL is frozen at commit `c05d13a` (runs/rtl_freeze.rst), and every figure be
 | top outline | 1:1.5, channels at most 10 um | die 298.512 x 447.36 um (1:1.4986), core 296.352 x 444.96 um, channels 9.984 um, 55.70% utilization | `make check-phys-top` on top-b02 |
 | RC correlation, 500 worst setup paths | within 5% | slice: 16 over 5%, worst +9.02%, median 0.61%; top: 211 over 5%, worst +15.81%, median 4.51% | `make check-rc-correlation-slice`, `-top` on b02 |
 | stage margins | no endpoint over 25 ps | slice: 0 of 10,329 endpoints; top: 4 endpoints, worst -35.8 ps | `make check-stage-margins-slice`, `-top` on b02 |
-| scan shift through every chain | every bit right | slice 8 of 8 chains (608 and 609 flops) | `make scan-shift-slice` on slice-b02 |
+| scan shift through every chain | every bit right | slice 8 of 8 chains (608 and 609 flops); top 8 of 9 (chain 4 fails at the `scan_out[4]` fault) | `make scan-shift-slice`, `-top` on b02 |
 | slice cells (planned 26,000) | size check 1.5 x 52,000 | 32,285 synthesized, 50,992 placed with repair and hold buffers | slice b02 sign-off, `check-phys-slice` |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 27 / 17, slice pass | `signoff run --only mutants`, slice b02 sign-off |
 | coverage, lines and branches | 90% | passes at both levels | `signoff run --only coverage` (in CI) |
