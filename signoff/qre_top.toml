@@ -67,6 +67,69 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage"]
+modes = ["func"]
+reason = "The core reset pin clears both flops of u_core_reset asynchronously, and the release reaches the core logic only after two core_clk edges, because the first flop takes a constant 1. The core logic sees the synchronizer's output as a synchronous reset (Ports and registers, section Resets). test_mode is 0 in func, so its bypass mux passes the synchronizer's output."
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.stage"]
+modes = ["func"]
+reason = "The register reset pin clears both flops of u_reg_reset asynchronously, and the release reaches the register side only after two reg_clk edges, because the first flop takes a constant 1 (Ports and registers, section Resets). test_mode is 0 in func, so its bypass mux passes the synchronizer's output."
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "In shift, test_mode is 1 and the bypass mux in each reset synchronizer drives that domain's reset straight from its pin (Integration notes, section Scan and test modes). scan_en holds every scan flop on its scan input, so the bypassed reset reaches no scan flop's data while the chains shift. The synchronizer flops are on no chain and are still cleared by the pin."
+
+# register crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_cdc.req_toggle"]
+to = ["u_csr_cdc.u_sync_core.stage"]
+reason = "The request toggle changes once per register access and is held until the acknowledge toggle returns. It enters core_clk through the two-flop synchronizer u_csr_cdc.u_sync_core (Design plan, section Clocks, resets and modes)."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_cdc.served"]
+to = ["u_csr_cdc.u_sync_reg.stage"]
+reason = "The acknowledge toggle changes once per access, after the answer is held, and stays until the next request toggle. It enters reg_clk through the two-flop synchronizer u_csr_cdc.u_sync_reg."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage[1]", "u_reg_reset.stage[1]"]
+to = ["u_csr_cdc.u_sync_reg.stage", "u_csr_cdc.u_sync_core.stage"]
+reason = "Each side's released reset is a level that the other side reads through its own two-flop synchronizer, u_csr_cdc.u_sync_reg for the core reset and u_csr_cdc.u_sync_core for the register reset. The register side refuses accesses while the core domain is in reset, and the core side takes the request toggle as seen while the register side is in reset (Ports and registers, section Resets)."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_cdc.held_write", "u_csr_cdc.held_addr", "u_csr_cdc.held_wdata"]
+to = ["u_csr_cdc.access_write", "u_csr_cdc.access_addr", "u_csr_cdc.access_wdata"]
+reason = "The request fields are loaded on reg_clk only in the idle phase, at the latest on the edge that flips the request toggle, and stay unchanged until the acknowledge returns and the requester lowers csr_req. The core side loads them only once the synchronized toggle differs from served, two core_clk edges or more after the toggle is first sampled, and the SDC bounds each of these paths to one core_clk period."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_cdc.hold_rdata", "u_csr_cdc.hold_error"]
+to = ["u_csr_cdc.csr_rdata", "u_csr_cdc.csr_error"]
+reason = "The answer is held on core_clk one edge before served flips and stays until the next access. The register side loads it only in the wait phase once the synchronized served equals the request toggle. A core reset inside the last two reg_clk cycles before that load changes the held answer and leaves it undefined, a known limitation (Ports and registers, section Resets)."
+
+# unused input bits
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "No writable register has a field above bit 19 (CSR_COMMAND [2:0], CSR_TIMEOUT [19:0], CSR_ECC_INJECT [15:0]), and bits that the register map does not name are ignored on a write (Ports and registers, section Register map). Synthesis therefore keeps no flop for write data bits 31 to 20."
+
+[[allow]]
+what = "unread_input"
+names = ["dev_d2h_rsp_hdr[62]", "dev_d2h_rsp_hdr[63]"]
+reason = "Response header bits 63 and 62 are zero (Ports and registers, section Messages) and take part in no decode and no protocol error (section Containment states). The device ingress carries them through its skid and queue, and synthesis removes those unused flops."
+
 # the four-state reset check must see an output that reset leaves unknown
 [[fault]]
 patch = "tests/faults/csr_ack_no_reset.patch"
