@@ -46,12 +46,12 @@ xcheck:
 # sign-off: both levels from the checkout to GDS, ECO stages included, then
 # the signoff command at each level and the project's own checks
 # Outside CI: about three hours on eight cores.
-signoff: signoff-slice signoff-top signoff-checks
+signoff: signoff-slice signoff-top signoff-checks views
 
-signoff-slice: views
+signoff-slice: slice-views-routed
 	signoff run signoff/qre_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/qre_slice
 
-signoff-top: top-final signoff-slice
+signoff-top: top-final
 	signoff run signoff/qre_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/qre_top
 
 # each own check under its key in signoff/pending

@@ -17,7 +17,7 @@ SLICE_VIEWS = $(addprefix $(VIEW_DIR)/qre_slice,.lef .gds _slow.lib _fast.lib _t
 
 # $(1) block, $(2) ORFS targets, $(3) stage for the repair margin
 define backend_orfs
-$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+$(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/backend.cfg QRE_ROOT=$(CURDIR) \
 	PLATFORM_DIR=$(FLOW_PLATFORM) WORK_HOME=$(FLOW_WORK)/$(1) FLOW_VARIANT=$(BACKEND_VARIANT) \
 	NUM_CORES=$(BACKEND_CORES) QRE_STAGE=$(3) $(2)
@@ -34,14 +34,14 @@ slice-backend-seed: slice-global-place FORCE
 
 slice-backend-place: slice-backend-seed FORCE
 	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/place "$(SLICE_SETTINGS)" $(SLICE_BACKEND)/3_3_place_gp.odb $(SLICE_INPUTS) \
-		flow/place_repair.tcl flow/place_finish.tcl -- \
+		flow/place_repair.tcl flow/slow_nets.tcl flow/place_finish.tcl -- \
 	$(call orfs,qre_slice,$(BACKEND_VARIANT),,NUM_CORES=$(BACKEND_CORES) QRE_STAGE=place) \
 		do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # slice: clock tree to GDS
 slice-cts: slice-backend-place FORCE
 	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/cts "" $(SLICE_BACKEND)/3_place.odb $(SLICE_BACKEND_INPUTS) \
-		constraints/qre_slice.func.sdc flow/cts_pre.tcl flow/cts.tcl -- \
+		constraints/qre_slice.func.sdc flow/cts_pre.tcl flow/cts.tcl flow/clock_fixes.tcl flow/cts_balance.tcl flow/cts_gates.tcl -- \
 	$(call backend_orfs,qre_slice,do-4_1_cts do-4_cts,cts)
 
 slice-route: slice-cts FORCE
@@ -87,14 +87,16 @@ QRE_VIEW_CORNER=$(1) QRE_VIEW_DIR=$(VIEW_DIR) QRE_VIEW_NAME=qre_slice PLATFORM_D
 	openroad -no_init -threads 4 -exit flow/views.tcl > $(VIEW_DIR)/qre_slice_$(1).log 2>&1
 endef
 
-.PHONY: views views-only
-views: $(if $(filter 6_final.odb,$(notdir $(SLICE_VIEW_DB))),slice-final) FORCE
+.PHONY: views slice-views-routed views-only top-views
+views: slice-views-routed top-views
+
+slice-views-routed: $(if $(filter 6_final.odb,$(notdir $(SLICE_VIEW_DB))),slice-final) FORCE
 	@$(MAKE) --no-print-directory views-only
 
 # the views alone, from the database as it stands
 views-only: FORCE
 	@mkdir -p $(VIEW_DIR)
-	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/views "" $(SLICE_VIEW_DB) constraints/qre_slice.func.sdc flow/views.tcl $(PLATFORM_FILES) -- \
+	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/views "" $(SLICE_VIEW_DB) constraints/qre_slice.func.sdc flow/views.tcl flow/lib.tcl $(PLATFORM_FILES) -- \
 	bash -c '$(call routed_view,slow,SS) && $(call routed_view,fast,FF) && $(call routed_view,typical,TT) && \
 		if [ "$(notdir $(SLICE_VIEW_DB))" = 6_final.odb ]; then \
 		cp $(SLICE_BACKEND)/6_final.gds $(VIEW_DIR)/qre_slice.gds && cp $(SLICE_BACKEND)/6_final.v $(VIEW_DIR)/qre_slice.v; fi'
@@ -108,9 +110,9 @@ top-backend-seed: top-place FORCE
 	bash -c 'mkdir -p $(TOP_BACKEND) && cd $(TOP_RESULTS) && cp -p 1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc 2_floorplan.odb \
 		2_floorplan.sdc 3_place.odb 3_place.sdc scan_chains.txt mem.json clock_period.txt $(TOP_BACKEND)/'
 
-top-cts: top-backend-seed views FORCE
+top-cts: top-backend-seed slice-views-routed FORCE
 	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/cts "" $(TOP_BACKEND)/3_place.odb $(SLICE_VIEWS) $(TOP_BACKEND_INPUTS) \
-		constraints/qre_top.func.sdc flow/cts_pre.tcl flow/cts.tcl -- \
+		constraints/qre_top.func.sdc flow/cts_pre.tcl flow/cts.tcl flow/clock_fixes.tcl flow/cts_balance.tcl flow/cts_gates.tcl -- \
 	$(call backend_orfs,qre_top,do-4_1_cts do-4_cts NUM_CORES=$(TOP_CORES),cts)
 
 top-route: top-cts FORCE
@@ -133,6 +135,29 @@ top-final: top-eco FORCE
 	$(call backend_orfs,qre_top,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds NUM_CORES=$(TOP_CORES),grt)
 
 top-backend: top-final
+
+# views of the routed top, one corner a session, each with the slices'
+# views of its own corner
+TOP_VIEW_DIR := $(VIEW_DIR)/top
+TOP_VIEW_LEFS = $(FLOW_PLATFORM)/lef/fakeram_256x128.lef $(FLOW_PLATFORM)/lef/fakeram7_64x256.lef $(VIEW_DIR)/qre_slice.lef
+TOP_VIEW_SRAM_LIBS = $(KIT_LIBS)/fakeram_256x128.lib $(KIT_LIBS)/fakeram7_64x256.lib
+
+# $(1) corner, $(2) its Liberty tag
+define top_view
+QRE_VIEW_CORNER=$(1) QRE_VIEW_DIR=$(TOP_VIEW_DIR) QRE_VIEW_NAME=qre_top PLATFORM_DIR=$(FLOW_PLATFORM) \
+	QRE_VIEW_DB=$(TOP_BACKEND)/6_final.odb QRE_VIEW_ESTIMATE=0 QRE_VIEW_SDC=constraints/qre_top.func.sdc \
+	QRE_VIEW_RCX=$(FLOW_PLATFORM)/rcx_patterns.rules \
+	QRE_VIEW_LEFS="$(KIT_LEFS) $(TOP_VIEW_LEFS)" \
+	QRE_VIEW_LIBS="$(call std_libs,$(2)) $(TOP_VIEW_SRAM_LIBS) $(VIEW_DIR)/qre_slice_$(1).lib" \
+	openroad -no_init -threads 4 -exit flow/views.tcl > $(TOP_VIEW_DIR)/qre_top_$(1).log 2>&1
+endef
+
+top-views: top-final FORCE
+	@mkdir -p $(TOP_VIEW_DIR)
+	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/views "" $(TOP_BACKEND)/6_final.odb $(SLICE_VIEWS) constraints/qre_top.func.sdc \
+		flow/views.tcl flow/lib.tcl $(PLATFORM_FILES) -- \
+	bash -c '$(call top_view,slow,SS) && $(call top_view,fast,FF) && $(call top_view,typical,TT) && \
+		cp $(TOP_BACKEND)/6_final.gds $(TOP_VIEW_DIR)/qre_top.gds && cp $(TOP_BACKEND)/6_final.v $(TOP_VIEW_DIR)/qre_top.v'
 
 # bump feed points under [power], from the front end's top-bumps file, whose
 # keys stand at the top level of the TOML

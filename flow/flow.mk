@@ -28,8 +28,10 @@ $(FLOW_PLATFORM)/config.mk $(FLOW_PLATFORM)/setRC.tcl &: flow/platform.tcl flow/
 	tclsh flow/platform.tcl $(FLOW_PLATFORM)
 
 # $(1) block, $(2) variant, $(3) RTL files, $(4) extra ORFS settings
+# The flow's do- steps of one call must run in order: under make -j, the copy
+# into 2_floorplan.odb ran ahead of the grid step and kept the old floorplan.
 define orfs
-$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+$(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk QRE_ROOT=$(CURDIR) \
 	PLATFORM_DIR=$(FLOW_PLATFORM) WORK_HOME=$(FLOW_WORK)/$(1) FLOW_VARIANT=$(2) \
 	NUM_CORES=$(NUM_CORES) QRE_RTL_FILES="$(3)" $(4)
@@ -79,7 +81,7 @@ $(2)-global-place: $(2)-floorplan FORCE
 
 $(2)-place: $(2)-global-place FORCE
 	@$(FLOW_STAGE) $$($(3)_STAMPS)/place "$$($(3)_SETTINGS)" $$($(3)_RESULTS)/3_3_place_gp.odb $$($(3)_RESULTS)/2_floorplan.sdc $$($(3)_INPUTS) \
-		flow/place_repair.tcl flow/place_finish.tcl -- \
+		flow/place_repair.tcl flow/slow_nets.tcl flow/place_finish.tcl -- \
 	$$(call orfs,$(1),$$($(3)_VARIANT),,$$($(3)_SETTINGS) QRE_STAGE=place) \
 		do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
@@ -141,7 +143,7 @@ endef
 slice-views: slice-place FORCE
 	@mkdir -p $(PLACED_VIEW_DIR)
 	@$(FLOW_STAGE) $(SLICE_STAMPS)/views "$(SLICE_SETTINGS) $(PLACED_VIEW_DIR)" $(SLICE_RESULTS)/3_place.odb constraints/qre_slice.func.sdc \
-		flow/abstract.tcl $(PLATFORM_FILES) -- \
+		flow/abstract.tcl flow/lib.tcl $(PLATFORM_FILES) -- \
 	bash -c '$(call slice_view,slow,SS) && $(call slice_view,fast,FF) && $(call slice_view,typical,TT)'
 
 # The top reads the slice as the Liberty cell of its views, so the slice's
