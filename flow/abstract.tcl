@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] lib.tcl]
 # Writes the block's timing view for one corner, and its LEF abstract.
 # One corner per session: with several loaded, every view gets the slow
 # corner's clock-to-output and hides hold at the top.
@@ -37,5 +38,5 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(QRE_VIEW_NAME)_$corner -cell_name $::env(QRE_VIEW_NAME) \
     [file join $views $::env(QRE_VIEW_NAME)_$corner.lib]
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers [file join $views $::env(QRE_VIEW_NAME).lef]
+    write_block_abstract [file join $views $::env(QRE_VIEW_NAME).lef]
 }

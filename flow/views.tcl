@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] lib.tcl]
 # Timing view of the routed slice for one corner, with its parasitics. The
 # slow session also writes the LEF abstract. One corner a
 # session: with several loaded, every view gets the slow clock-to-output.
@@ -53,5 +54,5 @@ report_clock_latency -include_internal_latency
 
 write_timing_model -library_name ${name}_$corner -cell_name $name [file join $views ${name}_$corner.lib]
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers [file join $views $name.lef]
+    write_block_abstract [file join $views $name.lef]
 }
