@@ -664,15 +664,22 @@ and M9 over the whole die.
 Clocking
 --------
 
-``core_clk`` enters at the middle of the west edge of the top. The top's tree
-reaches each slice's clock pin early by that slice's own insertion delay, so
-that slice and top registers see one arrival. The tree builder's own delay
-chains for a macro's insertion delay count the register tree too short and
-put the top's registers about 180 ps after the slices' registers, so the top's
-tree is built as one tree over every sink. Each slice's clock pin is then fed
-by a buffer of its own from the net among its leaf's ancestors that brings the
-slice's registers (pin arrival plus the midpoint of the slice's own tree in its
-Liberty view) nearest the mean arrival at the top's registers. A clock leaf
+``core_clk`` enters at the middle of the west edge of the top. Slice and top
+registers must see one arrival. With the slices on the tree, the tree builder
+either matched their insertion delay from the Liberty views by delay chains in
+front of every gated branch, or, told to insert none, left the gated branches
+from 58 ps before to 155 ps after the registers' mean (run b02). The slices'
+clock pins are therefore taken
+off before the tree is built. The tree builder then balances the top's gated
+branches against one another, to within about 60 ps. Each slice's clock pin is
+fed afterwards by a buffer of its own from the net among the nearest ungated
+leaf's ancestors that brings the slice's registers (pin arrival plus the
+midpoint of the slice's own tree in its Liberty view) nearest the top's
+registers. Even the first net after the port reaches the slices about 100 ps
+too late, so the rest of that net's loads are moved behind a chain of buffers
+at the root until the top's registers meet the slices' registers. A clock gate
+whose registers arrive more than 30 ps before the mean gets up to three
+buffers in front of its clock pin. A clock leaf
 whose sinks spread over more than 40 um, or that has more than 32 sinks, is
 split into buffers of at most 24 sinks and about 30 um each, because placement
 parasitics count such a leaf's wire short. ``reg_clk`` drives only the

@@ -104,6 +104,9 @@ source $::env(QRE_ROOT)/flow/clock_fixes.tcl
 if {[info exists ::env(QRE_BALANCE_BLOCKS)]} {
     source $::env(QRE_ROOT)/flow/cts_balance.tcl
 }
+if {[info exists ::env(QRE_GATE_CLOCKS)]} {
+    source $::env(QRE_ROOT)/flow/cts_gates.tcl
+}
 
 # constraints against the built tree
 # The port budgets count from the tree's mean arrival, so the SDC is read

@@ -1,13 +1,10 @@
 # hardened blocks' clock pins against the top's registers
-# The tree builder's delay chains for the blocks' insertion delay count the
-# register tree far too short: they put the top's registers about 180 ps after
-# the blocks' registers, with a chain in front of every gated branch. With
-# -no_insertion_delay the blocks' pins are leaves of the one tree, and each is
-# then fed early instead, by a buffer of its own from the ancestor net of its
-# leaf that brings the mean arrival at the blocks' registers (pin arrival
-# plus the midpoint of the block's own tree from its Liberty view) nearest
-# the mean arrival at the top's registers. The port's own net is left out:
-# loaded by the blocks' wires, its edge slowed every clock pin by 100 ps.
+# Each block's pin is fed by a buffer of its own from the ancestor net of its
+# leaf (or, for a pin taken off before the tree, of the nearest ungated leaf)
+# that brings the mean arrival at the block's registers (pin arrival plus the
+# midpoint of the block's own tree from its Liberty view) nearest the mean
+# arrival at the top's registers. The port's own net is left out: loaded by
+# the blocks' wires, its edge slowed every clock pin by 100 ps (run b02).
 proc liberty_tree_midpoint {lib} {
     set text [read [set channel [open $lib]]]
     close $channel
@@ -39,16 +36,25 @@ foreach pin [all_registers -clock_pins -clock $clock] {
 set block_tree [liberty_tree_midpoint $::env(QRE_BALANCE_LIB)]
 set registers [mean_arrival $register_pins]
 set target [expr {$registers - $block_tree}]
-puts "cts balance: blocks' pins [format %.1f [mean_arrival $block_pins]] ps, their own tree [format %.1f $block_tree] ps, top registers [format %.1f $registers] ps, pins wanted at [format %.1f $target] ps"
+puts "cts balance: their own tree [format %.1f $block_tree] ps, top registers [format %.1f $registers] ps, pins wanted at [format %.1f $target] ps"
 
 set buffer_master [[ord::get_db] findMaster $::env(QRE_BALANCE_BUFFER)]
+set fed_from {}
 foreach name $::env(QRE_BALANCE_BLOCKS) {
     set iterm [[$block findInst $name] findITerm $clock]
     set pin [get_pins $name/$clock]
 
     # ancestor nets of the pin's leaf, up to the clock port
+    # A pin taken off before the tree starts from the nearest leaf of the
+    # ungated register tree.
     set ancestors {}
     set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set box [$iterm getBBox]
+        set net [nearest_register_net $block [$box xMin] [$box yMin] $clock]
+        if {$net eq ""} { set net [nearest_tree_net $block [$box xMin] [$box yMin] $clock] }
+        if {$net eq ""} { error "cts balance: no ungated leaf near $name" }
+    }
     while {$net ne "NULL"} {
         set ancestors [linsert $ancestors 0 $net]
         set driver ""
@@ -96,5 +102,40 @@ foreach name $::env(QRE_BALANCE_BLOCKS) {
     }
     estimate_parasitics -placement
     puts "cts balance: $name fed from [$best getName], pin at [format %.1f [get_property $pin arrival_max_rise]] ps"
+    lappend fed_from $best
 }
 puts "cts balance: blocks' pins now [format %.1f [mean_arrival $block_pins]] ps, top registers [format %.1f [mean_arrival $register_pins]] ps"
+
+# the top's own tree behind the blocks
+# Even from the first net after the port, the blocks' pins come too late for
+# their registers to meet the top's by 100 ps or so (run b02). The rest of
+# that net's loads are then moved behind a chain of buffers, one buffer at a
+# time, until the top's registers meet the blocks' registers.
+set root [lindex $fed_from 0]
+set blocks_at [expr {[mean_arrival $block_pins] + $block_tree}]
+if {[llength [lsort -unique $fed_from]] == 1 && $blocks_at - [mean_arrival $register_pins] > 15.0} {
+    set feeds {}
+    foreach name $::env(QRE_BALANCE_BLOCKS) { lappend feeds qre_${name}_clkbuf }
+    set driver [lindex [lmap iterm [$root getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    lassign [[$driver getInst] getLocation] x y
+    set net $root
+    for {set step 0} {$step < 8} {incr step} {
+        set registers_at [mean_arrival $register_pins]
+        if {$blocks_at - $registers_at <= 15.0} break
+        set buffer [odb::dbInst_create $block $buffer_master qre_root_delay_$step]
+        set delayed [odb::dbNet_create $block qre_root_delay_net_$step]
+        $delayed setSigType CLOCK
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [lsearch -exact $feeds [[$iterm getInst] getName]] >= 0} continue
+            $iterm connect $delayed
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $delayed
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend feeds [$buffer getName]
+        set net $delayed
+        estimate_parasitics -placement
+        puts "cts balance: root delay [expr {$step + 1}], top registers at [format %.1f [mean_arrival $register_pins]] ps, blocks' registers at [format %.1f [expr {[mean_arrival $block_pins] + $block_tree}]] ps"
+    }
+}

@@ -12,3 +12,18 @@ foreach inst [[ord::get_db_block] getInsts] {
     puts "cts: [$inst getName]/clk taken off [[$iterm getNet] getName]"
     $iterm disconnect
 }
+
+# hardened blocks off the tree as well
+# On the tree, the blocks' insertion delay from their Liberty views made the
+# tree builder put a delay chain in front of every gated branch. Taken off,
+# the gated branches are balanced against one another alone, and each
+# block's pin is fed afterwards (flow/cts_balance.tcl).
+if {[info exists ::env(QRE_BALANCE_BLOCKS)] && $::env(QRE_BALANCE_DETACH)} {
+    set ::qre_block_clocks {}
+    foreach name $::env(QRE_BALANCE_BLOCKS) {
+        set iterm [[[ord::get_db_block] findInst $name] findITerm $::env(QRE_BALANCE_CLOCK)]
+        lappend ::qre_block_clocks [list $name [[$iterm getNet] getName]]
+        puts "cts: $name/$::env(QRE_BALANCE_CLOCK) taken off [[$iterm getNet] getName]"
+        $iterm disconnect
+    }
+}
