@@ -1,7 +1,7 @@
 # Writes the bump feed points of the top's grid as sign-off power sources.
 # Each rail has 16 um bumps on a 50 um pitch, the VSS array shifted by half a
 # pitch in both directions. A bump is given as three points, 6 um apart, on
-# the M9 strap of its rail under the pad.
+# each M9 strap of its rail under the pad.
 read_db $::env(QRE_BUMPS_DB)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -28,21 +28,18 @@ foreach {supply offset} {VDD 0.0 VSS 25.0} {
     set points {}
     for {set y [expr {25.0 + $offset}]} {$y < $height - 8.0} {set y [expr {$y + 50.0}]} {
         for {set x [expr {25.0 + $offset}]} {$x < $width - 8.0} {set x [expr {$x + 50.0}]} {
-            set nearest [lindex $straps 0]
-            foreach strap $straps {
-                if {abs($strap - $x) < abs($nearest - $x)} {
-                    set nearest $strap
-                }
-            }
-            if {abs($nearest - $x) > 8.0} {
+            set under [lmap strap $straps { expr {abs($strap - $x) <= 8.0 ? $strap : [continue]} }]
+            if {![llength $under]} {
                 error "bumps: no $supply strap under the bump at $x $y"
             }
-            foreach dy {-6.0 0.0 6.0} {
-                lappend points [format {["M9", %.3f, %.3f]} $nearest [expr {$y + $dy}]]
+            foreach strap $under {
+                foreach dy {-6.0 0.0 6.0} {
+                    lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $dy}]]
+                }
             }
         }
     }
     puts $output "sources.$supply = \[[join $points {, }]\]"
-    puts "bumps: [expr {[llength $points] / 3}] on $supply"
+    puts "bumps: [llength $points] feed points on $supply"
 }
 close $output
