@@ -45,3 +45,10 @@ set_input_delay {*}$register_side -max 3000 $register_inputs
 set_input_delay {*}$register_side -min 50 $register_inputs
 set_output_delay {*}$register_side -max 3000 $register_outputs
 set_output_delay {*}$register_side -min 0 $register_outputs
+
+# register crossing
+# Every chain stays on one clock, and with the scan enable held high each
+# scan flop takes its scan input. A path between reg_clk and core_clk ends
+# at a data input that shift does not select, so it has no hold check.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
