@@ -48,11 +48,14 @@ xcheck:
 # Outside CI: about three hours on eight cores.
 signoff: signoff-slice signoff-top signoff-checks views
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change of figures
+SIGNOFF_FLAGS ?=
+
 signoff-slice: slice-views-routed
-	signoff run signoff/qre_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/qre_slice
+	signoff run signoff/qre_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/qre_slice
 
 signoff-top: top-final
-	signoff run signoff/qre_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/qre_top
+	signoff run signoff/qre_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/qre_top
 
 # each own check under its key in signoff/pending
 OWN_CHECKS = qre_slice.scan_shift=scan-shift-slice qre_top.scan_shift=scan-shift-top \
