@@ -27,7 +27,7 @@ that chip integration uses.
      - from the placed slice with ideal clocks, one corner a session, into
        ``build/views/placed/``. The top's synthesis and placement read
        these, so they are estimates.
-   * - ``make views``
+   * - ``make slice-views-routed``
      - the same LEF and Liberty files, and ``qre_slice_<corner>.spef``, from
        the routed slice, and ``qre_slice.gds`` and ``qre_slice.v`` when read
        from the final database
@@ -36,10 +36,11 @@ that chip integration uses.
        point at the clock-tree database (placement parasitics, no SPEF) or
        at the detailed route before the ECO, and then no GDS or netlist is
        written.
-   * - ``make top-backend``
-     - the top's clock tree, route, fill and GDS in its back-end run folder
-     - no target writes the top's LEF, Liberty or SPEF into
-       ``build/views/`` yet
+   * - ``make top-views``
+     - ``qre_top.lef``, ``qre_top_{slow,fast,typical}.lib`` and ``.spef``,
+       ``qre_top.gds`` and ``qre_top.v`` in ``build/views/top/``
+     - from the routed top, one corner a session, each with the slices'
+       Liberty of its own corner. ``make views`` writes both levels' views.
 
 Both levels are constrained in two modes, ``func`` and ``shift``, with one
 SDC file each in ``constraints/``. The Liberty views are written at SS
@@ -55,9 +56,7 @@ adds ``slice-backend-seed``, ``slice-backend-place``, ``slice-cts``,
 only when the content of its inputs changes. The ECO stages run
 ``flow/eco.tcl`` only with ``ECO=1``. ``make top-bumps`` writes the bump
 feed points of the top's floorplan, and ``make top-bumps-power`` turns them
-into the generated power section of the top's sign-off configuration. In the
-b02 pass the slice was routed to GDS and its views were written from that
-database; the top ended in detailed routing, so it has no GDS or views yet.
+into the generated power section of the top's sign-off configuration.
 
 The SRAM views inside the block are the kit's abstract fakeram views, which
 are characterized at the typical corner only. The SRAM cells are timed with

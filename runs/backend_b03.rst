@@ -1,0 +1,89 @@
+Back end b03: the top's clock tree, abstracts, grid and constant nets
+=====================================================================
+
+Both levels were rebuilt from synthesis of the frozen RTL (commit
+``c05d13a``) with the fixes that pass b02 called for. The figures below come
+from this pass unless a line names another run.
+
+Flow faults found
+-----------------
+
+**Steps run out of order under make -j.** The first b03 attempt ran the
+slice and the top's front end in one ``make -j2``. The flow's targets of one
+call then ran side by side, and the copy into ``2_floorplan.odb`` finished
+before the grid step, so the slice was placed on the previous floorplan.
+Every call of the flow now runs its steps with ``-j1``; the stage stamps of
+that attempt were removed by hand and the stages rerun.
+
+**Constant nets left over the slew limit.** Hierarchical synthesis keeps the
+gates behind a module input that the parent ties off. ``repair_design``
+skips such a net because it is constant, but sign-off times its slew. In
+b02 that gave 2,573 slice pins over 0.32 ns (a NAND3x1 with 96 loads in the
+request queue's backing store). ``flow/slow_nets.tcl`` now buffers every net
+over the limit with more than 16 loads in placement::
+
+    slow nets: u_input/u_req_queue/u_backing/_3054_ with 96 loads split into 6 buffers
+    slow nets: u_input/u_dmsg_queue/backing_push_second with 159 loads split into 10 buffers
+
+**A slice abstract that changed with the stage.** ``write_abstract_lef
+-bloat_occupied_layers`` blocks each layer over the bounding box of its
+shapes, which grows from placement to routing and fill (y 1.057 to 98.303 um
+placed, 0.103 to 99.104 um routed). The top was laid out with the placed
+abstract and signed off against the routed one, which failed ``lvs`` and
+``macros`` in b02. Both abstracts now block each occupied layer over the
+whole outline, and the placed and routed LEFs of slice-b02 came out
+identical.
+
+Wider pin channels at the way row (not kept)
+--------------------------------------------
+
+The b02 slice kept 14 one-track global-route overflows in the pin channels
+of the way row, where the read data registers' clock leaves stand. A first
+b03 attempt widened the channels from 6.05 to 10 um. Global routing then
+ended with 162 overflows instead of 21, at the top of the way row between
+ways 2 and 3 (x 70 to 90 um, y 30 to 50 um), and setup before repair was
+-639 ps instead of -443 ps: the longer row leaves less room east of it, and
+more of the logic crowds over the ways. The 6.05 um channels were restored,
+so the slice's read path misses of b02 are expected again.
+
+Top clock tree
+--------------
+
+In b02 the tree was built over every sink, the slices' pins included, with
+``-no_insertion_delay``. The 85 clock gates' branches then arrived from
+58 ps before to 155 ps after the mean of the top's registers (placement
+parasitics, b02 placement), which made most of the port skew (176 ps) and
+of the hold misses. Three trials on the b02 placement, each measured with
+the gate means at placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - gate branches against the registers' mean
+     - top registers, slices' registers
+   * - b02 tree, late gates fed from earlier nets
+     - -29 to +187 ps
+     - 550 ps, 624 ps
+   * - stock tree with the slices' pins off it
+     - -62 to +57 ps
+     - 490 ps, 595 ps
+   * - the same, root delay and early gates delayed
+     - -32 to +52 ps
+     - 596 ps, 587 ps
+
+Feeding a late gate from an earlier net strung long wires on the upper tree
+and made it later still, so late gates are left as built. The kept tree
+(third row) takes the slices' pins off before the tree is built, feeds each
+from the best ancestor of the nearest ungated leaf, delays the rest of the
+root net by five BUFx16f until the top's registers meet the slices'
+registers, and puts one to three buffers in front of each gate more than
+30 ps early.
+
+ECO on the routed database
+--------------------------
+
+The b02 ECO rerouted only the 2,753 touched nets, and the detailed router
+started from over a million markers. With the untouched nets' guides
+cleared it still began from 724,469 markers at 30% of its first pass, so
+the guides were not the cause.
