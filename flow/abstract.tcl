@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] abstract_lef.tcl]
 # Writes the block's timing view for one corner, and its LEF abstract.
 # One corner per session: with several loaded, every view gets the slow
 # corner's clock-to-output and hides hold at the top.

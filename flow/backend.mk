@@ -80,7 +80,7 @@ SLICE_VIEW_DB ?= $(SLICE_BACKEND)/6_final.odb
 
 # $(1) corner, $(2) its Liberty tag
 define routed_view
-QRE_VIEW_CORNER=$(1) QRE_VIEW_DIR=$(VIEW_DIR) QRE_VIEW_NAME=qre_slice PLATFORM_DIR=$(FLOW_PLATFORM) \
+QRE_VIEW_CORNER=$(1) QRE_VIEW_DIR=$(VIEW_DIR) QRE_VIEW_NAME=qre_slice QRE_VIEW_OPEN_LAYERS=M6 PLATFORM_DIR=$(FLOW_PLATFORM) \
 	QRE_VIEW_DB=$(SLICE_VIEW_DB) QRE_VIEW_ESTIMATE=$(if $(filter 4_cts.odb,$(notdir $(SLICE_VIEW_DB))),1,0) QRE_VIEW_SDC=constraints/qre_slice.func.sdc \
 	QRE_VIEW_RCX=$(FLOW_PLATFORM)/rcx_patterns.rules \
 	QRE_VIEW_LEFS="$(KIT_LEFS) $(SLICE_MACRO_LEFS)" QRE_VIEW_LIBS="$(call std_libs,$(2)) $(SLICE_MACRO_LIBS)" \
@@ -96,7 +96,7 @@ slice-views-routed: $(if $(filter 6_final.odb,$(notdir $(SLICE_VIEW_DB))),slice-
 # the views alone, from the database as it stands
 views-only: FORCE
 	@mkdir -p $(VIEW_DIR)
-	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/views "" $(SLICE_VIEW_DB) constraints/qre_slice.func.sdc flow/views.tcl flow/lib.tcl $(PLATFORM_FILES) -- \
+	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/views "" $(SLICE_VIEW_DB) constraints/qre_slice.func.sdc flow/views.tcl flow/lib.tcl flow/abstract_lef.tcl $(PLATFORM_FILES) -- \
 	bash -c '$(call routed_view,slow,SS) && $(call routed_view,fast,FF) && $(call routed_view,typical,TT) && \
 		if [ "$(notdir $(SLICE_VIEW_DB))" = 6_final.odb ]; then \
 		cp $(SLICE_BACKEND)/6_final.gds $(VIEW_DIR)/qre_slice.gds && cp $(SLICE_BACKEND)/6_final.v $(VIEW_DIR)/qre_slice.v; fi'
@@ -155,7 +155,7 @@ endef
 top-views: top-final FORCE
 	@mkdir -p $(TOP_VIEW_DIR)
 	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/views "" $(TOP_BACKEND)/6_final.odb $(SLICE_VIEWS) constraints/qre_top.func.sdc \
-		flow/views.tcl flow/lib.tcl $(PLATFORM_FILES) -- \
+		flow/views.tcl flow/lib.tcl flow/abstract_lef.tcl $(PLATFORM_FILES) -- \
 	bash -c '$(call top_view,slow,SS) && $(call top_view,fast,FF) && $(call top_view,typical,TT) && \
 		cp $(TOP_BACKEND)/6_final.gds $(TOP_VIEW_DIR)/qre_top.gds && cp $(TOP_BACKEND)/6_final.v $(TOP_VIEW_DIR)/qre_top.v'
 

@@ -133,7 +133,7 @@ PLACED_VIEW_DIR := $(VIEW_DIR)/placed
 
 # $(1) corner, $(2) its Liberty tag
 define slice_view
-QRE_VIEW_CORNER=$(1) QRE_VIEW_DIR=$(PLACED_VIEW_DIR) QRE_VIEW_NAME=qre_slice PLATFORM_DIR=$(FLOW_PLATFORM) \
+QRE_VIEW_CORNER=$(1) QRE_VIEW_DIR=$(PLACED_VIEW_DIR) QRE_VIEW_NAME=qre_slice QRE_VIEW_OPEN_LAYERS=M6 PLATFORM_DIR=$(FLOW_PLATFORM) \
 	QRE_VIEW_DB=$(SLICE_RESULTS)/3_place.odb QRE_VIEW_SDC=constraints/qre_slice.func.sdc \
 	QRE_VIEW_LEFS="$(KIT_LEFS) $(SLICE_MACRO_LEFS)" QRE_VIEW_LIBS="$(call std_libs,$(2)) $(SLICE_MACRO_LIBS)" \
 	$(OPENROAD) flow/abstract.tcl > $(PLACED_VIEW_DIR)/qre_slice_$(1).log 2>&1
@@ -143,7 +143,7 @@ endef
 slice-views: slice-place FORCE
 	@mkdir -p $(PLACED_VIEW_DIR)
 	@$(FLOW_STAGE) $(SLICE_STAMPS)/views "$(SLICE_SETTINGS) $(PLACED_VIEW_DIR)" $(SLICE_RESULTS)/3_place.odb constraints/qre_slice.func.sdc \
-		flow/abstract.tcl flow/lib.tcl $(PLATFORM_FILES) -- \
+		flow/abstract.tcl flow/lib.tcl flow/abstract_lef.tcl $(PLATFORM_FILES) -- \
 	bash -c '$(call slice_view,slow,SS) && $(call slice_view,fast,FF) && $(call slice_view,typical,TT)'
 
 # The top reads the slice as the Liberty cell of its views, so the slice's

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] abstract_lef.tcl]
 # Timing view of the routed slice for one corner, with its parasitics. The
 # slow session also writes the LEF abstract. One corner a
 # session: with several loaded, every view gets the slow clock-to-output.
