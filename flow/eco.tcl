@@ -79,7 +79,19 @@ if {$changed > 0} {
     }
 
     global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+    global_connect
+
+    # Rerouting the touched nets alone on the routed database began from
+    # over 700,000 markers, with or without the other nets' guides, so
+    # every signal wire is taken off and the whole design is routed again
+    # from the global route's guides.
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
+        -droute_end_iter $::env(QRE_ECO_ROUTE_ITERATIONS)
     filler_placement $::env(FILL_CELLS)
     global_connect
     extract

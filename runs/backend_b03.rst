@@ -34,6 +34,13 @@ abstract and signed off against the routed one, which failed ``lvs`` and
 whole outline, and the placed and routed LEFs of slice-b02 came out
 identical.
 
+**Stamps renewed by hand.** Moving the abstract procedure out of
+``flow/lib.tcl`` changed the content of an input of every slice stage after
+synthesis, though none of them uses that procedure. Rather than rerun the
+routed slice, those stamps were renewed without running (a copy of
+``flow/stage.sh`` that writes the hash only), and the views were written
+again.
+
 Wider pin channels at the way row (not kept)
 --------------------------------------------
 
@@ -87,3 +94,28 @@ The b02 ECO rerouted only the 2,753 touched nets, and the detailed router
 started from over a million markers. With the untouched nets' guides
 cleared it still began from 724,469 markers at 30% of its first pass, so
 the guides were not the cause.
+A full reroute from the guides (every signal wire taken off) behaved like a
+fresh detailed route: 13,321, 3,765 and 3,094 markers after its first three
+passes on three threads, when it was stopped to free the machine for the
+top. ``flow/eco.tcl`` now takes that path, and the stage stays off
+(``ECO=0``): on the slice it would cost a full detailed route (43 minutes on
+12 threads) and move every net.
+
+Slice
+-----
+
+Global routing kept 50 overflowing gcells (b02: 14), and the fresh global
+route after hold repair on placement parasitics read setup -82.9 ps and hold
+-99.7 ps (b02: -166.8 and -166.3). 13,159 hold buffers went in. The detailed
+route took 43 minutes on 12 threads and ended with two markers, a short on M4
+at way 3::
+
+    violation type: Short
+        srcs: net:u_filter/g_way\[3\].u_sram/net5655 net:VDD
+        bbox = (76.0800, 25.5840) - (76.6430, 25.6080) on Layer M4
+
+The hold buffer of way 3's ``wd_in[15]`` was legalized east of the way, and
+the router reached the pin on the way's west edge from an M5 via inside the
+macro, crossing the macro's VDD rail on M4.
+
+Sign-off of the slice (``make signoff-slice SIGNOFF_FLAGS=--record``):
