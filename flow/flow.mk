@@ -50,6 +50,8 @@ endef
 # Each block runs its stages in build/flow/BLOCK/results/asap7/BLOCK/VARIANT.
 # A stage reruns only when the content of its inputs or its settings change.
 # $(1) block, $(2) target prefix, $(3) variable prefix
+PICTURE_STAGE ?= placed
+
 define block_flow
 $(3)_VARIANT ?= main
 $(3)_SETTINGS ?=
@@ -101,11 +103,12 @@ $(2)-report: flow-platform FORCE
 	$$(call report_corner,$(1),$(3),slow,SS)
 	$$(call report_corner,$(1),$(3),fast,FF)
 
-# layout picture of the placed design, runs/$(1)_placed.png
+# layout picture, runs/$(1)_placed.png, or runs/$(1)_routed.png of the
+# final database with PICTURE_STAGE=routed
 $(2)-picture: FORCE
-	QT_QPA_PLATFORM=offscreen QRE_PICTURE_DB=$$(or $$(CHECK_DB),$$($(3)_RESULTS)/3_place.odb) \
-	QRE_PICTURE_PNG=$(CURDIR)/runs/$(1)_placed.png openroad -gui -no_splash flow/picture.tcl > $$($(3)_RESULTS)/picture.log 2>&1
-	QRE_PICTURE_PNG=$(CURDIR)/runs/$(1)_placed.png klayout -zz -r flow/picture_palette.py
+	QT_QPA_PLATFORM=offscreen QRE_PICTURE_DB=$$(or $$(CHECK_DB),$$(if $$(filter routed,$$(PICTURE_STAGE)),$$($(3)_BACKEND)/6_final.odb,$$($(3)_RESULTS)/3_place.odb)) \
+	QRE_PICTURE_PNG=$(CURDIR)/runs/$(1)_$$(PICTURE_STAGE).png openroad -gui -no_splash flow/picture.tcl > $(BUILD)/$(1)_picture.log 2>&1
+	QRE_PICTURE_PNG=$(CURDIR)/runs/$(1)_$$(PICTURE_STAGE).png klayout -zz -r flow/picture_palette.py
 
 # floorplan and scan targets on the placed design
 $(2)-check: flow-platform FORCE
