@@ -119,3 +119,44 @@ the router reached the pin on the way's west edge from an M5 via inside the
 macro, crossing the macro's VDD rail on M4.
 
 Sign-off of the slice (``make signoff-slice SIGNOFF_FLAGS=--record``):
+
+.. literalinclude:: slice_b03_signoff.txt
+
+22 checks pass, among them drc, equiv, rtl, gatesim, bench, coverage,
+mutants and record, and every miss is a pending row. Against b02, hold at FF
+went from -169.8 ps on 111 endpoints to -62.7 ps on 3, and the slew misses
+from 2,573 pins to 104. Setup misses by 107.1 ps on 56 endpoints
+(``u_response/failed_seen`` to ``hmsg_line[31]``), and the read-clock leaf at
+the way row still gives 269 ps of clock slew and 171 ps of port skew. The
+short at way 3 fails routing and lvs, and static drop on VDD is 1.058%
+against 1.0% (b02 passed), at the top of the way row where the hold buffers
+crowd.
+
+Own checks on the slice (``flow/signoff_checks.sh`` with the slice's keys):
+scan shift passes on all 8 chains; RC correlation now passes (0 of 500 paths
+over 5%, worst -4.97%, median 1.27%); utilization is 59.59% against the 54%
+band; stage margins miss on one endpoint (``u_response/response_tag[17]``,
+-30.5 ps at sign-off after +29.1 ps at global route).
+
+Top
+---
+
+With the slices' abstract blocked on every layer over the whole outline, the
+first global route had 10,900 overflowing gcells after five congestion passes
+and had not converged after 65, all "capacity 0" gcells over the slices. The
+b02 abstract had left about 1 um along the top and bottom of each slice, and
+the routes had used it. With M6 open over the slices (above), global routing
+ended with no overflow after 16 passes (11.8% of the resources used).
+
+The clock tree, on the b03 placement::
+
+    cts balance: their own tree 371.2 ps, top registers 430.8 ps, pins wanted at 59.6 ps
+    cts balance: blocks' pins now 180.3 ps, top registers 456.9 ps
+    cts balance: root delay 4, top registers at 538.1 ps, blocks' registers at 544.1 ps
+    cts gates: core_clk registers now at 541.1 ps, gates from -33.4 to +62.9 ps
+
+Four gates got buffers in front. After repair: setup +6.4 ps, hold -112.8 ps
+(12,905 hold buffers, RSZ-0064) on placement parasitics. Global routing and
+its repairs read setup -475.3 ps before and +25.5 ps after repair, and
+16,966 hold buffers went in; the fresh global route read setup -50.6 ps and
+hold -103.0 ps (b02: -156.3 and -110.7).
