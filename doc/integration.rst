@@ -174,8 +174,11 @@ Power
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Its grid has M1
 and M2 followpins, M5 and M6 straps in the strips and channels, and M7, M8
-and M9 over the whole die. The slices' M6 supply straps are joined by the
-top's M7. The package feeds each rail through bumps on a 50 um pitch, 16 um
+and M9 over the whole die, M8 and M9 with a 2 um strap of each rail every
+6.25 um. The slices' M6 supply straps are joined by the top's M7. The
+slice's LEF blocks M1 to M5 and the threshold-voltage layers over its whole
+outline and carries its M6 straps as pins with no M6 obstruction, so the top
+routes M6 between them. The package feeds each rail through bumps on a 50 um pitch, 16 um
 square, landing on the block's M9, so the chip's bump plan must place
 ``VDD`` and ``VSS`` bumps over the block on that pitch, with the ``VSS``
 array offset by 25 um in x and y. The outline is 298.51 by 447.36 um (run

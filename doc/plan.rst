@@ -526,7 +526,11 @@ data buses with their side fields, the parked headers, the merged host
 responses and the device messages, about 170 wires a channel. A 9.984 um channel
 holds 208 tracks of M4 (48 nm pitch) and 156 of M6 (64 nm pitch), 364 in all,
 so the wires take under half of them and leave room for straps and repeater
-access. Each channel has a register at each mouth and repeaters inside.
+access. Each channel has a register at each mouth and repeaters inside. The
+slice's abstract blocks M1 to M5 over its whole outline and leaves M6 open
+between its supply straps (about 3 um free in every 4.32 um), so the top's
+horizontal routes also cross over the slices on M6. With M6 blocked as well,
+the top's first global route did not converge (run b03).
 
 Latency
 ~~~~~~~
@@ -659,7 +663,8 @@ slice's west edge, and the merge register in the middle of the east strip
 takes the slices' output registers directly. The register port is on the
 north edge in its west half, and scan is on the south edge. The top grid has
 M1 and M2 followpins, M5 and M6 straps in the strips and channels, and M7, M8
-and M9 over the whole die.
+and M9 over the whole die. M8 and M9 carry power only, with a 2 um strap of
+each rail every 6.25 um.
 
 Clocking
 --------
