@@ -160,3 +160,36 @@ Four gates got buffers in front. After repair: setup +6.4 ps, hold -112.8 ps
 its repairs read setup -475.3 ps before and +25.5 ps after repair, and
 16,966 hold buffers went in; the fresh global route read setup -50.6 ps and
 hold -103.0 ps (b02: -156.3 and -110.7).
+
+The detailed route took 57 minutes on 12 threads and ended with no marker.
+Fill and GDS followed without ECO (``ECO=0``).
+
+Sign-off of the top (``make signoff-top SIGNOFF_FLAGS=--record``), excerpt in
+``top_b03_signoff.txt``. Against b02: setup +46.6 ps (b02 -35.8 ps), clock
+slew passes (128 ps), port skew 178 ps on 14 of 2,239 port registers (b02 on
+703), hold -98.2 ps at FF on 44 endpoints (b02 -105.6 ps on 213), the shift
+mode's -317.7 ps gone, static drop 0.73% on VDD and 0.69% on VSS (b02 1.75%),
+and routing, macros and gate-level simulation pass.
+
+One flow fault of this pass breaks several checks. The top's placement step
+buffered ``test_mode`` through ``make_net test_mode_buffered`` and then
+joined the loads to ``test_mode_buffered``, but the tool had named the new
+net ``test_mode_buffered14022``. The loads were disconnected, the named net
+never existed, and the routed top's ``test_mode`` drives nothing. The check
+of that step looked only at slew, which an undriven load does not have::
+
+    fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
+    fail undriven: 8 undriven nets and pins ...: u_core_reset._5_.B, u_core_reset._6_.A2, u_reg_reset._5_.B, ...
+
+Structure, equivalence (478 registers), the RTL check (4,729 registers) and
+crossings (482, the reset pins reaching registers through the bypass muxes)
+fail on it, and flat timing times core_rst_n through the bypass into the
+slices (-224.1 ps at SS). The step now takes the name that ``make_net``
+returns and stops unless the buffer drives every load (8 of 8 on the b03
+placement); the top was not rebuilt in this pass.
+
+Own checks on the top: physical targets pass (utilization 55.45%, SLVT
+0.55%, channels 9.984 um); stage margins pass; the four-state reset check
+passes; RC correlation misses on 46 of the 257 paths it could compare (worst
++18.81%), and 243 of the 500 worst sign-off endpoints were not found at
+global route; flat timing fails as above, with hold -98.2 ps at FF.
