@@ -14,6 +14,10 @@ BACKEND_SCRIPTS = flow/lib.tcl $(PLATFORM_FILES)
 SLICE_BACKEND_INPUTS = flow/qre_slice/backend.cfg flow/qre_slice/config.mk flow/qre_slice/layout.mk $(BACKEND_SCRIPTS)
 TOP_BACKEND_INPUTS = flow/qre_top/backend.cfg flow/qre_top/config.mk flow/qre_top/layout.mk $(BACKEND_SCRIPTS)
 SLICE_VIEWS = $(addprefix $(VIEW_DIR)/qre_slice,.lef .gds _slow.lib _fast.lib _typical.lib)
+# Python with the klayout module, for the GDS views
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+# the kit's cell libraries, expanded by the shell when the recipe runs
+KIT_GDS = $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds
 
 # $(1) block, $(2) ORFS targets, $(3) stage for the repair margin
 define backend_orfs
@@ -96,10 +100,12 @@ slice-views-routed: $(if $(filter 6_final.odb,$(notdir $(SLICE_VIEW_DB))),slice-
 # the views alone, from the database as it stands
 views-only: FORCE
 	@mkdir -p $(VIEW_DIR)
-	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/views "" $(SLICE_VIEW_DB) constraints/qre_slice.func.sdc flow/views.tcl flow/lib.tcl flow/abstract_lef.tcl $(PLATFORM_FILES) -- \
+	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/views "" $(SLICE_VIEW_DB) constraints/qre_slice.func.sdc flow/views.tcl flow/lib.tcl flow/abstract_lef.tcl \
+		flow/view_gds.py $(PLATFORM_FILES) -- \
 	bash -c '$(call routed_view,slow,SS) && $(call routed_view,fast,FF) && $(call routed_view,typical,TT) && \
 		if [ "$(notdir $(SLICE_VIEW_DB))" = 6_final.odb ]; then \
-		cp $(SLICE_BACKEND)/6_final.gds $(VIEW_DIR)/qre_slice.gds && cp $(SLICE_BACKEND)/6_final.v $(VIEW_DIR)/qre_slice.v; fi'
+		$(KLAYOUT_PYTHON) flow/view_gds.py $(SLICE_BACKEND)/6_final.gds $(VIEW_DIR)/qre_slice.gds qre_slice_ $(KIT_GDS) && \
+		cp $(SLICE_BACKEND)/6_final.v $(VIEW_DIR)/qre_slice.v; fi'
 
 # top: the front end's placement, copied in, then clock tree to GDS
 # The top's synthesis and placement take the views of the placed slice; the
