@@ -45,17 +45,37 @@ xcheck:
 
 # sign-off: both levels from the checkout to GDS, ECO stages included, then
 # the signoff command at each level and the project's own checks
-# Outside CI: about three hours on eight cores.
-signoff: signoff-slice signoff-top signoff-checks views
+# Outside CI. The slice's sign-off runs beside the top's back end, and the
+# top's sign-off, the own checks and the views run side by side once the top
+# is routed; the top's sign-off waits for the slice's, whose report its check
+# `levels` reads. Every part runs even where another fails (make -k), and
+# make signoff fails if any part failed or a signoff run ended FAIL.
+SIGNOFF_PARALLEL ?= 4
+SLICE_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
+TOP_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
+SIGNOFF_FAILED = $(BUILD)/signoff/make_signoff.failed
+signoff: FORCE
+	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory -k -j$(SIGNOFF_PARALLEL) signoff-slice signoff-top signoff-checks views \
+		SIGNOFF_KEEP_GOING=1 TOP_SIGNOFF_AFTER=signoff-slice; status=$$?; \
+	if [ -s $(SIGNOFF_FAILED) ]; then cat $(SIGNOFF_FAILED); exit 1; fi; exit $$status
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change of figures
 SIGNOFF_FLAGS ?=
+# Within make signoff a FAIL of the slice is written down and the top's
+# sign-off still runs; alone, each target fails on it.
+SIGNOFF_KEEP_GOING ?= 0
+TOP_SIGNOFF_AFTER ?=
+define signoff_level
+signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1) || { status=$$?; \
+	[ "$(SIGNOFF_KEEP_GOING)" = 1 ] || exit $$status; echo "signoff run on $(1) exited $$status" >> $(SIGNOFF_FAILED); }
+endef
 
 signoff-slice: slice-views-routed
-	signoff run signoff/qre_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/qre_slice
+	$(call signoff_level,qre_slice,$(SLICE_SIGNOFF_JOBS))
 
-signoff-top: top-final
-	signoff run signoff/qre_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/qre_top
+signoff-top: top-final $(TOP_SIGNOFF_AFTER)
+	$(call signoff_level,qre_top,$(TOP_SIGNOFF_JOBS))
 
 # each own check under its key in signoff/pending
 OWN_CHECKS = qre_slice.scan_shift=scan-shift-slice qre_top.scan_shift=scan-shift-top \
