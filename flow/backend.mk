@@ -21,7 +21,7 @@ KIT_GDS = $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds
 
 # $(1) block, $(2) ORFS targets, $(3) stage for the repair margin
 define backend_orfs
-$(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
+$(MAKE) --no-print-directory -j1 --no-keep-going -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/backend.cfg QRE_ROOT=$(CURDIR) \
 	PLATFORM_DIR=$(FLOW_PLATFORM) WORK_HOME=$(FLOW_WORK)/$(1) FLOW_VARIANT=$(BACKEND_VARIANT) \
 	NUM_CORES=$(BACKEND_CORES) QRE_STAGE=$(3) $(2)

@@ -30,8 +30,10 @@ $(FLOW_PLATFORM)/config.mk $(FLOW_PLATFORM)/setRC.tcl &: flow/platform.tcl flow/
 # $(1) block, $(2) variant, $(3) RTL files, $(4) extra ORFS settings
 # The flow's do- steps of one call must run in order: under make -j, the copy
 # into 2_floorplan.odb ran ahead of the grid step and kept the old floorplan.
+# They stop at the first failed step even under make signoff's -k: a
+# detailed route that was stopped went on to fill in pass b04.
 define orfs
-$(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
+$(MAKE) --no-print-directory -j1 --no-keep-going -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk QRE_ROOT=$(CURDIR) \
 	PLATFORM_DIR=$(FLOW_PLATFORM) WORK_HOME=$(FLOW_WORK)/$(1) FLOW_VARIANT=$(2) \
 	NUM_CORES=$(NUM_CORES) QRE_RTL_FILES="$(3)" $(4)

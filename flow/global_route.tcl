@@ -41,21 +41,13 @@ reroute repair_setup
 # addDirtyNet), so the design is saved here and routed afresh in a session of
 # its own (flow/global_route_final.tcl).
 #
-# The kit's delay cells (HB1xp67 to HB4xp67) are freed for this repair alone:
-# the platform bars every *xp* cell, and with BUFx2 alone the repair added
-# 13,159 buffers to the slice (utilization 59.59%) and stopped at its cap of
-# 17,077 on the top with -51 ps left (RSZ-0064, pass b03). On the slice's
-# b03 tree the same repair then added 5,070 cells instead of 13,194, for
-# 6.5% more area instead of 12.1%. The setup margin of this stage is kept,
-# since with delay cells the repair otherwise took setup from +62.7 ps to
-# +0.1 ps there. The cells are barred again at once, so no other step places
-# one (the physical check allows them on hold paths only).
+# The cap on new buffers is set for each level: at 40% the top's repair
+# stopped at 17,077 buffers with -51 ps left (RSZ-0064, pass b03). The kit's
+# delay cells stay barred: freed for this repair (pass b04, not kept), they
+# halved the slice's new cells, but a weak HB4xp67 in front of a way's pin
+# then drove 40.9 fF once routed and setup at global route fell to -432 ps.
 estimate_parasitics -placement
-set delay_cells [get_lib_cells $::env(QRE_DELAY_CELLS)]
-if {[llength $delay_cells] == 0} { error "global route: no delay cells match $::env(QRE_DELAY_CELLS)" }
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(QRE_GRT_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -max_buffer_percent 40
-set_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(QRE_GRT_HOLD_MARGIN) -max_buffer_percent $::env(QRE_GRT_HOLD_BUFFER_PERCENT)
 detailed_placement
 check_placement -verbose
 global_connect
