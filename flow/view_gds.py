@@ -5,9 +5,9 @@
 # flow writes as cells, VIA_VIA56_3_2_66_58 and the like) get the block's
 # name as a prefix. The level above writes vias of the same names with other
 # enclosures, and the GDS merge joins cells by name: in pass b03 the top's
-# copy of the slice drew its M5-M6 vias 0.112 um taller than the slice's own
-# GDS, and the sign-off of the top found the slice not drawn as in its
-# library. Kit cells, empty cells (the black-box memories) and the block's
+# copy of the slice drew its M5-M6 vias 0.248 um tall instead of the 0.192 um
+# of the slice's own GDS, and the sign-off of the top found the slice not
+# drawn as in its library. Kit cells, empty cells (the black-box memories) and the block's
 # own top cell keep their names.
 import sys
 
