@@ -7,8 +7,8 @@
 # enclosures, and the GDS merge joins cells by name: in pass b03 the top's
 # copy of the slice drew its M5-M6 vias 0.248 um tall instead of the 0.192 um
 # of the slice's own GDS, and the sign-off of the top found the slice not
-# drawn as in its library. Kit cells, empty cells (the black-box memories) and the block's
-# own top cell keep their names.
+# drawn as in its library. Kit cells, empty cells (the black-box memories)
+# and the block's own top cell keep their names.
 import sys
 
 import klayout.db as db
