@@ -4,7 +4,9 @@ design = "designs/qre_slice.json"
 [files]
 synth = "build/flow/qre_slice/results/asap7/qre_slice/signoff/1_2_yosys.v"
 odb = "build/flow/qre_slice/results/asap7/qre_slice/signoff/6_final.odb"
-gds = "build/flow/qre_slice/results/asap7/qre_slice/signoff/6_final.gds"
+# the hand-off GDS, with the flow's via cells renamed (flow/view_gds.py), which
+# the top merges; its check levels asks for a run of the slice on that GDS
+gds = "build/views/qre_slice.gds"
 
 [[mode]]
 name = "func"
