@@ -15,3 +15,5 @@ slice-b02,qre_slice,signoff,c05d13a (frozen),"leaf splits, scan port buffers, ow
 top-b02,qre_top,signoff,c05d13a (frozen),"one tree with -no_insertion_delay, slice pins fed early, leaf splits, own global-route stage (hold margin 40), detailed route to 0 markers, no ECO",GDS and full sign-off,-35.8,-509.6,-105.6,0,0 router markers; sign-off lvs not traced (slice abstract differs),not read,55.7,64327,backend_b02.rst
 slice-b03,qre_slice,signoff,c05d13a (frozen),"b02 settings, constant nets split at placement, abstract over the whole outline with M6 open, no ECO",GDS and full sign-off,-107.1,-1399,-62.7,50 gcells at global route,2 router markers (M4 short at way 3); sign-off drc passes and lvs finds the short,8926 (cells 6117 and macros 2809),59.6,51010,backend_b03.rst
 top-b03,qre_top,signoff,c05d13a (frozen),"slices off the tree then fed, root delay, early gates delayed, slice abstract with M6 open, M8 and M9 straps doubled, test_mode buffer (undriven loads), no ECO",GDS and full sign-off,+46.6,0,-98.2,0,0 router markers; sign-off routing passes and lvs not traced,not read,55.45,59853,backend_b03.rst
+slice-b04,qre_slice,signoff,c05d13a (frozen),"b03 settings, hold buffer cap 40% set per level, GDS view with its own via names, run by make signoff, no ECO",GDS and full sign-off,-107.1,-1399,-62.7,50 gcells at global route,2 router markers (M4 short at way 3); sign-off drc passes and lvs finds the short,8926 (cells 6117 and macros 2809),59.59,51010,backend_b04.rst
+top-b04,qre_top,signoff,c05d13a (frozen),"b03 settings with test_mode driven, hold buffer cap 60% (no change against 40%), slice GDS view with its own via names, run by make signoff, no ECO",GDS and full sign-off,-13.7,-22.9,-110.9,0,0 router markers; sign-off drc and lvs pass,not read,55.46,60047,backend_b04.rst
