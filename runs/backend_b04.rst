@@ -39,8 +39,7 @@ the top's sign-off waits for it (its check ``levels`` reads the slice's
 report), and the own checks and the views run beside the top's sign-off
 (``make -k -j4``). A signoff run that ends FAIL is written down and fails
 ``make signoff`` at the end without stopping the other parts. The ``-k``
-first reached the flow's own make too: a detailed route that was stopped by
-hand went on to the fill step. Every call of the flow now carries
+first reached the flow's own make too: a detailed route that was stopped went on to the fill step. Every call of the flow now carries
 ``--no-keep-going``.
 
 **Hold buffer cap.** The cap on new hold buffers at global route is set for
@@ -178,8 +177,7 @@ Own checks
 ----------
 
 ``make signoff`` started the own checks (``flow/signoff_checks.sh``) after
-the top's final stage. The first two, the scan shifts, ran there; to land in
-time the script was then stopped while the top's shift was running (that make
+the top's final stage. The first two, the scan shifts, ran there; to save time the script was then stopped while the top's shift was running (that make
 target ran on to its end and its log says ``SCAN SHIFT PASS: 9 of 9 chains
 pass``), and the other keys ran in two further calls of the same script, side
 by side. Summary lines as the script wrote them::
