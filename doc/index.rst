@@ -13,5 +13,8 @@ of the hardened partition ``qre_slice``.
   what they leave out.
 * `Design review <design_review.rst>`_: the failing cases found in the plan
   and by the models, their fixes as built, and the weaknesses still open.
-* `Integration notes <integration.rst>`_: views, clocks, port timing, pins,
-  power and scan for chip integration.
+* `Integration notes <integration.rst>`_: pins, clocks, port timing, resets,
+  power, abstracts, scan and the views of both levels, with their checks.
+* `Implementation flow <flow.rst>`_: the platform built from the kit, barred
+  and clock cells, the RC table and its fit, stage margins, stages and their
+  reruns, and the files that a new block writes.

@@ -1,230 +1,599 @@
 Integration notes
 =================
 
-``qre_top`` is delivered as a hard macro for the root port of the server
-processor, one instance per coherent root port. It contains four placed
-copies of the hardened partition ``qre_slice``. The notes below cover what
-chip integration needs to place, connect, time and test it. Behaviour at the
-ports is specified in *Ports and registers*, and sizes and budgets are derived
-in *Design plan*.
+``qre_top`` is delivered as a hard macro for one coherent root port of the
+server processor. It holds four placed copies of the hardened partition
+``qre_slice``, which is integrated by the top in the same way as the top is
+integrated by the chip. This document gives, for each level, what the level
+above needs to place, connect, power, time and test it, and which check
+covered each view. Behaviour at the ports is specified in *Ports and
+registers*, and the sizes, budgets and margins are derived in *Design plan*.
+The flow that writes the views is described in *Implementation flow*.
 
-Views
------
+Figures come from pass b04 (run slice-b04 for the slice and top-b04 for the
+top, their sign-off reports and the own checks of that pass) unless a line
+names another run.
 
-The views are built by the flow's make targets into ``build/views/``. The
-slice views are used inside the top, and the top's own views are the ones
-that chip integration uses.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 34 44
-
-   * - Target
-     - Writes
-     - Notes
-   * - ``make slice-views``
-     - ``qre_slice.lef`` and ``qre_slice_{slow,fast,typical}.lib``
-     - from the placed slice with ideal clocks, one corner a session, into
-       ``build/views/placed/``. The top's synthesis and placement read
-       these, so they are estimates.
-   * - ``make slice-views-routed``
-     - the same LEF and Liberty files, and ``qre_slice_<corner>.spef``, from
-       the routed slice, and ``qre_slice.gds`` and ``qre_slice.v`` when read
-       from the final database
-     - needs ``make slice-backend``; ``make views-only`` writes them from
-       the database as it stands. For early views ``SLICE_VIEW_DB`` can
-       point at the clock-tree database (placement parasitics, no SPEF) or
-       at the detailed route before the ECO, and then no GDS or netlist is
-       written.
-   * - ``make top-views``
-     - ``qre_top.lef``, ``qre_top_{slow,fast,typical}.lib`` and ``.spef``,
-       ``qre_top.gds`` and ``qre_top.v`` in ``build/views/top/``
-     - from the routed top, one corner a session, each with the slices'
-       Liberty of its own corner. ``make views`` writes both levels' views.
-
-Both levels are constrained in two modes, ``func`` and ``shift``, with one
-SDC file each in ``constraints/``. The Liberty views are written at SS
-(slow, 0.63 V, 100 C), FF (fast) and typical (for power).
-
-The stages in front of the views are run per level (``slice`` or ``top``):
-``-synth``, ``-floorplan``, ``-global-place``, ``-place``, ``-check`` (floorplan
-and scan targets), ``-check-sdc``, ``-report`` and ``-picture``. The back end
-adds ``slice-backend-seed``, ``slice-backend-place``, ``slice-cts``,
-``slice-route``, ``slice-eco`` and ``slice-final`` (together
-``slice-backend``), and ``top-backend-seed``, ``top-cts``, ``top-route``,
-``top-eco`` and ``top-final`` (together ``top-backend``). Each stage reruns
-only when the content of its inputs changes. The ECO stages run
-``flow/eco.tcl`` only with ``ECO=1``. ``make top-bumps`` writes the bump
-feed points of the top's floorplan, and ``make top-bumps-power`` turns them
-into the generated power section of the top's sign-off configuration.
-
-The SRAM views inside the block are the kit's abstract fakeram views, which
-are characterized at the typical corner only. The SRAM cells are timed with
-an extra derate of 10% each way, and timing through the SRAMs at the SS and FF
-corners, and the block's power, are estimates.
-
-Clocks and resets
------------------
+Outline and layers
+------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 68
+   :widths: 26 37 37
 
-   * - Pin
-     - Edge
-     - Requirement
-   * - ``core_clk``
-     - west, middle
-     - 850 MHz (1.176 ns) in ``func``, 100 MHz in ``shift``. The block's
-       tree balances every slice and top register to one arrival, and the
-       Liberty model gives the insertion delay.
-   * - ``reg_clk``
-     - north, west half
-     - 200 MHz (5.000 ns), asynchronous to ``core_clk``. 100 MHz in
-       ``shift``.
-   * - ``core_rst_n``
-     - west
-     - Asynchronous assertion, released inside through a synchronizer. The
-       minimum length is given in *Ports and registers*, section Resets.
-       ``core_clk`` must run while it is asserted.
-   * - ``reg_rst_n``
-     - north
-     - As ``core_rst_n``, for ``reg_clk``.
-
-The two clocks are asynchronous and meet only in the register crossing,
-where a toggle passes a two-flop synchronizer while the fields it qualifies
-are held. The SDC does not declare them as clock groups. It bounds every path
-between them to one ``core_clk`` period (1,176 ps, clock latency ignored) in
-each direction and removes their hold checks, and the chip's constraints must
-keep that bound. Each reset pin is bounded to one period of its own clock up
-to its synchronizer, with no hold check. A core reset alone may be applied
-only while the device link is held in reset.
-
-Port timing
------------
-
-Every port is registered inside the block, so each port path is one wire and
-one register. The budgets, counted from the mean clock arrival at the port
-registers, are derived in *Design plan*, section Port budgets. The SDC models
-the outside of each port as follows.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 20 20 38
-
-   * - Ports
-     - Input delay (min, max)
-     - Output delay (min, max)
-     - Driver and load
-   * - ``host_*``
-     - 50 ps, 530 ps
-     - 0 ps, 530 ps
-     - ``BUFx4_ASAP7_75t_R``, 5 fF
-   * - ``dev_*``
-     - 50 ps, 470 ps
-     - 0 ps, 470 ps
-     - ``BUFx4_ASAP7_75t_R``, 5 fF
-   * - ``csr_*``
-     - 50 ps, 2,500 ps
-     - 0 ps, 2,500 ps
-     - ``BUFx4_ASAP7_75t_R``, 5 fF
-   * - ``scan_*`` chains 0 to 7 and ``test_mode`` in ``func``
-     - 50 ps, 470 ps
-     - 0 ps, 470 ps
-     - ``BUFx4_ASAP7_75t_R``, 5 fF
-   * - ``scan_in[8]``, ``scan_out[8]`` in ``func``
-     - 50 ps, 2,000 ps
-     - 0 ps, 2,000 ps
-     - ``BUFx4_ASAP7_75t_R``, 5 fF
-   * - all ports in ``shift``
-     - 50 ps, 3,000 ps
-     - 0 ps, 3,000 ps
-     - ``BUFx4_ASAP7_75t_R``, 5 fF
-
-``dev_fatal`` is timed with the ``dev_*`` group and must be synchronous to
-``core_clk``. ``scan_en`` and ``test_mode`` are static in ``func``.
+   * - Item
+     - ``qre_top``
+     - ``qre_slice``
+   * - die
+     - 298.512 x 447.36 um (1:1.4986)
+     - 157.68 x 99.36 um, core 155.52 x 97.20 um (1.6:1)
+   * - signal routing
+     - M2 to M7
+     - M2 to M5
+   * - power only
+     - M8, M9
+     - M6
+   * - signal pins
+     - 1,517, on M4 (west, east) and M5 (north, south)
+     - 603, all on M4
+   * - supply pins
+     - ``VDD``, ``VSS``
+     - ``VDD``, ``VSS`` on M6
 
 Pins
 ----
 
-.. list-table::
+Every pin is placed on a routing track of its layer, at the layer's minimum
+width and 0.24 um deep into the die. Positions are the pin centres along the
+edge, from the south or west end (run top-b04 and slice-b04 LEF views).
+
+.. list-table:: ``qre_top``
    :header-rows: 1
-   :widths: 14 86
+   :widths: 12 10 8 70
 
    * - Edge
+     - Layer
      - Pins
-   * - west, M4
-     - ``core_clk`` at the middle of the edge with ``core_rst_n`` 1 um below
-       it, and every ``host_*`` port spread above and below them (about 710
-       pins)
-   * - east, M4
-     - every ``dev_*`` port and ``dev_fatal`` (about 710 pins)
-   * - north, M5
-     - ``reg_clk``, ``reg_rst_n`` and every ``csr_*`` port, in the west half
-   * - south, M5
-     - ``scan_en``, ``test_mode``, and ``scan_in`` and ``scan_out`` with each
-       chain's input and output side by side
+     - Contents and position
+   * - west
+     - M4
+     - 710
+     - ``core_clk`` at 223.69 um, the middle of the edge, and ``core_rst_n``
+       1 um below it. The host request and data inputs (``host_h2d_*``)
+       from 226.0 to 438.5 um, the host response and data outputs
+       (``host_d2h_*``) from 4.3 to 214.6 um.
+   * - east
+     - M4
+     - 709
+     - the device request and data outputs (``dev_h2d_*``) from 226.0 to
+       438.5 um, the device response and data inputs (``dev_d2h_*``) and
+       ``dev_fatal`` from 4.3 to 215.2 um
+   * - north
+     - M5
+     - 78
+     - the register port (``csr_*``), ``reg_clk`` at 139.88 um and
+       ``reg_rst_n`` at 141.66 um, all in the west half (4.9 to 141.7 um)
+   * - south
+     - M5
+     - 20
+     - ``scan_en`` at 11.29 um, ``test_mode`` at 25.79 um, and each chain's
+       ``scan_in`` and ``scan_out`` side by side from 40.3 to 286.7 um
 
-The block routes signals up to M7, and M8 and M9 carry power only. Inside,
-every slice pin is on M4, with inputs on the slice's west edge and outputs on
-its east edge.
+.. list-table:: ``qre_slice``
+   :header-rows: 1
+   :widths: 12 10 8 70
+
+   * - Edge
+     - Layer
+     - Pins
+     - Contents and position
+   * - west
+     - M4
+     - 311
+     - ``core_clk`` at 49.69 um, the middle of the edge. Requests and
+       replays (``req_*``, ``rpl_*``) above it, from 50.8 to 88.2 um.
+       ``core_rst_n``, ``cstate``, device messages (``dmsg_*``), the ECC
+       injection (``inject_*``), ``wb_done_*``, ``scan_en``, ``test_mode``
+       and ``scan_in[0]`` to ``[7]`` below it, from 2.2 to 45.6 um. The
+       ready outputs ``req_ready``, ``rpl_ready``, ``dmsg_ready`` and
+       ``inject_taken`` stand with their channels.
+   * - east
+     - M4
+     - 292
+     - device requests (``dreq_*``), host messages (``hmsg_*``), parks
+       (``park_*``), ECC reports (``ecc_*``), the status outputs and
+       ``scan_out[0]`` to ``[7]``, from 2.2 to 86.0 um. The ready inputs
+       ``dreq_ready``, ``hmsg_ready`` and ``park_ready`` stand with their
+       channels.
+
+Each slice's west pins face the top's steering registers in the west strip,
+and its east pins the merge in the east strip.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 54
+
+   * - Clock
+     - Level
+     - Period
+     - Pin
+   * - ``core_clk``
+     - top, slice
+     - 1,176 ps (850 MHz) in ``func``, 10 ns in ``shift``
+     - middle of the west edge, M4
+   * - ``reg_clk``
+     - top
+     - 5,000 ps (200 MHz) in ``func``, 10 ns in ``shift``
+     - north edge, west half, M5
+
+``reg_clk`` is asynchronous to ``core_clk``, and the two meet only in the
+register crossing, where a toggle passes a two-flop synchronizer while the
+fields it qualifies are held. The SDC bounds every path between the two
+clocks to one ``core_clk`` period (1,176 ps, clock latency ignored) in each
+direction with no hold check, and the chip's constraints must keep that
+bound. In ``shift`` both clocks come from the tester in phase and are timed
+as synchronous, with no hold check between them.
+
+Each level balances its own tree, so the level above drives one clock pin
+and sees the tree as the insertion delay of the Liberty view. The values
+below are the views' ``min_clock_tree_path`` and ``max_clock_tree_path``
+for a rising edge, together with the mean arrival at the port registers
+that the sign-off clocks check reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 22 22 22
+
+   * - Pin
+     - Corner
+     - Insertion delay, min
+     - Insertion delay, max
+     - Mean at port registers
+   * - top ``core_clk``
+     - SS
+     - 329.0 ps
+     - 684.9 ps
+     - 502.9 ps
+   * - 
+     - TT
+     - 256.3 ps
+     - 563.9 ps
+     - 384.6 ps
+   * - 
+     - FF
+     - 216.5 ps
+     - 498.3 ps
+     - 321.3 ps
+   * - top ``reg_clk``
+     - SS
+     - 62.9 ps
+     - 69.8 ps
+     - 94.1 ps
+   * - 
+     - TT
+     - 51.1 ps
+     - 56.8 ps
+     - 69.0 ps
+   * - 
+     - FF
+     - 44.2 ps
+     - 49.1 ps
+     - 56.1 ps
+   * - slice ``core_clk``
+     - SS
+     - 265.9 ps
+     - 476.5 ps
+     - 342.6 ps
+   * - 
+     - TT
+     - 207.8 ps
+     - 400.7 ps
+     - 258.6 ps
+   * - 
+     - FF
+     - 174.5 ps
+     - 357.8 ps
+     - 213.9 ps
+
+The two columns are not measured alike. The views are written without a
+driving cell on the clock pin, while sign-off drives every pin with a
+``BUFx4_ASAP7_75t_R`` and applies the SDC's 5% late derate. That is the
+likely reason, not traced, why the ``reg_clk`` mean lies above the view's
+maximum. The clock pins load their
+driver with 13.2 fF (top ``core_clk``), 12.1 fF (``reg_clk``) and 25.8 fF
+(slice ``core_clk``) at SS.
+
+The top feeds each slice's clock pin after its own tree is built, from the
+tree net that brings the slice's registers (pin arrival plus the midpoint of
+the slice's view) nearest the top's registers. At placement parasitics and
+SS that put the top's registers at 541.7 ps and the slices' at 544.9 ps
+after the pin (top-b04 clock tree). The spread is wider than the balance
+suggests. The sign-off port skew is 184.0 ps at SS on the top (14 of 2,239
+port registers over the 58.8 ps limit) and 170.8 ps on the slice (15 of
+2,776), both listed misses.
+
+Port timing
+-----------
+
+Every port is registered inside its level, so each port path is one wire and
+one register. Input and output delays count from the mean clock arrival at
+the level's registers (``at_mean_arrival`` in the SDC), not from the clock
+pin, so the register at the other end of a port is taken to be clocked at
+that same moment. The level above must deliver its side of each path within
+the outside budget, counted from its own register's clock edge. The inside
+budget is the period less the outside budget and the 35 ps setup
+uncertainty.
+
+.. list-table:: ``qre_top``, ``func``
+   :header-rows: 1
+   :widths: 30 16 14 18 22
+
+   * - Ports
+     - Clock
+     - Outside, max
+     - Input min, output min
+     - Inside
+   * - ``host_*`` (west)
+     - ``core_clk``
+     - 530 ps
+     - 50 ps, 0 ps
+     - 611 ps
+   * - ``dev_*``, ``dev_fatal`` (east)
+     - ``core_clk``
+     - 470 ps
+     - 50 ps, 0 ps
+     - 671 ps
+   * - ``csr_*`` (north)
+     - ``reg_clk``
+     - 2,500 ps
+     - 50 ps, 0 ps
+     - 2,465 ps
+   * - ``scan_en``, ``test_mode``, chains 0 to 7
+     - ``core_clk``
+     - 470.4 ps (40%)
+     - 50 ps, 0 ps
+     - 
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``reg_clk``
+     - 2,000 ps
+     - 50 ps, 0 ps
+     - 
+
+.. list-table:: ``qre_slice``
+   :header-rows: 1
+   :widths: 30 16 14 18 22
+
+   * - Ports
+     - Mode
+     - Outside, max
+     - Input min, output min
+     - Inside
+   * - every port
+     - ``func``
+     - 470.4 ps (40%)
+     - 50 ps, 0 ps
+     - 670.6 ps
+   * - every port
+     - ``shift``
+     - 4,000 ps (40%)
+     - 50 ps, 0 ps
+     - 
+
+In ``shift`` every port of the top has 3,000 ps outside against its own
+clock. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output
+loads 5 fF, at both levels. ``scan_en`` and ``test_mode`` are held by case
+analysis in each mode, and ``dev_fatal`` must be synchronous to
+``core_clk``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Reset
+     - Minimum length
+     - Timing at the pin
+   * - ``core_rst_n``
+     - 100 ns (85 ``core_clk`` and 20 ``reg_clk`` cycles)
+     - asserted asynchronously, released through ``u_core_reset``. In
+       ``func`` the wire to the synchronizer is bounded to 1,176 ps with no
+       hold check. ``core_clk`` must run while it is asserted.
+   * - ``reg_rst_n``
+     - 100 ns (20 ``reg_clk`` cycles)
+     - as ``core_rst_n``, through ``u_reg_reset``, bounded to 5,000 ps.
+       ``reg_clk`` must run while it is asserted.
+
+The minimum lengths and what each reset clears are specified in *Ports and
+registers*, section Resets. A core reset alone is allowed only while the
+device link is held in reset. In ``shift`` the synchronizers are bypassed and
+each pin drives its domain's reset directly. There the removal check from
+``core_rst_n`` into the synchronizer's first stage misses by 42.9 ps at SS
+(top-b04, a listed miss). The slice's ``core_rst_n`` pin is driven by the
+top's synchronized reset and is timed as a data input.
 
 Power
 -----
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. Its grid has M1
-and M2 followpins, M5 and M6 straps in the strips and channels, and M7, M8
-and M9 over the whole die, M8 and M9 with a 2 um strap of each rail every
-6.25 um. The slices' M6 supply straps are joined by the top's M7. The
-slice's LEF blocks M1 to M5 and the threshold-voltage layers over its whole
-outline and carries its M6 straps as pins with no M6 obstruction, so the top
-routes M6 between them. The package feeds each rail through bumps on a 50 um pitch, 16 um
-square, landing on the block's M9, so the chip's bump plan must place
-``VDD`` and ``VSS`` bumps over the block on that pitch, with the ``VSS``
-array offset by 25 um in x and y. The outline is 298.51 by 447.36 um (run
-top-r04) until it is frozen with the slice's. The static drop allowed is shared
-between the levels as *Design plan*, section IR drop, gives, and the chip's
-own drop above the bumps is not part of it.
+Each level has one supply, ``VDD``, and one ground, ``VSS``, at 0.7 V
+typical. The static drop allowed per rail is 2.5% of the supply, shared
+between the levels because their drops add. The top takes 1.5% (10.5 mV)
+over its own grid from the bumps, and the slice 1.0% (7.0 mV) over its grid
+from its pins (*Design plan*, section IR drop). The chip's own drop above
+the bumps is not part of either share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Item
+     - ``qre_top``
+     - ``qre_slice``
+   * - grid
+     - M1 and M2 followpins, M5 and M6 straps in the strips and channels,
+       M7 (0.544 um every 10.8 um), M8 and M9 over the whole die
+     - M1 and M2 followpins, M5 straps every 5.4 um (2.7 um over the
+       ways), M6 straps
+   * - supply pins
+     - the grid's shapes on M1 to M9 under ``VDD`` and ``VSS``
+     - the M6 straps, 0.544 um wide on a 4.32 um pitch, 23 shapes a rail
+   * - connection from above
+     - bumps on M9
+     - the top's M7 straps, with vias onto the slice's M6 pins
+   * - sources of the drop analysis
+     - 486 feed points on ``VDD`` and 240 on ``VSS``, three points on each
+       M9 strap under each bump
+     - the 23 M6 pin shapes of each rail
+   * - drop at sign-off
+     - ``VDD`` 0.727% (5.09 mV at ``u_slice2``), ``VSS`` 0.690% (4.83 mV
+       at the staging SRAM), both pass
+     - ``VDD`` 1.058% (7.41 mV at a clock leaf at the top of the way
+       row), a listed miss, ``VSS`` 0.302% (2.12 mV), pass
+   * - power on the workload at TT
+     - 113.9 mW, each slice counted at its own 23.0 mW
+     - 23.0 mW
+
+M8 and M9 carry power only, each with a 2 um strap of each rail every
+6.25 um. The package feeds each rail through 16 um square bumps on a 50 um
+pitch, landing on M9, so every bump covers two or three straps of its rail.
+The ``VDD`` bumps stand at x and y of 25 um plus multiples of 50 um, and the
+``VSS`` array is offset by 25 um in x and y, which gives 54 ``VDD`` and 40
+``VSS`` bumps over the die. The chip's bump plan must place bumps of each
+rail over the block at those points. ``make top-bumps`` writes the feed
+points from the top's floorplan, and ``make top-bumps-power`` turns them
+into the generated power section of the top's sign-off configuration.
+
+The drop figures are static, with ideal supplies at the sources, the
+activity of the gate-level workload run without cell delays, and the SRAMs
+at the power that the sign-off configuration states (2.5 mW for each
+``fakeram_256x64``, 5 mW for each top SRAM). They are estimates for that
+reason, and the dynamic drop has not been analysed.
+
+Abstracts
+---------
+
+Each LEF abstract blocks every layer that its level occupies over the whole
+outline, so the placed and the routed abstract of a level are the same and
+the level above is laid out with the abstract it is signed off with.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Item
+     - ``qre_top``
+     - ``qre_slice``
+   * - obstructions over the whole outline
+     - M1 to M9, and the threshold-voltage layers ``LVTN``, ``LVTP``,
+       ``RVTN``, ``RVTP``, ``SLVTN``, ``SLVTP``
+     - M1 to M5, and the same threshold-voltage layers
+   * - open to the level above
+     - nothing
+     - M6 between the supply straps (about 3 um free in every 4.32 um),
+       and M7 and above
+   * - supply shapes
+     - pins on M1 to M3 and M5 to M9, among them the 47 M9 straps of each
+       rail
+     - pins on M6
+
+The top routes its own east-west signals over the slices on M6 between the
+slices' straps, and its M7 straps and routes cross the slices. With M6
+blocked as well, the top's first global route did not converge (run b03). At
+the chip level nothing may be routed over ``qre_top``.
 
 Scan and test modes
 -------------------
 
-The block has full scan. In ``shift`` mode ``scan_en`` and ``test_mode`` are
-1 and every clock runs at 100 MHz. ``test_mode`` bypasses the reset
-synchronizers so that the reset pins control the resets directly, and
-``scan_en`` opens every clock gate through its test enable, so that every
-flop shifts.
+The block has full scan and two timed modes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 64
+   :widths: 12 18 18 52
 
-   * - Chain
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - normal operation, clocks at 850 MHz and 200 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - every clock at 100 MHz, every scan flop on its scan input, every
+       clock gate open through its test enable, the reset synchronizers
+       bypassed so that the pins drive the resets
+
+Capture runs at the shift clock with the ``func`` paths, and no at-speed
+capture mode is constrained. Every flop of the functional D type is swapped
+for its scan version of the same threshold voltage after the floorplan, and
+the chains are stitched by location after global placement. The reset
+synchronizers' flops have an asynchronous reset, have no scan version and
+are on no chain. The scan flops have an inverted output only, so the data
+inverts at every flop along a chain, and a pattern must be prepared for that.
+
+.. list-table:: Chains
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Level
+     - Chain
      - Clock
-     - Route
-   * - 0 to 7
+     - Route and length
+   * - top
+     - 0 to 7
      - ``core_clk``
-     - ``scan_in[k]``, then chain *k* of ``u_slice0``, ``u_slice1``,
-       ``u_slice2`` and ``u_slice3`` in turn, then the top's own core flops
-       of band *k*, to ``scan_out[k]``
-   * - 8
+     - ``scan_in[k]``, chain *k* of ``u_slice0`` to ``u_slice3`` in turn,
+       then the top's own flops of band *k* (918 or 919), to
+       ``scan_out[k]``: 3,350 to 3,355 flops
+   * - top
+     - 8
      - ``reg_clk``
-     - ``scan_in[8]`` to ``scan_out[8]``, through the register-side flops
+     - ``scan_in[8]`` to ``scan_out[8]`` through the 72 register-side flops
+   * - slice
+     - 0 to 7
+     - ``core_clk``
+     - ``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east edge,
+       608 or 609 flops
 
-Each slice has eight chains of its own on ``core_clk``, from ``scan_in[i]`` to
-``scan_out[i]``. Every flop of the functional D type is swapped for its scan
-version of the same threshold voltage after the floorplan, and the chains are
-stitched by location after global placement, in horizontal bands served in
-serpentine columns of 2 um. The chain order and length are given by the
-delivered netlist and the chain list (``scan_chains.txt``) written with it. No
-scan shift simulation has been run on a stitched netlist. The scan flops have
-only an inverted output, so the data inverts at every flop along a chain, and
-a pattern must be prepared for that. The flops of the reset synchronizers have
-an asynchronous reset, have no scan version and are on no chain. Only shift is
-a timed mode. Capture runs at the shift clock with the ``func`` paths, and no
-at-speed capture mode is constrained.
+The top's chains run in vertical bands from its south edge, and the slice's
+in horizontal bands from west to east, each band served in serpentine
+columns of 2 um. The order of each chain is in ``scan_chains.txt``, written
+with the netlist of its level. A shift through every chain of the final
+netlists passed at both levels (``make scan-shift-slice``, 8 of 8 chains,
+and ``scan-shift-top``, 9 of 9 chains, on b04).
+
+Views
+-----
+
+``make views`` writes the views of both routed levels, the slice's into
+``build/views/`` (``make slice-views-routed``) and the top's into
+``build/views/top/`` (``make top-views``). ``make views-only`` writes the
+slice's views from its database as it stands, and with ``SLICE_VIEW_DB``
+pointed at the clock-tree database it gives early views on placement
+parasitics, without SPEF, GDS or netlist. The top's own synthesis and
+placement read the views of the placed slice in ``build/views/placed/``
+(``make slice-views``), which are estimates.
+
+Each Liberty view is written by ``write_timing_model`` in a session of its
+own corner, because with several corners loaded every view gets the slow
+clock-to-output. The session reads the level's ``func`` SDC with every
+``set_driving_cell`` line removed, because the timing model would otherwise
+count the clock port's driver into every arc. It lifts the case analysis on
+``scan_en`` and ``test_mode``, so the view holds the shift paths too, and it
+times the built tree with propagated clocks on the extracted parasitics.
+The slow session also writes the LEF abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - View
+     - Files
+     - Covered by (b04)
+     - Not checked
+   * - GDS
+     - ``qre_slice.gds`` is the flow's GDS with its 13 via cells renamed
+       with the prefix ``qre_slice_``, so that the top's merge joins no cell
+       of the top in their place. ``qre_top.gds`` is the flow's GDS with the
+       slices merged by name.
+     - On the slice, ``drc`` passes and ``lvs`` is open on the listed M4
+       short, both run on this file (slice-b04 sign-off). On the top,
+       ``drc`` and ``lvs`` pass (top-b04 sign-off).
+     - DRC ran on 36 of 160 windows (slice) and 270 of 1,350 (top), and
+       markers of 13 and 18 rules that stock blocks also break were not
+       judged. LVS traces metal and vias to the cells' pins only, as the kit
+       has no device deck, and at the top it does not look inside the
+       slices. The SRAMs have no layout and were taken as their LEF pins.
+   * - LEF abstract
+     - ``qre_slice.lef``, ``qre_top.lef``
+     - For the slice, the top's ``macros`` check finds no difference from the LEF
+       that the top was laid out with and none between its pins and the
+       Liberty view. The top's routing, DRC and LVS pass over it.
+     - The top's LEF is read by no check.
+   * - Liberty SS, TT, FF
+     - ``qre_<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - For the slice, the top's sign-off times the slices through these views at
+       all three corners, and ``check-flat-timing`` times the top with the
+       slices' netlists and SPEF expanded at SS and FF. It is open on the
+       slice's own setup miss (-102.0 ps) and on hold (-110.9 ps at FF).
+     - No check compares the views' arcs with flat timing path by path.
+       The view sessions time the ``func`` constraints with the scan pins
+       free, and report a worst setup slack of -1,853.1 ps (slice) and
+       -5,033.7 ps (top) at SS (subsection Scan enable in the views). The
+       top's Liberty is read by no check. The SRAM views inside are typical
+       only.
+   * - netlist
+     - ``qre_slice.v``, ``qre_top.v``, the flow's final netlists
+     - ``scan-shift-top`` and ``check-flat-timing`` read ``qre_slice.v``,
+       and ``qre_top.v`` is a copy of the final netlist that they read. The
+       sign-off ``gatesim`` and ``equiv`` checks ran on the final
+       databases of both levels. Gate-level simulation passes at both
+       levels, and equivalence with the synthesized netlist passes on the
+       slice.
+     - At the top, ``equiv`` is open on the slices' 32 restitched
+       ``scan_in`` pins, which ``[[inserted]]`` cannot name, and ``rtl`` on
+       1,801 registers that differ from the RTL, not traced.
+   * - SPEF per corner
+     - ``qre_<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - For the slice, ``check-flat-timing`` reads the slow and fast files, with
+       every driver annotated.
+     - The three files of a level come from one extraction corner and are
+       the same apart from their date line, so no RC spread between corners
+       is modelled. The slice's typical SPEF and all three top SPEF files
+       are read by no check.
+   * - SDC per mode
+     - ``constraints/qre_<level>.func.sdc``, ``.shift.sdc``
+     - The sign-off ``sdc``, ``constrained``, ``exceptions`` and
+       ``crossings`` checks pass in both modes at both levels.
+       ``make slice-check-sdc`` and ``top-check-sdc`` pass in both modes on
+       placed databases of earlier front-end runs and were not run on
+       b04's.
+     - Both files source the sign-off command's ``sdc.tcl`` for
+       ``at_mean_arrival``, so a tool without it cannot read them as they
+       stand. OpenSTA passes no rising edge through a clock gate whose test
+       enable is held at 1, so the project's own checks time the gated
+       flops in ``shift`` only with a workaround (the constraint check
+       releases the gates' test enable, the flat-timing check holds the
+       scan enable on the flops instead). The sign-off command times them
+       itself.
+
+Scan enable in the views
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty views keep ``scan_en`` and ``test_mode`` free, so their arcs are
+timed at the ``func`` period. The worst path of the slice's slow view
+session (b04 database and SPEF, traced again in a session of its own) runs
+from ``scan_en`` to the SE pin of ``u_decide/u_hmsg/out_data[7]`` through a
+chain of 19 buffers, most of them ``BUFx5`` with about 50 loads each, the
+next buffer among them. It reaches the pin 2,405.9 ps after the input delay
+and misses the 1,176 ps period by 1,853.1 ps. The top's slow view session,
+traced the same way, misses by 5,033.7 ps at ``u_slice3/scan_en``. The
+top's own distribution brings ``scan_en`` there 4,239.7 ps after the clock
+edge, and the slice view's ``scan_en`` arc requires it 794.0 ps before the
+edge. The next worst endpoints of the top are again SE pins of scan flops.
+
+The flow cuts setup from ``scan_en`` while it builds the layout, and
+sign-off holds ``scan_en`` by case analysis in ``func`` and times it at
+10 ns in ``shift``, where both levels pass. The level above must therefore
+keep ``scan_en`` and ``test_mode`` constant in ``func`` and must not time the
+``scan_en`` arcs of these views at the ``func`` period.
+
+The ``qre_<level>_<corner>.sdc`` files beside the Liberty views are the
+``func`` SDC without its ``set_driving_cell`` line, kept as written for the
+timing model. They are not a hand-off view.
+
+The SRAM views inside the block are the kit's abstract fakeram views, which
+are characterized at the typical corner only. The SRAM cells are timed with
+an extra derate of 10% each way, so timing through the SRAMs at SS and FF,
+and the block's power, are estimates.
 
 Open items
 ----------
 
-The open items are listed in the README and signoff/pending.
+The open items are listed in the README and in ``signoff/pending``.

@@ -25,7 +25,7 @@ FORCE:
 flow-platform: $(FLOW_PLATFORM)/config.mk
 
 $(FLOW_PLATFORM)/config.mk $(FLOW_PLATFORM)/setRC.tcl &: flow/platform.tcl flow/rc_fit.tcl
-	tclsh flow/platform.tcl $(FLOW_PLATFORM)
+	FLOW_HOME=$(FLOW_HOME) tclsh flow/platform.tcl $(FLOW_PLATFORM)
 
 # $(1) block, $(2) variant, $(3) RTL files, $(4) extra ORFS settings
 # The flow's do- steps of one call must run in order: under make -j, the copy
@@ -73,7 +73,7 @@ $(2)-synth: flow-platform FORCE
 # placer's step is replaced by a copy.
 $(2)-floorplan: $(2)-synth FORCE
 	@$(FLOW_STAGE) $$($(3)_STAMPS)/floorplan "$$($(3)_SETTINGS)" $$($(3)_RESULTS)/1_synth.odb $$($(3)_RESULTS)/1_synth.sdc $$($(3)_INPUTS) \
-		flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/lib.tcl flow/scan_insert.tcl flow/size_outline.tcl -- \
+		flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/lib.tcl flow/scan_insert.tcl flow/size_outline.tcl $(wildcard flow/$(1)/outline.tcl) -- \
 	bash -c '$$(call orfs,$(1),$$($(3)_VARIANT),,$$($(3)_SETTINGS) QRE_STAGE=floorplan) do-2_1_floorplan \
 		&& cp $$($(3)_RESULTS)/2_1_floorplan.odb $$($(3)_RESULTS)/2_2_floorplan_macro.odb \
 		&& $$(call orfs,$(1),$$($(3)_VARIANT),,$$($(3)_SETTINGS) QRE_STAGE=floorplan) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc'

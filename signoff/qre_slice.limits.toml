@@ -22,3 +22,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.010, 0.035]
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: die 157.68 x 99.36 um, core 1.6:1 sized for 54% utilization
+max = 15700

@@ -73,3 +73,7 @@ max = 10
 [[goal]]
 figure = "bench_sweep_cycles"          # sweep of all four slices at half host load
 max = 512
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: die 298.512 x 447.36 um, 1:1.5, slices in the centre column
+max = 133600

@@ -1,0 +1,706 @@
+Implementation flow
+===================
+
+Turnstone-QRE is implemented in two levels. ``qre_slice`` is hardened once
+and ``qre_top`` places four copies of it as a hard macro. Both levels are
+built by the same flow library, which wraps OpenROAD-flow-scripts on the
+ASAP7 kit: a run-time platform derived from the installed kit, make targets
+for every stage of both levels, hook scripts that the flow scripts call,
+and a set of checks that measure the results. This document describes that
+library for the next block to use it. Sizes, margins and budgets of this
+design are derived in *Design plan*, and the hand-off views are described in
+*Integration notes*.
+
+Figures come from pass b04 (run slice-b04 for the slice, top-b04 for the top,
+the own checks of that pass, and the platform that pass was built with),
+unless a line names another run.
+
+Tools and setup
+---------------
+
+The flow needs the sign-off command ``signoff`` (only its SIGNOFF PASS signs
+a design off), OpenROAD with OpenSTA (``openroad``, ``sta``),
+OpenROAD-flow-scripts, Yosys with its built-in ``read_slang`` front end,
+Verilator, Icarus Verilog, KLayout, and a Python with the ``klayout`` module
+for the GDS views. ``$PYTHON_EXE`` names that Python on the build machine.
+
+``FLOW_HOME`` names the ``flow`` folder of OpenROAD-flow-scripts. The
+Makefile's default is ``/opt/orfs/flow``, and it passes the value to the
+platform script.
+
+Every result is written under ``build/``, which may be a link to a cache
+folder. A fresh checkout is prepared as follows:
+
+.. code-block:: sh
+
+   git clone <repository> qre && cd qre
+   mkdir -p <cache>/qre-build && ln -s <cache>/qre-build build
+   make slice-place NUM_CORES=3
+
+The placed slice is then checked with ``make slice-check`` (floorplan and
+scan targets), ``make slice-check-sdc`` (both modes' constraints) and
+``make slice-report`` (worst paths at SS and FF). In a clean clone of commit
+``f86074e``, ``make slice-place`` took 7 min 26 s on three threads. The
+synthesized netlist (32,285 cells), the floorplan, the global
+and the detailed placement and the chain list came out identical, file for
+file, to those of pass b04, both checks passed, and the report read setup
++97.6 ps and hold +30.5 ps at SS. A second ``make slice-place`` kept every
+stage.
+
+``NUM_CORES`` sets the threads of every front-end step (default 8), and
+``BACKEND_CORES`` and ``TOP_CORES`` those of the back end. The steps of one
+stage always run in order, because each target calls the flow scripts with
+``-j1``. Under ``make -j`` the copy into ``2_floorplan.odb`` once ran ahead
+of the grid step and kept the previous floorplan (run b03). Whole levels and
+checks may run side by side, as ``make signoff`` does.
+
+Platform
+--------
+
+``make flow-platform`` builds the run-time platform in
+``build/platform/asap7`` with ``flow/platform.tcl``. Every file of
+``$FLOW_HOME/platforms/asap7`` is linked, except two that are written anew:
+
+``config.mk``
+   includes the kit's own ``config.mk`` and adds the project's settings.
+
+``setRC.tcl``
+   holds the per-layer RC table (section RC table).
+
+Every stage target depends on the platform, and both written files are
+inputs of every stage that runs a tool, so a change of ``flow/platform.tcl`` or
+``flow/rc_fit.tcl`` rebuilds the platform and reruns every stage of both
+levels.
+
+The cell settings only narrow the kit's lists, and nothing that the kit
+bars is freed. The other settings choose among what the kit offers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Setting
+     - Value
+   * - ``ASAP7_USE_VT``
+     - ``LVT RVT SLVT``. LVT, the first, is the kit's primary threshold
+       voltage, which gives the ties, tap cells and hold buffer.
+   * - ``CORNER``, ``CORNERS``
+     - synthesis at the slow corner (``WC``), repair at ``slow`` and
+       ``fast``
+   * - ``DONT_USE_CELLS``
+     - the kit's list and the project's additions (section Barred cells)
+   * - ``QRE_SLVT_MAX_PCT``
+     - 32, the SLVT share that ``check-phys`` allows
+   * - ``QRE_CLOCK_CELLS``, ``CTS_BUF_LIST``
+     - cells allowed on clock nets and the tree builder's buffers (section
+       Clock cells)
+   * - ``QRE_DELAY_CELLS``
+     - ``HB*_ASAP7_75t_*``, for the checks that no step placed one
+   * - ``QRE_MARGIN_*``
+     - stage setup margins (section Stage margins)
+   * - ``QRE_SCAN_MAP``
+     - ``DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3``, the scan flop
+       that replaces each synthesized flop
+   * - ``YOSYS_FLAGS``
+     - empty, so that the full synthesis log is kept
+
+Barred cells
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Cells
+     - Barred by
+     - Reason
+   * - ``*x1p*``, ``*xp*`` (64 cells a threshold voltage, among them
+       ``HB1xp67`` to ``HB4xp67``)
+     - kit
+     - weak drives below x1. The delay cells stay barred as well
+       (subsection Delay cells).
+   * - ``SDF*``, ``ICG*``
+     - kit
+     - The flow places these itself. Scan flops are swapped in after the
+       floorplan (``flow/scan_insert.tcl``), and every clock gate is an
+       ``ICGx1_ASAP7_75t_R`` instantiated by the RTL wrapper
+       ``qre_clock_gate``.
+   * - ``DFFHQx4``
+     - project
+     - has no scan twin, so a flop mapped to it could not be put on a chain
+   * - ``DFFLQN*``, ``DFFLQx4``
+     - project
+     - negative-edge flops, which the design does not use
+   * - every ``*_ASAP7_75t_SL`` cell, in synthesis only
+     - project
+     - SLVT is left to timing repair. The platform bars it while
+       ``QRE_STAGE`` is ``synth``.
+
+The reset synchronizers' flops (``DFFASRHQNx1``) have an asynchronous reset
+and no scan twin. ``flow/scan_insert.tcl`` lists them and leaves them off the
+chains.
+
+Delay cells
+~~~~~~~~~~~
+
+Hold repair strings ``BUFx2`` cells, because the kit's ``*xp*`` entry bars
+the delay cells. In pass b04 they were freed for the repair at global route
+on the slice and not kept. The repair needed 5,070 new cells instead of
+13,194, but the fresh global route read setup -432.1 ps against -82.9 ps
+with ``BUFx2`` alone. An ``HB4xp67`` in front of a way's write-data pin drove
+40.9 fF once routed, with 997 ps of slew (run record *Back end b04*, section
+Delay cells for hold repair). ``check-phys`` fails on any delay cell, and on
+one that sits on a clock net or has no hold endpoint.
+
+Clock cells
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Use
+     - Cells
+   * - allowed on clock nets (``QRE_CLOCK_CELLS``)
+     - ``BUF*``, ``CKINVDC*``, ``INVx*`` and ``ICG*``, all threshold
+       voltages
+   * - tree buffers (``CTS_BUF_LIST``)
+     - ``BUFx4``, ``BUFx8``, ``BUFx12f``, ``BUFx16f``, LVT
+   * - clock gates
+     - ``ICGx1_ASAP7_75t_R`` in ``qre_clock_gate``, test enable on
+       ``scan_en``
+   * - leaf repair (``flow/clock_fixes.tcl``)
+     - copies of the leaf buffer for split leaves, ``BUFx24_ASAP7_75t_L``
+       for a leaf over the slew limit that stays whole
+   * - SRAM clock pins (``flow/cts.tcl``)
+     - ``BUFx4_ASAP7_75t_L``, one a macro
+   * - top: slice clock pins, root delay (``QRE_BALANCE_BUFFER``)
+     - ``BUFx16f_ASAP7_75t_L``
+   * - top: early clock gates (``QRE_GATE_BUFFER``)
+     - ``BUFx4_ASAP7_75t_L``, at most three a gate
+
+.. list-table:: Clock network as built
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Level
+     - Nets
+     - Cells
+     - Mix
+   * - slice
+     - 612
+     - 981
+     - 653 BUF, 218 INV, 56 CKINVDC, 54 ICG on 4,871 clock pins
+       (slice-b04)
+   * - top
+     - 935
+     - 1,441
+     - 953 BUF, 327 INV, 76 CKINVDC, 85 ICG on 7,428 clock pins (top-b04)
+
+Both levels have no other cell on a clock net and no delay cell
+(``make check-phys-slice``, ``check-phys-top`` on b04).
+
+RC table
+--------
+
+The flow's wire estimates before extraction come from ``setRC.tcl``. The
+platform writes it from the kit's correlated table, with each routing
+layer's R and C and the average signal wire scaled by the factors in
+``flow/rc_fit.tcl``. The kit gives M8 and M9 no values, so the platform sets
+their resistance (8.4 and 8.9 ohm/um) and takes M7's capacitance. Clock wires
+are estimated on M5, where the tree is routed, instead of the kit's clock
+wire. Via resistances are the kit's and are never scaled.
+
+Pass b04 was built with every factor at 1.0, which is the kit's table as it
+stands:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 22 22
+
+   * - Layer
+     - R, ohm/um
+     - C, fF/um
+     - R factor
+     - C factor
+   * - M1
+     - 70.4
+     - 1e-10 (kit placeholder)
+     - 1.0
+     - 1.0
+   * - M2
+     - 46.2
+     - 0.185
+     - 1.0
+     - 1.0
+   * - M3
+     - 36.3
+     - 0.154
+     - 1.0
+     - 1.0
+   * - M4
+     - 20.3
+     - 0.189
+     - 1.0
+     - 1.0
+   * - M5
+     - 19.3
+     - 0.172
+     - 1.0
+     - 1.0
+   * - M6
+     - 11.9
+     - 0.176
+     - 1.0
+     - 1.0
+   * - M7
+     - 12.5
+     - 0.147
+     - 1.0
+     - 1.0
+   * - signal wire
+     - 32.3
+     - 0.173
+     - 1.0
+     - 1.0
+
+Correlation
+~~~~~~~~~~~
+
+``make check-rc-correlation-slice`` and ``check-rc-correlation-top`` take the
+500 worst setup endpoints of the routed level on its extracted parasitics at
+SS in ``func``, time the same start and end points on the global-route
+database with the platform's table, and compare the path delays. The error
+is (global route - sign-off) / sign-off, and the target is at most 5% on
+every path (*Design plan*, section Stage setup margins).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 18 16 16 20
+
+   * - Level
+     - Over 5%
+     - Worst
+     - Median
+     - Mean
+     - Result
+   * - slice
+     - 0 of 500
+     - -4.97%
+     - 1.27%
+     - -1.32%
+     - pass (slice-b04)
+   * - top
+     - 109 of 500
+     - +16.07%, at the enable of a clock gate in ``u_egress``
+     - 4.01%
+     - -1.67%
+     - open (top-b04)
+
+The top's miss is a listed row of ``signoff/pending``. Among the 25 worst
+paths of its report, the paths from the port ``dev_h2d_req_ready`` to the
+clock-gate enables of ``u_egress`` read 8% to 16% slower at global route
+than after extraction, and long paths inside the top (``u_rsp_synth``'s
+merge, ``u_csr``) read 6% to 10% faster, which is the optimistic side.
+
+Fitting the table
+~~~~~~~~~~~~~~~~~
+
+``make rc-fit`` fits the factors to a routed layout. It needs the global
+route (``5_1_grt.odb``), the final database and its extracted SPEF of each
+level in ``RC_FIT_LEVELS`` (default ``qre_slice``), all in the ``signoff``
+variant, and works as follows:
+
+#. It lists the nets of each level's 500 worst sign-off setup paths.
+#. ``flow/checks/timing_rc_layers.tcl`` writes the global-route parasitics
+   once with the platform's table and once per layer with unit R and C on
+   that layer alone, which gives each net's length per layer.
+#. ``flow/checks/timing_rc_fit.py`` solves, by least squares over those nets,
+   for the factor on each layer's R and C that best reproduces each net's
+   extracted total capacitance and summed resistance. A layer with under
+   0.5% of the wire length, and M1's capacitance (a kit placeholder), keep
+   their factor, and a layer whose solution is not positive is dropped from
+   the solve. Vias are taken off the resistance first. The signal wire's two
+   factors are fitted to the placement estimate the same way. The script
+   fails when the platform's table is not the kit's table times the factors
+   in ``flow/rc_fit.tcl``, so the estimates always come from the table that
+   is being refitted.
+#. The first level's worst paths are timed again on its global route in a
+   copy of the platform built with the new factors, and the 500-path
+   correlation is printed with the table before and after.
+#. The result is copied to ``flow/rc_fit.tcl`` (or ``RC_FIT_OUT``), with a
+   header that names its generator and its source databases.
+
+.. code-block:: sh
+
+   make rc-fit RC_FIT_LEVELS="qre_slice qre_top" TIMING_THREADS=2
+   less build/checks/timing/rc_fit/rc_fit.rpt
+
+``RC_FIT_NETS`` set to anything but ``paths`` fits over every net instead of
+the worst paths' nets. Because ``flow/rc_fit.tcl`` is an input of the
+platform, the next stage target rebuilds the platform and reruns every
+stage. The correlation must then be measured again on the new routes,
+because the before-and-after figures of the fit are measured on routes made
+with the old table. No fitted table had been applied up to pass b04.
+
+Stage margins
+-------------
+
+Each stage repairs setup against a margin that covers what its view of the
+design cannot yet see. The margins are platform settings and hold for both
+levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 58
+
+   * - Stage
+     - Margin
+     - Repaired to
+     - Applied by
+   * - synthesis
+     - 185 ps
+     - 991 ps period
+     - ``ABC_CLOCK_PERIOD_IN_PS`` of the block's ``config.mk``, the period
+       less the margin
+   * - floorplan
+     - 185 ps
+     - 150 ps
+     - the flow's own repair, with the synthesis margin, before any wire is
+       known
+   * - placement
+     - 135 ps
+     - 100 ps
+     - ``flow/place_repair.tcl``, before legalization
+   * - clock tree
+     - 95 ps
+     - 60 ps
+     - ``flow/cts.tcl`` against the built tree on placement parasitics
+   * - global route
+     - 60 ps
+     - 25 ps
+     - ``flow/global_route.tcl`` on global-route parasitics
+   * - sign-off
+     - 35 ps
+     - 
+     - the clock uncertainty of every SDC
+
+A stage's repair target is its margin less the 35 ps that the SDC already
+holds as setup uncertainty, so a stage that meets its target leaves the full
+margin in hand. The platform passes the target to the flow as ``SETUP_SLACK_MARGIN``
+according to ``QRE_STAGE``, which each make target sets.
+
+The steps between the margins are derived in *Design plan*, section Stage
+setup margins. The step from global route to sign-off is the one that the
+flow measures. It is 25 ps because the global-route RC is held within 5% of
+extraction on the 500 worst paths, and 5% of a wire-dominated path of about
+500 ps is 25 ps. ``make check-stage-margins-slice`` and ``-top`` hold that
+step. Every endpoint with at least 25 ps of global-route slack on
+``5_1_grt.odb`` (the 60 ps margin less the uncertainty) must miss sign-off
+setup by no more than 25 ps on the extracted parasitics. The earlier steps
+(50, 40 and 35 ps) are not measured by any check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 18 48
+
+   * - Level
+     - Meeting the margin
+     - Missing by over 25 ps
+     - Slack lost, global route to sign-off
+   * - slice
+     - 10,302 of 10,369
+     - 1, -30.5 ps at ``u_response/response_tag[17]`` (+29.1 ps at global
+       route)
+     - worst 61.3 ps, median -2.9 ps, 335 endpoints over 25 ps (slice-b04)
+   * - top
+     - 17,251 of 17,270
+     - 0
+     - worst 93.3 ps, median -3.7 ps, 811 endpoints over 25 ps (top-b04)
+
+The slice's one endpoint is a listed miss. At the worst endpoint the fresh
+global route read -82.9 ps on the slice and -6.6 ps on the top, against
+-107.1 ps and -13.7 ps at sign-off (slice-b04, top-b04).
+
+Hold is repaired in two places. Clock-tree repair keeps the hold margin of
+the level's ``backend.cfg`` (5 ps on the slice, 20 ps on the top), and
+global-route repair keeps 40 ps on placement parasitics, which count wires
+short. The SDC holds 10 ps of hold uncertainty.
+
+Levels and stages
+-----------------
+
+Each level runs its stages in ``build/flow/<block>/results/asap7/<block>/<variant>``.
+The front end uses the variant ``main`` and the back end the variant
+``signoff``. The back end starts from a copy of the front end's global
+placement (slice) or placement (top), so that a rerun of the front end never
+shares a folder with the back end.
+
+.. list-table:: Front end, per level (``slice-`` or ``top-``)
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Target
+     - Flow steps
+     - Hashed inputs besides the level's ``config.mk``, ``layout.mk``, the
+       platform and, for the top, the placed slice's views
+   * - ``-synth``
+     - ``do-yosys-canonicalize do-yosys do-1_synth``
+     - RTL, ``func`` SDC
+   * - ``-floorplan``
+     - ``do-2_1_floorplan``, a copy in place of the macro placer's step,
+       then tap cells, grid and ``do-2_floorplan``
+     - ``1_synth.odb`` and ``.sdc``, the level's ``floorplan.tcl`` and
+       ``pdn.tcl``, ``flow/lib.tcl``, ``scan_insert.tcl``,
+       ``size_outline.tcl``
+   * - ``-global-place``
+     - ``do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp``
+     - ``2_floorplan.odb`` and ``.sdc``, ``flow/lib.tcl``,
+       ``scan_stitch.tcl``
+   * - ``-place``
+     - ``do-3_4_place_resized do-3_5_place_dp do-3_place``
+     - ``3_3_place_gp.odb``, ``flow/place_repair.tcl``, ``slow_nets.tcl``,
+       ``place_finish.tcl`` and the level's own ``place_repair.tcl``
+
+.. list-table:: Back end
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Work
+   * - ``slice-backend-seed``, ``top-backend-seed``
+     - copy the front end's results into the ``signoff`` variant
+   * - ``slice-backend-place``
+     - the placement steps again on the copied global placement
+   * - ``slice-cts``, ``top-cts``
+     - clock tree with ``flow/cts_pre.tcl`` and ``flow/cts.tcl`` (SRAM clock
+       pins, leaf splits, the top's slice balance and gate buffers, repair)
+   * - ``slice-route``, ``top-route``
+     - ``flow/global_route.tcl`` (global route, repair, hold repair),
+       ``flow/global_route_final.tcl`` (a fresh global route of the repaired
+       design), then detailed route and fill cells
+   * - ``slice-eco``, ``top-eco``
+     - keeps the routed database as ``5_route_pre_eco.odb`` and runs
+       ``flow/eco.tcl`` only with ``ECO=1``
+   * - ``slice-final``, ``top-final``
+     - fill, final reports and GDS
+   * - ``slice-backend``, ``top-backend``
+     - the whole back end of the level
+   * - ``slice-views-routed``, ``top-views``, ``views``
+     - the hand-off views (*Integration notes*, section Views)
+
+The top's ``outline.tcl`` is not among the floorplan's hashed inputs, so a
+change to it alone reruns nothing until the top's floorplan stamp is
+removed.
+
+The top's synthesis and placement read the views of the placed slice
+(``make slice-views``, in ``build/views/placed``), and its clock tree and
+later stages read the routed slice's views in ``build/views``. A change of
+the routed slice therefore reruns the top from its clock tree.
+
+The ECO stage is off. On the routed databases its hold repair worked, but
+the detailed router then routed every net again over the standing wires and
+was stopped (run record *Back end b04*, section ECO on the routed database).
+
+Stage reruns
+~~~~~~~~~~~~
+
+Every stage runs through ``flow/stage.sh``:
+
+.. code-block:: sh
+
+   flow/stage.sh STAMP SETTINGS INPUT... -- COMMAND...
+
+The script hashes the content of every input (every file of an input that
+is a folder, and the words ``missing <path>`` for one that does not exist)
+together with the settings string, and runs the command only when the hash
+differs from the one in the stamp. The stamp is removed before the command
+and written only after it succeeds, so a failed stage always runs again. The
+stamps are in ``build/flow/<block>/stamps/<variant>/``. Removing one forces
+its stage to run. The settings string holds the make variables that change a
+stage's result without changing a file, such as ``ECO=1`` for the ECO stages
+and the view folder for the top's front end, and never the thread count.
+
+Each input is hashed together with its path as make names it, and the RTL
+and build paths are absolute, so the stamps of one checkout or build folder
+do not match another's, and a build folder that is moved or shared reruns
+every stage. The hash covers the listed inputs only. The flow scripts under
+``$FLOW_HOME``, the tools themselves, the kit's linked files and any script
+that a hook sources without being listed are not part of it, so a new tool
+or flow release reruns nothing. A change that only moves code between
+listed files reruns every stage that lists them.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Target
+     - Measures
+   * - ``slice-check``, ``top-check``
+     - floorplan and scan targets of the level's ``targets.tcl`` on the
+       placed design, or on ``CHECK_DB``
+   * - ``slice-check-sdc``, ``top-check-sdc``
+     - both modes' constraints on the placed design: names that match
+       nothing, unconstrained endpoints, illegal macros, supply pins off the
+       grid
+   * - ``slice-report``, ``top-report``
+     - worst slack and paths of the placed design at SS and FF
+   * - ``check-phys-slice``, ``check-phys-top``
+     - outline, utilization, channels, SLVT share, clock cells and delay
+       cells on the final layout
+   * - ``check-rc-correlation-slice``, ``-top``
+     - section Correlation
+   * - ``check-stage-margins-slice``, ``-top``
+     - section Stage margins
+   * - ``check-flat-timing``
+     - the top with its four slices expanded, SS and FF, both modes
+   * - ``scan-shift-slice``, ``scan-shift-top``
+     - a shift through every chain of the final netlist
+   * - ``xcheck``
+     - four-state check of the reset values of every control output
+   * - ``signoff-checks``
+     - every check above that sign-off needs, under its key in
+       ``signoff/pending``
+
+A check passes only on its own closing ``PASS`` line, so a missing file, a
+crash or a cut report fails it. ``signoff-checks`` counts a failing check as
+open when ``signoff/pending`` lists its key, and fails on a listed check
+that passes. ``make signoff`` builds both levels, runs ``signoff run`` at
+each level and the own checks, and fails if any part fails.
+
+The flow's stock ``make lvs`` fails as installed and is not used. LVS is the
+sign-off command's, which traces metal and vias to the cells' pins because
+the kit has no device deck.
+
+Files of a block
+----------------
+
+Each level has a folder ``flow/<block>/`` with the files below, its
+constraints ``constraints/<block>.func.sdc`` and ``.shift.sdc``, and its
+sign-off configuration ``signoff/<block>.toml`` with its limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - File
+     - Contents
+   * - ``config.mk``
+     - design name, RTL (``QRE_RTL_FILES``), ``func`` SDC, macro LEF and
+       Liberty, synthesis settings with ``ABC_CLOCK_PERIOD_IN_PS``, and an
+       include of ``layout.mk``
+   * - ``layout.mk``
+     - outline (``DIE_AREA``, ``CORE_AREA`` once frozen, or the sizing rule
+       of ``flow/size_outline.tcl``), the floorplan, grid and placement
+       hooks, routing layers, placement density and the scan chains
+       (``QRE_SCAN_CHAINS`` as ``clock:first_port:count``)
+   * - ``backend.cfg``
+     - an include of ``config.mk``, the back end's SDC, the clock-tree hooks
+       and hold margin, the global route's hold margin and buffer cap, the
+       clock slew limit, and the ECO's route iterations
+   * - ``floorplan.tcl``
+     - macro placement, keep-outs and pins, ending with
+       ``source flow/scan_insert.tcl``
+   * - ``pdn.tcl``
+     - the power grid, and for a block that is hardened, its supply pin
+       layer
+   * - ``targets.tcl``
+     - the floorplan and scan targets that ``<level>-check`` holds
+   * - ``place_repair.tcl``
+     - optional, replaces the shared placement repair hook (the top's adds
+       the ``test_mode`` buffer)
+   * - ``outline.tcl``
+     - top only, sizes the die from the slice and its channels
+
+Pins are placed with the procedures of ``flow/lib.tcl``
+(``place_edge_pins``, ``place_one_pin``), which put each pin on a routing
+track of its layer, minimum width and 0.24 um deep.
+
+Settings by stage
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Setting
+     - Slice
+     - Top
+     - File
+   * - die
+     - 157.68 x 99.36 um, frozen
+     - 298.512 x 447.36 um, from ``outline.tcl``
+     - ``layout.mk``
+   * - signal layers
+     - M2 to M5
+     - M2 to M7
+     - ``layout.mk``
+   * - clock routing from
+     - M4
+     - M4
+     - ``layout.mk``
+   * - placement density
+     - 0.62
+     - 0.60
+     - ``layout.mk``
+   * - scan chains
+     - ``core_clk:0:8``
+     - ``core_clk:0:8 reg_clk:8:1``, through the four slices
+     - ``layout.mk``
+   * - hold margin at clock tree
+     - 5 ps
+     - 20 ps
+     - ``backend.cfg``
+   * - hold margin at global route
+     - 40 ps
+     - 40 ps
+     - ``backend.cfg``
+   * - hold buffers at global route, at most
+     - 40% of the instances
+     - 60%
+     - ``backend.cfg``
+   * - clock pin slew at SS
+     - 70 ps
+     - 70 ps
+     - ``backend.cfg``
+   * - slice clock pins fed after the tree
+     - 
+     - ``QRE_BALANCE_*``, ``QRE_GATE_*``
+     - ``backend.cfg``
+
+The 60% cap on the top changed nothing against 40%: the repair stopped at
+17,077 buffers with -51.0 ps left either way, for a reason not traced
+(run record *Back end b04*, section Changes for this pass).
+
+A new block
+-----------
+
+A new block reuses ``flow/platform.tcl``, ``flow/lib.tcl``,
+``flow/stage.sh``, the hook scripts and the checks, and writes for itself:
+
+* its RTL and the sign-off design file ``designs/<block>.json``
+* ``flow/<block>/config.mk``, ``layout.mk``, ``backend.cfg``,
+  ``floorplan.tcl``, ``pdn.tcl`` and ``targets.tcl``, and a
+  ``place_repair.tcl`` where it needs one
+* one SDC per mode in ``constraints/``, each sourcing the sign-off
+  command's ``sdc.tcl`` and counting its port budgets from
+  ``at_mean_arrival``
+* ``signoff/<block>.toml`` with its limits file
+* a line ``$(eval $(call block_flow,<block>,<prefix>,<VARIABLE>))`` in
+  ``flow/flow.mk`` with its macro Liberty and LEF variables, which gives it
+  the front-end targets
+* its back-end targets in ``flow/backend.mk``. These are written out for
+  each level and are not generated, so the slice's rules from
+  ``slice-backend-seed`` to ``slice-final`` and its views are the pattern
+  to copy
+* its own checks in ``flow/checks/checks.mk`` (a ``timing_level`` and a
+  ``phys_checks`` call) and their keys in ``OWN_CHECKS``
+
+A block with a different clock period must set its own
+``ABC_CLOCK_PERIOD_IN_PS``, and the stage margins then need deriving anew,
+since they are absolute times derived for 1,176 ps. A block whose routing
+differs much from this design's should fit the RC table to its own first
+routed layout before its margins are trusted.
