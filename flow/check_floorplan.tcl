@@ -77,6 +77,8 @@ if {[dict exists $targets utilization_pct]} {
     puts [format "NOTE utilization: %.1f%% of the core, no target at this level" $utilization]
 }
 
+set global [expr {[info exists ::env(QRE_CHECK_GLOBAL)] && $::env(QRE_CHECK_GLOBAL) ne "" && $::env(QRE_CHECK_GLOBAL)}]
+
 # macros
 dict for {master_name rule} [dict get $targets macros] {
     set found {}
@@ -89,10 +91,13 @@ dict for {master_name rule} [dict get $targets macros] {
     verdict [expr {[llength $found] == [dict get $rule count]}] "macros $master_name" \
         "[llength $found] placed, [dict get $rule count] planned"
 
+    set position 0
     foreach inst $found {
         set name [$inst getName]
-        verdict [expr {[$inst getOrient] eq [dict get $rule orient]}] "orientation $name" \
-            "[$inst getOrient], planned [dict get $rule orient]"
+        set planned [lindex [dict get $rule orient] [expr {min($position, [llength [dict get $rule orient]] - 1)}]]
+        incr position
+        verdict [expr {[$inst getOrient] eq $planned}] "orientation $name" \
+            "[$inst getOrient], planned $planned"
         verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "fixed $name" [$inst getPlacementStatus]
         lassign [box_um [$inst getBBox]] x0 y0 x1 y1
         verdict [expr {$x0 >= $core_x0 && $y0 >= $core_y0 && $x1 <= $core_x1 && $y1 <= $core_y1}] "inside $name" \
@@ -114,6 +119,41 @@ dict for {master_name rule} [dict get $targets macros] {
             verdict [expr {$channel >= [dict get $rule pin_channel] - 1e-6}] "pin channel [$inst getName]" \
                 [format "%.2f um west of the pins, at least %.1f" $channel [dict get $rule pin_channel]]
             set west $x1
+        }
+    }
+
+    # mirrored pairs face their pins into one shared channel
+    if {[dict exists $rule pair_channel]} {
+        foreach {west_way east_way} $found {
+            if {$east_way eq ""} continue
+            set channel [expr {[dbu_to_um [[$east_way getBBox] xMin]] - [dbu_to_um [[$west_way getBBox] xMax]]}]
+            verdict [expr {$channel >= [dict get $rule pair_channel] - 1e-6}] "pair channel [$west_way getName]" \
+                [format "%.2f um to [$east_way getName], at least %.1f" $channel [dict get $rule pair_channel]]
+        }
+    }
+
+    # no row and no cell in the row's gaps and channels
+    if {[dict exists $rule keepout]} {
+        lassign [box_um [[lindex $found 0] getBBox]] row_x0 row_y0
+        lassign [box_um [[lindex $found end] getBBox]] - - row_x1 row_y1
+        set row_y1 [expr {$row_y1 + [dict get $rule keepout]}]
+        set crossing 0
+        foreach row [$block getRows] {
+            lassign [box_um [$row getBBox]] x0 y0 x1 y1
+            if {$x1 > $row_x0 + 1e-6 && $x0 < $row_x1 - 1e-6 && $y1 > $row_y0 + 1e-6 && $y0 < $row_y1 - 1e-6} { incr crossing }
+        }
+        verdict [expr {$crossing == 0}] "row keep-out $master_name" \
+            [format "%d rows within (%.2f %.2f) (%.2f %.2f)" $crossing $row_x0 $row_y0 $row_x1 $row_y1]
+        set inside 0
+        foreach inst $std_cells {
+            if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+            lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+            if {$x1 > $row_x0 + 1e-6 && $x0 < $row_x1 - 1e-6 && $y1 > $row_y0 + 1e-6 && $y0 < $row_y1 - 1e-6} { incr inside }
+        }
+        if {$global} {
+            puts "NOTE cell keep-out $master_name: not judged on a global placement ($inside standard cells inside)"
+        } else {
+            verdict [expr {$inside == 0}] "cell keep-out $master_name" "$inside standard cells inside"
         }
     }
 
@@ -156,9 +196,11 @@ dict for {master_name rule} [dict get $targets macros] {
 # keep-outs
 # No standard cell may enter a macro or the halo that cuts the rows around it.
 # A global placement is not yet legal, so there they are only counted.
-set global [expr {[info exists ::env(QRE_CHECK_GLOBAL)] && $::env(QRE_CHECK_GLOBAL) ne "" && $::env(QRE_CHECK_GLOBAL)}]
 set halo_x [expr {$global ? 0.0 : ([info exists ::env(MACRO_ROWS_HALO_X)] ? $::env(MACRO_ROWS_HALO_X) : 2.0)}]
 set halo_y [expr {$global ? 0.0 : ([info exists ::env(MACRO_ROWS_HALO_Y)] ? $::env(MACRO_ROWS_HALO_Y) : 2.0)}]
+if {!$global && [dict exists $targets macro_halo]} {
+    lassign [dict get $targets macro_halo] halo_x halo_y
+}
 set intruders 0
 foreach macro $macros {
     lassign [box_um [$macro getBBox]] mx0 my0 mx1 my1

@@ -35,3 +35,29 @@ been damaged on purpose in a scratch session (the copy was not kept):
 The undamaged database passes all of these items. The check's keep-out,
 utilization, routing-layer, clock-cell and SLVT items were not damaged in
 this run and so were not seen to fail here.
+
+Way pairs on the old floorplan
+------------------------------
+
+The slice's floorplan targets now name the mirrored way pairs (way 0 and
+way 2 MY, ways 1 and 3 R0), a pair channel of at least 15 um and a keep-out
+over the way row and 1 um north of it in which no row and no standard cell
+may stand. ``make slice-check CHECK_DB=<b04 3_place.odb>`` on the placed
+slice of pass b04, which has every way R0 in a 6 um channel of its own,
+failed with exit 2:
+
+.. code-block:: text
+
+   FAIL orientation u_filter/g_way\[0\].u_sram/u_macro: R0, planned MY
+   FAIL orientation u_filter/g_way\[2\].u_sram/u_macro: R0, planned MY
+   FAIL pair channel u_filter/g_way\[0\].u_sram/u_macro: 6.18 um to u_filter/g_way\[1\].u_sram/u_macro, at least 15.0
+   FAIL pair channel u_filter/g_way\[2\].u_sram/u_macro: 6.18 um to u_filter/g_way\[3\].u_sram/u_macro, at least 15.0
+   FAIL row keep-out fakeram_256x64: 480 rows within (7.34 2.16) (92.75 45.16)
+   FAIL cell keep-out fakeram_256x64: 1304 standard cells inside
+   FAIL keep-outs: 4023 cells inside a macro keep-out (8.1 by 1.0 um)
+   check_floorplan qre_slice: 7 failed
+
+On the placement of pass b05 the same check passes (``0 rows within
+(7.34 2.16) (107.66 45.16)``, ``0 standard cells inside``, pair channels of
+16.11 um). On a global placement, as in CI, the cell keep-out is written as a
+note, since legalization still moves the cells (29 inside on b05's).

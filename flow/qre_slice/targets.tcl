@@ -2,8 +2,9 @@
 set targets {
     utilization_pct 54
     aspect {1.6 0.05}
+    macro_halo {8.1 1.0}
     macros {
-        fakeram_256x64 {count 4 orient R0 row south pin_channel 6.0}
+        fakeram_256x64 {count 4 orient {MY R0 MY R0} row south pair_channel 15.0 keepout 1.0}
     }
     edges {
         west {core_clk core_rst_n req_* rpl_* dmsg_* cstate* wb_done_* inject_* scan_en test_mode scan_in*}
