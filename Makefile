@@ -83,7 +83,7 @@ OWN_CHECKS = qre_slice.scan_shift=scan-shift-slice qre_top.scan_shift=scan-shift
 	qre_top.flat_timing=check-flat-timing \
 	qre_slice.rc_correlation=check-rc-correlation-slice qre_top.rc_correlation=check-rc-correlation-top \
 	qre_slice.stage_margins=check-stage-margins-slice qre_top.stage_margins=check-stage-margins-top \
-	qre_top.reset_xcheck=xcheck
+	qre_top.reset_xcheck=xcheck qre_top.clock_tree=check-clock-tree
 
 signoff-checks: top-final
 	flow/signoff_checks.sh $(BUILD)/checks/summary.txt $(OWN_CHECKS)

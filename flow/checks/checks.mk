@@ -223,3 +223,50 @@ rc-fit:
 	@cp $(RC_FIT_DIR)/rc_fit.tcl $(RC_FIT_OUT)
 	@echo "rc-fit: wrote $(RC_FIT_OUT); make flow-platform rebuilds the platform from it"
 # end of timing targets
+
+# clock tree targets (flow/checks/clock_tree.tcl)
+# Both levels are loaded as the flat timing check loads them, and each corner
+# runs in a session of its own.
+CLOCK_TREE_REPORTS ?= $(BUILD)/checks/clock_tree
+CLOCK_TREE_CORNERS = SS FF TT
+CLOCK_TREE_TOP_V ?= $(FLAT_TOP_V)
+CLOCK_TREE_SLICE_V ?= $(FLAT_SLICE_V)
+CLOCK_TREE_TOP_SPEF_SS ?= $(FLAT_TOP_SPEF_SS)
+CLOCK_TREE_TOP_SPEF_FF ?= $(FLAT_TOP_SPEF_FF)
+CLOCK_TREE_TOP_SPEF_TT ?= $(TOP_SIGNOFF_SPEF)
+CLOCK_TREE_SLICE_SPEF_SS ?= $(FLAT_SLICE_SPEF_SS)
+CLOCK_TREE_SLICE_SPEF_FF ?= $(FLAT_SLICE_SPEF_FF)
+CLOCK_TREE_SLICE_SPEF_TT ?= $(VIEW_DIR)/qre_slice_typical.spef
+CLOCK_TREE_SDC ?= constraints/qre_top.func.sdc
+CLOCK_TREE_SCRIPT ?= flow/checks/clock_tree.tcl
+
+.PHONY: check-clock-tree
+
+# $(1) Liberty tag of the corner
+define clock_tree_session
+QRE_CLOCK_CORNER=$(1) QRE_CLOCK_LIBS="$(call std_libs,$(1)) $(FLAT_SRAM_LIBS)" \
+	QRE_CLOCK_TOP_V=$(CLOCK_TREE_TOP_V) QRE_CLOCK_SLICE_V=$(CLOCK_TREE_SLICE_V) \
+	QRE_CLOCK_TOP_SPEF=$(CLOCK_TREE_TOP_SPEF_$(1)) QRE_CLOCK_SLICE_SPEF=$(CLOCK_TREE_SLICE_SPEF_$(1)) \
+	QRE_CLOCK_SDC=$(CLOCK_TREE_SDC) \
+	sta -no_init -threads 1 -exit $(CLOCK_TREE_SCRIPT) > $(CLOCK_TREE_REPORTS)/clock_tree_$(1).rpt 2>&1
+endef
+
+# The three corners run side by side. A level passes only on its own PASS
+# line from every corner, so a crash or a cut report fails it.
+check-clock-tree:
+	@mkdir -p $(CLOCK_TREE_REPORTS)
+	@$(call timing_inputs,$(CLOCK_TREE_TOP_V) $(CLOCK_TREE_SLICE_V) $(foreach corner,$(CLOCK_TREE_CORNERS),$(CLOCK_TREE_TOP_SPEF_$(corner)) $(CLOCK_TREE_SLICE_SPEF_$(corner))),clock_tree)
+	@$(foreach corner,$(CLOCK_TREE_CORNERS),$(call clock_tree_session,$(corner)) & ) wait
+	@status=0; for corner in $(CLOCK_TREE_CORNERS); do \
+	report=$(CLOCK_TREE_REPORTS)/clock_tree_$$corner.rpt; \
+	sed -n '/^clock tree /,$$p' $$report; \
+	grep -q "^clock_tree $$corner: done$$" $$report || { grep "^FAIL\|Error" $$report; echo "FAIL clock_tree $$corner: the session did not finish, see $$report"; status=1; }; \
+	done; \
+	for level in qre_slice qre_top; do \
+	missed=$$(for corner in $(CLOCK_TREE_CORNERS); do grep -q "^PASS clock_tree $$level $$corner$$" $(CLOCK_TREE_REPORTS)/clock_tree_$$corner.rpt || echo $$corner; done); \
+	if [ -z "$$missed" ]; then echo "PASS clock_tree $$level"; \
+	else echo "FAIL clock_tree $$level: not passed at" $$missed; status=1; fi; \
+	done; \
+	[ $$status -eq 0 ] || echo "check-clock-tree: FAILED, reports in $(CLOCK_TREE_REPORTS)"; \
+	exit $$status
+# end of clock tree targets
