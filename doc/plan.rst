@@ -507,9 +507,10 @@ to 54.00%. The aspect holds when the core width lies within one 0.216 um
 placement step of 1.6 times its height, and the top's die width within one
 0.432 um step of its height over 1.5.
 
-The way row is 4 x 16.72 um of macros and four pin channels of 6 um, so 91 um
-wide and 42 um tall. It leaves a band 52 um tall above it and a block 59 um
-wide east of it for the logic.
+The way row is 4 x 16.72 um of macros, a 6 um gap to the west edge, two
+pair channels of 16 um and a 1.08 um gap between the backs of ways 1 and 2,
+so about 107 um from the core's west edge and 42 um tall. It leaves a band
+52 um tall above it and a block 49 um wide east of it for the logic.
 
 Top outline and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -641,9 +642,17 @@ Slice
 
 Requests, replays and device messages enter on the west edge, results leave
 on the east edge, and the clock pin is at the middle of the west edge. The
-four ways stand in a row along the south edge in R0, so that their pins (all
-on the left edge, M4) face west into a pin channel of at least 6 um each. The
-read register of each way sits in its pin channel. The tracker fills the west
+four ways stand in a row along the south edge. Their pins are all on the
+left edge (M4), so they are mirrored in pairs (way 0 MY with way 1 R0, way 2
+MY with way 3 R0), and each pair faces its 278 signal pins into one shared
+channel of 16 um. The channel width was set from the first global route of
+the pairs (pass b05), which left no overflow there. The tap step cuts the
+rows 8.1 um either side of each way and 1 um north of the row, so the gaps
+and channels hold only routing. This cut takes the place of a placement
+blockage, because a hard blockage over rows that hold the tap step's end
+cells fails the legalizer's row check. The read-data registers, the hold
+buffers of the ways' inputs and each way's clock buffer therefore stand in
+the band just north of the row. The tracker fills the west
 half of the band above the row, and the check and decide stages the east
 half. The slice grid has M1 and M2 followpins and M5 straps, and its supply
 pins are M6 straps on a 4.32 um pitch, which the top joins with M7. All slice
@@ -669,30 +678,45 @@ each rail every 6.25 um.
 Clocking
 --------
 
-``core_clk`` enters at the middle of the west edge of the top. Slice and top
-registers must see one arrival. With the slices on the tree, the tree builder
-either matched their insertion delay from the Liberty views by delay chains in
-front of every gated branch, or, told to insert none, left the gated branches
-from 58 ps before to 155 ps after the registers' mean (run b02). The slices'
-clock pins are therefore taken
-off before the tree is built. The tree builder then balances the top's gated
-branches against one another, to within about 60 ps. Each slice's clock pin is
-fed afterwards by a buffer of its own from the net among the nearest ungated
-leaf's ancestors that brings the slice's registers (pin arrival plus the
-midpoint of the slice's own tree in its Liberty view) nearest the top's
-registers. Even the first net after the port reaches the slices about 100 ps
-too late, so the rest of that net's loads are moved behind a chain of buffers
-at the root until the top's registers meet the slices' registers. A clock gate
-whose registers arrive more than 30 ps before the mean gets up to three
-buffers in front of its clock pin. A clock leaf
-whose sinks spread over more than 40 um, or that has more than 32 sinks, is
-split into buffers of at most 24 sinks and about 30 um each, because placement
-parasitics count such a leaf's wire short. ``reg_clk`` drives only the
-register side of ``qre_csr_cdc`` and the register port, near the north-west
-corner. Clock nets carry only clock buffers, inverters and clock gates, and
-delay cells appear only in hold repair. Every clock gate is a
-``qre_clock_gate`` whose test enable is driven by ``scan_en``, so shift clocks
-every flop.
+Insertion delay is kept short, because 5% OCV charges every picosecond of
+clock path that two registers do not share. The budgets are about 200 ps
+from a slice's clock pin to its registers and about 350 ps from ``core_clk``
+to any register of the block. Hold repair that needs more than 5% of a
+level's cells as buffers means the tree is at fault, not the paths. The
+project's clock-tree check (``make check-clock-tree``) measures all three
+flat across both levels.
+
+In the slice, every clock gate is copied once for each group of at most 16
+of its registers within 30 um, and each copy (ICGx3) is placed at its group's
+centre, where it drives the registers directly. The tree is then built on
+``core_clk`` alone, down to the free registers and the gates' clock pins. In
+pass b04 the gates stood at their enable logic and drove their registers
+through three levels of buffers, and the tree builder padded the free
+branches with six delay buffers (130 ps) to match, so both came out near
+300 ps at placement and 370 ps routed. Each way's clock pin has a buffer of
+its own (BUFx12f) just north of its pin, fed from the free tree net that
+brings it nearest 40 ps before the mean arrival of the way's read registers.
+The SRAM's 50 ps input hold at FF needs that lead, and the read path, about
+340 ps of the period, can spare it.
+
+At the top, the slices' clock pins are taken off before the tree is built.
+The tree builder then balances the top's gated branches against one
+another, to within about 60 ps. Each slice's clock pin is fed afterwards by
+a buffer of its own from the net among the nearest ungated leaf's ancestors
+that brings the slice's registers (pin arrival plus the midpoint of the
+slice's own tree in its Liberty view) nearest the top's registers. Even the
+first net after the port reaches the slices about 100 ps too late, so the
+rest of that net's loads are moved behind a chain of buffers at the root
+until the top's registers meet the slices' registers. A clock gate whose
+registers arrive more than 30 ps before the mean gets up to three buffers in
+front of its clock pin. A clock leaf whose sinks spread over more than 40 um,
+or that has more than 32 sinks, is split into buffers of at most 24 sinks and
+about 30 um each, because placement parasitics count such a leaf's wire
+short. ``reg_clk`` drives only the register side of ``qre_csr_cdc`` and the
+register port, near the north-west corner. Clock nets carry only clock
+buffers, inverters and clock gates, and delay cells appear only in hold
+repair. Every clock gate is a ``qre_clock_gate`` whose test enable is driven
+by ``scan_en``, so shift clocks every flop.
 
 Sign-off is at SS, 0.63 V and 100 C with 5% OCV for setup, and at FF as well
 for hold, with 35 ps setup and 10 ps hold uncertainty. SLVT cells are used

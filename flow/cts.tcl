@@ -1,101 +1,117 @@
+source $::env(QRE_ROOT)/flow/lib.tcl
 set block [ord::get_db_block]
 
-# SRAM clock pins onto the register tree
-# Each way takes the leaf net of the register nearest its clock pin, so that
-# it is clocked with the flops around it.
-# a leaf is ungated when its buffers lead back to the way's own clock port alone
-proc ungated_leaf {net port} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            return [expr {[$bterm getName] eq $port}]
+# SRAM clock pins
+# Each SRAM's clock pin gets a buffer of its own at the pin, fed from the
+# free tree net that brings it closest to QRE_SRAM_CLOCK_LEAD ps before the
+# mean arrival of the registers that take its read data. The SRAM's input
+# hold wants it early, and the read path can spare the time. The candidates
+# are the nets above the first read register's clock, up through buffers and
+# clock gates; a gate's own output is never one, since the SRAM is not gated.
+proc read_register_clocks {iterm depth} {
+    set clocks {}
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return $clocks }
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential]} {
+            set clock [$inst findITerm CLK]
+            if {$clock ne "NULL"} { lappend clocks $clock }
+        } elseif {$depth > 0 && [regexp {^(BUF|INV)} [$master getName]]} {
+            lappend clocks {*}[read_register_clocks [$inst findITerm Y] [expr {$depth - 1}]]
         }
+    }
+    return $clocks
+}
+
+proc iterm_pin {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    return [get_pins [string map {"\\\[" "\\\[" "\\\]" "\\\]" "\[" "\\\[" "\]" "\\\]"} $name]]
+}
+
+proc iterm_arrival {iterm} {
+    return [get_property [iterm_pin $iterm] arrival_max_rise]
+}
+
+# free nets above a register's clock pin, nearest first: those above the
+# last clock gate on the way up to the port
+proc free_nets_above {clock} {
+    set chain {}
+    set net [$clock getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        lappend chain $net
+        if {[llength [$net getBTerms]]} break
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
-        set net [[$driver findITerm A] getNet]
-        if {$net eq "NULL"} { return 0 }
-    }
-    return 0
-}
-
-proc ungated_parent {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set above [[[$iterm getInst] findITerm A] getNet]
-            if {$above ne "NULL"} { return $above }
+        if {$driver eq ""} break
+        set name [[$driver getMaster] getName]
+        if {[string match ICG* $name]} {
+            lappend chain gate
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[string match BUF* $name]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            break
         }
     }
-    return $net
+    set last [lindex [lsearch -exact -all $chain gate] end]
+    if {$last eq ""} { return $chain }
+    return [lrange $chain [expr {$last + 1}] end]
 }
 
-proc nearest_register_net {block x y port} {
-    set best ""
-    set best_distance 1e18
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isSequential] || [$master isBlock]} continue
-        set iterm [$inst findITerm CLK]
-        if {$iterm eq "NULL"} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        lassign [$inst getLocation] ix iy
-        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-        if {$distance < $best_distance && [ungated_leaf $net $port]} {
-            set best_distance $distance
-            set best $net
-        }
-    }
-    return $best
-}
-
-# Where every register near the way is gated (the top), the way is fed from
-# the nearest clock buffer of the ungated tree instead.
-proc nearest_tree_net {block x y port} {
-    set best ""
-    set best_distance 1e18
-    foreach inst [$block getInsts] {
-        if {![string match clkbuf* [$inst getName]]} continue
-        set net [[$inst findITerm Y] getNet]
-        if {$net eq "NULL"} continue
-        lassign [$inst getLocation] ix iy
-        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-        if {$distance < $best_distance && [ungated_leaf $net $port]} {
-            set best_distance $distance
-            set best $net
-        }
-    }
-    return $best
-}
-
-# Each way gets a clock buffer of its own beside its pin, fed from the net
-# above that leaf, so that its large pin load leaves the leaf's slew alone and
-# it is clocked about as late as the leaf's flops.
 if {[info exists ::qre_sram_clocks]} {
-    set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set buffer_master [[ord::get_db] findMaster $::env(QRE_SRAM_CLOCK_BUFFER)]
+    set lead $::env(QRE_SRAM_CLOCK_LEAD)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
     set index 0
     foreach entry $::qre_sram_clocks {
         lassign $entry name root
         set inst [$block findInst $name]
         set iterm [$inst findITerm clk]
-        set box [$iterm getBBox]
-        set leaf [nearest_register_net $block [$box xMin] [$box yMin] $root]
-        if {$leaf ne ""} {
-            set feed [ungated_parent $leaf]
-        } else {
-            set leaf [nearest_tree_net $block [$box xMin] [$box yMin] $root]
-            set feed $leaf
+        set readers {}
+        foreach pin [$inst getITerms] {
+            if {[string match rd_out* [[$pin getMTerm] getName]]} {
+                lappend readers {*}[read_register_clocks $pin 2]
+            }
         }
+        set readers [lsort -unique $readers]
+        if {![llength $readers]} { error "cts: $name has no read register" }
+        set sum 0.0
+        foreach clock $readers { set sum [expr {$sum + [iterm_arrival $clock]}] }
+        set target [expr {$sum / [llength $readers] - $lead}]
+
         set buffer [odb::dbInst_create $block $buffer_master sram_clkbuf_$index]
         set net [odb::dbNet_create $block sram_clk_$index]
         $net setSigType CLOCK
-        [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $net
         $iterm connect $net
-        $buffer setLocation [expr {[$box xMin] - [$buffer_master getWidth] - 500}] [$box yMin]
+        set box [$iterm getBBox]
+        set macro [$inst getBBox]
+        set x [expr {[$box xMin] < ([$macro xMin] + [$macro xMax]) / 2 ? [$box xMin] - [$buffer_master getWidth] : [$box xMax]}]
+        $buffer setLocation $x [expr {[$macro yMax] + [um_to_dbu $::env(QRE_SRAM_CLOCK_MOUTH)]}]
         $buffer setPlacementStatus PLACED
-        puts "cts: $name/clk by sram_clkbuf_$index from [$feed getName] (leaf [$leaf getName], was $root)"
+
+        # nearest candidate first; a higher one only while this one is late
+        set chosen ""
+        foreach feed [free_nets_above [lindex $readers 0]] {
+            [$buffer findITerm A] connect $feed
+            estimate_parasitics -placement
+            set arrival [iterm_arrival $iterm]
+            set chosen $feed
+            if {$arrival <= $target + 10.0} break
+            [$buffer findITerm A] disconnect
+        }
+        if {$chosen eq ""} { error "cts: no free clock net above the read registers of $name" }
+        if {[[$buffer findITerm A] getNet] eq "NULL"} { [$buffer findITerm A] connect $chosen }
+        estimate_parasitics -placement
+        puts [format "cts: %s/clk by sram_clkbuf_%d from %s at %.1f ps, read registers at %.1f ps (%d), target %.1f ps" \
+            $name $index [$chosen getName] [iterm_arrival $iterm] [expr {$target + $lead}] [llength $readers] $target]
         incr index
     }
 }

@@ -27,3 +27,7 @@ if {[info exists ::env(QRE_BALANCE_BLOCKS)] && $::env(QRE_BALANCE_DETACH)} {
         $iterm disconnect
     }
 }
+
+if {[info exists ::env(QRE_GATE_GROUP)]} {
+    source $::env(QRE_ROOT)/flow/cts_gate_split.tcl
+}

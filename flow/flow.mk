@@ -85,7 +85,7 @@ $(2)-global-place: $(2)-floorplan FORCE
 
 $(2)-place: $(2)-global-place FORCE
 	@$(FLOW_STAGE) $$($(3)_STAMPS)/place "$$($(3)_SETTINGS)" $$($(3)_RESULTS)/3_3_place_gp.odb $$($(3)_RESULTS)/2_floorplan.sdc $$($(3)_INPUTS) \
-		flow/place_repair.tcl flow/slow_nets.tcl flow/place_finish.tcl $(wildcard flow/$(1)/place_repair.tcl) -- \
+		flow/place_repair.tcl flow/slow_nets.tcl flow/static_nets.tcl flow/lib.tcl flow/place_finish.tcl $(wildcard flow/$(1)/place_repair.tcl) -- \
 	$$(call orfs,$(1),$$($(3)_VARIANT),,$$($(3)_SETTINGS) QRE_STAGE=place) \
 		do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 

@@ -32,22 +32,20 @@ reroute repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_buffer_percent 20 -repair_tns 100
 reroute repair_setup
 
-# hold on placement parasitics
-# On global-route parasitics every hold buffer reroutes its nets at once, and
-# the top's 4,270 endpoints had not passed the first iteration after four
-# minutes. Placement parasitics count wires short, so the margin is raised to
-# cover the difference; what is left goes to the ECO on extracted parasitics.
-# The incremental router then crashed in legalisation (GlobalRouter::
-# addDirtyNet), so the design is saved here and routed afresh in a session of
-# its own (flow/global_route_final.tcl).
-#
-# The cap on new buffers is set for each level: at 40% the top's repair
-# stopped at 17,077 buffers with -51 ps left (RSZ-0064, pass b03). The kit's
-# delay cells stay barred: freed for this repair (pass b04, not kept), they
-# halved the slice's new cells, but a weak HB4xp67 in front of a way's pin
-# then drove 40.9 fF once routed and setup at global route fell to -432 ps.
-estimate_parasitics -placement
+# hold on global-route parasitics
+# The margin covers the correlation error of these parasitics against the
+# sign-off extraction on short paths (flow library, stage margins). The
+# repaired design is saved and routed afresh in a session of its own
+# (flow/global_route_final.tcl), since the incremental router crashed in
+# legalisation here (GlobalRouter::addDirtyNet). The kit's delay cells stay
+# barred: freed for this repair (pass b04, not kept), a weak HB4xp67 in front
+# of a way's pin drove 40.9 fF once routed and setup fell to -432 ps. A level
+# may set QRE_GRT_HOLD_PARASITICS to placement, where global-route
+# parasitics make the repair too slow.
+estimate_parasitics -$::env(QRE_GRT_HOLD_PARASITICS)
+set hold_buffers_before [llength [get_cells -quiet hold*]]
 repair_timing -hold -hold_margin $::env(QRE_GRT_HOLD_MARGIN) -max_buffer_percent $::env(QRE_GRT_HOLD_BUFFER_PERCENT)
+puts "grt repair hold: [expr {[llength [get_cells -quiet hold*]] - $hold_buffers_before}] hold buffers on $::env(QRE_GRT_HOLD_PARASITICS) parasitics, margin $::env(QRE_GRT_HOLD_MARGIN) ps"
 detailed_placement
 check_placement -verbose
 global_connect

@@ -16,6 +16,11 @@ export ADDITIONAL_FAST_LIBS = $(QRE_TOP_SRAM_LIBS) $(QRE_VIEWS)/qre_slice_fast.l
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
+# Unpacked arrays are read as flops, not memories. As a memory, u_staging's
+# line_state (32 x 2 bits) was widened to 2 x 32 bits, and its flops took
+# names that the RTL check pairs with other registers. The top's RAMs are
+# macros, so no RAM inference is lost.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE :=
