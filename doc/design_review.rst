@@ -167,8 +167,10 @@ Second review
      - The flag clears only when the slice's count of parked requests not
        yet decided is zero.
      - ``cex_hold_ignores_register``, ``model_hold_counts_register.txt``,
-       ``test=quiesce`` (hold flag set and cleared). No run aims a snoop at
-       the clearing cycle.
+       ``test=quiesce`` (hold flag set and cleared; in slices 0 and 2 a snoop
+       to the line of the last parked grant, whose entry was lost, waits at
+       issue while the flag is set in ONLINE, so that it issues in the cycle
+       in which the flag clears, and must reach the device after the grant)
    * - S4
      - After an uncorrectable filter error, a snoop to the lost modified
        line is answered invalid.
@@ -183,8 +185,10 @@ Second review
      - REJOINING ends once the entries present at the rejoin command have
        launched. With the hold flag set in ONLINE, REJOINING and FAILED, new
        requests wait at issue.
-     - ``test=quiesce`` (rejoin under full load), ``test=random``. No run
-       sets the hold flag in ONLINE.
+     - ``test=quiesce`` (rejoin under full load; hold flag set in ONLINE in
+       slices 0 and 2 by five parked lines against four parked-line entries,
+       a new request to the slice not decided while it is set and one to the
+       next slice answered), ``test=random``
    * - S6
      - Each device failure can leave complete lines in staging that nothing
        frees, until the device data channel stops.
@@ -222,8 +226,9 @@ Models and specification
      - A device message waits in its slice while an earlier writeback or
        answer of its line still has data in staging.
      - ``cex_response_overtakes_writeback``,
-       ``model_response_overtakes_writeback.txt``. No testbench run aims at
-       it yet.
+       ``model_response_overtakes_writeback.txt``, ``test=collide`` (in
+       slices 0 and 2 a dirty eviction crosses a forwarded snoop while the
+       host takes no data, and the snoop must stay unanswered)
    * - F3
      - A recall of an exclusive line is open at FAILED. Its way is already
        cleared, so the line is lost and later answered invalid.
@@ -325,15 +330,25 @@ Known weaknesses
    * - W2
      - Data leaves staging for the host at most two beats in three cycles.
      - low
-     - Removing it needs a path from ``host_d2h_data_ready`` to the SRAM
-       pins. Only long writeback bursts slow down.
-     - none. No run measures the rate.
+     - A staging read is not started while the previous read is still in
+       flight and the west port register holds a beat, because the read
+       cannot see whether the host takes that beat. A prefetch buffer of a
+       few entries behind the SRAM read would remove the bubble without a
+       path from ``host_d2h_data_ready`` to the SRAM pins. It is a functional
+       change, left for after the release because the RTL is frozen. Only
+       long writeback bursts slow down.
+     - ``test=collide`` prints the rate from a full staging memory with the
+       host always ready and no device data arriving: 48 beats, the first to
+       the last in 71 cycles, which is two beats in every three cycles
+       (``make sim``)
    * - W3
      - A core reset in the two ``reg_clk`` cycles before a completed
        register access is captured leaves its answer undefined.
      - low
      - The core state that the answer describes is reset anyway.
-     - ``test=reset`` cuts accesses at 14 offsets, but not in that window.
+     - ``test=reset`` cuts a read with a core reset in each ``core_clk``
+       cycle of the access. 8 of the 33 resets land in the window, where
+       either answer is accepted, and every other answer is checked.
    * - W4
      - A duplicate device response, arriving while the first is still acted
        on, is answered twice.
@@ -341,18 +356,221 @@ Known weaknesses
      - The device must answer each transaction exactly once.
      - none
    * - W5
-     - The slice's mutation run catches 23 of 30 mutants over all modules,
-       against 26 needed.
-     - medium
-     - Better tests are owed. Survivors are in the walker's reads in flight,
-       the poisoned-set list's way and set, and the replay-open compare.
-     - sign-off mutants check of ``qre_slice``, failing
-   * - W6
-     - Eight survivors are judged unobservable at the ports: the park
-       arbiter's reset value, the crossing's capture enable, two terms of
-       the walker's start, the walker's abort, the park queue's port turn, a
-       cleared way's tag bit and a held tracker tag bit.
+     - Mutants of the sign-off draw that no testbench run catches: in
+       ``qre_slice`` 3 of 30 over all modules and 3 of 20 in control logic,
+       in ``qre_top`` 3 of 30 and 3 of 20, one more set aside by the sign-off
+       command. Both levels meet the bars of 26 and 14.
      - low
-     - Judged by reasoning from the RTL and this specification only. No
-       proof was run.
-     - none
+     - Each survivor is listed under Surviving mutants, with what was tried.
+     - sign-off mutants check of both levels, run as ``make test-function``
+       runs it on this checkout
+   * - W6
+     - Eight survivors were judged unobservable at the ports by reasoning
+       alone: the park arbiter's reset value, the crossing's capture enable,
+       two terms of the walker's start, the walker's abort, the park queue's
+       port turn, a cleared way's tag bit and a held tracker tag bit.
+     - low
+     - Two are now proved to change no output. Two others change the ports
+       only in choices that the specification leaves free, and four remain
+       unproven. See Surviving mutants.
+     - ``make mutant-proofs``, and the steps listed under Surviving mutants
+
+Reset tests
+-----------
+
+The specification's section on resets is covered by the testbench runs below.
+Every reset in them is asserted for exactly 100 ns, the minimum length of both
+resets, except the first of each run, which is 103.3 ns. After each core reset
+the bench checks that no port is ready before 256 cycles or later than 300,
+and that every ready and valid output stays low while ``core_rst_n`` is
+asserted. Every register access that no register reset cuts must be answered
+within the bound of the handshake. During each register reset it checks that ``csr_ack``,
+``csr_error`` and ``csr_rdata`` are low from the first ``reg_clk`` edge. A
+``reg_clk`` edge in the same time step as the fall of ``reg_rst_n`` is not
+counted as that edge, because the order of the two events within a step is not
+defined. A random-state round hit this case and failed before the check was
+corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Case
+     - Steps and checks
+     - Runs
+   * - Core reset alone in mid-traffic
+     - Under random host traffic, with a register read during the reset
+       that must be refused, a dirty eviction and a snoop offered from the
+       first cycle after the release. From QUIESCING and from FAILED.
+       ``CSR_STATE``, ``CSR_TIMEOUT`` and ``CSR_FAIL_CAUSE`` read their reset
+       values afterwards.
+     - ``test=reset``
+   * - Register reset alone in mid-traffic
+     - Under random host traffic. The containment state and ``CSR_TIMEOUT``
+       are unchanged and every host request is answered. Also in each
+       ``core_clk`` cycle of a register write, after which ``CSR_TIMEOUT``
+       holds the old or the new value.
+     - ``test=reset``, ``test=csr``
+   * - Access in the first cycle after each reset
+     - ``csr_req`` rises in the first ``reg_clk`` cycle after the release and
+       1, 2 and 3 cycles later, after a register reset (served, acknowledged
+       within the bound plus 3 cycles), a core reset (refused or served,
+       within the bound) and both (refused or served, within the bound plus
+       3 cycles). A write that is refused must not change ``CSR_TIMEOUT``,
+       and one that is served must. A host snoop and a dirty eviction,
+       offered from the first cycle after a core reset, must be taken in the
+       first cycle in which their ports are ready.
+     - ``test=reset``
+   * - Each reset at its minimum length, alone and together
+     - Register reset, core reset, and both asserted together, each of
+       100 ns, in every step of this table. Both resets are also asserted up
+       to 60 ns apart.
+     - ``test=reset``, ``test=csr``
+   * - Resets from a random start state
+     - Eight rounds, each from ONLINE under traffic, QUIESCING held open by
+       a recall, FAILED, or QUIESCED with parked grants, chosen at random,
+       with random ``CSR_TIMEOUT`` and ``CSR_ECC_INJECT`` fields, random
+       back-pressure and, in half of them, a register read in flight. The
+       reset is a core reset, a register reset, both together or both apart.
+       After a core reset every register but ``CSR_ID`` and ``CSR_COMMAND``
+       reads its reset value, and no line held before the reset is
+       forwarded. After a register reset alone
+       the state and ``CSR_TIMEOUT`` are unchanged. Power-up from all ones
+       and from random values (seeds 1 to 3) is run by
+       ``make sim-random-start``.
+     - ``test=reset``; ``test=reset`` and ``test=csr`` under
+       ``make sim-random-start``
+   * - Resets in each cycle of a transfer between the clocks
+     - The reset is asserted 0.3 ns after each ``core_clk`` edge from the rise
+       of ``csr_req`` to two cycles after the fall of ``csr_ack`` (29 to 33
+       offsets, measured in each run on an undisturbed read). A core reset
+       cuts a read, whose answer must be the refusal when the reset came more
+       than two ``reg_clk`` cycles before the capture, the register's value
+       when it came after, and either inside that window (W3). A register
+       reset or both cut a write. The older step in ``test=reset`` cuts a
+       write at 14 ``reg_clk`` offsets with a random phase for each kind of
+       reset.
+     - ``test=reset`` (core reset), ``test=csr`` (register reset, both)
+
+Every run passed on the frozen RTL (``make sim`` and
+``make sim-random-start``). The new steps have not been run on the gate-level
+netlists.
+
+Surviving mutants
+-----------------
+
+The sign-off command draws its mutants from the RTL text, so the draw below
+holds as long as the RTL is frozen. A mutant is named by its level, its draw
+(all modules or control logic) and its number in the command's
+``mutants.csv``. ``make mutant-proofs`` runs the proofs in ``tests/formal``:
+each builds a copy of one module with the mutant's change and proves with
+abc pdr, from a start of zeros and with the resets free, that the copy and the
+original drive the same outputs in every cycle. Each harness is also run on a
+change that must be told apart, and fails as required.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 42
+
+   * - Mutant
+     - Change
+     - Status
+     - Evidence
+   * - top, all, 14 (W6)
+     - Capture enable of the crossing's request fields inverted
+       (``qre_csr_cdc``).
+     - proved
+     - ``cdc_capture_all`` and ``cdc_capture_addr``, for the change on all
+       three fields and on ``access_addr`` alone: the crossing and the
+       register block behind it give equal ``csr_ack``, ``csr_rdata``,
+       ``csr_error``, ``access_valid``, command, timeout and injection
+       outputs. The proof assumes that the register port's inputs change only
+       at ``reg_clk`` edges and that at least four ``core_clk`` edges fall
+       between two ``reg_clk`` edges, as the specified 850 and 200 MHz give.
+       By reasoning, a register clock faster than half the core clock could
+       let the mutant capture a request one edge early. No proof was run
+       without the assumption.
+   * - top, control, 109 (W6)
+     - ``init_busy`` stuck at 0 in the walker's start.
+     - proved
+     - ``walker_start_init``: with the containment controller, whose inputs
+       are free except ``init_busy``, every output of the mutant walker
+       equals the original's. The controller changes no state until the
+       reset-time invalidation has ended, so the term never decides.
+   * - top, all, 11 (W6)
+     - Reset value of the park arbiter's last grant, 2 instead of 3
+       (``qre_rr_arb``).
+     - unproven
+     - Observable: when several slices park in the first arbitration after a
+       core reset, another slice's park enters the queue first, and the
+       answers of different slices leave in another order. That order is
+       free (Where requests meet, merge), so no check written from the
+       specification can catch it.
+   * - top, control, 92 (W6)
+     - Port turn of the park queue toggled by reads alone
+       (``qre_park_queue``).
+     - unproven
+     - Observable: it changes when parks and replays take the queue's single
+       SRAM port, and so the timing of parks while replays flow. The
+       specification sets no bound on parks during replays, so no check
+       written from it can catch the change.
+   * - top, control, 98 (W6)
+     - Walker's abort stuck at 0.
+     - unproven
+     - By reasoning: an abort always leads to FAILED, where no tracker entry
+       is allocated and the walker is idle, and the next start clears the
+       revisit flags and the reread queue as the abort would have. A recall
+       decided just after the abort may take another free entry, which
+       changes only an entry index and generation in device tags. Not
+       proved. The steps that fail the engine in QUIESCING and RECOVERING
+       (``test=ecc``, ``test=csr``, ``test=random``) do not catch it.
+   * - slice, control, 108 (W6)
+     - ``walk_state_on`` stuck at 1 in the walker's start.
+     - unproven
+     - The walker's outputs differ outside QUIESCING and RECOVERING, where
+       the mutant holds ``revisit_clear_all`` high and the reread queue in
+       reset. By reasoning no revisit flag or reread entry is in use there,
+       so the slice's outputs do not change. A proof needs the tracker and
+       decide logic and was not attempted.
+   * - slice, all, 0 (W6)
+     - Bit 13 of the tag written by a way's clear set to 1.
+     - unproven
+     - By reasoning: only the tag of an invalid way changes. Every use of a
+       way's tag is qualified by its state, and SEC-DED is computed over the
+       changed word, so an injected error has the same syndrome. A proof needs the
+       filter contents and was not attempted.
+   * - slice, all, 22 (W6)
+     - Held host tag bit 9 of tracker entry 6 inverted when the entry loads a
+       way and nothing else.
+     - unproven
+     - By reasoning: that load happens only when a replayed grant sets the
+       way of a parked-line entry, which has no open transaction, and the
+       entry's host tag is reloaded before it is read again. Not proved.
+       The victim step of ``test=collide`` makes this load, but in entry 4
+       of slice 0.
+   * - top, all, 7
+     - Bit 1 of the walker's count of reads in flight stuck at 0.
+     - unproven
+     - The step of ``test=quiesce`` with device-held lines only in sets 253
+       and 255 does not catch it.
+   * - slice, all, 29, and slice, control, 90
+     - Way select of the recall's reuse check stuck for ways 2 and 3; a
+       replayed grant no longer sets the way of its parked-line entry.
+     - unproven
+     - ``test=collide`` now recalls a victim in way 2 through a parked-line
+       entry whose way a replayed grant set (slices 0 and 2), and the
+       mutants, built by hand, still pass it. With either change the recall
+       takes a new entry beside the parked one, which shows at no port in
+       that step.
+   * - slice, control, 109
+     - One line compare of the replay-open check stuck at 1.
+     - unproven
+     - Not examined.
+
+Two earlier survivors are now caught. Slice control 106 (an entry whose
+last parked request is decided is never freed) fails the check that eight
+snoops of a slice all reach the device once every entry is free, added to
+``test=quiesce`` and ``test=collide``. Slice control 107 (device messages no
+longer wait for staged data of their line) fails the F2 step of
+``test=collide``. Mutant 106 was also run by hand on a mutated copy of the
+RTL.

@@ -498,6 +498,15 @@ The top's synthesis and placement read the views of the placed slice
 later stages read the routed slice's views in ``build/views``. A change of
 the routed slice therefore reruns the top from its clock tree.
 
+The top's synthesis reads unpacked arrays as flops (``SYNTH_SLANG_ARGS`` set
+to ``--no-implicit-memories``). Read as memories, they pass through Yosys's
+``memory`` pass, which in b04 widened ``u_staging``'s ``line_state`` from 32
+words of 2 bits to 2 words of 32 bits. The flops then took names that the
+RTL check paired with other registers of the RTL, and in b04 it failed on
+1,801 registers. The top's RAMs are macros, so nothing else is inferred
+there. The setting came after pass b04, and the slice keeps the front end's
+default.
+
 The ECO stage is off. On the routed databases its hold repair worked, but
 the detailed router then routed every net again over the standing wires and
 was stopped (run record *Back end b04*, section ECO on the routed database).

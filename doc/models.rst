@@ -131,9 +131,13 @@ The table gives the figures of ``make model`` (logs in ``build/model/<run>.log``
 
 Three cuts were made to keep every run under five minutes. Runs with a fault use two host requests
 and exclusive grants only. After a fault they allow no second quiesce, although traffic after the
-rejoin is still checked. The filter error has a run of its own. ``make model-full`` runs the message
-and pipeline models with two host requests, one fault (in the message model also the filter error)
-and both grant kinds, and no other cut, with a limit of 30 minutes. Its figures are given in the table below.
+rejoin is still checked. The filter error has a run of its own.
+
+``make model-full`` runs two larger configurations, each with a limit of 30 minutes and of 16 GB of
+virtual memory, and fails on a run that reaches either limit. ``messages_full`` is the message model
+with two host requests, one fault (also the filter error), both grant kinds and a second quiesce
+after the fault, with no other cut. ``pipeline_full`` is the pipeline model with two host requests, one
+fault and both grant kinds, but no second quiesce after the fault.
 
 .. list-table::
    :header-rows: 1
@@ -141,18 +145,26 @@ and both grant kinds, and no other cut, with a limit of 30 minutes. Its figures 
    * - Run
      - States
      - Time
+     - Result
    * - ``messages_full``
      - 146,370,856
-     - 714 s
+     - 1,243 s
+     - no error found
    * - ``pipeline_full``
-     - stopped at 286,920,000
-     - killed at 1,254 s
+     - 114,810,348
+     - 907 s
+     - no error found
 
-The last ``make model-full`` run of ``pipeline_full`` was stopped by the operating system for lack
-of memory at about 17.7 GB, while other jobs on the machine held 15 GB, so that run failed. The same
-configuration passed once when run by hand, with the same rules, before the constants that make the
-cuts were added: 299,147,383 states in 1,372 s, with a peak of 18.4 GB. ``pipeline_full`` needs
-about 20 GB of free memory.
+Both runs were made on this checkout, each by building its result file with the settings of
+``make model-full``, on 2 threads and under the 16 GB limit, on a machine shared with other jobs. The pipeline run was made before the
+limit was written into ``model/model.mk`` and had the same limit set from the shell, with a time
+limit of 25 minutes. ``make model-full`` has not been run as one target since.
+
+The pipeline model without the last cut, with a second quiesce after the fault, is not run by any
+target. It visited 299,147,383 states in 1,372 s at a peak of 18.4 GB when it was run by hand before
+the cut constants were added, and a later ``make model-full`` run of it was stopped by the operating
+system for lack of memory at about 17.7 GB. A quiesce that follows a failure and its recovery is
+therefore checked only in the message model, by ``messages_full``, and not cycle by cycle.
 
 Findings
 --------

@@ -2,6 +2,8 @@ MODEL_DIR := $(BUILD)/model
 MODEL_THREADS := 4
 MODEL_SECONDS := 300
 MODEL_CC := cc -O2 -mcx16
+# a run that outgrows this many kilobytes stops with no result and fails
+MODEL_MEMORY_KB :=
 
 # each run is a copy of a model with some constants set, and either passes with no
 # error or, for a counterexample run, must stop on the error that it names
@@ -30,14 +32,15 @@ model_pipeline_fail_source := model/qre_pipeline.m
 model_pipeline_fail_deadlock := stuttering
 model_pipeline_fail_set := SHARED_GRANTS=0 QUIESCE_AFTER_FAILURE=0
 
-# the two configurations before the cuts, about 12 and 23 minutes; not part of make model
+# make model-full, outside make model. The pipeline run keeps one cut, because without it the run
+# needs about 20 GB.
 model_messages_full_source := model/qre_messages.m
 model_messages_full_deadlock := stuck
 model_messages_full_set := REQUESTS=2
 
 model_pipeline_full_source := model/qre_pipeline.m
 model_pipeline_full_deadlock := stuttering
-model_pipeline_full_set :=
+model_pipeline_full_set := QUIESCE_AFTER_FAILURE=0
 
 MODEL_RUNS := messages messages_fail messages_filter_error messages_one_way pipeline pipeline_fail
 
@@ -75,6 +78,7 @@ model: $(foreach run,$(MODEL_RUNS),$(MODEL_DIR)/$(run).pass)
 	@cat $^
 
 model-full: MODEL_SECONDS := 1800
+model-full: MODEL_MEMORY_KB := 16000000
 model-full: $(MODEL_DIR)/messages_full.pass $(MODEL_DIR)/pipeline_full.pass
 	@cat $^
 
@@ -103,7 +107,8 @@ $(MODEL_DIR)/%.bin: $(MODEL_DIR)/%.c
 $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.bin
 	rm -f $@
 	start=$$(date +%s); \
-	timeout $(MODEL_SECONDS) ./$< > $(MODEL_DIR)/$*.log 2>&1; status=$$?; \
+	$(if $(MODEL_MEMORY_KB),ulimit -v $(MODEL_MEMORY_KB);) \
+	timeout $(MODEL_SECONDS) $(abspath $<) > $(MODEL_DIR)/$*.log 2>&1; status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
 	states=$$(grep -o '[0-9]* states, [0-9]* rules fired' $(MODEL_DIR)/$*.log | cut -d' ' -f1); \
 	if [ $$status -eq 124 ]; then echo "model $*: FAIL, time-out after $(MODEL_SECONDS) s"; exit 1; fi; \

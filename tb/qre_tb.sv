@@ -472,9 +472,13 @@ module qre_tb;
   endfunction
 
   // register port in register reset
+  // An edge in the same time step as the fall of reg_rst_n is not counted, because the order of the
+  // two events within the step is not defined.
   int reg_reset_edges = 0;
+  realtime reg_fall_time = 0;
+  always @(negedge reg_rst_n) reg_fall_time = $realtime;
   always @(posedge reg_clk) begin
-    if (!reg_rst_n) begin
+    if (!reg_rst_n && $realtime > reg_fall_time) begin
       reg_reset_edges <= reg_reset_edges + 1;
       if (reg_reset_edges >= 1 && (csr_ack || csr_error || csr_rdata != 0))
         fail("csr_ack, csr_error or csr_rdata not low while reg_rst_n is asserted");
@@ -500,6 +504,13 @@ module qre_tb;
   int csr_done = 0;
   bit [31:0] csr_result = 0;
   bit csr_result_error = 0;
+  event csr_kick;
+
+  // time of the reg_clk edge at which the answer was captured
+  realtime ack_rise_time = 0;
+  realtime ack_fall_time = 0;
+  always @(posedge csr_ack) ack_rise_time = $realtime;
+  always @(negedge csr_ack) ack_fall_time = $realtime;
 
   initial begin : csr_driver
     forever begin
@@ -507,7 +518,7 @@ module qre_tb;
       bit [31:0] rdata;
       bit err;
       int n;
-      @(posedge reg_clk);
+      @(posedge reg_clk or csr_kick);
       if (csr_ops.size() == 0) continue;
       op = csr_ops.pop_front();
       while (!reg_rst_n) @(posedge reg_clk);
@@ -560,6 +571,20 @@ module qre_tb;
     int ticket;
     csr_ops.push_back('{write: write, addr: addr, wdata: wdata, check_timing: check_timing});
     ticket = ++csr_issued;
+    wait (csr_done >= ticket);
+    rdata = csr_result;
+    err = csr_result_error;
+  endtask
+
+  // An access whose csr_req rises now rather than after the next reg_clk edge, so that it can
+  // start in a chosen reg_clk cycle. The driver must be idle.
+  task automatic csr_access_now(input bit write, input bit [7:0] addr, input bit [31:0] wdata,
+                                output bit [31:0] rdata, output bit err, input bit check_timing = 1);
+    int ticket;
+    if (csr_done != csr_issued) fail("csr_access_now called while the register driver is busy");
+    csr_ops.push_back('{write: write, addr: addr, wdata: wdata, check_timing: check_timing});
+    ticket = ++csr_issued;
+    -> csr_kick;
     wait (csr_done >= ticket);
     rdata = csr_result;
     err = csr_result_error;
@@ -706,8 +731,8 @@ module qre_tb;
   endtask
 
   // resets
-  task automatic core_reset(input real length_ns = RESET_NS, input bit with_reg = 0);
-    #($urandom_range(1000) / 1000.0 * period_ns);
+  task automatic core_reset(input real length_ns = RESET_NS, input bit with_reg = 0, input bit jitter = 1);
+    if (jitter) #($urandom_range(1000) / 1000.0 * period_ns);
     core_rst_n = 0;
     if (with_reg) reg_rst_n = 0;
     core_reset_edge = cycle;
@@ -738,8 +763,8 @@ module qre_tb;
     wait_cycles(2);
   endtask
 
-  task automatic reg_reset(input real length_ns = RESET_NS);
-    #($urandom_range(1000) / 1000.0 * reg_period_ns);
+  task automatic reg_reset(input real length_ns = RESET_NS, input bit jitter = 1);
+    if (jitter) #($urandom_range(1000) / 1000.0 * reg_period_ns);
     reg_rst_n = 0;
     #(length_ns);
     reg_rst_n = 1;
@@ -767,6 +792,7 @@ module qre_tb;
       "workload": max_cycles = 30000;
       "latency": max_cycles = 20000;
       "sweep": max_cycles = 30000;
+      "reset": max_cycles = 100000;
       default: max_cycles = 80000;
     endcase
     core_reset_edge = 0;

@@ -360,6 +360,12 @@
     model.only_state(CS_FAILED);
     recover();
     park_queue_registers();
+
+    step("register reset at its minimum length in each core_clk cycle of a register write");
+    crossing_sweep(0, 1);
+
+    step("both resets at their minimum length in each core_clk cycle of a register write");
+    crossing_sweep(2, 1);
   endtask
 
   // an unanswered recall holds QUIESCING open.
@@ -486,6 +492,8 @@
 
     r8_parked_snoops(1, 0);
     r8_parked_snoops(0, 6);
+    hold_flag_online(0);
+    hold_flag_online(2);
 
     step("R9: replay drain after a quiesce with many parked requests");
     k = make_line(0, 6, 64'h6400);
@@ -540,6 +548,20 @@
     end
     go_quiesced();
     forget_views();
+
+    // with set 254 empty the reads of sets 254 and 255 are both in flight when the pointer passes the end
+    step("device-held lines only in the last sets, so that walker reads are in flight as the sweep ends");
+    for (int variant = 0; variant < 2; variant++) begin
+      line_t last_sets[$];
+      go_online();
+      for (int sl = 0; sl < 4; sl++) begin
+        last_sets.push_back(make_line(sl, 255, 64'h6800 + variant * 8 + sl));
+        if (variant == 1) last_sets.push_back(make_line(sl, 253, 64'h6804 + variant * 8 + sl));
+      end
+      grant_all(last_sets, 1000);
+      go_quiesced();
+      forget_views();
+    end
     set_timeout(20'h1000);
   endtask
 
@@ -653,6 +675,93 @@
     wait_answer(last_id(l), 3000);
     dev.stalled.delete();
     drain(3000, "R8 other lines");
+  endtask
+
+  // Six snoops of one slice stay open at the device. Requests parked behind the sixth head the queue,
+  // so that the replays behind the other five wait. When the other five close, four convert to
+  // parked-line entries and the fifth finds none, which sets the hold flag in ONLINE.
+  task automatic hold_flag_online(int sl);
+    bit [31:0] v;
+    line_t open_lines[$];
+    line_t head;
+    line_t last;
+    line_t other = fresh_line((sl + 1) % 4);
+    line_t waiting = fresh_line(sl);
+    int ids[6];
+    int grant_id;
+    int snoop_id;
+    int waiting_id;
+    int other_id;
+    step($sformatf("S5 and S3 in slice %0d: hold flag set in ONLINE, a snoop waits at issue for it to clear", sl));
+    quiet_device();
+    for (int i = 0; i < 6; i++) open_lines.push_back(make_line(sl, 60 + i * 9, 64'h6700 + sl * 16 + i));
+    head = open_lines[5];
+    last = open_lines[4];
+    grant_all(open_lines, 1000);
+    foreach (open_lines[i]) dev.stalled[open_lines[i]] = 1;
+    foreach (open_lines[i]) begin
+      host_send(OP_SNP_CUR, open_lines[i]);
+      wait_sent(open_lines[i], ids[i]);
+      wait_forwarded(ids[i]);
+    end
+
+    host_send(OP_SNP_DATA, head);
+    for (int i = 0; i < 4; i++) begin
+      host_send(OP_SNP_DATA, open_lines[i]);
+      host_send(OP_SNP_CUR, open_lines[i]);
+    end
+    // the grant to the last line is the last replay of the slice
+    host_send(OP_SNP_INV, last);
+    host_send(OP_GNT_E, last);
+    wait_sent(last, grant_id);
+    wait_cycles(50);
+    for (int i = 0; i < 5; i++) dev.stalled.delete(open_lines[i]);
+    for (int i = 0; i < 5; i++) wait_answer(ids[i], 500);
+    wait_cycles(50);
+    csr_read(CSR_STATE, v);
+    if (v[2:0] != CS_ONLINE) fail($sformatf("S5: state left ONLINE: CSR_STATE %08h", v));
+    if (!v[8 + sl]) fail($sformatf("S5: hold flag of slice %0d not set with five parked lines and four parked-line entries: CSR_STATE %08h", sl, v));
+
+    // new requests while the flag is set
+    host_send(OP_SNP_CUR, waiting);
+    wait_sent(waiting, waiting_id);
+    host_send(OP_SNP_CUR, other);
+    wait_sent(other, other_id);
+    host_send(OP_SNP_DATA, last);
+    wait_sent(last, snoop_id);
+    wait_cycles(150);
+    if (answered(waiting_id)) fail($sformatf("S5: request to slice %0d decided while its hold flag was set", sl));
+    if (answered(snoop_id)) fail($sformatf("S3: snoop to line %012h decided while its hold flag was set", last));
+    if (!answered(other_id)) fail($sformatf("S5: request to slice %0d not answered while slice %0d held its flag", (sl + 1) % 4, sl));
+
+    // the snoop to the last line leaves issue in the cycle in which the flag clears
+    dev.stalled.delete();
+    wait_answer(snoop_id, 2000);
+    if (!model.reqs.exists(snoop_id) || !model.reqs.exists(grant_id)) fail("S3: the records of the grant and the snoop are gone");
+    else if (!model.reqs[grant_id].forwarded || !model.reqs[snoop_id].forwarded) fail($sformatf("S3: grant or snoop to line %012h not forwarded in ONLINE", last));
+    else if (model.reqs[snoop_id].forward_cycle <= model.reqs[grant_id].forward_cycle)
+      fail($sformatf("S3: snoop to line %012h reached the device ahead of the parked grant", last));
+    drain(3000, "S5");
+    csr_read(CSR_STATE, v);
+    if (v[8 + sl]) fail($sformatf("S5: hold flag of slice %0d still set after every replay: CSR_STATE %08h", sl, v));
+    forget_views();
+    entries_all_free(sl);
+  endtask
+
+  // with nothing open or parked, eight snoops of one slice to held lines all reach the device
+  task automatic entries_all_free(int sl);
+    line_t lines[$];
+    quiet_device();
+    for (int i = 0; i < 8; i++) lines.push_back(make_line(sl, 100 + i * 7, 64'h6780 + sl * 16 + i));
+    grant_all(lines, 1000);
+    foreach (lines[i]) dev.stalled[lines[i]] = 1;
+    foreach (lines[i]) host_send(OP_SNP_CUR, lines[i]);
+    wait_cycles(100);
+    foreach (lines[i]) begin
+      if (!model.req_forwarded(last_id(lines[i]))) fail($sformatf("snoop %0d of eight to slice %0d not forwarded with every tracker entry free", i, sl));
+    end
+    dev.stalled.delete();
+    forget_views();
   endtask
 
   // failure handling
@@ -1358,6 +1467,288 @@
     random_traffic(200);
     drain(5000, "after resets");
     go_quiesced();
+
+    step("a register access in each of the first reg_clk cycles after each reset");
+    for (int which = 0; which < 3; which++) begin
+      for (int k = 0; k < 4; k++) access_after_reset(which, k);
+    end
+
+    step("host and device ports offered a transfer from the first cycle after a core reset");
+    ports_after_core_reset();
+
+    step("core reset at its minimum length in each core_clk cycle of a register read");
+    crossing_sweep(1, 0);
+
+    step("resets at their minimum length from random states");
+    for (int round = 0; round < 8; round++) reset_from_random_state(round);
+  endtask
+
+  int undefined_window_hits = 0;
+
+  // which: 0 register reset, 1 core reset, 2 both
+  task automatic crossing_sweep(int which, bit write);
+    int span;
+    crossing_span(span);
+    $display("reset in crossing: an undisturbed read spans %0d core cycles with the margin", span);
+    undefined_window_hits = 0;
+    for (int j = 0; j <= span; j++) reset_in_crossing(which, j, write);
+    if (which == 1) $display("reset in crossing: %0d core resets landed in the two reg_clk cycles before the answer was captured", undefined_window_hits);
+  endtask
+
+  // which: 0 register reset, 1 core reset, 2 both
+  task automatic access_after_reset(int which, int k);
+    bit [31:0] v;
+    bit [31:0] r;
+    bit e;
+    bit [31:0] value = 32'h300 + 32'(which) * 16 + 32'(k);
+    fork
+      if (which != 0) core_reset(RESET_NS, which == 2);
+      if (which == 0) reg_reset();
+    join
+    repeat (k) @(posedge reg_clk);
+    if (k > 0) #(0.5);
+    csr_ack_extra = (which != 1) ? 3 : 0;
+    csr_access_now(1, CSR_TIMEOUT, value, r, e);
+    csr_ack_extra = 0;
+    if (which == 0 && e) fail($sformatf("write in reg_clk cycle %0d after a register reset refused", k + 1));
+    if (which != 0) begin
+      wait_ready();
+      forget_views();
+    end
+    csr_read(CSR_TIMEOUT, v);
+    if (!e && v != value) fail($sformatf("write in reg_clk cycle %0d after reset %0d served but CSR_TIMEOUT reads %08h", k + 1, which, v));
+    if (e && v != 32'h1000) fail($sformatf("write in reg_clk cycle %0d after reset %0d refused but CSR_TIMEOUT reads %08h", k + 1, which, v));
+    csr_write_reg(CSR_TIMEOUT, 32'h1000);
+  endtask
+
+  // A snoop to a line held before the reset and a dirty eviction are offered from the first cycle
+  // after the release. Each must be taken in the first cycle that its port is ready, and the snoop
+  // must find an empty filter in QUIESCED.
+  task automatic ports_after_core_reset();
+    line_t held = make_line(2, 44, 64'h9a00);
+    line_t stale = fresh_line(3);
+    longint ready_cycle = -1;
+    longint rsp_ready_cycle = -1;
+    longint taken_cycle = -1;
+    longint rsp_taken_cycle = -1;
+    int id;
+    go_online();
+    grant_all('{held}, 1000);
+    fork
+      core_reset();
+      begin
+        #(50);
+        send(OP_SNP_DATA, held);
+      end
+    join
+    dev.lines[stale] = '{state: 2'd3, since: cycle, data_in: 1, version: 1, d0: '1, d1: '0, p0: 0, p1: 0};
+    dev.held.push_back(stale);
+    dev.evict(stale);
+    repeat (2) @(posedge core_clk);
+    if (!host_h2d_req_valid || !dev_d2h_rsp_valid) fail("host request or eviction not offered in the first cycle after the core reset");
+    while ((taken_cycle < 0 || rsp_taken_cycle < 0) && cycle - core_release_cycle < 400) begin
+      @(posedge core_clk);
+      if (host_h2d_req_ready && ready_cycle < 0) ready_cycle = cycle;
+      if (dev_d2h_rsp_ready && rsp_ready_cycle < 0) rsp_ready_cycle = cycle;
+      if (host_h2d_req_valid && host_h2d_req_ready && taken_cycle < 0) taken_cycle = cycle;
+      if (dev_d2h_rsp_valid && dev_d2h_rsp_ready && rsp_taken_cycle < 0) rsp_taken_cycle = cycle;
+    end
+    if (taken_cycle != ready_cycle) fail($sformatf("host request offered since the release taken in cycle %0d, ready from %0d", taken_cycle, ready_cycle));
+    if (rsp_taken_cycle != rsp_ready_cycle) fail($sformatf("eviction offered since the release taken in cycle %0d, ready from %0d", rsp_taken_cycle, rsp_ready_cycle));
+    wait_ready();
+    forget_views();
+    id = last_id(held);
+    if (!answered(id) || model.req_forwarded(id)) fail($sformatf("first snoop after the core reset to line %012h not answered from an empty filter", held));
+  endtask
+
+  // core_clk cycles from the rise of csr_req to the fall of csr_ack in an undisturbed read, plus two
+  task automatic crossing_span(output int span);
+    bit [31:0] r;
+    bit e;
+    realtime t_req;
+    fork
+      csr_access(0, CSR_ID, 0, r, e);
+      begin
+        @(posedge csr_req);
+        t_req = $realtime;
+      end
+    join
+    span = int'((ack_fall_time - t_req) / period_ns) + 2;
+  endtask
+
+  // which: 0 register reset, 1 core reset, 2 both. The reset is asserted 0.3 ns after the j-th
+  // core_clk edge that follows the rise of csr_req.
+  task automatic reset_in_crossing(int which, int j, bit write);
+    bit [31:0] earlier;
+    bit [31:0] v;
+    bit [31:0] r;
+    bit e;
+    bit [31:0] value = 32'h500 + 32'(j);
+    realtime t_req;
+    realtime t_reset;
+    realtime t_capture;
+    earlier = 32'h1000;
+    t_capture = -1;
+    fork
+      begin
+        csr_access(write, write ? CSR_TIMEOUT : CSR_ID, value, r, e, which == 1);
+        if (ack_rise_time > t_req) t_capture = ack_rise_time;
+      end
+      begin
+        @(posedge csr_req);
+        t_req = $realtime;
+        repeat (j) @(posedge core_clk);
+        #(0.3);
+        t_reset = $realtime;
+        if (which == 0) reg_reset(RESET_NS, 0);
+        else core_reset(RESET_NS, which == 2, 0);
+      end
+    join
+    if (which == 1) begin
+      // a core reset within two reg_clk cycles before the capture leaves the answer undefined
+      if (t_capture >= 0 && t_reset >= t_capture) begin
+        if (e || r != QRE_ID) fail($sformatf("read cut %0d core cycles in by a core reset after its capture: error %0d data %08h", j, e, r));
+      end else if (t_capture >= 0 && t_capture - t_reset <= 2 * reg_period_ns) begin
+        undefined_window_hits++;
+      end else if (!e || r != 0) begin
+        fail($sformatf("read cut %0d core cycles in by a core reset: error %0d data %08h, expected a refusal", j, e, r));
+      end
+    end
+    if (which != 0) begin
+      wait_ready();
+      forget_views();
+    end
+    csr_ack_extra = 3;
+    csr_read(CSR_TIMEOUT, v);
+    csr_ack_extra = 0;
+    if (which != 0 && v != 32'h1000) fail($sformatf("CSR_TIMEOUT after reset %0d at core cycle %0d of an access: %08h", which, j, v));
+    if (which == 0 && v != earlier && v != value) fail($sformatf("register reset at core cycle %0d of a write: CSR_TIMEOUT %08h, neither %08h nor %08h", j, v, earlier, value));
+    if (v != 32'h1000) csr_write_reg(CSR_TIMEOUT, 32'h1000);
+  endtask
+
+  // registers after a core reset
+  task automatic check_core_registers(string where);
+    bit [31:0] v;
+    csr_read(CSR_STATE, v);
+    if (v != 32'h0000_1000) fail($sformatf("%s: CSR_STATE %08h", where, v));
+    csr_read(CSR_TIMEOUT, v);
+    if (v != 32'h0000_1000) fail($sformatf("%s: CSR_TIMEOUT %08h", where, v));
+    csr_read(CSR_FAIL_CAUSE, v);
+    if (v != 0) fail($sformatf("%s: CSR_FAIL_CAUSE %08h", where, v));
+    csr_read(CSR_ECC_INJECT, v);
+    if (v != 0) fail($sformatf("%s: CSR_ECC_INJECT %08h", where, v));
+    csr_read(CSR_ECC_LOG, v);
+    if (v != 0) fail($sformatf("%s: CSR_ECC_LOG %08h", where, v));
+    csr_read(CSR_ECC_COUNT, v);
+    if (v != 0) fail($sformatf("%s: CSR_ECC_COUNT %08h", where, v));
+    csr_read(CSR_QUEUE, v);
+    if (v != 0) fail($sformatf("%s: CSR_QUEUE %08h", where, v));
+  endtask
+
+  // kind: 0 core reset, 1 register reset, 2 both together, 3 both with the register reset up to 60 ns later
+  task automatic reset_from_random_state(int round);
+    bit [31:0] v;
+    bit [31:0] before_state;
+    bit [31:0] before_timeout;
+    bit [31:0] r;
+    bit e;
+    line_t held[$];
+    line_t k = fresh_line($urandom_range(3));
+    int kind = $urandom_range(3);
+    int start = $urandom_range(3);
+    int in_flight = $urandom_range(1);
+    bit [19:0] timeout = ($urandom_range(3) == 0) ? 20'd0 : 20'($urandom_range(20'hfffff, 20'h800));
+    string where = $sformatf("round %0d, reset kind %0d from start %0d", round, kind, start);
+    step(where);
+    host_rsp_stall = $urandom_range(300);
+    host_data_stall = $urandom_range(300);
+    dev_req_stall = $urandom_range(300);
+    dev_rsp_gap = $urandom_range(300);
+    dev.delay_max = $urandom_range(20);
+    dev.evict_rate = $urandom_range(5);
+    dev.modify_rate = $urandom_range(50);
+
+    // start state: 0 ONLINE, 1 QUIESCING held open by a recall, 2 FAILED, 3 QUIESCED with parked grants
+    set_timeout(timeout);
+    csr_write_reg(CSR_ECC_INJECT, {16'h0, 1'b0, 6'($urandom_range(63)), 6'($urandom_range(63)), 2'($urandom_range(3)), 1'b0});
+    go_online();
+    for (int i = 0; i < 12; i++) held.push_back(fresh_line(i % 4));
+    grant_all(held, 500);
+    grant_all('{k}, 1000);
+    random_traffic(100 + $urandom_range(200));
+    case (start)
+      1: begin
+        dev.stalled[k] = 1;
+        wait_cycles($urandom_range(100));
+        command(CMD_QUIESCE);
+      end
+      2: begin
+        wait_cycles($urandom_range(100));
+        command(CMD_FAIL);
+      end
+      3: begin
+        drain(20000, "random start");
+        go_quiesced();
+        for (int i = 0; i < 20; i++) host_send(OP_GNT_E, fresh_line(i % 4));
+      end
+      default: ;
+    endcase
+    wait_cycles($urandom_range(300));
+    csr_read(CSR_STATE, before_state);
+    csr_read(CSR_TIMEOUT, before_timeout);
+
+    // nothing may park after the reset, so that CSR_QUEUE must read 0
+    host_block = 1;
+    fork
+      case (kind)
+        0: core_reset();
+        1: reg_reset();
+        2: core_reset(RESET_NS, 1);
+        default: fork
+          core_reset();
+          begin
+            #($urandom_range(60));
+            reg_reset(RESET_NS, 0);
+          end
+        join
+      endcase
+      if (in_flight) begin
+        #($urandom_range(90));
+        csr_access(0, CSR_STATE, 0, r, e, 0);
+      end
+    join
+
+    if (kind == 1) begin
+      csr_ack_extra = 3;
+      csr_read(CSR_TIMEOUT, v);
+      csr_ack_extra = 0;
+      if (v != before_timeout) fail($sformatf("%s: register reset changed CSR_TIMEOUT from %08h to %08h", where, before_timeout, v));
+      csr_read(CSR_STATE, v);
+      if (v[2:0] != before_state[2:0]) fail($sformatf("%s: register reset changed the state: CSR_STATE %08h before, %08h after", where, before_state, v));
+      dev.stalled.delete();
+      core_reset();
+    end else begin
+      dev.stalled.delete();
+    end
+    host_q.delete();
+    host_block = 0;
+    wait_ready();
+    all_ready();
+    quiet_device();
+    forget_views();
+    check_core_registers(where);
+
+    // the filter is empty, so no line held before the reset is forwarded
+    go_online();
+    foreach (held[i]) begin
+      int id;
+      host_send(OP_SNP_CUR, held[i]);
+      wait_sent(held[i], id);
+      wait_answer(id);
+      if (model.req_forwarded(id)) fail($sformatf("%s: snoop to line %012h, held before the reset, forwarded", where, held[i]));
+    end
+    go_quiesced();
+    forget_views();
   endtask
 
   // which: 0 register reset, 1 core reset, 2 both
@@ -1498,9 +1889,13 @@
 
     for (int sl = 0; sl < 4; sl++) staged_lines(sl);
     staged_lines(0, 1);
+    eviction_crosses_snoop(0);
+    eviction_crosses_snoop(2);
     for (int sl = 0; sl < 4; sl++) response_ways(sl);
     replay_beside_open(0);
     replay_beside_open(2);
+    victim_through_parked_entry(0);
+    victim_through_parked_entry(2);
 
     step("eviction, then the line granted again 32 cycles after the eviction was taken");
     set_lines.delete();
@@ -1532,10 +1927,59 @@
     end
     for (int i = 0; i < 40; i++) host_send(OP_SNP_DATA, fresh_line(i % 4));
     wait_cycles(500);
-    hdata_block = 0;
+
+    // rate of host_d2h_data from a full staging memory, with the host always ready and device data
+    // held back, so that no staging write takes the memory's port
+    begin
+      int beats = 0;
+      longint first = -1;
+      longint last = 0;
+      int n = 0;
+      ddata_block = 1;
+      wait_cycles(8);
+      hdata_block = 0;
+      while (beats < 48 && n < 2000) begin
+        @(posedge core_clk);
+        n++;
+        if (host_d2h_data_valid && host_d2h_data_ready) begin
+          if (first < 0) first = cycle;
+          last = cycle;
+          beats++;
+        end
+      end
+      if (beats < 48) fail($sformatf("W2: only %0d beats left staging in 2000 cycles", beats));
+      else $display("W2: %0d beats on host_d2h_data from a full staging memory, the first to the last in %0d cycles",
+                    beats, last - first + 1);
+      ddata_block = 0;
+    end
     drain(5000, "staging full");
     set_timeout(20'h1000);
     go_quiesced();
+  endtask
+
+  // F2: a dirty eviction crosses a forwarded snoop. The snoop's response must wait in its slice until
+  // the host has taken the eviction's data, so that its answer never reaches the host first.
+  task automatic eviction_crosses_snoop(int sl);
+    line_t l = fresh_line(sl);
+    int id;
+    step($sformatf("F2 in slice %0d: a dirty eviction crosses a forwarded snoop while the host takes no data", sl));
+    quiet_device();
+    grant_all('{l}, 1000);
+    wait_cycles(4);
+    dev.modify(l);
+    dev.stalled[l] = 1;
+    host_send(OP_SNP_DATA, l);
+    wait_sent(l, id);
+    wait_forwarded(id);
+    hdata_block = 1;
+    dev.evict(l);
+    while (model.host_lines.size() == 0) @(posedge core_clk);
+    dev.stalled.delete(l);
+    wait_cycles(200);
+    if (answered(id)) fail($sformatf("F2: snoop to line %012h answered while the data of a crossing eviction was in staging", l));
+    hdata_block = 0;
+    wait_answer(id, 500);
+    drain(2000, "eviction crosses snoop");
   endtask
 
   // Staging entries fill from the lowest, so the last of n writebacks takes entry n - 1. Only that line is
@@ -1626,6 +2070,64 @@
     wait_answer(id, 300);
     dev.stalled.delete();
     drain(2000, "replay beside open lines");
+  endtask
+
+  // Ways 0 and 1 of a set hold open snoops. The line of way 2 has a parked-line entry, whose grant
+  // replays into way 2 and whose last snoop waits in the slice's replay queue behind the replay of
+  // another open line, so that a grant to the full set takes way 2 as its victim and recalls the
+  // line through that entry.
+  task automatic victim_through_parked_entry(int sl);
+    line_t w0 = make_line(sl, 152, 64'hab00 + sl * 8);
+    line_t w1 = make_line(sl, 152, 64'hab01 + sl * 8);
+    line_t l = make_line(sl, 152, 64'hab02 + sl * 8);
+    line_t d = make_line(sl, 152, 64'hab03 + sl * 8);
+    line_t g = make_line(sl, 152, 64'hab04 + sl * 8);
+    line_t h = make_line(sl, 153, 64'hab05 + sl * 8);
+    line_t m = make_line(sl, 154, 64'hab06 + sl * 8);
+    int l_id;
+    int g_id;
+    int id;
+    step($sformatf("victim recall in slice %0d through a parked-line entry whose way a replayed grant set", sl));
+    quiet_device();
+    grant_all('{w0, w1, l, d, h, m}, 1000);
+    dev.stalled[w0] = 1;
+    dev.stalled[w1] = 1;
+    dev.stalled[l] = 1;
+    dev.stalled[h] = 1;
+    dev.stalled[m] = 1;
+    host_send(OP_SNP_CUR, w0);
+    host_send(OP_SNP_CUR, w1);
+    host_send(OP_SNP_CUR, h);
+    host_send(OP_SNP_CUR, m);
+    host_send(OP_SNP_INV, l);
+    wait_sent(l, l_id);
+    wait_forwarded(l_id);
+
+    // queue order: h, the grant of l, m, the snoop of l
+    host_send(OP_SNP_CUR, h);
+    host_send(OP_GNT_E, l);
+    host_send(OP_SNP_CUR, m);
+    host_send(OP_SNP_CUR, l);
+    wait_sent(l, id);
+    wait_cycles(30);
+    dev.stalled.delete(l);
+    wait_answer(l_id, 500);
+    dev.stalled.delete(h);
+    wait_cycles(100);
+
+    dev.stalled[l] = 1;
+    host_send(OP_GNT_E, g);
+    wait_sent(g, g_id);
+    wait_cycles(100);
+    dev.stalled.delete();
+    drain(3000, "victim through a parked-line entry");
+    host_send(OP_SNP_CUR, w0);
+    host_send(OP_SNP_CUR, w1);
+    host_send(OP_SNP_CUR, d);
+    host_send(OP_SNP_CUR, g);
+    host_send(OP_SNP_CUR, l);
+    drain(3000, "victim set afterwards");
+    entries_all_free(sl);
   endtask
 
   // back-pressure

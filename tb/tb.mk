@@ -7,7 +7,7 @@ BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BE
 BENCH_TB = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))')
 BENCH_MODELS := $(wildcard tb/models/*.sv)
 
-.PHONY: sim sim-build
+.PHONY: sim sim-build sim-random-start
 
 sim-build: $(BENCH_DIR)/obj/qre_tb
 
@@ -36,3 +36,31 @@ sim: $(BENCH_DIR)/obj/qre_tb
 	done < <(python3 -c 'import json; [print(a) for a in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]]'); \
 	echo "$$failed runs failed"; \
 	test $$failed -eq 0
+
+# the reset and register runs from a power-up state of all ones and of random values
+RANDOM_START_RUNS := +test=reset +test=csr
+RANDOM_START_SEEDS := 1 2 3
+
+sim-random-start: $(BENCH_DIR)/obj/qre_tb
+	@failed=0; \
+	for args in $(RANDOM_START_RUNS); do \
+	  for start in ones $(RANDOM_START_SEEDS); do \
+	    if [ $$start = ones ]; then init="+verilator+rand+reset+1"; else init="+verilator+rand+reset+2 +verilator+seed+$$start"; fi; \
+	    log=$(BENCH_DIR)/$${args#+}.start_$$start.log; \
+	    $(BENCH_DIR)/obj/qre_tb $$init $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	    last=$$(grep -v '^- ' $$log | tail -1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then \
+	      echo "PASS  $${args#+} from $$start"; \
+	    else \
+	      echo "FAIL  $${args#+} from $$start  $$(grep -m1 'BENCH FAIL' $$log)"; \
+	      failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
+	done; \
+	echo "$$failed runs failed"; \
+	test $$failed -eq 0
+
+# proofs that surviving mutants change no output (tests/formal)
+.PHONY: mutant-proofs
+mutant-proofs:
+	tests/formal/run.sh $(BUILD)/formal
