@@ -307,6 +307,61 @@ Models and specification
        Late grant data is discarded.
      - none. No run delays grant data across a quiesce.
 
+Floorplan and clock review
+--------------------------
+
+After pass b04 the way pairs, the read-data band and the top's clock were
+checked against the budgets once more. Three faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - P1
+     - The top's boundary registers beside a slice hang from the west
+       strip's branch and the slice's input registers from its own pin, so
+       the two share only the root. About 208 ps of unshared path at FF
+       gives 21 ps of OCV, and a 20 ps arrival difference then fails hold on
+       about 1,200 input bits.
+     - medium
+     - Not built. Pass b05 still feeds each slice's pin from the nearest
+       ungated leaf's ancestors and balances the top's registers to the
+       slices' registers by a chain at the root (top registers at 469 ps,
+       slice pins at 254 ps, at the tree's placement parasitics). A trunk
+       with a tap at each slice's pin for the registers beside it was tried
+       on the b04 placement and not kept: the top's registers came out at a
+       mean of 554.6 ps against 544.4 ps, with hold after the tree's repair
+       at -91.3 ps against -116.4 ps, because the slice's own tree then
+       took 371 ps.
+     - ``make check-clock-tree`` (slice boundary table), ``make
+       check-flat-timing`` (hold at FF across the boundary)
+   * - P2
+     - A way's clock pin (25 fF) on a leaf with read registers gives 67 to
+       82 ps of slew at SS, and the SRAM's 50 ps input hold at FF with
+       uncertainty and OCV needs 64 to 69 ps more than flops at the channel
+       mouth give.
+     - medium
+     - Each way's clock pin has a BUFx12f of its own just north of its pin,
+       fed from the free tree net that brings it nearest 40 ps before its
+       read registers (pass b05, at the tree: 41, 77, 32 and 33 ps early).
+     - sign-off clocks and timing of the slice (clock slew at the way pins,
+       hold on the SRAM inputs at FF, setup on the address path), ``make
+       check-clock-tree`` (SRAM table)
+   * - P3
+     - Behind one branch point per strip, the east strip's far registers lie
+       about 520 um from the pin, and a leaf tree of about 260 um exceeds the
+       350 ps budget. One stage over the 158 um middle channel gives about
+       70 ps of slew.
+     - medium
+     - Not built; as P1.
+     - ``make check-clock-tree`` (insertion from ``core_clk`` to every
+       register)
+
 Known weaknesses
 ----------------
 

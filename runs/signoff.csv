@@ -2,18 +2,18 @@ name,figure,value
 qre_slice,bench_requests_per_kcycle,1000
 qre_slice,bench_sweep_cycles,392
 qre_slice,bench_west_east_cycles,9
-qre_slice,cell_area_um2,6116.91
+qre_slice,cell_area_um2,5010.07
 qre_slice,core_area_um2,15116.5
 qre_slice,die_area_um2,15667.1
 qre_slice,excepted_endpoints,0
 qre_slice,exceptions,4
-qre_slice,hold_slack_ns,-0.062672
+qre_slice,hold_slack_ns,-0.031394
 qre_slice,period_ns,1.176
-qre_slice,power_mw,23.0165
-qre_slice,setup_slack_ns,-0.107051
+qre_slice,power_mw,23.9939
+qre_slice,setup_slack_ns,-0.014515
 qre_slice,synth_cells,32285
-qre_slice,timed_endpoints,20738
-qre_slice,wire_length_um,331795
+qre_slice,timed_endpoints,21432
+qre_slice,wire_length_um,280679
 qre_top,bench_requests_per_kcycle,1000
 qre_top,bench_sweep_cycles,392
 qre_top,bench_west_east_cycles,9

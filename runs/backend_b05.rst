@@ -1,0 +1,132 @@
+Back end b05: way pairs, clock gates at their sinks, the fitted RC table
+========================================================================
+
+Pass b05 rebuilt both levels from synthesis with the per-layer RC table
+fitted to pass b04's extraction, a new slice floorplan and clock tree, hold
+repair on global-route parasitics at the slice, and buffer trees on the
+top's constant nets. It ran by ``make signoff`` in the build folder of pass
+b04 with the flow of commit ``53fa83f``; the front-end stages reran because
+the platform changed, so every stage of both levels is new. It was not a
+run from a clean checkout. The RTL is the frozen one (commit ``c05d13a``).
+
+Changes for this pass
+---------------------
+
+**RC table.** ``make rc-fit`` fitted the kit's per-layer R and C to both
+levels' b04 extraction, least squares over the nets of the 500 worst setup
+paths of each level (3,042 nets). It changed M2 most (R x 0.70, C x 0.88)
+and raised C by 5 to 20% on M3 to M7; the aggregate C error of the
+global-route estimate went from -1.32% to +1.91% and the R error from
++16.95% to +3.80%. Re-timed on the b04 slice, its 500-path correlation moved
+from 0 paths over 5% (worst -4.97%) to 2 (worst -5.08%). The table is in
+``flow/rc_fit.tcl`` with its generator's header.
+
+**Slice floorplan.** The ways are mirrored in pairs (way 0 and 2 MY, ways 1
+and 3 R0) so that each pair faces its pins into one 16 um channel, and the
+tap step cuts the rows 8.1 um either side of each way and 1 um north of the
+row. A hard placement blockage over the row was tried first: the global
+placer still let 100 cells into it, and the legalizer then failed on the tap
+step's end cells inside it (DPL-0033, 656 cells "not in rows"). With the
+rows cut, the read registers and hold buffers stand north of the row. The
+floorplan check now holds the pairs, channels and keep-out, and failed on
+the b04 floorplan seven ways (runs/check_floorplan_bad_input.rst).
+
+**Slice clock tree.** Every clock gate is copied once for each group of at
+most 16 of its registers within 30 um, and each copy (ICGx3) is placed at
+its group's centre (54 gates, 347 copies). The tree is built on ``core_clk``
+alone (``-clk_nets core_clk``), down to the free registers and the gates'
+clock pins. In b04 the tree builder had padded the free branches with six
+delay buffers (130 ps) to match the gated subtrees; in b05 it inserted one.
+Each way's clock pin has a BUFx12f of its own just north of its pin, fed from
+the free tree net that brings it nearest 40 ps before its read registers::
+
+    cts gates: 54 gates, 347 copies, ICGx3_ASAP7_75t_R at most 16 sinks over 30 um
+    cts: u_filter/g_way\[0\].u_sram/u_macro/clk by sram_clkbuf_0 from clknet_3_1_0_core_clk at 232.9 ps, read registers at 273.8 ps (64), target 233.8 ps
+    cts: u_filter/g_way\[1\].u_sram/u_macro/clk by sram_clkbuf_1 from clknet_1_1_0_core_clk at 192.1 ps, read registers at 269.3 ps (64), target 229.3 ps
+
+Two variants of the tree builder's clustering (sinks 30 a cluster within
+60 um, and the same for the gates with ``-balance_levels``) were tried on
+the b04 placement and moved the median register by less than 10 ps; they
+were not kept.
+
+**Hold repair at global route.** Hold is repaired on global-route
+parasitics with a 10 ps margin at the slice. The repair took 17 minutes for
+1,476 endpoints on 8 threads. Writing the global-route parasitics to SPEF
+and repairing against them annotated was tried on the b04 placement and was
+no faster (still in its first iteration after 7 minutes); it was stopped.
+The top keeps placement parasitics and a 40 ps margin, since at that rate
+its repair would take about an hour.
+
+**Static nets.** ``flow/static_nets.tcl`` rebuilds ``scan_en`` and
+``test_mode`` of the top as buffer trees by position (groups of at most 16
+loads within 50 um, repeaters every 100 um), joined through the timing
+engine's commands and with every new net's loads counted::
+
+    static nets: scan_en, 7505 loads, 184 removed, 11 levels, 840 buffers
+    static nets: test_mode, 8 loads, 0 removed, 5 levels, 7 buffers
+    static nets: 14 repeaters
+    static nets: loads checked on 865 nets
+
+The slice does not run it in this pass; its ``scan_en`` is as repair left it.
+
+**The top's RTL check.** The top's synthesis reads unpacked arrays as
+flops (``--no-implicit-memories``). As a memory, ``u_staging``'s
+``line_state`` (32 x 2 bits) had been widened to 2 x 32 bits, whose flops
+took names that the RTL check paired with other registers; that was the
+whole of b04's 1,801 register differences. The top has 23,839 cells after
+synthesis against 23,888.
+
+Slice
+-----
+
+Placement met its margin (setup +100.0 ps at placement parasitics,
+utilization 49.2% before the tree). At the tree the registers arrive at 192
+to 300 ps at SS on placement parasitics (median 275 ps; b04's tree, read the
+same way, had a root chain of six delay buffers and its gated registers
+near 300 ps), and its repair inserted 1,096 hold buffers. Global routing
+left no overflow (b04: 50 gcells one track over): setup -93.5 ps before
+repair and +23.3 ps after, hold -56.6 ps before the hold repair and +1.2 ps
+after it on its own parasitics; the fresh global route of the repaired
+design read setup -22.8 ps and hold -31.2 ps. The detailed route ended with
+no marker in about 35 minutes on 8 threads.
+
+The routed slice holds 3,183 hold buffers, 9.06% of its 35,116 logic cells
+(b04: 16,656, 33.9%). Of the 2,450 cells that the buffer chains feed, 1,952
+are scan inputs: most of what is left is scan hops between leaves, which
+stitching the chains leaf by leaf would take away. The routed slice's
+Liberty view gives a clock tree path of 171 to 294 ps at SS (b04: 266 to
+476 ps) and 111 to 200 ps at FF.
+
+Sign-off of the slice (make signoff, rerun after the pending rows were
+brought in line, excerpt in ``slice_b05_signoff.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - b04
+     - b05
+   * - setup at SS
+     - -107.1 ps (56 endpoints)
+     - -14.5 ps (8 endpoints)
+   * - hold at FF
+     - -62.7 ps (3 endpoints)
+     - -31.4 ps (132 endpoints)
+   * - clock slew at TT
+     - 268.6 ps (13 pins)
+     - 62.6 ps (1 pin)
+   * - port skew at SS
+     - 170.8 ps
+     - 57.5 ps (passes)
+   * - pins over 0.32 ns at SS
+     - 104, worst 0.879 ns
+     - 49, worst 0.383 ns
+   * - static drop, VDD
+     - 1.058%
+     - 0.679% (passes)
+   * - routing and LVS
+     - one M4 short at way 3
+     - pass
+   * - utilization
+     - 59.59%
+     - 51.99%
