@@ -211,58 +211,59 @@ their resistance (8.4 and 8.9 ohm/um) and takes M7's capacitance. Clock wires
 are estimated on M5, where the tree is routed, instead of the kit's clock
 wire. Via resistances are the kit's and are never scaled.
 
-Pass b04 was built with every factor at 1.0, which is the kit's table as it
-stands:
+Pass b05 is built with the factors that ``make rc-fit`` fitted to both
+levels' b04 extraction (the kit's values are before scaling; passes up to b04
+used every factor at 1.0):
 
 .. list-table::
    :header-rows: 1
    :widths: 16 20 20 22 22
 
    * - Layer
-     - R, ohm/um
-     - C, fF/um
+     - Kit R, ohm/um
+     - Kit C, fF/um
      - R factor
      - C factor
    * - M1
      - 70.4
      - 1e-10 (kit placeholder)
-     - 1.0
-     - 1.0
+     - 1.0000
+     - 1.0000
    * - M2
      - 46.2
      - 0.185
-     - 1.0
-     - 1.0
+     - 0.7044
+     - 0.8776
    * - M3
      - 36.3
      - 0.154
-     - 1.0
-     - 1.0
+     - 0.9910
+     - 1.1560
    * - M4
      - 20.3
      - 0.189
-     - 1.0
-     - 1.0
+     - 0.9716
+     - 1.0473
    * - M5
      - 19.3
      - 0.172
-     - 1.0
-     - 1.0
+     - 0.9814
+     - 1.1371
    * - M6
      - 11.9
      - 0.176
-     - 1.0
-     - 1.0
+     - 0.9716
+     - 1.2000
    * - M7
      - 12.5
      - 0.147
-     - 1.0
-     - 1.0
+     - 0.9878
+     - 1.1809
    * - signal wire
      - 32.3
      - 0.173
-     - 1.0
-     - 1.0
+     - 1.1677
+     - 1.1993
 
 Correlation
 ~~~~~~~~~~~
@@ -284,24 +285,39 @@ every path (*Design plan*, section Stage setup margins).
      - Median
      - Mean
      - Result
-   * - slice
+   * - slice, kit table
      - 0 of 500
      - -4.97%
      - 1.27%
      - -1.32%
      - pass (slice-b04)
-   * - top
+   * - top, kit table
      - 109 of 500
-     - +16.07%, at the enable of a clock gate in ``u_egress``
+     - +16.07%
      - 4.01%
      - -1.67%
      - open (top-b04)
+   * - slice, fitted table
+     - 7 of 500
+     - -5.97%
+     - 1.01%
+     - -0.39%
+     - open (slice-b05)
+   * - top, fitted table
+     - 51 of 500
+     - +23.40%, at the enable of a clock gate in ``u_host_ingress``
+     - 1.67%
+     - -0.29%
+     - open (top-b05)
 
-The top's miss is a listed row of ``signoff/pending``. Among the 25 worst
-paths of its report, the paths from the port ``dev_h2d_req_ready`` to the
-clock-gate enables of ``u_egress`` read 8% to 16% slower at global route
-than after extraction, and long paths inside the top (``u_rsp_synth``'s
-merge, ``u_csr``) read 6% to 10% faster, which is the optimistic side.
+Both misses are listed rows of ``signoff/pending``. The fitted table halved
+the median error at the top and moved the mean to within 0.4% at both
+levels, but left a tail: at the top the worst paths end on clock-gate
+enables, whose nets read slower at global route than after extraction, as
+in b04. Fitted again to the slice's b05 extraction (a trial with
+``RC_FIT_OUT`` pointing outside the checkout, not applied), the table would
+take the slice to 4 paths over 5% (worst -5.39%, median 0.71%), so a
+per-layer scale alone does not close the tail.
 
 Fitting the table
 ~~~~~~~~~~~~~~~~~

@@ -45,7 +45,7 @@ slice-backend-place: slice-backend-seed FORCE
 # slice: clock tree to GDS
 slice-cts: slice-backend-place FORCE
 	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/cts "" $(SLICE_BACKEND)/3_place.odb $(SLICE_BACKEND_INPUTS) \
-		constraints/qre_slice.func.sdc flow/cts_pre.tcl flow/cts.tcl flow/clock_fixes.tcl flow/cts_balance.tcl flow/cts_gates.tcl -- \
+		constraints/qre_slice.func.sdc flow/cts_pre.tcl flow/cts_gate_split.tcl flow/lib.tcl flow/cts.tcl flow/clock_fixes.tcl -- \
 	$(call backend_orfs,qre_slice,do-4_1_cts do-4_cts,cts)
 
 slice-route: slice-cts FORCE
@@ -59,10 +59,11 @@ slice-detail-route: FORCE
 	$(call backend_orfs,qre_slice,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,grt)
 
 # The ECO reads 5_route.odb and writes it again, so the routed database
-# before it is kept as 5_route_pre_eco.odb. In the b02 pass its hold repair
-# ran (364 cells), but the detailed route of the 2,753 touched nets on the
-# routed database started from over a million markers and was stopped, so
-# the ECO is off unless ECO=1 and the routed database passes on unchanged.
+# before it is kept as 5_route_pre_eco.odb. It routes only the nets that it
+# touched and keeps every other wire. On the b04 slice it mended hold (-62.7
+# to +5.2 ps, 50 buffers, 98 nets, 8 minutes) but left 10 shorts; on the b05
+# slice its repair changed 245 cells (2 new hold buffers) for 158 endpoints,
+# and the run then crashed in dbWire::destroy. It stays off unless ECO=1.
 ECO ?= 0
 
 slice-eco: slice-route FORCE

@@ -17,3 +17,5 @@ slice-b03,qre_slice,signoff,c05d13a (frozen),"b02 settings, constant nets split 
 top-b03,qre_top,signoff,c05d13a (frozen),"slices off the tree then fed, root delay, early gates delayed, slice abstract with M6 open, M8 and M9 straps doubled, test_mode buffer (undriven loads), no ECO",GDS and full sign-off,+46.6,0,-98.2,0,0 router markers; sign-off routing passes and lvs not traced,not read,55.45,59853,backend_b03.rst
 slice-b04,qre_slice,signoff,c05d13a (frozen),"b03 settings, hold buffer cap 40% set per level, GDS view with its own via names, run by make signoff, no ECO",GDS and full sign-off,-107.1,-1399,-62.7,50 gcells at global route,2 router markers (M4 short at way 3); sign-off drc passes and lvs finds the short,8926 (cells 6117 and macros 2809),59.59,51010,backend_b04.rst
 top-b04,qre_top,signoff,c05d13a (frozen),"b03 settings with test_mode driven, hold buffer cap 60% (no change against 40%), slice GDS view with its own via names, run by make signoff, no ECO",GDS and full sign-off,-13.7,-22.9,-110.9,0,0 router markers; sign-off drc and lvs pass,not read,55.46,60047,backend_b04.rst
+slice-b05,qre_slice,signoff,c05d13a (frozen),"RC table fitted to b04, way pairs around 16 um channels with rows cut, clock gates copied to their sinks and the tree on core_clk alone, SRAM clock buffers 40 ps ahead, hold repair on global-route parasitics (margin 10), no ECO",GDS and full sign-off,-14.5,-75.1,-31.4,0,0 router markers; sign-off drc and lvs pass,7819 (cells 5010 and macros 2809),51.99,36978,backend_b05.rst
+top-b05,qre_top,signoff,"c05d13a (frozen), top synthesis reading unpacked arrays as flops","RC table fitted to b04, b05 slice views, b04 clock method (slices fed after the tree, root delay, early gates delayed), scan_en and test_mode as buffer trees, hold repair at global route on placement parasitics (margin 40), no ECO",GDS and full sign-off,-16.0,-60.4,-75.8,0,0 router markers; sign-off drc and lvs pass,72835 (cells 7206 and macros 65629),55.47,59711,backend_b05.rst

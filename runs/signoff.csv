@@ -17,16 +17,16 @@ qre_slice,wire_length_um,280679
 qre_top,bench_requests_per_kcycle,1000
 qre_top,bench_sweep_cycles,392
 qre_top,bench_west_east_cycles,9
-qre_top,cell_area_um2,7187.4
+qre_top,cell_area_um2,7206.25
 qre_top,core_area_um2,131865
 qre_top,die_area_um2,133542
 qre_top,excepted_endpoints,210
 qre_top,exceptions,14
-qre_top,hold_slack_ns,-0.110893
+qre_top,hold_slack_ns,-0.07577
 qre_top,max_delays_ns,6.176
 qre_top,period_ns,1.176
-qre_top,power_mw,113.937
-qre_top,setup_slack_ns,-0.01371
-qre_top,synth_cells,23882
-qre_top,timed_endpoints,34538
-qre_top,wire_length_um,792780
+qre_top,power_mw,117.767
+qre_top,setup_slack_ns,-0.016024
+qre_top,synth_cells,23833
+qre_top,timed_endpoints,34530
+qre_top,wire_length_um,783226
