@@ -130,3 +130,135 @@ brought in line, excerpt in ``slice_b05_signoff.txt``):
    * - utilization
      - 59.59%
      - 51.99%
+
+The first slice sign-off inside ``make signoff`` ended SIGNOFF FAIL with the
+same figures, because the pending rows for routing, LVS and IR drop, written
+for b04's short and drop, now had nothing under them. The rows were brought
+in line and the slice's sign-off was run again on its own (``make
+signoff-slice``, nothing rebuilt): SIGNOFF OPEN, 25 checks passing, open
+slack, clocks and electrical.
+
+Top
+---
+
+The top was synthesized again (the platform changed, and the top now reads
+unpacked arrays as flops), placed with its constant nets as buffer trees and
+clocked by the b04 method against the b05 slice's views::
+
+    cts balance: blocks' pins now 254.3 ps, top registers 465.7 ps
+    cts gates: core_clk registers now at 469.3 ps, gates from -29.3 to +45.0 ps
+
+The tree's repair inserted 12,851 hold buffers and stopped at -117.3 ps
+(RSZ-0064, ``u_rsp_synth`` lane 0 ``out_valid`` SI). Global routing left no
+overflow; hold repair on placement parasitics brought the total of hold
+buffers to 28,050 (47% of the top's cells), and the fresh global route read
+setup +18.5 ps and hold -67.7 ps (b04: -6.6 ps and -98.3 ps). The detailed
+route ended with no marker in about 70 minutes on 8 threads (23 GB).
+
+Two top trees were tried on the side and not kept, both at the tree stage
+on placement parasitics. A designed trunk (root at the pin, a repeater in
+the middle channel, a spine in each strip tapped at the five channel
+heights, a spine feeding the slice pins, and the registers beside each
+slice on a tap at its pin), on the b04 placement with the b04 slice views,
+put the top's registers at a mean of 554.6 ps (b04: 544.4 ps) and left hold
+at -91.3 ps after the tree's repair (b04: -116.4 ps), because the slice's own
+tree then took 371 ps. The slice's gate copies applied to the top, on the
+b05 placement with the b04 slice views, put the top's registers at 610.6 ps
+and left 9,444 hold endpoints before repair; the tree builder inserted 110
+delay buffers to balance the copies.
+
+Sign-off of the top (``make signoff``, excerpt in ``top_b05_signoff.txt``):
+SIGNOFF OPEN, 24 checks passing, among them DRC, LVS, routing, IR drop,
+power, structure, crossings, gatesim, bench, coverage and mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - b04
+     - b05
+   * - setup at SS
+     - -13.7 ps (5 endpoints)
+     - -16.0 ps (6 endpoints)
+   * - hold at FF
+     - -110.9 ps (127 endpoints)
+     - -75.8 ps (30 endpoints)
+   * - removal in shift at SS
+     - -42.9 ps
+     - -13.6 ps
+   * - port skew at SS
+     - 184 ps (14 port registers)
+     - 188.6 ps (104 port registers)
+   * - clock slew at TT
+     - 78.4 ps (1 pin)
+     - 87.8 ps (19 pins)
+   * - pins over 0.32 ns at SS
+     - 54, worst 1.096 ns (test_mode)
+     - 17, worst 0.462 ns (a repair buffer's net)
+   * - rtl
+     - 1,801 registers differ or unmatched
+     - 6 registers undecided, and the slices' scan_in pins
+   * - static drop
+     - 0.63% (README) / 0.727% (report)
+     - 0.758%
+
+The port skew and the worst hold endpoints sit on the late gated branches of
+``u_egress`` and ``u_rsp_synth`` (registers up to 618.9 ps against the top's
+mean of 430.4 ps at SS). The removal miss shrank with the shorter tree; no
+constraint was changed for it.
+
+ECO on the routed database (trials, not kept)
+---------------------------------------------
+
+``flow/eco.tcl`` was rewritten to route only what the ECO touches. The
+first trial of b04 had failed for four reasons, each seen in a run of its
+own: the extraction rewrote every net's stored wire in place, which the
+detailed router then read as broken; the router's first pass loads every
+routed net into each tile (over 12 GB on three threads); the incremental
+global route saved guides for every net again; and the router crashed at
+the end on new cells without pin-access data. The script now copies every
+wire before extracting, keeps guides only on the touched nets, hands the
+router the other nets' wires as fixed shapes, rebuilds pin access, and gives
+each standing net its wire back, stopping if any standing wire differs.
+
+On the b04 slice (three threads): 50 BUFx2 for 38 hold endpoints, 98 nets
+routed, 0 of 51,155 standing wires changed, hold from -62.7 to +5.2 ps,
+7.6 minutes, 7.4 GB, and 10 shorts left by the router (9 on M2, 1 on M3,
+between touched nets and standing wires). On the b05 slice its extraction
+read -14.5 and -31.4 ps, the figures of sign-off; the repair changed 245
+cells (2 new hold buffers) for 158 endpoints with RSZ-0064, and the run then
+crashed in ``dbWire::destroy`` while giving the standing nets their wires
+back. The stage stays off (``ECO=0``), and both levels' last misses stand.
+
+Own checks
+----------
+
+Run on b05 in three calls of ``flow/signoff_checks.sh`` side by side (the
+one started by ``make signoff``, one for the slice's checks after its
+sign-off, one for the top's), with these results:
+
+- physical targets: both pass (slice utilization 51.99%, SLVT 0.87%);
+- stage margins: both pass;
+- RC correlation: slice 7 of 500 paths over 5% (worst -5.97%, median
+  1.01%), top 51 of 500 (worst +23.40% at a clock gate's enable in
+  ``u_host_ingress``, median 1.67%); fitted again to the b05 slice (a trial
+  table outside the checkout) the slice would have 4 over (worst -5.39%);
+- clock tree: fails at both levels (table in the Status of the README);
+- flat timing: setup -16.0 ps at SS, hold -75.8 ps at FF in both modes;
+- four-state reset check: passes; scan shift: slice 8 of 8 chains.
+
+What failed or went unchecked
+-----------------------------
+
+- Neither level is signed off; the misses are rows of ``signoff/pending``.
+- The slice's insertion (190 to 301 ps) and the block's (369 to 619 ps) miss
+  their budgets, and the top's hold buffers are 47% of its cells. The top's
+  designed trunk (P1, P3) is not built.
+- Scan chains are not stitched leaf by leaf, so most of the slice's hold
+  buffers sit on scan hops.
+- ``flow/static_nets.tcl`` does not run in the slice, whose ``scan_en``
+  meets the slew limit since the way row was cleared.
+- The ECO stage is off.
+- The RTL change that chains the slices in the top's RTL (and takes away the
+  ``tool:`` rows) is not in the checkout.
+- ``make signoff`` did not run from a clean checkout.

@@ -4,57 +4,55 @@ Turnstone-QRE is the quiesce and rejoin engine of one coherent root port of a se
 
 The block is built in ASAP7 at 850 MHz as `qre_top` with four copies of one hardened partition, `qre_slice` (`u_slice0` to `u_slice3`), and 18 SRAMs: four `fakeram_256x64` ways in each slice, and a `fakeram_256x128` park-and-replay queue and a `fakeram7_64x256` recall data staging memory at the top. The specification is in `doc/` (start with `doc/interface.rst` for the ports and registers and `doc/plan.rst` for the structure).
 
-![qre_top after detailed routing (run top-b04): the four slices in the centre column with the top's M6 routes over them, the park queue and staging SRAMs in the west strip](runs/qre_top_routed.png)
+![qre_top after detailed routing (run top-b05): the four slices in the centre column with the top's routes over them, the park queue and staging SRAMs in the west strip](runs/qre_top_routed.png)
 
 ## Status
 
-The RTL is frozen at commit `c05d13a` (runs/rtl_freeze.rst). Every figure below was measured on it in the fourth back-end pass b04 (runs/backend_b04.rst, runs/runs.csv) with the flow of commit `bac1973` and the sign-off configuration of commit `50d2a2a`, unless a row names pass b03. Pass b04 is the first whose sign-off reports come from `make signoff`: one call rebuilt every stage whose inputs had changed (the slice from its clock tree, the top from its clock tree), ran `signoff run` on both levels, wrote the views and started the own checks. It ran in the build folder of pass b03, so the unchanged front-end stages were kept; it was not a run from a clean checkout. The design is **not signed off**.
+The design is **not signed off**: both levels end SIGNOFF OPEN. The RTL is frozen at commit `c05d13a` (runs/rtl_freeze.rst). Every figure below comes from pass b05 (runs/backend_b05.rst, runs/runs.csv, runs/signoff.csv), run by `make signoff` with the flow of commit `53fa83f` and the testbench of commit `9573f4c`, unless a row names pass b04. The pass ran in the build folder of pass b04; since the platform changed, every stage of both levels ran again, but it was not a run from a clean checkout. Its `make signoff` ended with a failure, because the slice's pending rows written before the run listed routing, LVS and IR drop, which now pass; after the rows were brought in line the slice's sign-off was run again on its own (`make signoff-slice`, nothing rebuilt), which gave the slice's figures below. Commit `a105232` then added the ECO script (off by default) and made the slice's tree stage hash its gate-copy script, so the next `make signoff` rebuilds the slice from its clock tree.
 
-`qre_slice` is routed to GDS, and its `signoff run` ends SIGNOFF OPEN (on its GDS view, excerpt in runs/slice_b04_signoff.txt, figures in runs/signoff.csv): 21 checks pass, among them DRC, equivalence, the RTL check, gate-level simulation, bench, coverage and mutants, and every miss is a row in `signoff/pending`. Its figures equal b03's: setup -107.1 ps at SS, hold -62.7 ps at FF on 3 endpoints, clock slew and port skew on the snoop filter's read-clock leaf at the way row, slew on 104 pins, static drop on VDD 1.058% against 1.0%, and one M4 short of VDD with a way's write-data input (routing and LVS).
+`qre_slice` ends SIGNOFF OPEN with 25 checks passing (runs/slice_b05_signoff.txt), among them DRC, LVS, routing, IR drop, equivalence, the RTL check, gate-level simulation, bench, coverage and mutants. Open: setup -14.5 ps at SS on 8 endpoints, hold -31.4 ps at FF on 132 endpoints, clock slew 62.6 ps at TT on one pin, and 49 pins over the slew limit.
 
-`qre_top` is routed to GDS with no router marker. Its `signoff run` ends SIGNOFF OPEN (excerpt in runs/top_b04_signoff.txt): 24 checks pass, among them DRC and LVS (both failed in b03), structure, crossings, routing, IR drop (0.63%), power, gate-level simulation, bench, coverage and mutants, and every miss is a row in `signoff/pending`: setup -13.7 ps at SS on 5 endpoints; hold -110.9 ps at FF on 127 endpoints and removal -42.9 ps in shift; port skew 184 ps and one clock pin's slew at TT; slew on 54 pins of the `test_mode` net; the slices' stitched `scan_in` pins under equiv and rtl (a `tool:` row: `[[inserted]]` can't name a block's pins); register differences between the RTL and the netlist under rtl, not traced; and the check `levels`, open while the slice is open. The first `make signoff` of the pass ended FAIL on the same figures (runs/top_b04_first_signoff.txt), because some pending rows had been written before the run and the slice's own run had judged its flow GDS rather than the view that the top merges; after the rows and the slice's configuration were brought in line, the sign-off parts were run again (`make signoff-top TOP_SIGNOFF_AFTER=signoff-slice`), which gave the reports above.
+`qre_top` ends SIGNOFF OPEN with 24 checks passing (runs/top_b05_signoff.txt), among them DRC, LVS, routing, IR drop, power, structure, crossings, gate-level simulation, bench, coverage and mutants. Open: setup -16.0 ps at SS on 6 endpoints, hold -75.8 ps at FF on 30 endpoints, removal -13.6 ps in shift, port skew 188.6 ps and clock slew 87.8 ps, 17 pins over the slew limit, the slices' stitched `scan_in` pins under equiv and rtl (a `tool:` row), 6 undecided registers under rtl, and `levels`, open while the slice is open.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| host requests per 1,000 cycles, sustained | at least 1000 | 1000 | top-b04 sign-off, bench (test=workload) |
+| host requests per 1,000 cycles, sustained | at least 1000 | 1000 | top-b05 sign-off, bench (test=workload) |
 | west port to east port, no contention | at most 10 cycles | 9 | same, test=latency |
 | quiesce sweep at half host load | at most 512 cycles | 392 | same, test=sweep |
-| slice setup at SS / hold at FF, sign-off | WNS at least 0 | -107.1 ps (56 endpoints) / -62.7 ps (3 endpoints) | slice-b04 sign-off |
-| slice clock slew at TT / port skew at SS | 60 ps / 59 ps | 268.6 ps / 170.8 ps | slice-b04 sign-off |
-| slice DRC / LVS | clean | DRC passes; one M4 short (routing and LVS fail) | slice-b04 sign-off |
-| slice static IR drop | 1.0% | 1.058% on VDD | slice-b04 sign-off |
-| top setup at SS / hold at FF, sign-off | WNS at least 0 | -13.7 ps (5 endpoints) / -110.9 ps (127 endpoints) | top-b04 sign-off |
-| top clock slew at TT / port skew at SS | 60 ps / 59 ps | 78.4 ps on 1 pin / 184 ps (14 of 2,239 port registers) | top-b04 sign-off |
-| top static IR drop | 1.5% | 0.63% VDD, 0.69% VSS | top-b04 sign-off |
-| top DRC / LVS | clean | both pass (DRC on 270 of 1,350 windows; LVS traces metal and vias to the cells' pins, the kit has no device deck) | top-b04 sign-off |
-| SLVT share | at most 32% | slice 1.08%, top 0.42% | `make check-phys-slice`, `check-phys-top` on b04 |
-| slice outline | 1.6:1, 54% | core 155.52 x 97.20 um (1.6000:1), die 157.68 x 99.36 um; utilization 59.59% | `make check-phys-slice` on slice-b04 |
-| top outline | 1:1.5, channels at most 10 um | die 298.512 x 447.36 um (1:1.4986), channels 9.984 um, utilization 55.46% | `make check-phys-top` on top-b04 |
-| RC correlation, 500 worst setup paths | within 5% | slice: 0 of 500 over 5%, worst -4.97%; top: 109 of 500 over 5%, worst +16.07%, median 4.01% | `make check-rc-correlation-slice`, `-top` on b04 |
-| stage margins | no endpoint over 25 ps | slice: 1 endpoint, -30.5 ps; top: passes | `make check-stage-margins-slice`, `-top` on b04 |
-| flat timing across the hierarchy | met | fails: setup -102.0 ps at SS in func (inside `u_slice3`, the slice's own setup miss), hold -110.9 ps at FF in both modes, -70.2 ps at SS in shift (core_rst_n into the reset synchronizer) | `make check-flat-timing` on b04 |
-| scan shift through every chain | every bit right | slice 8 of 8 chains; top 9 of 9 chains | `make scan-shift-slice`, `-top` on b04 |
-| slice cells (planned 26,000) | size check 1.5 x 52,000 | 32,285 synthesized, 51,010 placed with repair and hold buffers | slice-b03 sign-off (the same netlist in b04) |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | slice passes; top 27 of 30 / 17 of 20 | b04 sign-off |
-| coverage, lines and branches | 90% | passes at both levels (top: 100% lines, 99.64% branches) | b04 sign-off (and in CI) |
+| slice setup at SS / hold at FF | WNS at least 0 | -14.5 ps (8 endpoints) / -31.4 ps (132 endpoints) | slice-b05 sign-off |
+| slice clock slew at TT / port skew at SS | 60 ps / 59 ps | 62.6 ps on 1 pin / 57.5 ps | slice-b05 sign-off |
+| slice DRC / LVS | clean | both pass | slice-b05 sign-off |
+| slice static IR drop | 1.0% | 0.679% | slice-b05 sign-off |
+| top setup at SS / hold at FF | WNS at least 0 | -16.0 ps (6 endpoints) / -75.8 ps (30 endpoints) | top-b05 sign-off |
+| top clock slew at TT / port skew at SS | 60 ps / 59 ps | 87.8 ps on 19 pins / 188.6 ps (104 of 2,238 port registers) | top-b05 sign-off |
+| top static IR drop | 1.5% | 0.758% | top-b05 sign-off |
+| top DRC / LVS | clean | both pass (LVS traces metal and vias to the cells' pins, the kit has no device deck) | top-b05 sign-off |
+| pins over 0.32 ns slew | none | slice 49 (worst 0.383 ns), top 17 (worst 0.462 ns) | b05 sign-off |
+| clock insertion, hold buffers | slice 200 ps, block 350 ps, hold buffers 5% of cells | slice 190 to 301 ps, block 369 to 619 ps at SS; hold buffers 8.6% of the slice's cells, 47.0% of the top's | `make check-clock-tree` on b05 |
+| SLVT share | at most 32% | slice 0.87%, top passes | `make check-phys-slice`, `check-phys-top` on b05 |
+| slice outline | 1.6:1, 54% | core 155.52 x 97.20 um (1.6000:1), utilization 51.99% | `make check-phys-slice` on b05 |
+| top outline | 1:1.5, channels at most 10 um | die 298.512 x 447.36 um, channels 9.984 um, utilization 55.47% | `make check-phys-top` on b05 |
+| RC correlation, 500 worst setup paths | within 5% | slice 7 over (worst -5.97%), top 51 over (worst +23.40%) | `make check-rc-correlation-slice`, `-top` on b05 |
+| stage margins | no endpoint over 25 ps | both pass | `make check-stage-margins-slice`, `-top` on b05 |
+| flat timing across the hierarchy | met | fails: setup -16.0 ps at SS, hold -75.8 ps at FF | `make check-flat-timing` on b05 |
+| scan shift through every chain | every bit right | slice 8 of 8 chains; top: see runs/backend_b05.rst | `make scan-shift-slice`, `-top` on b05 |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | slice 27 of 30 / 17 of 20; top 27 of 30 / 17 of 20 | b05 sign-off |
+| coverage, lines and branches | 90% | passes at both levels | b05 sign-off (and in CI) |
 
 ## Closed and open
 
-Closed: the specification, design review and integration notes in `doc/`; two Murphi models; the full RTL of both levels, frozen; the self-checking testbench with its twelve runs, at both levels and on both final netlists; the constraints of both levels and modes; the flow library (set-up, floorplans, power grids, scan insertion and stitching, the clock-tree fixes and the top's clock balance, the global-route stage, the ECO script, views of both levels); both levels routed to GDS and signed off in full by `make signoff`, every miss listed in `signoff/pending`; the top's `test_mode` net, driven again (structure, crossings pass); the top's DRC and LVS, which pass now that the slice's GDS view keeps its own via cells (`flow/view_gds.py`); the project's own checks, each seen to fail on a bad input (runs/*_bad_input.rst); coverage in CI.
+Closed: the specification, design review and integration notes in `doc/`, with the flow library for the next block in `doc/flow.rst`; two Murphi models; the full RTL of both levels, frozen; the self-checking testbench, with a run for every reset item of the specification, at both levels and on both final netlists; the constraints of both levels and modes; the slice's floorplan with mirrored way pairs, whose routing, LVS, IR drop, port skew and utilization now pass; both levels routed to GDS and signed off in full, every miss listed in `signoff/pending`; the top's RTL check on registers (synthesis read a register array as a memory and renamed its flops); the top's `test_mode` and `scan_en` as buffer trees; the project's own checks, each seen to fail on a bad input (runs/*_bad_input.rst), among them the new flat clock-tree check.
 
 Open, each listed in `signoff/pending` or below:
 
-- Hold at both levels: hold repair runs at global route on placement parasitics with a 40 ps margin. On the top it stops at -51.0 ps (RSZ-0064) for a reason not traced; it is not the buffer cap, which pass b04 raised from 40% to 60% with no change (the comments in `flow/global_route.tcl` and the top's `backend.cfg` still name the cap). The worst top endpoints hang on a leaf at the end of two long wires of the register tree east of the slices, 238 ps after the launching gated branch at FF.
-- The ECO stage on the routed database is off. On the routed b03 slice its extraction gave sign-off's slack exactly and hold repair changed 50 cells, but the detailed router then routed every net again over the standing wires (797,934 markers at 30% of its first pass) and was stopped (runs/backend_b04.rst).
-- The slice's read path: the read data registers' clock leaf stands in the crowded pin channels of the way row (clock slew, port skew, hold). Wider channels were tried in b03 and not kept.
-- The slice's M4 short at way 3: a hold buffer legalized east of the way, and the router reached the pin on the way's west edge from inside the macro.
-- The slice's utilization after 13,159 hold buffers, and its static drop (1.058%). Freeing the kit's delay cells for hold repair halved the new cells but broke setup at global route (-432 ps) and was not kept.
-- The top's `test_mode` net: one buffer drives the reset synchronizers' bypass muxes and the four slices with no repeater (slew 1.096 ns). The top's port skew and one clock pin's slew at TT.
-- `equiv` and `rtl` at the top: the slices' `scan_in` pins are rewired by the layout's scan stitching, and `[[inserted]]` takes ports only, so the signoff command can't be told (a `tool:` row; the scan shift check stands in). The RTL check also finds 1,801 registers that differ or are unmatched between the RTL and the netlist, starting at `u_staging.line_state`; equivalence of the final netlist with the synthesized one passes on every register, and gate-level runs pass; not traced.
-- The fitted per-layer RC table (`make rc-fit`) is not applied, because it changes the platform and reruns every stage.
-- `make signoff` has not been run from a clean checkout; pass b04 ran it in the build folder of b03 (above).
+- Clock trees. The slice's registers arrive 190 to 301 ps after its pin at SS (budget 200 ps) and the block's 369 to 619 ps after `core_clk` (budget 350 ps). The top's late gated branches (`u_egress`, `u_rsp_synth`) make its port skew and most of its hold misses, and the top needs 28,050 hold buffers. A designed top trunk with a tap at each slice's pin was tried on the b04 placement and not kept (doc/design_review.rst, P1 and P3). Copying the clock gates to their sinks, which shortened the slice's tree, made the top's worse in a trial and was not used there.
+- Hold at both levels. Four in five of the slice's 3,183 hold buffers feed scan inputs; stitching each chain leaf by leaf is not done.
+- The ECO stage on the routed database is off. It now routes only the nets it touches and keeps every other wire (8 minutes on the b04 slice, hold mended), but it left 10 shorts there and crashed on the b05 slice.
+- The fitted RC table leaves a tail at both levels (7 and 51 of 500 paths over 5%).
+- `equiv` and `rtl` at the top: the slices' `scan_in` pins are rewired by the layout's scan stitching and `[[inserted]]` takes ports only (a `tool:` row; the scan shift check stands in). An RTL change that chains the slices in the top's RTL has been worked out and passed equiv and rtl on a global placement, but it is not in this checkout. Six registers stay undecided under rtl.
+- The hand-off views are written by `make views`, but not each read back once as chip integration would read them, and release 1.0 is not made.
+- `make signoff` has not been run from a clean checkout.
 - In shift mode OpenSTA passes no rising edge through an ICG whose test enable is held at 1; the flat-timing check therefore holds the scan enable on the flops' SE pins instead (the sign-off command times these flops itself).
-- `make model-full` needs about 20 GB; its pipeline run was stopped by the memory limit (`doc/models.rst`).
 - Known weaknesses of the design are listed in `doc/design_review.rst`.
 
 ## Use
