@@ -204,8 +204,15 @@ power, structure, crossings, gatesim, bench, coverage and mutants.
 
 The port skew and the worst hold endpoints sit on the late gated branches of
 ``u_egress`` and ``u_rsp_synth`` (registers up to 618.9 ps against the top's
-mean of 430.4 ps at SS). The removal miss shrank with the shorter tree; no
-constraint was changed for it.
+mean of 430.4 ps at SS). The latest of them, ``u_egress`` lane 1
+``in_ready``, is clocked at 649.9 ps at SS on the routed parasitics (a
+session of its own on ``6_final.odb`` and ``6_final.spef``): four delay
+buffers at the root that meet the slices (120 ps), the tree's five levels to
+326.9 ps, and then two repeaters that the tree builder's net repair put on a
+long branch (``wire17548``, ``max_length17547``) and the leaf
+``clkbuf_leaf_66``, 74, 79 and 74 ps each. That long branch east of the
+slices is the fault that finding P3 describes. The removal miss shrank with
+the shorter tree; no constraint was changed for it.
 
 ECO on the routed database (trials, not kept)
 ---------------------------------------------
@@ -245,7 +252,8 @@ sign-off, one for the top's), with these results:
   table outside the checkout) the slice would have 4 over (worst -5.39%);
 - clock tree: fails at both levels (table in the Status of the README);
 - flat timing: setup -16.0 ps at SS, hold -75.8 ps at FF in both modes;
-- four-state reset check: passes; scan shift: slice 8 of 8 chains.
+- four-state reset check: passes; scan shift: slice 8 of 8 chains, top 9 of
+  9 chains.
 
 What failed or went unchecked
 -----------------------------

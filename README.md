@@ -35,13 +35,13 @@ The design is **not signed off**: both levels end SIGNOFF OPEN. The RTL is froze
 | RC correlation, 500 worst setup paths | within 5% | slice 7 over (worst -5.97%), top 51 over (worst +23.40%) | `make check-rc-correlation-slice`, `-top` on b05 |
 | stage margins | no endpoint over 25 ps | both pass | `make check-stage-margins-slice`, `-top` on b05 |
 | flat timing across the hierarchy | met | fails: setup -16.0 ps at SS, hold -75.8 ps at FF | `make check-flat-timing` on b05 |
-| scan shift through every chain | every bit right | slice 8 of 8 chains; top: see runs/backend_b05.rst | `make scan-shift-slice`, `-top` on b05 |
+| scan shift through every chain | every bit right | slice 8 of 8 chains; top 9 of 9 chains | `make scan-shift-slice`, `-top` on b05 |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | slice 27 of 30 / 17 of 20; top 27 of 30 / 17 of 20 | b05 sign-off |
 | coverage, lines and branches | 90% | passes at both levels | b05 sign-off (and in CI) |
 
 ## Closed and open
 
-Closed: the specification, design review and integration notes in `doc/`, with the flow library for the next block in `doc/flow.rst`; two Murphi models; the full RTL of both levels, frozen; the self-checking testbench, with a run for every reset item of the specification, at both levels and on both final netlists; the constraints of both levels and modes; the slice's floorplan with mirrored way pairs, whose routing, LVS, IR drop, port skew and utilization now pass; both levels routed to GDS and signed off in full, every miss listed in `signoff/pending`; the top's RTL check on registers (synthesis read a register array as a memory and renamed its flops); the top's `test_mode` and `scan_en` as buffer trees; the project's own checks, each seen to fail on a bad input (runs/*_bad_input.rst), among them the new flat clock-tree check.
+Closed: the specification, design review and integration notes in `doc/`, with the flow library for the next block in `doc/flow.rst`; two Murphi models (`make model-full` cut to fit 16 GB, `doc/models.rst`); the full RTL of both levels, frozen; the self-checking testbench, with a run for every reset item of the specification, at both levels and on both final netlists; the constraints of both levels and modes; the slice's floorplan with mirrored way pairs, whose routing, LVS, IR drop, port skew and utilization now pass; both levels routed to GDS and signed off in full, every miss listed in `signoff/pending`; the top's RTL check on registers (synthesis read a register array as a memory and renamed its flops); the top's `test_mode` and `scan_en` as buffer trees; the project's own checks, each seen to fail on a bad input (runs/*_bad_input.rst), among them the new flat clock-tree check.
 
 Open, each listed in `signoff/pending` or below:
 
