@@ -10,9 +10,10 @@ covered each view. Behaviour at the ports is specified in *Ports and
 registers*, and the sizes, budgets and margins are derived in *Design plan*.
 The flow that writes the views is described in *Implementation flow*.
 
-Figures come from pass b04 (run slice-b04 for the slice and top-b04 for the
-top, their sign-off reports and the own checks of that pass) unless a line
-names another run.
+Figures come from pass b05 (run slice-b05 for the slice and top-b05 for the
+top, their sign-off reports, their views and the own checks of that pass)
+unless a line names another run. A figure that pass b05 did not measure is
+kept from pass b04 and names it.
 
 Outline and layers
 ------------------
@@ -45,7 +46,10 @@ Pins
 
 Every pin is placed on a routing track of its layer, at the layer's minimum
 width and 0.24 um deep into the die. Positions are the pin centres along the
-edge, from the south or west end (run top-b04 and slice-b04 LEF views).
+edge, from the south or west end. The pin counts of each edge and the
+positions of the clock, reset and scan pins were read from the LEF views of
+top-b05 and slice-b05. The ranges of the other pin groups are from the LEF
+views of top-b04 and slice-b04 and were not measured again.
 
 .. list-table:: ``qre_top``
    :header-rows: 1
@@ -140,8 +144,9 @@ as synchronous, with no hold check between them.
 Each level balances its own tree, so the level above drives one clock pin
 and sees the tree as the insertion delay of the Liberty view. The values
 below are the views' ``min_clock_tree_path`` and ``max_clock_tree_path``
-for a rising edge, together with the mean arrival at the port registers
-that the sign-off clocks check reports.
+for a rising edge (views of top-b05 and slice-b05), together with the mean
+arrival at the port registers that the sign-off clocks check reports
+(top-b05 and slice-b05 sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -154,66 +159,68 @@ that the sign-off clocks check reports.
      - Mean at port registers
    * - top ``core_clk``
      - SS
-     - 329.0 ps
-     - 684.9 ps
-     - 502.9 ps
+     - 283.2 ps
+     - 589.1 ps
+     - 419.5 ps
    * - 
      - TT
-     - 256.3 ps
-     - 563.9 ps
-     - 384.6 ps
+     - 225.5 ps
+     - 483.3 ps
+     - 321.5 ps
    * - 
      - FF
-     - 216.5 ps
-     - 498.3 ps
-     - 321.3 ps
+     - 193.5 ps
+     - 426.6 ps
+     - 269.2 ps
    * - top ``reg_clk``
      - SS
-     - 62.9 ps
-     - 69.8 ps
-     - 94.1 ps
+     - 61.5 ps
+     - 68.3 ps
+     - 92.8 ps
    * - 
      - TT
-     - 51.1 ps
-     - 56.8 ps
-     - 69.0 ps
+     - 49.8 ps
+     - 55.5 ps
+     - 67.9 ps
    * - 
      - FF
-     - 44.2 ps
-     - 49.1 ps
-     - 56.1 ps
+     - 43.0 ps
+     - 47.9 ps
+     - 55.1 ps
    * - slice ``core_clk``
      - SS
-     - 265.9 ps
-     - 476.5 ps
-     - 342.6 ps
+     - 171.4 ps
+     - 294.3 ps
+     - 260.5 ps
    * - 
      - TT
-     - 207.8 ps
-     - 400.7 ps
-     - 258.6 ps
+     - 132.5 ps
+     - 233.8 ps
+     - 195.6 ps
    * - 
      - FF
-     - 174.5 ps
-     - 357.8 ps
-     - 213.9 ps
+     - 111.1 ps
+     - 199.8 ps
+     - 161.4 ps
 
 The two columns are not measured alike. The views are written without a
 driving cell on the clock pin, while sign-off drives every pin with a
 ``BUFx4_ASAP7_75t_R`` and applies the SDC's 5% late derate. That is the
 likely reason, not traced, why the ``reg_clk`` mean lies above the view's
 maximum. The clock pins load their
-driver with 13.2 fF (top ``core_clk``), 12.1 fF (``reg_clk``) and 25.8 fF
-(slice ``core_clk``) at SS.
+driver with 14.0 fF (top ``core_clk``), 12.1 fF (``reg_clk``) and 16.6 fF
+(slice ``core_clk``) at SS (SS views of top-b05 and slice-b05).
 
 The top feeds each slice's clock pin after its own tree is built, from the
 tree net that brings the slice's registers (pin arrival plus the midpoint of
-the slice's view) nearest the top's registers. At placement parasitics and
-SS that put the top's registers at 541.7 ps and the slices' at 544.9 ps
-after the pin (top-b04 clock tree). The spread is wider than the balance
-suggests. The sign-off port skew is 184.0 ps at SS on the top (14 of 2,239
-port registers over the 58.8 ps limit) and 170.8 ps on the slice (15 of
-2,776), both listed misses.
+the slice's view) nearest the top's registers. On the routed top at SS the
+top's registers arrive 369.1 to 618.9 ps after the pin (mean 430.4 ps) and
+the slices' 399.6 to 520.8 ps, of which each slice's own tree takes 189.4
+to 301.2 ps from its pin (``make check-clock-tree`` on b05). The spread is
+wider than the balance suggests. The sign-off port skew is 188.6 ps at SS
+on the top (104 of 2,238 port registers over the 58.8 ps limit, top-b05), a
+listed miss, and 57.5 ps on the slice (0 of 2,778 over, slice-b05), which
+passes.
 
 Port timing
 -----------
@@ -310,11 +317,11 @@ Resets
 
 The minimum lengths and what each reset clears are specified in *Ports and
 registers*, section Resets. A core reset alone is allowed only while the
-device link is held in reset. In ``shift`` the synchronizers are bypassed and
-each pin drives its domain's reset directly. There the removal check from
-``core_rst_n`` into the synchronizer's first stage misses by 42.9 ps at SS
-(top-b04, a listed miss). The slice's ``core_rst_n`` pin is driven by the
-top's synchronized reset and is timed as a data input.
+device link is held in reset. In ``shift`` the synchronizers are bypassed
+and each pin drives its domain's reset directly. There the removal check
+from ``core_rst_n`` into the synchronizer's first stage misses by 13.6 ps at
+SS on 2 of 4 endpoints (top-b05, a listed miss). The slice's ``core_rst_n``
+pin is driven by the top's synchronized reset and is timed as a data input.
 
 Power
 -----
@@ -349,13 +356,13 @@ the bumps is not part of either share.
        M9 strap under each bump
      - the 23 M6 pin shapes of each rail
    * - drop at sign-off
-     - ``VDD`` 0.727% (5.09 mV at ``u_slice2``), ``VSS`` 0.690% (4.83 mV
-       at the staging SRAM), both pass
-     - ``VDD`` 1.058% (7.41 mV at a clock leaf at the top of the way
-       row), a listed miss, ``VSS`` 0.302% (2.12 mV), pass
+     - ``VDD`` 0.758% (5.31 mV at ``u_slice2``), ``VSS`` 0.704% (4.93 mV
+       at ``u_slice0``), both pass (top-b05)
+     - ``VDD`` 0.679% (4.75 mV at a clock leaf buffer), ``VSS`` 0.509%
+       (3.57 mV at way 1's clock buffer), both pass (slice-b05)
    * - power on the workload at TT
-     - 113.9 mW, each slice counted at its own 23.0 mW
-     - 23.0 mW
+     - 117.8 mW, each slice counted at its own 24.0 mW (top-b05)
+     - 24.0 mW (slice-b05)
 
 M8 and M9 carry power only, each with a 2 um strap of each rail every
 6.25 um. The package feeds each rail through 16 um square bumps on a 50 um
@@ -466,7 +473,8 @@ in horizontal bands from west to east, each band served in serpentine
 columns of 2 um. The order of each chain is in ``scan_chains.txt``, written
 with the netlist of its level. A shift through every chain of the final
 netlists passed at both levels (``make scan-shift-slice``, 8 of 8 chains,
-and ``scan-shift-top``, 9 of 9 chains, on b04).
+and ``scan-shift-top``, 9 of 9 chains, on b04). The chain lengths and the
+top's shift are b04 figures, and the b05 reports do not give them.
 
 Views
 -----
@@ -495,39 +503,49 @@ The slow session also writes the LEF abstract.
 
    * - View
      - Files
-     - Covered by (b04)
+     - Covered by (b05)
      - Not checked
    * - GDS
-     - ``qre_slice.gds`` is the flow's GDS with its 13 via cells renamed
-       with the prefix ``qre_slice_``, so that the top's merge joins no cell
-       of the top in their place. ``qre_top.gds`` is the flow's GDS with the
-       slices merged by name.
-     - On the slice, ``drc`` passes and ``lvs`` is open on the listed M4
-       short, both run on this file (slice-b04 sign-off). On the top,
-       ``drc`` and ``lvs`` pass (top-b04 sign-off).
+     - ``qre_slice.gds`` is the flow's GDS with its via cells (11 in
+       slice-b05) renamed with the prefix ``qre_slice_``, so that the top's
+       merge joins no cell of the top in their place. ``qre_top.gds`` is
+       the flow's GDS with the slices merged by name.
+     - On the slice, ``drc`` and ``lvs`` pass, both run on this file
+       (slice-b05 sign-off). On the top, ``drc`` and ``lvs`` pass (top-b05
+       sign-off). Read back in KLayout, the top holds the four slice
+       placements and all 11 prefixed via cells, and the slice cell's own
+       shapes match the slice's GDS (run record *Views of pass b05 read
+       back*).
      - DRC ran on 36 of 160 windows (slice) and 270 of 1,350 (top), and
-       markers of 13 and 18 rules that stock blocks also break were not
+       markers of 13 and 19 rules that stock blocks also break were not
        judged. LVS traces metal and vias to the cells' pins only, as the kit
        has no device deck, and at the top it does not look inside the
        slices. The SRAMs have no layout and were taken as their LEF pins.
+       Each of the 202 kit cells that both files contain holds every shape
+       twice in ``qre_top.gds``, because the merge appends the slice's copy
+       of the cell to the top's. The drawn geometry is the same.
    * - LEF abstract
      - ``qre_slice.lef``, ``qre_top.lef``
      - For the slice, the top's ``macros`` check finds no difference from the LEF
        that the top was laid out with and none between its pins and the
        Liberty view. The top's routing, DRC and LVS pass over it.
-     - The top's LEF is read by no check.
+     - The top's LEF is read by no check (the read-back of b05 read its
+       pins and obstructions as text only).
    * - Liberty SS, TT, FF
      - ``qre_<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - For the slice, the top's sign-off times the slices through these views at
        all three corners, and ``check-flat-timing`` times the top with the
-       slices' netlists and SPEF expanded at SS and FF. It is open on the
-       slice's own setup miss (-102.0 ps) and on hold (-110.9 ps at FF).
+       slices' netlists and SPEF expanded at SS and FF. On b05 it is open
+       on the top's own misses, setup -16.0 ps at SS and hold -75.8 ps at
+       FF. The top's netlist and SPEF timed once against the slice's SS and
+       FF views gave the top-b05 sign-off's figures exactly (setup
+       -16.0 ps on 6 endpoints, hold -75.8 ps on 30).
      - No check compares the views' arcs with flat timing path by path.
        The view sessions time the ``func`` constraints with the scan pins
-       free, and report a worst setup slack of -1,853.1 ps (slice) and
-       -5,033.7 ps (top) at SS (subsection Scan enable in the views). The
-       top's Liberty is read by no check. The SRAM views inside are typical
-       only.
+       free, and report a worst setup slack of -1,884.3 ps (slice-b05) and
+       -3,103.9 ps (top-b05) at SS (subsection Scan enable in the views).
+       The top's Liberty is read by no check. The SRAM views inside are
+       typical only.
    * - netlist
      - ``qre_slice.v``, ``qre_top.v``, the flow's final netlists
      - ``scan-shift-top`` and ``check-flat-timing`` read ``qre_slice.v``,
@@ -536,24 +554,26 @@ The slow session also writes the LEF abstract.
        databases of both levels. Gate-level simulation passes at both
        levels, and equivalence with the synthesized netlist passes on the
        slice.
-     - At the top, ``equiv`` is open on the slices' 32 restitched
-       ``scan_in`` pins, which ``[[inserted]]`` cannot name, and ``rtl`` on
-       1,801 registers that differ from the RTL, not traced.
+     - At the top, ``equiv`` and ``rtl`` are open on the slices' 32
+       restitched ``scan_in`` pins, which ``[[inserted]]`` cannot name, and
+       ``rtl`` on 6 of 7,442 registers whose next states are undecided, not
+       traced (top-b05).
    * - SPEF per corner
      - ``qre_<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - For the slice, ``check-flat-timing`` reads the slow and fast files, with
-       every driver annotated.
+       every driver annotated. The top's slow and fast files were read once
+       with the slice's Liberty views, with every loaded driver annotated.
      - The three files of a level come from one extraction corner and are
-       the same apart from their date line, so no RC spread between corners
-       is modelled. The slice's typical SPEF and all three top SPEF files
-       are read by no check.
+       the same apart from their date line (b05, both levels), so no RC
+       spread between corners is modelled. The slice's typical SPEF and all
+       three top SPEF files are read by no check.
    * - SDC per mode
      - ``constraints/qre_<level>.func.sdc``, ``.shift.sdc``
      - The sign-off ``sdc``, ``constrained``, ``exceptions`` and
        ``crossings`` checks pass in both modes at both levels.
        ``make slice-check-sdc`` and ``top-check-sdc`` pass in both modes on
-       placed databases of earlier front-end runs and were not run on
-       b04's.
+       placed databases of earlier front-end runs. The b04 and b05 records
+       do not show them run on those passes' databases.
      - Both files source the sign-off command's ``sdc.tcl`` for
        ``at_mean_arrival``, so a tool without it cannot read them as they
        stand. OpenSTA passes no rising edge through a clock gate whose test
@@ -567,16 +587,20 @@ Scan enable in the views
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The Liberty views keep ``scan_en`` and ``test_mode`` free, so their arcs are
-timed at the ``func`` period. The worst path of the slice's slow view
-session (b04 database and SPEF, traced again in a session of its own) runs
-from ``scan_en`` to the SE pin of ``u_decide/u_hmsg/out_data[7]`` through a
-chain of 19 buffers, most of them ``BUFx5`` with about 50 loads each, the
-next buffer among them. It reaches the pin 2,405.9 ps after the input delay
-and misses the 1,176 ps period by 1,853.1 ps. The top's slow view session,
-traced the same way, misses by 5,033.7 ps at ``u_slice3/scan_en``. The
-top's own distribution brings ``scan_en`` there 4,239.7 ps after the clock
-edge, and the slice view's ``scan_en`` arc requires it 794.0 ps before the
-edge. The next worst endpoints of the top are again SE pins of scan flops.
+timed at the ``func`` period. In pass b05 the slow view sessions report a
+worst setup slack of -1,884.3 ps (slice-b05) and -3,103.9 ps (top-b05), and
+their paths were not traced. The trace that follows is of pass b04, before
+the top's ``scan_en`` became a buffer tree. The worst path of the slice's
+slow view session (b04 database and SPEF, traced again in a session of its
+own) runs from ``scan_en`` to the SE pin of ``u_decide/u_hmsg/out_data[7]``
+through a chain of 19 buffers, most of them ``BUFx5`` with about 50 loads
+each, the next buffer among them. It reaches the pin 2,405.9 ps after the
+input delay and misses the 1,176 ps period by 1,853.1 ps. The top's slow
+view session, traced the same way, misses by 5,033.7 ps at
+``u_slice3/scan_en``. The top's own distribution brings ``scan_en`` there
+4,239.7 ps after the clock edge, and the slice view's ``scan_en`` arc
+requires it 794.0 ps before the edge. The next worst endpoints of the top
+are again SE pins of scan flops.
 
 The flow cuts setup from ``scan_en`` while it builds the layout, and
 sign-off holds ``scan_en`` by case analysis in ``func`` and times it at
