@@ -45,7 +45,7 @@ slice-backend-place: slice-backend-seed FORCE
 # slice: clock tree to GDS
 slice-cts: slice-backend-place FORCE
 	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/cts "" $(SLICE_BACKEND)/3_place.odb $(SLICE_BACKEND_INPUTS) \
-		constraints/qre_slice.func.sdc flow/cts_pre.tcl flow/cts_gate_split.tcl flow/lib.tcl flow/cts.tcl flow/clock_fixes.tcl -- \
+		constraints/qre_slice.func.sdc flow/cts_pre.tcl flow/cts_gate_split.tcl flow/lib.tcl flow/cts.tcl flow/scan_restitch.tcl flow/clock_fixes.tcl -- \
 	$(call backend_orfs,qre_slice,do-4_1_cts do-4_cts,cts)
 
 slice-route: slice-cts FORCE
@@ -119,7 +119,7 @@ top-backend-seed: top-place FORCE
 
 top-cts: top-backend-seed slice-views-routed FORCE
 	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/cts "" $(TOP_BACKEND)/3_place.odb $(SLICE_VIEWS) $(TOP_BACKEND_INPUTS) \
-		constraints/qre_top.func.sdc flow/cts_pre.tcl flow/qre_top/cts_pre.tcl flow/cts_gate_split.tcl flow/cts.tcl flow/clock_fixes.tcl flow/cts_balance.tcl flow/cts_gates.tcl -- \
+		constraints/qre_top.func.sdc flow/cts_pre.tcl flow/qre_top/cts_pre.tcl flow/cts_gate_split.tcl flow/cts.tcl flow/scan_restitch.tcl flow/clock_fixes.tcl flow/cts_balance.tcl flow/cts_gates.tcl -- \
 	$(call backend_orfs,qre_top,do-4_1_cts do-4_cts NUM_CORES=$(TOP_CORES),cts)
 
 top-route: top-cts FORCE

@@ -142,6 +142,11 @@ report_checks -path_delay max -format full_clock_expanded
 # setup and hold repair after the tree
 # Every scan flop's SI and every SRAM input needs hold buffers, so the
 # default cap of 20% new buffers is raised.
+# scan chains leaf by leaf, before hold repair
+if {[info exists ::env(QRE_RESTITCH)] && $::env(QRE_RESTITCH)} {
+    source $::env(QRE_ROOT)/flow/scan_restitch.tcl
+    estimate_parasitics -placement
+}
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -237,6 +237,26 @@ cells (2 new hold buffers) for 158 endpoints with RSZ-0064, and the run then
 crashed in ``dbWire::destroy`` while giving the standing nets their wires
 back. The stage stays off (``ECO=0``), and both levels' last misses stand.
 
+Scan chains leaf by leaf (after the pass)
+-----------------------------------------
+
+After the pass, ``flow/scan_restitch.tcl`` reorders each slice chain once
+the tree stands and before the tree's hold repair: the chain keeps its
+members and its two ends, and the flops of one clock leaf follow one
+another. Run on the b05 slice's placement with the b05 settings otherwise
+unchanged (the tree stage alone, in a folder of its own)::
+
+    restitch: 3264 scan inputs moved, hops between leaves 3303 before and 612 after
+    [INFO RSZ-0046] Found 102 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 124 hold buffers.
+
+against 969 endpoints and 1,096 hold buffers at the same stage of the pass.
+The netlist written after that tree shifts every chain correctly with the
+rewritten chain list (``tests/scan/scan_shift.py``, one load: ``SCAN SHIFT
+PASS: 8 of 8 chains pass``). The slice sets ``QRE_RESTITCH = 1``; the top
+does not, since its chains run through the slices. No global route, detailed
+route or sign-off has run with it yet.
+
 Own checks
 ----------
 
@@ -262,8 +282,9 @@ What failed or went unchecked
 - The slice's insertion (190 to 301 ps) and the block's (369 to 619 ps) miss
   their budgets, and the top's hold buffers are 47% of its cells. The top's
   designed trunk (P1, P3) is not built.
-- Scan chains are not stitched leaf by leaf, so most of the slice's hold
-  buffers sit on scan hops.
+- Scan chains were not stitched leaf by leaf in the pass, so most of the
+  slice's hold buffers sit on scan hops; the restitching step is in the flow
+  now, tried at the tree only.
 - ``flow/static_nets.tcl`` does not run in the slice, whose ``scan_en``
   meets the slew limit since the way row was cleared.
 - The ECO stage is off.

@@ -46,11 +46,11 @@ Closed: the specification, design review and integration notes in `doc/`, with t
 Open, each listed in `signoff/pending` or below:
 
 - Clock trees. The slice's registers arrive 190 to 301 ps after its pin at SS (budget 200 ps) and the block's 369 to 619 ps after `core_clk` (budget 350 ps). The top's late gated branches (`u_egress`, `u_rsp_synth`) make its port skew and most of its hold misses, and the top needs 28,050 hold buffers. A designed top trunk with a tap at each slice's pin was tried on the b04 placement and not kept (doc/design_review.rst, P1 and P3). Copying the clock gates to their sinks, which shortened the slice's tree, made the top's worse in a trial and was not used there.
-- Hold at both levels. Four in five of the slice's 3,183 hold buffers feed scan inputs; stitching each chain leaf by leaf is not done.
+- Hold at both levels. Four in five of the slice's 3,183 hold buffers feed scan inputs. The chains are now restitched leaf by leaf once the tree stands (`flow/scan_restitch.tcl`, slice only): at the tree stage of the b05 slice it cut the hold buffers there from 1,096 to 124, and the restitched chains shift correctly, but no routed pass has used it yet.
 - The ECO stage on the routed database is off. It now routes only the nets it touches and keeps every other wire (8 minutes on the b04 slice, hold mended), but it left 10 shorts there and crashed on the b05 slice.
 - The fitted RC table leaves a tail at both levels (7 and 51 of 500 paths over 5%).
 - `equiv` and `rtl` at the top: the slices' `scan_in` pins are rewired by the layout's scan stitching and `[[inserted]]` takes ports only (a `tool:` row; the scan shift check stands in). An RTL change that chains the slices in the top's RTL has been worked out and passed equiv and rtl on a global placement, but it is not in this checkout. Six registers stay undecided under rtl.
-- The hand-off views are written by `make views`, but not each read back once as chip integration would read them, and release 1.0 is not made.
+- Hand-off views: read back once on b05 (runs/views_readback.rst), where the top timed on the views gives its sign-off figures; open are an SDC per mode among the views, SPEF per corner (the three files of a level are one RC corner), and the top's GDS, which draws every standard cell that it shares with the slice's GDS twice. Release 1.0 is not made.
 - `make signoff` has not been run from a clean checkout.
 - In shift mode OpenSTA passes no rising edge through an ICG whose test enable is held at 1; the flat-timing check therefore holds the scan enable on the flops' SE pins instead (the sign-off command times these flops itself).
 - Known weaknesses of the design are listed in `doc/design_review.rst`.
