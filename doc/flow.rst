@@ -523,9 +523,12 @@ RTL check paired with other registers of the RTL, and in b04 it failed on
 there. The setting came after pass b04, and the slice keeps the front end's
 default.
 
-The ECO stage is off. On the routed databases its hold repair worked, but
-the detailed router then routed every net again over the standing wires and
-was stopped (run record *Back end b04*, section ECO on the routed database).
+The ECO stage (``ECO=1``, ``flow/eco.tcl``) is off. It copies every wire
+before extracting, repairs hold, keeps guides only on the nets that it
+touched, routes those around the standing wires and gives every other net
+its wire back. On the routed b04 slice it mended hold in 8 minutes but left
+10 shorts, and on the b05 slice it crashed (run record *Back end b05*,
+section ECO on the routed database).
 
 Stage reruns
 ~~~~~~~~~~~~
@@ -680,12 +683,24 @@ Settings by stage
      - 20 ps
      - ``backend.cfg``
    * - hold margin at global route
-     - 40 ps
-     - 40 ps
+     - 10 ps on global-route parasitics
+     - 40 ps on placement parasitics
      - ``backend.cfg``
    * - hold buffers at global route, at most
      - 40% of the instances
-     - 60%
+     - 40%
+     - ``backend.cfg``
+   * - clock gates copied to their registers
+     - at most 16 registers within 30 um, ICGx3
+     - no
+     - ``backend.cfg``
+   * - scan chains restitched leaf by leaf after the tree
+     - yes
+     - no
+     - ``backend.cfg``
+   * - SRAM clock buffer ahead of the read registers
+     - 40 ps, BUFx12f
+     - 40 ps, BUFx12f
      - ``backend.cfg``
    * - clock pin slew at SS
      - 70 ps
