@@ -262,7 +262,23 @@ Own checks
 
 Run on b05 in three calls of ``flow/signoff_checks.sh`` side by side (the
 one started by ``make signoff``, one for the slice's checks after its
-sign-off, one for the top's), with these results:
+sign-off, one for the top's), with these results. The summary that the call started by ``make signoff``
+wrote::
+
+    qre_slice.scan_shift             scan-shift-slice             PASS
+    qre_top.scan_shift               scan-shift-top               PASS
+    qre_slice.physical               check-phys-slice             PASS
+    qre_top.physical                 check-phys-top               PASS
+    qre_top.flat_timing              check-flat-timing            OPEN
+    qre_slice.rc_correlation         check-rc-correlation-slice   OPEN
+    qre_top.rc_correlation           check-rc-correlation-top     OPEN
+    qre_slice.stage_margins          check-stage-margins-slice    PASS
+    qre_top.stage_margins            check-stage-margins-top      PASS
+    qre_top.reset_xcheck             xcheck                       PASS
+    qre_top.clock_tree               check-clock-tree             OPEN
+    own checks: every check passed or is listed as open
+
+In detail:
 
 - physical targets: both pass (slice utilization 51.99%, SLVT 0.87%);
 - stage margins: both pass;
@@ -288,6 +304,9 @@ What failed or went unchecked
 - ``flow/static_nets.tcl`` does not run in the slice, whose ``scan_en``
   meets the slew limit since the way row was cleared.
 - The ECO stage is off.
+- ``make signoff`` itself exited with a failure, from the slice's first
+  sign-off (stale rows); the own checks it started ended with every check
+  passing or open.
 - The RTL change that chains the slices in the top's RTL (and takes away the
   ``tool:`` rows) is not in the checkout.
 - ``make signoff`` did not run from a clean checkout.
