@@ -8,7 +8,7 @@ The block is built in ASAP7 at 850 MHz as `qre_top` with four copies of one hard
 
 ## Status
 
-The design is **not signed off**: both levels end SIGNOFF OPEN. The RTL is frozen at commit `c05d13a` (runs/rtl_freeze.rst). Every figure below comes from pass b05 (runs/backend_b05.rst, runs/runs.csv, runs/signoff.csv), run by `make signoff` with the flow of commit `53fa83f` and the testbench of commit `9573f4c`, unless a row names pass b04. The pass ran in the build folder of pass b04; since the platform changed, every stage of both levels ran again, but it was not a run from a clean checkout. Its `make signoff` ended with a failure, because the slice's pending rows written before the run listed routing, LVS and IR drop, which now pass; after the rows were brought in line the slice's sign-off was run again on its own (`make signoff-slice`, nothing rebuilt), which gave the slice's figures below. Commit `a105232` then added the ECO script (off by default) and made the slice's tree stage hash its gate-copy script, so the next `make signoff` rebuilds the slice from its clock tree.
+The design is **not signed off**: both levels end SIGNOFF OPEN. The RTL is frozen at commit `c05d13a` (runs/rtl_freeze.rst). Every figure below comes from pass b05 (runs/backend_b05.rst, runs/runs.csv, runs/signoff.csv), run by `make signoff` with the flow of commit `53fa83f` and the testbench of commit `9573f4c`, unless a row names pass b04. The pass ran in the build folder of pass b04; since the platform changed, every stage of both levels ran again, but it was not a run from a clean checkout. Its `make signoff` ended with a failure, because the slice's pending rows written before the run listed routing, LVS and IR drop, which now pass; after the rows were brought in line the slice's sign-off was run again on its own (`make signoff-slice`, nothing rebuilt), which gave the slice's figures below. Later commits changed the flow after the pass: `a105232` added the rewritten ECO script (off by default) and made the slice's tree stage hash its gate-copy script, and `07c747f` restitches the slice's scan chains leaf by leaf once its tree stands. The next `make signoff` therefore rebuilds both levels from their clock trees, and no figure below comes from those changes except where a row says so.
 
 `qre_slice` ends SIGNOFF OPEN with 25 checks passing (runs/slice_b05_signoff.txt), among them DRC, LVS, routing, IR drop, equivalence, the RTL check, gate-level simulation, bench, coverage and mutants. Open: setup -14.5 ps at SS on 8 endpoints, hold -31.4 ps at FF on 132 endpoints, clock slew 62.6 ps at TT on one pin, and 49 pins over the slew limit.
 
