@@ -67,7 +67,7 @@ Tools the project needs: the sign-off command `signoff` (only its SIGNOFF PASS s
 | `make slice-place`, `make top-place` | either level through detailed placement |
 | `make slice-check`, `make slice-check-sdc` | floorplan, scan and constraint checks of the placed slice |
 | `make slice-backend`, `make top-backend` | clock tree, global and detailed routing, ECO (off unless `ECO=1`) and GDS of either level |
-| `make views` | hand-off views of both routed levels: GDS, LEF, Liberty and SPEF per corner, netlist, SDC (`build/views/`, `build/views/top/`) |
+| `make views` | hand-off views of both routed levels: GDS, LEF, Liberty per corner, SPEF (written per corner from one RC corner), netlist (`build/views/`, `build/views/top/`); the constraints stay in `constraints/` |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` at each level (the slice's beside the top's back end), the views and `make signoff-checks`, under `make -k -j4`; fails if any part fails (outside CI; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make signoff-checks` | the project's own checks under their keys in `signoff/pending` |
 | `make slice-picture PICTURE_STAGE=routed` | the layout picture of the final database in runs/ |
