@@ -254,8 +254,14 @@ against 969 endpoints and 1,096 hold buffers at the same stage of the pass.
 The netlist written after that tree shifts every chain correctly with the
 rewritten chain list (``tests/scan/scan_shift.py``, one load: ``SCAN SHIFT
 PASS: 8 of 8 chains pass``). The slice sets ``QRE_RESTITCH = 1``; the top
-does not, since its chains run through the slices. No global route, detailed
-route or sign-off has run with it yet.
+does not, since its chains run through the slices.
+
+The same folder was then taken through the global-route stage (8 threads).
+The repair on global-route parasitics found 486 hold endpoints and stopped
+at -23.7 ps against its 10 ps margin (RSZ-0064); the fresh global route read
+setup -1.6 ps and hold -29.1 ps (pass b05: -22.8 ps and -31.2 ps). The
+slice then holds 1,017 hold buffers, 3.09% of its 32,960 logic cells (pass
+b05: 3,183, 9.06%). No detailed route or sign-off has run with it yet.
 
 Own checks
 ----------

@@ -46,7 +46,7 @@ Closed: the specification, design review and integration notes in `doc/`, with t
 Open, each listed in `signoff/pending` or below:
 
 - Clock trees. The slice's registers arrive 190 to 301 ps after its pin at SS (budget 200 ps) and the block's 369 to 619 ps after `core_clk` (budget 350 ps). The top's late gated branches (`u_egress`, `u_rsp_synth`) make its port skew and most of its hold misses, and the top needs 28,050 hold buffers. A designed top trunk with a tap at each slice's pin was tried on the b04 placement and not kept (doc/design_review.rst, P1 and P3). Copying the clock gates to their sinks, which shortened the slice's tree, made the top's worse in a trial and was not used there.
-- Hold at both levels. Four in five of the slice's 3,183 hold buffers feed scan inputs. The chains are now restitched leaf by leaf once the tree stands (`flow/scan_restitch.tcl`, slice only): at the tree stage of the b05 slice it cut the hold buffers there from 1,096 to 124, and the restitched chains shift correctly, but no routed pass has used it yet.
+- Hold at both levels. Four in five of the slice's 3,183 hold buffers feed scan inputs. The chains are now restitched leaf by leaf once the tree stands (`flow/scan_restitch.tcl`, slice only): on the b05 slice it cut the hold buffers to 124 at the tree (from 1,096) and to 1,017 in all at global route (3.1% of the cells, from 3,183), and the restitched chains shift correctly, but hold still read -29.1 ps at the fresh global route, and no routed pass has used it yet.
 - The ECO stage on the routed database is off. It now routes only the nets it touches and keeps every other wire (8 minutes on the b04 slice, hold mended), but it left 10 shorts there and crashed on the b05 slice.
 - The fitted RC table leaves a tail at both levels (7 and 51 of 500 paths over 5%).
 - `equiv` and `rtl` at the top: the slices' `scan_in` pins are rewired by the layout's scan stitching and `[[inserted]]` takes ports only (a `tool:` row; the scan shift check stands in). An RTL change that chains the slices in the top's RTL has been worked out and passed equiv and rtl on a global placement, but it is not in this checkout. Six registers stay undecided under rtl.
