@@ -533,48 +533,60 @@ RTL check paired with other registers of the RTL, and in b04 it failed on
 there. The setting came after pass b04, and the slice keeps the front end's
 default.
 
-The ECO stage (``flow/eco.tcl``) repairs on the block's own extraction and
-then routes the block again in full. It extracts the routed database with
-the kit's rules and reads the result for each corner, repairs slew and
-capacitance (10% margin), hold (10 ps), setup without taking buffers out
-(10 ps) and hold again, places the new and resized cells with every other
-cell locked, takes every signal wire off, clears the pin-access data, and
-runs a fresh global route and the detailed route with the route stage's
-settings. It ends with fill cells, and extracts once more for the slack
-after. The margins are in the level's ``eco.cfg``, which includes
-``backend.cfg``, so that they change without rerunning the stages before
-the ECO. Two methods that kept the standing wires were tried first and not
-kept: the router read wires that the extraction had rewritten as broken
-and routed everything again over them (pass b04), and holding the standing
-wires as fixed shapes left 10 shorts on the b04 slice and crashed on the b05
-slice (run record *Back end b05*, section ECO on the routed database). A full
-route takes the time of the route stage (about 35 minutes for the slice on
-8 threads) and moves the slack of untouched nets by a few picoseconds, which
-the margins allow for. The ECO keeps its result as ``5_route_eco.odb``. A swap stage
-(``slice-eco-swap``, ``top-eco-swap``) then mends the few hold misses that
-the full route leaves: ``flow/eco_swap.tcl`` extracts the ECO's database and,
-for each endpoint under 3 ps of hold slack, swaps the cell that drives it for
-a slower twin of another threshold voltage (SL to L to R) whose outline and
+The ECO stage repairs on the block's own extraction, in rounds
+(``ECO_ROUNDS``, 2 by default; ``SLICE_ECO_ROUNDS`` and ``TOP_ECO_ROUNDS``
+set one level), and routes again only the nets that a round changed. Each
+round is two sessions. The first (``flow/eco_extract.tcl``) extracts the
+routed database with the kit's rules and writes ``5_eco_before.spef`` and
+no database, since the extraction rewrites every stored wire of its
+session's database in its own order: a database written after it lost more
+than half of its wire entries (pass b06), and a route that starts from such
+wires reads them as broken, which is why the ECOs of passes b04 to b06
+routed the whole block again. The second (``flow/eco.tcl``) reads the
+database as routed, reads that SPEF for each corner, and then the level's
+own constraints with the clock tree built (``flow/eco_load.tcl``), as
+sign-off reads them; the flow's saved SDC is not read, because its port
+budgets count from the clock-tree stage's mean arrival (b06 slice: +4.2 ps
+of hold on the saved file where sign-off read -4.6 ps). It mends clock
+leaves and wide constant nets (below), repairs slew and capacitance (25%
+margin), hold (10 ps), setup without taking buffers out (10 ps) and hold
+again, places the new and resized cells with every other cell locked, and
+takes the wire off every net whose pins changed and every net of a cell that
+was added, moved or given another outline; a threshold-voltage twin with the
+same outline and pin shapes keeps its nets' wires. The incremental global
+router (started before the repair) gives those nets new guides, and the
+detailed router routes them among the standing wires. The round ends with
+fill cells and a second extraction for the slack after. The first round's
+repair can only estimate the wires of the nets that it changes, so the
+second round repairs them on their extraction and changes far fewer nets.
+The margins are in the level's ``eco.cfg``, which includes ``backend.cfg``,
+so that they change without rerunning the stages before the ECO. The ECO
+keeps its result as ``5_route_eco.odb``. A swap stage (``slice-eco-swap``,
+``top-eco-swap``) then mends the few hold misses that the last route
+leaves: ``flow/eco_swap.tcl`` extracts the ECO's database and, for each
+endpoint under 3 ps of hold slack, swaps the cell that drives it for a
+slower twin of another threshold voltage (SL to L to R) whose outline and
 pin shapes it checks to be identical, while the cell keeps 10 ps of setup
 slack; setup misses are only reported. The chosen swaps go to
 ``5_eco_swaps.txt``, and ``flow/eco_swap_apply.tcl`` applies them to the
-ECO's database in a session without extraction and writes ``5_route.odb``,
-since the extraction rewrites every stored wire: a database written after
-it lost more than half of its wire entries, and sign-off routing, DRC and
-LVS failed on it (pass b06). The margins are in the level's
-``eco_swap.cfg``. The stage runs for the slice by default (``SLICE_ECO=1``) and is off for
-the top (``TOP_ECO=0``), whose full route takes about an hour and has not
-been run as an ECO. Before the repairs, a clock leaf whose worst register
-reads over 60 ps at the slow corner on the extraction, or whose registers
-spread over more than 40 um, is mended: a clock gate copy takes ``ICGx5``, a
-spread buffer leaf is split in two, and any other takes ``BUFx24``. The
+ECO's database in a session without extraction and writes ``5_route.odb``.
+The margins are in the level's ``eco_swap.cfg``. The stage runs for the
+slice by default (``SLICE_ECO=1``) and is off for the top unless
+``TOP_ECO=1``. Before the repairs, a clock leaf whose worst register reads
+over 60 ps at the slow corner on the extraction, or whose registers spread
+over more than 40 um, is mended: a clock gate copy takes ``ICGx5``, a spread
+buffer leaf is split in two, and any other takes ``BUFx24``. The
 clock-tree stage judges leaves on placement parasitics, which read a routed
 leaf's wire short, and it passes over leaves that carry one of the tree
-builder's dummy loads; the ECO's route also moves a long leaf's slew (b06
-slice: a BUFx16f leaf over 60 um with a dummy INVx8 read 81.3 ps at TT after
-it). The setting
+builder's dummy loads (b06 slice: a BUFx16f leaf over 60 um with a dummy
+INVx8 read 81.3 ps at TT after the route). A tie cell with more than
+``QRE_ECO_TIE_FANOUT`` (8) loads keeps its first 8 loads along x, and each
+further group of 8 gets a copy of the tie cell at its centre: the front
+end's global placement can merge the buffered copies of a constant into one
+tie cell (b06 slice: one TIELOx1 drove 100 inputs and read 0.380 ns of slew
+at FF), and ``repair_design`` leaves tie nets alone. The setting
 ``QRE_ECO_ROUTE_ITERATIONS`` that remains in each ``backend.cfg`` belonged
-to the earlier method and is no longer read; it stays until those files
+to an earlier method and is no longer read; it stays until those files
 change for another reason, since any change to them reruns every back-end
 stage.
 

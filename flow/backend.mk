@@ -61,7 +61,8 @@ slice-detail-route: FORCE
 
 # The ECO (flow/eco.tcl) reads 5_route.odb and writes it again, so the
 # routed database before it is kept as 5_route_pre_eco.odb. It repairs on
-# the block's own extraction and routes the block again in full. Its
+# the block's own extraction, made in a session of its own
+# (flow/eco_extract.tcl), and routes again only the nets that it changed. Its
 # settings are the block's eco.cfg, which adds the ECO's margins to
 # backend.cfg, so that they can change without rerunning the stages before.
 # ECO=0 passes the routed database through. The ECO's result is kept as
@@ -73,17 +74,28 @@ slice-detail-route: FORCE
 ECO ?= 1
 SLICE_ECO ?= $(ECO)
 TOP_ECO ?= 0
+# Rounds of the ECO, each an extraction and a repair with its route. The
+# first round's route gives the nets that it changed new wires, whose
+# slews and delays its repair could only estimate (on the b06 slice one
+# OR3x1 whose clock-gate loads had become ICGx5 read 0.466 ns of slew and
+# -47.5 ps of setup after the first round); the second round repairs those
+# on their extraction and changes far fewer nets.
+ECO_ROUNDS ?= 2
+SLICE_ECO_ROUNDS ?= $(ECO_ROUNDS)
+TOP_ECO_ROUNDS ?= $(ECO_ROUNDS)
 
 slice-eco: slice-route FORCE
-	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/eco "ECO=$(SLICE_ECO)" $(SLICE_BACKEND)/5_3_fillcell.odb $(SLICE_BACKEND_INPUTS) flow/qre_slice/eco.cfg flow/eco.tcl -- \
+	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/eco "ECO=$(SLICE_ECO) ROUNDS=$(SLICE_ECO_ROUNDS)" $(SLICE_BACKEND)/5_3_fillcell.odb $(SLICE_BACKEND_INPUTS) flow/qre_slice/eco.cfg flow/eco.tcl flow/eco_load.tcl flow/eco_extract.tcl -- \
 	bash -c 'cp -p $(SLICE_BACKEND)/5_3_fillcell.odb $(SLICE_BACKEND)/5_route_pre_eco.odb && \
 		cp -p $(SLICE_BACKEND)/5_3_fillcell.odb $(SLICE_BACKEND)/5_route.odb && \
-		if [ $(SLICE_ECO) = 1 ]; then $(call backend_orfs,qre_slice,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,grt,eco.cfg); fi && \
+		if [ $(SLICE_ECO) = 1 ]; then for round in $$(seq $(SLICE_ECO_ROUNDS)); do \
+		$(call backend_orfs,qre_slice,run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$round,grt,eco.cfg) && \
+		QRE_ECO_ROUND=$$round $(call backend_orfs,qre_slice,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round,grt,eco.cfg) || exit 1; done; fi && \
 		cp -p $(SLICE_BACKEND)/5_route.odb $(SLICE_BACKEND)/5_route_eco.odb'
 
 # the ECO's stamp stands for its result, 5_route_eco.odb
 slice-eco-swap: slice-eco FORCE
-	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/eco_swap "ECO=$(SLICE_ECO)" $(SLICE_BACKEND_STAMPS)/eco $(SLICE_BACKEND_INPUTS) flow/qre_slice/eco.cfg flow/qre_slice/eco_swap.cfg flow/eco_swap.tcl flow/eco_swap_apply.tcl -- \
+	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/eco_swap "ECO=$(SLICE_ECO)" $(SLICE_BACKEND_STAMPS)/eco $(SLICE_BACKEND_INPUTS) flow/qre_slice/eco.cfg flow/qre_slice/eco_swap.cfg flow/eco_swap.tcl flow/eco_swap_apply.tcl flow/eco_load.tcl -- \
 	bash -c 'cp -p $(SLICE_BACKEND)/5_route_eco.odb $(SLICE_BACKEND)/5_route.odb && \
 		if [ $(SLICE_ECO) = 1 ]; then $(call backend_orfs,qre_slice,run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap,grt,eco_swap.cfg) && \
 		$(call backend_orfs,qre_slice,run RUN_SCRIPT=$(CURDIR)/flow/eco_swap_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_swap_apply,grt,eco_swap.cfg); fi'
@@ -158,14 +170,16 @@ top-detail-route: FORCE
 	$(call backend_orfs,qre_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(TOP_CORES),grt)
 
 top-eco: top-route FORCE
-	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/eco "ECO=$(TOP_ECO)" $(TOP_BACKEND)/5_3_fillcell.odb $(SLICE_VIEWS) $(TOP_BACKEND_INPUTS) flow/qre_top/eco.cfg flow/eco.tcl -- \
+	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/eco "ECO=$(TOP_ECO) ROUNDS=$(TOP_ECO_ROUNDS)" $(TOP_BACKEND)/5_3_fillcell.odb $(SLICE_VIEWS) $(TOP_BACKEND_INPUTS) flow/qre_top/eco.cfg flow/eco.tcl flow/eco_load.tcl flow/eco_extract.tcl -- \
 	bash -c 'cp -p $(TOP_BACKEND)/5_3_fillcell.odb $(TOP_BACKEND)/5_route_pre_eco.odb && \
 		cp -p $(TOP_BACKEND)/5_3_fillcell.odb $(TOP_BACKEND)/5_route.odb && \
-		if [ $(TOP_ECO) = 1 ]; then $(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(TOP_CORES),grt,eco.cfg); fi && \
+		if [ $(TOP_ECO) = 1 ]; then for round in $$(seq $(TOP_ECO_ROUNDS)); do \
+		$(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$round NUM_CORES=$(TOP_CORES),grt,eco.cfg) && \
+		QRE_ECO_ROUND=$$round $(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round NUM_CORES=$(TOP_CORES),grt,eco.cfg) || exit 1; done; fi && \
 		cp -p $(TOP_BACKEND)/5_route.odb $(TOP_BACKEND)/5_route_eco.odb'
 
 top-eco-swap: top-eco FORCE
-	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/eco_swap "ECO=$(TOP_ECO)" $(TOP_BACKEND_STAMPS)/eco $(SLICE_VIEWS) $(TOP_BACKEND_INPUTS) flow/qre_top/eco.cfg flow/qre_top/eco_swap.cfg flow/eco_swap.tcl flow/eco_swap_apply.tcl -- \
+	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/eco_swap "ECO=$(TOP_ECO)" $(TOP_BACKEND_STAMPS)/eco $(SLICE_VIEWS) $(TOP_BACKEND_INPUTS) flow/qre_top/eco.cfg flow/qre_top/eco_swap.cfg flow/eco_swap.tcl flow/eco_swap_apply.tcl flow/eco_load.tcl -- \
 	bash -c 'cp -p $(TOP_BACKEND)/5_route_eco.odb $(TOP_BACKEND)/5_route.odb && \
 		if [ $(TOP_ECO) = 1 ]; then $(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap NUM_CORES=$(TOP_CORES),grt,eco_swap.cfg) && \
 		$(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/eco_swap_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_swap_apply NUM_CORES=$(TOP_CORES),grt,eco_swap.cfg); fi'

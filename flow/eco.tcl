@@ -1,41 +1,38 @@
 # ECO on the routed block
 # Reads RESULTS/5_route.odb (kept as 5_route_pre_eco.odb), repairs hold,
 # setup and slew against the block's own extraction, places the new and
-# resized cells among the fixed ones, routes the block again from a fresh
-# global route and writes 5_route.odb.
+# resized cells among the fixed ones, routes the nets that the repair
+# changed, and writes 5_route.odb.
 #
 # Method. The repair is made on extracted parasitics, so it sees what
-# sign-off sees. The block is then routed again in full: every signal wire is
-# taken off and the placement, with the ECO's cells, is routed as the flow's
-# own route stage routes it. Two routes that keep the standing wires were
-# tried first (passes b04 and b05, runs/backend_b05.rst): the router read
-# wires rewritten by the extraction as broken and routed everything again
-# over them, and the version that held the standing wires as fixed shapes
-# left 10 shorts on the b04 slice and crashed on the b05 slice while giving
-# the wires back. A full route costs the time of the route stage, and the
-# slack of nets that the ECO did not touch moves by a few picoseconds; the
-# margins below allow for that.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+# sign-off sees. The extraction runs in a session of its own
+# (flow/eco_extract.tcl), which writes RESULTS/5_eco_before.spef and no
+# database: extract_parasitics rewrites every stored wire of the session's
+# database in its own order, and a route that starts from such wires reads
+# them as broken. That is why the first ECOs of passes b04 and b05 routed
+# the whole block again over the standing wires, and why pass b06 took every
+# signal wire off and routed the block again in full, which moved the slews
+# of nets that the ECO had not touched (b06 slice: head_dmsg_tag[7] from
+# 0.184 ns before the ECO to 0.376 ns after it, with the same cells).
+#
+# In an incremental route every net keeps its wire unless the ECO changed
+# it: a net whose pins changed (a cell added, removed, resized to another
+# outline or moved, or a pin connected or disconnected) loses its wire and
+# gets a new global route from the incremental global router, and the
+# detailed router routes those nets among the standing wires. A
+# threshold-voltage swap keeps the outline and the pin shapes, and its nets
+# keep their wires. The first round may instead route the block again in
+# full (QRE_ECO_FIRST_ROUTE, below).
+# The database is timed on its own extraction with the level's own
+# constraints (flow/eco_load.tcl), as sign-off times it.
+source [file join [file dirname [info script]] eco_load.tcl]
+eco_load 5_route.odb before [file join $::env(RESULTS_DIR) 5_eco_before.spef]
 set block [ord::get_db_block]
-
-proc extract {label} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef [file join $::env(RESULTS_DIR) 5_eco_$label.spef]
-    write_spef $spef
-    # one file read for each corner: the stock final report reads it once
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-    }
-}
 
 proc slack_report {label} {
     puts "eco $label: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps, setup tns [format %.1f [total_negative_slack -max]] ps, hold tns [format %.1f [total_negative_slack -min]] ps"
 }
 
-extract before
 slack_report before
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -46,6 +43,37 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+
+# the pins of every signal net before the repair
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins [$iterm getId] }
+    foreach bterm [$net getBTerms] { lappend pins b[$bterm getId] }
+    return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+# Rounds. The stage runs the ECO in rounds (QRE_ECO_ROUND, from
+# flow/backend.mk), each on the extraction of the round before. Only the
+# first round changes the clock tree and constant nets, and its route is
+# QRE_ECO_FIRST_ROUTE: "full" takes every signal wire off and routes the
+# block again, "incremental" routes only the changed nets. A later round
+# repairs data nets only and routes incrementally: on the b06 slice a second
+# round that split a clock leaf again hung the copy on an upper tree net
+# whose new wire the repair could only estimate, and hold fell to -39.3 ps.
+set round [expr {[info exists ::env(QRE_ECO_ROUND)] ? $::env(QRE_ECO_ROUND) : 1}]
+set first_round [expr {$round == 1}]
+set full_route [expr {$first_round && $::env(QRE_ECO_FIRST_ROUTE) eq "full"}]
+puts "eco: round $round, [expr {$first_round ? "clock leaves and constant nets mended" : "data nets only"}], [expr {$full_route ? "full" : "incremental"}] route"
+
+# the standing global route, which the incremental router updates
+if {!$full_route} {
+    global_route -start_incremental
+}
 
 # Clock leaves. The clock-tree stage splits leaves on placement parasitics,
 # which read a routed leaf's wire short, and it passes over a leaf that
@@ -76,6 +104,7 @@ proc dummy_load {inst} {
     return 1
 }
 
+if {$first_round} {
 set worst_by_driver {}
 foreach pin [all_registers -clock_pins] {
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
@@ -86,6 +115,15 @@ foreach pin [all_registers -clock_pins] {
         dict set worst_by_driver $inst $slew
     }
 }
+# a number that no instance or net of the block carries after prefix, so
+# that a later round of the ECO adds cells beside an earlier round's
+proc fresh_index {block instance_prefix net_prefix index} {
+    while {[$block findInst $instance_prefix$index] ne "NULL" || [$block findNet $net_prefix$index] ne "NULL"} {
+        incr index
+    }
+    return $index
+}
+
 set split_index 0
 dict for {inst slew} $worst_by_driver {
     set master [$inst getMaster]
@@ -139,6 +177,7 @@ dict for {inst slew} $worst_by_driver {
     set axis [expr {$width >= $height ? 0 : 1}]
     set registers [lsort -integer -index $axis $registers]
     set half [expr {[llength $registers] / 2}]
+    set split_index [fresh_index $block eco_clock_split_ eco_clock_split_net_ $split_index]
     set copy [odb::dbInst_create $block $master eco_clock_split_$split_index]
     set net [odb::dbNet_create $block eco_clock_split_net_$split_index]
     $net setSigType CLOCK
@@ -158,6 +197,56 @@ dict for {inst slew} $worst_by_driver {
     }
     puts "eco: clock leaf [$inst getName] at $reason split in two ([llength $loads] dummy loads stay)"
     incr split_index
+}
+}
+
+# Constant nets of wide fan-out. The front end's global placement can merge
+# the buffered copies of a constant into one tie cell: in the b06 slice one
+# TIELOx1 drove 100 inputs over the replay queue's backing store and read
+# 0.380 ns at FF in sign-off, and repair_design leaves tie nets alone. A tie
+# cell with more than QRE_ECO_TIE_FANOUT loads keeps the first group of its
+# loads, sorted along x; every further group gets a copy of the tie cell at
+# the group's centre, which the legalization below places.
+if {$first_round} {
+set tie_limit $::env(QRE_ECO_TIE_FANOUT)
+set tie_index 0
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $output} continue
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y $iterm]
+        }
+        if {[llength $loads] <= $tie_limit || [llength [$net getBTerms]] > 0} continue
+        set loads [lsort -integer -index 0 $loads]
+        set groups 0
+        for {set first $tie_limit} {$first < [llength $loads]} {incr first $tie_limit} {
+            set group [lrange $loads $first [expr {$first + $tie_limit - 1}]]
+            set tie_index [fresh_index $block eco_tie_split_ eco_tie_split_net_ $tie_index]
+            set copy [odb::dbInst_create $block [$inst getMaster] eco_tie_split_$tie_index]
+            set copy_net [odb::dbNet_create $block eco_tie_split_net_$tie_index]
+            [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+            set sum_x 0
+            set sum_y 0
+            foreach member $group {
+                lassign $member x y iterm
+                $iterm disconnect
+                $iterm connect $copy_net
+                incr sum_x $x
+                incr sum_y $y
+            }
+            $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $copy setPlacementStatus PLACED
+            incr tie_index
+            incr groups
+        }
+        puts "eco: tie cell [$inst getName] drove [llength $loads] loads, $groups copies added"
+    }
+}
 }
 
 # slew and capacitance on the routed wires, then hold, setup without taking
@@ -199,28 +288,86 @@ if {$added + $resized + $moved > 0} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -verbose
 
-    # every signal wire off; power and ground stay
-    set removed 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr removed
+    if {$full_route} {
+        # every signal wire off; power and ground stay
+        set removed 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr removed
+            }
+            $net clearGuides
         }
-        $net clearGuides
+        puts "eco: $removed signal wires removed, the block is routed again in full"
+
+        # pin access afresh for every instance, the new ones among them
+        foreach inst [$block getInsts] { $inst setPinAccessIdx -1 }
+        foreach point [$block getAccessPoints] { odb::dbAccessPoint_destroy $point }
+
+        global_connect
+        pin_access
+        global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
+            -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+        write_guides $::env(RESULTS_DIR)/route_eco.guide
+    } else {
+        # The nets that the repair changed lose their wires: new nets, nets
+        # whose pins changed, and the nets of every cell that was added, moved
+        # or given another outline. A twin of the same outline and pin shapes
+        # (a threshold-voltage swap) leaves its nets' wires valid.
+        proc footprint {master} {
+            set shape [list [$master getWidth] [$master getHeight]]
+            foreach mterm [$master getMTerms] {
+                set boxes {}
+                foreach mpin [$mterm getMPins] {
+                    foreach box [$mpin getGeometry] {
+                        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    }
+                }
+                lappend shape [list [$mterm getName] [lsort $boxes]]
+            }
+            return $shape
+        }
+        set touched {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND}} continue
+            set name [$net getName]
+            if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+                dict set touched $name $net
+            }
+        }
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $before $name]} {
+                lassign [dict get $before $name] master_name location
+                if {$location eq [$inst getLocation]} {
+                    if {$master_name eq [[$inst getMaster] getName]} continue
+                    if {[footprint [[ord::get_db] findMaster $master_name]] eq [footprint [$inst getMaster]]} continue
+                }
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set touched [$net getName] $net
+                }
+            }
+        }
+        set removed 0
+        dict for {name net} $touched {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr removed
+            }
+        }
+        puts "eco: [dict size $touched] nets changed, $removed of their wires removed, the other wires stand"
+
+        global_connect
+        global_route -end_incremental -allow_congestion
+        write_guides $::env(RESULTS_DIR)/route_eco.guide
+
     }
-    puts "eco: $removed signal wires removed"
-
-    # pin access afresh for every instance, the new ones among them
-    foreach inst [$block getInsts] { $inst setPinAccessIdx -1 }
-    foreach point [$block getAccessPoints] { odb::dbAccessPoint_destroy $point }
-
-    global_connect
-    pin_access
-    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
-        -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-    write_guides $::env(RESULTS_DIR)/route_eco.guide
 
     set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -drc_report_iter_step 5]
     if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
@@ -233,8 +380,9 @@ if {$added + $resized + $moved > 0} {
     filler_placement $::env(FILL_CELLS)
     global_connect
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-    extract after
+    eco_extract after
     slack_report after
+    report_check_types -max_slew -max_capacitance -violators
 } else {
     puts "eco: nothing to change, the routed database stands"
 }

@@ -12,18 +12,9 @@
 # setup slack of its output stays at least QRE_ECO_SWAP_SETUP_MARGIN. Setup
 # misses are reported only. A miss that no swap mends is reported and left;
 # the stage fails only on an error.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_eco.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] eco_load.tcl]
+eco_load 5_route_eco.odb swap
 set block [ord::get_db_block]
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $::env(RESULTS_DIR) 5_eco_swap.spef]
-write_spef $spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-}
 
 proc slack_report {label} {
     puts "eco swap $label: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps, setup tns [format %.1f [total_negative_slack -max]] ps, hold tns [format %.1f [total_negative_slack -min]] ps"
