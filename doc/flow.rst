@@ -534,8 +534,8 @@ there. The setting came after pass b04, and the slice keeps the front end's
 default.
 
 The ECO stage repairs on the block's own extraction, in rounds
-(``ECO_ROUNDS``, 2 by default; ``SLICE_ECO_ROUNDS`` and ``TOP_ECO_ROUNDS``
-set one level), and routes again only the nets that a round changed. Each
+(``SLICE_ECO_ROUNDS``, 2 by default; ``TOP_ECO_ROUNDS``, 1), and routes
+again the nets that a round changed. Each
 round is two sessions. The first (``flow/eco_extract.tcl``) extracts the
 routed database with the kit's rules and writes ``5_eco_before.spef`` and
 no database, since the extraction rewrites every stored wire of its
@@ -553,9 +553,20 @@ margin), hold (10 ps), setup without taking buffers out (10 ps) and hold
 again, places the new and resized cells with every other cell locked, and
 takes the wire off every net whose pins changed and every net of a cell that
 was added, moved or given another outline; a threshold-voltage twin with the
-same outline and pin shapes keeps its nets' wires. The incremental global
-router (started before the repair) gives those nets new guides, and the
-detailed router routes them among the standing wires. The round ends with
+same outline and pin shapes keeps its nets' wires. The nets on every cell
+and macro pin within ``QRE_ECO_RIPUP_UM`` (3 um) of a changed cell lose
+their wires too, so that the router can reach the new pins (pass b07: a
+round that kept them left a short with an SRAM of the slice on M4), and
+the pin access of every instance is computed afresh (pass b07: the stored
+access points stopped the top's detailed route with DRT-1231 after an
+hour). The incremental global router (started before the repair) gives
+those nets new guides, and the detailed router routes them among the
+standing wires. The first round may instead take every signal wire off and
+route the block again in full (``QRE_ECO_FIRST_ROUTE`` in ``eco.cfg``):
+``full`` at both levels since pass b07, because the detailed router's first
+iteration covers the whole block either way (28 minutes on 7 threads at
+the top), and only the first round changes the clock tree, whose new
+wires the repair can only estimate. The round ends with
 fill cells and a second extraction for the slack after. The first round's
 repair can only estimate the wires of the nets that it changes, so the
 second round repairs them on their extraction and changes far fewer nets.
@@ -570,9 +581,11 @@ pin shapes it checks to be identical, while the cell keeps 10 ps of setup
 slack; setup misses are only reported. The chosen swaps go to
 ``5_eco_swaps.txt``, and ``flow/eco_swap_apply.tcl`` applies them to the
 ECO's database in a session without extraction and writes ``5_route.odb``.
-The margins are in the level's ``eco_swap.cfg``. The stage runs for the
-slice by default (``SLICE_ECO=1``) and is off for the top unless
-``TOP_ECO=1``. Before the repairs, a clock leaf whose worst register reads
+The margins are in the level's ``eco_swap.cfg``. At the top the swap
+stage stopped twice with an assertion in OpenSTA while it read the failing
+path ends (``Properties::getProperty`` on a path end, then a graph edge
+table), and it has not run there (pass b07). The stage runs for the slice
+by default (``SLICE_ECO=1``) and is off for the top unless ``TOP_ECO=1``. Before the repairs, a clock leaf whose worst register reads
 over 60 ps at the slow corner on the extraction, or whose registers spread
 over more than 40 um, is mended: a clock gate copy takes ``ICGx5``, a spread
 buffer leaf is split in two, and any other takes ``BUFx24``. The

@@ -80,9 +80,13 @@ TOP_ECO ?= 0
 # OR3x1 whose clock-gate loads had become ICGx5 read 0.466 ns of slew and
 # -47.5 ps of setup after the first round); the second round repairs those
 # on their extraction and changes far fewer nets.
+# The top runs one round, routed in full: its incremental route took as
+# long as a full one (28 minutes for the first iteration on 7 threads) and
+# stopped after an hour with DRT-1231 on a register beside the new cells
+# (pass b07, on the b06 top).
 ECO_ROUNDS ?= 2
 SLICE_ECO_ROUNDS ?= $(ECO_ROUNDS)
-TOP_ECO_ROUNDS ?= $(ECO_ROUNDS)
+TOP_ECO_ROUNDS ?= 1
 
 slice-eco: slice-route FORCE
 	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/eco "ECO=$(SLICE_ECO) ROUNDS=$(SLICE_ECO_ROUNDS)" $(SLICE_BACKEND)/5_3_fillcell.odb $(SLICE_BACKEND_INPUTS) flow/qre_slice/eco.cfg flow/eco.tcl flow/eco_load.tcl flow/eco_extract.tcl -- \
@@ -214,6 +218,22 @@ top-views: top-final FORCE
 		$(call mode_sdc,qre_top,func,$(TOP_BACKEND)/6_final.odb,$(KIT_LEFS) $(TOP_VIEW_LEFS),$(call std_libs,SS) $(TOP_VIEW_SRAM_LIBS) $(VIEW_DIR)/qre_slice_slow.lib,$(TOP_VIEW_DIR)) && \
 		$(call mode_sdc,qre_top,shift,$(TOP_BACKEND)/6_final.odb,$(KIT_LEFS) $(TOP_VIEW_LEFS),$(call std_libs,SS) $(TOP_VIEW_SRAM_LIBS) $(VIEW_DIR)/qre_slice_slow.lib,$(TOP_VIEW_DIR)) && \
 		cp $(TOP_BACKEND)/6_final.gds $(TOP_VIEW_DIR)/qre_top.gds && cp $(TOP_BACKEND)/6_final.v $(TOP_VIEW_DIR)/qre_top.v'
+
+# The views read back once, as the chip's integration would load them: the
+# top's netlist and SPEF timed at SS and FF with the slice's Liberty view
+# (flow/readback_top.tcl), and both GDS files in KLayout
+# (flow/readback_gds.py). It reads the views as they stand and builds none;
+# the logs go to build/views/readback/.
+.PHONY: views-readback
+views-readback: FORCE
+	@mkdir -p $(VIEW_DIR)/readback
+	for corner in slow fast; do \
+		READBACK_CORNER=$$corner READBACK_PLATFORM=$(FLOW_PLATFORM) READBACK_VIEWS=$(VIEW_DIR) \
+		READBACK_SDC=$(CURDIR)/constraints/qre_top.func.sdc \
+		openroad -no_init -threads 1 -exit flow/readback_top.tcl > $(VIEW_DIR)/readback/top_$$corner.log 2>&1 || exit 1; \
+		grep "^readback" $(VIEW_DIR)/readback/top_$$corner.log; done
+	$(KLAYOUT_PYTHON) flow/readback_gds.py $(VIEW_DIR)/qre_slice.gds $(TOP_VIEW_DIR)/qre_top.gds > $(VIEW_DIR)/readback/gds.log 2>&1
+	grep -v "^  layers" $(VIEW_DIR)/readback/gds.log
 
 # bump feed points under [power], from the front end's top-bumps file, whose
 # keys stand at the top level of the TOML

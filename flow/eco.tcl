@@ -337,6 +337,7 @@ if {$added + $resized + $moved > 0} {
                 dict set touched $name $net
             }
         }
+        set changed_cells {}
         foreach inst [$block getInsts] {
             set name [$inst getName]
             if {[dict exists $before $name]} {
@@ -346,6 +347,7 @@ if {$added + $resized + $moved > 0} {
                     if {[footprint [[ord::get_db] findMaster $master_name]] eq [footprint [$inst getMaster]]} continue
                 }
             }
+            lappend changed_cells $inst
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -353,6 +355,72 @@ if {$added + $resized + $moved > 0} {
                 }
             }
         }
+        set changed_nets [dict size $touched]
+
+        # The neighbours of every changed cell lose their wires too, so
+        # that the router can reach the new pins: on the b07 slice a second
+        # round that kept them left a short between a new net and way 3's
+        # SRAM on M4 for 17 iterations. The cells and macro pins within
+        # QRE_ECO_RIPUP_UM of a changed cell give up the wires of their nets.
+        set dbu [$block getDbUnitsPerMicron]
+        set reach [expr {int($::env(QRE_ECO_RIPUP_UM) * $dbu)}]
+        set bucket_size [expr {max($reach, 1)}]
+        set buckets {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                    set box [$iterm getBBox]
+                    set key [list [expr {([$box xMin] + [$box xMax]) / 2 / $bucket_size}] [expr {([$box yMin] + [$box yMax]) / 2 / $bucket_size}]]
+                    dict lappend buckets $key $net
+                }
+                continue
+            }
+            set box [$inst getBBox]
+            set key [list [expr {([$box xMin] + [$box xMax]) / 2 / $bucket_size}] [expr {([$box yMin] + [$box yMax]) / 2 / $bucket_size}]]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                dict lappend buckets $key $net
+            }
+        }
+        foreach inst $changed_cells {
+            set box [$inst getBBox]
+            set x0 [expr {([$box xMin] - $reach) / $bucket_size}]
+            set x1 [expr {([$box xMax] + $reach) / $bucket_size}]
+            set y0 [expr {([$box yMin] - $reach) / $bucket_size}]
+            set y1 [expr {([$box yMax] + $reach) / $bucket_size}]
+            for {set x $x0} {$x <= $x1} {incr x} {
+                for {set y $y0} {$y <= $y1} {incr y} {
+                    if {![dict exists $buckets [list $x $y]]} continue
+                    foreach net [dict get $buckets [list $x $y]] {
+                        dict set touched [$net getName] $net
+                    }
+                }
+            }
+        }
+
+        # The nets of the markers that the last route left lose their wires
+        # too (pass b07: the slice's full route in the first round ended
+        # with one spacing marker between a write net of way 3 and the SRAM).
+        set marker_nets 0
+        set markers [file join $::env(REPORTS_DIR) 5_eco_drc.rpt]
+        if {[file exists $markers]} {
+            set report [open $markers]
+            foreach line [split [read $report] \n] {
+                foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+                    set net [$block findNet $name]
+                    if {$net ne "NULL" && ![dict exists $touched $name]} {
+                        dict set touched $name $net
+                        incr marker_nets
+                    }
+                }
+            }
+            close $report
+        }
+        puts "eco: $marker_nets nets of the last route's markers"
+
         set removed 0
         dict for {name net} $touched {
             set wire [$net getWire]
@@ -361,9 +429,17 @@ if {$added + $resized + $moved > 0} {
                 incr removed
             }
         }
-        puts "eco: [dict size $touched] nets changed, $removed of their wires removed, the other wires stand"
+        puts "eco: $changed_nets nets changed, [expr {[dict size $touched] - $changed_nets}] more around the [llength $changed_cells] changed cells, $removed wires removed, the other wires stand"
+
+        # Pin access afresh for every instance: the detailed router's stored
+        # access points predate the new cells, and on the b06 top an
+        # incremental route with them stopped after an hour with DRT-1231
+        # (no access point) on a register beside the new cells.
+        foreach inst [$block getInsts] { $inst setPinAccessIdx -1 }
+        foreach point [$block getAccessPoints] { odb::dbAccessPoint_destroy $point }
 
         global_connect
+        pin_access
         global_route -end_incremental -allow_congestion
         write_guides $::env(RESULTS_DIR)/route_eco.guide
 
@@ -377,6 +453,10 @@ if {$added + $resized + $moved > 0} {
     if {![design_is_routed]} {
         error "eco: design has unrouted nets"
     }
+    set report [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
+    set left [regexp -all {violation type} [read $report]]
+    close $report
+    puts "eco: $left markers left by the detailed route"
     filler_placement $::env(FILL_CELLS)
     global_connect
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -94,10 +94,16 @@ proc hold_ok {endpoint driver} {
 }
 set swaps 0
 set left {}
-foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 2000 -endpoint_path_count 1] {
-    set endpoint [get_property $path_end endpoint]
+# An endpoint whose path end or driver the script cannot read is reported
+# and left: at the top of pass b07 one such endpoint stopped the stage with
+# "invalid command name NULL", and it was not traced which.
+proc mend_hold {path_end} {
+    # the endpoint through the path end's vertex: its "endpoint" property
+    # crashed OpenSTA at the top (an assertion in Properties::getProperty,
+    # pass b07), where two clocks meet
+    set endpoint [[$path_end vertex] pin]
     set name [get_full_name $endpoint]
-    if {[get_property $endpoint slack_min] >= $hold_margin} continue
+    if {[get_property $endpoint slack_min] >= $::hold_margin} return
     set driver "NULL"
     set net [get_nets -quiet -of_objects $endpoint]
     if {$net ne ""} {
@@ -107,13 +113,19 @@ foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -gro
         }
     }
     if {$driver eq "NULL"} {
-        lappend left $name
-        continue
+        lappend ::left $name
+        return
     }
     if {[try_swaps $driver 1 [list hold_ok $endpoint $driver]]} {
-        incr swaps
+        incr ::swaps
     } else {
-        lappend left "$name ([format %.1f [get_property $endpoint slack_min]] ps)"
+        lappend ::left "$name ([format %.1f [get_property $endpoint slack_min]] ps)"
+    }
+}
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 2000 -endpoint_path_count 1] {
+    if {[catch {mend_hold $path_end} message]} {
+        lappend left "(an endpoint not read: $message)"
+        puts "eco swap: an endpoint was not read: $message"
     }
 }
 puts "eco swap: $swaps hold swaps, [llength $left] hold endpoints under the margin left: [lrange $left 0 9]"
@@ -122,7 +134,9 @@ puts "eco swap: $swaps hold swaps, [llength $left] hold endpoints under the marg
 # with its margin, and the route moves it by a few picoseconds
 set setup_left {}
 foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
-    lappend setup_left [get_full_name [get_property $path_end endpoint]]
+    if {[catch {lappend setup_left [get_full_name [[$path_end vertex] pin]]} message]} {
+        lappend setup_left "(an endpoint not read: $message)"
+    }
 }
 puts "eco swap: [llength $setup_left] setup misses left: [lrange $setup_left 0 9]"
 
