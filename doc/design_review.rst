@@ -340,6 +340,11 @@ checked against the budgets once more. Three faults were shown.
        took 371 ps. Pass b06 keeps the b05 method: top registers 375.2 to
        597.0 ps at SS, hold -35.9 ps at FF at sign-off on 483 endpoints,
        the worst a slice output into a register of the top (runs/backend_b06.rst).
+       Pass b07 ran the ECO on that top (1,297 hold buffers on its own
+       extraction, a full route): hold -4.0 ps at FF on 4 endpoints at
+       sign-off, port skew 144.5 ps at SS on 20 of 2,238 port registers
+       (runs/backend_b07.rst). The tree itself is unchanged, so the cause
+       stands.
      - ``make check-clock-tree`` (slice boundary table), ``make
        check-flat-timing`` (hold at FF across the boundary)
    * - P2

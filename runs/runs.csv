@@ -21,3 +21,5 @@ slice-b05,qre_slice,signoff,c05d13a (frozen),"RC table fitted to b04, way pairs 
 top-b05,qre_top,signoff,"c05d13a (frozen), top synthesis reading unpacked arrays as flops","RC table fitted to b04, b05 slice views, b04 clock method (slices fed after the tree, root delay, early gates delayed), scan_en and test_mode as buffer trees, hold repair at global route on placement parasitics (margin 40), no ECO",GDS and full sign-off,-16.0,-60.4,-75.8,0,0 router markers; sign-off drc and lvs pass,72835 (cells 7206 and macros 65629),55.47,59711,backend_b05.rst
 slice-b06,qre_slice,signoff,c05d13a (frozen),"b05 settings with scan chains restitched leaf by leaf, a second slew/setup/hold repair after the hold repair at global route (slew margin 25%), clock slew target 60 ps, ECO on the extraction with a full route and a threshold-voltage swap stage",GDS and full sign-off,+11.8,0,-4.6,0,0 router markers; sign-off drc and lvs pass,7675 (cells 4866 and macros 2809),51.04,34774,backend_b06.rst
 top-b06,qre_top,signoff,c05d13a with the slices' chains led in the top's RTL (digest c019c4a9),"b06 slice views, b04 clock method, hold margin 20 ps at global route on placement parasitics, a second slew/setup/hold repair after it (slew margin 25%), clock slew target 60 ps, no ECO",GDS and full sign-off,+32.9,0,-35.9,0,0 router markers; sign-off drc and lvs pass,71880 (cells 6251 and macros 65629),54.75,45304,backend_b06.rst
+slice-b07,qre_slice,signoff,c05d13a (frozen),"b06 stages to detailed route; ECO on the level's own constraints over an extraction of its own session, round 1 with clock leaves, tie-cell splits and a full route, round 2 on data nets with an incremental route (rip-up 1 um and the last route's markers); swap stage found nothing",GDS and full sign-off,+17.4,0,+8.4,0,0 router markers; sign-off drc and lvs pass,7681 (cells 4872 and macros 2809),51.08,34855,backend_b07.rst
+top-b07,qre_top,signoff,c05d13a with the slices' chains led in the top's RTL (digest c019c4a9),"b06 stages to detailed route (b06 slice views); ECO on the level's own constraints, one round with a full route, on the b06 slice views; final stage, sign-off and own checks on the b07 slice views; swap stage stopped in OpenSTA, not applied",GDS and full sign-off,+28.5,0,-4.0,0,0 router markers; sign-off drc and lvs pass,71984 (cells 6355 and macros 65629),54.83,46651,backend_b07.rst
