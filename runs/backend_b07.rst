@@ -384,5 +384,28 @@ Not run, and open
   and the top's clock insertion, port skew, clock slew and hold-buffer
   share come from the trees of pass b06.
 * The RC table was not fitted again.
-* ``make views-readback`` was started on the b07 views after the records
-  above; its result is in the section below if it ended in time.
+
+Views read back
+---------------
+
+``make -o slice-views-routed -o top-final top-views`` wrote the top's views
+of b07, and ``make views-readback`` read them back
+(``build/views/readback/``). The top, linked from its netlist with the four
+slices as the b07 slice's Liberty macro and its own SPEF, reproduces the
+top's sign-off::
+
+    readback: 4 qre_slice instances, 46657 top cells
+    readback: qre_slice LEF 157.68 x 99.36 um, 605 terminals
+    readback slow: setup wns 28.5 ps tns 0.0 ps
+    readback slow: hold wns 15.7 ps tns 0.0 ps
+    readback fast: setup wns 249.7 ps tns 0.0 ps
+    readback fast: hold wns -4.0 ps tns -8.5 ps
+    readback fast: 0 setup endpoints and 4 hold endpoints below 0
+
+Both GDS files open in KLayout; the slice cell in the top's GDS has the
+slice GDS's own shapes on every layer (XOR empty), its 11 prefixed via cells
+and four R0 placements at x 70.416 um. The flattened shape counts differ on
+21 of 34 layers: on most of them the top holds exactly twice the slice's,
+the doubled standard cells found on the b05 views, and on 19/0, 20/0 and
+21/0 it holds between one and two times as many. That difference was not
+traced.
