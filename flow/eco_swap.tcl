@@ -94,14 +94,12 @@ proc hold_ok {endpoint driver} {
 }
 set swaps 0
 set left {}
-# An endpoint whose path end or driver the script cannot read is reported
-# and left: at the top of pass b07 one such endpoint stopped the stage with
-# "invalid command name NULL", and it was not traced which.
-proc mend_hold {path_end} {
-    # the endpoint through the path end's vertex: its "endpoint" property
-    # crashed OpenSTA at the top (an assertion in Properties::getProperty,
-    # pass b07), where two clocks meet
-    set endpoint [[$path_end vertex] pin]
+# The endpoints are the registers' data pins, read pin by pin: reading the
+# failing path ends of find_timing_paths stopped OpenSTA at the top twice
+# (an assertion in Properties::getProperty on a path end's "endpoint", then
+# one on a graph edge table, pass b07). An endpoint whose driver the script
+# cannot read is reported and left.
+proc mend_hold {endpoint} {
     set name [get_full_name $endpoint]
     if {[get_property $endpoint slack_min] >= $::hold_margin} return
     set driver "NULL"
@@ -122,10 +120,10 @@ proc mend_hold {path_end} {
         lappend ::left "$name ([format %.1f [get_property $endpoint slack_min]] ps)"
     }
 }
-foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 2000 -endpoint_path_count 1] {
-    if {[catch {mend_hold $path_end} message]} {
-        lappend left "(an endpoint not read: $message)"
-        puts "eco swap: an endpoint was not read: $message"
+foreach endpoint [all_registers -data_pins] {
+    if {[catch {mend_hold $endpoint} message]} {
+        lappend left "([get_full_name $endpoint] not read: $message)"
+        puts "eco swap: [get_full_name $endpoint] not read: $message"
     }
 }
 puts "eco swap: $swaps hold swaps, [llength $left] hold endpoints under the margin left: [lrange $left 0 9]"
@@ -133,9 +131,9 @@ puts "eco swap: $swaps hold swaps, [llength $left] hold endpoints under the marg
 # setup misses are reported, not swapped: the ECO's repair leaves setup
 # with its margin, and the route moves it by a few picoseconds
 set setup_left {}
-foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
-    if {[catch {lappend setup_left [get_full_name [[$path_end vertex] pin]]} message]} {
-        lappend setup_left "(an endpoint not read: $message)"
+foreach endpoint [all_registers -data_pins] {
+    if {[catch {expr {[get_property $endpoint slack_max] < 0}} miss] || $miss} {
+        lappend setup_left [get_full_name $endpoint]
     }
 }
 puts "eco swap: [llength $setup_left] setup misses left: [lrange $setup_left 0 9]"
