@@ -581,10 +581,13 @@ pin shapes it checks to be identical, while the cell keeps 10 ps of setup
 slack; setup misses are only reported. The chosen swaps go to
 ``5_eco_swaps.txt``, and ``flow/eco_swap_apply.tcl`` applies them to the
 ECO's database in a session without extraction and writes ``5_route.odb``.
-The margins are in the level's ``eco_swap.cfg``. At the top the swap
-stage stopped twice with an assertion in OpenSTA while it read the failing
-path ends (``Properties::getProperty`` on a path end, then a graph edge
-table), and it has not run there (pass b07). The stage runs for the slice
+The margins are in the level's ``eco_swap.cfg``. The stage reads the
+registers' data pins one by one: reading the failing path ends of
+``find_timing_paths`` stopped OpenSTA at the top twice (an assertion in
+``Properties::getProperty`` on a path end, then one on a graph edge table,
+pass b07); the pin-by-pin form ran on a copy of the b07 top and found no
+swap for its scan-hop misses, whose drivers have no slower twin that keeps
+setup. The stage runs for the slice
 by default (``SLICE_ECO=1``) and is off for the top unless ``TOP_ECO=1``. Before the repairs, a clock leaf whose worst register reads
 over 60 ps at the slow corner on the extraction, or whose registers spread
 over more than 40 um, is mended: a clock gate copy takes ``ICGx5``, a spread

@@ -264,8 +264,15 @@ The swap stage then stopped twice in OpenSTA while it read the failing path
 ends of the top, first with an assertion in ``Properties::getProperty`` on
 a path end's ``endpoint`` property (the crash that a trial of pass b06 had
 met), then, with the endpoint read through the path end's vertex, with an
-assertion on a graph edge table; which path end it was is not known. The
-stage now reports an endpoint it cannot read and goes on, which was not run.
+assertion on a graph edge table; which path end it was is not known.
+After the sign-off the stage was changed to read the registers' data pins
+one by one instead of path ends, and that form ran once on a copy of the
+top's ECO database in a scratch variant (7 threads, 7 minutes): it did not
+stop, and it found no swap for the 7 endpoints under its 3 ps margin, all
+scan inputs of a chain hop (worst ``u_rsp_synth`` lane 1 ``skid_valid`` SI,
+-4.0 ps), because no slower twin of their drivers mended hold with 10 ps of
+setup kept. Those misses need hold buffers, that is a second ECO round at
+the top, which was not run.
 The top's final stage ran on the ECO's database without swaps (``make -o
 slice-views-routed -o top-eco-swap top-final TOP_ECO=1 TOP_CORES=7``).
 
@@ -378,8 +385,9 @@ Not run, and open
   record. The ECO stamps of both levels are not written (above), so the
   next ``make`` runs both ECO stages again and builds the top again from its
   clock tree on the b07 slice views.
-* The swap stage's form that reports unreadable path ends was not run. The
-  top's four hold misses (-4.0 ps) are left.
+* The swap stage's pin-by-pin form ran at the top only on a scratch copy and
+  found no swap; the top's four hold misses (-4.0 ps) are left, and a
+  second ECO round at the top was not run.
 * The tree stages were not run again: the slice's port skew (one register)
   and the top's clock insertion, port skew, clock slew and hold-buffer
   share come from the trees of pass b06.

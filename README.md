@@ -46,7 +46,7 @@ Closed: the specification, design review and integration notes in `doc/`, with t
 Open, each listed in `signoff/pending` or below:
 
 - The clock trees. The top's registers arrive 379 to 580 ps after `core_clk` at SS (budget 350 ps), the slices' 197 to 305 ps after their pins (budget 200 ps), the register tree's late branches east of the slices give its port skew (144.5 ps on 20 registers) and its hold buffers (14,645, 31.39% of its cells, 1,297 of them from the b07 ECO), and 11 of its register pins read up to 116.0 ps of clock slew at TT. A designed top trunk with a tap at each slice's pin was tried on the b04 placement and not kept (doc/design_review.rst, P1 and P3). In the slice, one register's clock gate copy hangs from a leaf whose input net is slow, which leaves port skew at 64.3 ps; eleven upper nets of the slice's tree read over 60 ps of slew at SS (a probe of the b06 slice). The tree stages were not run again in b07.
-- Hold at the top: 4 endpoints at FF, worst -4.0 ps, after the ECO's full route. The swap stage that mends such misses on the slice stopped twice at the top with an assertion in OpenSTA while it read the failing path ends.
+- Hold at the top: 4 endpoints at FF, worst -4.0 ps, after the ECO's full route. The swap stage stopped twice at the top with an assertion in OpenSTA while it read the failing path ends; its pin-by-pin form, tried afterwards on a copy of the top, runs but finds no threshold-voltage swap for these scan hops, which need a second ECO round with hold buffers (not run).
 - Removal in shift at the top: -2.6 ps from `core_rst_n` to its synchronizer's first stage; the functional constraints cut hold from `core_rst_n`, so neither the flow nor its ECO times this check.
 - The slice's utilization (51.08%, under its band's 51.63%, since the hold buffers fell in a frozen outline).
 - RC correlation: 39 and 279 of 500 paths over 5%. The check compares the global route with the final extraction, and the ECO's full route comes between; the table fitted to b04 has not been fitted again.
