@@ -8,7 +8,7 @@ The block is built in ASAP7 at 850 MHz as `qre_top` with four copies of one hard
 
 ## Status
 
-The design is **not signed off**: both levels end SIGNOFF OPEN. The RTL is frozen at commit `c05d13a`, with one later change that leads the slices' scan chains in the top's RTL and changes no function (runs/rtl_freeze.rst). Every figure below comes from pass b07 (runs/backend_b07.rst, runs/runs.csv, runs/signoff.csv) with the flow of commit `5ecbd32`, unless a row names another pass; the ECO stages of b07 ran with earlier forms of `flow/eco.tcl` and `flow/eco_swap.tcl`, as the run record tells. Pass b07 ran the slice from its ECO stage and the top's ECO stage, stage by stage in the build folder of pass b06, and then `signoff run` on each level with `--record` and the project's own checks one by one. The top's stages up to its detailed route are those of pass b06, built on the b06 slice's views; its ECO read those views, and its final stage, sign-off and own checks the b07 slice's. The next `make` therefore rebuilds the top from its clock tree. It was not a run from a clean checkout, and `make signoff` was not run in this pass.
+The design is **not signed off**: both levels end SIGNOFF OPEN. The RTL is frozen at commit `c05d13a`, with one later change that leads the slices' scan chains in the top's RTL and changes no function (runs/rtl_freeze.rst). Every figure below comes from pass b07 (runs/backend_b07.rst, runs/runs.csv, runs/signoff.csv) with the flow of commit `5ecbd32` (commit `23eb1a4` later changed the swap stage, whose new form ran only on a scratch copy of the top), unless a row names another pass; the ECO stages of b07 ran with earlier forms of `flow/eco.tcl` and `flow/eco_swap.tcl`, as the run record tells. Pass b07 ran the slice from its ECO stage and the top's ECO stage, stage by stage in the build folder of pass b06, and then `signoff run` on each level with `--record` and the project's own checks one by one. The top's stages up to its detailed route are those of pass b06, built on the b06 slice's views; its ECO read those views, and its final stage, sign-off and own checks the b07 slice's. The next `make` therefore rebuilds the top from its clock tree. It was not a run from a clean checkout, and `make signoff` was not run in this pass.
 
 `qre_slice` ends SIGNOFF OPEN with 27 checks passing (runs/slice_b07_signoff.txt), among them setup (+17.4 ps at SS) and hold (+8.4 ps at FF) for the first time, slew on every pin, clock slew (40.8 ps), DRC, LVS, routing, IR drop, equivalence, the RTL check, gate-level simulation, bench, coverage and mutants. Open: port skew 64.3 ps against 58.8 ps on one register, `u_issue/check_hdr[56]`, behind a clock gate copy on a slow branch of the slice's tree.
 
