@@ -587,8 +587,8 @@ registers' data pins one by one: reading the failing path ends of
 ``Properties::getProperty`` on a path end, then one on a graph edge table,
 pass b07); the pin-by-pin form ran on a copy of the b07 top and found no
 swap for its scan-hop misses, whose drivers have no slower twin that keeps
-setup. The stage runs for the slice
-by default (``SLICE_ECO=1``) and is off for the top unless ``TOP_ECO=1``. Before the repairs, a clock leaf whose worst register reads
+setup. The stage runs at both levels
+by default (``ECO=1``; ``SLICE_ECO`` and ``TOP_ECO`` set each level apart). Before the repairs, a clock leaf whose worst register reads
 over 60 ps at the slow corner on the extraction, or whose registers spread
 over more than 40 um, is mended: a clock gate copy takes ``ICGx5``, a spread
 buffer leaf is split in two, and any other takes ``BUFx24``. The

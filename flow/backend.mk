@@ -69,11 +69,12 @@ slice-detail-route: FORCE
 # 5_route_eco.odb, and the swap stage (flow/eco_swap.tcl, settings in
 # eco_swap.cfg) mends the last hold misses of its route by threshold-voltage
 # swaps into 5_route.odb, which the final stage reads.
-# The top's ECO is off by default: its full route takes about an hour, and
-# it has not been run on the top yet.
+# Both levels run the ECO. The top's first ran in pass b07 (hold from
+# -35.9 ps on 483 endpoints to -4.0 ps on 4), and its full route takes about
+# an hour.
 ECO ?= 1
 SLICE_ECO ?= $(ECO)
-TOP_ECO ?= 0
+TOP_ECO ?= $(ECO)
 # Rounds of the ECO, each an extraction and a repair with its route. The
 # first round's route gives the nets that it changed new wires, whose
 # slews and delays its repair could only estimate (on the b06 slice one

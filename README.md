@@ -68,7 +68,7 @@ Tools the project needs: the sign-off command `signoff` (only its SIGNOFF PASS s
 | `make model` | the Murphi models (outside CI) |
 | `make slice-place`, `make top-place` | either level through detailed placement |
 | `make slice-check`, `make slice-check-sdc` | floorplan, scan and constraint checks of the placed slice |
-| `make slice-backend`, `make top-backend` | clock tree, global and detailed routing, the ECO on the routed database in rounds with its swap stage (on for the slice; off for the top unless `TOP_ECO=1`) and GDS of either level |
+| `make slice-backend`, `make top-backend` | clock tree, global and detailed routing, the ECO on the routed database in rounds with its swap stage (on at both levels; `ECO=0` passes the routed database through) and GDS of either level |
 | `make views` | hand-off views of both routed levels: GDS, LEF, Liberty per corner, SPEF (written per corner from the kit's one RC corner), netlist, and the constraints of each mode written flat (`build/views/`, `build/views/top/`) |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` at each level (the slice's beside the top's back end), the views and `make signoff-checks`, under `make -k -j4`; fails if any part fails (outside CI; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make signoff-checks` | the project's own checks under their keys in `signoff/pending` |
