@@ -21,12 +21,14 @@ Tools and setup
 The flow needs the sign-off command ``signoff`` (only its SIGNOFF PASS signs
 a design off), OpenROAD with OpenSTA (``openroad``, ``sta``),
 OpenROAD-flow-scripts, Yosys with its built-in ``read_slang`` front end,
-Verilator, Icarus Verilog, KLayout, and a Python with the ``klayout`` module
-for the GDS views. ``$PYTHON_EXE`` names that Python on the build machine.
+Verilator, Icarus Verilog, KLayout, ``tclsh`` for the platform script, and a
+Python with the ``klayout`` module for the GDS views. ``$PYTHON_EXE`` names
+that Python on the build machine. The back end reads it as
+``KLAYOUT_PYTHON`` and falls back to ``python3`` when it is not set.
 
-``FLOW_HOME`` names the ``flow`` folder of OpenROAD-flow-scripts. The
-Makefile's default is ``/opt/orfs/flow``, and it passes the value to the
-platform script.
+``FLOW_HOME`` names the ``flow`` folder of OpenROAD-flow-scripts.
+``flow/flow.mk`` takes ``/opt/orfs/flow`` when the environment does not set
+it, and passes the value to the platform script.
 
 Every result is written under ``build/``, which may be a link to a cache
 folder. A fresh checkout is prepared as follows:
@@ -47,8 +49,19 @@ file, to those of pass b04, both checks passed, and the report read setup
 +97.6 ps and hold +30.5 ps at SS. A second ``make slice-place`` kept every
 stage.
 
+In a clean clone of commit ``a51584c`` (run record *Flow walkthrough*),
+``make slice-place NUM_CORES=2`` took 6 min 40 s with an empty ``HOME``, and
+a second call kept every stage in under a second. Its netlist has 32,285
+standard cells and the four SRAMs, which Yosys's ``synth_stat.txt`` counts
+as 32,289 cells. The slice's floorplan settings and RC table changed in pass
+b05, so its floorplan and placement were not compared with those of pass
+b04. The checks and the report were not run on it.
+
 ``NUM_CORES`` sets the threads of every front-end step (default 8), and
-``BACKEND_CORES`` and ``TOP_CORES`` those of the back end. The steps of one
+``BACKEND_CORES`` (default 8) and ``TOP_CORES`` (default ``BACKEND_CORES``)
+those of the back end. The back-end stages run on ``BACKEND_CORES`` whatever
+``NUM_CORES`` says, and the view steps on 4 threads, so a back-end run on
+fewer threads must set ``BACKEND_CORES``. The steps of one
 stage always run in order, because each target calls the flow scripts with
 ``-j1``. Under ``make -j`` the copy into ``2_floorplan.odb`` once ran ahead
 of the grid step and kept the previous floorplan (run b03). Whole levels and
@@ -175,8 +188,8 @@ Clock cells
    * - leaf repair (``flow/clock_fixes.tcl``)
      - copies of the leaf buffer for split leaves, ``BUFx24_ASAP7_75t_L``
        for a leaf over the slew limit that stays whole
-   * - SRAM clock pins (``flow/cts.tcl``)
-     - ``BUFx4_ASAP7_75t_L``, one a macro
+   * - SRAM clock pins (``flow/cts.tcl``, ``QRE_SRAM_CLOCK_BUFFER``)
+     - ``BUFx12f_ASAP7_75t_L``, one a macro
    * - top: slice clock pins, root delay (``QRE_BALANCE_BUFFER``)
      - ``BUFx16f_ASAP7_75t_L``
    * - top: early clock gates (``QRE_GATE_BUFFER``)
@@ -451,7 +464,10 @@ holds 10 ps of hold uncertainty.
 Levels and stages
 -----------------
 
-Each level runs its stages in ``build/flow/<block>/results/asap7/<block>/<variant>``.
+Each level runs its stages in ``build/flow/<block>/results/asap7/<block>/<variant>``,
+and writes each step's log and reports in the ``logs`` and ``reports``
+folders beside ``results`` (for example
+``build/flow/qre_slice/logs/asap7/qre_slice/main/3_5_place_dp.log``).
 The front end uses the variant ``main`` and the back end the variant
 ``signoff``. The back end starts from a copy of the front end's global
 placement (slice) or placement (top), so that a rerun of the front end never
@@ -467,20 +483,21 @@ shares a folder with the back end.
        platform and, for the top, the placed slice's views
    * - ``-synth``
      - ``do-yosys-canonicalize do-yosys do-1_synth``
-     - RTL, ``func`` SDC
+     - RTL, ``func`` SDC (``layout.mk`` is not hashed here)
    * - ``-floorplan``
      - ``do-2_1_floorplan``, a copy in place of the macro placer's step,
        then tap cells, grid and ``do-2_floorplan``
      - ``1_synth.odb`` and ``.sdc``, the level's ``floorplan.tcl`` and
        ``pdn.tcl``, ``flow/lib.tcl``, ``scan_insert.tcl``,
-       ``size_outline.tcl``
+       ``size_outline.tcl``, and the top's ``outline.tcl``
    * - ``-global-place``
      - ``do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp``
      - ``2_floorplan.odb`` and ``.sdc``, ``flow/lib.tcl``,
        ``scan_stitch.tcl``
    * - ``-place``
      - ``do-3_4_place_resized do-3_5_place_dp do-3_place``
-     - ``3_3_place_gp.odb``, ``flow/place_repair.tcl``, ``slow_nets.tcl``,
+     - ``3_3_place_gp.odb``, ``2_floorplan.sdc``, ``flow/place_repair.tcl``,
+       ``slow_nets.tcl``, ``static_nets.tcl``, ``lib.tcl``,
        ``place_finish.tcl`` and the level's own ``place_repair.tcl``
 
 .. list-table:: Back end
@@ -515,9 +532,8 @@ shares a folder with the back end.
    * - ``slice-views-routed``, ``top-views``, ``views``
      - the hand-off views (*Integration notes*, section Views)
 
-The top's ``outline.tcl`` is not among the floorplan's hashed inputs, so a
-change to it alone reruns nothing until the top's floorplan stamp is
-removed.
+The top's ``outline.tcl`` is among the floorplan's hashed inputs, so a
+change to it reruns the top from its floorplan.
 
 The top's synthesis and placement read the views of the placed slice
 (``make slice-views``, in ``build/views/placed``), and its clock tree and
@@ -554,7 +570,7 @@ again, places the new and resized cells with every other cell locked, and
 takes the wire off every net whose pins changed and every net of a cell that
 was added, moved or given another outline; a threshold-voltage twin with the
 same outline and pin shapes keeps its nets' wires. The nets on every cell
-and macro pin within ``QRE_ECO_RIPUP_UM`` (3 um) of a changed cell lose
+and macro pin within ``QRE_ECO_RIPUP_UM`` (1 um) of a changed cell lose
 their wires too, so that the router can reach the new pins (pass b07: a
 round that kept them left a short with an SRAM of the slice on M4), and
 the pin access of every instance is computed afresh (pass b07: the stored
@@ -722,6 +738,10 @@ sign-off configuration ``signoff/<block>.toml`` with its limits.
        the ``test_mode`` buffer)
    * - ``outline.tcl``
      - top only, sizes the die from the slice and its channels
+   * - ``cts_pre.tcl``
+     - top only, the clock-tree stage's first hook: the shared
+       ``flow/cts_pre.tcl`` and the procedures that choose the nets for the
+       slices' clock pins (``flow/cts_balance.tcl``)
 
 Pins are placed with the procedures of ``flow/lib.tcl``
 (``place_edge_pins``, ``place_one_pin``), which put each pin on a routing
@@ -793,7 +813,7 @@ Settings by stage
    * - ECO on extracted parasitics: hold, setup and slew margins, clock
        sink slew at SS, clock leaf spread
      - 10 ps, 10 ps, 25%, 60 ps, 40 um
-     - the same (stage off)
+     - the same
      - ``eco.cfg``
    * - slice clock pins fed after the tree
      - 
@@ -819,7 +839,9 @@ A new block reuses ``flow/platform.tcl``, ``flow/lib.tcl``,
   ``at_mean_arrival``
 * ``signoff/<block>.toml`` with its limits file
 * a line ``$(eval $(call block_flow,<block>,<prefix>,<VARIABLE>))`` in
-  ``flow/flow.mk`` with its macro Liberty and LEF variables, which gives it
+  ``flow/flow.mk`` with its macro Liberty and LEF variables
+  (``<VARIABLE>_MACRO_LIBS``, ``_MACRO_LIBS_SS``, ``_MACRO_LIBS_FF`` and
+  ``_MACRO_LEFS``), which gives it
   the front-end targets, and its own ``<VARIABLE>_RTL`` where it reads
   fewer files than all of ``rtl/``, so that a change elsewhere leaves its
   stages standing
