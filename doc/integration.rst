@@ -10,13 +10,18 @@ covered each view. Behaviour at the ports is specified in *Ports and
 registers*, and the sizes, budgets and margins are derived in *Design plan*.
 The flow that writes the views is described in *Implementation flow*.
 
-Figures come from pass b05 (run slice-b05 for the slice and top-b05 for the
+Figures come from pass b07 (run slice-b07 for the slice and top-b07 for the
 top, their sign-off reports, their views and the own checks of that pass)
-unless a line names another run. A figure that pass b05 did not measure is
-kept from pass b04 and names it.
+unless a line names another run. Pass b07 ran the ECO stage at both levels,
+the top's for the first time, on the clock trees and routes of pass b06,
+which were not built again (run record *Back end b07*). A figure that pass
+b07 did not measure names the pass that did.
 
 Outline and layers
 ------------------
+
+The outline and routing layers are those of the sign-off reports of
+top-b07 and slice-b07, and the pins those of the LEF views of b07.
 
 .. list-table::
    :header-rows: 1
@@ -46,10 +51,8 @@ Pins
 
 Every pin is placed on a routing track of its layer, at the layer's minimum
 width and 0.24 um deep into the die. Positions are the pin centres along the
-edge, from the south or west end. The pin counts of each edge and the
-positions of the clock, reset and scan pins were read from the LEF views of
-top-b05 and slice-b05. The ranges of the other pin groups are from the LEF
-views of top-b04 and slice-b04 and were not measured again.
+edge, from the south or west end. Every count, position and range below
+was read from the LEF views of top-b07 and slice-b07.
 
 .. list-table:: ``qre_top``
    :header-rows: 1
@@ -144,9 +147,9 @@ as synchronous, with no hold check between them.
 Each level balances its own tree, so the level above drives one clock pin
 and sees the tree as the insertion delay of the Liberty view. The values
 below are the views' ``min_clock_tree_path`` and ``max_clock_tree_path``
-for a rising edge (views of top-b05 and slice-b05), together with the mean
+for a rising edge (views of top-b07 and slice-b07), together with the mean
 arrival at the port registers that the sign-off clocks check reports
-(top-b05 and slice-b05 sign-off).
+(top-b07 and slice-b07 sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -159,80 +162,90 @@ arrival at the port registers that the sign-off clocks check reports
      - Mean at port registers
    * - top ``core_clk``
      - SS
-     - 283.2 ps
-     - 589.1 ps
-     - 419.5 ps
+     - 303.8 ps
+     - 552.3 ps
+     - 424.6 ps
    * - 
      - TT
-     - 225.5 ps
-     - 483.3 ps
-     - 321.5 ps
+     - 242.2 ps
+     - 450.7 ps
+     - 326.9 ps
    * - 
      - FF
-     - 193.5 ps
-     - 426.6 ps
-     - 269.2 ps
+     - 207.8 ps
+     - 396.6 ps
+     - 274.8 ps
    * - top ``reg_clk``
      - SS
-     - 61.5 ps
-     - 68.3 ps
-     - 92.8 ps
+     - 60.3 ps
+     - 66.9 ps
+     - 91.0 ps
    * - 
      - TT
-     - 49.8 ps
-     - 55.5 ps
-     - 67.9 ps
+     - 48.8 ps
+     - 54.3 ps
+     - 66.5 ps
    * - 
      - FF
-     - 43.0 ps
-     - 47.9 ps
-     - 55.1 ps
+     - 42.2 ps
+     - 46.8 ps
+     - 53.8 ps
    * - slice ``core_clk``
      - SS
-     - 171.4 ps
-     - 294.3 ps
-     - 260.5 ps
+     - 177.7 ps
+     - 297.3 ps
+     - 261.7 ps
    * - 
      - TT
-     - 132.5 ps
-     - 233.8 ps
-     - 195.6 ps
+     - 138.1 ps
+     - 238.0 ps
+     - 195.2 ps
    * - 
      - FF
-     - 111.1 ps
-     - 199.8 ps
-     - 161.4 ps
+     - 116.1 ps
+     - 205.0 ps
+     - 160.6 ps
 
 The two columns are not measured alike. The views are written without a
 driving cell on the clock pin, while sign-off drives every pin with a
 ``BUFx4_ASAP7_75t_R`` and applies the SDC's 5% late derate. That is the
 likely reason, not traced, why the ``reg_clk`` mean lies above the view's
-maximum. The clock pins load their
-driver with 14.0 fF (top ``core_clk``), 12.1 fF (``reg_clk``) and 16.6 fF
-(slice ``core_clk``) at SS (SS views of top-b05 and slice-b05).
+maximum. The clock pins load their driver with 13.3 fF (top ``core_clk``),
+11.6 fF (``reg_clk``) and 21.0 fF (slice ``core_clk``) at SS (SS views of
+top-b07 and slice-b07).
 
 The top feeds each slice's clock pin after its own tree is built, from the
 tree net that brings the slice's registers (pin arrival plus the midpoint of
-the slice's view) nearest the top's registers. On the routed top at SS the
-top's registers arrive 369.1 to 618.9 ps after the pin (mean 430.4 ps) and
-the slices' 399.6 to 520.8 ps, of which each slice's own tree takes 189.4
-to 301.2 ps from its pin (``make check-clock-tree`` on b05). The spread is
-wider than the balance suggests. The sign-off port skew is 188.6 ps at SS
-on the top (104 of 2,238 port registers over the 58.8 ps limit, top-b05), a
-listed miss, and 57.5 ps on the slice (0 of 2,778 over, slice-b05), which
-passes.
+the slice's view) nearest the top's registers. The top's tree was built in
+pass b06 on the view of the b06 slice and was not built again in b07. On
+the routed top at SS the top's registers arrive 379.3 to 580.0 ps after the
+pin (mean 435.6 ps) and the slices' 410.5 to 523.2 ps, of which each slice's
+own tree takes 196.5 to 305.2 ps from its pin (``make check-clock-tree`` on
+b07). The spread is wider than the balance suggests, and both levels exceed
+the insertion budgets of *Design plan*, section Clocking (350 ps and
+200 ps), a listed miss.
+
+The sign-off port skew at SS is 144.5 ps on the top (20 of 2,238 port registers over the 58.8 ps limit,
+top-b07) and 64.3 ps on the slice (1 of 2,778 over, ``u_issue/check_hdr[56]``,
+slice-b07), both listed misses. The clock slew at the registers is 116.0 ps
+at TT on the top, on 11 of 7,420 pins over the 60 ps limit (top-b07), a
+listed miss, and 40.8 ps on the slice, which passes (slice-b07).
 
 Port timing
 -----------
 
 Every port is registered inside its level, so each port path is one wire and
 one register. Input and output delays count from the mean clock arrival at
-the level's registers (``at_mean_arrival`` in the SDC), not from the clock
-pin, so the register at the other end of a port is taken to be clocked at
-that same moment. The level above must deliver its side of each path within
-the outside budget, counted from its own register's clock edge. The inside
-budget is the period less the outside budget and the 35 ps setup
-uncertainty.
+the level's port registers (``at_mean_arrival`` in the SDC), not from the
+clock pin, so the register at the other end of a port is taken to be
+clocked at that same moment. At SS that arrival is 424.6 ps for
+``core_clk`` and 91.0 ps for ``reg_clk`` on the top (top-b07) and 261.7 ps
+on the slice (slice-b07), and section Clocks gives the other corners. The
+level above must deliver its side of each path within the outside budget,
+counted from its own register's clock edge. The inside budget is the period
+less the outside budget and the 35 ps setup uncertainty. The budgets are
+those of the project's SDC, and the flat SDC files of the b07 views carry
+the same values.
 
 .. list-table:: ``qre_top``, ``func``
    :header-rows: 1
@@ -319,9 +332,11 @@ The minimum lengths and what each reset clears are specified in *Ports and
 registers*, section Resets. A core reset alone is allowed only while the
 device link is held in reset. In ``shift`` the synchronizers are bypassed
 and each pin drives its domain's reset directly. There the removal check
-from ``core_rst_n`` into the synchronizer's first stage misses by 13.6 ps at
-SS on 2 of 4 endpoints (top-b05, a listed miss). The slice's ``core_rst_n``
-pin is driven by the top's synchronized reset and is timed as a data input.
+from ``core_rst_n`` into the synchronizer's first stage misses by 2.6 ps at
+SS on 2 of 4 endpoints (top-b07, a listed miss). The ``func`` constraints
+cut hold from ``core_rst_n``, so neither the flow nor its ECO times this
+check. The slice's ``core_rst_n`` pin is driven by the top's synchronized
+reset and is timed as a data input.
 
 Power
 -----
@@ -346,23 +361,26 @@ the bumps is not part of either share.
      - M1 and M2 followpins, M5 straps every 5.4 um (2.7 um over the
        ways), M6 straps
    * - supply pins
-     - the grid's shapes on M1 to M9 under ``VDD`` and ``VSS``
+     - the grid's shapes on M1 to M3 and M5 to M9 under ``VDD`` and
+       ``VSS``
      - the M6 straps, 0.544 um wide on a 4.32 um pitch, 23 shapes a rail
    * - connection from above
      - bumps on M9
      - the top's M7 straps, with vias onto the slice's M6 pins
    * - sources of the drop analysis
      - 486 feed points on ``VDD`` and 240 on ``VSS``, three points on each
-       M9 strap under each bump
-     - the 23 M6 pin shapes of each rail
+       M9 strap under each bump (top-b07 sign-off)
+     - the 23 M6 pin shapes of each rail (slice-b07 sign-off)
    * - drop at sign-off
-     - ``VDD`` 0.758% (5.31 mV at ``u_slice2``), ``VSS`` 0.704% (4.93 mV
-       at ``u_slice0``), both pass (top-b05)
-     - ``VDD`` 0.679% (4.75 mV at a clock leaf buffer), ``VSS`` 0.509%
-       (3.57 mV at way 1's clock buffer), both pass (slice-b05)
+     - ``VDD`` 0.758% (5.31 mV at ``u_slice2``), ``VSS`` 1.093% (7.65 mV
+       at the clock buffer ``max_length17427`` in the west strip), both
+       pass (top-b07)
+     - ``VDD`` 0.662% (4.63 mV at the clock leaf buffer
+       ``clkbuf_leaf_42_core_clk_regs``), ``VSS`` 0.514% (3.60 mV at way
+       1's clock buffer ``sram_clkbuf_1``), both pass (slice-b07)
    * - power on the workload at TT
-     - 117.8 mW, each slice counted at its own 24.0 mW (top-b05)
-     - 24.0 mW (slice-b05)
+     - 117.9 mW, each slice counted at its own 24.0 mW (top-b07)
+     - 24.0 mW (slice-b07)
 
 M8 and M9 carry power only, each with a 2 um strap of each rail every
 6.25 um. The package feeds each rail through 16 um square bumps on a 50 um
@@ -378,14 +396,17 @@ The drop figures are static, with ideal supplies at the sources, the
 activity of the gate-level workload run without cell delays, and the SRAMs
 at the power that the sign-off configuration states (2.5 mW for each
 ``fakeram_256x64``, 5 mW for each top SRAM). They are estimates for that
-reason, and the dynamic drop has not been analysed.
+reason, and the dynamic drop has not been analysed. The top's ``VSS`` drop
+was 0.704% at ``u_slice0`` in pass b05 (top-b05 sign-off), and its rise to
+1.093% at a clock buffer of the west strip was not traced.
 
 Abstracts
 ---------
 
 Each LEF abstract blocks every layer that its level occupies over the whole
 outline, so the placed and the routed abstract of a level are the same and
-the level above is laid out with the abstract it is signed off with.
+the level above is laid out with the abstract it is signed off with. The
+table was read from the LEF views of b07.
 
 .. list-table::
    :header-rows: 1
@@ -459,9 +480,9 @@ inverts at every flop along a chain, and a pattern must be prepared for that.
    * - top
      - 0 to 7
      - ``core_clk``
-     - ``scan_in[k]``, chain *k* of ``u_slice0`` to ``u_slice3`` in turn,
-       then the top's own flops of band *k* (918 or 919), to
-       ``scan_out[k]``: 3,350 to 3,355 flops
+     - ``scan_in[k]``, chain *k* of ``u_slice0`` to ``u_slice3`` in turn
+       (2,432 or 2,436 flops), then the top's own 918 flops of band *k*,
+       to ``scan_out[k]``: 3,350 or 3,354 flops
    * - top
      - 8
      - ``reg_clk``
@@ -477,20 +498,25 @@ in horizontal bands from west to east, each band served in serpentine
 columns of 2 um. The order of each chain is in ``scan_chains.txt``, written
 with the netlist of its level. A shift through every chain of the final
 netlists passed at both levels (``make scan-shift-slice``, 8 of 8 chains,
-and ``scan-shift-top``, 9 of 9 chains, on b04). The chain lengths and the
-top's shift are b04 figures, and the b05 reports do not give them.
+and ``scan-shift-top``, 9 of 9 chains, on b07), and the chain lengths above
+are from their reports. Chains 2, 5 and 7 of the slice hold 609 flops and
+deliver their pattern inverted at ``scan_out``. Every other chain of the
+slice and every chain of the top delivers it straight.
 
 Views
 -----
 
 ``make views`` writes the views of both routed levels, the slice's into
 ``build/views/`` (``make slice-views-routed``) and the top's into
-``build/views/top/`` (``make top-views``). ``make views-only`` writes the
-slice's views from its database as it stands, and with ``SLICE_VIEW_DB``
-pointed at the clock-tree database it gives early views on placement
-parasitics, without SPEF, GDS or netlist. The top's own synthesis and
-placement read the views of the placed slice in ``build/views/placed/``
-(``make slice-views``), which are estimates.
+``build/views/top/`` (``make top-views``). A routed level is its final
+database, after the ECO stage, which runs at both levels. ``make views-only``
+writes the slice's views from its database as it stands, and with
+``SLICE_VIEW_DB`` pointed at the clock-tree database it gives early views on
+placement parasitics, without SPEF, GDS or netlist. The top's own synthesis
+and placement read the views of the placed slice in ``build/views/placed/``
+(``make slice-views``), which are estimates. In pass b07 the slice's views
+were written by ``make views-only`` from its final database and the top's
+by ``make top-views``, and ``make views-readback`` read them back once.
 
 Each Liberty view is written by ``write_timing_model`` in a session of its
 own corner, because with several corners loaded every view gets the slow
@@ -507,99 +533,119 @@ The slow session also writes the LEF abstract.
 
    * - View
      - Files
-     - Covered by (b05)
+     - Covered by (b07)
      - Not checked
    * - GDS
      - ``qre_slice.gds`` is the flow's GDS with its via cells (11 in
-       slice-b05) renamed with the prefix ``qre_slice_``, so that the top's
+       slice-b07) renamed with the prefix ``qre_slice_``, so that the top's
        merge joins no cell of the top in their place. ``qre_top.gds`` is
        the flow's GDS with the slices merged by name.
      - On the slice, ``drc`` and ``lvs`` pass, both run on this file
-       (slice-b05 sign-off). On the top, ``drc`` and ``lvs`` pass (top-b05
-       sign-off). Read back in KLayout, the top holds the four slice
-       placements and all 11 prefixed via cells, and the slice cell's own
-       shapes match the slice's GDS (run record *Views of pass b05 read
-       back*).
+       (slice-b07 sign-off). On the top, ``drc`` and ``lvs`` pass on the
+       flow's GDS (top-b07 sign-off), and ``qre_top.gds`` is byte for byte
+       that file. Read back in KLayout (``make views-readback`` on b07), the
+       top holds the four slice placements at x 70.416 um, all R0, and all
+       11 prefixed via cells, and the slice cell's own shapes match the
+       slice's GDS by XOR on every layer.
      - DRC ran on 36 of 160 windows (slice) and 270 of 1,350 (top), and
        markers of 13 and 19 rules that stock blocks also break were not
-       judged. LVS traces metal and vias to the cells' pins only, as the kit
-       has no device deck, and at the top it does not look inside the
-       slices. The SRAMs have no layout and were taken as their LEF pins.
-       Each of the 202 kit cells that both files contain holds every shape
-       twice in ``qre_top.gds``, because the merge appends the slice's copy
-       of the cell to the top's. The drawn geometry is the same.
+       judged (b07). LVS traces metal and vias to the cells' pins only, as
+       the kit has no device deck, and at the top it does not look inside
+       the slices. The SRAMs have no layout and were taken as their LEF
+       pins. ``qre_top.gds`` draws the kit cells that it shares with the
+       slice's GDS twice, because the merge appends the slice's copy of each
+       cell to the top's. The read-back of b05 found every shape of each of
+       the 202 shared cells twice, with the same drawn geometry. In the
+       read-back of b07 the slice cell of ``qre_top.gds`` holds exactly twice
+       the slice GDS's flattened shapes on 18 layers and between one and two
+       times on 19/0, 20/0 and 21/0, which was not traced.
    * - LEF abstract
      - ``qre_slice.lef``, ``qre_top.lef``
-     - For the slice, the top's ``macros`` check finds no difference from the LEF
-       that the top was laid out with and none between its pins and the
-       Liberty view. The top's routing, DRC and LVS pass over it.
-     - The top's LEF is read by no check (the read-back of b05 read its
-       pins and obstructions as text only).
+     - For the slice, the top's ``macros`` check finds no difference from
+       the LEF that the top was laid out with and none between its pins and
+       the Liberty view (top-b07 sign-off). The top's routing, DRC and LVS
+       pass over it, and ``make views-readback`` on b07 read it as
+       157.68 x 99.36 um with 605 terminals.
+     - The top's LEF is read by no check. Its pins, supply shapes and
+       obstructions were read as text for sections Pins and Abstracts
+       (LEF view of b07).
    * - Liberty SS, TT, FF
      - ``qre_<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - For the slice, the top's sign-off times the slices through these views at
-       all three corners, and ``check-flat-timing`` times the top with the
-       slices' netlists and SPEF expanded at SS and FF. On b05 it is open
-       on the top's own misses, setup -16.0 ps at SS and hold -75.8 ps at
-       FF. The top's netlist and SPEF timed once against the slice's SS and
-       FF views gave the top-b05 sign-off's figures exactly (setup
-       -16.0 ps on 6 endpoints, hold -75.8 ps on 30).
-     - No check compares the views' arcs with flat timing path by path.
-       The view sessions time the ``func`` constraints with the scan pins
-       free, and report a worst setup slack of -1,884.3 ps (slice-b05) and
-       -3,103.9 ps (top-b05) at SS (subsection Scan enable in the views).
-       The top's Liberty is read by no check. The SRAM views inside are
-       typical only.
+     - For the slice, the top's sign-off times the slices through these
+       views at all three corners, and ``check-flat-timing`` times the top
+       with the slices' netlists and SPEF expanded at SS and FF. On b07 the
+       flat check passes at SS (setup +22.3 ps, hold +21.0 ps in ``func``
+       and +0.6 ps in ``shift``) and is open on hold at FF (-6.9 ps in both
+       modes, -21.9 ps in all). The top's netlist and SPEF timed against the
+       slice's SS and FF views (``make views-readback`` on b07) gave the
+       top-b07 sign-off's figures exactly (setup +28.5 ps at SS, hold
+       -4.0 ps on 4 endpoints at FF, -8.5 ps in all).
+     - No check compares the views' arcs with flat timing path by path. At
+       FF the flat check's worst hold miss, -6.9 ps from ``u_slice2``'s
+       ``u_decide/ecc_way[1]`` into ``u_csr/way_seen[5]``, passes on the
+       views, where no hold path through a slice pin is under +4.5 ps
+       (b07, not traced). The view sessions time the ``func`` constraints
+       with the scan pins free, and report a worst setup slack of
+       -1,768.8 ps (slice-b07) and -2,844.5 ps (top-b07) at SS (subsection
+       Scan enable in the views). The top's Liberty is read by no check. The
+       SRAM views inside are typical only.
    * - netlist
      - ``qre_slice.v``, ``qre_top.v``, the flow's final netlists
-     - ``scan-shift-top`` and ``check-flat-timing`` read ``qre_slice.v``,
-       and ``qre_top.v`` is a copy of the final netlist that they read. The
-       sign-off ``gatesim`` and ``equiv`` checks ran on the final
-       databases of both levels. Gate-level simulation passes at both
-       levels, and equivalence with the synthesized netlist passes on the
-       slice.
-     - At the top, ``equiv`` and ``rtl`` are open on the slices' 32
-       restitched ``scan_in`` pins, which ``[[inserted]]`` cannot name, and
-       ``rtl`` on 6 of 7,442 registers whose next states are undecided, not
-       traced (top-b05).
+     - ``scan-shift-top``, ``check-flat-timing`` and ``check-clock-tree``
+       read ``qre_slice.v``, and ``qre_top.v`` is byte for byte the final
+       netlist that they read (b07). The sign-off ``gatesim``, ``equiv`` and
+       ``rtl`` checks ran on the final databases of both levels. Gate-level
+       simulation, equivalence with the synthesized netlist and the RTL
+       check pass at both levels (slice-b07 and top-b07 sign-off).
+     - ``equiv`` and ``rtl`` compare with ``scan_en`` and ``test_mode`` at 0
+       only and leave the scan outputs out, which the scan shifts cover. The
+       RTL check rests 6 of 24,688 compare points of the top and 15 of
+       15,211 of the slice on 20,000 random cycles instead of a proof, not
+       traced (b07).
    * - SPEF per corner
      - ``qre_<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - For the slice, ``check-flat-timing`` reads the slow and fast files, with
-       every driver annotated. The top's slow and fast files were read once
-       with the slice's Liberty views, with every loaded driver annotated.
+     - For the slice, ``check-flat-timing`` reads the slow and fast files
+       and ``check-clock-tree`` the typical one, with every loaded driver
+       annotated (b07). ``make views-readback`` on b07 read the top's slow
+       and fast files with the slice's Liberty views. It reports 583
+       unannotated drivers, and a second SS session of the same script,
+       which sorts them by net, found none with a load (497 cell outputs
+       with no net, 30 unused outputs of the park queue SRAM, 28 unused
+       slice outputs, 14 buffer outputs and 14 ports).
      - The three files of a level come from one extraction corner and are
-       the same apart from their date line (b05, both levels), so no RC
-       spread between corners is modelled. The slice's typical SPEF and all
-       three top SPEF files are read by no check.
+       the same apart from their date line (b07, both levels), so no RC
+       spread between corners is modelled. The top's typical file is read
+       by no check.
    * - SDC per mode
      - ``constraints/qre_<level>.func.sdc``, ``.shift.sdc``, and written
        flat by ``make views`` as ``qre_<level>.func.sdc`` and
        ``qre_<level>.shift.sdc`` beside the Liberty views
        (``flow/view_sdc.tcl``)
      - The sign-off ``sdc``, ``constrained``, ``exceptions`` and
-       ``crossings`` checks pass in both modes at both levels.
+       ``crossings`` checks pass in both modes at both levels (b07).
        ``make slice-check-sdc`` and ``top-check-sdc`` pass in both modes on
-       placed databases of earlier front-end runs. The b04 and b05 records
-       do not show them run on those passes' databases.
+       placed databases of earlier front-end runs. The records of passes
+       b04 to b07 do not show them run on those passes' databases.
      - The project's files source the sign-off command's ``sdc.tcl`` for
        ``at_mean_arrival``, so a tool without it cannot read them as they
-       stand; the flat files hold what those procedures make (each port
+       stand. The flat files hold what those procedures make (each port
        budget as a delay from one register's clock pin, measured on the
-       view's slow-corner extraction) and read without them. The flat
-       files were written once on the b05 slice to try the script, and
-       no check reads them. OpenSTA passes no rising edge through a clock gate whose test
-       enable is held at 1, so the project's own checks time the gated
-       flops in ``shift`` only with a workaround (the constraint check
-       releases the gates' test enable, the flat-timing check holds the
-       scan enable on the flops instead). The sign-off command times them
-       itself.
+       view's slow-corner extraction) and call no procedure of the sign-off
+       command. The views of b07 hold flat files of both modes at both
+       levels, and no check reads them (``make views-readback`` reads the
+       top's ``func`` file from ``constraints/``). OpenSTA passes no rising
+       edge through a clock gate whose test enable is held at 1, so the
+       project's own checks time the gated flops in ``shift`` only with a
+       workaround (the constraint check releases the gates' test enable,
+       the flat-timing check holds the scan enable on the flops instead).
+       The sign-off command times them itself.
 
 Scan enable in the views
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The Liberty views keep ``scan_en`` and ``test_mode`` free, so their arcs are
-timed at the ``func`` period. In pass b05 the slow view sessions report a
-worst setup slack of -1,884.3 ps (slice-b05) and -3,103.9 ps (top-b05), and
+timed at the ``func`` period. In pass b07 the slow view sessions report a
+worst setup slack of -1,768.8 ps (slice-b07) and -2,844.5 ps (top-b07), and
 their paths were not traced. The trace that follows is of pass b04, before
 the top's ``scan_en`` became a buffer tree. The worst path of the slice's
 slow view session (b04 database and SPEF, traced again in a session of its
@@ -631,4 +677,84 @@ and the block's power, are estimates.
 Open items
 ----------
 
-The open items are listed in the README and in ``signoff/pending``.
+Both levels end pass b07 SIGNOFF OPEN. The items below are open, each with
+the run that measured it. All but the top's ``levels`` check are kept in the
+sign-off's pending list (``signoff/pending``) under the key shown, and the
+README lists them with the project's other open work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Key
+     - Item
+   * - ``qre_slice:clocks:*``
+     - Port skew 64.3 ps at SS against 58.8 ps on 1 of 2,778 port
+       registers. ``u_issue/check_hdr[56]`` arrives at 325.9 ps against the
+       mean of 261.7 ps, behind the clock gate copy
+       ``u_issue/u_check_gate/u_cell_copy4`` (ICGx5) on
+       ``clkbuf_leaf_81_core_clk``. The input of that leaf read 138 ps of
+       slew at SS in a probe of the b06 slice and was not measured again.
+       The tree stage was not built again in b07. Clock slew passes
+       (slice-b07 sign-off).
+   * - ``qre_top:slack:hold/*``
+     - Hold -4.0 ps at FF on 4 of 16,505 endpoints in both modes, -8.5 ps
+       in all, every one a scan hop (worst ``u_rsp_synth`` lane 1
+       ``skid_data[59]`` to ``skid_valid`` SI), from -35.9 ps on 483
+       endpoints in b06. The ECO repaired hold with a 10 ps margin on the
+       old nets' parasitics and then routed the top again in full, which
+       left these four. Its swap stage stopped in OpenSTA at the top, and
+       its pin-by-pin form, tried afterwards on a copy, found no
+       threshold-voltage swap for these hops. A second ECO round with hold
+       buffers was not run (top-b07 sign-off).
+   * - ``qre_top:slack:removal/*``
+     - Removal -2.6 ps at SS in ``shift`` on 2 of 4 endpoints (-5.1 ps in
+       all), ``core_rst_n`` to ``u_core_reset/stage[0]`` RESETN, from
+       -3.5 ps in b06. The input delay counts from the registers' mean
+       arrival, and the synchronizer's first stage is clocked after it. The
+       ``func`` constraints cut hold from ``core_rst_n``, so the flow and its
+       ECO never time this check (top-b07 sign-off).
+   * - ``qre_top:clocks:*``
+     - Port skew 144.5 ps at SS against 58.8 ps, 20 of 2,238 port registers
+       over (``u_egress/u_data/out_valid`` at 569.1 ps against a mean of
+       424.6 ps, a late branch of the register tree), from 160.2 ps on 91
+       in b06. Clock slew 116.0 ps at TT against 60 ps on 11 of 7,420 pins
+       (worst ``u_containment/dev_open_seen[1]``), from 113.3 ps on 2 in
+       b06. The ECO's clock-leaf repair left that pin's driver unchanged,
+       and why was not traced (top-b07 sign-off).
+   * - ``levels`` (top)
+     - Open while the slice's sign-off is open (top-b07 sign-off).
+   * - ``qre_top.flat_timing``
+     - Hold -6.9 ps at FF in both modes (-21.9 ps in all), where the top's
+       sign-off on the slice's Liberty view reads -4.0 ps. Setup +22.3 ps
+       and hold +21.0 ps at SS in ``func``, and hold +0.6 ps at SS in
+       ``shift``, pass (``make check-flat-timing`` on b07).
+   * - ``qre_top.clock_tree``
+     - Fails at every corner. At SS the top's registers arrive 379.3 to
+       580.0 ps after ``core_clk`` against 350 ps, and a slice's 196.5 to
+       305.2 ps after its pin against 200 ps. Hold buffers are 14,645 of the
+       top's 46,651 cells (31.39%) against 5%, and the slice's 861 pass
+       (``make check-clock-tree`` on b07).
+   * - ``qre_top.rc_correlation``
+     - 279 of 500 paths over 5%, worst -21.77% at
+       ``u_dev_ingress/u_data/out_data[268]`` D, median 6.65%. The check
+       compares the global route with the final extraction, and the ECO
+       routed the top again in full between them with 1,297 more hold
+       buffers. The RC table fitted to b04 was not fitted again (``make
+       check-rc-correlation-top`` on b07).
+   * - ``qre_slice.rc_correlation``
+     - 39 of 500 paths over 5%, worst +21.65% at
+       ``u_response/u_held_gate/u_cell_copy2/ENA``, median 1.59%, on the
+       table fitted to b04. The ECO routed the slice again in full after the
+       global route that the check reads (``make
+       check-rc-correlation-slice`` on b07).
+   * - ``qre_slice.physical``
+     - Utilization 51.08% against the band of 51.63% to 54% of the frozen
+       core, because the hold buffers fell from 3,183 in b05 to under 5% of
+       the cells (``make check-phys-slice`` on b07).
+
+Pass b07 was not run from a clean checkout, and ``make signoff`` was not
+run. The stamps of both levels' ECO stages are not written, so the next
+``make`` runs both ECO stages again and builds the top again from its clock
+tree (run record *Back end b07*). The figures here belong to the views that
+pass b07 wrote, and a rebuild writes new ones.

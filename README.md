@@ -51,7 +51,6 @@ Open, each listed in `signoff/pending` or below:
 - The slice's utilization (51.08%, under its band's 51.63%, since the hold buffers fell in a frozen outline).
 - RC correlation: 39 and 279 of 500 paths over 5%. The check compares the global route with the final extraction, and the ECO's full route comes between; the table fitted to b04 has not been fitted again.
 - The RTL check of the top rests 6 of 24,688 compare points on random cycles (b07 sign-off), and that of the slice 15 of 15,211; not traced (doc/design_review.rst).
-- Integration notes (doc/integration.rst) carry the figures of pass b05 and were not brought to b07.
 - Hand-off views: `make views-readback` read the b07 views back (runs/backend_b07.rst): the top timed on the slice's Liberty view gives the sign-off's figures, and both GDS files open in KLayout. The three SPEF files of a level are one RC corner, and the top's GDS draws most standard cells that it shares with the slice's GDS twice (on three layers the count is between one and two times, not traced). Release 1.0 is not made.
 - `make signoff` has not been run from a clean checkout, and the build folder's stamps of the b07 ECO stages are not written (runs/backend_b07.rst), so the next `make` runs them again and rebuilds the top from its clock tree.
 - In shift mode OpenSTA passes no rising edge through an ICG whose test enable is held at 1; the flat-timing check therefore holds the scan enable on the flops' SE pins instead (the sign-off command times these flops itself).
