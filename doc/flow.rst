@@ -632,9 +632,10 @@ and ``reg_rst_n`` with the shift mode's minimum input delay of 50 ps
 (``QRE_ECO_SHIFT_RESETS``). The functional constraints cut hold from both
 pins, since they leave reset through synchronizers, so no other stage
 repairs the removal check that sign-off makes in shift mode. On a copy of
-the b07 top, through the repair only (no route), both registers moved, the
-removal slack at ``u_core_reset/stage[0]`` went from -1.0 ps to +17.4 ps,
-and hold repair inserted 1,046 buffers. Neither change has run in a full
+the b07 top, through the repair only (no route), both registers moved, hold
+repair inserted 1,046 buffers, and the removal slack at
+``u_core_reset/stage[0]`` read +17.4 ps after it (the flow's session read
+-1.0 ps on the final b07 top, where sign-off's shift mode reads -2.6 ps). Neither change has run in a full
 pass.
 
 The setting
