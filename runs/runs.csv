@@ -23,3 +23,5 @@ slice-b06,qre_slice,signoff,c05d13a (frozen),"b05 settings with scan chains rest
 top-b06,qre_top,signoff,c05d13a with the slices' chains led in the top's RTL (digest c019c4a9),"b06 slice views, b04 clock method, hold margin 20 ps at global route on placement parasitics, a second slew/setup/hold repair after it (slew margin 25%), clock slew target 60 ps, no ECO",GDS and full sign-off,+32.9,0,-35.9,0,0 router markers; sign-off drc and lvs pass,71880 (cells 6251 and macros 65629),54.75,45304,backend_b06.rst
 slice-b07,qre_slice,signoff,c05d13a (frozen),"b06 stages to detailed route; ECO on the level's own constraints over an extraction of its own session, round 1 with clock leaves, tie-cell splits and a full route, round 2 on data nets with an incremental route (rip-up 1 um and the last route's markers); swap stage found nothing",GDS and full sign-off,+17.4,0,+8.4,0,0 router markers; sign-off drc and lvs pass,7681 (cells 4872 and macros 2809),51.08,34855,backend_b07.rst
 top-b07,qre_top,signoff,c05d13a with the slices' chains led in the top's RTL (digest c019c4a9),"b06 stages to detailed route (b06 slice views); ECO on the level's own constraints, one round with a full route, on the b06 slice views; final stage, sign-off and own checks on the b07 slice views; swap stage stopped in OpenSTA, not applied",GDS and full sign-off,+28.5,0,-4.0,0,0 router markers; sign-off drc and lvs pass,71984 (cells 6355 and macros 65629),54.83,46651,backend_b07.rst
+slice-b08,qre_slice,signoff,c05d13a (frozen),"release 1.0: make signoff in a fresh clone of a51584c with an empty build folder, 12 threads; b07 flow with the ECO in two rounds (full route, then incremental with 1 um rip-up) and the swap stage",GDS and full sign-off,+13.9,0,+1.1,0,0 router markers; sign-off drc and lvs pass,7704 (cells 4895 and macros 2809),51.23,35134,release_1_0.rst
+top-b08,qre_top,signoff,c05d13a with the slices' chains led in the top's RTL (digest c019c4a9),"release 1.0: make signoff in a fresh clone of a51584c with an empty build folder, 12 threads; every stage from synthesis on the b08 slice views, ECO on by default (one round, full route) and the swap stage",GDS and full sign-off,+20.3,0,-16.8,0,0 router markers; sign-off drc and lvs pass,71907 (cells 6278 and macros 65629),54.77,45598,release_1_0.rst
