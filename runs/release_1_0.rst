@@ -247,12 +247,31 @@ clock nets' wires through the ECO's route, and rebuilding the top's
 register tree (design review P1, P3) and the slice's upper tree, have not
 been tried.
 
+Views read back
+---------------
+
+After the run, ``make views-readback`` (8 threads) read the b08 views in
+the same build folder. The top, timed with the slice's LEF and Liberty
+views in place of its netlist, gives the sign-off's figures::
+
+    readback slow: setup wns 20.3 ps tns 0.0 ps
+    readback slow: hold wns 0.8 ps tns 0.0 ps
+    readback fast: setup wns 260.6 ps tns 0.0 ps
+    readback fast: hold wns -16.8 ps tns -453.6 ps
+    readback fast: 0 setup endpoints and 132 hold endpoints below 0
+
+The sign-off counts 131 endpoints with the same total (-453.6 ps); the
+difference of one endpoint was not traced. Both GDS files open in KLayout:
+the slice's with 216 cells and 34 layers, the top's with 267 cells, four
+slice placements and all 11 renamed via cells. As in b05 and b07, the top's
+GDS draws the standard cells that it shares with the slice twice (21 of 34
+layers differ in their flattened counts against the slice's GDS).
+
 Not run or not checked
 ----------------------
 
 * ``signoff run --release`` at either level, since neither passes.
-* The views of b08 were not read back with ``make views-readback``; the
-  b07 views were. The integration notes carry b07's figures.
+* The integration notes carry b07's figures and were not brought to b08.
 * No flow step was repeated at another thread count, so whether b08
   repeats exactly at 12 threads was not checked.
 * The own checks ran once, inside ``make signoff``.
