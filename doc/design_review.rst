@@ -343,8 +343,12 @@ checked against the budgets once more. Three faults were shown.
        Pass b07 ran the ECO on that top (1,297 hold buffers on its own
        extraction, a full route): hold -4.0 ps at FF on 4 endpoints at
        sign-off, port skew 144.5 ps at SS on 20 of 2,238 port registers
-       (runs/backend_b07.rst). The tree itself is unchanged, so the cause
-       stands.
+       (runs/backend_b07.rst). The release run b08 built the same tree
+       again from a clean checkout: top registers 379.5 to 595.5 ps at SS,
+       hold -16.8 ps at FF on 131 endpoints and port skew 164.7 ps on 25
+       registers at sign-off, after an ECO whose full route moved the
+       capture clocks (runs/release_1_0.rst). The tree itself is
+       unchanged, so the cause stands.
      - ``make check-clock-tree`` (slice boundary table), ``make
        check-flat-timing`` (hold at FF across the boundary)
    * - P2
