@@ -159,11 +159,12 @@ their keys in the pending list (``build/checks/summary.txt``)::
      - 8 of 8 chains, 9 of 9 chains
    * - physical, slice
      - open
-     - utilization 51.23% against 51.63% to 54%; aspect 1.6000, SLVT
-       0.83%, clock cells and delay cells pass
+     - utilization 51.23% against 51.63% to 54%; core 155.52 x 97.20 um
+       (1.6000:1), SLVT 0.83%, clock cells and delay cells pass
    * - physical, top
      - pass
-     - channels 9.984 um, aspect 0.6673, SLVT 0.81%
+     - die 298.512 x 447.36 um (0.6673), channels 9.984 um, utilization
+       54.77%, SLVT 0.81%
    * - flat timing
      - open
      - setup +13.9 ps at SS; hold -24.8 ps at FF, -23.5 ps at SS in
@@ -182,7 +183,8 @@ their keys in the pending list (``build/checks/summary.txt``)::
      -
    * - clock tree
      - open
-     - top registers 379.5 to 595.5 ps at SS (budget 350 ps), inside a
+     - top registers 379.5 to 595.5 ps at SS (budget 350 ps), every
+       register of the block 377.7 to 595.5 ps, inside a
        slice 196.4 to 315.5 ps (budget 200 ps), top hold buffers 13,591 =
        29.81% of its cells, the slice's 1,127 = 3.21%
 

@@ -29,7 +29,7 @@ The block is built in ASAP7 at 850 MHz as `qre_top` with four copies of one hard
 | top static IR drop | 1.5% | 1.105% | top-b08 sign-off |
 | top DRC / LVS | clean | both pass (LVS traces metal and vias to the cells' pins, the kit has no device deck) | top-b08 sign-off |
 | pins over 0.32 ns slew | none | none at either level | b08 sign-off |
-| clock insertion, hold buffers | slice 200 ps, block 350 ps, hold buffers 5% of cells | slice 196 to 316 ps, block 380 to 596 ps at SS; hold buffers 1,127 in the slice (3.21%, passes), 13,591 = 29.81% of the top's cells | `make check-clock-tree` in b08 |
+| clock insertion, hold buffers | slice 200 ps, block 350 ps, hold buffers 5% of cells | slice 196.4 to 315.5 ps, block 377.7 to 595.5 ps at SS (top registers 379.5 to 595.5 ps); hold buffers 1,127 in the slice (3.21%, passes), 13,591 = 29.81% of the top's cells | `make check-clock-tree` in b08 |
 | SLVT share | at most 32% | slice 0.83%, top 0.81% | `make check-phys-slice`, `check-phys-top` in b08 |
 | slice outline | 1.6:1, 54% | core 155.52 x 97.20 um (1.6000:1), utilization 51.23%, under the band's 51.63% | `make check-phys-slice` in b08 |
 | top outline | 1:1.5, channels at most 10 um | die 298.512 x 447.36 um, channels 9.984 um, utilization 54.77% | `make check-phys-top` in b08 |
@@ -46,7 +46,7 @@ Closed: the specification, design review and integration notes in `doc/`, with t
 
 Open, each listed in `signoff/pending` or below:
 
-- The clock trees. The top's registers arrive 380 to 596 ps after `core_clk` at SS (budget 350 ps) and the slices' 196 to 316 ps after their pins (budget 200 ps). The top's register tree has late branches east of the slices, which give its port skew (164.7 ps on 25 registers) and its hold buffers (13,591, 29.81% of its cells). On the b07 top, 23 upper nets of that tree read 67 to 221 ps of slew at SS, and the two registers over the clock slew limit sat on such nets behind repair buffers (probes after commit `a51584c`). A designed top trunk with a tap at each slice's pin was tried on the b04 placement and not kept (doc/design_review.rst, P1 and P3). In the slice, `clkbuf_leaf_81_core_clk` sits at the end of a long wire from its parent and takes 76.4 ps at SS, which leaves port skew at 67.8 ps. The tree stages have not been rebuilt since b05.
+- The clock trees. The top's registers arrive 379.5 to 595.5 ps after `core_clk` at SS (budget 350 ps) and the slices' 196.4 to 315.5 ps after their pins (budget 200 ps). The top's register tree has late branches east of the slices, which give its port skew (164.7 ps on 25 registers) and its hold buffers (13,591, 29.81% of its cells). On the b07 top, 23 upper nets of that tree read 67 to 221 ps of slew at SS, and the two registers over the clock slew limit sat on such nets behind repair buffers (probes after commit `a51584c`). A designed top trunk with a tap at each slice's pin was tried on the b04 placement and not kept (doc/design_review.rst, P1 and P3). In the slice, `clkbuf_leaf_81_core_clk` sits at the end of a long wire from its parent and takes 76.4 ps at SS, which leaves port skew at 67.8 ps. The tree stages have not been rebuilt since b05.
 - Hold at the top: 131 endpoints at FF, worst -16.8 ps. The ECO repairs hold to +10 ps and then routes the top again in full, clock nets included, which moves the capture clocks (13.1 ps later on the worst input path into `u_dev_ingress/u_rsp`). Keeping the clock wires through the ECO's route, or a second ECO round after it, has not been tried.
 - Removal in shift at the top: -14.4 ps from `core_rst_n` to its synchronizer's first stage. The functional constraints cut hold from `core_rst_n`, so no stage of the flow times this check. An ECO that times it with the shift mode's input delay was tried on a copy of the b07 top (+17.4 ps after its repair, not routed) and backed out of the release; so was a repair that moves registers off upper tree nets (commit `0bf6fb2`, reverted in `f64fb93`).
 - Flat timing: hold -24.8 ps at FF and -23.5 ps at SS in shift across both levels, where the top's sign-off on the slice's Liberty view reads -16.8 ps at FF; on b07 one path into `u_csr/way_seen[5]` read -6.9 ps flat and at least +4.5 ps on the views, so the slice's Liberty view reads some hold paths optimistically (not traced).
