@@ -273,7 +273,6 @@ Not run or not checked
 ----------------------
 
 * ``signoff run --release`` at either level, since neither passes.
-* The integration notes carry b07's figures and were not brought to b08.
 * No flow step was repeated at another thread count, so whether b08
   repeats exactly at 12 threads was not checked.
 * The own checks ran once, inside ``make signoff``.
