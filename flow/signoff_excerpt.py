@@ -8,6 +8,7 @@ It copies what the signoff command wrote and judges nothing itself. A report
 that lacks a field it reads stops it with an error.
 """
 import json
+import re
 import sys
 
 
@@ -27,7 +28,9 @@ def main():
         if items:
             line = f"{passed} of {len(items)} items passed, {check.get('seconds', 0):.0f} s"
         else:
-            line = "; ".join(check.get("notes", [])) or "no items"
+            # a path outside the checkout is named by what it is, not where
+            line = "; ".join(re.sub(r"\.\./[^\s,;]*", "<outside the checkout>", note)
+                             for note in check.get("notes", [])) or "no items"
         print(f"{status:5} {name:12} {line}")
         for item in items:
             if item["status"] == "pass":

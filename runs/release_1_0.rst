@@ -52,7 +52,9 @@ Verdicts
        ``levels``, open while the slice is open
 
 Excerpts of both reports are in ``runs/slice_b08_signoff.txt`` and
-``runs/top_b08_signoff.txt``. Their bracketed notes are the reasons of the
+``runs/top_b08_signoff.txt``, written by ``flow/signoff_excerpt.py``,
+which names a path outside the checkout in a note as ``<outside the
+checkout>``. Their bracketed notes are the reasons of the
 pending list as committed in ``a51584c``, with b07's figures; the list now
 carries b08's.
 
