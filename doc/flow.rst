@@ -616,7 +616,29 @@ INVx8 read 81.3 ps at TT after the route). A tie cell with more than
 further group of 8 gets a copy of the tie cell at its centre: the front
 end's global placement can merge the buffered copies of a constant into one
 tie cell (b06 slice: one TIELOx1 drove 100 inputs and read 0.380 ns of slew
-at FF), and ``repair_design`` leaves tie nets alone. The setting
+at FF), and ``repair_design`` leaves tie nets alone.
+
+A register that sits on an upper tree net (one that also feeds clock
+buffers) and reads over the clock slew limit at SS moves, with the other
+registers of that net, to a copy of the net's driver placed at their
+centre; the clock buffers on the net stay where they are. On the b07 top
+two registers sat on such nets behind repair buffers of the register tree
+(``u_containment/dev_open_seen[1]`` at 116.6 ps). A first form that split
+every upper tree net over the limit moved the arrivals so far that hold
+repair ran out of buffers (RSZ-0060): 23 nets of the top's register tree
+read 67 to 221 ps at SS on the b07 extraction, which only a rebuilt tree
+stage can mend. At the top the ECO also times removal from ``core_rst_n``
+and ``reg_rst_n`` with the shift mode's minimum input delay of 50 ps
+(``QRE_ECO_SHIFT_RESETS``). The functional constraints cut hold from both
+pins, since they leave reset through synchronizers, so no other stage
+repairs the removal check that sign-off makes in shift mode. On a copy of
+the b07 top, through the repair only (no route), both registers moved, hold
+repair inserted 1,046 buffers, and the removal slack at
+``u_core_reset/stage[0]`` read +17.4 ps after it (the flow's session read
+-1.0 ps on the final b07 top, where sign-off's shift mode reads -2.6 ps). Neither change has run in a full
+pass.
+
+The setting
 ``QRE_ECO_ROUTE_ITERATIONS`` that remains in each ``backend.cfg`` belonged
 to an earlier method and is no longer read; it stays until those files
 change for another reason, since any change to them reruns every back-end

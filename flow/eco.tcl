@@ -200,6 +200,60 @@ dict for {inst slew} $worst_by_driver {
 }
 }
 
+# Registers on upper tree nets. The leaf repair above passes over a net
+# that also feeds clock buffers, and a register can sit on such a net: at
+# the top of pass b07 the repeater wire17428 (BUFx16f) drove two leaf
+# buffers and u_containment/dev_open_seen[1] over about 85 um, which read
+# 116.6 ps at SS. Where a register on such a net reads over
+# QRE_ECO_CLOCK_SLEW_PS, the registers of the net move to a copy of its
+# driver, fed from the driver's input and placed at their centre, and the
+# clock buffers stay. Splitting the upper tree itself here moved the
+# arrivals so far that hold repair ran out of buffers (RSZ-0060, a trial on
+# the b07 top); the upper tree belongs to the clock-tree stage.
+if {$first_round} {
+set mixed {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $clock_limit} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[string match BUF* [[$inst getMaster] getName]]} { dict set mixed $inst [get_property $pin slew_max] }
+}
+set split_index 0
+dict for {inst slew} $mixed {
+    set registers {}
+    set buffers 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        if {[[[$iterm getInst] getMaster] isSequential]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend registers [list $x $y $iterm]
+        } elseif {![dummy_load [$iterm getInst]]} {
+            incr buffers
+        }
+    }
+    if {$buffers == 0} continue
+    set split_index [fresh_index $block eco_register_split_ eco_register_split_net_ $split_index]
+    set copy [odb::dbInst_create $block [$inst getMaster] eco_register_split_$split_index]
+    set net [odb::dbNet_create $block eco_register_split_net_$split_index]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach member $registers {
+        lassign $member x y iterm
+        $iterm connect $net
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+    $copy setPlacementStatus PLACED
+    puts "eco: [llength $registers] registers on the upper tree net of [$inst getName] at [format %.1f $slew] ps moved to eco_register_split_$split_index"
+    incr split_index
+}
+}
+
 # Constant nets of wide fan-out. The front end's global placement can merge
 # the buffered copies of a constant into one tie cell: in the b06 slice one
 # TIELOx1 drove 100 inputs over the replay queue's backing store and read

@@ -58,6 +58,22 @@ proc eco_load {database label {spef ""}} {
     }
     unset_case_analysis [get_ports scan_en]
     set_false_path -setup -from [get_ports scan_en]
+
+    # Removal from the reset pins, as shift mode times it. The functional
+    # constraints cut hold from each reset pin, since it is asserted
+    # asynchronously and leaves reset through a synchronizer. In shift mode
+    # the tester drives it in step with the clock, and sign-off checks
+    # removal at the synchronizer's first stage: the b07 top missed by
+    # -2.6 ps there because no stage of the flow timed it. Each pin listed
+    # in QRE_ECO_SHIFT_RESETS (port:clock) gets the shift mode's minimum
+    # input delay and its hold check back.
+    if {[env_var_exists_and_non_empty QRE_ECO_SHIFT_RESETS]} {
+        foreach entry $::env(QRE_ECO_SHIFT_RESETS) {
+            lassign [split $entry :] port clock
+            unset_path_exceptions -hold -from [get_ports $port]
+            set_input_delay {*}[at_mean_arrival $clock] -min $::env(QRE_ECO_SHIFT_INPUT_MIN_PS) [get_ports $port]
+        }
+    }
     set_propagated_clock [all_clocks]
     puts "eco load: $database, constraints $::env(QRE_BACKEND_SDC) read over the extraction"
 }
