@@ -57,6 +57,42 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
 
+# the nets of the clock network: every net of signal type CLOCK (the tree
+# builder's, the clock-tree stage's and this stage's), and from every
+# register's clock pin up through buffers, inverters and clock gates to the
+# clock port, which takes in the repair's repeaters on tree nets
+proc clock_network_nets {block} {
+    set nets {}
+    set stack {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} { lappend stack $net }
+    }
+    foreach pin [all_registers -clock_pins] {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net ne "NULL"} { lappend stack $net }
+    }
+    while {[llength $stack] > 0} {
+        set net [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        set name [$net getName]
+        if {[dict exists $nets $name]} continue
+        dict set nets $name $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isSequential] || [$master isBlock]} continue
+            if {![regexp {^(BUF|INV|ICG|CKINV|HB)} [$master getName]]} continue
+            foreach input [[$iterm getInst] getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"
+                    && [[$input getMTerm] getName] in {A CLK}} {
+                    lappend stack [$input getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
 # Rounds. The stage runs the ECO in rounds (QRE_ECO_ROUND, from
 # flow/backend.mk), each on the extraction of the round before. Only the
 # first round changes the clock tree and constant nets, and its route is
@@ -68,7 +104,13 @@ foreach net [$block getNets] {
 set round [expr {[info exists ::env(QRE_ECO_ROUND)] ? $::env(QRE_ECO_ROUND) : 1}]
 set first_round [expr {$round == 1}]
 set full_route [expr {$first_round && $::env(QRE_ECO_FIRST_ROUTE) eq "full"}]
-puts "eco: round $round, [expr {$first_round ? "clock leaves and constant nets mended" : "data nets only"}], [expr {$full_route ? "full" : "incremental"}] route"
+# "data": every data net is routed again in its standing guide, and every
+# clock net that the round did not change keeps its wire. A full route moves
+# the clock wires too: in the b08 top it moved a capture clock 13.1 ps later
+# after the hold repair, with the data path unchanged, and hold fell from
+# +10 ps at the repair to -16.8 ps at sign-off.
+set data_route [expr {$first_round && $::env(QRE_ECO_FIRST_ROUTE) eq "data"}]
+puts "eco: round $round, [expr {$first_round ? "clock leaves and constant nets mended" : "data nets only"}], [expr {$full_route ? "full" : ($data_route ? "data nets in full, clock wires kept" : "incremental")}] route"
 
 # the standing global route, which the incremental router updates
 if {!$full_route} {
@@ -474,6 +516,23 @@ if {$added + $resized + $moved > 0} {
             close $report
         }
         puts "eco: $marker_nets nets of the last route's markers"
+
+        # A data route takes the wires of every data net as well; the clock
+        # network's nets (from each register, macro and block clock pin up
+        # through buffers, inverters and clock gates to the port) keep theirs
+        # unless the round changed them.
+        if {$data_route} {
+            set clock_nets [clock_network_nets $block]
+            set data_nets 0
+            foreach net [$block getNets] {
+                if {[$net getSigType] in {POWER GROUND}} continue
+                set name [$net getName]
+                if {[dict exists $clock_nets $name] || [dict exists $touched $name]} continue
+                dict set touched $name $net
+                incr data_nets
+            }
+            puts "eco: [dict size $clock_nets] clock nets, $data_nets more data nets routed again"
+        }
 
         set removed 0
         dict for {name net} $touched {
