@@ -521,6 +521,7 @@ if {$added + $resized + $moved > 0} {
         # network's nets (from each register, macro and block clock pin up
         # through buffers, inverters and clock gates to the port) keep theirs
         # unless the round changed them.
+        set around [expr {[dict size $touched] - $changed_nets}]
         if {$data_route} {
             set clock_nets [clock_network_nets $block]
             set data_nets 0
@@ -542,7 +543,7 @@ if {$added + $resized + $moved > 0} {
                 incr removed
             }
         }
-        puts "eco: $changed_nets nets changed, [expr {[dict size $touched] - $changed_nets}] more around the [llength $changed_cells] changed cells, $removed wires removed, the other wires stand"
+        puts "eco: $changed_nets nets changed, $around more around the [llength $changed_cells] changed cells and the last route's markers, $removed wires removed, the other wires stand"
 
         # Pin access afresh for every instance: the detailed router's stored
         # access points predate the new cells, and on the b06 top an
