@@ -296,6 +296,78 @@ dict for {inst slew} $mixed {
 }
 }
 
+# Late leaves. Sign-off holds every register on a port path within 5% of
+# the period of the registers' mean clock arrival. In the b08 slice the
+# leaf clkbuf_leaf_81_core_clk sat at the far end of an upper tree net with
+# 13 loads and read 143 ps of input slew at SS, and the clock gates behind
+# it clocked their registers up to 67.8 ps after the mean. Where
+# QRE_ECO_LATE_LEAF_PS is set, each register clocked more than that after
+# the mean at the slow corner on the extraction is traced up through clock
+# gates to the first buffer whose input slew is over QRE_ECO_CLOCK_SLEW_PS;
+# that buffer gets a driver of its own, a copy of its driver fed from the
+# same net and placed halfway between the two.
+if {$first_round && [env_var_exists_and_non_empty QRE_ECO_LATE_LEAF_PS]} {
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    lappend arrivals [list $pin [get_property $pin arrival_max_rise]]
+}
+set sum 0.0
+foreach entry $arrivals { set sum [expr {$sum + [lindex $entry 1]}] }
+set mean [expr {$sum / max([llength $arrivals], 1)}]
+set late_leaves {}
+set late_registers 0
+foreach entry $arrivals {
+    lassign $entry pin arrival
+    if {$arrival <= $mean + $::env(QRE_ECO_LATE_LEAF_PS)} continue
+    incr late_registers
+    set net [get_nets -of_objects $pin]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} break
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master]} {
+            set net [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]]
+            continue
+        }
+        if {![string match BUF* $master]} break
+        set input [get_pins -of_objects $cell -filter "lib_pin_name==A"]
+        if {[get_property $input slew_max] > $clock_limit} {
+            dict set late_leaves [sta::sta_to_db_inst $cell] [get_property $input slew_max]
+            break
+        }
+        set net [get_nets -of_objects $input]
+    }
+}
+puts "eco: $late_registers registers over [format %.1f [expr {$mean + $::env(QRE_ECO_LATE_LEAF_PS)}]] ps (mean [format %.1f $mean] ps), [dict size $late_leaves] buffers behind them with a slow input"
+set late_index 0
+dict for {inst slew} $late_leaves {
+    set input_net [[$inst findITerm A] getNet]
+    set parent ""
+    foreach iterm [$input_net getITerms] {
+        if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
+    }
+    if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+        puts "eco: late leaf [$inst getName] has no buffer driver, left"
+        continue
+    }
+    set late_index [fresh_index $block eco_late_leaf_ eco_late_leaf_net_ $late_index]
+    set copy [odb::dbInst_create $block [$parent getMaster] eco_late_leaf_$late_index]
+    set net [odb::dbNet_create $block eco_late_leaf_net_$late_index]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$parent findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    [$inst findITerm A] connect $net
+    lassign [$parent getLocation] px py
+    lassign [$inst getLocation] lx ly
+    $copy setLocation [expr {($px + $lx) / 2}] [expr {($py + $ly) / 2}]
+    $copy setPlacementStatus PLACED
+    puts "eco: [$inst getName] ([format %.1f $slew] ps at its input) fed by eco_late_leaf_$late_index, a copy of [$parent getName]"
+    incr late_index
+}
+}
+
 # Constant nets of wide fan-out. The front end's global placement can merge
 # the buffered copies of a constant into one tie cell: in the b06 slice one
 # TIELOx1 drove 100 inputs over the replay queue's backing store and read
