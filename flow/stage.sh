@@ -14,6 +14,11 @@ while [[ $# -gt 0 && $1 != -- ]]; do
 done
 shift
 
+# Paths inside the checkout count relative to it, so that a build folder
+# kept from a checkout at another path keeps its stamps (the digest of pass
+# b08 held the checkout's absolute path, and a copy of its build folder under
+# another checkout ran every stage again).
+root="$PWD/"
 digest() {
     for input in "${inputs[@]}"; do
         if [[ -d $input ]]; then
@@ -23,8 +28,8 @@ digest() {
         else
             echo "missing $input"
         fi
-    done
-    echo "$settings"
+    done | sed "s|  $root|  |"
+    echo "${settings//$root/}"
 }
 
 hash=$(digest | sha256sum | cut -d' ' -f1)
