@@ -348,7 +348,13 @@ checked against the budgets once more. Three faults were shown.
        hold -16.8 ps at FF on 131 endpoints and port skew 164.7 ps on 25
        registers at sign-off, after an ECO whose full route moved the
        capture clocks (runs/release_1_0.rst). The tree itself is
-       unchanged, so the cause stands.
+       unchanged, so the cause stands. Pass b09 kept the clock wires
+       through the top's ECO route (runs/backend_b09.rst) and tried three
+       forms of the tree stage on the b08 placement (as built,
+       ``-no_obstruction_aware``, upper buffers moved to their loads'
+       centre): each left about 11,000 hold buffers after the stage's
+       repair and spread the registers as widely or more, so none was
+       kept.
      - ``make check-clock-tree`` (slice boundary table), ``make
        check-flat-timing`` (hold at FF across the boundary)
    * - P2
@@ -369,7 +375,15 @@ checked against the budgets once more. Three faults were shown.
        350 ps budget. One stage over the 158 um middle channel gives about
        70 ps of slew.
      - medium
-     - Not built; as P1.
+     - Not built; as P1. A read of the b08 top (pass b09) shows the cause
+       as built: the tree builder's branch buffers of levels 1 to 3 of the
+       register tree stand at x = 14.7 to 127.7 um, most at the slices' west
+       edge (x = 67.8 um), also for branches whose registers lie in the
+       east strip, so that ``clkbuf_3_2_0_core_clk_regs`` at (47.5, 141.1)
+       feeds a leaf at (232.0, 154.4) through repeaters 166 and 83 um apart
+       (117.1 ps at SS in one of them). Moving those buffers to their loads'
+       centre after the tree builder did not narrow the registers' spread
+       (runs/backend_b09.rst).
      - ``make check-clock-tree`` (insertion from ``core_clk`` to every
        register)
 

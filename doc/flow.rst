@@ -579,10 +579,18 @@ hour). The incremental global router (started before the repair) gives
 those nets new guides, and the detailed router routes them among the
 standing wires. The first round may instead take every signal wire off and
 route the block again in full (``QRE_ECO_FIRST_ROUTE`` in ``eco.cfg``):
-``full`` at both levels since pass b07, because the detailed router's first
+``full`` for the slice since pass b07, because the detailed router's first
 iteration covers the whole block either way (28 minutes on 7 threads at
 the top), and only the first round changes the clock tree, whose new
-wires the repair can only estimate. The round ends with
+wires the repair can only estimate. A full route takes the clock wires off
+too and moves the capture clocks after the hold repair (b08 top: 13.1 ps
+later on ``u_dev_ingress/u_rsp/out_data[33]`` with its data path
+unchanged, and -16.8 ps of hold at sign-off). The top therefore uses
+``data`` since pass b09: every data net loses its wire and is routed again
+inside its standing guide, and every clock-network net that the round did
+not change keeps its wire (the nets of signal type CLOCK and the nets found
+from each register's clock pin up through buffers, inverters and clock
+gates; 981 nets on the b08 top). The round ends with
 fill cells and a second extraction for the slack after. The first round's
 repair can only estimate the wires of the nets that it changes, so the
 second round repairs them on their extraction and changes far fewer nets.
@@ -635,8 +643,26 @@ repairs the removal check that sign-off makes in shift mode. On a copy of
 the b07 top, through the repair only (no route), both registers moved, hold
 repair inserted 1,046 buffers, and the removal slack at
 ``u_core_reset/stage[0]`` read +17.4 ps after it (the flow's session read
--1.0 ps on the final b07 top, where sign-off's shift mode reads -2.6 ps). Neither change has run in a full
-pass.
+-1.0 ps on the final b07 top, where sign-off's shift mode reads -2.6 ps).
+Both changes ran in pass b09 (runs/backend_b09.rst).
+
+Where ``QRE_ECO_LATE_LEAF_PS`` is set (the slice: 40 ps), each register
+clocked more than that after the registers' mean arrival at SS is traced up
+through clock gates to the first buffer whose input slew is over the clock
+slew limit, and that buffer is fed by a copy of its driver placed halfway
+between them (b08 slice: ``clkbuf_leaf_81_core_clk`` at the far end of a
+13-load net, 118.9 ps of input slew at SS on the pre-ECO extraction, and
+port skew 67.8 ps at sign-off).
+
+Every clock change of the first round is timed in the repair without the
+new wire that it brings: the session reads the extraction, a changed or
+new net gets no estimate of its own there, and an estimate made before
+reading the SPEF stops ``repair_design`` with EST-0104. On the b09 top the
+copy that took ``u_egress/u_req/out_valid`` off ``wire17432``'s net sat at
+the end of a long new input wire and took 107.9 ps at FF after the route,
+and that register's hold fell to -24.4 ps after a repair to +10 ps. A
+second round repairs such misses on the first round's extraction, which is
+why the slice runs two.
 
 The setting
 ``QRE_ECO_ROUTE_ITERATIONS`` that remains in each ``backend.cfg`` belonged
