@@ -550,7 +550,8 @@ there. The setting came after pass b04, and the slice keeps the front end's
 default.
 
 The ECO stage repairs on the block's own extraction, in rounds
-(``SLICE_ECO_ROUNDS``, 2 by default; ``TOP_ECO_ROUNDS``, 1), and routes
+(``SLICE_ECO_ROUNDS`` and ``TOP_ECO_ROUNDS``, 2 by default; the top ran
+one up to pass b09a), and routes
 again the nets that a round changed. Each
 round is two sessions. The first (``flow/eco_extract.tcl``) extracts the
 routed database with the kit's rules and writes ``5_eco_before.spef`` and
@@ -661,8 +662,9 @@ reading the SPEF stops ``repair_design`` with EST-0104. On the b09 top the
 copy that took ``u_egress/u_req/out_valid`` off ``wire17432``'s net sat at
 the end of a long new input wire and took 107.9 ps at FF after the route,
 and that register's hold fell to -24.4 ps after a repair to +10 ps. A
-second round repairs such misses on the first round's extraction, which is
-why the slice runs two.
+second round repairs such misses on the first round's extraction: in pass
+b09c the top's second round (110 cells) took hold from -24.4 ps to +8.1 ps
+on its own extraction, so both levels run two.
 
 The setting
 ``QRE_ECO_ROUTE_ITERATIONS`` that remains in each ``backend.cfg`` belonged

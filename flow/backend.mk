@@ -81,13 +81,15 @@ TOP_ECO ?= $(ECO)
 # OR3x1 whose clock-gate loads had become ICGx5 read 0.466 ns of slew and
 # -47.5 ps of setup after the first round); the second round repairs those
 # on their extraction and changes far fewer nets.
-# The top runs one round, routed in full: its incremental route took as
-# long as a full one (28 minutes for the first iteration on 7 threads) and
-# stopped after an hour with DRT-1231 on a register beside the new cells
-# (pass b07, on the b06 top).
+# The top ran one round up to pass b09a: its incremental route took as long
+# as a full one and stopped after an hour with DRT-1231 on the b06 top (pass
+# b07), before pin access was computed afresh. In pass b09c the top's second
+# round (110 cells) routed incrementally in 60 minutes on 8 threads with no
+# marker and took hold from -24.4 ps to +8.1 ps on its own extraction, where
+# one round left -24.1 ps at sign-off (b09a).
 ECO_ROUNDS ?= 2
 SLICE_ECO_ROUNDS ?= $(ECO_ROUNDS)
-TOP_ECO_ROUNDS ?= 1
+TOP_ECO_ROUNDS ?= $(ECO_ROUNDS)
 
 slice-eco: slice-route FORCE
 	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/eco "ECO=$(SLICE_ECO) ROUNDS=$(SLICE_ECO_ROUNDS)" $(SLICE_BACKEND)/5_3_fillcell.odb $(SLICE_BACKEND_INPUTS) flow/qre_slice/eco.cfg flow/eco.tcl flow/eco_load.tcl flow/eco_extract.tcl -- \
