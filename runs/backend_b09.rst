@@ -268,14 +268,73 @@ b09a's ECO database and its extraction, three endpoints traced). The verdict is 
 removal covers nothing any more (removed after the pass), and hold, port
 skew and ``levels`` are open.
 
-**b09c, the top with a second ECO round.** Its first round gave the same
-figures as b09a's (repair to +47.3 ps and +10.0 ps, 349 cells; after the
-route setup +43.1 ps and hold -23.1 ps on its extraction); the route took
-68.1 minutes at 8 threads. The second round repaired from hold -24.4 ps to
+**b09c, the top with a second ECO round** (``make top-final
+TOP_ECO_ROUNDS=2``, then ``signoff run`` directly; excerpt in
+runs/top_b09c_signoff.txt). Its first round gave the same figures as
+b09a's (repair to +47.3 ps and +10.0 ps, 349 cells; after the route setup
++43.1 ps and hold -23.1 ps on its extraction); that route took 68.1
+minutes at 8 threads. The second round repaired from hold -24.4 ps to
 +10.0 ps (110 cells added, 207 nets changed, 3,951 wires taken off) and
-routed incrementally; its detailed route covered the whole block again
-(8,152 markers after its first iteration). It had not ended when this
-record was written.
+routed incrementally: the detailed route covered the whole block (8,152
+markers after its first iteration) and ended with no marker after 60.0
+minutes. On its own extraction it then read setup +21.8 ps and hold +8.1
+ps, and the swap stage found nothing to swap.
+
+A mistake after the stage: ``make signoff-top`` was started without
+``TOP_ECO_ROUNDS=2``, so the ECO stage's settings no longer matched its
+stamp and the stage began again with one round. It was stopped after 13
+minutes, in its detailed route. By then it had written
+``5_route.odb`` and ``5_route_pre_eco.odb`` (copies of the routed
+database before the ECO) and ``5_eco_before.spef`` again; it had not
+touched ``5_route_eco.odb``, ``6_final.*`` or the views, and sign-off and
+the own checks read only those. The sign-off was then run by ``signoff run
+signoff/qre_top.toml -j 8 --out build/signoff/qre_top``, the command of
+``make signoff-top``. In that build folder the ECO stage has no stamp now,
+so a later make would run it again.
+
+.. list-table:: qre_top at sign-off, b09a and b09c
+   :header-rows: 1
+
+   * - figure
+     - b09a (one round)
+     - b09c (two rounds)
+   * - setup at SS
+     - +43.1 ps
+     - +22.0 ps
+   * - hold at FF, TT, SS
+     - -24.1 ps on 11, -13.3 ps on 1, -5.1 ps on 1
+     - passes at every corner (+8.1 ps)
+   * - removal in shift
+     - passes
+     - passes
+   * - clock slew at TT (limit 60 ps)
+     - 59.7 ps, passes
+     - 64.0 ps on 10 of 7,420 pins (``u_park_queue/write_word[4]``)
+   * - port skew at SS (limit 58.8 ps)
+     - 152.1 ps on 20 registers
+     - 153.1 ps on 20 registers
+   * - static IR drop (limit 1.5%)
+     - 1.116%
+     - 1.117%
+   * - cells, hold buffers (own check)
+     - 45,605, 13,596 (29.81%)
+     - 45,715, 13,700 (29.97%)
+   * - DRC, LVS, routing, equivalence, RTL check
+     - pass
+     - pass
+
+The verdict is SIGNOFF FAIL: ``slack`` fails only because the pending row
+for the top's hold covers nothing any more (removed after the pass), and
+``clocks`` and ``levels`` are open; 27 checks pass. The second round mends
+hold at the top for the first time since the ECO was written. Its incremental route also takes the wires of the nets on every
+pin within 1 um of a changed cell, clock nets among them, and routes them
+again; the 10 clock pins over 60 ps at TT after it (b09a: none) are the
+likely result of that, not traced further. Keeping clock nets out of that
+rip-up, as the first round now keeps them, is the next change to try.
+
+Pictures of the final databases: runs/qre_slice_b09s_routed.png and
+runs/qre_top_b09c_routed.png (``make slice-picture`` and ``make
+top-picture`` with ``CHECK_DB`` set to each part's ``6_final.odb``).
 
 Own checks
 ----------
@@ -299,18 +358,33 @@ Run in each part's build folder after its sign-off:
   ``make scan-shift-top`` passes, 9 of 9 chains (the top's netlist of b09a
   with the b08 slice's).
 
+- top-b09c: ``make check-phys-top`` passes (utilization 54.78%, SLVT
+  0.81%); ``make check-clock-tree`` fails at both levels (the top's
+  registers up to 585.3 ps at SS, 13,700 hold buffers, 29.97% of the top's
+  cells); ``make check-flat-timing`` fails on hold at FF only, -11.1 ps
+  (-762.2 ps in all), with SS passing in both modes (+15.1 ps in func,
+  +11.5 ps in shift) and setup +13.9 ps, on top-b09c's netlist and the b08
+  slice's; ``make check-stage-margins-top`` passes; ``make
+  check-rc-correlation-top`` fails, 100 of 500 paths over 5% (worst
+  -20.41%, median 1.94%). ``make scan-shift-top`` was not run on b09c (the
+  second round adds hold buffers on data and scan paths only; b09a passed).
+
 What failed or went unchecked
 -----------------------------
 
 - Neither level passes. The slice misses hold by 2.0 ps on one endpoint;
-  the top misses hold, port skew and ``levels``.
+  the top (b09c) misses port skew, clock slew on 10 pins and ``levels``.
 - The top of b09 was built on the b08 slice's views, not on b09s's, and no
   make signoff from a clean checkout has run the b09 flow.
 - The register moved off ``wire17432``'s net in the top's ECO took a copy of
   the driver at the register, whose long new input wire loads that net: the
   ECO times every new or changed net without a wire of its own. Placing the
-  copy beside the driver, or a second round, are the remedies; b09c runs
-  the second.
+  copy beside the driver, or a second round, are the remedies; b09c ran
+  the second, which mended hold, and ``TOP_ECO_ROUNDS`` is 2 by default
+  after the pass.
+- The second round's incremental route takes the wires of clock nets
+  within 1 um of a changed cell, and b09c's clock slew rose to 64.0 ps on
+  10 pins; keeping clock nets out of that rip-up was not tried.
 - The clock-tree stage was not rebuilt (design review P1, P3); the three
   forms tried are probes on placement parasitics only.
 - The RC table was not fitted again; ``runs/signoff.csv`` was not renewed
@@ -319,5 +393,9 @@ What failed or went unchecked
   read back; ``make views`` of the top was not run for b09.
 - The own clock-tree and flat-timing checks were not run on b09s, since no
   top was built on its views.
-- Whether b09a and b09c give the same first round at 10 and 8 threads was
-  read only from the repair's log lines (identical up to the route).
+- b09a (10 threads) and b09c (8 threads) gave the same first round in
+  every figure that the ECO's log prints (repair, cells, markers, setup and
+  hold after the route); the databases were not compared.
+- b09c's sign-off ran by ``signoff run`` directly after a ``make
+  signoff-top`` without ``TOP_ECO_ROUNDS=2`` had started the ECO stage
+  again and was stopped (above).
