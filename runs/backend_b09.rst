@@ -159,7 +159,7 @@ links to the b08 databases; their logs are not kept in the repository.
    and brought hold to +10.0 ps; 207 nets changed and 3,951 wires were
    taken off. The incremental detailed route held 19 GB and covered the
    whole block: 10% of its first iteration in 3.7 minutes, then no report
-   for 20 minutes. It was stopped so that b09c could run the same round as
+   for 20 minutes beside the slice's route and b09a's sign-off. It was stopped so that b09c could run the same round as
    a stage at 8 threads.
 
 Results
@@ -172,10 +172,10 @@ round (full route) re-fed ``clkbuf_leaf_81_core_clk`` from
 ``ICGx5``, split one leaf, and added 160 cells (96 hold buffers) and resized
 112; its route took 39.6 minutes at 6 threads and left setup +2.5 ps and
 hold +3.5 ps on its own extraction. The second round (incremental) added 51
-cells (26 hold buffers); its route took 51.9 minutes and 27 iterations: one
-M2 short between ``u_filter/read_data[208]`` and ``u_filter/net7482`` stood
-from about the 15th iteration to the 27th, and the route then ended with no
-marker. The round left setup +23.0 ps and hold -2.0 ps, and the swap stage
+cells (26 hold buffers); its route took 51.9 minutes and 27 iterations: the
+markers fell to one M2 short between ``u_filter/read_data[208]`` and
+``u_filter/net7482`` by the 25th iteration's report, and the route then
+ended with no marker. The round left setup +23.0 ps and hold -2.0 ps, and the swap stage
 found no swap.
 
 .. list-table:: qre_slice at sign-off, b08 (release) and b09s
@@ -208,8 +208,8 @@ found no swap.
      - pass
 
 The verdict is SIGNOFF FAIL: the check ``clocks`` fails only because the
-pending row for the slice's port skew now covers nothing (the row is
-removed after the pass), and ``slack`` fails on the one hold endpoint. 26
+pending row for the slice's port skew now covers nothing (after the pass
+the row gives way to one for the hold miss), and ``slack`` fails on the one hold endpoint. 26
 checks pass.
 
 **b09a, the top on the b08 slice's views** (``make top-final`` and ``make
