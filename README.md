@@ -57,7 +57,7 @@ Open, each listed in `signoff/pending` or below:
 - The slice's utilization (51.25%, under its band's 51.63%, since the hold buffers fell in a frozen outline).
 - RC correlation: slice-b09s 51 of 500 paths over 5%, top-b09c 100 of 500. The check compares the global route with the final extraction, and the ECO's route comes between; the table fitted to b04 has not been fitted again.
 - The RTL check of the top rests 6 of 24,688 compare points on random cycles, and that of the slice 17 of 15,211 (b08 sign-off); not traced (doc/design_review.rst).
-- Hand-off views: the b08 views were read back (runs/release_1_0.rst) and doc/integration.rst carries b08's figures, each naming its run; b09's views were written but not read back. The three SPEF files of a level are one RC corner, and the top's GDS draws most standard cells that it shares with the slice's GDS twice (on three layers the count is between one and two times, not traced).
+- Hand-off views: the b08 views were read back (runs/release_1_0.rst) and doc/integration.rst carries b08's figures, each naming its run; b09s's slice views were written but not read back, and the top's views were not written in b09. The three SPEF files of a level are one RC corner, and the top's GDS draws most standard cells that it shares with the slice's GDS twice (on three layers the count is between one and two times, not traced).
 - `runs/signoff.csv` holds the figures of pass b07; the release's figures lie within its 2% (`record` passes at both levels in b08 and b09), and it was not renewed.
 - In shift mode OpenSTA passes no rising edge through an ICG whose test enable is held at 1; the flat-timing check therefore holds the scan enable on the flops' SE pins instead (the sign-off command times these flops itself).
 - Known weaknesses of the design are listed in `doc/design_review.rst`.
