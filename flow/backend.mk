@@ -164,7 +164,7 @@ top-backend-seed: top-place FORCE
 
 top-cts: top-backend-seed slice-views-routed FORCE
 	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/cts "" $(TOP_BACKEND)/3_place.odb $(SLICE_VIEWS) $(TOP_BACKEND_INPUTS) \
-		constraints/qre_top.func.sdc flow/cts_pre.tcl flow/qre_top/cts_pre.tcl flow/cts_gate_split.tcl flow/cts.tcl flow/scan_restitch.tcl flow/clock_fixes.tcl flow/cts_balance.tcl flow/cts_gates.tcl -- \
+		constraints/qre_top.func.sdc flow/cts_pre.tcl flow/qre_top/cts_pre.tcl flow/cts_gate_split.tcl flow/cts.tcl flow/scan_restitch.tcl flow/clock_fixes.tcl flow/cts_balance.tcl flow/cts_gates.tcl flow/port_clocks.tcl -- \
 	$(call backend_orfs,qre_top,do-4_1_cts do-4_cts NUM_CORES=$(TOP_CORES),cts)
 
 top-route: top-cts FORCE

@@ -123,6 +123,13 @@ if {[info exists ::env(QRE_BALANCE_BLOCKS)]} {
 if {[info exists ::env(QRE_GATE_CLOCKS)]} {
     source $::env(QRE_ROOT)/flow/cts_gates.tcl
 }
+# port registers off their mean arrival get a clock buffer of their own
+if {[info exists ::env(QRE_PORT_CLOCK)]} {
+    source $::env(QRE_ROOT)/flow/port_clocks.tcl
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    port_clock_balance $block $::env(QRE_PORT_CLOCK) "estimate_parasitics -placement"
+}
 
 # constraints against the built tree
 # The port budgets count from the tree's mean arrival, so the SDC is read

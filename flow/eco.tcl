@@ -248,8 +248,11 @@ dict for {inst slew} $worst_by_driver {
 # buffers and u_containment/dev_open_seen[1] over about 85 um, which read
 # 116.6 ps at SS. Where a register on such a net reads over
 # QRE_ECO_CLOCK_SLEW_PS, the registers of the net move to a copy of its
-# driver, fed from the driver's input and placed at their centre, and the
-# clock buffers stay. Splitting the upper tree itself here moved the
+# driver, fed from the driver's input and placed beside the driver, and the
+# clock buffers stay. Placed at the registers' centre (pass b09), the copy
+# hung a long new wire on the driver's input net, which the repair timed as
+# no wire; the top's worst hold miss of b09a and its port register
+# u_egress/u_req/out_valid (133.4 ps after the mean in b09c) sat behind one. Splitting the upper tree itself here moved the
 # arrivals so far that hold repair ran out of buffers (RSZ-0060, a trial on
 # the b07 top); the upper tree belongs to the clock-tree stage.
 if {$first_round} {
@@ -281,15 +284,12 @@ dict for {inst slew} $mixed {
     $net setSigType CLOCK
     [$copy findITerm A] connect [[$inst findITerm A] getNet]
     [$copy findITerm Y] connect $net
-    set sum_x 0
-    set sum_y 0
     foreach member $registers {
         lassign $member x y iterm
         $iterm connect $net
-        incr sum_x $x
-        incr sum_y $y
     }
-    $copy setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+    lassign [$inst getLocation] x y
+    $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     puts "eco: [llength $registers] registers on the upper tree net of [$inst getName] at [format %.1f $slew] ps moved to eco_register_split_$split_index"
     incr split_index
