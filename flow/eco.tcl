@@ -530,6 +530,13 @@ if {$added + $resized + $moved > 0} {
         # round that kept them left a short between a new net and way 3's
         # SRAM on M4 for 17 iterations. The cells and macro pins within
         # QRE_ECO_RIPUP_UM of a changed cell give up the wires of their nets.
+        # The clock network's nets are left out of this: the top's second
+        # round of pass b09c took the wires of 3,854 nets around its 111
+        # changed cells, and the leaf clknet_3_5__leaf_u_park_queue/write_clk
+        # went from 61.2 ps (one round, b09a) to 65.4 ps at SS, the worst
+        # clock pin of that sign-off (64.0 ps at TT against 60 ps). A clock
+        # net keeps its wire unless the round changed its pins or cells.
+        set kept_clock_nets [clock_network_nets $block]
         set dbu [$block getDbUnitsPerMicron]
         set reach [expr {int($::env(QRE_ECO_RIPUP_UM) * $dbu)}]
         set bucket_size [expr {max($reach, 1)}]
@@ -563,6 +570,7 @@ if {$added + $resized + $moved > 0} {
                 for {set y $y0} {$y <= $y1} {incr y} {
                     if {![dict exists $buckets [list $x $y]]} continue
                     foreach net [dict get $buckets [list $x $y]] {
+                        if {[dict exists $kept_clock_nets [$net getName]]} continue
                         dict set touched [$net getName] $net
                     }
                 }
