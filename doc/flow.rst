@@ -455,10 +455,15 @@ global route read -82.9 ps on the slice and -6.6 ps on the top, against
 -107.1 ps and -13.7 ps at sign-off (slice-b04, top-b04).
 
 Hold is repaired in three places. Clock-tree repair keeps the hold margin
-of the level's ``backend.cfg`` (5 ps on the slice, 20 ps on the top);
-global-route repair keeps 10 ps on global-route parasitics in the slice and
-20 ps on placement parasitics at the top (40 ps up to pass b05), which count
-wires short; and the ECO keeps 10 ps on the level's own extraction. The SDC
+of the level's ``backend.cfg`` (5 ps at both levels; 20 ps at the top up to
+pass b09); global-route repair keeps 10 ps on global-route parasitics in
+the slice and 10 ps on placement parasitics at the top (20 ps up to pass
+b09, 40 ps up to pass b05), which count wires short; and the ECO keeps 10
+ps on the level's own extraction. On the b08 top placement, the tree
+stage's repair with 20 ps inserted 11,624 hold buffers, with the chains
+restitched 9,798, and with the chains restitched and 5 ps 2,129 (probes of
+pass b10): most endpoints within 20 ps were shift hops between registers
+of one leaf. The SDC
 holds 10 ps of hold uncertainty.
 
 Levels and stages
@@ -573,7 +578,11 @@ was added, moved or given another outline; a threshold-voltage twin with the
 same outline and pin shapes keeps its nets' wires. The nets on every cell
 and macro pin within ``QRE_ECO_RIPUP_UM`` (1 um) of a changed cell lose
 their wires too, so that the router can reach the new pins (pass b07: a
-round that kept them left a short with an SRAM of the slice on M4), and
+round that kept them left a short with an SRAM of the slice on M4), except
+the clock network's nets, which keep their wires unless the round changed
+them (from pass b10: the top's second round of b09c took the wires of 3,854
+nets around 111 changed cells, and the leaf of its worst sign-off clock pin
+went from 61.2 ps to 65.4 ps at SS), and
 the pin access of every instance is computed afresh (pass b07: the stored
 access points stopped the top's detailed route with DRT-1231 after an
 hour). The incremental global router (started before the repair) gives
@@ -629,8 +638,10 @@ at FF), and ``repair_design`` leaves tie nets alone.
 
 A register that sits on an upper tree net (one that also feeds clock
 buffers) and reads over the clock slew limit at SS moves, with the other
-registers of that net, to a copy of the net's driver placed at their
-centre; the clock buffers on the net stay where they are. On the b07 top
+registers of that net, to a copy of the net's driver placed beside the
+driver (at the registers' centre up to pass b09, where the copy's long new
+input wire was timed as no wire by the repair); the clock buffers on the
+net stay where they are. On the b07 top
 two registers sat on such nets behind repair buffers of the register tree
 (``u_containment/dev_open_seen[1]`` at 116.6 ps). A first form that split
 every upper tree net over the limit moved the arrivals so far that hold
@@ -830,11 +841,11 @@ Settings by stage
      - ``layout.mk``
    * - hold margin at clock tree
      - 5 ps
-     - 20 ps
+     - 5 ps (20 ps up to pass b09)
      - ``backend.cfg``
    * - hold margin at global route
      - 10 ps on global-route parasitics
-     - 20 ps on placement parasitics (40 ps up to pass b05)
+     - 10 ps on placement parasitics (20 ps up to pass b09, 40 ps up to pass b05)
      - ``backend.cfg``
    * - hold buffers at global route, at most
      - 40% of the instances
@@ -846,7 +857,11 @@ Settings by stage
      - ``backend.cfg``
    * - scan chains restitched leaf by leaf after the tree
      - yes
+     - yes (from pass b10; the top's chain list holds its own flops only)
+     - ``backend.cfg``
+   * - port registers more than this off their mean arrival get a clock buffer of their own (``flow/port_clocks.tcl``)
      - no
+     - 50 ps, BUFx4 (from pass b10)
      - ``backend.cfg``
    * - SRAM clock buffer ahead of the read registers
      - 40 ps, BUFx12f
