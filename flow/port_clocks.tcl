@@ -13,7 +13,13 @@
 # (QRE_PORT_CLOCK_BUFFER) beside it. A late one feeds it from the net above
 # its leaf, up through buffers and never past a clock gate, that brings it
 # nearest the mean; an early one from its own net, so that the buffer's
-# delay comes on top. Arrivals are read at the slow corner on the
+# delay comes on top. A feed counts only if its driver stands within
+# QRE_PORT_CLOCK_REACH_UM of the register and the new buffer's input stays
+# within QRE_PORT_CLOCK_SLEW_PS: in the first form (pass b10, stopped after
+# the tree stage) four registers hung from the register tree's root net
+# through wires of 100 um or more, a clock buffer's input there read 440 ps
+# at SS, and 819 registers came more than 58.8 ps after the mean (158 as
+# the tree was built). Arrivals are read at the slow corner on the
 # parasitics that the caller has set; the caller passes a command that
 # estimates them again after each change ("" where they are extracted and
 # a moved pin keeps the net's wire).
@@ -124,8 +130,21 @@ proc port_clock_mean {registers} {
     return [expr {$sum / max([llength $registers], 1)}]
 }
 
+proc port_clock_driver_distance {net inst} {
+    lassign [$inst getLocation] x y
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] dx dy
+            return [expr {abs($dx - $x) + abs($dy - $y)}]
+        }
+    }
+    return 1e18
+}
+
 proc port_clock_balance {block clock estimate} {
     set tolerance $::env(QRE_PORT_CLOCK_TOLERANCE_PS)
+    set reach [expr {$::env(QRE_PORT_CLOCK_REACH_UM) * [$block getDbUnitsPerMicron]}]
+    set slew_limit $::env(QRE_PORT_CLOCK_SLEW_PS)
     set master [[ord::get_db] findMaster $::env(QRE_PORT_CLOCK_BUFFER)]
     if {$master eq "NULL"} { error "port clocks: no master $::env(QRE_PORT_CLOCK_BUFFER)" }
     set registers [port_clock_registers $block $clock]
@@ -160,10 +179,12 @@ proc port_clock_balance {block clock estimate} {
         set best ""
         set best_error 1e9
         foreach candidate $candidates {
+            if {[port_clock_driver_distance $candidate $inst] > $reach} continue
             [$buffer findITerm A] connect $candidate
             if {$estimate ne ""} { eval $estimate }
             set arrival [port_clock_arrival $clock_pin]
             set error [expr {abs($arrival - $mean)}]
+            if {[get_property [port_clock_sta_pin [$buffer findITerm A]] slew_max] > $slew_limit} { set error 1e9 }
             if {[info exists ::env(QRE_PORT_CLOCK_VERBOSE)]} { puts [format "port clocks:   %s from %s: %.1f ps" [$inst getName] [$candidate getName] $arrival] }
             if {$error < $best_error} {
                 set best_error $error
