@@ -64,3 +64,8 @@ proc nearest_tree_net {block x y port} {
     }
     return $best
 }
+
+# the designed trunk (flow/qre_top/cts_trunk.tcl), where QRE_TRUNK is 1
+if {[info exists ::env(QRE_TRUNK)] && $::env(QRE_TRUNK)} {
+    source $::env(QRE_ROOT)/flow/qre_top/cts_trunk.tcl
+}
