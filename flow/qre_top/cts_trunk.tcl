@@ -14,7 +14,11 @@
 # in pass b10, it put the top's registers later and wider than the stock tree
 # (runs/backend_b10.rst), since the tree builder then builds each gated net's
 # tree on its own and the gated branches hang one gate and one tree below
-# the taps, unbalanced against the ungated registers.
+# the taps, unbalanced against the ungated registers. With
+# QRE_TRUNK_CLK_NETS = 0 the tree builder is given no net list; it then
+# builds from the port through the trunk, balances the gated branches with
+# delay buffers, and the registers came at a mean of 685.6 ps (510.8 to
+# 831.0).
 #
 # Sourced by flow/qre_top/cts_pre.tcl when QRE_TRUNK is 1, after the SRAMs
 # and slices' clock pins are taken off. Settings: QRE_TRUNK_BUFFER (master
@@ -98,4 +102,6 @@ if {$reg_port ne "NULL" && [$reg_port getNet] ne "NULL"} { lappend tree_nets [[$
 puts "trunk: the tree builder builds under [llength $tree_nets] nets"
 # one string of names: the tree builder splits it at spaces and finds each
 # name as the database spells it
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $tree_nets { }]}"
+if {![info exists ::env(QRE_TRUNK_CLK_NETS)] || $::env(QRE_TRUNK_CLK_NETS)} {
+    set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $tree_nets { }]}"
+}
