@@ -354,7 +354,18 @@ checked against the budgets once more. Three faults were shown.
        ``-no_obstruction_aware``, upper buffers moved to their loads'
        centre): each left about 11,000 hold buffers after the stage's
        repair and spread the registers as widely or more, so none was
-       kept.
+       kept. Pass b10 tried two designed trunks at the tree stage on the
+       b08 placement (``flow/qre_top/cts_trunk.tcl``, a probe, off by
+       default): a buffer at the pin, a repeater on the centre line in the
+       middle channel and a tap in each strip, with the tree builder given
+       only the taps, the gates' nets and ``reg_clk`` (registers at a mean
+       of 533.9 ps, 398.8 to 652.0 ps) or given no net list (685.6 ps,
+       510.8 to 831.0 ps), against 474.6 ps (373.6 to 636.6 ps) as the stock
+       tree builds it; neither is kept. Most of the top's registers stand
+       behind 85 clock gates, whose trees set the insertion (runs/backend_b10.rst).
+       The same pass restitched the top's chains leaf by leaf and cut the
+       tree stage's hold margin to 5 ps, which took the hold buffers after
+       the tree from about 11,600 to about 2,200; the tree is the stock one.
      - ``make check-clock-tree`` (slice boundary table), ``make
        check-flat-timing`` (hold at FF across the boundary)
    * - P2
@@ -383,7 +394,8 @@ checked against the budgets once more. Three faults were shown.
        feeds a leaf at (232.0, 154.4) through repeaters 166 and 83 um apart
        (117.1 ps at SS in one of them). Moving those buffers to their loads'
        centre after the tree builder did not narrow the registers' spread
-       (runs/backend_b09.rst).
+       (runs/backend_b09.rst), and neither did the two trunks of pass b10
+       (P1 above).
      - ``make check-clock-tree`` (insertion from ``core_clk`` to every
        register)
 
