@@ -87,8 +87,12 @@ TOP_ECO ?= $(ECO)
 # round (110 cells) routed incrementally in 60 minutes on 8 threads with no
 # marker and took hold from -24.4 ps to +8.1 ps on its own extraction, where
 # one round left -24.1 ps at sign-off (b09a).
+# The slice runs three: in pass b10s a third round, run by hand on b09s's
+# second (which had left -2.0 ps at FF on one endpoint after its
+# incremental route), added 7 cells, routed in 31 minutes on 6 threads with
+# no marker, and the slice then signed off with hold +9.4 ps.
 ECO_ROUNDS ?= 2
-SLICE_ECO_ROUNDS ?= $(ECO_ROUNDS)
+SLICE_ECO_ROUNDS ?= 3
 TOP_ECO_ROUNDS ?= $(ECO_ROUNDS)
 
 slice-eco: slice-route FORCE
