@@ -555,8 +555,9 @@ there. The setting came after pass b04, and the slice keeps the front end's
 default.
 
 The ECO stage repairs on the block's own extraction, in rounds
-(``SLICE_ECO_ROUNDS`` and ``TOP_ECO_ROUNDS``, 2 by default; the top ran
-one up to pass b09a), and routes
+(``SLICE_ECO_ROUNDS``, 3 by default from pass b10, and ``TOP_ECO_ROUNDS``,
+2; the top ran one up to pass b09a; in pass b10s the slice's third round,
+run by hand, took its last hold miss from -2.0 ps to +9.4 ps), and routes
 again the nets that a round changed. Each
 round is two sessions. The first (``flow/eco_extract.tcl``) extracts the
 routed database with the kit's rules and writes ``5_eco_before.spef`` and
