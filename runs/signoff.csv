@@ -17,7 +17,7 @@ qre_slice,wire_length_um,288707
 qre_top,bench_requests_per_kcycle,1000
 qre_top,bench_sweep_cycles,392
 qre_top,bench_west_east_cycles,9
-qre_top,cell_area_um2,6355.16
+qre_top,cell_area_um2,5634.21
 qre_top,core_area_um2,131865
 qre_top,die_area_um2,133542
 qre_top,excepted_endpoints,210
