@@ -462,8 +462,7 @@ b09, 40 ps up to pass b05), which count wires short; and the ECO keeps 10
 ps on the level's own extraction. On the b08 top placement, the tree
 stage's repair with 20 ps inserted 11,624 hold buffers, with the chains
 restitched 9,798, and with the chains restitched and 5 ps 2,129 (probes of
-pass b10): most endpoints within 20 ps were shift hops between registers
-of one leaf. The SDC
+pass b10; the repair took 8,253 endpoints with 20 ps and 1,104 with 5 ps). The SDC
 holds 10 ps of hold uncertainty.
 
 Levels and stages
