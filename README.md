@@ -8,14 +8,14 @@ The block is built in ASAP7 at 850 MHz as `qre_top` with four copies of one hard
 
 ## Status
 
-**Release 1.0 is commit `a51584c`. The design is not signed off:** both levels end SIGNOFF OPEN in the release run. In the later pass b10, run stage by stage and not from a clean checkout, the slice reaches SIGNOFF PASS and the top does not; every check that fails is listed in `signoff/pending` with its cause and the attempts made. The release's figures come from pass b08 (runs/release_1_0.rst, runs/runs.csv rows slice-b08 and top-b08), which ran `make signoff` in a fresh clone of `a51584c` with an empty build folder and an empty `HOME`, on 12 threads, from synthesis of both levels to GDS, sign-off, views and the own checks; it exited 0 in 4 hours 53 minutes. The RTL is frozen at commit `c05d13a`, with one later change that leads the slices' scan chains in the top's RTL and changes no function (runs/rtl_freeze.rst). `signoff run --release` was not run, since the top does not pass.
+**Release 1.0 is commit `a51584c`. The design is not signed off:** both levels end SIGNOFF OPEN in the release run. In the later pass b10, run stage by stage and not from a clean checkout, the slice reaches SIGNOFF PASS and the top SIGNOFF OPEN (port skew); every check that fails is listed in `signoff/pending` with its cause and the attempts made. The release's figures come from pass b08 (runs/release_1_0.rst, runs/runs.csv rows slice-b08 and top-b08), which ran `make signoff` in a fresh clone of `a51584c` with an empty build folder and an empty `HOME`, on 12 threads, from synthesis of both levels to GDS, sign-off, views and the own checks; it exited 0 in 4 hours 53 minutes. The RTL is frozen at commit `c05d13a`, with one later change that leads the slices' scan chains in the top's RTL and changes no function (runs/rtl_freeze.rst). `signoff run --release` was not run, since the top does not pass.
 
 Pass b10 (runs/backend_b10.rst, rows slice-b10s and top-b10t) ran after pass b09 (runs/backend_b09.rst), stage by stage in copies of b09's build folders:
 
 - `qre_slice` (b10s): a third ECO round, run by hand with the stage's own commands on b09s's database (flow of `c3cd523`, 6 threads), then the swap, final and view stages and `signoff run`: **SIGNOFF PASS**, 28 checks passing (runs/slice_b10s_signoff.txt): setup +27.3 ps, hold +9.4 ps at FF, port skew 35.2 ps, clock slew 39.8 ps, IR 0.636%, DRC and LVS pass. `lock` reads N/A in that build folder, which has no locked limits beside it. After the pass the slice's ECO runs three rounds by default (`SLICE_ECO_ROUNDS`, commit `77d1730`); no clean-checkout run has run that flow.
-- `qre_top` (b10t, flow of `50bd7b0`, 8 threads to the detailed route and 12 for the ECO): the tree, global route, detailed route and ECO again on the b08 placement, with the top's scan chains restitched leaf by leaf, hold margins of 5 ps after the tree and 10 ps at global route, and port-register clock buffers at the tree stage; the ECO's later round keeps the clock nets' wires around its changed cells. Sign-off reads SIGNOFF FAIL, on `record` only (the cell area fell 11% with the hold buffers; the record was renewed after the run): setup +11.6 ps, hold +7.4 ps at FF and removal pass at every corner, clock slew passes (56.8 ps; b09c 64.0 ps), `levels` passes for the first time (on b10s's GDS), IR 1.103%, DRC, LVS, equivalence and the RTL check pass; open: port skew 166.5 ps at SS on 20 of 2,238 port registers (runs/top_b10t_signoff.txt). The top's hold buffers fell from 13,700 (29.97% of its cells, b09c) to 4,260 (11.66%).
+- `qre_top` (b10t, flow of `50bd7b0`, 8 threads to the detailed route and 12 for the ECO): the tree, global route, detailed route and ECO again on the b08 placement, with the top's scan chains restitched leaf by leaf, hold margins of 5 ps after the tree and 10 ps at global route, and port-register clock buffers at the tree stage; the ECO's later round keeps the clock nets' wires around its changed cells. Sign-off reads **SIGNOFF OPEN**, 29 checks passing (a first run read SIGNOFF FAIL on `record` alone, since the cell area fell 11% with the hold buffers; the record's placement figures were renewed and the whole run repeated): setup +11.6 ps, hold +7.4 ps at FF and removal pass at every corner, clock slew passes (56.8 ps; b09c 64.0 ps), `levels` passes for the first time (on b10s's GDS), IR 1.103%, DRC, LVS, equivalence and the RTL check pass; open: port skew 166.5 ps at SS on 20 of 2,238 port registers (runs/top_b10t_signoff.txt). The top's hold buffers fell from 13,700 (29.97% of its cells, b09c) to 4,260 (11.66%).
 
-`make signoff` has not been run from a clean checkout of the commits after `a51584c`; they change the ECO, the top's tree stage and settings, the stage stamps (`flow/stage.sh`: paths inside the checkout now count relative to it, so every stage of an existing build folder runs once more) and the records. A fresh clone of `4680f0a` passed `.ci/run` with an empty `HOME` in 17 minutes.
+`make signoff` has not been run from a clean checkout of the commits after `a51584c`; they change the ECO, the top's tree stage and settings, the stage stamps (`flow/stage.sh`: paths inside the checkout now count relative to it, so every stage of an existing build folder runs once more) and the records. Fresh clones of `4680f0a` and `6a16227` passed `.ci/run` with an empty `HOME` in 17 and 23 minutes; the later commits change records and documents only.
 
 | target | limit | release run b08 | pass b10 | run |
 |---|---|---|---|---|
@@ -31,6 +31,7 @@ Pass b10 (runs/backend_b10.rst, rows slice-b10s and top-b10t) ran after pass b09
 | top removal in shift at SS | at least 0 | -14.4 ps (2 endpoints) | passes | same |
 | top clock slew at TT / port skew at SS | 60 ps / 58.8 ps | 104.7 ps on 2 pins / 164.7 ps (25 of 2,238 port registers) | 56.8 ps (passes) / 166.5 ps (20 of 2,238 port registers) | same |
 | top static IR drop | 1.5% | 1.105% | 1.103% | same |
+| top verdict | SIGNOFF PASS | OPEN | OPEN on port skew (stage by stage, not from a clean checkout) | top-b08, top-b10t sign-off |
 | top DRC / LVS | clean | both pass (LVS traces metal and vias to the cells' pins, the kit has no device deck) | both pass | same |
 | pins over 0.32 ns slew | none | none at either level | none at either level | b08, b10 sign-off |
 | clock insertion, hold buffers | slice 200 ps, block 350 ps, hold buffers 5% of cells | slice 196.4 to 315.5 ps, block 377.7 to 595.5 ps at SS; hold buffers 1,127 in the slice (3.21%, passes), 13,591 = 29.81% of the top's cells | slice up to 272.2 ps from its pin, block up to 604.9 ps at SS; top hold buffers 4,260 = 11.66% of its cells | `make check-clock-tree` (top-b10t) |
@@ -51,7 +52,7 @@ Closed: the specification, design review and integration notes in `doc/`, with t
 Open, each listed in `signoff/pending` or below:
 
 - A clean-checkout `make signoff` of the current flow; the slice's pass relies on a third ECO round that ran by hand and is now the default, and the top's tree, global and detailed route read the b09s slice views while its ECO and sign-off read b10s's (the same LEF; 7 more cells inside `u_issue`).
-- The top's sign-off: SIGNOFF FAIL in b10t on `record` (cell area 11% under the figure of pass b07; renewed after the run) and open on port skew, 166.5 ps at SS on 20 of 2,238 port registers. The late port registers hang from leaves at the end of the register tree's repeater chains.
+- The top's sign-off: SIGNOFF OPEN in b10t, on port skew alone, 166.5 ps at SS on 20 of 2,238 port registers. The late port registers hang from leaves at the end of the register tree's repeater chains.
 - The clock trees. The top's registers arrive up to 604.9 ps after `core_clk` at SS in b10t (budget 350 ps) and the slices' up to 272.2 ps after their pins (budget 200 ps); the top's hold buffers are 11.66% of its cells (budget 5%; b09c 29.97%). Two designed trunks tried at the tree stage in b10 (runs/backend_b10.rst) put the registers later than the stock tree, since most of the top's registers stand behind 85 clock gates whose trees set the insertion; the designed trunk of the design review (P1, P3) is still to build.
 - Flat timing: hold -10.5 ps at FF across both levels on top-b10t with slice-b10s (SS passes), on slice-to-top paths that the top's sign-off on the slice's Liberty view passes; the view's optimism there is not traced.
 - The slice's utilization (51.25%, under its band's 51.63%, since the hold buffers fell in a frozen outline).
