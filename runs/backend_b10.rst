@@ -24,8 +24,9 @@ not a run from a clean checkout. It has two parts:
   records), in a copy of b09c's build folder with a fresh clone of the
   checkout (whose stamps count paths relative to it), the slice's stages
   and the top's seed held with ``make -o top-backend-seed -o
-  slice-views-routed``; then ``signoff run signoff/qre_top.toml -j 8`` and
-  the top's own checks. The slice's sign-off folder, final netlist,
+  slice-views-routed``; then ``signoff run signoff/qre_top.toml -j 8``,
+  the top's own checks, and a second ``signoff run`` at ``-j 12`` after
+  the record's renewal. The slice's sign-off folder, final netlist,
   extraction and chain list of b10s were copied into that build folder, so
   that ``levels`` and the own checks read b10s. The tree, global-route and detailed-route stages
   read b09s's slice views; b10s's views (the same LEF, byte for byte; 7
