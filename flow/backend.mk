@@ -91,12 +91,16 @@ TOP_ECO ?= $(ECO)
 # second (which had left -2.0 ps at FF on one endpoint after its
 # incremental route), added 7 cells, routed in 31 minutes on 6 threads with
 # no marker, and the slice then signed off with hold +9.4 ps.
+# The top runs three: its third round feeds the late port registers from
+# nearby ungated nets (QRE_ECO_PORT_CLOCK_ROUND in flow/qre_top/eco.cfg,
+# flow/eco_port_clocks.tcl), which top-b10t left 113 to 167 ps after the
+# mean at sign-off, and repairs what that moves.
 ECO_ROUNDS ?= 2
 SLICE_ECO_ROUNDS ?= 3
-TOP_ECO_ROUNDS ?= $(ECO_ROUNDS)
+TOP_ECO_ROUNDS ?= 3
 
 slice-eco: slice-route FORCE
-	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/eco "ECO=$(SLICE_ECO) ROUNDS=$(SLICE_ECO_ROUNDS)" $(SLICE_BACKEND)/5_3_fillcell.odb $(SLICE_BACKEND_INPUTS) flow/qre_slice/eco.cfg flow/eco.tcl flow/eco_load.tcl flow/eco_extract.tcl -- \
+	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/eco "ECO=$(SLICE_ECO) ROUNDS=$(SLICE_ECO_ROUNDS)" $(SLICE_BACKEND)/5_3_fillcell.odb $(SLICE_BACKEND_INPUTS) flow/qre_slice/eco.cfg flow/eco.tcl flow/eco_load.tcl flow/eco_extract.tcl flow/eco_port_clocks.tcl flow/port_clocks.tcl -- \
 	bash -c 'cp -p $(SLICE_BACKEND)/5_3_fillcell.odb $(SLICE_BACKEND)/5_route_pre_eco.odb && \
 		cp -p $(SLICE_BACKEND)/5_3_fillcell.odb $(SLICE_BACKEND)/5_route.odb && \
 		if [ $(SLICE_ECO) = 1 ]; then for round in $$(seq $(SLICE_ECO_ROUNDS)); do \
@@ -181,7 +185,7 @@ top-detail-route: FORCE
 	$(call backend_orfs,qre_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(TOP_CORES),grt)
 
 top-eco: top-route FORCE
-	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/eco "ECO=$(TOP_ECO) ROUNDS=$(TOP_ECO_ROUNDS)" $(TOP_BACKEND)/5_3_fillcell.odb $(SLICE_VIEWS) $(TOP_BACKEND_INPUTS) flow/qre_top/eco.cfg flow/eco.tcl flow/eco_load.tcl flow/eco_extract.tcl -- \
+	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/eco "ECO=$(TOP_ECO) ROUNDS=$(TOP_ECO_ROUNDS)" $(TOP_BACKEND)/5_3_fillcell.odb $(SLICE_VIEWS) $(TOP_BACKEND_INPUTS) flow/qre_top/eco.cfg flow/eco.tcl flow/eco_load.tcl flow/eco_extract.tcl flow/eco_port_clocks.tcl flow/port_clocks.tcl -- \
 	bash -c 'cp -p $(TOP_BACKEND)/5_3_fillcell.odb $(TOP_BACKEND)/5_route_pre_eco.odb && \
 		cp -p $(TOP_BACKEND)/5_3_fillcell.odb $(TOP_BACKEND)/5_route.odb && \
 		if [ $(TOP_ECO) = 1 ]; then for round in $$(seq $(TOP_ECO_ROUNDS)); do \

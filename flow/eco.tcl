@@ -417,6 +417,15 @@ foreach inst [$block getInsts] {
 }
 }
 
+# Port registers near their mean clock arrival (flow/eco_port_clocks.tcl),
+# in the round QRE_ECO_PORT_CLOCK_ROUND, ahead of the repair that mends the
+# setup and hold that the moved clocks change.
+if {[env_var_exists_and_non_empty QRE_ECO_PORT_CLOCK_ROUND] && $round == $::env(QRE_ECO_PORT_CLOCK_ROUND)} {
+    source [file join [file dirname [info script]] eco_port_clocks.tcl]
+    eco_port_clock_balance $block $::env(QRE_PORT_CLOCK)
+    slack_report "after the port clocks"
+}
+
 # slew and capacitance on the routed wires, then hold, setup without taking
 # buffers out, and hold again for what the setup repair moved
 repair_design -slew_margin $::env(QRE_ECO_SLEW_MARGIN) -cap_margin 10
