@@ -161,30 +161,61 @@ views-only: FORCE
 		$(KLAYOUT_PYTHON) flow/view_gds.py $(SLICE_BACKEND)/6_final.gds $(VIEW_DIR)/qre_slice.gds qre_slice_ $(KIT_GDS) && \
 		cp $(SLICE_BACKEND)/6_final.v $(VIEW_DIR)/qre_slice.v; fi'
 
+# views of the routed slice before its ECO (5_3_fillcell.odb), one corner a
+# session, for the top's clock tree and routes, so that these run beside
+# the slice's ECO rounds; the top's ECO and the stages after it read the
+# final views in build/views. The LEF that the top's database carries comes
+# from the placed slice's views either way; the Liberty views give the
+# slice's clock latency and port timing, which the slice's ECO moves by a
+# few picoseconds (its first round mends clock leaves), and the top's ECO
+# repairs on the final views. Pass b10t ran its tree and routes on an
+# earlier pass's final slice views and its ECO on the newer ones, and
+# passed setup and hold at sign-off.
+PRE_ECO_VIEW_DIR := $(VIEW_DIR)/pre_eco
+SLICE_PRE_ECO_DB = $(SLICE_BACKEND)/5_3_fillcell.odb
+SLICE_PRE_ECO_VIEWS = $(addprefix $(PRE_ECO_VIEW_DIR)/qre_slice,.lef _slow.lib _fast.lib _typical.lib)
+
+# $(1) corner, $(2) its Liberty tag
+define pre_eco_view
+QRE_VIEW_CORNER=$(1) QRE_VIEW_DIR=$(PRE_ECO_VIEW_DIR) QRE_VIEW_NAME=qre_slice QRE_VIEW_OPEN_LAYERS=M6 PLATFORM_DIR=$(FLOW_PLATFORM) \
+	QRE_VIEW_DB=$(SLICE_PRE_ECO_DB) QRE_VIEW_ESTIMATE=0 QRE_VIEW_SDC=constraints/qre_slice.func.sdc \
+	QRE_VIEW_RCX=$(FLOW_PLATFORM)/rcx_patterns.rules \
+	QRE_VIEW_LEFS="$(KIT_LEFS) $(SLICE_MACRO_LEFS)" QRE_VIEW_LIBS="$(call std_libs,$(2)) $(SLICE_MACRO_LIBS)" \
+	openroad -no_init -threads 4 -exit flow/views.tcl > $(PRE_ECO_VIEW_DIR)/qre_slice_$(1).log 2>&1
+endef
+
+.PHONY: slice-views-pre-eco
+slice-views-pre-eco: slice-route FORCE
+	@mkdir -p $(PRE_ECO_VIEW_DIR)
+	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/views_pre_eco "" $(SLICE_PRE_ECO_DB) constraints/qre_slice.func.sdc flow/views.tcl flow/lib.tcl flow/abstract_lef.tcl \
+		$(PLATFORM_FILES) -- \
+	bash -c '$(call pre_eco_view,slow,SS) && $(call pre_eco_view,fast,FF) && $(call pre_eco_view,typical,TT)'
+
 # top: the front end's placement, copied in, then clock tree to GDS
 # The top's synthesis and placement take the views of the placed slice; the
-# clock tree and later stages read the routed slice's views in build/views.
+# clock tree and routes read the routed slice's views before its ECO, and
+# the ECO and later stages its final views in build/views.
 .PHONY: top-backend-seed top-cts top-route top-detail-route top-eco top-eco-swap top-final top-backend
 top-backend-seed: top-place FORCE
 	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/seed "" $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/3_place.odb -- \
 	bash -c 'mkdir -p $(TOP_BACKEND) && cd $(TOP_RESULTS) && cp -p 1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc 2_floorplan.odb \
 		2_floorplan.sdc 3_place.odb 3_place.sdc scan_chains.txt mem.json clock_period.txt $(TOP_BACKEND)/'
 
-top-cts: top-backend-seed slice-views-routed FORCE
-	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/cts "" $(TOP_BACKEND)/3_place.odb $(SLICE_VIEWS) $(TOP_BACKEND_INPUTS) \
+top-cts: top-backend-seed slice-views-pre-eco FORCE
+	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/cts "" $(TOP_BACKEND)/3_place.odb $(SLICE_PRE_ECO_VIEWS) $(TOP_BACKEND_INPUTS) \
 		constraints/qre_top.func.sdc flow/cts_pre.tcl flow/qre_top/cts_pre.tcl flow/cts_gate_split.tcl flow/cts.tcl flow/scan_restitch.tcl flow/clock_fixes.tcl flow/cts_balance.tcl flow/cts_gates.tcl flow/port_clocks.tcl -- \
-	$(call backend_orfs,qre_top,do-4_1_cts do-4_cts NUM_CORES=$(TOP_CORES),cts)
+	$(call backend_orfs,qre_top,do-4_1_cts do-4_cts NUM_CORES=$(TOP_CORES) QRE_VIEWS=$(PRE_ECO_VIEW_DIR),cts)
 
 top-route: top-cts FORCE
-	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/route "" $(TOP_BACKEND)/4_cts.odb $(TOP_BACKEND_INPUTS) flow/global_route.tcl flow/global_route_final.tcl -- \
-	bash -c '$(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt NUM_CORES=$(TOP_CORES),grt) && \
-		$(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/global_route_final.tcl RUN_LOG_NAME_STEM=5_1_grt_final NUM_CORES=$(TOP_CORES),grt) && \
-		$(call backend_orfs,qre_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(TOP_CORES),grt)'
+	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/route "" $(TOP_BACKEND)/4_cts.odb $(SLICE_PRE_ECO_VIEWS) $(TOP_BACKEND_INPUTS) flow/global_route.tcl flow/global_route_final.tcl -- \
+	bash -c '$(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt NUM_CORES=$(TOP_CORES) QRE_VIEWS=$(PRE_ECO_VIEW_DIR),grt) && \
+		$(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/global_route_final.tcl RUN_LOG_NAME_STEM=5_1_grt_final NUM_CORES=$(TOP_CORES) QRE_VIEWS=$(PRE_ECO_VIEW_DIR),grt) && \
+		$(call backend_orfs,qre_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(TOP_CORES) QRE_VIEWS=$(PRE_ECO_VIEW_DIR),grt)'
 
 top-detail-route: FORCE
-	$(call backend_orfs,qre_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(TOP_CORES),grt)
+	$(call backend_orfs,qre_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(TOP_CORES) QRE_VIEWS=$(PRE_ECO_VIEW_DIR),grt)
 
-top-eco: top-route FORCE
+top-eco: top-route slice-views-routed FORCE
 	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/eco "ECO=$(TOP_ECO) ROUNDS=$(TOP_ECO_ROUNDS)" $(TOP_BACKEND)/5_3_fillcell.odb $(SLICE_VIEWS) $(TOP_BACKEND_INPUTS) flow/qre_top/eco.cfg flow/eco.tcl flow/eco_load.tcl flow/eco_extract.tcl flow/eco_port_clocks.tcl flow/port_clocks.tcl -- \
 	bash -c 'cp -p $(TOP_BACKEND)/5_3_fillcell.odb $(TOP_BACKEND)/5_route_pre_eco.odb && \
 		cp -p $(TOP_BACKEND)/5_3_fillcell.odb $(TOP_BACKEND)/5_route.odb && \
