@@ -25,6 +25,17 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 
+# The slices enter as the Liberty cell of their views, which hold one
+# clock-to-output table per arc, taken from the slice's latest path
+# (OpenSTA's write_timing_model). A hold check here would read the slices'
+# outputs late: at FF the view of slice-b10s gives dreq_hdr[75] 204 ps from
+# the clock pin, where the slice's earliest path takes 189.5 ps and its
+# latest 202.2 ps without derates. Their early derate is therefore
+# 0.95 x 189.5 / 202.2 = 0.89 (flat timing of top-b10t read that path
+# 10.5 ps under the hold slack that the views gave). In a flat netlist the
+# cell does not exist and this line matches nothing.
+set_timing_derate -early 0.89 -cell_delay [get_lib_cells */qre_slice]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
