@@ -533,6 +533,10 @@ shares a folder with the back end.
      - fill, final reports and GDS
    * - ``slice-backend``, ``top-backend``
      - the whole back end of the level
+   * - ``slice-views-pre-eco``
+     - timing views and LEF of the routed slice before its ECO
+       (``5_3_fillcell.odb``), in ``build/views/pre_eco``, for the top's
+       clock tree and routes
    * - ``slice-views-routed``, ``top-views``, ``views``
      - the hand-off views (*Integration notes*, section Views)
 
@@ -540,9 +544,19 @@ The top's ``outline.tcl`` is among the floorplan's hashed inputs, so a
 change to it reruns the top from its floorplan.
 
 The top's synthesis and placement read the views of the placed slice
-(``make slice-views``, in ``build/views/placed``), and its clock tree and
-later stages read the routed slice's views in ``build/views``. A change of
-the routed slice therefore reruns the top from its clock tree.
+(``make slice-views``, in ``build/views/placed``). Its clock tree and routes
+read the views of the routed slice before the slice's ECO
+(``make slice-views-pre-eco``, in ``build/views/pre_eco``), so that under
+``make signoff`` they run beside the slice's ECO rounds; the top's ECO and
+the stages after it read the slice's final views in ``build/views``. The
+database carries the slice's LEF from the placed views either way; what the
+later views change is the slice's Liberty timing (its clock latency and
+port arcs), which the slice's ECO moves by a few picoseconds and the top's
+ECO repairs against. Pass b10t ran its tree and routes on an earlier pass's
+final slice views and its ECO on the newer ones and passed setup and hold
+at sign-off; no run of ``make signoff`` has yet used the split. A change of
+the routed slice reruns the top from its clock tree; a change of the
+slice's ECO alone reruns the top from its ECO.
 
 The top's synthesis reads unpacked arrays as flops (``SYNTH_SLANG_ARGS`` set
 to ``--no-implicit-memories``). Read as memories, they pass through Yosys's
@@ -555,7 +569,8 @@ default.
 
 The ECO stage repairs on the block's own extraction, in rounds
 (``SLICE_ECO_ROUNDS``, 3 by default from pass b10, and ``TOP_ECO_ROUNDS``,
-2; the top ran one up to pass b09a; in pass b10s the slice's third round,
+3 from pass b11t, whose third round feeds the late port registers; the top
+ran one up to pass b09a and two in b09c and b10t; in pass b10s the slice's third round,
 run by hand, took its last hold miss from -2.0 ps to +9.4 ps), and routes
 again the nets that a round changed. Each
 round is two sessions. The first (``flow/eco_extract.tcl``) extracts the
@@ -665,6 +680,37 @@ slew limit, and that buffer is fed by a copy of its driver placed halfway
 between them (b08 slice: ``clkbuf_leaf_81_core_clk`` at the far end of a
 13-load net, 118.9 ps of input slew at SS on the pre-ECO extraction, and
 port skew 67.8 ps at sign-off).
+
+Port registers near the mean (``flow/eco_port_clocks.tcl``, from pass
+b11t). Sign-off holds every register on a port path within 5% of the period
+(58.8 ps) of those registers' mean clock arrival at each corner. At the top
+of b10t, 20 of 2,238 such registers stood 113 to 167 ps after the mean at
+SS: the ungated valid, ready and skid-valid registers of the port stages
+beside their gated data registers, on leaves at the end of the register
+tree's repeater chain to the east strip (``wire17429``, ``wire17428``: 448.7
+and 568.7 ps at the repeater outputs on the ECO's extraction, 634.2 ps at
+the leaf), where the clock gates' tree arrives at 300 to 390 ps. The
+tree-stage step (``flow/port_clocks.tcl``) feeds a late register only from
+nets above its own leaf on its own branch, which were all late or out of
+reach there. In the round ``QRE_ECO_PORT_CLOCK_ROUND`` (the top's third)
+the ECO reads the port registers as sign-off counts them (any register that
+an input port reaches, or that reaches an output port, through any logic;
+clock gates, clock, reset and scan ports left out), groups those more than
+``QRE_ECO_PORT_CLOCK_TOLERANCE_PS`` (50 ps) after the mean by their leaf,
+leaves those behind a clock gate, and feeds each group from a net of the
+clock's tree above every clock gate (reached from the clock port through
+buffers only, and not a net that clocks a macro or a slice) whose pins come
+within ``QRE_ECO_PORT_CLOCK_REACH_UM`` (40 um) of the group, through a chain
+of ``QRE_ECO_PORT_CLOCK_BUFFER`` (``BUFx2_ASAP7_75t_R``) cells, up to
+``QRE_ECO_PORT_CLOCK_CHAIN_MAX`` (8). Each feed and length is timed in turn;
+the one that brings the group's latest register nearest the mean plus
+``QRE_ECO_PORT_CLOCK_TARGET_PS`` (20 ps) is kept, if the chain's input slew
+stays within 60 ps and the worst setup slack at the group's data inputs
+stays at or over ``QRE_ECO_PORT_CLOCK_SETUP_FLOOR_PS`` (-45 ps): a register
+moved earlier, fed from another branch, also shares less of its launch
+clock's path (the lane-1 registers moved 168.7 ps earlier lost 206.8 ps of
+setup in a trial on the b10t database). The repair that follows mends the
+setup and hold that the move changes.
 
 Every clock change of the first round is timed in the repair without the
 new wire that it brings: the session reads the extraction, a changed or
@@ -879,6 +925,13 @@ Settings by stage
        sink slew at SS, clock leaf spread
      - 10 ps, 10 ps, 25%, 60 ps, 40 um
      - the same
+     - ``eco.cfg``
+   * - ECO round that feeds late ungated port registers from nearby
+       ungated clock nets (``flow/eco_port_clocks.tcl``): tolerance, target,
+       reach, chain cell and length, setup floor
+     - no
+     - the third: 50 ps, mean + 20 ps, 40 um, BUFx2 (RVT), up to 8, -45 ps
+       (from pass b11t)
      - ``eco.cfg``
    * - slice clock pins fed after the tree
      - 
