@@ -534,6 +534,19 @@ count the clock port's driver into every arc. It lifts the case analysis on
 times the built tree with propagated clocks on the extracted parasitics.
 The slow session also writes the LEF abstract.
 
+Each arc of a Liberty view holds one table, taken from the slice's latest
+path; the constraints' derates do not change it (views of slice-b10s
+written with and without them were the same). A hold check that reads the
+view therefore sees the slice's outputs late: at FF the view gives
+``dreq_hdr[75]`` 204 ps from the clock pin, where the slice's earliest path
+takes 189.5 ps and its latest 202.2 ps without derates, and flat timing of
+top-b10t read that path 10.5 ps under the hold slack that the top's
+sign-off gave on the views. The top's constraints derate the slice's cell
+delays by 0.89 early (0.95 x 189.5 / 202.2) instead of 0.95; a level that
+integrates the slice's views should do the same or time the slice flat.
+The derate entered the top's constraints after pass b11t, whose sign-off
+ran without it.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 26 30 30
