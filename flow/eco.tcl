@@ -110,7 +110,8 @@ set full_route [expr {$first_round && $::env(QRE_ECO_FIRST_ROUTE) eq "full"}]
 # after the hold repair, with the data path unchanged, and hold fell from
 # +10 ps at the repair to -16.8 ps at sign-off.
 set data_route [expr {$first_round && $::env(QRE_ECO_FIRST_ROUTE) eq "data"}]
-puts "eco: round $round, [expr {$first_round ? "clock leaves and constant nets mended" : "data nets only"}], [expr {$full_route ? "full" : ($data_route ? "data nets in full, clock wires kept" : "incremental")}] route"
+set port_clock_round [expr {[env_var_exists_and_non_empty QRE_ECO_PORT_CLOCK_ROUND] && $round == $::env(QRE_ECO_PORT_CLOCK_ROUND)}]
+puts "eco: round $round, [expr {$first_round ? "clock leaves and constant nets mended" : "data nets only"}][expr {$port_clock_round ? ", late port registers fed anew" : ""}], [expr {$full_route ? "full" : ($data_route ? "data nets in full, clock wires kept" : "incremental")}] route"
 
 # the standing global route, which the incremental router updates
 if {!$full_route} {
@@ -420,7 +421,7 @@ foreach inst [$block getInsts] {
 # Port registers near their mean clock arrival (flow/eco_port_clocks.tcl),
 # in the round QRE_ECO_PORT_CLOCK_ROUND, ahead of the repair that mends the
 # setup and hold that the moved clocks change.
-if {[env_var_exists_and_non_empty QRE_ECO_PORT_CLOCK_ROUND] && $round == $::env(QRE_ECO_PORT_CLOCK_ROUND)} {
+if {$port_clock_round} {
     source [file join [file dirname [info script]] eco_port_clocks.tcl]
     eco_port_clock_balance $block $::env(QRE_PORT_CLOCK)
     slack_report "after the port clocks"
