@@ -395,7 +395,12 @@ checked against the budgets once more. Three faults were shown.
        (117.1 ps at SS in one of them). Moving those buffers to their loads'
        centre after the tree builder did not narrow the registers' spread
        (runs/backend_b09.rst), and neither did the two trunks of pass b10
-       (P1 above).
+       (P1 above). Pass b11t answers the port skew that these far
+       registers caused, not the insertion: the ECO feeds the late ungated
+       port registers from nearby nets of the clock gates' tree through
+       buffer chains (``flow/eco_port_clocks.tcl``), and the top's
+       sign-off passed port skew at 56.9 ps at SS (b10t 166.5 ps) with the
+       registers still up to 610.6 ps after the pin (runs/backend_b11.rst).
      - ``make check-clock-tree`` (insertion from ``core_clk`` to every
        register)
 

@@ -4,20 +4,24 @@ Turnstone-QRE is the quiesce and rejoin engine of one coherent root port of a se
 
 The block is built in ASAP7 at 850 MHz as `qre_top` with four copies of one hardened partition, `qre_slice` (`u_slice0` to `u_slice3`), and 18 SRAMs: four `fakeram_256x64` ways in each slice, and a `fakeram_256x128` park-and-replay queue and a `fakeram7_64x256` recall data staging memory at the top. The specification is in `doc/` (start with `doc/interface.rst` for the ports and registers and `doc/plan.rst` for the structure).
 
-![qre_top after detailed routing (run top-b08, release 1.0): the four slices in the centre column with the top's routes over them, the park queue and staging SRAMs in the west strip](runs/qre_top_routed.png)
+![qre_top after detailed routing and the ECO (run top-b11t, stage by stage): the four slices in the centre column with the top's routes over them, the park queue and staging SRAMs in the west strip](runs/qre_top_b11t_routed.png)
 
 ## Status
 
-**Release 1.0 is commit `a51584c`. The design is not signed off:** both levels end SIGNOFF OPEN in the release run. In the later pass b10, run stage by stage and not from a clean checkout, the slice reaches SIGNOFF PASS and the top SIGNOFF OPEN (port skew); every check that fails is listed in `signoff/pending` with its cause and the attempts made. The release's figures come from pass b08 (runs/release_1_0.rst, runs/runs.csv rows slice-b08 and top-b08), which ran `make signoff` in a fresh clone of `a51584c` with an empty build folder and an empty `HOME`, on 12 threads, from synthesis of both levels to GDS, sign-off, views and the own checks; it exited 0 in 4 hours 53 minutes. The RTL is frozen at commit `c05d13a`, with one later change that leads the slices' scan chains in the top's RTL and changes no function (runs/rtl_freeze.rst). `signoff run --release` was not run, since the top does not pass.
+**Release 1.0 is commit `a51584c`. The design is not signed off:** no single `make signoff` from a clean checkout has given SIGNOFF PASS at both levels. Each level has passed once, stage by stage and not from a clean checkout: the slice in pass b10 (b10s) and the top in pass b11 (b11t, on b10s's slice). The release's figures come from pass b08 (runs/release_1_0.rst, runs/runs.csv rows slice-b08 and top-b08), which ran `make signoff` in a fresh clone of `a51584c` with an empty build folder and an empty `HOME`, on 12 threads, from synthesis of both levels to GDS, sign-off, views and the own checks; it exited 0 in 4 hours 53 minutes, with both levels SIGNOFF OPEN. The RTL is frozen at commit `c05d13a`, with one later change that leads the slices' scan chains in the top's RTL and changes no function (runs/rtl_freeze.rst). `signoff run --release` was not run. Every check that fails is listed in `signoff/pending` with its cause and the attempts made.
 
-Pass b10 (runs/backend_b10.rst, rows slice-b10s and top-b10t) ran after pass b09 (runs/backend_b09.rst), stage by stage in copies of b09's build folders:
+Pass b11 (runs/backend_b11.rst, rows top-b11t and slice-c11):
 
-- `qre_slice` (b10s): a third ECO round, run by hand with the stage's own commands on b09s's database (flow of `c3cd523`, 6 threads), then the swap, final and view stages and `signoff run`: **SIGNOFF PASS**, 28 checks passing (runs/slice_b10s_signoff.txt): setup +27.3 ps, hold +9.4 ps at FF, port skew 35.2 ps, clock slew 39.8 ps, IR 0.636%, DRC and LVS pass. `lock` reads N/A in that build folder, which has no locked limits beside it. After the pass the slice's ECO runs three rounds by default (`SLICE_ECO_ROUNDS`, commit `77d1730`); no clean-checkout run has run that flow.
-- `qre_top` (b10t, flow of `50bd7b0`, 8 threads to the detailed route and 12 for the ECO): the tree, global route, detailed route and ECO again on the b08 placement, with the top's scan chains restitched leaf by leaf, hold margins of 5 ps after the tree and 10 ps at global route, and port-register clock buffers at the tree stage; the ECO's later round keeps the clock nets' wires around its changed cells. Sign-off reads **SIGNOFF OPEN**, 29 checks passing (a first run read SIGNOFF FAIL on `record` alone, since the cell area fell 11% with the hold buffers; the record's placement figures were renewed and the whole run repeated): setup +11.6 ps, hold +7.4 ps at FF and removal pass at every corner, clock slew passes (56.8 ps; b09c 64.0 ps), `levels` passes for the first time (on b10s's GDS), IR 1.103%, DRC, LVS, equivalence and the RTL check pass; open: port skew 166.5 ps at SS on 20 of 2,238 port registers (runs/top_b10t_signoff.txt). The top's hold buffers fell from 13,700 (29.97% of its cells, b09c) to 4,260 (11.66%).
+- `qre_top` (b11t, flow of `c0f0e26`): one more ECO round, run by hand with the stage's own commands on top-b10t's two-round ECO result, feeds the 12 leaves of late ungated port registers from nearby ungated clock nets through chains of buffers (`flow/eco_port_clocks.tcl`); then the swap and final stages and `signoff run`: **SIGNOFF PASS**, 30 checks passing (runs/top_b11t_signoff.txt): port skew 56.9 ps at SS against 58.8 ps (b10t 166.5 ps on 20 registers), setup +17.2 ps, hold +0.75 ps at FF, removal +33.1 ps in shift at FF, clock slew 58.8 ps at TT against 60 ps, IR 1.105%, DRC, LVS, equivalence, RTL check and `levels` pass. The margins on hold, port skew and clock slew are thin. Own checks: scan shift 9 of 9, physical and stage margins pass; clock tree, flat timing (-12.1 ps at FF) and RC correlation fail (below). `lock` reads N/A in that build folder, which has no locked limits beside it.
+- `qre_slice` (c11): `make signoff-slice` in a fresh clone of `ec253a3` with an empty build folder and an empty `HOME`, 6 threads, beside b11t: see the row slice-c11 and the record's last section.
 
-`make signoff` has not been run from a clean checkout of the commits after `a51584c`; they change the ECO, the top's tree stage and settings, the stage stamps (`flow/stage.sh`: paths inside the checkout now count relative to it, so every stage of an existing build folder runs once more) and the records. Fresh clones of `4680f0a` and `6a16227` passed `.ci/run` with an empty `HOME` in 17 and 23 minutes; the later commits change records and documents only.
+After the pass the flow runs the port-clock step in the top's first ECO round of two (commit `282dc78`), reads the slice's pre-ECO views for the top's tree and routes so that they run beside the slice's ECO (`3b661b5`), and derates the slices' cells 0.89 early in the top's constraints, since the slice's Liberty arcs come from its latest paths (`715b748`, doc/integration.rst). None of these three has run yet.
 
-| target | limit | release run b08 | pass b10 | run |
+Pass b10 (runs/backend_b10.rst, rows slice-b10s and top-b10t) ran stage by stage: the slice signed off (SIGNOFF PASS, 28 checks; runs/slice_b10s_signoff.txt) after a third ECO round run by hand, now the default (`SLICE_ECO_ROUNDS`, commit `77d1730`); the top read SIGNOFF OPEN on port skew alone.
+
+Fresh clones of `cec292a` (the flow of this pass; see the end of this section for the CI figure) and earlier commits passed `.ci/run` with an empty `HOME`; the later commits change records and documents only.
+
+| target | limit | release run b08 | latest pass, stage by stage (slice b10s, top b11t) | run |
 |---|---|---|---|---|
 | host requests per 1,000 cycles, sustained | at least 1000 | 1000 | 1000 | sign-off bench (test=workload) |
 | west port to east port, no contention | at most 10 cycles | 9 | 9 | same, test=latency |
@@ -27,38 +31,37 @@ Pass b10 (runs/backend_b10.rst, rows slice-b10s and top-b10t) ran after pass b09
 | slice DRC / LVS | clean | both pass | both pass | same |
 | slice static IR drop | 1.0% | 0.614% | 0.636% | same |
 | slice verdict | SIGNOFF PASS | OPEN | PASS (stage by stage, not from a clean checkout) | same |
-| top setup at SS / hold at FF | WNS at least 0 | +20.3 ps / -16.8 ps (131 endpoints) | +11.6 ps / +7.4 ps (passes) | top-b08, top-b10t sign-off |
-| top removal in shift at SS | at least 0 | -14.4 ps (2 endpoints) | passes | same |
-| top clock slew at TT / port skew at SS | 60 ps / 58.8 ps | 104.7 ps on 2 pins / 164.7 ps (25 of 2,238 port registers) | 56.8 ps (passes) / 166.5 ps (20 of 2,238 port registers) | same |
-| top static IR drop | 1.5% | 1.105% | 1.103% | same |
-| top verdict | SIGNOFF PASS | OPEN | OPEN on port skew (stage by stage, not from a clean checkout) | top-b08, top-b10t sign-off |
+| top setup at SS / hold at FF | WNS at least 0 | +20.3 ps / -16.8 ps (131 endpoints) | +17.2 ps / +0.75 ps (both pass) | top-b08, top-b11t sign-off |
+| top removal in shift at SS | at least 0 | -14.4 ps (2 endpoints) | +41.3 ps | same |
+| top clock slew at TT / port skew at SS | 60 ps / 58.8 ps | 104.7 ps on 2 pins / 164.7 ps (25 of 2,238 port registers) | 58.8 ps / 56.9 ps (both pass; b10t 166.5 ps on 20 registers) | same |
+| top static IR drop | 1.5% | 1.105% | 1.105% | same |
+| top verdict | SIGNOFF PASS | OPEN | PASS (stage by stage, not from a clean checkout) | top-b08, top-b11t sign-off |
 | top DRC / LVS | clean | both pass (LVS traces metal and vias to the cells' pins, the kit has no device deck) | both pass | same |
-| pins over 0.32 ns slew | none | none at either level | none at either level | b08, b10 sign-off |
-| clock insertion, hold buffers | slice 200 ps, block 350 ps, hold buffers 5% of cells | slice 196.4 to 315.5 ps, block 377.7 to 595.5 ps at SS; hold buffers 1,127 in the slice (3.21%, passes), 13,591 = 29.81% of the top's cells | slice up to 272.2 ps from its pin, block up to 604.9 ps at SS; top hold buffers 4,260 = 11.66% of its cells | `make check-clock-tree` (top-b10t) |
+| pins over 0.32 ns slew | none | none at either level | none at either level | b08; b10s, b11t sign-off |
+| clock insertion, hold buffers | slice 200 ps, block 350 ps, hold buffers 5% of cells | slice 196.4 to 315.5 ps, block 377.7 to 595.5 ps at SS; hold buffers 1,127 in the slice (3.21%, passes), 13,591 = 29.81% of the top's cells | slice up to 272.2 ps from its pin, block up to 610.6 ps at SS; top hold buffers 4,435 = 12.06% of its cells | `make check-clock-tree` (top-b11t) |
 | SLVT share | at most 32% | slice 0.83%, top 0.81% | slice 0.84%, top 1.08% | `make check-phys-slice`, `check-phys-top` |
 | slice outline | 1.6:1, 54% | core 155.52 x 97.20 um (1.6000:1), utilization 51.23%, under the band's 51.63% | utilization 51.25%, under the band | `make check-phys-slice` |
-| top outline | 1:1.5, channels at most 10 um | die 298.512 x 447.36 um, channels 9.984 um, utilization 54.77% | the same, 54.28% | `make check-phys-top` |
-| RC correlation, 500 worst setup paths | within 5% | slice 183 over (worst +14.22%), top 115 over (worst -17.78%) | slice 78 over (worst +16.83%), top 64 over (worst -21.47%) | `make check-rc-correlation-slice`, `-top` |
+| top outline | 1:1.5, channels at most 10 um | die 298.512 x 447.36 um, channels 9.984 um, utilization 54.77% | the same, 54.29% | `make check-phys-top` |
+| RC correlation, 500 worst setup paths | within 5% | slice 183 over (worst +14.22%), top 115 over (worst -17.78%) | slice 78 over (worst +16.83%), top 94 over (worst -17.45%) | `make check-rc-correlation-slice`, `-top` |
 | stage margins | no endpoint over 25 ps | both pass | both pass | `make check-stage-margins-slice`, `-top` |
-| flat timing across the hierarchy | met | setup passes (+13.9 ps at SS); hold fails, -24.8 ps at FF, -23.5 ps at SS in shift | SS passes in both modes; hold fails at FF, -10.5 ps (-1,452 ps in all) | `make check-flat-timing` (top-b10t with slice-b10s) |
-| scan shift through every chain | every bit right | slice 8 of 8 chains; top 9 of 9 chains | slice 8 of 8; top 9 of 9 (the top's chains restitched leaf by leaf) | `make scan-shift-slice`, `-top` |
+| flat timing across the hierarchy | met | setup passes (+13.9 ps at SS); hold fails, -24.8 ps at FF, -23.5 ps at SS in shift | SS passes in both modes; hold fails at FF, -12.1 ps (-1,055.9 ps in all) | `make check-flat-timing` (top-b11t with slice-b10s) |
+| scan shift through every chain | every bit right | slice 8 of 8 chains; top 9 of 9 chains | slice 8 of 8; top 9 of 9 (the top's chains restitched leaf by leaf) | `make scan-shift-slice`, `-top` (b10s, b11t) |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 at both levels | the same | sign-off |
 | coverage, lines and branches | 90% | slice 100% / 100%, top 100% / 99.6% | the same | sign-off (and in CI) |
 
 ## Closed and open
 
-Closed: the specification, design review and integration notes in `doc/`, with the flow library for the next block in `doc/flow.rst`, followed from a fresh clone through `make slice-place` (runs/flow_walkthrough.rst); two Murphi models (`make model-full` cut to fit 16 GB, `doc/models.rst`); the full RTL of both levels, frozen; the self-checking testbench, with a run for every reset item of the specification, at both levels and on both final netlists; the constraints of both levels and modes; the slice's floorplan with mirrored way pairs; both levels routed to GDS from a clean checkout in one `make signoff` and signed off in full, every miss listed in `signoff/pending`; setup at both levels, slew in the slice, slew at the top; the top's RTL check on registers, and the slices' chains led in the top's RTL, so that the layout rewires no slice pin; the slice's hold buffers under 5% of its cells, with its chains restitched leaf by leaf; the ECO stage at both levels, timed on the level's own constraints over an extraction made in a session of its own, in rounds whose later ones route only the changed nets and their surroundings, with a swap stage for the last hold misses; wide tie-cell nets split in the ECO; the top's `test_mode` and `scan_en` as buffer trees; the project's own checks, each seen to fail on a bad input (runs/*_bad_input.rst); release 1.0 (runs/release_1_0.rst). In passes b09 and b10, stage by stage and not yet from a clean checkout: the slice signed off (SIGNOFF PASS, b10s); at the top, hold and removal at every corner, clock slew, and `levels`.
+Closed: the specification, design review and integration notes in `doc/`, with the flow library for the next block in `doc/flow.rst`, followed from a fresh clone through `make slice-place` (runs/flow_walkthrough.rst); two Murphi models (`make model-full` cut to fit 16 GB, `doc/models.rst`); the full RTL of both levels, frozen; the self-checking testbench, with a run for every reset item of the specification, at both levels and on both final netlists; the constraints of both levels and modes; the slice's floorplan with mirrored way pairs; both levels routed to GDS from a clean checkout in one `make signoff` and signed off in full, every miss listed in `signoff/pending`; setup at both levels, slew in the slice, slew at the top; the top's RTL check on registers, and the slices' chains led in the top's RTL, so that the layout rewires no slice pin; the slice's hold buffers under 5% of its cells, with its chains restitched leaf by leaf; the ECO stage at both levels, timed on the level's own constraints over an extraction made in a session of its own, in rounds whose later ones route only the changed nets and their surroundings, with a swap stage for the last hold misses; wide tie-cell nets split in the ECO; the top's `test_mode` and `scan_en` as buffer trees; the project's own checks, each seen to fail on a bad input (runs/*_bad_input.rst); release 1.0 (runs/release_1_0.rst). In passes b09 to b11, stage by stage and not yet from a clean checkout: the slice signed off (SIGNOFF PASS, b10s) and the top signed off (SIGNOFF PASS, b11t, port skew met by the ECO's port-clock step).
 
 Open, each listed in `signoff/pending` or below:
 
-- A clean-checkout `make signoff` of the current flow; the slice's pass relies on a third ECO round that ran by hand and is now the default, and the top's tree, global and detailed route read the b09s slice views while its ECO and sign-off read b10s's (the same LEF; 7 more cells inside `u_issue`).
-- The top's sign-off: SIGNOFF OPEN in b10t, on port skew alone, 166.5 ps at SS on 20 of 2,238 port registers. The late port registers hang from leaves at the end of the register tree's repeater chains.
-- The clock trees. The top's registers arrive up to 604.9 ps after `core_clk` at SS in b10t (budget 350 ps) and the slices' up to 272.2 ps after their pins (budget 200 ps); the top's hold buffers are 11.66% of its cells (budget 5%; b09c 29.97%). Two designed trunks tried at the tree stage in b10 (runs/backend_b10.rst) put the registers later than the stock tree, since most of the top's registers stand behind 85 clock gates whose trees set the insertion; the designed trunk of the design review (P1, P3) is still to build.
-- Flat timing: hold -10.5 ps at FF across both levels on top-b10t with slice-b10s (SS passes), on slice-to-top paths that the top's sign-off on the slice's Liberty view passes; the view's optimism there is not traced.
+- A clean-checkout `make signoff` of the current flow giving SIGNOFF PASS at both levels (the issue's definition of done). The levels' passes were run stage by stage: the slice's relies on a third ECO round run by hand, now the default; the top's on a third ECO round run by hand on b10t's two, which the flow now runs inside the first of two rounds; the top's tree and routes read the b09s slice views and its ECO and sign-off b10s's. The two-round form, the top on the slice's pre-ECO views and the slices' 0.89 early derate have not run. The top's margins in b11t are thin (hold +0.75 ps at FF, port skew 56.9 of 58.8 ps, clock slew 58.8 of 60 ps). With three ECO rounds in the slice and two at the top, one clean run is estimated at five hours or more on 14 threads (c11's slice alone took its hours on 6 threads beside b11t).
+- The clock trees. The top's registers arrive up to 610.6 ps after `core_clk` at SS in b11t (budget 350 ps) and the slices' up to 272.2 ps after their pins (budget 200 ps); the top's hold buffers are 12.06% of its cells (budget 5%; b09c 29.97%). Two designed trunks tried at the tree stage in b10 (runs/backend_b10.rst) put the registers later than the stock tree, since most of the top's registers stand behind 85 clock gates whose trees set the insertion; the designed trunk of the design review (P1, P3) is still to build.
+- Flat timing: hold -12.1 ps at FF across both levels on top-b11t with slice-b10s (SS passes), on slice-to-top paths that the top's sign-off on the slice's Liberty view passes. Cause found in b11: each arc of the slice's Liberty view holds the latest path's delay (OpenSTA's `write_timing_model`), 204 ps at FF on `dreq_hdr[75]` where the earliest path takes 189.5 ps; the top's constraints now derate the slices' cells 0.89 early (not yet run).
 - The slice's utilization (51.25%, under its band's 51.63%, since the hold buffers fell in a frozen outline).
-- RC correlation: slice-b10s 78 of 500 paths over 5%, top-b10t 64 of 500. The check compares the global route with the final extraction, and the ECO's route comes between; the table fitted to b04 has not been fitted again.
+- RC correlation: slice-b10s 78 of 500 paths over 5%, top-b11t 94 of 500 (b10t 64). The check compares the global route with the final extraction, and the ECO's route comes between; the table fitted to b04 has not been fitted again.
 - The RTL check of the top rests 6 of 24,688 compare points on random cycles, and that of the slice 17 of 15,211 (b08 sign-off); not traced (doc/design_review.rst).
-- Hand-off views: the b08 views were read back (runs/release_1_0.rst) and doc/integration.rst carries b08's figures, each naming its run; b10s's slice views were written but not read back, and the top's views were not written in b09 or b10. The three SPEF files of a level are one RC corner, and the top's GDS draws most standard cells that it shares with the slice's GDS twice (on three layers the count is between one and two times, not traced).
+- Hand-off views: the b08 views were read back (runs/release_1_0.rst) and doc/integration.rst carries b08's figures, each naming its run; b10s's slice views were written but not read back, and the top's views were not written in b09, b10 or b11. The three SPEF files of a level are one RC corner, and the top's GDS draws most standard cells that it shares with the slice's GDS twice (on three layers the count is between one and two times, not traced).
 - `runs/signoff.csv` holds the figures of pass b07, with the top's placement figures (cell, core and die area) renewed from top-b10t by `signoff run --only placement --record`; the other figures lie within its 2%.
 - In shift mode OpenSTA passes no rising edge through an ICG whose test enable is held at 1; the flat-timing check therefore holds the scan enable on the flops' SE pins instead (the sign-off command times these flops itself).
 - Known weaknesses of the design are listed in `doc/design_review.rst`.
