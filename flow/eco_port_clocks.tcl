@@ -18,8 +18,8 @@
 # or far. This step, run by the ECO (flow/eco.tcl) in the round
 # QRE_ECO_PORT_CLOCK_ROUND on the extraction (settings QRE_ECO_PORT_CLOCK_*), feeds each group of late port
 # registers on one leaf from an ungated net of the same clock (reached from
-# the clock port through buffers only, so never past a clock gate, and not
-# a net that also clocks a macro or a slice) through a chain of
+# the clock port through buffers only, so never past a clock gate, not a
+# net that also clocks a macro or a slice, and routed) through a chain of
 # QRE_ECO_PORT_CLOCK_BUFFER cells, as many as bring the group's latest register
 # nearest QRE_ECO_PORT_CLOCK_TARGET_PS after the mean. A feed counts only if one
 # of its net's pins stands within QRE_ECO_PORT_CLOCK_REACH_UM of the group's
@@ -157,7 +157,11 @@ proc eco_port_clock_balance {block clock} {
     set feeds {}
     dict for {name entry} $ungated {
         lassign $entry net macro
-        if {!$macro && [llength [$net getBTerms]] == 0} { lappend feeds $net }
+        # a feed is a routed net, whose delay the extraction gives: a net
+        # that this round made (a leaf split, a register split) has no wire
+        # yet and reads early (pass b11u: u_egress/u_data/out_valid fed
+        # from such a net read 502.4 ps, 62 ps after the mean)
+        if {!$macro && [llength [$net getBTerms]] == 0 && [$net getWire] ne "NULL"} { lappend feeds $net }
     }
     # late registers grouped by their leaf net; a register behind a clock
     # gate keeps its gate and is only reported
