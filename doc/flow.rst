@@ -700,7 +700,8 @@ clock gates, clock, reset and scan ports left out), groups those more than
 ``QRE_ECO_PORT_CLOCK_TOLERANCE_PS`` (50 ps) after the mean by their leaf,
 leaves those behind a clock gate, and feeds each group from a net of the
 clock's tree above every clock gate (reached from the clock port through
-buffers only, and not a net that clocks a macro or a slice) whose pins come
+buffers only, not a net that clocks a macro or a slice, and routed, so that
+the extraction gives its delay) whose pins come
 within ``QRE_ECO_PORT_CLOCK_REACH_UM`` (40 um) of the group, through a chain
 of ``QRE_ECO_PORT_CLOCK_BUFFER`` (``BUFx2_ASAP7_75t_R``) cells, up to
 ``QRE_ECO_PORT_CLOCK_CHAIN_MAX`` (8). Each feed and length is timed in turn;
