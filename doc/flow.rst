@@ -569,7 +569,7 @@ default.
 
 The ECO stage repairs on the block's own extraction, in rounds
 (``SLICE_ECO_ROUNDS``, 3 by default from pass b10, and ``TOP_ECO_ROUNDS``,
-2, whose first also feeds the late port registers; the top ran one up to
+2, whose second also feeds the late port registers; the top ran one up to
 pass b09a, and b11t a third on b10t's two; in pass b10s the slice's third round,
 run by hand, took its last hold miss from -2.0 ps to +9.4 ps), and routes
 again the nets that a round changed. Each
@@ -692,9 +692,12 @@ and 568.7 ps at the repeater outputs on the ECO's extraction, 634.2 ps at
 the leaf), where the clock gates' tree arrives at 300 to 390 ps. The
 tree-stage step (``flow/port_clocks.tcl``) feeds a late register only from
 nets above its own leaf on its own branch, which were all late or out of
-reach there. In the round ``QRE_ECO_PORT_CLOCK_ROUND`` (the top's first, with its other
-clock changes, so that the second round mends what they move; pass b11t ran
-the step as a third round on top-b10t's two) the ECO reads the port registers as sign-off counts them (any register that
+reach there. In the round ``QRE_ECO_PORT_CLOCK_ROUND`` (the top's second and last, on a
+database whose every net is routed and extracted; pass b11t ran the step as
+a third round on top-b10t's two, and the probe b11u in the first round,
+where that round's register splits stood on nets without wires, read early
+and were misjudged: ``u_egress/u_data/out_valid`` ended 192.5 ps and
+``u_egress/u_req/out_valid`` 140.4 ps after the mean) the ECO reads the port registers as sign-off counts them (any register that
 an input port reaches, or that reaches an output port, through any logic;
 clock gates, clock, reset and scan ports left out), groups those more than
 ``QRE_ECO_PORT_CLOCK_TOLERANCE_PS`` (50 ps) after the mean by their leaf,
@@ -932,8 +935,8 @@ Settings by stage
        ungated clock nets (``flow/eco_port_clocks.tcl``): tolerance, target,
        reach, chain cell and length, setup floor
      - no
-     - the first: 50 ps, mean + 20 ps, 40 um, BUFx2 (RVT), up to 8, -45 ps
-       (from pass b11t, which ran it as a third round)
+     - the second (last): 50 ps, mean + 20 ps, 40 um, BUFx2 (RVT), up to 8,
+       -45 ps (from pass b11t, which ran it as a third round)
      - ``eco.cfg``
    * - slice clock pins fed after the tree
      - 

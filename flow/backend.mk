@@ -91,11 +91,12 @@ TOP_ECO ?= $(ECO)
 # second (which had left -2.0 ps at FF on one endpoint after its
 # incremental route), added 7 cells, routed in 31 minutes on 6 threads with
 # no marker, and the slice then signed off with hold +9.4 ps.
-# The top's first round also feeds the late port registers from nearby
-# ungated nets (QRE_ECO_PORT_CLOCK_ROUND in flow/qre_top/eco.cfg,
+# The top's second and last round also feeds the late port registers from
+# nearby ungated nets (QRE_ECO_PORT_CLOCK_ROUND in flow/qre_top/eco.cfg,
 # flow/eco_port_clocks.tcl), which top-b10t left 113 to 167 ps after the
-# mean at sign-off; its second round mends what that moves. Pass b11t ran
-# the step as a third round on top-b10t's two.
+# mean at sign-off, and mends what that moves with the first round's misses;
+# the swap stage takes the last few. Pass b11t ran the step as a third
+# round on top-b10t's two.
 ECO_ROUNDS ?= 2
 SLICE_ECO_ROUNDS ?= 3
 TOP_ECO_ROUNDS ?= $(ECO_ROUNDS)
