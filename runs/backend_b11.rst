@@ -96,13 +96,37 @@ without their wires) went to the swap stage::
     eco swap: 3 hold swaps, 1 hold endpoints under the margin left: {u_egress/u_data/out_data[162]$_DFF_P_/SI (0.8 ps)}
     eco swap after: setup 16.2 ps, hold 0.8 ps, setup tns 0.0 ps, hold tns 0.0 ps
 
-After the pass the step runs in the ECO's **first** round, with the other
-clock changes, and the second round mends what it moves
-(``QRE_ECO_PORT_CLOCK_ROUND = 1``, ``TOP_ECO_ROUNDS`` 2, commit
-``282dc78``): a round that moves clocks leaves hold to a later round (here
--15.6 ps; b10t's first round -35.1 ps, mended by its second), and three
-rounds at the top would not fit a clean-checkout run in one working
-session. No run has used that form yet.
+After the pass the top runs two ECO rounds, and the step runs in the
+second and last (``QRE_ECO_PORT_CLOCK_ROUND = 2``, ``TOP_ECO_ROUNDS`` 2,
+commit ``160432b``), whose repair mends the first round's misses and what the
+step moves; the swap stage takes the last few. Three rounds at the top, as
+b11t ran, would not fit a clean-checkout run in one working session. No run
+has used the two-round form yet.
+
+**Probe b11u: the step in the first round.** Commit ``282dc78`` first put
+the step in the ECO's first round, with the other clock changes. A probe ran
+that form by hand on a copy of b10t's database before its ECO (the top's
+constraints with the slices' 0.89 early derate, below; 9 threads), through
+the first round only::
+
+    eco before: setup 26.9 ps, hold -50.9 ps, setup tns 0.0 ps, hold tns -8830.8 ps
+    eco: round 1, clock leaves and constant nets mended, late port registers fed anew, data nets in full, clock wires kept route
+    port clocks: 2233 port registers of core_clk, mean 440.0 ps, 188 more than 50.0 ps after it (118 behind clock gates), 12 ungated leaves ...
+    port clocks: eco_clock_split_net_2 (u_egress/u_data/out_valid) from 551.8 ps to 502.4 ps, fed from eco_register_split_net_1 through 1 BUFx2_ASAP7_75t_R, ...
+    eco repaired, on the routed parasitics of the old nets: setup 24.3 ps, hold 10.0 ps, setup tns 0.0 ps, hold tns 0.0 ps
+    eco: 1948 cells added, 6 resized, 21 moved
+    eco: 0 markers left by the detailed route
+    eco after: setup 8.8 ps, hold -21.9 ps, setup tns 0.0 ps, hold tns -172.8 ps
+
+The round's register splits and leaf splits stand on new nets without
+wires, which the step reads early: it fed ``u_egress/u_data/out_valid``
+from one of them and did not count ``u_egress/u_req/out_valid``, on
+another, as late. The probe's port-register read-out on the round's
+extraction (the slow corner, as above) put them 192.5 ps and 140.4 ps after
+the mean, the others within 69.6 ps (gated registers). The second round,
+which changes data nets only, would not have moved them, so the probe was
+stopped after the first round and the step moved to the last round. Feeds
+are also limited to routed nets since commit ``3e959f1``.
 
 Before and after
 ----------------
@@ -187,7 +211,8 @@ pass.
 The flow after the pass
 -----------------------
 
-- ``flow/eco_port_clocks.tcl`` and its settings (above).
+- ``flow/eco_port_clocks.tcl`` and its settings (above), in the top's
+  second and last ECO round of two, feeding from routed nets only.
 - The top's clock tree and routes read views of the routed slice before its
   ECO (``make slice-views-pre-eco``, ``build/views/pre_eco``), so that under
   ``make signoff`` they run beside the slice's ECO rounds; the top's ECO
@@ -199,8 +224,9 @@ What failed, was skipped or stays unchecked
 -------------------------------------------
 
 - b11t ran the port-clock step as a third ECO round on b10t's two, by hand;
-  the flow now runs it in the first of two. Neither the two-round form nor
-  the pre-ECO views nor the new derate has run.
+  the flow now runs it in the second of two, which no run has used; nor
+  have the pre-ECO views or the new derate run in a full pass (the derate
+  ran in the probe b11u's first round only).
 - The margins at the top's sign-off are thin: hold +0.75 ps at FF, port
   skew 56.9 ps against 58.8 ps (a gated register that the step leaves),
   clock slew 58.8 ps against 60 ps. A run that builds the top's tree again

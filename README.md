@@ -15,7 +15,7 @@ Pass b11 (runs/backend_b11.rst, rows top-b11t and slice-c11):
 - `qre_top` (b11t, flow of `c0f0e26`): one more ECO round, run by hand with the stage's own commands on top-b10t's two-round ECO result, feeds the 12 leaves of late ungated port registers from nearby ungated clock nets through chains of buffers (`flow/eco_port_clocks.tcl`); then the swap and final stages and `signoff run`: **SIGNOFF PASS**, 30 checks passing (runs/top_b11t_signoff.txt): port skew 56.9 ps at SS against 58.8 ps (b10t 166.5 ps on 20 registers), setup +17.2 ps, hold +0.75 ps at FF, removal +33.1 ps in shift at FF, clock slew 58.8 ps at TT against 60 ps, IR 1.105%, DRC, LVS, equivalence, RTL check and `levels` pass. The margins on hold, port skew and clock slew are thin. Own checks: scan shift 9 of 9, physical and stage margins pass; clock tree, flat timing (-12.1 ps at FF) and RC correlation fail (below). `lock` reads N/A in that build folder, which has no locked limits beside it.
 - `qre_slice` (c11): `make signoff-slice` in a fresh clone of `ec253a3` with an empty build folder and an empty `HOME`, 6 threads, beside b11t: see the row slice-c11 and the record's last section.
 
-After the pass the flow runs the port-clock step in the top's first ECO round of two (commit `282dc78`), reads the slice's pre-ECO views for the top's tree and routes so that they run beside the slice's ECO (`3b661b5`), and derates the slices' cells 0.89 early in the top's constraints, since the slice's Liberty arcs come from its latest paths (`715b748`, doc/integration.rst). None of these three has run yet.
+After the pass the flow runs the port-clock step in the top's second and last ECO round of two (commit `160432b`; a probe, b11u, ran it in the first round, where that round's register splits stood on unrouted nets and two port registers were misjudged), reads the slice's pre-ECO views for the top's tree and routes so that they run beside the slice's ECO (`3b661b5`), and derates the slices' cells 0.89 early in the top's constraints, since the slice's Liberty arcs come from its latest paths (`715b748`, doc/integration.rst). None of these has run in a full pass.
 
 Pass b10 (runs/backend_b10.rst, rows slice-b10s and top-b10t) ran stage by stage: the slice signed off (SIGNOFF PASS, 28 checks; runs/slice_b10s_signoff.txt) after a third ECO round run by hand, now the default (`SLICE_ECO_ROUNDS`, commit `77d1730`); the top read SIGNOFF OPEN on port skew alone.
 
@@ -55,7 +55,7 @@ Closed: the specification, design review and integration notes in `doc/`, with t
 
 Open, each listed in `signoff/pending` or below:
 
-- A clean-checkout `make signoff` of the current flow giving SIGNOFF PASS at both levels (the issue's definition of done). The levels' passes were run stage by stage: the slice's relies on a third ECO round run by hand, now the default; the top's on a third ECO round run by hand on b10t's two, which the flow now runs inside the first of two rounds; the top's tree and routes read the b09s slice views and its ECO and sign-off b10s's. The two-round form, the top on the slice's pre-ECO views and the slices' 0.89 early derate have not run. The top's margins in b11t are thin (hold +0.75 ps at FF, port skew 56.9 of 58.8 ps, clock slew 58.8 of 60 ps). With three ECO rounds in the slice and two at the top, one clean run is estimated at five hours or more on 14 threads (c11's slice alone took its hours on 6 threads beside b11t).
+- A clean-checkout `make signoff` of the current flow giving SIGNOFF PASS at both levels (the issue's definition of done). The levels' passes were run stage by stage: the slice's relies on a third ECO round run by hand, now the default; the top's on a third ECO round run by hand on b10t's two, which the flow now runs as the second of two rounds; the top's tree and routes read the b09s slice views and its ECO and sign-off b10s's. The two-round form, the top on the slice's pre-ECO views and the slices' 0.89 early derate have not run. The top's margins in b11t are thin (hold +0.75 ps at FF, port skew 56.9 of 58.8 ps, clock slew 58.8 of 60 ps). With three ECO rounds in the slice and two at the top, one clean run is estimated at five hours or more on 14 threads (c11's slice alone took its hours on 6 threads beside b11t).
 - The clock trees. The top's registers arrive up to 610.6 ps after `core_clk` at SS in b11t (budget 350 ps) and the slices' up to 272.2 ps after their pins (budget 200 ps); the top's hold buffers are 12.06% of its cells (budget 5%; b09c 29.97%). Two designed trunks tried at the tree stage in b10 (runs/backend_b10.rst) put the registers later than the stock tree, since most of the top's registers stand behind 85 clock gates whose trees set the insertion; the designed trunk of the design review (P1, P3) is still to build.
 - Flat timing: hold -12.1 ps at FF across both levels on top-b11t with slice-b10s (SS passes), on slice-to-top paths that the top's sign-off on the slice's Liberty view passes. Cause found in b11: each arc of the slice's Liberty view holds the latest path's delay (OpenSTA's `write_timing_model`), 204 ps at FF on `dreq_hdr[75]` where the earliest path takes 189.5 ps; the top's constraints now derate the slices' cells 0.89 early (not yet run).
 - The slice's utilization (51.25%, under its band's 51.63%, since the hold buffers fell in a frozen outline).
