@@ -427,6 +427,15 @@ if {$port_clock_round} {
     slack_report "after the port clocks"
 }
 
+# A round after the first that finds setup and hold met on the last
+# extraction changes nothing (unless it feeds port registers): the c11
+# slice's second round left +25.0 ps and +2.5 ps with no marker, and its
+# third, which added 13 cells for the 10 ps margin, kept one M2 spacing
+# marker through more than 45 iterations of its detailed route.
+set met_round [expr {$round > 1 && !$port_clock_round && [worst_slack -max] >= 0 && [worst_slack -min] >= 0}]
+if {$met_round} {
+    puts "eco: round $round changes nothing: setup and hold are met on the last extraction"
+} else {
 # slew and capacitance on the routed wires, then hold, setup without taking
 # buffers out, and hold again for what the setup repair moved
 repair_design -slew_margin $::env(QRE_ECO_SLEW_MARGIN) -cap_margin 10
@@ -435,6 +444,7 @@ repair_timing -setup -setup_margin $::env(QRE_ECO_SETUP_MARGIN) -skip_buffer_rem
     -max_buffer_percent 2 -repair_tns 100
 repair_timing -hold -hold_margin $::env(QRE_ECO_HOLD_MARGIN) -max_buffer_percent 5
 slack_report "repaired, on the routed parasitics of the old nets"
+}
 
 set added 0
 set resized 0
