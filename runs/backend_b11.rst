@@ -205,8 +205,30 @@ early run of ``signoff run --early`` on the top's netlist passes ``sdc``,
 The slice from a clean checkout (c11)
 -------------------------------------
 
-See runs/runs.csv row slice-c11 and the section added at the end of the
-pass.
+``make signoff-slice NUM_CORES=6 BACKEND_CORES=6 SLICE_SIGNOFF_JOBS=3`` in a
+fresh clone of ``ec253a3`` (the flow of b10s with three slice ECO rounds by
+default), an empty build folder and an empty ``HOME``, started at 03:06
+beside b11t (8 threads to 04:50) and the probe b11u (9 threads, 06:10 to
+07:40). Stage times from the logs: synthesis to 03:13, floorplan and
+placement to 03:19, tree to 03:22, global route to 03:38, detailed route to
+04:23 (45 minutes), ECO round 1 (full route) to 05:20, round 2 to 06:31,
+round 3 from 06:31. The rounds on their own extraction::
+
+    round 1  eco before: setup -79.6 ps, hold -15.1 ps   (160 cells added, 112 resized)   eco after: setup 2.5 ps, hold 3.5 ps, 0 markers
+    round 2  eco before: setup 2.5 ps, hold 3.5 ps       (51 cells added, 3 resized)      eco after: setup 25.0 ps, hold 2.5 ps, 0 markers
+    round 3  eco before: setup 25.0 ps, hold 2.5 ps      (13 cells added; 25 nets changed, 990 around)
+
+Round 3's detailed route kept one marker (Metal Spacing on M2) from its
+fourth iteration on, through its 45th at 07:57, when the run was stopped:
+at the default end of 64 iterations the sign-off could not have finished
+within the working session. Since setup and hold were already met after
+round 2, the flow now skips a later round that finds them met (commit
+``ee160b6``; tried on c11's round-2 database: "round 3 changes nothing", 75
+seconds). The pass then took c11's round-2 database as the ECO's result, as
+that rule leaves it, and ran the swap, final and view stages (``make -o
+slice-eco slice-views-routed BACKEND_CORES=12``) and ``signoff run
+signoff/qre_slice.toml -j 12``; so c11 is a clean-checkout run up to the
+ECO's second round and a stage-by-stage run after it. Result: C11_RESULT.
 
 The flow after the pass
 -----------------------
