@@ -228,7 +228,18 @@ seconds). The pass then took c11's round-2 database as the ECO's result, as
 that rule leaves it, and ran the swap, final and view stages (``make -o
 slice-eco slice-views-routed BACKEND_CORES=12``) and ``signoff run
 signoff/qre_slice.toml -j 12``; so c11 is a clean-checkout run up to the
-ECO's second round and a stage-by-stage run after it. Result: C11_RESULT.
+ECO's second round and a stage-by-stage run after it.
+
+Result (runs/slice_c11_signoff.txt, picture runs/qre_slice_c11_routed.png):
+**SIGNOFF PASS**, 28 checks passing (lock, frozen, antenna, rebuilt, levels,
+faults N/A): setup +25.0 ps at SS (into way 0's address), hold +2.5 ps at
+FF (``u_issue/read_hdr[6]`` to ``u_issue/check_hdr[6]``), port skew 35.4 ps
+at SS, clock slew 40.3 ps at TT, IR 0.634% (VDD), DRC and LVS pass; the
+swap stage found no swap. Own checks: scan shift 8 of 8, stage margins
+pass; physical fails on utilization (51.25%, band 51.63% to 54%); RC
+correlation fails (71 of 500 over 5%, worst +15.59% at
+``u_response/u_held_gate/u_cell_copy4/ENA``; b10s 78). The slice's views
+of c11 were written; the top was not built on them.
 
 The flow after the pass
 -----------------------
@@ -267,3 +278,10 @@ What failed, was skipped or stays unchecked
   at SS against 350 ps, hold buffers 12.06% against 5% (design review P1,
   P3 not built).
 - The b11t top views were not written and no view was read back.
+- c11's third ECO round was stopped on a detailed-route marker that did not
+  clear; the rule that now skips such a round was tried on c11's database
+  only through the round's own decision (75 s), not through a whole ECO
+  stage. A round that does need changes can still end on a stuck marker;
+  the flow has no step that widens the rip-up around a marker within the
+  same round.
+- b11t's top was timed against slice-b10s's views, not c11's.

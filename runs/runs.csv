@@ -31,3 +31,4 @@ top-b09c,qre_top,signoff,c05d13a with the slices' chains led in the top's RTL (d
 slice-b10s,qre_slice,signoff,c05d13a (frozen),"pass b10, stage by stage in a copy of the b09s build folder, flow of c3cd523, 6 threads: a third ECO round by hand on b09s's second round (extraction and flow/eco.tcl with QRE_ECO_ROUND=3), then swap, final, views; signoff run -j 4","GDS and full sign-off, SIGNOFF PASS",+27.3,0,+9.4,0,0 router markers; sign-off drc and lvs pass,7707 (cells 4898 and macros 2809),51.25,35176,backend_b10.rst
 top-b10t,qre_top,signoff,c05d13a with the slices' chains led in the top's RTL (digest c019c4a9),"pass b10, stage by stage in a copy of the b09c build folder on the b08 placement, flow of 50bd7b0: the tree stage with the chains restitched leaf by leaf, hold margin 5 ps, port-register clock buffers within 40 um; global route with hold margin 10 ps; detailed route (8 threads, on the b09s slice views); the ECO's two rounds with clock nets kept around changed cells, swap, final (12 threads, on the b10s slice views); signoff run -j 8","GDS and full sign-off, SIGNOFF FAIL (record, cell area) with clocks open (port skew)",+11.6,0,+7.4,0,0 router markers; sign-off drc and lvs pass,71263 (cells 5634 and macros 65629),54.28,36544,backend_b10.rst
 top-b11t,qre_top,signoff,c05d13a with the slices' chains led in the top's RTL (digest c019c4a9),"pass b11, in a copy of the b10t build folder, flow of c0f0e26: a third ECO round by hand on top-b10t's two (extraction and flow/eco.tcl with QRE_ECO_ROUND=3, 8 threads) that feeds the late ungated port registers from nearby ungated clock nets through buffer chains (flow/eco_port_clocks.tcl), then swap and final (8 threads) on the b10s slice views; signoff run -j 8 after signoff run --only clocks; scan shift 9 of 9","GDS and full sign-off, SIGNOFF PASS",+17.2,0,+0.75,0,0 router markers; sign-off drc and lvs pass,71281 (cells 5652 and macros 65629),54.29,36781,backend_b11.rst
+slice-c11,qre_slice,signoff,c05d13a (frozen),"pass b11: make signoff-slice in a fresh clone of ec253a3 with an empty build folder and empty HOME, 6 threads, through the ECO's second round; its third round stopped at 07:57 (one M2 spacing marker through 45 detailed-route iterations); the second round's database then taken as the ECO's result, as the rule of ee160b6 leaves it, and swap, final, views (12 threads) and signoff run -j 12 run after it; scan shift 8 of 8","GDS and full sign-off, SIGNOFF PASS",+25.0,0,+2.5,0,0 router markers (second round); sign-off drc and lvs pass,7707 (cells 4898 and macros 2809),51.25,35169,backend_b11.rst

@@ -8,12 +8,12 @@ The block is built in ASAP7 at 850 MHz as `qre_top` with four copies of one hard
 
 ## Status
 
-**Release 1.0 is commit `a51584c`. The design is not signed off:** no single `make signoff` from a clean checkout has given SIGNOFF PASS at both levels. Each level has passed once, stage by stage and not from a clean checkout: the slice in pass b10 (b10s) and the top in pass b11 (b11t, on b10s's slice). The release's figures come from pass b08 (runs/release_1_0.rst, runs/runs.csv rows slice-b08 and top-b08), which ran `make signoff` in a fresh clone of `a51584c` with an empty build folder and an empty `HOME`, on 12 threads, from synthesis of both levels to GDS, sign-off, views and the own checks; it exited 0 in 4 hours 53 minutes, with both levels SIGNOFF OPEN. The RTL is frozen at commit `c05d13a`, with one later change that leads the slices' scan chains in the top's RTL and changes no function (runs/rtl_freeze.rst). `signoff run --release` was not run. Every check that fails is listed in `signoff/pending` with its cause and the attempts made.
+**Release 1.0 is commit `a51584c`. The design is not signed off:** no single `make signoff` from a clean checkout has given SIGNOFF PASS at both levels. Each level has passed stage by stage: the slice in pass b10 (b10s) and again in pass b11 from a clean checkout up to its second ECO round (c11), and the top in pass b11 (b11t, on b10s's slice). The release's figures come from pass b08 (runs/release_1_0.rst, runs/runs.csv rows slice-b08 and top-b08), which ran `make signoff` in a fresh clone of `a51584c` with an empty build folder and an empty `HOME`, on 12 threads, from synthesis of both levels to GDS, sign-off, views and the own checks; it exited 0 in 4 hours 53 minutes, with both levels SIGNOFF OPEN. The RTL is frozen at commit `c05d13a`, with one later change that leads the slices' scan chains in the top's RTL and changes no function (runs/rtl_freeze.rst). `signoff run --release` was not run. Every check that fails is listed in `signoff/pending` with its cause and the attempts made.
 
 Pass b11 (runs/backend_b11.rst, rows top-b11t and slice-c11):
 
 - `qre_top` (b11t, flow of `c0f0e26`): one more ECO round, run by hand with the stage's own commands on top-b10t's two-round ECO result, feeds the 12 leaves of late ungated port registers from nearby ungated clock nets through chains of buffers (`flow/eco_port_clocks.tcl`); then the swap and final stages and `signoff run`: **SIGNOFF PASS**, 30 checks passing (runs/top_b11t_signoff.txt): port skew 56.9 ps at SS against 58.8 ps (b10t 166.5 ps on 20 registers), setup +17.2 ps, hold +0.75 ps at FF, removal +33.1 ps in shift at FF, clock slew 58.8 ps at TT against 60 ps, IR 1.105%, DRC, LVS, equivalence, RTL check and `levels` pass. The margins on hold, port skew and clock slew are thin. Own checks: scan shift 9 of 9, physical and stage margins pass; clock tree, flat timing (-12.1 ps at FF) and RC correlation fail (below). `lock` reads N/A in that build folder, which has no locked limits beside it.
-- `qre_slice` (c11): `make signoff-slice` in a fresh clone of `ec253a3` with an empty build folder and an empty `HOME`, 6 threads, beside b11t: see the row slice-c11 and the record's last section.
+- `qre_slice` (c11): `make signoff-slice` in a fresh clone of `ec253a3` with an empty build folder and an empty `HOME`, 6 threads, beside b11t. Its first two ECO rounds met setup and hold (+25.0 ps, +2.5 ps, no marker); its third round kept one M2 spacing marker through 45 detailed-route iterations and was stopped. The second round's database was then taken as the ECO's result, as the flow now leaves it when setup and hold are met (commit `ee160b6`), and the swap, final and view stages and `signoff run` were run after it: **SIGNOFF PASS**, 28 checks passing (runs/slice_c11_signoff.txt): setup +25.0 ps, hold +2.5 ps at FF, port skew 35.4 ps, clock slew 40.3 ps, IR 0.634%, DRC and LVS pass. Own checks: scan shift 8 of 8 and stage margins pass; utilization 51.25% and RC correlation (71 of 500) fail. So c11 is a clean-checkout run up to the slice's second ECO round and stage by stage after it.
 
 After the pass the flow runs the port-clock step in the top's second and last ECO round of two (commit `160432b`; a probe, b11u, ran it in the first round, where that round's register splits stood on unrouted nets and two port registers were misjudged), reads the slice's pre-ECO views for the top's tree and routes so that they run beside the slice's ECO (`3b661b5`), and derates the slices' cells 0.89 early in the top's constraints, since the slice's Liberty arcs come from its latest paths (`715b748`, doc/integration.rst). None of these has run in a full pass.
 
@@ -26,11 +26,11 @@ A fresh clone of `cec292a` passed `.ci/run` with an empty `HOME` in 25 minutes (
 | host requests per 1,000 cycles, sustained | at least 1000 | 1000 | 1000 | sign-off bench (test=workload) |
 | west port to east port, no contention | at most 10 cycles | 9 | 9 | same, test=latency |
 | quiesce sweep at half host load | at most 512 cycles | 392 | 392 | same, test=sweep |
-| slice setup at SS / hold at FF | WNS at least 0 | +13.9 ps / +1.1 ps | +27.3 ps / +9.4 ps | slice-b08, slice-b10s sign-off |
+| slice setup at SS / hold at FF | WNS at least 0 | +13.9 ps / +1.1 ps | +27.3 ps / +9.4 ps (c11: +25.0 / +2.5 ps) | slice-b08, slice-b10s, slice-c11 sign-off |
 | slice clock slew at TT / port skew at SS | 60 ps / 58.8 ps | 47.4 ps / 67.8 ps on 2 registers | 39.8 ps / 35.2 ps (both pass) | same |
 | slice DRC / LVS | clean | both pass | both pass | same |
 | slice static IR drop | 1.0% | 0.614% | 0.636% | same |
-| slice verdict | SIGNOFF PASS | OPEN | PASS (stage by stage, not from a clean checkout) | same |
+| slice verdict | SIGNOFF PASS | OPEN | PASS (b10s stage by stage; c11 from a clean checkout to its second ECO round) | same |
 | top setup at SS / hold at FF | WNS at least 0 | +20.3 ps / -16.8 ps (131 endpoints) | +17.2 ps / +0.75 ps (both pass) | top-b08, top-b11t sign-off |
 | top removal in shift at SS | at least 0 | -14.4 ps (2 endpoints) | +41.3 ps | same |
 | top clock slew at TT / port skew at SS | 60 ps / 58.8 ps | 104.7 ps on 2 pins / 164.7 ps (25 of 2,238 port registers) | 58.8 ps / 56.9 ps (both pass; b10t 166.5 ps on 20 registers) | same |
@@ -55,11 +55,11 @@ Closed: the specification, design review and integration notes in `doc/`, with t
 
 Open, each listed in `signoff/pending` or below:
 
-- A clean-checkout `make signoff` of the current flow giving SIGNOFF PASS at both levels (the issue's definition of done). The levels' passes were run stage by stage: the slice's relies on a third ECO round run by hand, now the default; the top's on a third ECO round run by hand on b10t's two, which the flow now runs as the second of two rounds; the top's tree and routes read the b09s slice views and its ECO and sign-off b10s's. The two-round form, the top on the slice's pre-ECO views and the slices' 0.89 early derate have not run. The top's margins in b11t are thin (hold +0.75 ps at FF, port skew 56.9 of 58.8 ps, clock slew 58.8 of 60 ps). With three ECO rounds in the slice and two at the top, one clean run is estimated at five hours or more on 14 threads (c11's slice alone took its hours on 6 threads beside b11t).
+- A clean-checkout `make signoff` of the current flow giving SIGNOFF PASS at both levels (the issue's definition of done). The levels' passes were run stage by stage: the slice's relies on a third ECO round run by hand, now the default; the top's on a third ECO round run by hand on b10t's two, which the flow now runs as the second of two rounds; the top's tree and routes read the b09s slice views and its ECO and sign-off b10s's. The two-round form, the top on the slice's pre-ECO views and the slices' 0.89 early derate have not run. The top's margins in b11t are thin (hold +0.75 ps at FF, port skew 56.9 of 58.8 ps, clock slew 58.8 of 60 ps). The ECO now skips a later round that finds setup and hold met (`ee160b6`). One clean run of both levels is estimated at five hours or more on 14 threads; c11's slice took 3 hours 25 minutes to the end of its second ECO round on 6 threads beside other runs.
 - The clock trees. The top's registers arrive up to 610.6 ps after `core_clk` at SS in b11t (budget 350 ps) and the slices' up to 272.2 ps after their pins (budget 200 ps); the top's hold buffers are 12.06% of its cells (budget 5%; b09c 29.97%). Two designed trunks tried at the tree stage in b10 (runs/backend_b10.rst) put the registers later than the stock tree, since most of the top's registers stand behind 85 clock gates whose trees set the insertion; the designed trunk of the design review (P1, P3) is still to build.
 - Flat timing: hold -12.1 ps at FF across both levels on top-b11t with slice-b10s (SS passes), on slice-to-top paths that the top's sign-off on the slice's Liberty view passes. Cause found in b11: each arc of the slice's Liberty view holds the latest path's delay (OpenSTA's `write_timing_model`), 204 ps at FF on `dreq_hdr[75]` where the earliest path takes 189.5 ps; the top's constraints now derate the slices' cells 0.89 early (not yet run).
 - The slice's utilization (51.25%, under its band's 51.63%, since the hold buffers fell in a frozen outline).
-- RC correlation: slice-b10s 78 of 500 paths over 5%, top-b11t 94 of 500 (b10t 64). The check compares the global route with the final extraction, and the ECO's route comes between; the table fitted to b04 has not been fitted again.
+- RC correlation: slice-b10s 78 of 500 paths over 5% (c11 71), top-b11t 94 of 500 (b10t 64). The check compares the global route with the final extraction, and the ECO's route comes between; the table fitted to b04 has not been fitted again.
 - The RTL check of the top rests 6 of 24,688 compare points on random cycles, and that of the slice 17 of 15,211 (b08 sign-off); not traced (doc/design_review.rst).
 - Hand-off views: the b08 views were read back (runs/release_1_0.rst) and doc/integration.rst carries b08's figures, each naming its run; b10s's slice views were written but not read back, and the top's views were not written in b09, b10 or b11. The three SPEF files of a level are one RC corner, and the top's GDS draws most standard cells that it shares with the slice's GDS twice (on three layers the count is between one and two times, not traced).
 - `runs/signoff.csv` holds the figures of pass b07, with the top's placement figures (cell, core and die area) renewed from top-b10t by `signoff run --only placement --record`; the other figures lie within its 2%.
