@@ -15,7 +15,7 @@ Pass b11 (runs/backend_b11.rst, rows top-b11t and slice-c11):
 - `qre_top` (b11t, flow of `c0f0e26`): one more ECO round, run by hand with the stage's own commands on top-b10t's two-round ECO result, feeds the 12 leaves of late ungated port registers from nearby ungated clock nets through chains of buffers (`flow/eco_port_clocks.tcl`); then the swap and final stages and `signoff run`: **SIGNOFF PASS**, 30 checks passing (runs/top_b11t_signoff.txt): port skew 56.9 ps at SS against 58.8 ps (b10t 166.5 ps on 20 registers), setup +17.2 ps, hold +0.75 ps at FF, removal +33.1 ps in shift at FF, clock slew 58.8 ps at TT against 60 ps, IR 1.105%, DRC, LVS, equivalence, RTL check and `levels` pass. The margins on hold, port skew and clock slew are thin. Own checks: scan shift 9 of 9, physical and stage margins pass; clock tree, flat timing (-12.1 ps at FF) and RC correlation fail (below). `lock` reads N/A in that build folder, which has no locked limits beside it.
 - `qre_slice` (c11): `make signoff-slice` in a fresh clone of `ec253a3` with an empty build folder and an empty `HOME`, 6 threads, beside b11t. Its first two ECO rounds met setup and hold (+25.0 ps, +2.5 ps, no marker); its third round kept one M2 spacing marker through 45 detailed-route iterations and was stopped. The second round's database was then taken as the ECO's result, as the flow now leaves it when setup and hold are met (commit `ee160b6`), and the swap, final and view stages and `signoff run` were run after it: **SIGNOFF PASS**, 28 checks passing (runs/slice_c11_signoff.txt): setup +25.0 ps, hold +2.5 ps at FF, port skew 35.4 ps, clock slew 40.3 ps, IR 0.634%, DRC and LVS pass. Own checks: scan shift 8 of 8 and stage margins pass; utilization 51.25% and RC correlation (71 of 500) fail. So c11 is a clean-checkout run up to the slice's second ECO round and stage by stage after it.
 
-After the pass the flow runs the port-clock step in the top's second and last ECO round of two (commit `160432b`; a probe, b11u, ran it in the first round, where that round's register splits stood on unrouted nets and two port registers were misjudged), reads the slice's pre-ECO views for the top's tree and routes so that they run beside the slice's ECO (`3b661b5`), and derates the slices' cells 0.89 early in the top's constraints, since the slice's Liberty arcs come from its latest paths (`715b748`, doc/integration.rst). None of these has run in a full pass.
+After the pass the flow runs the port-clock step in the top's second and last ECO round of two (commit `160432b`; a probe, b11u, ran it in the first round, where that round's register splits stood on unrouted nets and two port registers were misjudged), reads the slice's pre-ECO views for the top's tree and routes so that they run beside the slice's ECO (`3b661b5`), derates the slices' cells 0.89 early in the top's constraints, since the slice's Liberty arcs come from its latest paths (`715b748`, doc/integration.rst), feeds port registers from routed nets only (`3e959f1`), and skips an ECO round after the first that finds setup and hold met (`ee160b6`). None of these has run in a full pass.
 
 Pass b10 (runs/backend_b10.rst, rows slice-b10s and top-b10t) ran stage by stage: the slice signed off (SIGNOFF PASS, 28 checks; runs/slice_b10s_signoff.txt) after a third ECO round run by hand, now the default (`SLICE_ECO_ROUNDS`, commit `77d1730`); the top read SIGNOFF OPEN on port skew alone.
 
