@@ -55,7 +55,7 @@ Closed: the specification, design review and integration notes in `doc/`, with t
 
 Open, each listed in `signoff/pending` or below:
 
-- A clean-checkout `make signoff` of the current flow giving SIGNOFF PASS at both levels (the issue's definition of done). The levels' passes were run stage by stage: the slice's relies on a third ECO round run by hand, now the default; the top's on a third ECO round run by hand on b10t's two, which the flow now runs as the second of two rounds; the top's tree and routes read the b09s slice views and its ECO and sign-off b10s's. The two-round form, the top on the slice's pre-ECO views and the slices' 0.89 early derate have not run. The top's margins in b11t are thin (hold +0.75 ps at FF, port skew 56.9 of 58.8 ps, clock slew 58.8 of 60 ps). The ECO now skips a later round that finds setup and hold met (`ee160b6`). One clean run of both levels is estimated at five hours or more on 14 threads; c11's slice took 3 hours 25 minutes to the end of its second ECO round on 6 threads beside other runs.
+- A clean-checkout `make signoff` of the current flow giving SIGNOFF PASS at both levels, which is what signing the design off takes here. The levels' passes were run stage by stage: the slice's relies on a third ECO round run by hand, now the default; the top's on a third ECO round run by hand on b10t's two, which the flow now runs as the second of two rounds; the top's tree and routes read the b09s slice views and its ECO and sign-off b10s's. The two-round form, the top on the slice's pre-ECO views and the slices' 0.89 early derate have not run. The top's margins in b11t are thin (hold +0.75 ps at FF, port skew 56.9 of 58.8 ps, clock slew 58.8 of 60 ps). The ECO now skips a later round that finds setup and hold met (`ee160b6`). One clean run of both levels is estimated at five hours or more on 14 threads; c11's slice took 3 hours 25 minutes to the end of its second ECO round on 6 threads beside other runs.
 - The clock trees. The top's registers arrive up to 610.6 ps after `core_clk` at SS in b11t (budget 350 ps) and the slices' up to 272.2 ps after their pins (budget 200 ps); the top's hold buffers are 12.06% of its cells (budget 5%; b09c 29.97%). Two designed trunks tried at the tree stage in b10 (runs/backend_b10.rst) put the registers later than the stock tree, since most of the top's registers stand behind 85 clock gates whose trees set the insertion; the designed trunk of the design review (P1, P3) is still to build.
 - Flat timing: hold -12.1 ps at FF across both levels on top-b11t with slice-b10s (SS passes), on slice-to-top paths that the top's sign-off on the slice's Liberty view passes. Cause found in b11: each arc of the slice's Liberty view holds the latest path's delay (OpenSTA's `write_timing_model`), 204 ps at FF on `dreq_hdr[75]` where the earliest path takes 189.5 ps; the top's constraints now derate the slices' cells 0.89 early (not yet run).
 - The slice's utilization (51.25%, under its band's 51.63%, since the hold buffers fell in a frozen outline).
