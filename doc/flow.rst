@@ -721,7 +721,10 @@ stays at or over ``QRE_ECO_PORT_CLOCK_SETUP_FLOOR_PS`` (-45 ps): a register
 moved earlier, fed from another branch, also shares less of its launch
 clock's path (the lane-1 registers moved 168.7 ps earlier lost 206.8 ps of
 setup in a trial on the b10t database). The repair that follows mends the
-setup and hold that the move changes.
+setup and hold that the move changes. In b11t the step fed 12 leaves
+through 59 chain cells, and the top's sign-off read port skew 56.9 ps at SS
+(b10t 166.5 ps), the latest register a gated one that the step leaves
+(runs/backend_b11.rst).
 
 Every clock change of the first round is timed in the repair without the
 new wire that it brings: the session reads the extraction, a changed or
