@@ -19,7 +19,7 @@ After the pass the flow runs the port-clock step in the top's second and last EC
 
 Pass b10 (runs/backend_b10.rst, rows slice-b10s and top-b10t) ran stage by stage: the slice signed off (SIGNOFF PASS, 28 checks; runs/slice_b10s_signoff.txt) after a third ECO round run by hand, now the default (`SLICE_ECO_ROUNDS`, commit `77d1730`); the top read SIGNOFF OPEN on port skew alone.
 
-A fresh clone of `cec292a` passed `.ci/run` with an empty `HOME` in 25 minutes (beside the b11 runs); the later commits change records, documents and the ECO's port-clock script (`flow/eco_port_clocks.tcl`, which `make test` does not run).
+Fresh clones of `cec292a` and `83d7a75` passed `.ci/run` with an empty `HOME` in 25 and 20 minutes; the commits after `83d7a75` change records and documents only.
 
 | target | limit | release run b08 | latest pass, stage by stage (slice b10s, top b11t) | run |
 |---|---|---|---|---|
