@@ -427,14 +427,24 @@ if {$port_clock_round} {
     slack_report "after the port clocks"
 }
 
-# A round after the first that finds setup and hold met on the last
-# extraction changes nothing (unless it feeds port registers): the c11
-# slice's second round left +25.0 ps and +2.5 ps with no marker, and its
-# third, which added 13 cells for the 10 ps margin, kept one M2 spacing
-# marker through more than 45 iterations of its detailed route.
-set met_round [expr {$round > 1 && !$port_clock_round && [worst_slack -max] >= 0 && [worst_slack -min] >= 0}]
+# A round after the first that finds setup and hold met, and no pin over
+# its slew or capacitance limit, on the last extraction changes nothing
+# (unless it feeds port registers): the c11 slice's second round left
+# +25.0 ps and +2.5 ps with no marker, and its third, which added 13 cells
+# for the 10 ps margin, kept one M2 spacing marker through more than 45
+# iterations of its detailed route. The slew and capacitance counts are
+# part of the rule since pass b12, whose slice met setup and hold after
+# its first round with 51 pins of one u_response net over the 320 ps slew
+# limit, which the skipped second round would have mended (as c11's did).
+set slew_over [sta::max_slew_violation_count]
+set cap_over [sta::max_capacitance_violation_count]
+set met_round [expr {$round > 1 && !$port_clock_round && [worst_slack -max] >= 0 && [worst_slack -min] >= 0
+                     && $slew_over == 0 && $cap_over == 0}]
+if {$round > 1 && !$met_round && !$port_clock_round} {
+    puts "eco: round $round repairs: $slew_over pins over the slew limit, $cap_over over the capacitance limit on the last extraction"
+}
 if {$met_round} {
-    puts "eco: round $round changes nothing: setup and hold are met on the last extraction"
+    puts "eco: round $round changes nothing: setup and hold are met and no pin is over its slew or capacitance limit on the last extraction"
 } else {
 # slew and capacitance on the routed wires, then hold, setup without taking
 # buffers out, and hold again for what the setup repair moved
