@@ -619,12 +619,17 @@ gates; 981 nets on the b08 top). The round ends with
 fill cells and a second extraction for the slack after. The first round's
 repair can only estimate the wires of the nets that it changes, so the
 second round repairs them on their extraction and changes far fewer nets.
-A round after the first that finds setup and hold met on the last
-extraction changes nothing and leaves the database as it stands, unless it
-is the round that feeds port registers (from pass b11: the clean-checkout
-slice c11 met both after its second round, +25.0 and +2.5 ps, and its third
-round, adding 13 cells for the 10 ps margin, kept one M2 spacing marker
-through more than 45 detailed-route iterations).
+A round after the first that finds setup and hold met, and no pin over its
+slew or capacitance limit, on the last extraction changes nothing and
+leaves the database as it stands, unless it is the round that feeds port
+registers (from pass b11: the clean-checkout slice c11 met both after its
+second round, +25.0 and +2.5 ps, and its third round, adding 13 cells for
+the 10 ps margin, kept one M2 spacing marker through more than 45
+detailed-route iterations). The slew and capacitance counts joined the rule
+in pass b12, whose slice met setup and hold after its first round with 51
+pins of one net over the slew limit; the skipped second round would have
+mended them, and the slice's sign-off failed ``electrical``
+(runs/backend_b12.rst).
 The margins are in the level's ``eco.cfg``, which includes ``backend.cfg``,
 so that they change without rerunning the stages before the ECO. The ECO
 keeps its result as ``5_route_eco.odb``. A swap stage (``slice-eco-swap``,

@@ -32,3 +32,6 @@ slice-b10s,qre_slice,signoff,c05d13a (frozen),"pass b10, stage by stage in a cop
 top-b10t,qre_top,signoff,c05d13a with the slices' chains led in the top's RTL (digest c019c4a9),"pass b10, stage by stage in a copy of the b09c build folder on the b08 placement, flow of 50bd7b0: the tree stage with the chains restitched leaf by leaf, hold margin 5 ps, port-register clock buffers within 40 um; global route with hold margin 10 ps; detailed route (8 threads, on the b09s slice views); the ECO's two rounds with clock nets kept around changed cells, swap, final (12 threads, on the b10s slice views); signoff run -j 8","GDS and full sign-off, SIGNOFF FAIL (record, cell area) with clocks open (port skew)",+11.6,0,+7.4,0,0 router markers; sign-off drc and lvs pass,71263 (cells 5634 and macros 65629),54.28,36544,backend_b10.rst
 top-b11t,qre_top,signoff,c05d13a with the slices' chains led in the top's RTL (digest c019c4a9),"pass b11, in a copy of the b10t build folder, flow of c0f0e26: a third ECO round by hand on top-b10t's two (extraction and flow/eco.tcl with QRE_ECO_ROUND=3, 8 threads) that feeds the late ungated port registers from nearby ungated clock nets through buffer chains (flow/eco_port_clocks.tcl), then swap and final (8 threads) on the b10s slice views; signoff run -j 8 after signoff run --only clocks; scan shift 9 of 9","GDS and full sign-off, SIGNOFF PASS",+17.2,0,+0.75,0,0 router markers; sign-off drc and lvs pass,71281 (cells 5652 and macros 65629),54.29,36781,backend_b11.rst
 slice-c11,qre_slice,signoff,c05d13a (frozen),"pass b11: make signoff-slice in a fresh clone of ec253a3 with an empty build folder and empty HOME, 6 threads, through the ECO's second round; its third round stopped at 07:57 (one M2 spacing marker through 45 detailed-route iterations); the second round's database then taken as the ECO's result, as the rule of ee160b6 leaves it, and swap, final, views (12 threads) and signoff run -j 12 run after it; scan shift 8 of 8","GDS and full sign-off, SIGNOFF PASS",+25.0,0,+2.5,0,0 router markers (second round); sign-off drc and lvs pass,7707 (cells 4898 and macros 2809),51.25,35169,backend_b11.rst
+slice-b12,qre_slice,signoff,c05d13a (frozen),pass b12: make signoff in a fresh clone of 0a81a1e with an empty build folder and empty HOME (BACKEND_CORES=8 TOP_CORES=7 SLICE_SIGNOFF_JOBS=4); ECO round 1 met setup and hold with 51 pins over the slew limit and the rule of ee160b6 skipped rounds 2 and 3; signoff run -j 4,"GDS and full sign-off, SIGNOFF FAIL (electrical: slew on 51 pins of u_response)",+2.5,0,+3.5,0,0 router markers; sign-off drc and lvs pass,7743 (cells 4934 and macros 2809),51.22,35118,backend_b12.rst
+top-b12,qre_top,signoff,c05d13a with the slices' chains led in the top's RTL (digest c019c4a9),"pass b12: the same make signoff (TOP_CORES=7), on b12's slice views (pre-ECO views for the tree and routes); stopped by hand at 13:11 in the detailed route of its first ECO round","ECO round 1 (detailed route, 2nd iteration); no sign-off",+44.8 (ECO extraction before round 1),0,"-33.3 (ECO extraction before round 1; +10.0 after its repair, before its route)",0,detailed route 0 markers before the ECO,not measured,not measured,not measured,backend_b12.rst
+slice-b12s,qre_slice,signoff,c05d13a (frozen),"pass b12: make signoff-slice BACKEND_CORES=8 SLICE_SIGNOFF_JOBS=4 in a fresh clone of 7607575 (the ECO rule mended) on a copy of slice-b12's build folder: synthesis to detailed route kept by their stamps, the ECO stage and all after it run (round 2 repaired, round 3 skipped); signoff run -j 4; scan shift run","GDS and full sign-off, SIGNOFF PASS",+25.0,0,+2.5,0,0 router markers; sign-off drc and lvs pass,7707 (cells 4898 and macros 2809),51.25,35169,backend_b12.rst

@@ -8,20 +8,26 @@ The block is built in ASAP7 at 850 MHz as `qre_top` with four copies of one hard
 
 ## Status
 
-**Release 1.0 is commit `a51584c`. The design is not signed off:** no single `make signoff` from a clean checkout has given SIGNOFF PASS at both levels. Each level has passed stage by stage: the slice in pass b10 (b10s) and again in pass b11 from a clean checkout up to its second ECO round (c11), and the top in pass b11 (b11t, on b10s's slice). The release's figures come from pass b08 (runs/release_1_0.rst, runs/runs.csv rows slice-b08 and top-b08), which ran `make signoff` in a fresh clone of `a51584c` with an empty build folder and an empty `HOME`, on 12 threads, from synthesis of both levels to GDS, sign-off, views and the own checks; it exited 0 in 4 hours 53 minutes, with both levels SIGNOFF OPEN. The RTL is frozen at commit `c05d13a`, with one later change that leads the slices' scan chains in the top's RTL and changes no function (runs/rtl_freeze.rst). `signoff run --release` was not run. Every check that fails is listed in `signoff/pending` with its cause and the attempts made.
+**Release 1.0 is commit `a51584c`. The design is not signed off:** no single `make signoff` from a clean checkout has given SIGNOFF PASS at both levels. Each level has passed: the slice in pass b12 from its ECO stage on in a copy of a clean-checkout run's build folder (b12s), and before that stage by stage (b10s, c11); the top only stage by stage, in pass b11 (b11t, on b10s's slice). The release's figures come from pass b08 (runs/release_1_0.rst, runs/runs.csv rows slice-b08 and top-b08), which ran `make signoff` in a fresh clone of `a51584c` with an empty build folder and an empty `HOME`, on 12 threads, from synthesis of both levels to GDS, sign-off, views and the own checks; it exited 0 in 4 hours 53 minutes, with both levels SIGNOFF OPEN. The RTL is frozen at commit `c05d13a`, with one later change that leads the slices' scan chains in the top's RTL and changes no function (runs/rtl_freeze.rst). `signoff run --release` was not run. Every check that fails is listed in `signoff/pending` with its cause and the attempts made.
+
+Pass b12 (runs/backend_b12.rst, rows slice-b12, top-b12 and slice-b12s):
+
+- `make signoff` in a fresh clone of `0a81a1e` with an empty build folder and an empty `HOME` (8 threads for the slice, 7 for the top), the first full run of the flow changes made after pass b11. The slice reached sign-off in 2 hours 33 minutes: **SIGNOFF FAIL** on `electrical` alone (slew on 51 pins of one `u_response` net, 0.366 ns at SS against 0.32 ns; runs/slice_b12_signoff.txt), with setup +2.5 ps and hold +3.5 ps. Its ECO's first round met setup and hold with those pins over the limit, and the rule of `ee160b6`, which looked at setup and hold only, skipped the second round that had mended them in c11. The top reached its first ECO round (hold -33.3 ps before it, +10.0 ps after its repair, on the ECO's extraction, with the slices' new early derate) and was stopped by hand in that round's detailed route, since the pair could not end signed off; no top figure of b12 is a sign-off figure.
+- The rule is mended (`7607575`: a later round skips only with setup and hold met and no pin over its slew or capacitance limit). b12s ran `make signoff-slice` in a fresh clone of `7607575` on a copy of b12's slice build folder, whose stamps kept synthesis to detailed route: round 2 repaired the 51 pins (51 cells), round 3 skipped, and **SIGNOFF PASS**, 28 checks passing (runs/slice_b12s_signoff.txt): setup +25.0 ps, hold +2.5 ps at FF, port skew 35.4 ps, clock slew 40.3 ps at TT, IR 0.634%, DRC and LVS pass. Own checks: stage margins pass; utilization 51.25% and RC correlation (71 of 500) fail, as in c11; scan shift in runs/backend_b12.rst.
+- Run c12: `make signoff` in a fresh clone of `7607575` with an empty build folder and an empty `HOME` (same threads), started at 13:11 and still running when this README was written. From b12's stage times the whole run takes about seven and a half hours (the top's detailed route 95 minutes, its two ECO rounds about three hours), more than one working session; its build folder is kept, so that the run can be resumed from a fresh clone of the same commit, whose stamps keep every stage whose inputs' content is unchanged.
 
 Pass b11 (runs/backend_b11.rst, rows top-b11t and slice-c11):
 
 - `qre_top` (b11t, flow of `c0f0e26`): one more ECO round, run by hand with the stage's own commands on top-b10t's two-round ECO result, feeds the 12 leaves of late ungated port registers from nearby ungated clock nets through chains of buffers (`flow/eco_port_clocks.tcl`); then the swap and final stages and `signoff run`: **SIGNOFF PASS**, 30 checks passing (runs/top_b11t_signoff.txt): port skew 56.9 ps at SS against 58.8 ps (b10t 166.5 ps on 20 registers), setup +17.2 ps, hold +0.75 ps at FF, removal +33.1 ps in shift at FF, clock slew 58.8 ps at TT against 60 ps, IR 1.105%, DRC, LVS, equivalence, RTL check and `levels` pass. The margins on hold, port skew and clock slew are thin. Own checks: scan shift 9 of 9, physical and stage margins pass; clock tree, flat timing (-12.1 ps at FF) and RC correlation fail (below). `lock` reads N/A in that build folder, which has no locked limits beside it.
 - `qre_slice` (c11): `make signoff-slice` in a fresh clone of `ec253a3` with an empty build folder and an empty `HOME`, 6 threads, beside b11t. Its first two ECO rounds met setup and hold (+25.0 ps, +2.5 ps, no marker); its third round kept one M2 spacing marker through 45 detailed-route iterations and was stopped. The second round's database was then taken as the ECO's result, as the flow now leaves it when setup and hold are met (commit `ee160b6`), and the swap, final and view stages and `signoff run` were run after it: **SIGNOFF PASS**, 28 checks passing (runs/slice_c11_signoff.txt): setup +25.0 ps, hold +2.5 ps at FF, port skew 35.4 ps, clock slew 40.3 ps, IR 0.634%, DRC and LVS pass. Own checks: scan shift 8 of 8 and stage margins pass; utilization 51.25% and RC correlation (71 of 500) fail. So c11 is a clean-checkout run up to the slice's second ECO round and stage by stage after it.
 
-After the pass the flow runs the port-clock step in the top's second and last ECO round of two (commit `160432b`; a probe, b11u, ran it in the first round, where that round's register splits stood on unrouted nets and two port registers were misjudged), reads the slice's pre-ECO views for the top's tree and routes so that they run beside the slice's ECO (`3b661b5`), derates the slices' cells 0.89 early in the top's constraints, since the slice's Liberty arcs come from its latest paths (`715b748`, doc/integration.rst), feeds port registers from routed nets only (`3e959f1`), and skips an ECO round after the first that finds setup and hold met (`ee160b6`). None of these has run in a full pass.
+After the pass the flow runs the port-clock step in the top's second and last ECO round of two (commit `160432b`; a probe, b11u, ran it in the first round, where that round's register splits stood on unrouted nets and two port registers were misjudged), reads the slice's pre-ECO views for the top's tree and routes so that they run beside the slice's ECO (`3b661b5`), derates the slices' cells 0.89 early in the top's constraints, since the slice's Liberty arcs come from its latest paths (`715b748`, doc/integration.rst), feeds port registers from routed nets only (`3e959f1`), and skips an ECO round after the first that finds setup and hold met (`ee160b6`). Run b12 used all of them: the top's tree and routes on the pre-ECO views, and the derate in its first ECO round; its second round, with the port-clock step, has not run; the skip rule failed the slice and is mended in `7607575`.
 
 Pass b10 (runs/backend_b10.rst, rows slice-b10s and top-b10t) ran stage by stage: the slice signed off (SIGNOFF PASS, 28 checks; runs/slice_b10s_signoff.txt) after a third ECO round run by hand, now the default (`SLICE_ECO_ROUNDS`, commit `77d1730`); the top read SIGNOFF OPEN on port skew alone.
 
 Fresh clones of `cec292a` and `83d7a75` passed `.ci/run` with an empty `HOME` in 25 and 20 minutes; the commits after `83d7a75` change records and documents only.
 
-| target | limit | release run b08 | latest pass, stage by stage (slice b10s, top b11t) | run |
+| target | limit | release run b08 | latest passes (slice b10s, b12s; top b11t, stage by stage) | run |
 |---|---|---|---|---|
 | host requests per 1,000 cycles, sustained | at least 1000 | 1000 | 1000 | sign-off bench (test=workload) |
 | west port to east port, no contention | at most 10 cycles | 9 | 9 | same, test=latency |
@@ -30,7 +36,7 @@ Fresh clones of `cec292a` and `83d7a75` passed `.ci/run` with an empty `HOME` in
 | slice clock slew at TT / port skew at SS | 60 ps / 58.8 ps | 47.4 ps / 67.8 ps on 2 registers | 39.8 ps / 35.2 ps (both pass) | same |
 | slice DRC / LVS | clean | both pass | both pass | same |
 | slice static IR drop | 1.0% | 0.614% | 0.636% | same |
-| slice verdict | SIGNOFF PASS | OPEN | PASS (b10s stage by stage; c11 from a clean checkout to its second ECO round) | same |
+| slice verdict | SIGNOFF PASS | OPEN | PASS (b10s stage by stage; b12s from its ECO stage on a clean-checkout run's build folder, setup +25.0 ps, hold +2.5 ps) | same |
 | top setup at SS / hold at FF | WNS at least 0 | +20.3 ps / -16.8 ps (131 endpoints) | +17.2 ps / +0.75 ps (both pass) | top-b08, top-b11t sign-off |
 | top removal in shift at SS | at least 0 | -14.4 ps (2 endpoints) | +41.3 ps | same |
 | top clock slew at TT / port skew at SS | 60 ps / 58.8 ps | 104.7 ps on 2 pins / 164.7 ps (25 of 2,238 port registers) | 58.8 ps / 56.9 ps (both pass; b10t 166.5 ps on 20 registers) | same |
@@ -55,7 +61,7 @@ Closed: the specification, design review and integration notes in `doc/`, with t
 
 Open, each listed in `signoff/pending` or below:
 
-- A clean-checkout `make signoff` of the current flow giving SIGNOFF PASS at both levels, which is what signing the design off takes here. The levels' passes were run stage by stage: the slice's relies on a third ECO round run by hand, now the default; the top's on a third ECO round run by hand on b10t's two, which the flow now runs as the second of two rounds; the top's tree and routes read the b09s slice views and its ECO and sign-off b10s's. The two-round form, the top on the slice's pre-ECO views and the slices' 0.89 early derate have not run. The top's margins in b11t are thin (hold +0.75 ps at FF, port skew 56.9 of 58.8 ps, clock slew 58.8 of 60 ps). The ECO now skips a later round that finds setup and hold met (`ee160b6`). One clean run of both levels is estimated at five hours or more on 14 threads; c11's slice took 3 hours 25 minutes to the end of its second ECO round on 6 threads beside other runs.
+- A clean-checkout `make signoff` of the current flow giving SIGNOFF PASS at both levels, which is what signing the design off takes here. Run b12 (commit `0a81a1e`) failed the slice on slew through the ECO's skip rule and was stopped in the top's first ECO round; run c12 (commit `7607575`) was started from an empty build folder and takes about seven and a half hours, longer than one working session, so it is to be resumed from a fresh clone of `7607575` on its kept build folder. The top's two-round ECO with the port-clock step in its second round has not run; the top's margins in b11t, its only sign-off pass, are thin (hold +0.75 ps at FF, port skew 56.9 of 58.8 ps, clock slew 58.8 of 60 ps).
 - The clock trees. The top's registers arrive up to 610.6 ps after `core_clk` at SS in b11t (budget 350 ps) and the slices' up to 272.2 ps after their pins (budget 200 ps); the top's hold buffers are 12.06% of its cells (budget 5%; b09c 29.97%). Two designed trunks tried at the tree stage in b10 (runs/backend_b10.rst) put the registers later than the stock tree, since most of the top's registers stand behind 85 clock gates whose trees set the insertion; the designed trunk of the design review (P1, P3) is still to build.
 - Flat timing: hold -12.1 ps at FF across both levels on top-b11t with slice-b10s (SS passes), on slice-to-top paths that the top's sign-off on the slice's Liberty view passes. Cause found in b11: each arc of the slice's Liberty view holds the latest path's delay (OpenSTA's `write_timing_model`), 204 ps at FF on `dreq_hdr[75]` where the earliest path takes 189.5 ps; the top's constraints now derate the slices' cells 0.89 early (not yet run).
 - The slice's utilization (51.25%, under its band's 51.63%, since the hold buffers fell in a frozen outline).
