@@ -146,6 +146,35 @@ What failed, was skipped or stays unchecked
 - The top of b12 was built on b12's slice views, the slice before the
   mended rule; b12s's slice differs from it by the second round's cells.
 - The refit of the RC table (below) was a probe; the table is unchanged.
+- b12s is the slice's ECO stage and all after it, run in a copy of a
+  clean-checkout run's build folder at a later commit (``7607575``, which
+  changes ``flow/eco.tcl`` only); it is not itself a clean-checkout run.
+- The top's second ECO round, with the port-clock step, has still not run
+  in the flow; the top's only sign-off pass remains b11t (stage by stage).
+- Run c12 (below) had not ended when this record was written.
+
+Run c12: make signoff from a clean checkout of 7607575
+------------------------------------------------------
+
+``make signoff BACKEND_CORES=8 TOP_CORES=7 SLICE_SIGNOFF_JOBS=4
+TOP_SIGNOFF_JOBS=8`` in a fresh clone of ``7607575`` with an empty build
+folder and an empty ``HOME``, started at 13:11 with the threads that b12
+had used. By 14:20 the slice had reached its ECO (route stamp 14:14) and
+the top its tree on the slice's pre-ECO views, each within a few minutes of
+b12's times from its start.
+
+b12's stage times give the length of a whole run at these thread counts:
+the slice to its sign-off in about 3 hours (with the second ECO round that
+c11 and b12s needed, about 40 minutes), the top to the end of its detailed
+route in 3 hours, its two ECO rounds about 3 hours (round 1 routes every
+data net again; b11t's hand round with the port-clock step took 87
+minutes), its swap, final stage and sign-off about 1 hour: about seven and
+a half hours, more than one working session. No stamp holds a thread count,
+so the run can be resumed from a fresh clone of ``7607575`` on the kept
+build folder: the stamps keep each finished stage whose inputs' content is
+unchanged, and a stage cut off by the end of a session runs again from its
+start. Such a resumed run is one ``make signoff`` of one commit from an
+empty build folder, but not one uninterrupted run.
 
 Probe: the RC table fitted again on c11
 ---------------------------------------

@@ -32,7 +32,7 @@ Fresh clones of `cec292a` and `83d7a75` passed `.ci/run` with an empty `HOME` in
 | host requests per 1,000 cycles, sustained | at least 1000 | 1000 | 1000 | sign-off bench (test=workload) |
 | west port to east port, no contention | at most 10 cycles | 9 | 9 | same, test=latency |
 | quiesce sweep at half host load | at most 512 cycles | 392 | 392 | same, test=sweep |
-| slice setup at SS / hold at FF | WNS at least 0 | +13.9 ps / +1.1 ps | +27.3 ps / +9.4 ps (c11: +25.0 / +2.5 ps) | slice-b08, slice-b10s, slice-c11 sign-off |
+| slice setup at SS / hold at FF | WNS at least 0 | +13.9 ps / +1.1 ps | +27.3 ps / +9.4 ps (c11 and b12s: +25.0 / +2.5 ps) | slice-b08, slice-b10s, slice-c11, slice-b12s sign-off |
 | slice clock slew at TT / port skew at SS | 60 ps / 58.8 ps | 47.4 ps / 67.8 ps on 2 registers | 39.8 ps / 35.2 ps (both pass) | same |
 | slice DRC / LVS | clean | both pass | both pass | same |
 | slice static IR drop | 1.0% | 0.614% | 0.636% | same |
@@ -57,7 +57,7 @@ Fresh clones of `cec292a` and `83d7a75` passed `.ci/run` with an empty `HOME` in
 
 ## Closed and open
 
-Closed: the specification, design review and integration notes in `doc/`, with the flow library for the next block in `doc/flow.rst`, followed from a fresh clone through `make slice-place` (runs/flow_walkthrough.rst); two Murphi models (`make model-full` cut to fit 16 GB, `doc/models.rst`); the full RTL of both levels, frozen; the self-checking testbench, with a run for every reset item of the specification, at both levels and on both final netlists; the constraints of both levels and modes; the slice's floorplan with mirrored way pairs; both levels routed to GDS from a clean checkout in one `make signoff` and signed off in full, every miss listed in `signoff/pending`; setup at both levels, slew in the slice, slew at the top; the top's RTL check on registers, and the slices' chains led in the top's RTL, so that the layout rewires no slice pin; the slice's hold buffers under 5% of its cells, with its chains restitched leaf by leaf; the ECO stage at both levels, timed on the level's own constraints over an extraction made in a session of its own, in rounds whose later ones route only the changed nets and their surroundings, with a swap stage for the last hold misses; wide tie-cell nets split in the ECO; the top's `test_mode` and `scan_en` as buffer trees; the project's own checks, each seen to fail on a bad input (runs/*_bad_input.rst); release 1.0 (runs/release_1_0.rst). In passes b09 to b11, stage by stage and not yet from a clean checkout: the slice signed off (SIGNOFF PASS, b10s) and the top signed off (SIGNOFF PASS, b11t, port skew met by the ECO's port-clock step).
+Closed: the specification, design review and integration notes in `doc/`, with the flow library for the next block in `doc/flow.rst`, followed from a fresh clone through `make slice-place` (runs/flow_walkthrough.rst); two Murphi models (`make model-full` cut to fit 16 GB, `doc/models.rst`); the full RTL of both levels, frozen; the self-checking testbench, with a run for every reset item of the specification, at both levels and on both final netlists; the constraints of both levels and modes; the slice's floorplan with mirrored way pairs; both levels routed to GDS from a clean checkout in one `make signoff` and signed off in full, every miss listed in `signoff/pending`; setup at both levels, slew in the slice, slew at the top; the top's RTL check on registers, and the slices' chains led in the top's RTL, so that the layout rewires no slice pin; the slice's hold buffers under 5% of its cells, with its chains restitched leaf by leaf; the ECO stage at both levels, timed on the level's own constraints over an extraction made in a session of its own, in rounds whose later ones route only the changed nets and their surroundings, with a swap stage for the last hold misses; wide tie-cell nets split in the ECO; the top's `test_mode` and `scan_en` as buffer trees; the project's own checks, each seen to fail on a bad input (runs/*_bad_input.rst); release 1.0 (runs/release_1_0.rst). In passes b09 to b12, not yet in one clean-checkout run of both levels: the slice signed off (SIGNOFF PASS, b10s stage by stage; b12s from its ECO stage on a clean-checkout run's build folder) and the top signed off (SIGNOFF PASS, b11t stage by stage, port skew met by the ECO's port-clock step).
 
 Open, each listed in `signoff/pending` or below:
 
@@ -65,7 +65,7 @@ Open, each listed in `signoff/pending` or below:
 - The clock trees. The top's registers arrive up to 610.6 ps after `core_clk` at SS in b11t (budget 350 ps) and the slices' up to 272.2 ps after their pins (budget 200 ps); the top's hold buffers are 12.06% of its cells (budget 5%; b09c 29.97%). Two designed trunks tried at the tree stage in b10 (runs/backend_b10.rst) put the registers later than the stock tree, since most of the top's registers stand behind 85 clock gates whose trees set the insertion; the designed trunk of the design review (P1, P3) is still to build.
 - Flat timing: hold -12.1 ps at FF across both levels on top-b11t with slice-b10s (SS passes), on slice-to-top paths that the top's sign-off on the slice's Liberty view passes. Cause found in b11: each arc of the slice's Liberty view holds the latest path's delay (OpenSTA's `write_timing_model`), 204 ps at FF on `dreq_hdr[75]` where the earliest path takes 189.5 ps; the top's constraints now derate the slices' cells 0.89 early (not yet run).
 - The slice's utilization (51.25%, under its band's 51.63%, since the hold buffers fell in a frozen outline).
-- RC correlation: slice-b10s 78 of 500 paths over 5% (c11 71), top-b11t 94 of 500 (b10t 64). The check compares the global route with the final extraction, and the ECO's route comes between; the table fitted to b04 has not been fitted again.
+- RC correlation: slice 71 of 500 paths over 5% (b12s, c11; b10s 78), top-b11t 94 of 500 (b10t 64). The check compares the global route with the final extraction, and the ECO's route comes between. A fit again on c11 in pass b12 gave non-physical layer factors and 171 of 500 over 5%, so the table fitted to b04 stays (runs/backend_b12.rst).
 - The RTL check of the top rests 6 of 24,688 compare points on random cycles, and that of the slice 17 of 15,211 (b08 sign-off); not traced (doc/design_review.rst).
 - Hand-off views: the b08 views were read back (runs/release_1_0.rst) and doc/integration.rst carries b08's figures, each naming its run; b10s's slice views were written but not read back, and the top's views were not written in b09, b10 or b11. The three SPEF files of a level are one RC corner, and the top's GDS draws most standard cells that it shares with the slice's GDS twice (on three layers the count is between one and two times, not traced).
 - `runs/signoff.csv` holds the figures of pass b07, with the top's placement figures (cell, core and die area) renewed from top-b10t by `signoff run --only placement --record`; the other figures lie within its 2%.
