@@ -67,6 +67,19 @@ stage always run in order, because each target calls the flow scripts with
 of the grid step and kept the previous floorplan (run b03). Whole levels and
 checks may run side by side, as ``make signoff`` does.
 
+A whole ``make signoff`` of this design is long. In run b12 (15 threads,
+``BACKEND_CORES=8 TOP_CORES=7``; runs/backend_b12.rst) the slice reached
+its sign-off in 2 hours 33 minutes with one ECO round doing work (a second
+one adds about 40 minutes), and the top reached the end of its detailed
+route after 3 hours: its tree waits for the slice's routed, pre-ECO views
+(57 minutes in), and its detailed route took 95 minutes on 7 threads at
+26.7 GB. With the top's two ECO rounds (about 3 hours), its final stage and
+its sign-off, a run takes about seven and a half hours. The stamps hold no
+thread count, so a run cut off can be resumed on its build folder from a
+checkout of the same commit, with the same or other thread counts: finished
+stages are kept, and the cut-off stage runs again from its start. The top's
+detailed route beside the slice's ECO route needs about 42 GB.
+
 Platform
 --------
 
