@@ -176,6 +176,26 @@ unchanged, and a stage cut off by the end of a session runs again from its
 start. Such a resumed run is one ``make signoff`` of one commit from an
 empty build folder, but not one uninterrupted run.
 
+The slice within c12 (row slice-c12, runs/slice_c12_signoff.txt): route
+stamp 14:14, ECO 15:34 (round 1 as in b12, round 2 repaired the 51 pins,
+round 3 "changes nothing: setup and hold are met and no pin is over its
+slew or capacitance limit"), swap 15:35, final 15:37, views 15:40, and its
+``signoff run`` inside ``make signoff`` ended at 15:57::
+
+    SIGNOFF PASS qre_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    figures: ... setup_slack_ns=0.025023 hold_slack_ns=0.002457 ...
+
+So the slice has now passed sign-off from a clean checkout in one run with
+no stage run by hand, with b12s's figures. The top's detailed route ended
+at 15:49 (68 minutes, 0 markers, 26.6 GB) and its first ECO round began
+at 15:49::
+
+    eco before: setup 44.8 ps, hold -33.5 ps, setup tns 0.0 ps, hold tns -3961.0 ps
+
+(b12: -33.3 ps, on the slice views from before the second round.) The run
+was still in that round when this record was last written; the own checks
+of c12 had not run.
+
 Probe: the RC table fitted again on c11
 ---------------------------------------
 

@@ -8,13 +8,13 @@ The block is built in ASAP7 at 850 MHz as `qre_top` with four copies of one hard
 
 ## Status
 
-**Release 1.0 is commit `a51584c`. The design is not signed off:** no single `make signoff` from a clean checkout has given SIGNOFF PASS at both levels. Each level has passed: the slice in pass b12 from its ECO stage on in a copy of a clean-checkout run's build folder (b12s), and before that stage by stage (b10s, c11); the top only stage by stage, in pass b11 (b11t, on b10s's slice). The release's figures come from pass b08 (runs/release_1_0.rst, runs/runs.csv rows slice-b08 and top-b08), which ran `make signoff` in a fresh clone of `a51584c` with an empty build folder and an empty `HOME`, on 12 threads, from synthesis of both levels to GDS, sign-off, views and the own checks; it exited 0 in 4 hours 53 minutes, with both levels SIGNOFF OPEN. The RTL is frozen at commit `c05d13a`, with one later change that leads the slices' scan chains in the top's RTL and changes no function (runs/rtl_freeze.rst). `signoff run --release` was not run. Every check that fails is listed in `signoff/pending` with its cause and the attempts made.
+**Release 1.0 is commit `a51584c`. The design is not signed off:** no single `make signoff` from a clean checkout has given SIGNOFF PASS at both levels. Each level has passed: the slice in run c12, a clean-checkout `make signoff` of `7607575` whose top was still running when this was written, and in b12s, b10s and c11; the top only stage by stage, in pass b11 (b11t, on b10s's slice). The release's figures come from pass b08 (runs/release_1_0.rst, runs/runs.csv rows slice-b08 and top-b08), which ran `make signoff` in a fresh clone of `a51584c` with an empty build folder and an empty `HOME`, on 12 threads, from synthesis of both levels to GDS, sign-off, views and the own checks; it exited 0 in 4 hours 53 minutes, with both levels SIGNOFF OPEN. The RTL is frozen at commit `c05d13a`, with one later change that leads the slices' scan chains in the top's RTL and changes no function (runs/rtl_freeze.rst). `signoff run --release` was not run. Every check that fails is listed in `signoff/pending` with its cause and the attempts made.
 
 Pass b12 (runs/backend_b12.rst, rows slice-b12, top-b12 and slice-b12s):
 
 - `make signoff` in a fresh clone of `0a81a1e` with an empty build folder and an empty `HOME` (8 threads for the slice, 7 for the top), the first full run of the flow changes made after pass b11. The slice reached sign-off in 2 hours 33 minutes: **SIGNOFF FAIL** on `electrical` alone (slew on 51 pins of one `u_response` net, 0.366 ns at SS against 0.32 ns; runs/slice_b12_signoff.txt), with setup +2.5 ps and hold +3.5 ps. Its ECO's first round met setup and hold with those pins over the limit, and the rule of `ee160b6`, which looked at setup and hold only, skipped the second round that had mended them in c11. The top reached its first ECO round (hold -33.3 ps before it, +10.0 ps after its repair, on the ECO's extraction, with the slices' new early derate) and was stopped by hand in that round's detailed route, since the pair could not end signed off; no top figure of b12 is a sign-off figure.
 - The rule is mended (`7607575`: a later round skips only with setup and hold met and no pin over its slew or capacitance limit). b12s ran `make signoff-slice` in a fresh clone of `7607575` on a copy of b12's slice build folder, whose stamps kept synthesis to detailed route: round 2 repaired the 51 pins (51 cells), round 3 skipped, and **SIGNOFF PASS**, 28 checks passing (runs/slice_b12s_signoff.txt): setup +25.0 ps, hold +2.5 ps at FF, port skew 35.4 ps, clock slew 40.3 ps at TT, IR 0.634%, DRC and LVS pass. Own checks: stage margins pass; utilization 51.25% and RC correlation (71 of 500) fail, as in c11; scan shift in runs/backend_b12.rst.
-- Run c12: `make signoff` in a fresh clone of `7607575` with an empty build folder and an empty `HOME` (same threads), started at 13:11 and still running when this README was written. From b12's stage times the whole run takes about seven and a half hours (the top's detailed route 95 minutes, its two ECO rounds about three hours), more than one working session; its build folder is kept, so that the run can be resumed from a fresh clone of the same commit, whose stamps keep every stage whose inputs' content is unchanged.
+- Run c12: `make signoff` in a fresh clone of `7607575` with an empty build folder and an empty `HOME` (same threads), started at 13:11. Within it the slice passed sign-off with no stage run by hand: **SIGNOFF PASS**, 28 checks, setup +25.0 ps, hold +2.5 ps (row slice-c12, runs/slice_c12_signoff.txt), the first clean-checkout pass of a level in one run. The top had finished its detailed route and was in its first ECO round when this README was written. From b12's stage times the whole run takes about seven and a half hours (the top's detailed route 95 minutes, its two ECO rounds about three hours), more than one working session; its build folder is kept, so that the run can be resumed from a fresh clone of the same commit, whose stamps keep every stage whose inputs' content is unchanged.
 
 Pass b11 (runs/backend_b11.rst, rows top-b11t and slice-c11):
 
