@@ -59,7 +59,9 @@ b04. The checks and the report were not run on it.
 
 ``NUM_CORES`` sets the threads of every front-end step (default 8), and
 ``BACKEND_CORES`` (default 8) and ``TOP_CORES`` (default ``BACKEND_CORES``)
-those of the back end. The back-end stages run on ``BACKEND_CORES`` whatever
+those of the back end; ``TOP_ECO_CORES`` (default ``TOP_CORES``) those of the
+top's ECO, swap and final stages, which start after the slice's ECO, so that
+they may take the threads the slice held. The back-end stages run on ``BACKEND_CORES`` whatever
 ``NUM_CORES`` says, and the view steps on 4 threads, so a back-end run on
 fewer threads must set ``BACKEND_CORES``. The steps of one
 stage always run in order, because each target calls the flow scripts with

@@ -4,6 +4,9 @@
 BACKEND_VARIANT ?= signoff
 BACKEND_CORES ?= 8
 TOP_CORES ?= $(BACKEND_CORES)
+# threads of the top's ECO, swap and final stages, which run after the
+# slice's own stages have ended and so may take the threads that those held
+TOP_ECO_CORES ?= $(TOP_CORES)
 
 
 SLICE_BACKEND = $(FLOW_WORK)/qre_slice/results/asap7/qre_slice/$(BACKEND_VARIANT)
@@ -222,19 +225,19 @@ top-eco: top-route slice-views-routed FORCE
 	bash -c 'cp -p $(TOP_BACKEND)/5_3_fillcell.odb $(TOP_BACKEND)/5_route_pre_eco.odb && \
 		cp -p $(TOP_BACKEND)/5_3_fillcell.odb $(TOP_BACKEND)/5_route.odb && \
 		if [ $(TOP_ECO) = 1 ]; then for round in $$(seq $(TOP_ECO_ROUNDS)); do \
-		$(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$round NUM_CORES=$(TOP_CORES),grt,eco.cfg) && \
-		QRE_ECO_ROUND=$$round $(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round NUM_CORES=$(TOP_CORES),grt,eco.cfg) || exit 1; done; fi && \
+		$(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$round NUM_CORES=$(TOP_ECO_CORES),grt,eco.cfg) && \
+		QRE_ECO_ROUND=$$round $(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round NUM_CORES=$(TOP_ECO_CORES),grt,eco.cfg) || exit 1; done; fi && \
 		cp -p $(TOP_BACKEND)/5_route.odb $(TOP_BACKEND)/5_route_eco.odb'
 
 top-eco-swap: top-eco FORCE
 	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/eco_swap "ECO=$(TOP_ECO)" $(TOP_BACKEND_STAMPS)/eco $(SLICE_VIEWS) $(TOP_BACKEND_INPUTS) flow/qre_top/eco.cfg flow/qre_top/eco_swap.cfg flow/eco_swap.tcl flow/eco_swap_apply.tcl flow/eco_load.tcl -- \
 	bash -c 'cp -p $(TOP_BACKEND)/5_route_eco.odb $(TOP_BACKEND)/5_route.odb && \
-		if [ $(TOP_ECO) = 1 ]; then $(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap NUM_CORES=$(TOP_CORES),grt,eco_swap.cfg) && \
-		$(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/eco_swap_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_swap_apply NUM_CORES=$(TOP_CORES),grt,eco_swap.cfg); fi'
+		if [ $(TOP_ECO) = 1 ]; then $(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap NUM_CORES=$(TOP_ECO_CORES),grt,eco_swap.cfg) && \
+		$(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/eco_swap_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_swap_apply NUM_CORES=$(TOP_ECO_CORES),grt,eco_swap.cfg); fi'
 
 top-final: top-eco-swap FORCE
 	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/final "" $(TOP_BACKEND)/5_route.odb $(SLICE_VIEWS) $(TOP_BACKEND_INPUTS) -- \
-	$(call backend_orfs,qre_top,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds NUM_CORES=$(TOP_CORES),grt)
+	$(call backend_orfs,qre_top,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds NUM_CORES=$(TOP_ECO_CORES),grt)
 
 top-backend: top-final
 
