@@ -301,10 +301,21 @@ Correlation
 
 ``make check-rc-correlation-slice`` and ``check-rc-correlation-top`` take the
 500 worst setup endpoints of the routed level on its extracted parasitics at
-SS in ``func``, time the same start and end points on the global-route
-database with the platform's table, and compare the path delays. The error
-is (global route - sign-off) / sign-off, and the target is at most 5% on
-every path (*Design plan*, section Stage setup margins).
+SS in ``func``, time the same start and end points on a global route with
+the platform's table, and compare the path delays. The error is (global
+route - sign-off) / sign-off, and the target is at most 5% on every path
+(*Design plan*, section Stage setup margins).
+
+The global route is made again on the sign-off database
+(``flow/checks/timing_grt_final.tcl``): the detailed wires of the signal
+and clock nets are taken off, and the global router routes them with the
+layer settings stored at the floorplan. Both sides then time one netlist
+and one placement. Up to pass b12 the check read the flow's own global
+route (``5_1_grt.odb``), before the ECO, which resizes and adds cells on
+the worst paths and routes every data net again. On run c13's slice the old
+form read 71 of 500 paths over 5% and the new one 17 (worst +7.19%, median
+1.50%, mean +0.13%). The stage margin check still compares the flow's own
+global route, since it measures the margin that each stage must hold.
 
 .. list-table::
    :header-rows: 1
@@ -353,10 +364,11 @@ per-layer scale alone does not close the tail.
 Fitting the table
 ~~~~~~~~~~~~~~~~~
 
-``make rc-fit`` fits the factors to a routed layout. It needs the global
-route (``5_1_grt.odb``), the final database and its extracted SPEF of each
-level in ``RC_FIT_LEVELS`` (default ``qre_slice``), all in the ``signoff``
-variant, and works as follows:
+``make rc-fit`` fits the factors to a routed layout. It needs the final
+database, its extracted SPEF and the global route of the final database
+that ``check-rc-correlation`` writes (``6_final_grt.odb`` in the timing
+reports) of each level in ``RC_FIT_LEVELS`` (default ``qre_slice``), and
+works as follows:
 
 #. It lists the nets of each level's 500 worst sign-off setup paths.
 #. ``flow/checks/timing_rc_layers.tcl`` writes the global-route parasitics

@@ -163,3 +163,18 @@ Not seen to fail here: a slice count other than four, a flop without any
 clock, and the correlation's count of paths that could not be timed
 on the global-route database. The top's correlation and stage margins have
 only been seen to fail on the missing database, never run on a routed top.
+
+Global route of the sign-off database
+-------------------------------------
+
+After run c13 the RC correlation check routes the sign-off
+database again at global route (``flow/checks/timing_grt_final.tcl``) and
+compares with that. Given a placed database without wires in place of the
+sign-off database (run c13's slice ``3_place.odb``, 2026-12-27), the step
+fails and so does the check::
+
+    $ make check-rc-correlation-slice SLICE_SIGNOFF_ODB=.../signoff/3_place.odb ...
+    timing_grt_final: took the detailed wires off 0 nets
+    FAIL timing_grt_final: no routed net in .../signoff/3_place.odb
+    FAIL qre_slice: the global route of .../signoff/3_place.odb failed, see .../qre_slice/6_final_grt.log
+    make: *** [flow/checks/checks.mk:190: check-rc-correlation-slice] Error 1

@@ -63,6 +63,8 @@ SLICE_SIGNOFF_SPEF ?= $(TIMING_SLICE_DIR)/6_final.spef
 TOP_GRT_ODB ?= $(TIMING_TOP_DIR)/5_1_grt.odb
 TOP_SIGNOFF_ODB ?= $(TIMING_TOP_DIR)/6_final.odb
 TOP_SIGNOFF_SPEF ?= $(TIMING_TOP_DIR)/6_final.spef
+SLICE_RC_GRT_ODB ?= $(TIMING_REPORTS)/qre_slice/6_final_grt.odb
+TOP_RC_GRT_ODB ?= $(TIMING_REPORTS)/qre_top/6_final_grt.odb
 TIMING_SLICE_LIBS = $(SLOW_STD_LIBS) $(SLICE_MACRO_LIBS)
 TIMING_TOP_LIBS = $(SLOW_STD_LIBS) $(TOP_MACRO_LIBS_SS)
 TIMING_PATHS ?= 500
@@ -137,18 +139,31 @@ QRE_TIMING_LIBS="$(5)" PLATFORM_DIR=$(or $(8),$(FLOW_PLATFORM)) QRE_TIMING_DB=$(
 	|| { tail -5 $(basename $(4)).log; echo "FAIL $(1): the session on $(2) failed, see $(basename $(4)).log"; exit 1; }
 endef
 
+# $(1) level, $(2) sign-off database, $(3) database to write
+define grt_final
+rm -f $(3); QRE_TIMING_DB=$(2) QRE_GRT_FINAL_OUT=$(3) PLATFORM_DIR=$(FLOW_PLATFORM) \
+	openroad -no_init -threads $(TIMING_THREADS) -exit flow/checks/timing_grt_final.tcl > $(basename $(3)).log 2>&1 \
+	&& grep -q "^timing_grt_final: done" $(basename $(3)).log && [ -f $(3) ] \
+	|| { tail -5 $(basename $(3)).log; echo "FAIL $(1): the global route of $(2) failed, see $(basename $(3)).log"; exit 1; }
+endef
+
 # $(1) level, $(2) variable prefix, $(3) Liberty, $(4) target suffix
 define timing_level
+# The global route that the RC table is held to is made again on the
+# sign-off database, so that both sides time one netlist and one placement.
+# The ECO changes cells and nets after the flow's own global route, which
+# stage margins compare instead.
 check-rc-correlation-$(4):
 	@mkdir -p $(TIMING_REPORTS)/$(1)
-	@$$(call timing_inputs,$$($(2)_GRT_ODB) $$($(2)_SIGNOFF_ODB) $$($(2)_SIGNOFF_SPEF),rc_correlation $(1))
+	@$$(call timing_inputs,$$($(2)_SIGNOFF_ODB) $$($(2)_SIGNOFF_SPEF),rc_correlation $(1))
+	@$$(call grt_final,$(1),$$($(2)_SIGNOFF_ODB),$$($(2)_RC_GRT_ODB))
 	@$$(call timing_endpoints,$(1),$$($(2)_SIGNOFF_ODB),$$($(2)_SIGNOFF_SPEF),$(TIMING_REPORTS)/$(1)/signoff_endpoints.tsv,$(3))
 	@awk -F'\t' 'NR > 1 && NR <= $$(TIMING_PATHS) + 1 && $$$$2 != "NA" { print $$$$3 "\t" $$$$1 }' \
 		$(TIMING_REPORTS)/$(1)/signoff_endpoints.tsv > $(TIMING_REPORTS)/$(1)/worst_pairs.txt
-	@$$(call timing_endpoints,$(1),$$($(2)_GRT_ODB),grt,$(TIMING_REPORTS)/$(1)/grt_endpoints.tsv,$(3),$(TIMING_REPORTS)/$(1)/worst_pairs.txt,$(TIMING_REPORTS)/$(1)/grt_pairs.tsv)
+	@$$(call timing_endpoints,$(1),$$($(2)_RC_GRT_ODB),grt,$(TIMING_REPORTS)/$(1)/grt_endpoints.tsv,$(3),$(TIMING_REPORTS)/$(1)/worst_pairs.txt,$(TIMING_REPORTS)/$(1)/grt_pairs.tsv)
 	@python3 flow/checks/timing_compare.py correlation --level $(1) --count $$(TIMING_PATHS) \
 		--signoff $(TIMING_REPORTS)/$(1)/signoff_endpoints.tsv --grt $(TIMING_REPORTS)/$(1)/grt_pairs.tsv \
-		--signoff-db $$($(2)_SIGNOFF_ODB) --signoff-spef $$($(2)_SIGNOFF_SPEF) --grt-db $$($(2)_GRT_ODB) \
+		--signoff-db $$($(2)_SIGNOFF_ODB) --signoff-spef $$($(2)_SIGNOFF_SPEF) --grt-db $$($(2)_RC_GRT_ODB) \
 		> $(TIMING_REPORTS)/$(1)/rc_correlation.rpt; \
 	status=$$$$?; sed -n '/^paths /,$$$$p' $(TIMING_REPORTS)/$(1)/rc_correlation.rpt; \
 	grep -q "^paths " $(TIMING_REPORTS)/$(1)/rc_correlation.rpt || grep "^FAIL" $(TIMING_REPORTS)/$(1)/rc_correlation.rpt; \
@@ -174,6 +189,8 @@ $(eval $(call timing_level,qre_slice,SLICE,$(TIMING_SLICE_LIBS),slice))
 $(eval $(call timing_level,qre_top,TOP,$(TIMING_TOP_LIBS),top))
 # per-layer RC fit to the extraction of the levels in RC_FIT_LEVELS, written
 # to RC_FIT_OUT; the platform is rebuilt from it only by make flow-platform
+# It reads the global route of each level's sign-off database, which
+# check-rc-correlation writes.
 RC_FIT_LEVELS ?= qre_slice
 RC_FIT_OUT ?= flow/rc_fit.tcl
 RC_FIT_DIR ?= $(TIMING_REPORTS)/rc_fit
@@ -190,7 +207,7 @@ RC_FIT_FIRST_DIR = $(RC_FIT_DIR)/$(RC_FIT_FIRST)
 define rc_fit_level
 mkdir -p $(RC_FIT_DIR)/$(1); \
 $(call timing_endpoints,$(1),$(call rc_fit_var,$(1),SIGNOFF_ODB),$(call rc_fit_var,$(1),SIGNOFF_SPEF),$(RC_FIT_DIR)/$(1)/signoff_endpoints.tsv,$(RC_FIT_LIBS_$(1)),,,,$(RC_FIT_DIR)/$(1)/path_nets.txt); \
-QRE_TIMING_LIBS="$(RC_FIT_LIBS_$(1))" PLATFORM_DIR=$(FLOW_PLATFORM) QRE_TIMING_DB=$(call rc_fit_var,$(1),GRT_ODB) \
+QRE_TIMING_LIBS="$(RC_FIT_LIBS_$(1))" PLATFORM_DIR=$(FLOW_PLATFORM) QRE_TIMING_DB=$(call rc_fit_var,$(1),RC_GRT_ODB) \
 	QRE_RC_DIR=$(RC_FIT_DIR)/$(1) openroad -no_init -threads $(TIMING_THREADS) -exit flow/checks/timing_rc_layers.tcl \
 	> $(RC_FIT_DIR)/$(1)/layers.log 2>&1 && grep -q "^timing_rc_layers: done" $(RC_FIT_DIR)/$(1)/layers.log \
 	|| { echo "FAIL rc_fit: layer estimates of $(1) failed, see $(RC_FIT_DIR)/$(1)/layers.log"; exit 1; }
@@ -200,23 +217,23 @@ endef
 # copy of the platform built by flow/platform.tcl.
 rc-fit:
 	@mkdir -p $(RC_FIT_DIR)
-	@$(call timing_inputs,$(foreach level,$(RC_FIT_LEVELS),$(call rc_fit_var,$(level),GRT_ODB) $(call rc_fit_var,$(level),SIGNOFF_ODB) $(call rc_fit_var,$(level),SIGNOFF_SPEF)),rc_fit)
+	@$(call timing_inputs,$(foreach level,$(RC_FIT_LEVELS),$(call rc_fit_var,$(level),RC_GRT_ODB) $(call rc_fit_var,$(level),SIGNOFF_ODB) $(call rc_fit_var,$(level),SIGNOFF_SPEF)),rc_fit)
 	@$(foreach level,$(RC_FIT_LEVELS),$(call rc_fit_level,$(level));) true
 	@python3 flow/checks/timing_rc_fit.py --kit $(FLOW_HOME)/platforms/asap7/setRC.tcl --current flow/rc_fit.tcl \
 		--platform $(FLOW_PLATFORM)/setRC.tcl --out $(RC_FIT_DIR)/rc_fit.tcl $(if $(filter paths,$(RC_FIT_NETS)),--path-nets) \
-		$(foreach level,$(RC_FIT_LEVELS),--level $(RC_FIT_DIR)/$(level):$(call rc_fit_var,$(level),SIGNOFF_SPEF):$(call rc_fit_var,$(level),GRT_ODB):$(call rc_fit_var,$(level),SIGNOFF_ODB)) \
+		$(foreach level,$(RC_FIT_LEVELS),--level $(RC_FIT_DIR)/$(level):$(call rc_fit_var,$(level),SIGNOFF_SPEF):$(call rc_fit_var,$(level),RC_GRT_ODB):$(call rc_fit_var,$(level),SIGNOFF_ODB)) \
 		| tee $(RC_FIT_DIR)/rc_fit.rpt; [ $${PIPESTATUS[0]} -eq 0 ]
 	@rm -rf $(RC_FIT_DIR)/platform_source $(RC_FIT_DIR)/platform && mkdir -p $(RC_FIT_DIR)/platform_source/flow
 	@cp flow/platform.tcl $(RC_FIT_DIR)/platform_source/flow/ && cp $(RC_FIT_DIR)/rc_fit.tcl $(RC_FIT_DIR)/platform_source/flow/
 	@FLOW_HOME=$(FLOW_HOME) tclsh $(RC_FIT_DIR)/platform_source/flow/platform.tcl $(RC_FIT_DIR)/platform > $(RC_FIT_DIR)/platform.log
 	@awk -F'\t' 'NR > 1 && NR <= $(TIMING_PATHS) + 1 && $$2 != "NA" { print $$3 "\t" $$1 }' $(RC_FIT_FIRST_DIR)/signoff_endpoints.tsv > $(RC_FIT_FIRST_DIR)/worst_pairs.txt
-	@$(call timing_endpoints,$(RC_FIT_FIRST),$(call rc_fit_var,$(RC_FIT_FIRST),GRT_ODB),grt,$(RC_FIT_FIRST_DIR)/grt_before.tsv,$(RC_FIT_LIBS_$(RC_FIT_FIRST)),$(RC_FIT_FIRST_DIR)/worst_pairs.txt,$(RC_FIT_FIRST_DIR)/grt_pairs_before.tsv)
-	@$(call timing_endpoints,$(RC_FIT_FIRST),$(call rc_fit_var,$(RC_FIT_FIRST),GRT_ODB),grt,$(RC_FIT_FIRST_DIR)/grt_after.tsv,$(RC_FIT_LIBS_$(RC_FIT_FIRST)),$(RC_FIT_FIRST_DIR)/worst_pairs.txt,$(RC_FIT_FIRST_DIR)/grt_pairs_after.tsv,$(RC_FIT_DIR)/platform)
+	@$(call timing_endpoints,$(RC_FIT_FIRST),$(call rc_fit_var,$(RC_FIT_FIRST),RC_GRT_ODB),grt,$(RC_FIT_FIRST_DIR)/grt_before.tsv,$(RC_FIT_LIBS_$(RC_FIT_FIRST)),$(RC_FIT_FIRST_DIR)/worst_pairs.txt,$(RC_FIT_FIRST_DIR)/grt_pairs_before.tsv)
+	@$(call timing_endpoints,$(RC_FIT_FIRST),$(call rc_fit_var,$(RC_FIT_FIRST),RC_GRT_ODB),grt,$(RC_FIT_FIRST_DIR)/grt_after.tsv,$(RC_FIT_LIBS_$(RC_FIT_FIRST)),$(RC_FIT_FIRST_DIR)/worst_pairs.txt,$(RC_FIT_FIRST_DIR)/grt_pairs_after.tsv,$(RC_FIT_DIR)/platform)
 	@for table in before after; do \
 	python3 flow/checks/timing_compare.py correlation --level $(RC_FIT_FIRST) --count $(TIMING_PATHS) \
 		--signoff $(RC_FIT_FIRST_DIR)/signoff_endpoints.tsv --grt $(RC_FIT_FIRST_DIR)/grt_pairs_$$table.tsv \
 		--signoff-db $(call rc_fit_var,$(RC_FIT_FIRST),SIGNOFF_ODB) --signoff-spef $(call rc_fit_var,$(RC_FIT_FIRST),SIGNOFF_SPEF) \
-		--grt-db $(call rc_fit_var,$(RC_FIT_FIRST),GRT_ODB) > $(RC_FIT_DIR)/rc_correlation_$$table.rpt; \
+		--grt-db $(call rc_fit_var,$(RC_FIT_FIRST),RC_GRT_ODB) > $(RC_FIT_DIR)/rc_correlation_$$table.rpt; \
 	grep -q "^paths " $(RC_FIT_DIR)/rc_correlation_$$table.rpt || { echo "FAIL rc_fit: no correlation with the $$table table"; exit 1; }; \
 	echo "$(TIMING_PATHS)-path correlation of $(RC_FIT_FIRST), table $$table: $$(grep "^paths " $(RC_FIT_DIR)/rc_correlation_$$table.rpt)"; \
 	done
