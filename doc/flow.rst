@@ -69,18 +69,19 @@ stage always run in order, because each target calls the flow scripts with
 of the grid step and kept the previous floorplan (run b03). Whole levels and
 checks may run side by side, as ``make signoff`` does.
 
-A whole ``make signoff`` of this design is long. In run b12 (15 threads,
-``BACKEND_CORES=8 TOP_CORES=7``; runs/backend_b12.rst) the slice reached
-its sign-off in 2 hours 33 minutes with one ECO round doing work (a second
-one adds about 40 minutes), and the top reached the end of its detailed
-route after 3 hours: its tree waits for the slice's routed, pre-ECO views
-(57 minutes in), and its detailed route took 95 minutes on 7 threads at
-26.7 GB. With the top's two ECO rounds (about 3 hours), its final stage and
-its sign-off, a run takes about seven and a half hours. The stamps hold no
-thread count, so a run cut off can be resumed on its build folder from a
-checkout of the same commit, with the same or other thread counts: finished
-stages are kept, and the cut-off stage runs again from its start. The top's
-detailed route beside the slice's ECO route needs about 42 GB.
+A whole ``make signoff`` of this design takes most of a working session.
+In run c13 (15 threads, ``BACKEND_CORES=8 TOP_CORES=7 TOP_ECO_CORES=11
+SLICE_SIGNOFF_JOBS=4 TOP_SIGNOFF_JOBS=10``; runs/backend_c13.rst) the
+slice's sign-off ended 2 hours 24 minutes after the start and the top's
+4 hours 43 minutes after it. The top's tree waits for the slice's routed,
+pre-ECO views (49 minutes in), its detailed route took 64 minutes on 7
+threads at 26.9 GB, and its two ECO rounds 52 and 62 minutes on 11 threads.
+The own checks run one after another after the top's final stage, and the
+top's scan-shift simulation alone runs for more than 40 minutes. The stamps
+hold no thread count, so a run cut off can be resumed on its build folder
+from a checkout of the same commit, with the same or other thread counts:
+finished stages are kept, and the cut-off stage runs again from its start.
+The top's detailed route beside the slice's ECO route needs about 42 GB.
 
 Platform
 --------
@@ -312,9 +313,10 @@ and clock nets are taken off, and the global router routes them with the
 layer settings stored at the floorplan. Both sides then time one netlist
 and one placement. Up to pass b12 the check read the flow's own global
 route (``5_1_grt.odb``), before the ECO, which resizes and adds cells on
-the worst paths and routes every data net again. On run c13's slice the old
-form read 71 of 500 paths over 5% and the new one 17 (worst +7.19%, median
-1.50%, mean +0.13%). The stage margin check still compares the flow's own
+the worst paths and routes every data net again. On the slice the old form
+read 71 of 500 paths over 5% (b12s and c11) and the new one 17 on run c13's
+same layout (worst +7.19%, median 1.50%, mean +0.13%); at the top the new
+form reads 113 of 500 (c13, worst +24.21% at a clock gate's enable). The stage margin check still compares the flow's own
 global route, since it measures the margin that each stage must hold.
 
 .. list-table::

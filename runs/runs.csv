@@ -36,3 +36,5 @@ slice-b12,qre_slice,signoff,c05d13a (frozen),pass b12: make signoff in a fresh c
 top-b12,qre_top,signoff,c05d13a with the slices' chains led in the top's RTL (digest c019c4a9),"pass b12: the same make signoff (TOP_CORES=7), on b12's slice views (pre-ECO views for the tree and routes); stopped by hand at 13:11 in the detailed route of its first ECO round","ECO round 1 (detailed route, 2nd iteration); no sign-off",+44.8 (ECO extraction before round 1),0,"-33.3 (ECO extraction before round 1; +10.0 after its repair, before its route)",0,detailed route 0 markers before the ECO,not measured,not measured,not measured,backend_b12.rst
 slice-b12s,qre_slice,signoff,c05d13a (frozen),"pass b12: make signoff-slice BACKEND_CORES=8 SLICE_SIGNOFF_JOBS=4 in a fresh clone of 7607575 (the ECO rule mended) on a copy of slice-b12's build folder: synthesis to detailed route kept by their stamps, the ECO stage and all after it run (round 2 repaired, round 3 skipped); signoff run -j 4; scan shift run","GDS and full sign-off, SIGNOFF PASS",+25.0,0,+2.5,0,0 router markers; sign-off drc and lvs pass,7707 (cells 4898 and macros 2809),51.25,35169,backend_b12.rst
 slice-c12,qre_slice,signoff,c05d13a (frozen),"pass b12, run c12: make signoff BACKEND_CORES=8 TOP_CORES=7 SLICE_SIGNOFF_JOBS=4 TOP_SIGNOFF_JOBS=8 in a fresh clone of 7607575 with an empty build folder and empty HOME, started 13:11; the slice from synthesis to its sign-off within that run, no stage run by hand (ECO round 2 repaired 51 slew pins, round 3 skipped); the top still in its ECO when this row was written; own checks of the slice not yet run in c12","GDS and full sign-off, SIGNOFF PASS",+25.0,0,+2.5,0,0 router markers; sign-off drc and lvs pass,cell area 4897.6 (sign-off figure),not measured in c12,not measured in c12,backend_b12.rst
+slice-c13,qre_slice,signoff,c05d13a (frozen),"run c13: make signoff BACKEND_CORES=8 TOP_CORES=7 TOP_ECO_CORES=11 SLICE_SIGNOFF_JOBS=4 TOP_SIGNOFF_JOBS=10 in a fresh clone of 986c05e with an empty build folder and empty HOME, started 16:45, not interrupted; the slice from synthesis to sign-off (ECO round 2 repaired 51 slew pins, round 3 skipped); signoff run -j 4 ended 19:09","GDS and full sign-off, SIGNOFF PASS",+25.0,0,+2.5,0,0 router markers; sign-off drc and lvs pass,cell area 4897.6 (sign-off figure),51.25,35169,backend_c13.rst
+top-c13,qre_top,signoff,c05d13a with the slices' chains led in the top's RTL (digest c019c4a9),"run c13, the same make signoff: tree and routes on the slice's pre-ECO views, two ECO rounds (the port-clock step in the second) and the swap stage at 11 threads on the slice-c13 views; signoff run -j 10 ended 21:28","GDS and full sign-off, SIGNOFF FAIL (clocks: clock-pin slew 60.893 ps at TT on 5 pins; electrical: 1 pin at 0.3864 ns at SS)",+37.0,0,+2.8,0,0 router markers; sign-off drc and lvs pass,cell area 5642.9 (sign-off figure),54.29,36655,backend_c13.rst
