@@ -94,15 +94,19 @@ TOP_ECO ?= $(ECO)
 # second (which had left -2.0 ps at FF on one endpoint after its
 # incremental route), added 7 cells, routed in 31 minutes on 6 threads with
 # no marker, and the slice then signed off with hold +9.4 ps.
-# The top's second and last round also feeds the late port registers from
-# nearby ungated nets (QRE_ECO_PORT_CLOCK_ROUND in flow/qre_top/eco.cfg,
+# The top's second round also feeds the late port registers from nearby
+# ungated nets (QRE_ECO_PORT_CLOCK_ROUND in flow/qre_top/eco.cfg,
 # flow/eco_port_clocks.tcl), which top-b10t left 113 to 167 ps after the
-# mean at sign-off, and mends what that moves with the first round's misses;
-# the swap stage takes the last few. Pass b11t ran the step as a third
-# round on top-b10t's two.
+# mean at sign-off, and mends what that moves with the first round's misses.
+# The top runs a third round after it: in run c13, with two, the second
+# round's route left one pin at 0.386 ns of slew and hold at -6.0 ps, and
+# the top failed sign-off on that pin. A third round, run by hand on c13's
+# ECO result, found the pin and the hold miss and repaired both on its
+# estimates (64 cells); its route had not ended when this was written.
+# The swap stage takes the last few hold misses.
 ECO_ROUNDS ?= 2
 SLICE_ECO_ROUNDS ?= 3
-TOP_ECO_ROUNDS ?= $(ECO_ROUNDS)
+TOP_ECO_ROUNDS ?= 3
 
 slice-eco: slice-route FORCE
 	@$(FLOW_STAGE) $(SLICE_BACKEND_STAMPS)/eco "ECO=$(SLICE_ECO) ROUNDS=$(SLICE_ECO_ROUNDS)" $(SLICE_BACKEND)/5_3_fillcell.odb $(SLICE_BACKEND_INPUTS) flow/qre_slice/eco.cfg flow/eco.tcl flow/eco_load.tcl flow/eco_extract.tcl flow/eco_port_clocks.tcl flow/port_clocks.tcl -- \

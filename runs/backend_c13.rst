@@ -145,9 +145,12 @@ Own checks
 ----------
 
 ``make signoff`` runs the own checks one after another once the top's final
-stage ends (``flow/signoff_checks.sh``). At 21:45 its runner had passed the
-slice's scan shift (8 of 8 chains) and was still in the top's scan-shift
-simulation (started 21:05). So that the figures could land, the other
+stage ends (``flow/signoff_checks.sh``). By 22:02 its runner had passed the
+scan shift of both levels (slice 8 of 8 chains; top 9 of 9, a simulation of
+about 55 minutes), read the slice's physical check as open under its row,
+passed the top's, and failed flat timing because it passes while the
+pending list of ``986c05e`` still lists it. It had not reached the other
+targets at landing. So that the figures could land, the other
 targets were run beside it on c13's databases from commit ``86cc66e``
 (which differs from ``986c05e`` in the RC correlation check and ``make
 rc-fit`` only) into a scratch folder, ``TIMING_THREADS=2``:
@@ -207,7 +210,21 @@ since a new table reruns every stage::
 Not done in this run
 --------------------
 
-- The top's scan shift and the xcheck, in the runner only, had not ended at
-  landing; their results are not recorded.
+- The runner's remaining targets (RC correlation in the old form, stage
+  margins, xcheck, clock tree) had not ended at landing; their results in
+  the runner are not recorded. The xcheck was run by CI on ``86cc66e``.
+- A third ECO round on the top, run by hand with the stage's own commands
+  on a copy of c13's ECO result (8 threads, 21:46)::
+
+      eco before: setup 37.0 ps, hold -6.0 ps, setup tns 0.0 ps, hold tns -6.0 ps
+      eco: round 3 repairs: 1 pins over the slew limit, 0 over the capacitance limit on the last extraction
+      eco repaired, on the routed parasitics of the old nets: setup 37.0 ps, hold 10.0 ps, setup tns 0.0 ps, hold tns 0.0 ps
+      eco: 64 cells added, 0 resized, 0 moved
+
+  Its incremental detailed route had not ended at landing, and the round's
+  result after routing, its swap and sign-off are not known. The top's
+  default is now three rounds (``TOP_ECO_ROUNDS``); the clock-pin slew at
+  TT is not addressed by it, since later rounds leave the clock tree as it
+  is.
 - No ECO round was run by hand after the run; the top's two misses stand as
   the run left them.

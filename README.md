@@ -45,7 +45,7 @@ A fresh clone of `86cc66e` passed `.ci/run` with an empty `HOME` in 23 minutes; 
 | RC correlation, 500 worst setup paths | within 5% | slice 183 over (worst +14.22%), top 115 over (worst -17.78%) | slice 17 over (worst +7.19%), top 113 over (worst +24.21%), against a global route of the sign-off database (from `86cc66e`) | `make check-rc-correlation-slice`, `-top` |
 | stage margins | no endpoint over 25 ps | both pass | both pass (from `86cc66e`) | `make check-stage-margins-slice`, `-top` |
 | flat timing across the hierarchy | met | setup passes (+13.9 ps at SS); hold fails, -24.8 ps at FF, -23.5 ps at SS in shift | **passes** in both modes at SS and FF: setup +25.0 ps at SS, hold +1.4 ps at FF (from `86cc66e`) | `make check-flat-timing` |
-| scan shift through every chain | every bit right | slice 8 of 8 chains; top 9 of 9 chains | slice 8 of 8 (make signoff's runner); top: the runner's simulation had not ended when this was written | `make scan-shift-slice`, `-top` |
+| scan shift through every chain | every bit right | slice 8 of 8 chains; top 9 of 9 chains | slice 8 of 8; top 9 of 9 (make signoff's runner) | `make scan-shift-slice`, `-top` |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 at both levels | the same | sign-off |
 | coverage, lines and branches | 90% | slice 100% / 100%, top 100% / 99.6% | the same | sign-off (and in CI) |
 
@@ -57,7 +57,7 @@ Closed: the specification, design review and integration notes in `doc/`, with t
 
 Open, each listed in `signoff/pending` or below:
 
-- A clean-checkout `make signoff` giving SIGNOFF PASS at both levels, which is what signing the design off takes here. In run c13 the slice passed and the top failed on clock-pin slew at TT (60.893 ps on 5 pins against 60 ps) and on one data pin's slew (0.3864 ns against 0.32 ns), with every other check passing (runs/backend_c13.rst). The top's ECO runs two rounds, and the slew that its last route leaves is not repaired; a third round, as in the slice, and clock-leaf mending after the first round are the changes to try. Port skew passed with 0.001 ps to spare and hold with 2.8 ps, so the top's margins stay thin.
+- A clean-checkout `make signoff` giving SIGNOFF PASS at both levels, which is what signing the design off takes here. In run c13 the slice passed and the top failed on clock-pin slew at TT (60.893 ps on 5 pins against 60 ps) and on one data pin's slew (0.3864 ns against 0.32 ns), with every other check passing (runs/backend_c13.rst). The top's ECO runs two rounds, and the slew that its last route leaves is not repaired; a third round, as in the slice, is now the top's default (`TOP_ECO_ROUNDS`; not yet run in a whole `make signoff`), and clock-leaf mending after the first round is the change still to try. Run by hand on a copy of c13's ECO result, a third round found the slew pin ("round 3 repairs: 1 pins over the slew limit") and the hold miss of -6.0 ps and repaired both on its estimates with 64 cells; its detailed route had not ended when this README was written. Port skew passed with 0.001 ps to spare and hold with 2.8 ps, so the top's margins stay thin.
 - The clock trees. In c13 the top's registers arrive up to 603.9 ps after `core_clk` at SS (budget 350 ps) and the slices' up to 272.7 ps after their pins (budget 200 ps); the top's hold buffers are 11.77% of its cells (budget 5%). The designed trunk of the design review (P1, P3) is still to build; two designed trunks tried at the tree stage in b10 put the registers later than the stock tree (runs/backend_b10.rst).
 - The slice's utilization (51.25%, under its band's 51.63%, since the hold buffers fell in a frozen outline).
 - RC correlation. From `86cc66e` the check holds the table to a global route of the sign-off database itself, so that both sides time one netlist and one placement; before, it read the flow's global route from before the ECO, which changes the worst paths. On c13's databases it reads slice 17 of 500 over 5% (worst +7.19%, median 1.50%) and top 113 of 500 (worst +24.21% at a clock gate's enable, median 2.32%). A fit of the table to the slice's c13 data gives 2 of 500 on the paths that it was fitted to, with layer factors that are not physical (M5: R 0.45, C 0.58); it was not applied, since that reruns every stage.
