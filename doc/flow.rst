@@ -72,8 +72,9 @@ checks may run side by side, as ``make signoff`` does.
 A whole ``make signoff`` of this design takes most of a working session.
 In run c13 (15 threads, ``BACKEND_CORES=8 TOP_CORES=7 TOP_ECO_CORES=11
 SLICE_SIGNOFF_JOBS=4 TOP_SIGNOFF_JOBS=10``; runs/backend_c13.rst) the
-slice's sign-off ended 2 hours 24 minutes after the start and the top's
-4 hours 43 minutes after it. The top's tree waits for the slice's routed,
+slice's sign-off ended 2 hours 24 minutes after the start, the top's
+4 hours 43 minutes after it, and the whole run with its own checks after
+5 hours 24 minutes. The top's tree waits for the slice's routed,
 pre-ECO views (49 minutes in), its detailed route took 64 minutes on 7
 threads at 26.9 GB, and its two ECO rounds 52 and 62 minutes on 11 threads.
 The own checks run one after another after the top's final stage, and the

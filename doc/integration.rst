@@ -545,7 +545,9 @@ sign-off gave on the views. The top's constraints derate the slice's cell
 delays by 0.89 early (0.95 x 189.5 / 202.2) instead of 0.95; a level that
 integrates the slice's views should do the same or time the slice flat.
 The derate entered the top's constraints after pass b11t, whose sign-off
-ran without it.
+ran without it. Run c13, the first to carry it through sign-off, passes
+flat timing at SS and FF in both modes (hold +1.4 ps at FF, setup +25.0 ps
+at SS; runs/backend_c13.rst).
 
 .. list-table::
    :header-rows: 1

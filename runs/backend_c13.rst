@@ -48,7 +48,8 @@ From the stamps and logs:
      - ended 21:28, SIGNOFF FAIL
 
 The slice's sign-off came 2 hours 24 minutes after the start and the top's
-4 hours 43 minutes after it; b12's estimate of seven and a half hours
+4 hours 43 minutes after it, and ``make signoff`` ended with its own checks
+at 22:09, after 5 hours 24 minutes; b12's estimate of seven and a half hours
 assumed 7 threads for the top's ECO rounds.
 
 The slice
@@ -149,8 +150,11 @@ stage ends (``flow/signoff_checks.sh``). By 22:02 its runner had passed the
 scan shift of both levels (slice 8 of 8 chains; top 9 of 9, a simulation of
 about 55 minutes), read the slice's physical check as open under its row,
 passed the top's, and failed flat timing because it passes while the
-pending list of ``986c05e`` still lists it. It had not reached the other
-targets at landing. So that the figures could land, the other
+pending list of ``986c05e`` still lists it. It ended at 22:09 with
+the RC correlation in its old form open at both levels (slice 71 of 500
+over 5%, worst +15.59%; top 100 of 500, worst +13.62%), stage margins and
+the xcheck passing and the clock tree open, and ``make signoff`` exited 1
+(the top's ``signoff run`` and the own checks failed). So that the figures could land, the other
 targets were run beside it on c13's databases from commit ``86cc66e``
 (which differs from ``986c05e`` in the RC correlation check and ``make
 rc-fit`` only) into a scratch folder, ``TIMING_THREADS=2``:
@@ -197,8 +201,10 @@ The RC correlation check in ``86cc66e`` routes the sign-off database again
 at global route and compares with that (doc/flow.rst, section
 Correlation). On the slice the old form, which compared the global route
 from before the ECO, read 71 of 500 over 5% on the same layout (b12s and
-c11); the new form reads 17. At the top the new form reads 113, with the
-worst paths on clock-gate enables as since b04. A probe, ``make rc-fit`` on
+c11, and c13's runner); the new form reads 17. At the top the new form
+reads 113 of 500 against 100 in the old form on the same run, with its
+worst paths on clock-gate enables as since b04, so at the top the ECO's
+changes were not what held the figure up. A probe, ``make rc-fit`` on
 the slice's new-form data into a scratch folder, gave 2 of 500 over 5%
 (worst -5.24%) on the paths that it was fitted to, with layer factors that
 are not physical (M5: R 0.45, C 0.58; M3 R 0.72); it was not applied,
@@ -210,9 +216,6 @@ since a new table reruns every stage::
 Not done in this run
 --------------------
 
-- The runner's remaining targets (RC correlation in the old form, stage
-  margins, xcheck, clock tree) had not ended at landing; their results in
-  the runner are not recorded. The xcheck was run by CI on ``86cc66e``.
 - A third ECO round on the top, run by hand with the stage's own commands
   on a copy of c13's ECO result (8 threads, 21:46)::
 

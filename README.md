@@ -42,7 +42,7 @@ A fresh clone of `86cc66e` passed `.ci/run` with an empty `HOME` in 23 minutes; 
 | SLVT share | at most 32% | slice 0.83%, top 0.81% | slice 0.84%, top 1.09% | `make check-phys-slice`, `check-phys-top` |
 | slice outline | 1.6:1, 54% | core 155.52 x 97.20 um (1.6000:1), utilization 51.23%, under the band's 51.63% | utilization 51.25%, under the band | `make check-phys-slice` |
 | top outline | 1:1.5, channels at most 10 um | die 298.512 x 447.36 um, channels 9.984 um, utilization 54.77% | the same, 54.29% | `make check-phys-top` |
-| RC correlation, 500 worst setup paths | within 5% | slice 183 over (worst +14.22%), top 115 over (worst -17.78%) | slice 17 over (worst +7.19%), top 113 over (worst +24.21%), against a global route of the sign-off database (from `86cc66e`) | `make check-rc-correlation-slice`, `-top` |
+| RC correlation, 500 worst setup paths | within 5% | slice 183 over (worst +14.22%), top 115 over (worst -17.78%) | slice 17 over (worst +7.19%), top 113 over (worst +24.21%), against a global route of the sign-off database (from `86cc66e`); in the old form, against the global route before the ECO, slice 71, top 100 (make signoff's runner) | `make check-rc-correlation-slice`, `-top` |
 | stage margins | no endpoint over 25 ps | both pass | both pass (from `86cc66e`) | `make check-stage-margins-slice`, `-top` |
 | flat timing across the hierarchy | met | setup passes (+13.9 ps at SS); hold fails, -24.8 ps at FF, -23.5 ps at SS in shift | **passes** in both modes at SS and FF: setup +25.0 ps at SS, hold +1.4 ps at FF (from `86cc66e`) | `make check-flat-timing` |
 | scan shift through every chain | every bit right | slice 8 of 8 chains; top 9 of 9 chains | slice 8 of 8; top 9 of 9 (make signoff's runner) | `make scan-shift-slice`, `-top` |
@@ -53,16 +53,16 @@ The own checks of the c13 column were run by `make signoff`'s own-check runner (
 
 ## Closed and open
 
-Closed: the specification, design review and integration notes in `doc/`, with the flow library for the next block in `doc/flow.rst`, followed from a fresh clone through `make slice-place` (runs/flow_walkthrough.rst); two Murphi models (`make model-full` cut to fit 16 GB, `doc/models.rst`); the full RTL of both levels, frozen; the self-checking testbench, with a run for every reset item of the specification, at both levels and on both final netlists; the constraints of both levels and modes; the slice's floorplan with mirrored way pairs; both levels routed to GDS from a clean checkout in one `make signoff` and signed off in full, every miss listed in `signoff/pending`; setup at both levels, slew in the slice, slew at the top; the top's RTL check on registers, and the slices' chains led in the top's RTL, so that the layout rewires no slice pin; the slice's hold buffers under 5% of its cells, with its chains restitched leaf by leaf; the ECO stage at both levels, timed on the level's own constraints over an extraction made in a session of its own, in rounds whose later ones route only the changed nets and their surroundings, with a swap stage for the last hold misses; wide tie-cell nets split in the ECO; the top's `test_mode` and `scan_en` as buffer trees; the project's own checks, each seen to fail on a bad input (runs/*_bad_input.rst); release 1.0 (runs/release_1_0.rst). The slice signed off from a clean checkout in one `make signoff` with no stage run by hand (run c13, and c12 before it); the top signed off only stage by stage (b11t).
+Closed: the specification, design review and integration notes in `doc/`, with the flow library for the next block in `doc/flow.rst`, followed from a fresh clone through `make slice-place` (runs/flow_walkthrough.rst); two Murphi models (`make model-full` cut to fit 16 GB, `doc/models.rst`); the full RTL of both levels, frozen; the self-checking testbench, with a run for every reset item of the specification, at both levels and on both final netlists; the constraints of both levels and modes; the slice's floorplan with mirrored way pairs; both levels routed to GDS from a clean checkout in one `make signoff` and signed off in full, every miss listed in `signoff/pending`; setup at both levels, slew in the slice, slew at the top; the top's RTL check on registers, and the slices' chains led in the top's RTL, so that the layout rewires no slice pin; the slice's hold buffers under 5% of its cells, with its chains restitched leaf by leaf; the ECO stage at both levels, timed on the level's own constraints over an extraction made in a session of its own, in rounds whose later ones route only the changed nets and their surroundings, with a swap stage for the last hold misses; wide tie-cell nets split in the ECO; the top's `test_mode` and `scan_en` as buffer trees; the project's own checks, each seen to fail on a bad input (runs/*_bad_input.rst); release 1.0 (runs/release_1_0.rst). The slice signed off from a clean checkout in one `make signoff` with no stage run by hand (run c13, and c12 before it); the top signed off only stage by stage (b11t). Flat timing across both levels passes at SS and FF in both modes on c13's databases, with the slices' cells derated 0.89 early in the top's constraints, and the views of both levels written in c13 were read back (the top on the slice's Liberty view at SS and FF, both GDS files; runs/backend_c13.rst).
 
 Open, each listed in `signoff/pending` or below:
 
 - A clean-checkout `make signoff` giving SIGNOFF PASS at both levels, which is what signing the design off takes here. In run c13 the slice passed and the top failed on clock-pin slew at TT (60.893 ps on 5 pins against 60 ps) and on one data pin's slew (0.3864 ns against 0.32 ns), with every other check passing (runs/backend_c13.rst). The top's ECO runs two rounds, and the slew that its last route leaves is not repaired; a third round, as in the slice, is now the top's default (`TOP_ECO_ROUNDS`; not yet run in a whole `make signoff`), and clock-leaf mending after the first round is the change still to try. Run by hand on a copy of c13's ECO result, a third round found the slew pin ("round 3 repairs: 1 pins over the slew limit") and the hold miss of -6.0 ps and repaired both on its estimates with 64 cells; its detailed route had not ended when this README was written. Port skew passed with 0.001 ps to spare and hold with 2.8 ps, so the top's margins stay thin.
 - The clock trees. In c13 the top's registers arrive up to 603.9 ps after `core_clk` at SS (budget 350 ps) and the slices' up to 272.7 ps after their pins (budget 200 ps); the top's hold buffers are 11.77% of its cells (budget 5%). The designed trunk of the design review (P1, P3) is still to build; two designed trunks tried at the tree stage in b10 put the registers later than the stock tree (runs/backend_b10.rst).
 - The slice's utilization (51.25%, under its band's 51.63%, since the hold buffers fell in a frozen outline).
-- RC correlation. From `86cc66e` the check holds the table to a global route of the sign-off database itself, so that both sides time one netlist and one placement; before, it read the flow's global route from before the ECO, which changes the worst paths. On c13's databases it reads slice 17 of 500 over 5% (worst +7.19%, median 1.50%) and top 113 of 500 (worst +24.21% at a clock gate's enable, median 2.32%). A fit of the table to the slice's c13 data gives 2 of 500 on the paths that it was fitted to, with layer factors that are not physical (M5: R 0.45, C 0.58); it was not applied, since that reruns every stage.
+- RC correlation. From `86cc66e` the check holds the table to a global route of the sign-off database itself, so that both sides time one netlist and one placement; before, it read the flow's global route from before the ECO, which changes the worst paths. On c13's databases it reads slice 17 of 500 over 5% (worst +7.19%, median 1.50%) and top 113 of 500 (worst +24.21% at a clock gate's enable, median 2.32%), where the old form read 71 and 100 on the same run. A fit of the table to the slice's c13 data gives 2 of 500 on the paths that it was fitted to, with layer factors that are not physical (M5: R 0.45, C 0.58); it was not applied, since that reruns every stage.
 - The RTL check of the top rests 6 of 24,688 compare points on random cycles, and that of the slice 17 of 15,211 (b08 sign-off); not traced (doc/design_review.rst).
-- Hand-off views: `make signoff` wrote both levels' views in c13 (the top's one corner a session); they were not read back (`make views-readback` not run). The b08 views were read back (runs/release_1_0.rst) and doc/integration.rst carries b08's figures, each naming its run. The three SPEF files of a level are one RC corner, and the top's GDS draws most standard cells that it shares with the slice's GDS twice (on three layers the count is between one and two times, not traced).
+- Hand-off views: doc/integration.rst carries the figures of release run b08, each naming its run, not yet c13's. The three SPEF files of a level are one RC corner, and the top's GDS draws most standard cells that it shares with the slice's GDS twice (on three layers the count is between one and two times, not traced).
 - `runs/signoff.csv` holds the figures of pass b07, with the top's placement figures (cell, core and die area) renewed from top-b10t by `signoff run --only placement --record`; the other figures lie within its 2%.
 - In shift mode OpenSTA passes no rising edge through an ICG whose test enable is held at 1; the flat-timing check therefore holds the scan enable on the flops' SE pins instead (the sign-off command times these flops itself).
 - Known weaknesses of the design are listed in `doc/design_review.rst`.
