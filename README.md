@@ -19,7 +19,7 @@ Both misses are of kinds that a further ECO round measures: the top runs two rou
 
 Earlier passes: the slice signed off in c12, b12s, c11 and b10s; the top signed off only stage by stage, in pass b11 (b11t, a third ECO round run by hand; runs/backend_b11.rst). Run c12 of `7607575` could not be resumed because its build folder did not survive a change of machine, so its top has no sign-off figure. The release's figures come from pass b08 (runs/release_1_0.rst), a `make signoff` of `a51584c` from an empty build folder that exited 0 with both levels SIGNOFF OPEN. The RTL is frozen at commit `c05d13a`, with one later change that leads the slices' scan chains in the top's RTL and changes no function (runs/rtl_freeze.rst). `signoff run --release` was not run. Every own check that fails is listed in `signoff/pending` with its cause and the attempts made; the top's two sign-off misses are not, since they were found at the end of the session.
 
-A fresh clone of `86cc66e` passed `.ci/run` with an empty `HOME` in 23 minutes; the later commits change records and documents only.
+Fresh clones of `86cc66e` and `da7ec2e` passed `.ci/run` with an empty `HOME` in 23 minutes each; the later commits change records and documents only. The figures above come from run c13 (commit `986c05e`) and, where a cell says so, from the targets of `86cc66e` on c13's databases.
 
 | target | limit | release run b08 | run c13, clean checkout of `986c05e` | run |
 |---|---|---|---|---|
