@@ -129,9 +129,11 @@ TOP_MACRO_LIBS = $(KIT_LIBS)/fakeram_256x128.lib $(KIT_LIBS)/fakeram7_64x256.lib
 TOP_MACRO_LIBS_SS = $(TOP_MACRO_LIBS)
 TOP_MACRO_LIBS_FF = $(KIT_LIBS)/fakeram_256x128.lib $(KIT_LIBS)/fakeram7_64x256.lib $(VIEW_DIR)/qre_slice_fast.lib
 
-# The slice reads none of the top's own module, so a change there leaves the
-# slice's stages standing.
-SLICE_RTL ?= $(filter-out %/qre_top.sv,$(QRE_RTL))
+# The slice's sources are the files that its design file lists, so a change
+# to a module of the top alone leaves the slice's stages standing (before,
+# every RTL file but qre_top.sv counted, and a change to the top's
+# containment or register crossing ran the slice's stages again).
+SLICE_RTL ?= $(abspath $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/qre_slice.json"))["files"]))'))
 $(eval $(call block_flow,qre_slice,slice,SLICE))
 
 # views of the placed slice for the top's front end, one corner a session
