@@ -360,6 +360,7 @@
     model.only_state(CS_FAILED);
     recover();
     park_queue_registers();
+    queue_high_water_reads();
 
     step("register reset at its minimum length in each core_clk cycle of a register write");
     crossing_sweep(0, 1);
@@ -398,6 +399,52 @@
     drain(3000, "parked grants");
     csr_read(CSR_QUEUE, v);
     if (v[8:0] != 0 || v[24:16] != 10) fail($sformatf("CSR_QUEUE after the replays %08h, expected 000a0000", v));
+    set_timeout(20'h1000);
+  endtask
+
+  // CSR_QUEUE read back to back while grants park every 3 to 10 cycles
+  task automatic queue_high_water_reads();
+    bit [31:0] v;
+    bit [31:0] last;
+    line_t k = make_line(0, 11, 64'h5100);
+    int reads;
+    int wrong;
+    bit done;
+    set_timeout(0);
+    go_online();
+    grant_all('{k});
+    dev.stalled[k] = 1;
+    command(CMD_QUIESCE);
+    wait_cycles(400);
+    reads = 0;
+    wrong = 0;
+    done = 0;
+    fork
+      begin
+        for (int i = 0; i < 60; i++) begin
+          host_send(OP_GNT_E, fresh_line(1 + i % 3));
+          wait_cycles($urandom_range(10, 3));
+        end
+        wait_cycles(100);
+        done = 1;
+      end
+      while (!done) begin
+        csr_read(CSR_QUEUE, v);
+        reads++;
+        if (v[24:16] < v[8:0]) begin
+          if (wrong == 0) last = v;
+          wrong++;
+        end
+      end
+    join
+    if (wrong != 0) fail($sformatf("CSR_QUEUE highest value below the occupancy in %0d of %0d reads, first %08h", wrong, reads, last));
+    csr_read(CSR_QUEUE, v);
+    if (v[8:0] != 60 || v[24:16] != 60) fail($sformatf("CSR_QUEUE %08h with 60 parked grants, expected 003c003c", v));
+    dev.stalled.delete();
+    wait_state(CS_QUIESCED, 400, v);
+    model.only_state(CS_QUIESCED);
+    model.quiet = 1;
+    drain(3000, "parked grants");
     set_timeout(20'h1000);
   endtask
 
@@ -840,11 +887,17 @@
     step("protocol errors");
     for (int kind = 0; kind < 5; kind++) protocol_error(kind);
 
-    step("completion timeout disabled and restarted");
-    timeout_restart();
+    step("completion timeout disabled, then enabled under an older snoop");
+    timeout_enabled_late();
 
     step("completion timeout, then R3: the late response after recovery and rejoin");
     timeout_and_late_response();
+
+    step("completion timeout of one snoop while the device answers the others");
+    timeout_under_traffic();
+
+    step("no completion timeout while the host stalls its data and the device has answered");
+    timeout_host_data_stall();
   endtask
 
   // kind 0 line tag differs from its message, 1 unknown opcode, 2 snoop response tag bit 11,
@@ -912,15 +965,14 @@
     forget_views();
   endtask
 
-  task automatic timeout_restart();
+  task automatic timeout_enabled_late();
     bit [31:0] v;
     line_t a = make_line(1, 40, 64'h7200);
-    line_t b = make_line(2, 41, 64'h7201);
     int id;
     quiet_device();
     all_ready();
     go_online();
-    grant_all('{a, b}, 0);
+    grant_all('{a}, 0);
     set_timeout(0);
     dev.stalled[a] = 1;
     host_send(OP_SNP_CUR, a);
@@ -929,17 +981,17 @@
     wait_cycles(4500);
     csr_read(CSR_STATE, v);
     if (v[2:0] != CS_ONLINE) fail($sformatf("CSR_TIMEOUT 0: state left ONLINE with a response outstanding: %08h", v));
+    // the snoop to a is older than the new value, so FAILED follows at once
+    model.add_state(CS_FAILED);
     set_timeout(300);
-    for (int i = 0; i < 8; i++) begin
-      host_send(OP_SNP_CUR, b);
-      wait_cycles(150);
-    end
-    csr_read(CSR_STATE, v);
-    if (v[2:0] != CS_ONLINE) fail($sformatf("CSR_TIMEOUT 300: FAILED although a device message came every 150 cycles: %08h", v));
+    wait_failed(20);
+    csr_read(CSR_FAIL_CAUSE, v);
+    if (v != 32'h2) fail($sformatf("CSR_TIMEOUT 300 written under a snoop open for 4,500 cycles: CSR_FAIL_CAUSE %08h", v));
     dev.stalled.delete();
-    drain(2000, "timeout restart");
+    drain(2000, "timeout enabled late");
+    recover();
+    forget_views();
     set_timeout(20'h1000);
-    go_quiesced();
   endtask
 
   task automatic fatal_around_response(int order, int k);
@@ -1010,7 +1062,6 @@
     host_send(OP_GNT_E, a);
     model.add_state(CS_FAILED);
     start = model.reqs[id_a].forward_cycle;
-    if (last_dev_rsp_cycle > start) start = last_dev_rsp_cycle;
     seen_failed = 0;
     n = 0;
     while (!seen_failed && n < 100) begin
@@ -1019,8 +1070,8 @@
       n++;
       if (v[2:0] == CS_FAILED) begin
         seen_failed = 1;
-        if (cycle < start + 200 - 4) fail($sformatf("timeout: FAILED read %0d cycles after the forward, before %0d", cycle - start, 200 - 4));
-      end else if (t_req > start + 200 + 8 + 4) begin
+        if (cycle < start + 200 + 2) fail($sformatf("timeout: FAILED read %0d cycles after the forward, before %0d", cycle - start, 200 + 2));
+      end else if (t_req > start + 200 + 3 + 4) begin
         fail($sformatf("timeout: not FAILED at a read issued %0d cycles after the forward", t_req - start));
       end
     end
@@ -1062,6 +1113,157 @@
     drain(5000, "R3 check");
     set_timeout(20'h1000);
     go_quiesced();
+  endtask
+
+  // The snoop to a, left unanswered, is timed from its own transfer while snoops and grants
+  // to other lines of every slice are answered around it.
+  task automatic timeout_under_traffic();
+    bit [31:0] v;
+    line_t a = make_line(0, 50, 64'h7300);
+    line_t lines[$];
+    line_t l;
+    int id_a;
+    bit [3:0] answer_a;
+    bit [11:0] tag_a;
+    longint start;
+    longint t_req;
+    int low_cycles;
+    bit seen_failed;
+    bit done;
+    quiet_device();
+    all_ready();
+    go_online();
+    set_timeout(20'h1000);
+    for (int i = 0; i < 64; i++) lines.push_back(fresh_line(i % 4));
+    grant_all(lines, 500);
+    grant_all('{a}, 1000);
+    dev.stalled[a] = 1;
+    host_send(OP_SNP_DATA, a);
+    wait_sent(a, id_a);
+    wait_forwarded(id_a);
+    start = model.reqs[id_a].forward_cycle;
+    tag_a = model.reqs[id_a].tag;
+    model.add_state(CS_FAILED);
+    answer_a = 0;
+    low_cycles = 0;
+    seen_failed = 0;
+    done = 0;
+    fork
+      while (!done) begin
+        l = lines[$urandom_range(lines.size() - 1)];
+        host_send(random_op(l, 300, 0), l);
+        wait_cycles($urandom_range(5, 1));
+      end
+      while (!done) begin
+        @(posedge core_clk);
+        if (!dev_d2h_rsp_ready) low_cycles++;
+      end
+      while (answer_a == 0 && cycle < start + 4 * 4096) begin
+        @(posedge core_clk);
+        if (host_d2h_rsp_valid && host_d2h_rsp_ready && host_d2h_rsp_hdr[15:4] == tag_a) answer_a = host_d2h_rsp_hdr[3:0];
+      end
+      begin
+        while (!seen_failed && cycle < start + 3 * 4096) begin
+          t_req = cycle;
+          read_state(v);
+          if (v[2:0] == CS_FAILED) begin
+            seen_failed = 1;
+            if (cycle < start + 4096) fail($sformatf("timeout under traffic: FAILED read %0d cycles after the forward", cycle - start));
+          end else if (t_req > start + 4096 + 3 + low_cycles + 4) begin
+            fail($sformatf("timeout under traffic: %s at a read issued %0d cycles after the forward (%0d cycles of dev_d2h_rsp_ready low)",
+                           v[2:0] == CS_ONLINE ? "ONLINE" : "not FAILED", t_req - start, low_cycles));
+            break;
+          end
+        end
+        done = 1;
+      end
+    join
+    if (!seen_failed) begin
+      csr_read(CSR_FAIL_CAUSE, v);
+      fail($sformatf("timeout under traffic: not FAILED %0d cycles after the forward, CSR_FAIL_CAUSE %08h", cycle - start, v));
+      model.only_state(CS_ONLINE);
+      dev.stalled.delete();
+      drain(5000, "timeout under traffic, after the miss");
+      forget_views();
+      return;
+    end
+    model.only_state(CS_FAILED);
+    model.enter_failed();
+    csr_read(CSR_FAIL_CAUSE, v);
+    if (v != 32'h2) fail($sformatf("timeout under traffic: CSR_FAIL_CAUSE %08h", v));
+    if (answer_a != OP_HRSP_POISON) fail($sformatf("timeout under traffic: the snoop to the exclusive line answered %0h, expected OP_HRSP_POISON", answer_a));
+    dev.stalled.delete();
+    drain(5000, "timeout under traffic");
+    recover();
+    forget_views();
+  endtask
+
+  // The host stalls its data port while the device answers and evicts modified lines at once,
+  // so the answered transactions wait inside the engine, not on the device.
+  task automatic timeout_host_data_stall();
+    bit [31:0] v;
+    line_t lines[$];
+    int ids[12];
+    longint start;
+    int answers_data;
+    int answers_poison;
+    int writebacks;
+    bit done;
+    quiet_device();
+    all_ready();
+    go_online();
+    set_timeout(20'h1000);
+    for (int i = 0; i < 16; i++) lines.push_back(make_line(2, 60 + i, 64'h7400 + i));
+    grant_all(lines, 1000);
+    foreach (lines[i]) dev.modify(lines[i]);
+    hdata_block = 1;
+    for (int i = 0; i < 12; i++) host_send(OP_SNP_INV, lines[i]);
+    for (int i = 12; i < 16; i++) dev.evict(lines[i]);
+    start = cycle;
+    answers_data = 0;
+    answers_poison = 0;
+    writebacks = 0;
+    done = 0;
+    fork
+      while (!done) begin
+        @(posedge core_clk);
+        if (host_d2h_rsp_valid && host_d2h_rsp_ready) begin
+          if (host_d2h_rsp_hdr[3:0] == OP_HRSP_I_D) answers_data++;
+          if (host_d2h_rsp_hdr[3:0] == OP_HRSP_POISON) answers_poison++;
+          if (host_d2h_rsp_hdr[3:0] == OP_HWB_DIRTY) writebacks++;
+        end
+      end
+    join_none
+    for (int i = 0; i < 12; i++) begin
+      wait_sent(lines[i], ids[i]);
+    end
+    while (cycle < start + 2 * 4096) begin
+      read_state(v);
+      if (v[2:0] != CS_ONLINE) begin
+        bit [31:0] cause;
+        csr_read(CSR_FAIL_CAUSE, cause);
+        fail($sformatf("host data stall: CSR_STATE %08h CSR_FAIL_CAUSE %08h %0d cycles into the stall, with every device message taken",
+                       v, cause, cycle - start));
+        model.add_state(CS_FAILED);
+        model.only_state(CS_FAILED);
+        model.enter_failed();
+        break;
+      end
+    end
+    if (dev.rsp_q.size() != 0) fail($sformatf("host data stall: %0d device messages still waiting at the east port", dev.rsp_q.size()));
+    hdata_block = 0;
+    drain(5000, "host data stall");
+    done = 1;
+    foreach (ids[i]) if (model.req_waiting(ids[i])) fail($sformatf("host data stall: snoop %0d not answered", i));
+    if (answers_data != 12 || answers_poison != 0 || writebacks != 4)
+      fail($sformatf("host data stall: %0d OP_HRSP_I_D, %0d OP_HRSP_POISON and %0d OP_HWB_DIRTY, expected 12, 0 and 4",
+                     answers_data, answers_poison, writebacks));
+    read_state(v);
+    if (v[2:0] != CS_ONLINE) begin
+      fail($sformatf("host data stall: CSR_STATE %08h after the host took its data", v));
+      recover();
+    end
+    forget_views();
   endtask
 
   // SEC-DED
