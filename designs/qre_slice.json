@@ -35,6 +35,7 @@
     "top": "qre_tb",
     "instance": "dut.u_slice0",
     "files": [
+      "rtl/qre_completion_timer.sv",
       "rtl/qre_containment.sv",
       "rtl/qre_csr.sv",
       "rtl/qre_csr_cdc.sv",

@@ -3,6 +3,7 @@
   "files": [
     "rtl/qre_pkg.sv",
     "rtl/qre_clock_gate.sv",
+    "rtl/qre_completion_timer.sv",
     "rtl/qre_containment.sv",
     "rtl/qre_csr.sv",
     "rtl/qre_csr_cdc.sv",

@@ -766,14 +766,19 @@ effect from the first cycle after the reset-time invalidation. ``dev_fatal``
 is a level, so while it stays high the engine returns to FAILED from
 RECOVERING, and recovery can complete only after the device has lowered it.
 
-The completion timeout counts cycles in which some device transaction is open
-in ONLINE, QUIESCING and REJOINING, and restarts at every transfer on
-``dev_d2h_rsp``. The engine moves to FAILED
-when the count reaches ``CSR_TIMEOUT``. A value of 0 disables the timeout. At
-the ports, with ``dev_h2d_req_ready`` high, FAILED is entered between
-``CSR_TIMEOUT`` - 4 and ``CSR_TIMEOUT`` + 8 cycles after the later of the last
-``dev_d2h_rsp`` transfer and the ``dev_h2d_req`` transfer of the oldest open
-transaction.
+The completion timeout times every forwarded snoop and recall on its own. Its
+count starts at the transaction's transfer on ``dev_h2d_req`` and ends at the
+transfer of its response on ``dev_d2h_rsp``. Only cycles in which
+``dev_d2h_rsp_ready`` is high are counted, because in the other cycles the
+response may be waiting on the engine. Messages for other transactions do not
+change the count. The engine moves to FAILED when a count reaches
+``CSR_TIMEOUT`` in ONLINE, QUIESCING or REJOINING. A value of 0 disables the
+timeout. The counts run whatever ``CSR_TIMEOUT`` holds, so a transaction that
+is already older than a newly written value fails at once. Every count is
+dropped in QUIESCED, FAILED and RECOVERING. At the ports, FAILED is entered
+``CSR_TIMEOUT`` + 3 cycles after the ``dev_h2d_req`` transfer of a transaction
+whose response has not been transferred, plus one cycle for every cycle from
+the second after that transfer in which ``dev_d2h_rsp_ready`` is low.
 
 A protocol error is any of the following: an opcode on ``dev_d2h_rsp`` that
 is not a device message, a snoop response whose tag has bit 11 set, a message

@@ -95,7 +95,8 @@ Units
      - device data staging and pairing with device messages
    * - top
      - ``qre_containment``
-     - containment state machine, completion timeout, fail marker
+     - containment state machine, completion timeout (``qre_completion_timer``),
+       fail marker
    * - top
      - ``qre_rsp_synth``
      - host response merge and response synthesis
@@ -346,8 +347,13 @@ exclusive is reported to the host as a poisoned writeback, since the recall
 has already cleared its way. Every host request is answered
 exactly once, and a late response to a freed entry is discarded.
 
-The completion timeout counter runs while any slice reports an open device
-transaction and restarts at every accepted device message.
+The completion timer in the controller keeps one count for each tracker entry
+of the four slices (32). Registers at the east port report the snoops and
+recalls taken on ``dev_h2d_req`` and the snoop responses taken on
+``dev_d2h_rsp``, each with its device tag. A count starts at its transaction's
+transfer, stops at the transfer of a response with the same generation, and
+stands still in every cycle in which ``dev_d2h_rsp_ready`` is low. All counts
+are dropped while the state is QUIESCED, FAILED or RECOVERING.
 
 Memories
 --------

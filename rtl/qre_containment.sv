@@ -13,7 +13,11 @@ module qre_containment
 
   // events
   input  logic            fatal,
-  input  logic            message_accept,
+  input  logic            sent,
+  input  logic [10:0]     sent_tag,
+  input  logic            answered,
+  input  logic [10:0]     answered_tag,
+  input  logic            rsp_ready,
   input  logic            ecc_fatal,
   input  logic            staging_error,
   input  logic            message_error,
@@ -56,9 +60,7 @@ module qre_containment
   logic        sweep_done;
   logic        quiesce_done;
   logic [8:0]  rejoin_left;
-  logic [19:0] wait_count;
-  logic        wait_running;
-  logic        timeout_fire;
+  logic        timeout_expired;
   logic [4:0]  cause_now;
 
   // registered slice status; init_busy counts as high until seen low
@@ -101,23 +103,19 @@ module qre_containment
 
   assign port_enable = init_done;
 
-  // completion timeout, restarted by every accepted device message
-  assign wait_running = (|dev_open_seen) & (timeout != 20'd0)
-                      & ((state == CS_ONLINE) | (state == CS_QUIESCING) | (state == CS_REJOINING));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wait_count <= 20'd0;
-      timeout_fire <= 1'b0;
-    end else begin
-      if (~wait_running | message_accept) begin
-        wait_count <= 20'd0;
-      end else begin
-        wait_count <= wait_count + 20'd1;
-      end
-      timeout_fire <= wait_running & ~message_accept & (wait_count >= timeout - 20'd1);
-    end
-  end
+  // completion timeout, one count for each device transaction
+  qre_completion_timer u_timer (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .sent         (sent),
+    .sent_tag     (sent_tag),
+    .answered     (answered),
+    .answered_tag (answered_tag),
+    .rsp_ready    (rsp_ready),
+    .blocked      (blocked),
+    .timeout      (timeout),
+    .expired      (timeout_expired)
+  );
 
   // causes: [0] dev_fatal [1] timeout [2] uncorrectable [3] register write [4] protocol
   assign command_ok = init_done & (((command == CMD_QUIESCE) & (state == CS_ONLINE))
@@ -127,7 +125,7 @@ module qre_containment
   assign command_refused = ~command_ok;
 
   assign cause_now[0] = fatal;
-  assign cause_now[1] = timeout_fire;
+  assign cause_now[1] = timeout_expired;
   assign cause_now[2] = ecc_fatal;
   assign cause_now[3] = command_valid & command_ok & (command == CMD_FAIL);
   assign cause_now[4] = staging_error | message_error;

@@ -48,7 +48,8 @@ module qre_dev_ingress
 
   // containment
   output logic             fatal,
-  output logic             message_accept,
+  output logic             answered,
+  output logic [10:0]      answered_tag,
   output logic             protocol_error
 );
 
@@ -129,14 +130,24 @@ module qre_dev_ingress
 
   assign beat_accept = dev_d2h_data_valid & dev_d2h_data_ready & ~blocked;
 
+  // snoop and recall responses as they are taken at the port, for the completion timer
+  logic port_response;
+
+  assign port_response = (dev_d2h_rsp_hdr[3:0] == OP_DRSP_I) | (dev_d2h_rsp_hdr[3:0] == OP_DRSP_S)
+                       | (dev_d2h_rsp_hdr[3:0] == OP_DRSP_I_D) | (dev_d2h_rsp_hdr[3:0] == OP_DRSP_S_D);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fatal <= 1'b0;
-      message_accept <= 1'b0;
+      answered <= 1'b0;
     end else begin
       fatal <= dev_fatal;
-      message_accept <= dev_d2h_rsp_valid & dev_d2h_rsp_ready;
+      answered <= dev_d2h_rsp_valid & dev_d2h_rsp_ready & ~blocked & port_response & ~dev_d2h_rsp_hdr[15];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    answered_tag <= dev_d2h_rsp_hdr[14:4];
   end
 
   // decode the oldest message

@@ -25,7 +25,11 @@ module qre_egress
   output logic [11:0]      dev_h2d_data_tag,
   output logic             dev_h2d_data_beat,
   output logic             dev_h2d_data_poison,
-  output logic [255:0]     dev_h2d_data_payload
+  output logic [255:0]     dev_h2d_data_payload,
+
+  // snoops and recalls as they are taken at the port, for the completion timer
+  output logic             sent,
+  output logic [10:0]      sent_tag
 );
 
   logic [3:0]       lane_valid;
@@ -103,6 +107,19 @@ module qre_egress
     .out_ready (dev_h2d_req_ready),
     .out_data  (dev_h2d_req_hdr)
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent <= 1'b0;
+    end else begin
+      sent <= dev_h2d_req_valid & dev_h2d_req_ready
+            & ((dev_h2d_req_hdr[3:0] == OP_SNP_INV) | (dev_h2d_req_hdr[3:0] == OP_SNP_DATA) | (dev_h2d_req_hdr[3:0] == OP_SNP_CUR));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_tag <= dev_h2d_req_hdr[14:4];
+  end
 
   qre_stage #(
     .WIDTH (270),

@@ -202,15 +202,20 @@ module qre_park_queue
   assign head_slice = head_word[97:96];
   assign head_hdr = head_word[95:0];
 
-  // occupancy counts from the take to the launch
+  // occupancy counts from the take to the launch; the highest value is taken from the
+  // next occupancy, so that it is never below the occupancy read with it
+  logic [8:0] occupancy_next;
+
+  assign occupancy_next = occupancy + 9'(take) - 9'(launch);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupancy <= 9'd0;
       high_water <= 9'd0;
     end else begin
-      occupancy <= occupancy + 9'(take) - 9'(launch);
-      if (occupancy > high_water) begin
-        high_water <= occupancy;
+      occupancy <= occupancy_next;
+      if (occupancy_next > high_water) begin
+        high_water <= occupancy_next;
       end
     end
   end

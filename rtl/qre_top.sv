@@ -158,7 +158,10 @@ module qre_top
   logic              staging_error;
   logic              message_error;
   logic              device_fatal;
-  logic              message_accept;
+  logic              answered;
+  logic [10:0]       answered_tag;
+  logic              sent;
+  logic [10:0]       sent_tag;
 
   // containment and registers
   logic [2:0]        state;
@@ -523,7 +526,8 @@ module qre_top
     .dmsg_line            (dmsg_line),
     .dmsg_stage           (dmsg_stage),
     .fatal                (device_fatal),
-    .message_accept       (message_accept),
+    .answered             (answered),
+    .answered_tag         (answered_tag),
     .protocol_error       (message_error)
   );
 
@@ -608,7 +612,9 @@ module qre_top
     .dev_h2d_data_tag     (dev_h2d_data_tag),
     .dev_h2d_data_beat    (dev_h2d_data_beat),
     .dev_h2d_data_poison  (dev_h2d_data_poison),
-    .dev_h2d_data_payload (dev_h2d_data_payload)
+    .dev_h2d_data_payload (dev_h2d_data_payload),
+    .sent                 (sent),
+    .sent_tag             (sent_tag)
   );
 
   // containment
@@ -621,7 +627,11 @@ module qre_top
     .stage_open       (stage_open),
     .hold             (hold),
     .fatal            (device_fatal),
-    .message_accept   (message_accept),
+    .sent             (sent),
+    .sent_tag         (sent_tag),
+    .answered         (answered),
+    .answered_tag     (answered_tag),
+    .rsp_ready        (dev_d2h_rsp_ready),
     .ecc_fatal        (ecc_fatal_any),
     .staging_error    (staging_error),
     .message_error    (message_error),

@@ -72,7 +72,7 @@ prove cdc_bad_input FAIL "$root/tests/formal/csr_cdc_capture.sv" $cdc_files "$ou
 
 # the walker's start with init_busy stuck at 0, against the controller, which refuses every
 # command and event until the reset-time invalidation has ended
-walker_files="$rtl/qre_pkg.sv $rtl/qre_reset_sync.sv $rtl/qre_clock_gate.sv $root/tb/models/ICGx1_ASAP7_75t_R.sv $rtl/qre_slice_fifo.sv $rtl/qre_containment.sv $rtl/qre_set_walker.sv"
+walker_files="$rtl/qre_pkg.sv $rtl/qre_reset_sync.sv $rtl/qre_clock_gate.sv $root/tb/models/ICGx1_ASAP7_75t_R.sv $rtl/qre_slice_fifo.sv $rtl/qre_completion_timer.sv $rtl/qre_containment.sv $rtl/qre_set_walker.sv"
 mutate rtl/qre_set_walker.sv qre_set_walker walker_start_init 2 \
   "66s/assign start = ~init_busy \& walk_state_on/assign start = ~1'b0 \& walk_state_on/"
 prove walker_start_init PASS "$root/tests/formal/walker_start.sv" $walker_files "$out/walker_start_init.sv"
