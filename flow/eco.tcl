@@ -243,6 +243,45 @@ dict for {inst slew} $worst_by_driver {
 }
 }
 
+# Later rounds. A round's route moves clock slews too, and the top's
+# port-clock step in its second round hangs new loads on clock nets: in run
+# c13 five register clock pins of u_rsp_synth/u_merge read 60.893 ps at TT
+# after the last round, which left the clock tree as it was. Where
+# QRE_ECO_LATE_CLOCK_SWAP is set, a round after the first gives each leaf
+# over QRE_ECO_CLOCK_SLEW_PS the stronger master in place (a clock gate the
+# kit's ICGx5, a buffer the largest buffer) and splits nothing, because a
+# split in a later round once hung its copy on an upper tree net.
+set late_swaps 0
+if {!$first_round && [env_var_exists_and_non_empty QRE_ECO_LATE_CLOCK_SWAP]} {
+set worst_by_driver {}
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $clock_limit} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {![dict exists $worst_by_driver $inst] || [dict get $worst_by_driver $inst] < $slew} {
+        dict set worst_by_driver $inst $slew
+    }
+}
+dict for {inst slew} $worst_by_driver {
+    set master [$inst getMaster]
+    set stronger "NULL"
+    if {[regexp {^ICGx[0-4]_(ASAP7_75t_.*)$} [$master getName] -> suffix]} {
+        set stronger [[ord::get_db] findMaster ICGx5_$suffix]
+    } elseif {[string match BUF* [$master getName]] && [$master getName] ne [$largest getName]} {
+        set stronger $largest
+    }
+    if {$stronger eq "NULL"} {
+        puts "eco: clock leaf [$inst getName] ([$master getName]) at [format %.1f $slew] ps has no stronger master, left"
+        continue
+    }
+    $inst swapMaster $stronger
+    puts "eco: clock leaf [$inst getName] at [format %.1f $slew] ps, [$master getName] -> [$stronger getName]"
+    incr late_swaps
+}
+}
+
 # Registers on upper tree nets. The leaf repair above passes over a net
 # that also feeds clock buffers, and a register can sit on such a net: at
 # the top of pass b07 the repeater wire17428 (BUFx16f) drove two leaf
@@ -439,9 +478,9 @@ if {$port_clock_round} {
 set slew_over [sta::max_slew_violation_count]
 set cap_over [sta::max_capacitance_violation_count]
 set met_round [expr {$round > 1 && !$port_clock_round && [worst_slack -max] >= 0 && [worst_slack -min] >= 0
-                     && $slew_over == 0 && $cap_over == 0}]
+                     && $slew_over == 0 && $cap_over == 0 && $late_swaps == 0}]
 if {$round > 1 && !$met_round && !$port_clock_round} {
-    puts "eco: round $round repairs: $slew_over pins over the slew limit, $cap_over over the capacitance limit on the last extraction"
+    puts "eco: round $round repairs: $slew_over pins over the slew limit, $cap_over over the capacitance limit on the last extraction, $late_swaps clock leaves made stronger"
 }
 if {$met_round} {
     puts "eco: round $round changes nothing: setup and hold are met and no pin is over its slew or capacitance limit on the last extraction"
