@@ -692,6 +692,13 @@ end's global placement can merge the buffered copies of a constant into one
 tie cell (b06 slice: one TIELOx1 drove 100 inputs and read 0.380 ns of slew
 at FF), and ``repair_design`` leaves tie nets alone.
 
+These clock and tie repairs belong to the first round. At the top
+(``QRE_ECO_LATE_CLOCK_SWAP``) a later round also gives a leaf whose worst
+register reads over 60 ps at SS the stronger master in place, ``ICGx5`` or
+``BUFx24``, and splits nothing. In run c13 five register clock pins of
+``u_rsp_synth/u_merge`` read 60.893 ps at TT after the second round, whose
+port-clock step had changed their stage's clock net.
+
 A register that sits on an upper tree net (one that also feeds clock
 buffers) and reads over the clock slew limit at SS moves, with the other
 registers of that net, to a copy of the net's driver placed beside the
@@ -974,6 +981,10 @@ Settings by stage
        sink slew at SS, clock leaf spread
      - 10 ps, 10 ps, 25%, 60 ps, 40 um
      - the same
+     - ``eco.cfg``
+   * - later ECO rounds make leaves over the clock sink slew stronger in place
+     - no
+     - yes
      - ``eco.cfg``
    * - ECO round that feeds late ungated port registers from nearby
        ungated clock nets (``flow/eco_port_clocks.tcl``): tolerance, target,
