@@ -898,6 +898,9 @@
 
     step("no completion timeout while the host stalls its data and the device has answered");
     timeout_host_data_stall();
+
+    step("every tracker entry timed and answered under a short timeout");
+    timeout_every_entry();
   endtask
 
   // kind 0 line tag differs from its message, 1 unknown opcode, 2 snoop response tag bit 11,
@@ -1263,6 +1266,40 @@
       fail($sformatf("host data stall: CSR_STATE %08h after the host took its data", v));
       recover();
     end
+    forget_views();
+  endtask
+
+  // Every tracker entry of every slice opens and is answered under a short timeout, so a
+  // response that stopped the wrong entry's count would fail the engine after the traffic.
+  task automatic timeout_every_entry();
+    bit [31:0] v;
+    line_t lines[$];
+    quiet_device();
+    all_ready();
+    read_state(v);
+    if (v[2:0] != CS_ONLINE) go_online();
+    for (int i = 0; i < 96; i++) lines.push_back(fresh_line(i % 4));
+    grant_all(lines, 500);
+    set_timeout(300);
+    dev.delay_min = 40;
+    dev.delay_max = 80;
+    for (int round = 0; round < 3; round++) begin
+      foreach (lines[i]) host_send(OP_SNP_CUR, lines[i]);
+      drain(20000, "every tracker entry");
+    end
+    wait_cycles(1000);
+    read_state(v);
+    if (v[2:0] != CS_ONLINE) begin
+      bit [31:0] cause;
+      csr_read(CSR_FAIL_CAUSE, cause);
+      fail($sformatf("every tracker entry answered: CSR_STATE %08h CSR_FAIL_CAUSE %08h 1,000 cycles after the last answer", v, cause));
+      model.add_state(CS_FAILED);
+      model.only_state(CS_FAILED);
+      model.enter_failed();
+      recover();
+    end
+    quiet_device();
+    set_timeout(20'h1000);
     forget_views();
   endtask
 
