@@ -366,6 +366,7 @@
 
     step("both resets at their minimum length in each core_clk cycle of a register write");
     crossing_sweep(2, 1);
+    crossing_reset_after_write();
   endtask
 
   // an unanswered recall holds QUIESCING open.
@@ -1478,21 +1479,22 @@
 
     step("core reset at its minimum length in each core_clk cycle of a register read");
     crossing_sweep(1, 0);
+    crossing_core_reset_at_capture();
 
     step("resets at their minimum length from random states");
     for (int round = 0; round < 8; round++) reset_from_random_state(round);
   endtask
 
-  int undefined_window_hits = 0;
+  int window_hits = 0;
 
   // which: 0 register reset, 1 core reset, 2 both
   task automatic crossing_sweep(int which, bit write);
     int span;
     crossing_span(span);
     $display("reset in crossing: an undisturbed read spans %0d core cycles with the margin", span);
-    undefined_window_hits = 0;
+    window_hits = 0;
     for (int j = 0; j <= span; j++) reset_in_crossing(which, j, write);
-    if (which == 1) $display("reset in crossing: %0d core resets landed in the two reg_clk cycles before the answer was captured", undefined_window_hits);
+    if (which == 1) $display("reset in crossing: %0d core resets landed in the four reg_clk cycles before the answer was captured", window_hits);
   endtask
 
   // which: 0 register reset, 1 core reset, 2 both
@@ -1605,11 +1607,13 @@
       end
     join
     if (which == 1) begin
-      // a core reset within two reg_clk cycles before the capture leaves the answer undefined
+      // a core reset in the four reg_clk cycles before the capture can come after the core
+      // domain has completed the read, which is then answered with its result
       if (t_capture >= 0 && t_reset >= t_capture) begin
         if (e || r != QRE_ID) fail($sformatf("read cut %0d core cycles in by a core reset after its capture: error %0d data %08h", j, e, r));
-      end else if (t_capture >= 0 && t_capture - t_reset <= 2 * reg_period_ns) begin
-        undefined_window_hits++;
+      end else if (t_capture >= 0 && t_capture - t_reset <= 4 * reg_period_ns) begin
+        window_hits++;
+        if (!(!e && r == QRE_ID) && !(e && r == 0)) fail($sformatf("read cut %0d core cycles in by a core reset: error %0d data %08h, neither its result nor a refusal", j, e, r));
       end else if (!e || r != 0) begin
         fail($sformatf("read cut %0d core cycles in by a core reset: error %0d data %08h, expected a refusal", j, e, r));
       end
