@@ -133,13 +133,40 @@
     end while (cdc_ack && n < 20);
   endtask
 
+  // A register reset alone of the copy whose pin falls at fall, with the reset level reaching the
+  // core side 300 ps after the register side. The copy's reset input follows the level as the core
+  // side sees it, except for a few ps around a reg_clk edge that falls inside the 300 ps, where it
+  // takes the register side's level. No core_clk edge falls inside those few ps.
+  task automatic cdc_late_reset(realtime fall);
+    realtime edge_time = fall + cdc_to_next_edge(fall, cdc_reg_rise, reg_period_ns);
+    realtime follow = cdc_to_next_edge(edge_time, cdc_core_rise, period_ns);
+    realtime margin = (follow < period_ns - follow ? follow : period_ns - follow) / 2.0;
+    realtime core_fall = fall + 0.3;
+    if (core_fall > edge_time - margin) begin
+      #(edge_time - margin - $realtime);
+      cdc_reg_reset_n = 0;
+      if (core_fall > edge_time + margin) begin
+        #(2.0 * margin);
+        cdc_reg_reset_n = 1;
+        #(core_fall - $realtime);
+        cdc_reg_reset_n = 0;
+      end
+    end else begin
+      #(core_fall - $realtime);
+      cdc_reg_reset_n = 0;
+    end
+
+    #(fall + RESET_NS - $realtime);
+    repeat (2) @(posedge reg_clk);
+    #(0.3);
+    cdc_reg_reset_n = 1;
+  endtask
+
   // A completed write of 1 to CSR_ECC_INJECT, then a register reset alone whose fall lands 20 to
-  // 5,000 ps before a reg_clk edge, with the reset level reaching the core side 300 ps after the
-  // register side. The reg_clk edge is the one of the next few that a core_clk edge follows most
-  // closely, the hardest case for the order of the level and the request toggle.
-  // The wire is modelled at the copy's reset input, which follows the level as the core side sees
-  // it except for a few ps around a reg_clk edge that falls inside the 300 ps, where it takes the
-  // register side's level. No core_clk edge falls inside those few ps.
+  // 5,000 ps before a reg_clk edge. The reg_clk edge is the one of the next few that a core_clk
+  // edge follows most closely, the hardest case for the order of the reset level and the request
+  // toggle. Then a register reset alone 50 to 250 ps before each of the reg_clk edges of a write
+  // in progress.
   task automatic crossing_reset_after_write();
     bit [31:0] r;
     bit e;
@@ -152,8 +179,6 @@
       realtime edge_time;
       realtime follow;
       realtime best;
-      realtime margin;
-      realtime core_fall;
       cdc_where = $sformatf("register reset %0.0f ps before a reg_clk edge after a write", lead * 1000.0);
       cdc_access(1, CSR_ECC_INJECT, 32'h1, r, e, capture);
       if (e) fail($sformatf("%s: the write was refused", cdc_where));
@@ -168,27 +193,28 @@
           edge_time = candidate;
         end
       end
-      margin = (best < period_ns - best ? best : period_ns - best) / 2.0;
-      core_fall = edge_time - lead + 0.3;
-      if (core_fall > edge_time - margin) begin
-        #(edge_time - margin - $realtime);
-        cdc_reg_reset_n = 0;
-        if (core_fall > edge_time + margin) begin
-          #(2.0 * margin);
-          cdc_reg_reset_n = 1;
-          #(core_fall - $realtime);
-          cdc_reg_reset_n = 0;
-        end
-      end else begin
-        #(core_fall - $realtime);
-        cdc_reg_reset_n = 0;
-      end
-
-      #(edge_time - lead + RESET_NS - $realtime);
-      repeat (2) @(posedge reg_clk);
-      #(0.3);
-      cdc_reg_reset_n = 1;
+      cdc_late_reset(edge_time - lead);
       repeat (4) @(posedge reg_clk);
+    end
+
+    step("register reset alone in a write in progress, its level 300 ps late at the core side");
+    for (int k = 1; k <= 8; k++) begin
+      for (int i = 0; i < 3; i++) begin
+        realtime lead = 0.05 + 0.1 * i;
+        cdc_where = $sformatf("register reset %0.0f ps before reg_clk edge %0d of a write", lead * 1000.0, k);
+        @(posedge reg_clk);
+        cdc_req <= 1;
+        cdc_write <= 1;
+        cdc_addr <= CSR_ECC_INJECT;
+        cdc_wdata <= 32'h1;
+        cdc_open = 1;
+        cdc_open_write = 1;
+        cdc_open_addr = CSR_ECC_INJECT;
+        cdc_open_wdata = 32'h1;
+        cdc_late_reset($realtime + k * reg_period_ns - lead);
+        cdc_req <= 0;
+        repeat (4) @(posedge reg_clk);
+      end
     end
     cdc_where = "";
   endtask
