@@ -29,6 +29,8 @@ module qre_csr_cdc (
   logic        req_seen;
   logic [1:0]  phase;
   logic        req_toggle;
+  logic [1:0]  reset_age;
+  logic        no_request;
   logic        held_write;
   logic [7:0]  held_addr;
   logic [31:0] held_wdata;
@@ -38,6 +40,8 @@ module qre_csr_cdc (
   // core_clk side
   logic        req_at_core;
   logic        reg_up_at_core;
+  logic        core_reset_seen;
+  logic        hold_off;
   logic        served;
   logic        busy;
   logic        answer;
@@ -53,9 +57,23 @@ module qre_csr_cdc (
     end
   end
 
-  // the request fields stay held from the toggle until the next idle phase
+  // The request toggle is cleared only from the third reg_clk edge of a register reset. By then
+  // the core side has seen the reset level and takes the cleared toggle as seen, not as a request.
   always_ff @(posedge reg_clk) begin
-    if (phase == PH_IDLE) begin
+    if (!reg_rst_n) begin
+      reset_age <= {reset_age[0], 1'b1};
+    end else begin
+      reset_age <= 2'b00;
+    end
+  end
+
+  // The request fields reload only while no request is outstanding, so the core side never copies
+  // fields that were not issued with its request. The toggle flips only at an edge that loads
+  // them, and neither depends on the reset level, which can reach the two at different edges.
+  assign no_request = (phase == PH_IDLE) & (served_at_reg == req_toggle);
+
+  always_ff @(posedge reg_clk) begin
+    if (no_request) begin
       held_write <= csr_write;
       held_addr <= csr_addr;
       held_wdata <= csr_wdata;
@@ -73,7 +91,9 @@ module qre_csr_cdc (
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       phase <= PH_IDLE;
-      req_toggle <= 1'b0;
+      if (reset_age[1]) begin
+        req_toggle <= 1'b0;
+      end
       csr_ack <= 1'b0;
       csr_error <= 1'b0;
       csr_rdata <= 32'd0;
@@ -85,7 +105,7 @@ module qre_csr_cdc (
             csr_error <= 1'b1;
             csr_rdata <= 32'd0;
             phase <= PH_DONE;
-          end else if (req_seen) begin
+          end else if (req_seen & no_request) begin
             req_toggle <= ~req_toggle;
             phase <= PH_WAIT;
           end
@@ -117,9 +137,17 @@ module qre_csr_cdc (
     .q   ({req_at_core, reg_up_at_core})
   );
 
-  // a core domain in reset, or facing a register side in reset, takes the request toggle as seen.
+  // The core reset is asserted asynchronously, so one flop samples it for this side. served and
+  // the held answer then decide on the same reset at the same edge.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n | !reg_up_at_core) begin
+    core_reset_seen <= ~core_rst_n;
+  end
+
+  // a core domain in reset, or facing a register side in reset, takes the request toggle as seen
+  assign hold_off = core_reset_seen | ~reg_up_at_core;
+
+  always_ff @(posedge core_clk) begin
+    if (hold_off) begin
       served <= req_at_core;
       busy <= 1'b0;
       access_valid <= 1'b0;
@@ -146,9 +174,10 @@ module qre_csr_cdc (
     end
   end
 
-  // an access cut by a core reset is answered with an error
+  // An access taken as seen without its answer is answered with an error, at the edge at which
+  // served takes it. A completed access keeps its answer while the register side captures it.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (hold_off & (req_at_core != served)) begin
       hold_rdata <= 32'd0;
       hold_error <= 1'b1;
     end else if (access_valid) begin

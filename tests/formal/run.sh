@@ -59,15 +59,15 @@ cdc_files="$rtl/qre_pkg.sv $rtl/qre_reset_sync.sv $rtl/qre_sync.sv $rtl/qre_csr.
 
 # the crossing's capture enable, inverted for all three request fields and for access_addr alone
 mutate rtl/qre_csr_cdc.sv qre_csr_cdc cdc_capture_all 2 \
-  '142s/if (~busy \& (req_at_core != served))/if (~busy \& ~(req_at_core != served))/'
+  '170s/if (~busy \& (req_at_core != served))/if (~busy \& ~(req_at_core != served))/'
 prove cdc_capture_all PASS "$root/tests/formal/csr_cdc_capture.sv" $cdc_files "$out/cdc_capture_all.sv"
 mutate rtl/qre_csr_cdc.sv qre_csr_cdc cdc_capture_addr 2 \
-  '144d; 146a\    if (~busy \& ~(req_at_core != served)) access_addr <= held_addr;'
+  '172d; 174a\    if (~busy \& ~(req_at_core != served)) access_addr <= held_addr;'
 prove cdc_capture_addr PASS "$root/tests/formal/csr_cdc_capture.sv" $cdc_files "$out/cdc_capture_addr.sv"
 
 # the harness must tell a real change apart: the address captured one request late
 mutate rtl/qre_csr_cdc.sv qre_csr_cdc cdc_bad_input 2 \
-  '144s/access_addr <= held_addr;/access_addr <= access_addr;/'
+  '172s/access_addr <= held_addr;/access_addr <= access_addr;/'
 prove cdc_bad_input FAIL "$root/tests/formal/csr_cdc_capture.sv" $cdc_files "$out/cdc_bad_input.sv"
 
 # the walker's start with init_busy stuck at 0, against the controller, which refuses every
