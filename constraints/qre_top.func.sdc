@@ -99,6 +99,10 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # passes a two-flop synchronizer while the address, data and answer it
 # qualifies are held stable. Each direction is bounded to one core period,
 # so every held bit settles before the toggle is seen, and has no hold check.
+# The register reset level crosses beside the request toggle. With the reset
+# pin's 5000 above and the 1176 below, the level reaches the core side's
+# synchronizer about 6.2 ns after the pin falls, and the toggle that the reset
+# clears changes only at the reset's third reg_clk edge, after 10 ns.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]

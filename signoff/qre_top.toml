@@ -93,31 +93,31 @@ reason = "In shift, test_mode is 1 and the bypass mux in each reset synchronizer
 scheme = "synchroniser"
 from = ["u_csr_cdc.req_toggle"]
 to = ["u_csr_cdc.u_sync_core.stage"]
-reason = "The request toggle changes once per register access and is held until the acknowledge toggle returns. It enters core_clk through the two-flop synchronizer u_csr_cdc.u_sync_core (Design plan, section Clocks, resets and modes)."
+reason = "The request toggle changes once per register access and is held until the acknowledge toggle returns. A register reset holds it through the first two reg_clk edges of the reset and clears it from the third, more than 10 ns after the reset pin falls, when the reset level has already reached the same synchronizer and the core side takes the cleared toggle as seen (see the reset levels below). It enters core_clk through the two-flop synchronizer u_csr_cdc.u_sync_core (Design plan, section Clocks, resets and modes)."
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_csr_cdc.served"]
 to = ["u_csr_cdc.u_sync_reg.stage"]
-reason = "The acknowledge toggle changes once per access, after the answer is held, and stays until the next request toggle. It enters reg_clk through the two-flop synchronizer u_csr_cdc.u_sync_reg."
+reason = "The acknowledge toggle changes once per access, at or after the core_clk edge that holds the access's answer, and stays until the next request toggle. It enters reg_clk through the two-flop synchronizer u_csr_cdc.u_sync_reg."
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_reset.stage[1]", "u_reg_reset.stage[1]"]
 to = ["u_csr_cdc.u_sync_reg.stage", "u_csr_cdc.u_sync_core.stage"]
-reason = "Each side's released reset is a level that the other side reads through its own two-flop synchronizer, u_csr_cdc.u_sync_reg for the core reset and u_csr_cdc.u_sync_core for the register reset. The register side refuses accesses while the core domain is in reset, and the core side takes the request toggle as seen while the register side is in reset (Ports and registers, section Resets)."
+reason = "Each side's released reset is a level that the other side reads through its own two-flop synchronizer, u_csr_cdc.u_sync_reg for the core reset and u_csr_cdc.u_sync_core for the register reset, beside the toggle that crosses the same way. The register reset level is ordered before the request toggle by logic and constraint. The SDC bounds the wire from the reset pin to u_reg_reset to 5,000 ps and the wire from u_reg_reset's output to u_sync_core, a path from reg_clk to core_clk, to 1,176 ps, so the level is there about 6.2 ns after the pin falls. The toggle changes only at the third reg_clk edge of the reset, more than 10 ns after the pin, and the core side takes the toggle as seen while it reads the reset. After the release the toggle first flips at the second reg_clk edge, 10 ns after the level leaves u_reg_reset. The core reset level needs no order against served. At a core reset served changes only for a request that the register side is waiting for, and in that phase the register side reads served alone. It then captures the refusal, which the held answer takes at the edge at which served changes. The register side refuses new accesses while the core domain is in reset (Ports and registers, section Resets)."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr_cdc.held_write", "u_csr_cdc.held_addr", "u_csr_cdc.held_wdata"]
 to = ["u_csr_cdc.access_write", "u_csr_cdc.access_addr", "u_csr_cdc.access_wdata"]
-reason = "The request fields are loaded on reg_clk only in the idle phase, at the latest on the edge that flips the request toggle, and stay unchanged until the acknowledge returns and the requester lowers csr_req. The core side loads them only once the synchronized toggle differs from served, two core_clk edges or more after the toggle is first sampled, and the SDC bounds each of these paths to one core_clk period."
+reason = "The request fields are loaded on reg_clk only in the idle phase while no request is outstanding (the synchronized acknowledge toggle equals the request toggle), at the latest on the edge that flips the request toggle, and stay unchanged until the acknowledge toggle returns, also through a register reset. The core side loads them only once the synchronized toggle differs from served, two core_clk edges or more after the toggle is first sampled, and the SDC bounds each of these paths to one core_clk period."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr_cdc.hold_rdata", "u_csr_cdc.hold_error"]
 to = ["u_csr_cdc.csr_rdata", "u_csr_cdc.csr_error"]
-reason = "The answer is held on core_clk one edge before served flips and stays until the next access. The register side loads it only in the wait phase once the synchronized served equals the request toggle. A core reset inside the last two reg_clk cycles before that load changes the held answer and leaves it undefined, a known limitation (Ports and registers, section Resets)."
+reason = "The answer is held on core_clk one edge before served flips, or at the same edge when the core side takes a request as seen without answering it and the answer becomes the refusal, and it stays until the next access. A core reset leaves a completed access's answer unchanged. The register side loads the answer only in the wait phase once the synchronized served equals the request toggle, two reg_clk edges or more after served flips, and the SDC bounds each of these paths to one core_clk period (Ports and registers, section Resets)."
 
 # unused input bits
 [[allow]]
