@@ -438,14 +438,6 @@ Known weaknesses
        host always ready and no device data arriving: 48 beats, the first to
        the last in 71 cycles, which is two beats in every three cycles
        (``make sim``)
-   * - W3
-     - A core reset in the two ``reg_clk`` cycles before a completed
-       register access is captured leaves its answer undefined.
-     - low
-     - The core state that the answer describes is reset anyway.
-     - ``test=reset`` cuts a read with a core reset in each ``core_clk``
-       cycle of the access. 8 of the 33 resets land in the window, where
-       either answer is accepted, and every other answer is checked.
    * - W4
      - A duplicate device response, arriving while the first is still acted
        on, is answered twice.
@@ -542,16 +534,29 @@ corrected.
        of ``csr_req`` to two cycles after the fall of ``csr_ack`` (29 to 33
        offsets, measured in each run on an undisturbed read). A core reset
        cuts a read, whose answer must be the refusal when the reset came more
-       than two ``reg_clk`` cycles before the capture, the register's value
-       when it came after, and either inside that window (W3). A register
-       reset or both cut a write. The older step in ``test=reset`` cuts a
-       write at 14 ``reg_clk`` offsets with a random phase for each kind of
-       reset.
+       than four ``reg_clk`` cycles before the capture, the register's value
+       when it came after, and exactly one of the two inside that window (20
+       of the 33 resets in ``test=reset``). A register reset or both cut a
+       write. The older step in ``test=reset`` cuts a write at 14 ``reg_clk``
+       offsets with a random phase for each kind of reset.
      - ``test=reset`` (core reset), ``test=csr`` (register reset, both)
+   * - Resets against the crossing's wires
+     - A second ``qre_csr_cdc`` in the bench models what a zero-delay run of
+       the engine cannot show. A register reset alone whose level reaches
+       the core side 300 ps after the register side falls 20 to 5,000 ps
+       before a ``reg_clk`` edge after a completed write of 1 to
+       ``CSR_ECC_INJECT`` (250 trials), and 50 to 250 ps before each of the
+       first eight ``reg_clk`` edges of a write in progress (24 trials). No
+       access may reach the core side that ``csr_req`` did not request. A
+       core reset alone falls 0.1 to 10 ns before the ``reg_clk`` edge that
+       captures a completed read (100 trials), and the answer must be the
+       read's result or the refusal, also as a capture would take it whose
+       held error bit arrives 1 ns after the read data.
+     - ``test=csr`` (register reset), ``test=reset`` (core reset)
 
-Every run passed on the frozen RTL (``make sim`` and
-``make sim-random-start``). The new steps have not been run on the gate-level
-netlists.
+Every run passed on the RTL with the mended register crossing (``make sim``
+and ``make sim-random-start``). The new steps have not been run on the
+gate-level netlists.
 
 Surviving mutants
 -----------------

@@ -1115,15 +1115,19 @@ and the pins drive the resets directly.
      - What it must clear
    * - ``core_rst_n``
      - 100 ns (85 ``core_clk`` and 20 ``reg_clk`` cycles)
-     - The core synchronizer (3 cycles), the core pipelines (1 cycle), and
-       the register side's synchronized view of the core reset (3
-       ``reg_clk`` cycles), which must see the reset before the core domain
-       leaves it so that a register access in flight is refused and not lost.
+     - The core synchronizer (3 cycles), the core pipelines (1 cycle, 2 in
+       the register crossing), and the register side's synchronized view of
+       the core reset (3 ``reg_clk`` cycles), which must see the reset before
+       the core domain leaves it so that a register access in flight is
+       refused and not lost.
    * - ``reg_rst_n``
      - 100 ns (20 ``reg_clk`` cycles)
-     - The register side synchronizer (3 ``reg_clk`` cycles), the core side's
-       synchronized view of it (3 cycles), and the acknowledge toggle's return
-       to the register side (3 ``reg_clk`` cycles).
+     - The register side synchronizer (3 ``reg_clk`` cycles), the request
+       toggle, which is cleared only at the third ``reg_clk`` edge of the
+       reset, once the core side has seen the reset (3 ``reg_clk`` cycles),
+       the core side's synchronized view of the toggle (3 cycles), and the
+       acknowledge toggle's return to the register side (3 ``reg_clk``
+       cycles).
 
 A core reset alone resets all ``core_clk`` logic: the state becomes QUIESCED,
 the filter, tracker, park queue and staging are emptied, the poisoned sets are
@@ -1135,11 +1139,13 @@ edges is low from the first ``core_clk`` edge after ``core_rst_n`` falls until
 the reset-time invalidation ends, and a transfer at that first edge is lost
 with the rest of the traffic in flight. While the core domain is in reset, the
 register port answers every access with ``csr_error`` within the bound of the
-handshake. A register access in progress when ``core_rst_n`` is asserted
-is acknowledged with ``csr_error``. The design has one limitation here: when
-the core reset arrives in the two ``reg_clk`` cycles before the register side
-captures the answer of a completed access, that answer is undefined. It can
-be either answer, and its read data can be a mix of both.
+handshake. A register access that the core domain has not completed when
+``core_rst_n`` is asserted is acknowledged with ``csr_error``, and one that it
+has completed is acknowledged with its result, also when the reset arrives
+while the register side captures the answer. Every access is therefore
+answered with either its result or ``csr_error`` and ``csr_rdata`` 0. An
+access whose ``csr_ack`` rises more than 4 ``reg_clk`` cycles after
+``core_rst_n`` is asserted is refused.
 
 After ``core_rst_n`` is released, every slice writes all 256 sets invalid,
 one set a cycle. No host or device port is ready until this is done, no
@@ -1154,11 +1160,13 @@ A register reset alone resets only the register side: ``csr_ack``,
 ``csr_rdata`` and ``csr_error`` fall to 0 at the first ``reg_clk`` edge after
 ``reg_rst_n`` falls and stay there while it is asserted.
 The core domain, its registers and all traffic on the host and device edges are
-not affected. An access in progress when the register reset is asserted may or
-may not take effect, and a write takes effect at most once. An access that
-starts in the first cycle after the release is served normally, and its
-``csr_ack`` may be delayed by up to 3 ``reg_clk`` cycles beyond the bound of the
-handshake while the synchronizer releases.
+not affected, and the reset itself starts no access in the core domain,
+whatever ``csr_write``, ``csr_addr`` and ``csr_wdata`` hold. An access in
+progress when the register reset is asserted may or may not take effect, and a
+write takes effect at most once. An access that starts in the first cycle
+after the release is served normally, and its ``csr_ack`` may be delayed by up
+to 3 ``reg_clk`` cycles beyond the bound of the handshake while the
+synchronizer releases.
 
 Both resets together act as a core reset and a register reset.
 

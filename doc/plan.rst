@@ -67,9 +67,32 @@ Clocks, resets and modes
 ``reg_clk`` and ``core_clk`` meet only in ``qre_csr_cdc``. A request toggle
 crosses into the core domain through a two-flop synchronizer while the
 address and write data are held stable, and an acknowledge toggle returns the
-same way while the read data are held. While the core domain is in reset, the
-register side acknowledges at once with ``csr_error``, and a core domain that
-leaves reset takes the current request toggle as already seen.
+same way while the read data are held. The request fields reload only in the
+idle phase while no request is outstanding, and the toggle flips only at an
+edge that reloads them. While the core domain is in reset, the register side
+acknowledges at once with ``csr_error``, and a core domain that leaves reset
+takes the current request toggle as already seen.
+
+Each side's reset level crosses beside the toggle that goes the same way, and
+the crossing orders the two. The core side takes the request toggle as seen
+while it sees either reset, so a register reset must not change the toggle
+before the core side has seen the reset level. The register side therefore
+holds the toggle through the first two ``reg_clk`` edges of a register reset
+and clears it at the third, more than 10 ns after the pin falls. The level
+reaches the core side's synchronizer within 5,000 ps of the pin (to
+``u_reg_reset``) and 1,176 ps more (a ``reg_clk`` to ``core_clk`` path), both
+bounds of the SDC, and three ``core_clk`` edges later the core side holds off.
+That is about 9.7 ns after the pin, before the cleared toggle has even reached
+the synchronizer. After the release the toggle first flips at the second
+``reg_clk`` edge, because the registered ``csr_req`` is cleared in reset, and
+the release has reached the core side within 1,176 ps and three ``core_clk``
+edges, about 4.7 ns of the 10 ns.
+
+The core side samples the core reset in one flop, so that ``served`` and the
+held answer decide on the same reset at the same edge. Whenever it takes a
+request as seen without answering it, in either reset, the held answer becomes
+the refusal at that edge. A completed access keeps its answer through a core
+reset, so the register side never captures an answer that is changing.
 
 Units
 -----
