@@ -4,7 +4,7 @@ NUM_CORES ?= 8
 BUILD := build
 SIGNOFF_JOBS ?= 8
 
-.PHONY: xcheck all test test-function test-flow test-early model sim synth place signoff signoff-slice signoff-top signoff-checks views clean
+.PHONY: xcheck cdc-check all test test-function test-flow test-early model sim synth place signoff signoff-slice signoff-top signoff-checks views clean
 
 all: test
 
@@ -16,7 +16,7 @@ include flow/flow.mk
 -include tests/scan/scan.mk
 
 # ci: function checks at both levels, the slice through global placement, early checks
-test: test-function xcheck test-flow test-early
+test: test-function xcheck cdc-check test-flow test-early
 
 test-function:
 	signoff run signoff/qre_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_slice_function
@@ -42,6 +42,10 @@ clean:
 # four-state check of the reset values of every control output
 xcheck:
 	tests/xcheck/run.sh $(BUILD)/xcheck
+
+# the register crossing alone, with a modelled wire delay (tests/cdc)
+cdc-check:
+	tests/cdc/run.sh $(BUILD)/cdc
 
 # sign-off: both levels from the checkout to GDS, ECO stages included, then
 # the signoff command at each level and the project's own checks

@@ -785,7 +785,6 @@ module qre_tb;
 
   // test sequences
   `include "qre_tb_tests.svh"
-  `include "qre_tb_cdc_tests.svh"
 
   initial begin
     #0.1;

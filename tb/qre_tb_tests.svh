@@ -367,7 +367,6 @@
 
     step("both resets at their minimum length in each core_clk cycle of a register write");
     crossing_sweep(2, 1);
-    crossing_reset_after_write();
   endtask
 
   // an unanswered recall holds QUIESCING open.
@@ -1718,7 +1717,6 @@
 
     step("core reset at its minimum length in each core_clk cycle of a register read");
     crossing_sweep(1, 0);
-    crossing_core_reset_at_capture();
 
     step("resets at their minimum length from random states");
     for (int round = 0; round < 8; round++) reset_from_random_state(round);

@@ -1,6 +1,4 @@
-  // A second register crossing, built from the same RTL as the engine's and fed by the bench's
-  // clocks, lets a test model a wire delay inside it that a zero-delay simulation of the engine
-  // cannot have. Its register reset is driven as the output of a reset synchronizer.
+  // the crossing with its register reset driven as the output of a reset synchronizer
   logic cdc_reg_reset_n = 1;
   logic cdc_core_pin_n = 1;
   logic cdc_core_reset_n;
