@@ -541,8 +541,8 @@ corrected.
        offsets with a random phase for each kind of reset.
      - ``test=reset`` (core reset), ``test=csr`` (register reset, both)
    * - Resets against the crossing's wires
-     - A second ``qre_csr_cdc`` in the bench models what a zero-delay run of
-       the engine cannot show. A register reset alone whose level reaches
+     - The crossing alone in a bench of its own models what a zero-delay run
+       of the engine cannot show. A register reset alone whose level reaches
        the core side 300 ps after the register side falls 20 to 5,000 ps
        before a ``reg_clk`` edge after a completed write of 1 to
        ``CSR_ECC_INJECT`` (250 trials), and 50 to 250 ps before each of the
@@ -552,11 +552,12 @@ corrected.
        captures a completed read (100 trials), and the answer must be the
        read's result or the refusal, also as a capture would take it whose
        held error bit arrives 1 ns after the read data.
-     - ``test=csr`` (register reset), ``test=reset`` (core reset)
+     - ``make cdc-check`` (tests/cdc)
 
-Every run passed on the RTL with the mended register crossing (``make sim``
-and ``make sim-random-start``). The new steps have not been run on the
-gate-level netlists.
+Every run passed on the RTL with the mended register crossing (``make sim``,
+``make sim-random-start`` and ``make cdc-check``). The crossing's own bench
+runs on the RTL only, and the new steps of ``test=reset`` have not been run
+on the gate-level netlists.
 
 Surviving mutants
 -----------------
