@@ -202,22 +202,23 @@ module qre_park_queue
   assign head_slice = head_word[97:96];
   assign head_hdr = head_word[95:0];
 
-  // occupancy counts from the take to the launch; the highest value is taken from the
-  // next occupancy, so that it is never below the occupancy read with it
-  logic [8:0] occupancy_next;
-
-  assign occupancy_next = occupancy + 9'(take) - 9'(launch);
+  // occupancy counts from the take to the launch
+  logic [8:0] high_water_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupancy <= 9'd0;
-      high_water <= 9'd0;
+      high_water_seen <= 9'd0;
     end else begin
-      occupancy <= occupancy_next;
-      if (occupancy_next > high_water) begin
-        high_water <= occupancy_next;
+      occupancy <= occupancy + 9'(take) - 9'(launch);
+      if (occupancy > high_water_seen) begin
+        high_water_seen <= occupancy;
       end
     end
   end
+
+  // The registered highest value trails the occupancy by a cycle, so the present occupancy
+  // is merged in here rather than through take, which is on the lanes' ready path.
+  assign high_water = (occupancy > high_water_seen) ? occupancy : high_water_seen;
 
 endmodule
