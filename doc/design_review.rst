@@ -563,7 +563,8 @@ Surviving mutants
 -----------------
 
 The sign-off command draws its mutants from the RTL text, so the draw below
-holds as long as the RTL is frozen. A mutant is named by its level, its draw
+holds for the RTL of commit ``67c2d2f`` (the numbers of the top's draw moved
+by one with the completion timer). A mutant is named by its level, its draw
 (all modules or control logic) and its number in the command's
 ``mutants.csv``. ``make mutant-proofs`` runs the proofs in ``tests/formal``:
 each builds a copy of one module with the mutant's change and proves with
@@ -579,7 +580,7 @@ change that must be told apart, and fails as required.
      - Change
      - Status
      - Evidence
-   * - top, all, 14 (W6)
+   * - top, all, 15 (W6)
      - Capture enable of the crossing's request fields inverted
        (``qre_csr_cdc``).
      - proved
@@ -593,14 +594,17 @@ change that must be told apart, and fails as required.
        By reasoning, a register clock faster than half the core clock could
        let the mutant capture a request one edge early. No proof was run
        without the assumption.
-   * - top, control, 109 (W6)
+   * - top, control, 109 up to ``3934444`` (W6)
      - ``init_busy`` stuck at 0 in the walker's start.
-     - proved
+     - proved, no longer drawn
      - ``walker_start_init``: with the containment controller, whose inputs
        are free except ``init_busy``, every output of the mutant walker
        equals the original's. The controller changes no state until the
-       reset-time invalidation has ended, so the term never decides.
-   * - top, all, 11 (W6)
+       reset-time invalidation has ended, so the term never decides. The
+       draw of ``67c2d2f`` does not hold it (its number 109 is now a
+       mutant of the completion timer, which is caught), and the proof still
+       runs.
+   * - top, all, 12 (W6)
      - Reset value of the park arbiter's last grant, 2 instead of 3
        (``qre_rr_arb``).
      - unproven
@@ -617,7 +621,7 @@ change that must be told apart, and fails as required.
        SRAM port, and so the timing of parks while replays flow. The
        specification sets no bound on parks during replays, so no check
        written from it can catch the change.
-   * - top, control, 98 (W6)
+   * - top, control, 99 (W6)
      - Walker's abort stuck at 0.
      - unproven
      - By reasoning: an abort always leads to FAILED, where no tracker entry
@@ -651,7 +655,7 @@ change that must be told apart, and fails as required.
        entry's host tag is reloaded before it is read again. Not proved.
        The victim step of ``test=collide`` makes this load, but in entry 4
        of slice 0.
-   * - top, all, 7
+   * - top, all, 8
      - Bit 1 of the walker's count of reads in flight stuck at 0.
      - unproven
      - The step of ``test=quiesce`` with device-held lines only in sets 253

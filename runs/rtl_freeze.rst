@@ -52,3 +52,53 @@ shift passes 9 of 9 chains on it.
 Digest of the sources after this change (``sha256sum rtl/*.sv | sha256sum``)::
 
     c019c4a98f7da191f8160a7efb6a43fb4cd2620a0f58e86705a939c3e0967ef2
+
+Change after the freeze: completion timeout, CSR_QUEUE and the register crossing
+--------------------------------------------------------------------------------
+
+Five faults of the top's RTL, each shown by a test that failed on the frozen
+RTL, were mended in one change (commits ``1e2ae47``, ``05549ac`` and
+``67c2d2f``). The slice's RTL did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Fault
+     - Cause
+     - Mend
+   * - An unanswered snoop was not timed out while other device messages
+       arrived.
+     - One count for the whole engine, restarted by every accepted device
+       message.
+     - ``qre_completion_timer`` in ``qre_containment``: one count for each
+       tracker entry, from the transfer on ``dev_h2d_req`` to the transfer
+       of its response.
+   * - A healthy device was failed while the host stalled its data port.
+     - The count ran while an entry was open, also after its response had
+       been taken and waited inside the engine.
+     - The count stops at the response's transfer and stands still while
+       ``dev_d2h_rsp_ready`` is low.
+   * - ``CSR_QUEUE`` read an occupancy above its highest value.
+     - The registered highest value trailed the occupancy by a cycle.
+     - The read takes the larger of the two.
+   * - A register reset alone could perform an access that nobody issued.
+     - The reset level and the request toggle that it cleared crossed side
+       by side with no order.
+     - The toggle is cleared only from the reset's third ``reg_clk`` edge,
+       and the request fields reload only while no request is outstanding.
+   * - A core reset alone could return a mix of two answers.
+     - Every core reset cleared the held answer, also while the register
+       side captured a completed one.
+     - The held answer becomes the refusal only for a request that the core
+       side takes as seen without answering it.
+
+The project's rule for a change after the freeze is an ECO patch in ``eco/``
+on the routed databases. No routed database of the frozen RTL was left to
+patch: run c13's build folder did not survive a change of machine. The
+change is therefore laid out in a new run from synthesis (run c14,
+runs/backend_c14.rst), with ``eco/`` left empty.
+
+Digest of the sources after this change (``sha256sum rtl/*.sv | sha256sum``)::
+
+    97133b8987cfe95bf6d5ca1a761058987adfd5b936ee425b15b550b2093d82b6
