@@ -73,8 +73,9 @@ Tools the project needs: the sign-off command `signoff` (only its SIGNOFF PASS s
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: function checks at both levels, the reset check, the slice through global placement with its checks, early sign-off of both levels |
+| `make test` | the CI test: function checks at both levels, the reset check, the register crossing's own bench, the slice through global placement with its checks, early sign-off of both levels |
 | `make sim` | the testbench's twelve runs in Verilator |
+| `make cdc-check` | the register crossing alone, with a wire delay modelled inside it: register and core resets alone around a completed access (tests/cdc) |
 | `make model` | the Murphi models (outside CI) |
 | `make slice-place`, `make top-place` | either level through detailed placement |
 | `make slice-check`, `make slice-check-sdc` | floorplan, scan and constraint checks of the placed slice |
