@@ -33,3 +33,103 @@ which put ``take`` in front of a 9-bit compare as well. The top's stages
 were stopped before the clock tree, and ``67c2d2f`` merges the present
 occupancy at the queue's output instead. Its placement reads +55.8 ps (TNS
 0).
+
+Stage times
+-----------
+
+From the logs (2026-12-28):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Stage
+     - qre_slice
+     - qre_top (``67c2d2f``)
+   * - synthesis to placement
+     - 05:55 to 06:03
+     - 07:07 to 07:24
+   * - clock tree
+     - to 06:06
+     - to 07:32
+   * - global and detailed route
+     - to 06:57 (detailed route 39 minutes)
+     - to 09:27 (detailed route 100 minutes on 7 threads, 0 violations)
+   * - ECO
+     - 06:57 to 08:18 (3 rounds, the third skipped)
+     - from 09:28, under ``make signoff`` (3 rounds, 13 threads)
+   * - swap, final, views
+     - to 08:33
+     - not reached when this record was written
+   * - ``signoff run``
+     - 08:34 to 09:05, SIGNOFF PASS
+     - not reached
+
+The top's detailed route took 100 minutes against c13's 64 on the same
+thread count. The machine was oversubscribed for much of it: the slice's
+sign-off (4 jobs), a CI run of ``aaa28aa`` (4 threads) and the function
+checks of both levels (3 jobs) ran beside it.
+
+The slice
+---------
+
+The slice's ECO (runs/slice_c14_signoff.txt)::
+
+    round 1  eco before: setup +26.3 ps, hold +2.3 ps   148 cells added, 102 resized, full route
+    round 2  eco before: setup +23.4 ps, hold -3.6 ps   5 pins over the slew limit, 66 cells added, 3 resized
+    round 3  eco before: setup +21.0 ps, hold +8.6 ps   changes nothing
+
+The figures differ from c13 (whose round 1 began at -79.6 ps and -15.1 ps)
+although the slice's RTL is the same: ``23be50c`` passes the slice's files
+to synthesis in its design file's order instead of sorted, and the netlist
+and placement change with it. The new round-2 message ("0 clock leaves
+made stronger") shows that the later-round leaf swap of ``4a67f4c`` stays
+off in the slice, which does not set ``QRE_ECO_LATE_CLOCK_SWAP``.
+
+``signoff run signoff/qre_slice.toml -j 4`` on the slice's final database,
+into ``build/signoff/qre_slice_early`` while the top routed: **SIGNOFF
+PASS**, 28 checks passing, lock N/A (the clone has no locked limits beside
+it), frozen, antenna, rebuilt, levels and faults N/A.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - c13
+     - c14
+   * - setup at SS, hold at FF
+     - +25.0 ps, +2.5 ps
+     - +21.0 ps, +8.6 ps
+   * - port skew at SS, clock slew at TT
+     - 35.4 ps, 40.3 ps
+     - 34.6 ps, 46.7 ps
+   * - IR drop
+     - 0.634%
+     - 0.636%
+   * - cells, cell area, utilization
+     - 35,169, 4,897.6 um\ :sup:`2`, 51.25%
+     - 34,790, 4,868.9 um\ :sup:`2`, 51.06%
+   * - mutants (all, control), coverage
+     - 27 of 30, 17 of 20, 100% and 100%
+     - the same
+
+The slice's bench runs through the top's RTL, so these checks ran on the
+changed top RTL. ``make signoff`` runs the slice's ``signoff run`` once more
+into ``build/signoff/qre_slice``; that run had not ended when this record
+was written.
+
+The top
+-------
+
+Placement of ``67c2d2f``: +55.8 ps at SS on placement parasitics, TNS 0.
+Detailed route: 0 violations. The ECO's first round began at setup
++30.7 ps and hold -32.3 ps (TNS -1,127.8 ps) on the extraction (c13:
+-33.5 ps), with 869 changed cells.
+
+What was not run in this session: the top's ECO rounds 2 and 3, its swap,
+final and views stages, its ``signoff run`` and the project's own checks on
+c14's databases. The build folder stays on the machine
+(``/var/cache/r15``), and ``make signoff`` of ``67c2d2f`` (or of a later
+commit that leaves the inputs as they are) in it keeps every finished stage
+and starts the cut-off stage again from its beginning.
