@@ -335,7 +335,12 @@ Resets
        ``reg_clk`` must run while it is asserted.
 
 The minimum lengths and what each reset clears are specified in *Ports and
-registers*, section Resets. A core reset alone is allowed only while the
+registers*, section Resets. The register crossing relies on the bound of
+``reg_rst_n``: a register reset clears the request toggle only at its third
+``reg_clk`` edge, more than 10 ns after the pin falls, and the reset level
+must reach the core side's synchronizer before then. The 5,000 ps bound to
+``u_reg_reset`` and the 1,176 ps bound from there to the core side give
+about 6.2 ns, and the chip's constraints must keep both. A core reset alone is allowed only while the
 device link is held in reset. In ``shift`` the synchronizers are bypassed
 and each pin drives its domain's reset directly. There the removal check
 from ``core_rst_n`` into the synchronizer's first stage misses by 14.4 ps at
