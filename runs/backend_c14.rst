@@ -119,6 +119,13 @@ changed top RTL. ``make signoff`` runs the slice's ``signoff run`` once more
 into ``build/signoff/qre_slice``; that run had not ended when this record
 was written.
 
+Own checks on c14's slice, run by hand from ``67c2d2f`` into a scratch
+folder: ``make scan-shift-slice`` passes 8 of 8 chains on the final netlist;
+``make check-phys-slice`` fails on utilization alone (51.06% against 51.63%
+to 54%, under its pending row), with SLVT 0.83% (290 of 34,790 cells) and
+the clock and delay cells passing. The slice's RC correlation and stage
+margins were not run.
+
 The top
 -------
 
