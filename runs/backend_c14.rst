@@ -115,9 +115,10 @@ it), frozen, antenna, rebuilt, levels and faults N/A.
      - the same
 
 The slice's bench runs through the top's RTL, so these checks ran on the
-changed top RTL. ``make signoff`` runs the slice's ``signoff run`` once more
-into ``build/signoff/qre_slice``; that run had not ended when this record
-was written.
+changed top RTL. ``make signoff`` of ``67c2d2f`` ran the slice's ``signoff
+run`` once more into ``build/signoff/qre_slice``, from 09:28, beside the
+top's ECO: SIGNOFF PASS with the same 28 checks and figures
+(runs/slice_c14_signoff.txt is its excerpt).
 
 Own checks on c14's slice, run by hand from ``67c2d2f`` into a scratch
 folder: ``make scan-shift-slice`` passes 8 of 8 chains on the final netlist;
@@ -130,11 +131,19 @@ The top
 -------
 
 Placement of ``67c2d2f``: +55.8 ps at SS on placement parasitics, TNS 0.
-Detailed route: 0 violations. The ECO's first round began at setup
-+30.7 ps and hold -32.3 ps (TNS -1,127.8 ps) on the extraction (c13:
--33.5 ps), with 869 changed cells.
+Detailed route: 0 violations. The ECO's rounds on their extractions::
 
-What was not run in this session: the top's ECO rounds 2 and 3, its swap,
+    round 1  eco before: setup +30.7 ps, hold -32.3 ps (TNS -1,127.8 ps)   835 cells added, 5 resized, 29 moved
+    round 2  eco before: setup +24.9 ps, hold -9.9 ps (TNS -17.9 ps)       port clocks fed anew, 189 cells added
+    round 3  not reached
+
+c13's first round began at hold -33.5 ps. Round 2's port-clock step left
+the port registers of ``u_dev_ingress/u_rsp`` (up to 517.7 ps) alone,
+since they stand behind a clock gate. Round 2's detailed route was running
+at landing.
+
+What was not run in this session: the end of the top's ECO round 2 and
+round 3, its swap,
 final and views stages, its ``signoff run`` and the project's own checks on
 c14's databases. The build folder stays on the machine
 (``/var/cache/r15``), and ``make signoff`` of ``67c2d2f`` (or of a later

@@ -15,7 +15,7 @@ The block is built in ASAP7 at 850 MHz as `qre_top` with four copies of one hard
 Run c14 (runs/backend_c14.rst, row slice-c14) lays both levels out from an empty build folder in a fresh clone. It is not one uninterrupted `make signoff`: the slice's stages ran first from `23be50c` and were kept by their content stamps in `make signoff` of `67c2d2f`, which has the same slice inputs.
 
 - `qre_slice`: **SIGNOFF PASS**, 28 checks passing (runs/slice_c14_signoff.txt), on the changed top RTL through which its bench runs: setup +21.0 ps at SS, hold +8.6 ps at FF, port skew 34.6 ps, clock slew 46.7 ps at TT, IR 0.636%, DRC and LVS pass.
-- `qre_top`: in its ECO (round 1 of 3 began at setup +30.7 ps and hold -32.3 ps) when this README was written. It has no sign-off figure on the changed RTL. Placement read +55.8 ps at SS and the detailed route ended with 0 violations.
+- `qre_top`: in its ECO when this README was written (round 1 of 3 began at setup +30.7 ps and hold -32.3 ps, round 2 at +24.9 ps and -9.9 ps, and round 2's route was running). It has no sign-off figure on the changed RTL. Placement read +55.8 ps at SS and the detailed route ended with 0 violations.
 
 The top's figures in the table below come from run c13, on the frozen RTL before the change: SIGNOFF FAIL on clock-pin slew at TT (60.893 ps on 5 of 7,420 pins against 60 ps) and on one data pin's slew (0.3864 ns at SS against 0.32 ns), with 28 checks passing (runs/top_c13_signoff.txt). For those misses the top now runs three ECO rounds (`TOP_ECO_ROUNDS`), and its later rounds make a clock leaf over the slew limit stronger in place (`QRE_ECO_LATE_CLOCK_SWAP`, `4a67f4c`). Run c14 is the first to run either.
 
@@ -59,7 +59,7 @@ Closed: the specification, design review and integration notes in `doc/`, with t
 
 Open, each listed in `signoff/pending` or below:
 
-- The top's sign-off on the changed RTL. Run c14's top was in its first ECO round when this README was written, and its swap, final and views stages, its `signoff run` and the own checks on c14's databases have not run. Its build folder stays on the machine, and `make signoff` of `67c2d2f` there keeps every finished stage.
+- The top's sign-off on the changed RTL. Run c14's top was in its second ECO round when this README was written, and its swap, final and views stages, its `signoff run` and the own checks on c14's databases have not run. Its build folder stays on the machine, and `make signoff` of `67c2d2f` there keeps every finished stage.
 - A clean-checkout `make signoff` giving SIGNOFF PASS at both levels, which is what signing the design off takes here. In run c13, on the frozen RTL, the slice passed and the top failed on clock-pin slew at TT (60.893 ps on 5 pins against 60 ps) and on one data pin's slew (0.3864 ns against 0.32 ns), with every other check passing (runs/backend_c13.rst). The top now runs three ECO rounds, whose later ones make clock leaves over the slew limit stronger in place; neither change has reached a sign-off yet. Port skew passed in c13 with 0.001 ps to spare and hold with 2.8 ps, so the top's margins were thin.
 - The clock trees. In c13 the top's registers arrive up to 603.9 ps after `core_clk` at SS (budget 350 ps) and the slices' up to 272.7 ps after their pins (budget 200 ps); the top's hold buffers are 11.77% of its cells (budget 5%). The designed trunk of the design review (P1, P3) is still to build; two designed trunks tried at the tree stage in b10 put the registers later than the stock tree (runs/backend_b10.rst).
 - The slice's utilization (51.25% in c13 and 51.06% in c14 by the sign-off's figure, under its band's 51.63%, since the hold buffers fell in a frozen outline).
