@@ -766,19 +766,34 @@ effect from the first cycle after the reset-time invalidation. ``dev_fatal``
 is a level, so while it stays high the engine returns to FAILED from
 RECOVERING, and recovery can complete only after the device has lowered it.
 
-The completion timeout times every forwarded snoop and recall on its own. Its
-count starts at the transaction's transfer on ``dev_h2d_req`` and ends at the
-transfer of its response on ``dev_d2h_rsp``. Only cycles in which
-``dev_d2h_rsp_ready`` is high are counted, because in the other cycles the
-response may be waiting on the engine. Messages for other transactions do not
-change the count. The engine moves to FAILED when a count reaches
-``CSR_TIMEOUT`` in ONLINE, QUIESCING or REJOINING. A value of 0 disables the
-timeout. The counts run whatever ``CSR_TIMEOUT`` holds, so a transaction that
-is already older than a newly written value fails at once. Every count is
-dropped in QUIESCED, FAILED and RECOVERING. At the ports, FAILED is entered
-``CSR_TIMEOUT`` + 3 cycles after the ``dev_h2d_req`` transfer of a transaction
-whose response has not been transferred, plus one cycle for every cycle from
-the second after that transfer in which ``dev_d2h_rsp_ready`` is low.
+The completion timeout times every forwarded snoop and recall on its own,
+from its transfer on ``dev_h2d_req`` for as long as the device owes it its
+response or, for a response with data, the response's line. A transaction is
+no longer timed once its response without data has been transferred on
+``dev_d2h_rsp``, or once its response with data and both beats of its line
+have been transferred, in either order. Messages for other transactions do not
+change its count.
+
+A cycle is not counted while the engine holds off a channel that the device
+may need for the transaction. The engine holds off ``dev_d2h_rsp`` when
+``dev_d2h_rsp_ready`` is low, except while the oldest device message waits for
+a line that is not yet complete in staging. It holds off ``dev_d2h_data`` when
+``dev_d2h_data_ready`` is low, except while staging holds a complete line
+whose message has not arrived. In both exceptions the device owes what would
+free the channel. Because the order between a message and its line is free, a
+transaction that is owed its response counts only when neither channel is
+held off, unless its line has already been transferred, in which case only
+``dev_d2h_rsp`` matters. A transaction that is owed only its line counts when
+``dev_d2h_data`` is not held off.
+
+The engine moves to FAILED when a count reaches ``CSR_TIMEOUT`` in ONLINE,
+QUIESCING or REJOINING. A value of 0 disables the timeout. The counts run
+whatever ``CSR_TIMEOUT`` holds, so a transaction that is already older than a
+newly written value fails at once. Every count is dropped in QUIESCED, FAILED
+and RECOVERING. At the ports, FAILED is entered ``CSR_TIMEOUT`` + 4 cycles
+after the ``dev_h2d_req`` transfer of a transaction that is still owed its
+response or line, plus one cycle for every cycle from the first after that
+transfer that is not counted.
 
 A protocol error is any of the following: an opcode on ``dev_d2h_rsp`` that
 is not a device message, a snoop response whose tag has bit 11 set, a message

@@ -372,11 +372,17 @@ exactly once, and a late response to a freed entry is discarded.
 
 The completion timer in the controller keeps one count for each tracker entry
 of the four slices (32). Registers at the east port report the snoops and
-recalls taken on ``dev_h2d_req`` and the snoop responses taken on
-``dev_d2h_rsp``, each with its device tag. A count starts at its transaction's
-transfer, stops at the transfer of a response with the same generation, and
-stands still in every cycle in which ``dev_d2h_rsp_ready`` is low. All counts
-are dropped while the state is QUIESCED, FAILED or RECOVERING.
+recalls taken on ``dev_h2d_req``, the messages taken on ``dev_d2h_rsp`` and
+the beats 1 taken on ``dev_d2h_data``, each with its tag, and whether the
+engine held off either channel in that cycle. Each of these registers loads
+only from the port and feeds one register beside the counts, so the port
+registers stay at the port. An entry starts at its transaction's transfer.
+It notes a snoop response with the same generation, and whether that response
+carries data, and the line's second beat with the same tag, which may come
+first. The count runs while the entry is owed its response or its line, in
+the cycles that the rule of the timeout counts (see *Ports and registers*,
+Containment states). All counts are dropped while the state is QUIESCED,
+FAILED or RECOVERING.
 
 Memories
 --------

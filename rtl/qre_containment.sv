@@ -15,9 +15,12 @@ module qre_containment
   input  logic            fatal,
   input  logic            sent,
   input  logic [10:0]     sent_tag,
-  input  logic            answered,
-  input  logic [10:0]     answered_tag,
-  input  logic            rsp_ready,
+  input  logic            rsp_taken,
+  input  logic [15:0]     rsp_taken_hdr,
+  input  logic            line_taken,
+  input  logic [11:0]     line_taken_tag,
+  input  logic            rsp_held,
+  input  logic            data_held,
   input  logic            ecc_fatal,
   input  logic            staging_error,
   input  logic            message_error,
@@ -105,16 +108,19 @@ module qre_containment
 
   // completion timeout, one count for each device transaction
   qre_completion_timer u_timer (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .sent         (sent),
-    .sent_tag     (sent_tag),
-    .answered     (answered),
-    .answered_tag (answered_tag),
-    .rsp_ready    (rsp_ready),
-    .blocked      (blocked),
-    .timeout      (timeout),
-    .expired      (timeout_expired)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .sent           (sent),
+    .sent_tag       (sent_tag),
+    .rsp_taken      (rsp_taken),
+    .rsp_taken_hdr  (rsp_taken_hdr),
+    .line_taken     (line_taken),
+    .line_taken_tag (line_taken_tag),
+    .rsp_held       (rsp_held),
+    .data_held      (data_held),
+    .blocked        (blocked),
+    .timeout        (timeout),
+    .expired        (timeout_expired)
   );
 
   // causes: [0] dev_fatal [1] timeout [2] uncorrectable [3] register write [4] protocol

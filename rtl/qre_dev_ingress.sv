@@ -48,8 +48,12 @@ module qre_dev_ingress
 
   // containment
   output logic             fatal,
-  output logic             answered,
-  output logic [10:0]      answered_tag,
+  output logic             rsp_taken,
+  output logic [15:0]      rsp_taken_hdr,
+  output logic             line_taken,
+  output logic [11:0]      line_taken_tag,
+  output logic             rsp_held,
+  output logic             data_held,
   output logic             protocol_error
 );
 
@@ -130,24 +134,23 @@ module qre_dev_ingress
 
   assign beat_accept = dev_d2h_data_valid & dev_d2h_data_ready & ~blocked;
 
-  // snoop and recall responses as they are taken at the port, for the completion timer
-  logic port_response;
-
-  assign port_response = (dev_d2h_rsp_hdr[3:0] == OP_DRSP_I) | (dev_d2h_rsp_hdr[3:0] == OP_DRSP_S)
-                       | (dev_d2h_rsp_hdr[3:0] == OP_DRSP_I_D) | (dev_d2h_rsp_hdr[3:0] == OP_DRSP_S_D);
-
+  // transfers at the port for the completion timer. Each register loads only from the
+  // port and feeds one register in the timer, so it is placed among the port registers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fatal <= 1'b0;
-      answered <= 1'b0;
+      rsp_taken <= 1'b0;
+      line_taken <= 1'b0;
     end else begin
       fatal <= dev_fatal;
-      answered <= dev_d2h_rsp_valid & dev_d2h_rsp_ready & ~blocked & port_response & ~dev_d2h_rsp_hdr[15];
+      rsp_taken <= dev_d2h_rsp_valid & dev_d2h_rsp_ready & ~blocked;
+      line_taken <= dev_d2h_data_valid & dev_d2h_data_ready & ~blocked & dev_d2h_data_beat;
     end
   end
 
   always_ff @(posedge clk) begin
-    answered_tag <= dev_d2h_rsp_hdr[14:4];
+    rsp_taken_hdr <= dev_d2h_rsp_hdr[15:0];
+    line_taken_tag <= dev_d2h_data_tag;
   end
 
   // decode the oldest message
@@ -194,6 +197,25 @@ module qre_dev_ingress
       protocol_error <= 1'b0;
     end else begin
       protocol_error <= malformed;
+    end
+  end
+
+  // a channel held low by the engine, not by what the device still owes. The head message
+  // waiting for its line holds dev_d2h_rsp_ready low on the device's account, and so does a
+  // complete line in staging whose message has not arrived for dev_d2h_data_ready.
+  logic line_owed;
+  logic message_owed;
+
+  assign line_owed = head_valid & with_data & ~pair_valid;
+  assign message_owed = pair_valid & ~head_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_held <= 1'b0;
+      data_held <= 1'b0;
+    end else begin
+      rsp_held <= ~dev_d2h_rsp_ready & ~line_owed;
+      data_held <= ~dev_d2h_data_ready & ~message_owed;
     end
   end
 

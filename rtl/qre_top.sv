@@ -158,8 +158,12 @@ module qre_top
   logic              staging_error;
   logic              message_error;
   logic              device_fatal;
-  logic              answered;
-  logic [10:0]       answered_tag;
+  logic              rsp_taken;
+  logic [15:0]       rsp_taken_hdr;
+  logic              line_taken;
+  logic [11:0]       line_taken_tag;
+  logic              rsp_held;
+  logic              data_held;
   logic              sent;
   logic [10:0]       sent_tag;
 
@@ -526,8 +530,12 @@ module qre_top
     .dmsg_line            (dmsg_line),
     .dmsg_stage           (dmsg_stage),
     .fatal                (device_fatal),
-    .answered             (answered),
-    .answered_tag         (answered_tag),
+    .rsp_taken            (rsp_taken),
+    .rsp_taken_hdr        (rsp_taken_hdr),
+    .line_taken           (line_taken),
+    .line_taken_tag       (line_taken_tag),
+    .rsp_held             (rsp_held),
+    .data_held            (data_held),
     .protocol_error       (message_error)
   );
 
@@ -629,9 +637,12 @@ module qre_top
     .fatal            (device_fatal),
     .sent             (sent),
     .sent_tag         (sent_tag),
-    .answered         (answered),
-    .answered_tag     (answered_tag),
-    .rsp_ready        (dev_d2h_rsp_ready),
+    .rsp_taken        (rsp_taken),
+    .rsp_taken_hdr    (rsp_taken_hdr),
+    .line_taken       (line_taken),
+    .line_taken_tag   (line_taken_tag),
+    .rsp_held         (rsp_held),
+    .data_held        (data_held),
     .ecc_fatal        (ecc_fatal_any),
     .staging_error    (staging_error),
     .message_error    (message_error),
