@@ -374,7 +374,9 @@ Every channel on the host and device edges follows one rule.
   when the engine enters FAILED, QUIESCED or RECOVERING (see `Failure
   handling`_).
 * The engine does not require a sender to keep valid high until the transfer,
-  and it accepts a valid that is raised while its ready is low.
+  and it accepts a valid that is raised while its ready is low. A sender may
+  also change its payload before the transfer. The engine takes the payload
+  of the transfer edge.
 * Ready may fall in any cycle. The engine must tolerate its ready inputs being
   low for any number of cycles.
 
@@ -541,7 +543,7 @@ no response from the device.
      - tracker entry, 0 to ``RECALL_DEPTH`` - 1
 
 ``RECALL_DEPTH`` is the number of tracker entries in each slice. It is 8 in
-this build, at most 4 of them mark parked lines, and the tag has room for 32.
+this build, and the tag has room for 32.
 The device returns the device tag on its response. A tracker entry is given a
 new transaction only after the response to its last one has been accepted, so
 no two open transactions share a device tag. An entry's generation advances
@@ -600,15 +602,16 @@ A grant carries no data. In ONLINE the engine forwards the grant header
 unchanged to the device, records the line in the filter (shared for
 ``OP_GNT_S``, exclusive for ``OP_GNT_E``) and sends the host ``OP_HRSP_PULL``.
 The host then sends the line's two beats on ``host_h2d_data`` with the grant's
-host tag, and they pass unchanged to ``dev_h2d_data``. The device matches the
-data to the grant by tag, and the order between ``dev_h2d_req`` and
-``dev_h2d_data`` is free.
+host tag, and they pass unchanged to ``dev_h2d_data``. The beats of different
+grants may interleave. The device matches the data to the grant by tag, and
+the order between ``dev_h2d_req`` and ``dev_h2d_data`` is free.
 
 A grant to a line that the filter already holds updates that way. Otherwise it
-takes an invalid way of the set. When all four ways are valid, it takes a
-victim way and the engine recalls the victim line, sending the recall ahead
-of the grant on ``dev_h2d_req``. Only a way with no open
-device transaction, and not pinned by an uncorrectable error, can be chosen.
+takes an invalid way of the set, and the choice among them is free. When all
+four ways are valid, it takes a victim way and the engine recalls the victim
+line, sending the recall ahead of the grant on ``dev_h2d_req``. Only a way with
+no open device transaction, and not pinned by an uncorrectable error, can be
+chosen.
 The choice among the eligible ways is free. A grant whose set has no eligible
 way waits until a device response frees one.
 
@@ -712,7 +715,9 @@ parked.
 
 The walker of each slice sweeps every set in QUIESCING and recalls each valid
 way, and in RECOVERING it reports each exclusive way to the host as
-``OP_HWB_POISON`` and clears every way. In every other state it is idle.
+``OP_HWB_POISON`` and clears every way. Its reports wait for
+``host_d2h_rsp`` like the answers to requests, so the walk lasts as long as
+the host takes to accept them. In every other state it is idle.
 
 Device messages by state
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -780,11 +785,11 @@ dropped in QUIESCED, FAILED and RECOVERING. At the ports, FAILED is entered
 whose response has not been transferred, plus one cycle for every cycle from
 the second after that transfer in which ``dev_d2h_rsp_ready`` is low.
 
-A protocol error is any of the following: an opcode on ``dev_d2h_rsp`` that
-is not a device message, a snoop response whose tag has bit 11 set, a message
-with data whose line in staging carries another tag, a beat 1 on
-``dev_d2h_data`` that does not follow a beat 0, or a beat 1 whose tag differs
-from its beat 0.
+In ONLINE, QUIESCING and REJOINING, a protocol error is any of the following:
+an opcode on ``dev_d2h_rsp`` that is not a device message, a snoop response
+whose tag has bit 11 set, a message with data whose line in staging carries
+another tag, a beat 1 on ``dev_d2h_data`` that does not follow a beat 0, or a
+beat 1 whose tag differs from its beat 0.
 
 Failure handling
 ~~~~~~~~~~~~~~~~
@@ -833,8 +838,9 @@ SEC-DED
 
 Each filter way is a 64-bit word: bits [35:0] hold the tag, [37:36] the state
 (0 invalid, 1 shared, 2 exclusive), [55:38] are zero, and [63:56] hold an
-8-bit SEC-DED code over bits [55:0]. Every lookup reads the four ways of the
-set and checks each word.
+8-bit SEC-DED code over bits [55:0]. Every request and replay looks up its set
+in every state, QUIESCED included. Every lookup reads the four ways of the set
+and checks each word.
 
 * A single-bit error is corrected and the corrected word is written back.
   ``CSR_ECC_COUNT`` increments once for each lookup that corrects one or more
@@ -941,7 +947,7 @@ Bits that the table does not name read as 0 and are ignored on a write.
      - ``CSR_ECC_INJECT``
      - RW
      - [0] arm, [2:1] slice, [8:3] first bit, [14:9] second bit, [15] flip the
-       second bit too
+       second bit too (a second bit equal to the first flips it once)
      - 0x00000000
    * - 0x18
      - ``CSR_ECC_LOG``
@@ -1033,9 +1039,10 @@ table gives the outcome wherever two requests or messages can meet.
        an entry.
    * - tracker entry
      - A line with parked requests needs an entry.
-     - At most ``RECALL_DEPTH`` - 4 entries mark parked lines. A request that
-       finds none free parks without one and sets the slice's hold flag. The
-       flag clears when none of the slice's parked requests is left undecided.
+     - At most ``RECALL_DEPTH`` - 4 entries without an open device
+       transaction mark parked lines. A request that finds none free parks
+       without one and sets the slice's hold flag. The flag clears when none
+       of the slice's parked requests is left undecided.
    * - park queue
      - Requests from all slices park.
      - One queue of 256 entries, replayed in the order of parking.
