@@ -237,8 +237,9 @@ SRAM port
    In each cycle the port goes first to the decide stage's filter write, then
    to a response's filter write, then to lookups (a replay before a new
    request), then to the walker. In QUIESCING and RECOVERING the walker takes
-   the port in two of every three cycles in which a lookup also waits, so a
-   sweep of 256 sets ends in about 400 cycles whatever the address mix.
+   the port in two of every three cycles in which a lookup also waits, so,
+   while the host takes every message at once, a sweep of 256 sets ends in
+   about 400 cycles whatever the address mix.
 
 Tracker
    Every message to the device that expects a response (a forwarded snoop or
@@ -377,6 +378,253 @@ recalls taken on ``dev_h2d_req`` and the snoop responses taken on
 transfer, stops at the transfer of a response with the same generation, and
 stands still in every cycle in which ``dev_d2h_rsp_ready`` is low. All counts
 are dropped while the state is QUIESCED, FAILED or RECOVERING.
+
+Slice ports
+-----------
+
+``qre_slice`` has one parameter, ``RECALL_DEPTH``, and no port width depends
+on it. Every port is synchronous to ``core_clk``. The request, replay,
+device-message, device-request, host-message and park channels follow the
+rule of *Ports and registers*, section Channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 10 62
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``core_clk``
+     - 1
+     - in
+     - Core clock.
+   * - ``core_rst_n``
+     - 1
+     - in
+     - Core reset from the top's synchronizer, active low and used
+       synchronously.
+   * - ``req_valid``
+     - 1
+     - in
+     - New host request from steering.
+   * - ``req_ready``
+     - 1
+     - out
+     - 
+   * - ``req_hdr``
+     - 96
+     - in
+     - Request header as taken at the west port. Its line address bits [1:0]
+       name the slice.
+   * - ``rpl_valid``
+     - 1
+     - in
+     - Replay from the park queue.
+   * - ``rpl_ready``
+     - 1
+     - out
+     - 
+   * - ``rpl_hdr``
+     - 96
+     - in
+     - Header of the parked request.
+   * - ``dmsg_valid``
+     - 1
+     - in
+     - Device message. A snoop or recall response comes to the slice named
+       by its tag bits [10:9], and an eviction to the slice that owns its
+       line. A message with data comes only once both beats of its line are
+       in staging.
+   * - ``dmsg_ready``
+     - 1
+     - out
+     - 
+   * - ``dmsg_marker``
+     - 1
+     - in
+     - Marks the fail marker, which follows the last device message passed
+       to the slice before FAILED. The marker's other fields are zero.
+   * - ``dmsg_opcode``
+     - 4
+     - in
+     - Device message opcode.
+   * - ``dmsg_tag``
+     - 9
+     - in
+     - Bits [8:0] of the device tag (generation and tracker entry), which
+       select the tracker entry of a response.
+   * - ``dmsg_dev_tag``
+     - 12
+     - in
+     - The message's whole tag. It becomes the tag of a dirty eviction's
+       writeback.
+   * - ``dmsg_line``
+     - 46
+     - in
+     - Line address of the message. The slice reads bits [45:2], and only
+       for an eviction.
+   * - ``dmsg_stage``
+     - 5
+     - in
+     - Staging line that holds the message's data. It is read only for a
+       message with data.
+   * - ``cstate``
+     - 3
+     - in
+     - Containment state, registered once for each slice in the controller:
+       0 QUIESCED, 1 ONLINE, 2 QUIESCING, 3 REJOINING, 4 FAILED,
+       5 RECOVERING, as in ``CSR_STATE``. Values 6 and 7 are not used.
+   * - ``wb_done_valid``
+     - 1
+     - in
+     - High for one cycle for each staging line of the slice that the host
+       has finished taking or that opcode 0 on ``hmsg_opcode`` has released.
+   * - ``wb_done_stage``
+     - 5
+     - in
+     - The released staging line.
+   * - ``inject_arm``
+     - 1
+     - in
+     - ``CSR_ECC_INJECT`` is armed for this slice. The slice flips the chosen
+       bits in its next filter write, once while the arm stays high.
+   * - ``inject_bit0``
+     - 6
+     - in
+     - First bit to flip, shared by the four slices.
+   * - ``inject_bit1``
+     - 6
+     - in
+     - Second bit to flip, shared.
+   * - ``inject_double``
+     - 1
+     - in
+     - Flip the second bit too, shared.
+   * - ``inject_taken``
+     - 1
+     - out
+     - High for one cycle once the flip has been applied.
+   * - ``dreq_valid``
+     - 1
+     - out
+     - Request to the device: a forwarded snoop, a recall or a forwarded
+       grant.
+   * - ``dreq_ready``
+     - 1
+     - in
+     - 
+   * - ``dreq_hdr``
+     - 96
+     - out
+     - Header in the format of ``dev_h2d_req``. Line address bits [1:0] are
+       zero, and so are device tag bits [10:9] of a snoop or recall. The top
+       fills in the slice number in both.
+   * - ``hmsg_valid``
+     - 1
+     - out
+     - Message to the host, or a staging line to release.
+   * - ``hmsg_ready``
+     - 1
+     - in
+     - 
+   * - ``hmsg_opcode``
+     - 4
+     - out
+     - Host message opcode (``OP_HRSP_*``, ``OP_HWB_*``). Opcode 0 releases
+       staging line ``hmsg_stage`` and sends nothing to the host.
+   * - ``hmsg_tag``
+     - 12
+     - out
+     - Tag of the host message. In an ``OP_HWB_DIRTY`` the top replaces bits
+       [11:9] with those of the device message whose data is in staging line
+       ``hmsg_stage``.
+   * - ``hmsg_line``
+     - 46
+     - out
+     - Line address. Bits [1:0] are zero, and the top fills in the slice
+       number.
+   * - ``hmsg_data``
+     - 1
+     - out
+     - Marks a message that carries data. The top sends staging line
+       ``hmsg_stage`` to the host behind it.
+   * - ``hmsg_stage``
+     - 5
+     - out
+     - Staging line of the data, read with ``hmsg_data`` and with opcode 0.
+   * - ``park_valid``
+     - 1
+     - out
+     - Request to park.
+   * - ``park_ready``
+     - 1
+     - in
+     - 
+   * - ``park_hdr``
+     - 96
+     - out
+     - The request's header as taken on ``req_hdr``.
+   * - ``init_busy``
+     - 1
+     - out
+     - The reset-time invalidation runs. High from the core reset until all
+       256 sets have been written.
+   * - ``walk_busy``
+     - 1
+     - out
+     - The walker sweeps the sets, in QUIESCING or RECOVERING.
+   * - ``dev_open``
+     - 1
+     - out
+     - A tracker entry has a device transaction open.
+   * - ``stage_open``
+     - 1
+     - out
+     - A writeback or answer of the slice still has data in staging.
+   * - ``parked_open``
+     - 1
+     - out
+     - Parked requests of the slice are still undecided. Not used by the top.
+   * - ``hold``
+     - 1
+     - out
+     - The slice's hold flag.
+   * - ``ecc_corrected``
+     - 1
+     - out
+     - High for one cycle for each lookup that corrected one or more words.
+   * - ``ecc_fatal``
+     - 1
+     - out
+     - High for one cycle for each uncorrectable error, except one found
+       again in a pinned way or after the list of poisoned sets has
+       overflowed.
+   * - ``ecc_set``
+     - 8
+     - out
+     - Set of that error, held until the next.
+   * - ``ecc_way``
+     - 2
+     - out
+     - Its way, the lowest-numbered when one lookup finds several.
+   * - ``scan_en``
+     - 1
+     - in
+     - Scan shift enable, also the test enable of every clock gate.
+   * - ``test_mode``
+     - 1
+     - in
+     - Test mode, not used inside the slice.
+   * - ``scan_in``
+     - 8
+     - in
+     - Chains 0 to 7. The flow stitches them, so the RTL leaves ``scan_in``
+       unused and drives ``scan_out`` with 0.
+   * - ``scan_out``
+     - 8
+     - out
+     - 
 
 Memories
 --------
