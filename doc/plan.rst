@@ -264,8 +264,8 @@ Recalls
 
 Parked lines and the hold flag
    An entry also marks a line that has parked requests, with their count.
-   Parked lines may use at most ``RECALL_DEPTH`` - 4 entries. A request that
-   must park and finds no entry for its line parks without one and sets the
+   At most ``RECALL_DEPTH`` - 4 entries without an open device transaction
+   may mark parked lines. A request that must park and finds no entry for its line parks without one and sets the
    slice's hold flag. A transaction that closes with parked requests keeps its
    entry as a parked-line entry only while that limit allows, and is otherwise
    freed with the hold flag set. The slice counts its parked requests that are
@@ -417,7 +417,7 @@ rule of *Ports and registers*, section Channels.
    * - ``req_ready``
      - 1
      - out
-     - 
+     - Ready for ``req_valid``.
    * - ``req_hdr``
      - 96
      - in
@@ -430,7 +430,7 @@ rule of *Ports and registers*, section Channels.
    * - ``rpl_ready``
      - 1
      - out
-     - 
+     - Ready for ``rpl_valid``.
    * - ``rpl_hdr``
      - 96
      - in
@@ -445,7 +445,7 @@ rule of *Ports and registers*, section Channels.
    * - ``dmsg_ready``
      - 1
      - out
-     - 
+     - Ready for ``dmsg_valid``.
    * - ``dmsg_marker``
      - 1
      - in
@@ -519,7 +519,7 @@ rule of *Ports and registers*, section Channels.
    * - ``dreq_ready``
      - 1
      - in
-     - 
+     - Ready for ``dreq_valid``.
    * - ``dreq_hdr``
      - 96
      - out
@@ -533,7 +533,7 @@ rule of *Ports and registers*, section Channels.
    * - ``hmsg_ready``
      - 1
      - in
-     - 
+     - Ready for ``hmsg_valid``.
    * - ``hmsg_opcode``
      - 4
      - out
@@ -566,7 +566,7 @@ rule of *Ports and registers*, section Channels.
    * - ``park_ready``
      - 1
      - in
-     - 
+     - Ready for ``park_valid``.
    * - ``park_hdr``
      - 96
      - out
@@ -630,7 +630,7 @@ rule of *Ports and registers*, section Channels.
    * - ``scan_out``
      - 8
      - out
-     - 
+     - Chain outputs 0 to 7, driven with 0 in the RTL until the flow stitches the chains.
 
 Memories
 --------
