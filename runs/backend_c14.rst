@@ -60,10 +60,10 @@ From the logs (2026-12-28):
      - from 09:28, under ``make signoff`` (3 rounds, 13 threads)
    * - swap, final, views
      - to 08:33
-     - not reached when this record was written
+     - ECO to 11:34, then to 11:49
    * - ``signoff run``
      - 08:34 to 09:05, SIGNOFF PASS
-     - not reached
+     - 11:49 to 12:22, SIGNOFF FAIL (clocks, record)
 
 The top's detailed route took 100 minutes against c13's 64 on the same
 thread count. The machine was oversubscribed for much of it: the slice's
@@ -139,13 +139,64 @@ Detailed route: 0 violations. The ECO's rounds on their extractions::
 
 c13's first round began at hold -33.5 ps. Round 2's port-clock step left
 the port registers of ``u_dev_ingress/u_rsp`` (up to 517.7 ps) alone,
-since they stand behind a clock gate. Round 2's detailed route was running
-at landing.
+since they stand behind a clock gate, and fed the leaf of
+``u_dev_ingress/answered`` from 547.9 ps to 477.7 ps on its estimate. Round
+2 ended at setup +28.5 ps and hold +5.7 ps with 0 route markers. Round 3
+found setup and hold met and no pin over its limit and changed nothing; the
+swap stage wrote 0 swaps. ``make signoff`` ended at 13:31 with exit 2.
 
-What was not run in this session: the end of the top's ECO round 2 and
-round 3, its swap,
-final and views stages, its ``signoff run`` and the project's own checks on
-c14's databases. The build folder stays on the machine
-(``/var/cache/r15``), and ``make signoff`` of ``67c2d2f`` (or of a later
-commit that leaves the inputs as they are) in it keeps every finished stage
-and starts the cut-off stage again from its beginning.
+``signoff run signoff/qre_top.toml -j 10`` on the final database
+(runs/top_c14_signoff.txt): **SIGNOFF FAIL**, 28 checks passing, failed:
+
+* clocks: port skew at SS 60.955 ps against 58.8 ps, worst
+  ``u_dev_ingress/answered`` at 501.1 ps against a mean of 440.1 ps, 3 of
+  2,250 port registers over. That register was new in the change: it
+  sampled the port through logic and drove 32 comparators of the completion
+  timer, so it was placed away from the east port's registers. Its TT and
+  FF skews pass (43.7 ps, 37.6 ps).
+* record: the change's netlist is larger than the figures of
+  runs/signoff.csv (release run b08): synthesis cells 29,096 against
+  23,833, cell area 6,278.2 against 5,634.2 um\ :sup:`2`, timed endpoints
+  37,754 against 34,530, wire length 791,730 against 773,320 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - c13 (frozen RTL)
+     - c14 (changed RTL)
+   * - setup at SS, hold at FF
+     - +37.0 ps, +2.8 ps
+     - +24.8 ps, +5.7 ps
+   * - clock-pin slew at TT
+     - 60.893 ps on 5 pins, fails
+     - 57.601 ps, passes
+   * - slew on data pins at SS
+     - 0.3864 ns on 1 pin, fails
+     - passes (worst 0.2671 ns)
+   * - port skew at SS
+     - 58.799 ps
+     - 60.955 ps, fails
+   * - IR drop
+     - 1.116%
+     - 0.759%
+   * - mutants (all, control)
+     - 27 of 30, 18 of 20
+     - the same
+
+The clock-pin slew that failed c13 passes with the later-round leaf swap
+of ``4a67f4c``, and c13's slow data pin did not recur. Own checks run by
+``make signoff`` on c14's databases: scan shift 8 of 8 (slice) and 9 of 9
+(top), top physical, flat timing, stage margins at both levels and the
+reset X-check pass; clock tree fails (top insertion 540.6 ps at SS against
+350 ps, hold buffers 3,715 of 40,916 cells, 9.08%), RC correlation fails
+(slice 98, top 68 of 500 paths over 5%), slice utilization 51.06%, each
+under its pending row.
+
+The timer's port registers were restructured after this run (each loads
+only from the port and feeds one register beside the counts) together with
+the next change of the timer, and run c15 lays that RTL out.
+
+Picture of c14's top after the final stage: runs/qre_top_c14_routed.png
+(``make top-picture PICTURE_STAGE=routed`` on c14's build folder).
