@@ -768,6 +768,24 @@ through 59 chain cells, and the top's sign-off read port skew 56.9 ps at SS
 (b10t 166.5 ps), the latest register a gated one that the step leaves
 (runs/backend_b11.rst).
 
+With ``QRE_ECO_PORT_CLOCK_GATES`` (set for the top from run c15) a late
+register behind a clock gate is grouped by its gate, and the chain feeds the
+gate's clock input, so the gate's leaf moves with it. The gate's enable
+counts in the setup floor. In run c14 the second round left 71 gated data
+registers of ``u_dev_ingress/u_rsp`` 50 to 58.6 ps after the mean on its
+estimate, and sign-off allows 58.8 ps. The step alone on c14's final
+database (nothing written) fed the two gates of ``u_dev_ingress/u_rsp``
+through 7 and 5 cells and moved their registers from 518.8 ps to about
+480 ps, the farthest port register from +58.6 ps to +45.3 ps.
+
+The chains are timed with their new nets as pins only, and a chain can
+land well off its estimate once routed: c14's round 2 put
+``u_dev_ingress/answered`` at 477.7 ps, its routed database read 535.5 ps
+against a mean of 459.2 ps, and sign-off failed on it (60.955 ps). A round
+after the port-clock round therefore reads the port registers on its own
+extraction first and feeds them again when one stands more than
+``QRE_ECO_PORT_CLOCK_TOLERANCE_PS`` after the mean.
+
 Every clock change of the first round is timed in the repair without the
 new wire that it brings: the session reads the extraction, a changed or
 new net gets no estimate of its own there, and an estimate made before
@@ -990,8 +1008,10 @@ Settings by stage
        ungated clock nets (``flow/eco_port_clocks.tcl``): tolerance, target,
        reach, chain cell and length, setup floor
      - no
-     - the second (last): 50 ps, mean + 20 ps, 40 um, BUFx2 (RVT), up to 8,
-       -45 ps (from pass b11t, which ran it as a third round)
+     - the second, and a later round that finds a register over the
+       tolerance: 50 ps, mean + 20 ps, 40 um, BUFx2 (RVT), up to 8, -45 ps
+       (from pass b11t, which ran it as a third round); gated registers
+       through their gate (from run c15)
      - ``eco.cfg``
    * - slice clock pins fed after the tree
      - 

@@ -111,6 +111,19 @@ set full_route [expr {$first_round && $::env(QRE_ECO_FIRST_ROUTE) eq "full"}]
 # +10 ps at the repair to -16.8 ps at sign-off.
 set data_route [expr {$first_round && $::env(QRE_ECO_FIRST_ROUTE) eq "data"}]
 set port_clock_round [expr {[env_var_exists_and_non_empty QRE_ECO_PORT_CLOCK_ROUND] && $round == $::env(QRE_ECO_PORT_CLOCK_ROUND)}]
+# A round after the port-clock round feeds port registers again when one
+# stands more than QRE_ECO_PORT_CLOCK_TOLERANCE_PS after their mean on this
+# round's extraction. The port-clock round times its chains with the new nets
+# as pins only: in run c14 it put u_dev_ingress/answered at 477.7 ps, and the
+# routed database read 535.5 ps against a mean of 459.2 ps.
+if {!$port_clock_round && [env_var_exists_and_non_empty QRE_ECO_PORT_CLOCK_ROUND] && $round > $::env(QRE_ECO_PORT_CLOCK_ROUND)} {
+    source [file join [file dirname [info script]] eco_port_clocks.tcl]
+    set port_registers [eco_port_clock_registers [ord::get_db_block] $::env(QRE_PORT_CLOCK)]
+    set port_mean [port_clock_mean $port_registers]
+    set port_latest [eco_port_clock_latest [lmap inst $port_registers { $inst findITerm CLK }]]
+    puts [format "eco: port registers of %s at a mean of %.1f ps, the latest %+.1f ps from it" $::env(QRE_PORT_CLOCK) $port_mean [expr {$port_latest - $port_mean}]]
+    if {$port_latest - $port_mean > $::env(QRE_ECO_PORT_CLOCK_TOLERANCE_PS)} { set port_clock_round 1 }
+}
 puts "eco: round $round, [expr {$first_round ? "clock leaves and constant nets mended" : "data nets only"}][expr {$port_clock_round ? ", late port registers fed anew" : ""}], [expr {$full_route ? "full" : ($data_route ? "data nets in full, clock wires kept" : "incremental")}] route"
 
 # the standing global route, which the incremental router updates

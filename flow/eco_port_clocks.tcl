@@ -127,16 +127,42 @@ proc eco_port_clock_latest {pins} {
     return $latest
 }
 
-# the worst setup slack at the data inputs of a group's registers
+# the worst setup slack at the data inputs of a group's registers, or at a
+# clock gate's enable
 proc eco_port_clock_setup {pins} {
     set worst 1e9
     foreach pin $pins {
         set data [[$pin getInst] findITerm D]
+        if {$data eq "NULL"} { set data [[$pin getInst] findITerm ENA] }
         if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
         set slack [get_property [port_clock_sta_pin $data] slack_max]
         if {$slack ne "INF" && $slack < $worst} { set worst $slack }
     }
     return $worst
+}
+
+# the clock gate above a gated leaf, through buffers, whose own clock input
+# hangs from an ungated net; "" if there is none
+proc eco_port_clock_gate {net ungated} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set name [[$inst getMaster] getName]
+        if {[string match ICG* $name]} {
+            set clock_pin [$inst findITerm CLK]
+            if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} { return "" }
+            if {![dict exists $ungated [[$clock_pin getNet] getName]]} { return "" }
+            return $inst
+        }
+        if {![string match BUF* $name]} { return "" }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
 }
 
 proc eco_port_clock_balance {block clock} {
@@ -165,6 +191,13 @@ proc eco_port_clock_balance {block clock} {
     }
     # late registers grouped by their leaf net; a register behind a clock
     # gate keeps its gate and is only reported
+    # Late registers grouped by their leaf net. With QRE_ECO_PORT_CLOCK_GATES
+    # a late register behind a clock gate is grouped by its gate, and the
+    # chain feeds the gate's clock input instead: in run c14 the ECO's second
+    # round left 71 gated data registers of u_dev_ingress/u_rsp and the port
+    # lanes 50 to 58.6 ps after the mean on its estimate, where sign-off
+    # allows 58.8 ps.
+    set gates_fed [expr {[env_var_exists_and_non_empty QRE_ECO_PORT_CLOCK_GATES] && $::env(QRE_ECO_PORT_CLOCK_GATES)}]
     set groups {}
     set late 0
     set gated 0
@@ -174,35 +207,56 @@ proc eco_port_clock_balance {block clock} {
         if {$arrival - $mean > $tolerance} {
             incr late
             if {![dict exists $ungated [[$pin getNet] getName]]} {
-                if {[incr gated] <= 5} {
+                incr gated
+                set gate [expr {$gates_fed ? [eco_port_clock_gate [$pin getNet] $ungated] : ""}]
+                if {$gate ne ""} {
+                    set gate_pin [$gate findITerm CLK]
+                    if {![dict exists $groups gate:[$gate getName]]} {
+                        dict set groups gate:[$gate getName] [list [$gate_pin getNet] [list $gate_pin] {}]
+                    }
+                    set entry [dict get $groups gate:[$gate getName]]
+                    lset entry 2 [concat [lindex $entry 2] [list $pin]]
+                    dict set groups gate:[$gate getName] $entry
+                } elseif {$gated <= 5} {
                     puts [format "port clocks: %s at %.1f ps stands behind a clock gate, left" [$inst getName] $arrival]
                 }
                 continue
             }
-            dict lappend groups [[$pin getNet] getName] $pin
+            set leaf_name [[$pin getNet] getName]
+            if {![dict exists $groups $leaf_name]} {
+                dict set groups $leaf_name [list [$pin getNet] {} {}]
+            }
+            set entry [dict get $groups $leaf_name]
+            lset entry 1 [concat [lindex $entry 1] [list $pin]]
+            lset entry 2 [concat [lindex $entry 2] [list $pin]]
+            dict set groups $leaf_name $entry
         }
     }
-    puts [format "port clocks: %d port registers of %s, mean %.1f ps, %d more than %.1f ps after it (%d behind clock gates), %d ungated leaves to feed from %d ungated nets; target %.1f ps" \
+    puts [format "port clocks: %d port registers of %s, mean %.1f ps, %d more than %.1f ps after it (%d behind clock gates), %d groups to feed from %d ungated nets; target %.1f ps" \
         [llength $registers] $clock $mean $late $tolerance $gated [dict size $groups] [llength $feeds] $target]
     set index 0
-    dict for {leaf_name pins} $groups {
-        set leaf [$block findNet $leaf_name]
+    dict for {leaf_name entry} $groups {
+        # movers are the clock pins that change net, pins the late registers' clock pins
+        lassign $entry leaf movers pins
         set before [eco_port_clock_latest $pins]
         set sum_x 0
         set sum_y 0
-        foreach pin $pins {
+        foreach pin $movers {
             lassign [[$pin getInst] getLocation] x y
             incr sum_x $x
             incr sum_y $y
         }
-        set cx [expr {$sum_x / [llength $pins]}]
-        set cy [expr {$sum_y / [llength $pins]}]
-        set names [lmap pin $pins { [$pin getInst] getName }]
+        set cx [expr {$sum_x / [llength $movers]}]
+        set cy [expr {$sum_y / [llength $movers]}]
+        set names [lmap pin $movers { [$pin getInst] getName }]
+        if {[string match gate:* $leaf_name]} {
+            lappend names "for [llength $pins] late registers"
+        }
         # the group's own net, driven by the chain's last cell
         while {[$block findInst eco_port_clkbuf_$index] ne "NULL" || [$block findNet eco_port_clk_$index] ne "NULL"} { incr index }
         set group_net [odb::dbNet_create $block eco_port_clk_$index]
         $group_net setSigType CLOCK
-        foreach pin $pins { $pin connect $group_net }
+        foreach pin $movers { $pin connect $group_net }
         set best ""
         set best_error [expr {abs($before - $target)}]
         foreach feed $feeds {
@@ -229,7 +283,7 @@ proc eco_port_clock_balance {block clock} {
                 [$cell findITerm A] connect $feed
                 set arrival [eco_port_clock_latest $pins]
                 set slew [get_property [port_clock_sta_pin [$cell findITerm A]] slew_max]
-                set setup [eco_port_clock_setup $pins]
+                set setup [eco_port_clock_setup [concat $pins $movers]]
                 set error [expr {abs($arrival - $target)}]
                 if {[info exists ::env(QRE_ECO_PORT_CLOCK_VERBOSE)]} {
                     puts [format "port clocks:   %s from %s through %d: %.1f ps (input slew %.1f, setup %.1f)" $leaf_name [$feed getName] $length $arrival $slew $setup]
@@ -246,7 +300,7 @@ proc eco_port_clock_balance {block clock} {
             foreach net [lrange $nets 0 end-1] { odb::dbNet_destroy $net }
         }
         if {$best eq ""} {
-            foreach pin $pins { $pin connect $leaf }
+            foreach pin $movers { $pin connect $leaf }
             odb::dbNet_destroy $group_net
             puts [format "port clocks: %s (%s) at %.1f ps, no feed nearer the target, left" $leaf_name [join $names " "] $before]
             continue
@@ -267,7 +321,7 @@ proc eco_port_clock_balance {block clock} {
             }
         }
         puts [format "port clocks: %s (%s) from %.1f ps to %.1f ps, fed from %s through %d %s, setup at their data inputs %.1f ps" \
-            $leaf_name [join $names " "] $before [eco_port_clock_latest $pins] [$feed getName] $length [$master getName] [eco_port_clock_setup $pins]]
+            $leaf_name [join $names " "] $before [eco_port_clock_latest $pins] [$feed getName] $length [$master getName] [eco_port_clock_setup [concat $pins $movers]]]
         incr index
     }
     set mean_after [port_clock_mean $registers]
