@@ -33,6 +33,7 @@ package qre_device_pkg;
     bit p1;
     bit recall;
     bit [33:0] attr;
+    int serial;
   } dev_msg_t;
 
   typedef struct {
@@ -40,6 +41,7 @@ package qre_device_pkg;
     bit beat;
     bit poison;
     bit [255:0] payload;
+    int serial;
   } dev_beat_t;
 
   typedef struct {
@@ -71,7 +73,10 @@ package qre_device_pkg;
     dev_beat_t data_q[$];
     dev_grant_t grants[bit [11:0]];
     bit stalled[line_t];
+    // messages with data for these lines are sent without their beats
+    bit withheld[line_t];
     bit [11:0] evict_tag;
+    int msg_serial;
     int errors;
 
     // knobs, per mille unless named
@@ -81,6 +86,8 @@ package qre_device_pkg;
     int modify_rate = 20;
     int invalidate_rate = 200;
     int poison_rate = 10;
+    // a message with data is offered only once both beats of its line have been transferred
+    bit line_first = 0;
 
     function new();
       evict_tag = 12'h800;
@@ -94,6 +101,7 @@ package qre_device_pkg;
       data_q.delete();
       grants.delete();
       stalled.delete();
+      withheld.delete();
     endfunction
 
     function void error(string msg);
@@ -217,6 +225,7 @@ package qre_device_pkg;
       m.has_data = with_data;
       m.recall = recall;
       m.attr = attr;
+      m.serial = ++msg_serial;
       if (with_data) begin
         dev_beat_t b;
         m.d0 = lines[line].d0;
@@ -224,16 +233,29 @@ package qre_device_pkg;
         m.p0 = lines[line].p0;
         m.p1 = lines[line].p1;
         b.tag = tag;
+        b.serial = m.serial;
         b.beat = 0;
         b.poison = m.p0;
         b.payload = m.d0;
-        data_q.push_back(b);
+        if (!withheld.exists(line)) data_q.push_back(b);
         b.beat = 1;
         b.poison = m.p1;
         b.payload = m.d1;
-        data_q.push_back(b);
+        if (!withheld.exists(line)) data_q.push_back(b);
       end
       rsp_q.push_back(m);
+    endfunction
+
+    function bit line_pending(int serial);
+      foreach (data_q[i]) if (data_q[i].serial == serial) return 1;
+      return 0;
+    endfunction
+
+    // head of the message queue, held back in line-first mode
+    function bit message_ready();
+      if (rsp_q.size() == 0) return 0;
+      if (!line_first || !rsp_q[0].has_data || rsp_q[0].serial == 0) return 1;
+      return !line_pending(rsp_q[0].serial);
     endfunction
 
     function void answer(dev_snoop_t s);

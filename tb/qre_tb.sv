@@ -436,7 +436,7 @@ module qre_tb;
     end
     dev.step(cycle, dev_link_up && core_rst_n);
     dev_d2h_rsp_valid <= 0;
-    if (dev_link_up && dev.rsp_q.size() > 0 && !chance(dev_rsp_gap) && !drsp_block) begin
+    if (dev_link_up && dev.message_ready() && !chance(dev_rsp_gap) && !drsp_block) begin
       dev_d2h_rsp_valid <= 1;
       dev_d2h_rsp_hdr <= dev.rsp_q[0].hdr;
     end

@@ -901,6 +901,15 @@
 
     step("every tracker entry timed and answered under a short timeout");
     timeout_every_entry();
+
+    step("completion timeout of a response whose line never follows");
+    timeout_line_withheld();
+
+    step("no completion timeout while staging is full and the device sends each line first");
+    timeout_line_first_host_stall();
+
+    step("completion timeout of a withheld line, counted while staging can take it");
+    timeout_line_withheld_host_stall();
   endtask
 
   // kind 0 line tag differs from its message, 1 unknown opcode, 2 snoop response tag bit 11,
@@ -1267,6 +1276,296 @@
       recover();
     end
     forget_views();
+  endtask
+
+  // The device answers the snoop to a with a message with data and never sends the line.
+  task automatic timeout_line_withheld();
+    bit [31:0] v;
+    int timeout = 382;
+    line_t a = fresh_line(1);
+    int id_a;
+    bit [3:0] answer_a;
+    bit [11:0] tag_a;
+    longint start;
+    longint t_req;
+    bit seen_failed;
+    bit done;
+    string seen;
+    quiet_device();
+    all_ready();
+    read_state(v);
+    if (v[2:0] != CS_ONLINE) go_online();
+    grant_all('{a}, 1000);
+    dev.modify(a);
+    dev.withheld[a] = 1;
+    dev.invalidate_rate = 1000;
+    dev.delay_min = 1;
+    dev.delay_max = 1;
+    set_timeout(20'(timeout));
+    host_send(OP_SNP_DATA, a);
+    wait_sent(a, id_a);
+    wait_forwarded(id_a);
+    start = model.reqs[id_a].forward_cycle;
+    tag_a = model.reqs[id_a].tag;
+    model.add_state(CS_FAILED);
+    answer_a = 0;
+    seen_failed = 0;
+    done = 0;
+    fork
+      while (answer_a == 0 && !done) begin
+        @(posedge core_clk);
+        if (host_d2h_rsp_valid && host_d2h_rsp_ready && host_d2h_rsp_hdr[15:4] == tag_a) answer_a = host_d2h_rsp_hdr[3:0];
+      end
+    join_none
+    wait_cycles(4);
+    if (dev.rsp_q.size() != 0 || dev_rsp_count == 0 || last_dev_rsp_cycle < start)
+      fail($sformatf("line withheld: the device message not taken %0d cycles after the forward", cycle - start));
+    while (!seen_failed && cycle < start + 3 * timeout) begin
+      t_req = cycle;
+      read_state(v);
+      if (v[2:0] == CS_FAILED) begin
+        seen_failed = 1;
+        if (cycle < start + timeout) fail($sformatf("line withheld: FAILED read %0d cycles after the forward, before %0d", cycle - start, timeout));
+      end else if (t_req > start + timeout + 4) begin
+        seen = v[2:0] == CS_ONLINE ? "ONLINE" : "not FAILED";
+        fail($sformatf("line withheld: %s at a read issued %0d cycles after the forward, %0d after the device message",
+                       seen, t_req - start, t_req - last_dev_rsp_cycle));
+        break;
+      end
+    end
+    if (!seen_failed) begin
+      while (answer_a == 0 && cycle < start + 3 * timeout) @(posedge core_clk);
+      csr_read(CSR_FAIL_CAUSE, v);
+      seen = answer_a == 0 ? "unanswered" : "answered";
+      fail($sformatf("line withheld: snoop %s and CSR_FAIL_CAUSE %08h %0d cycles after the forward", seen, v, cycle - start));
+      // a fail command answers the snoop, so that the run can go on
+      command(CMD_FAIL);
+    end else begin
+      model.only_state(CS_FAILED);
+      model.enter_failed();
+      csr_read(CSR_FAIL_CAUSE, v);
+      if (v != 32'h2) fail($sformatf("line withheld: CSR_FAIL_CAUSE %08h", v));
+    end
+    wait_answer(id_a);
+    drain(5000, "line withheld");
+    done = 1;
+    if (seen_failed && answer_a != OP_HRSP_POISON)
+      fail($sformatf("line withheld: the snoop to the exclusive line answered %0h, expected OP_HRSP_POISON", answer_a));
+    recover();
+    forget_views();
+    quiet_device();
+    set_timeout(20'h1000);
+  endtask
+
+  // Staging is full of lines for the stalled host when four more snoops are forwarded. The
+  // device offers each line before its message, so their messages wait at the device only
+  // because staging cannot take their lines.
+  task automatic timeout_line_first_host_stall();
+    bit [31:0] v;
+    int timeout = 443;
+    int stall = 903;
+    line_t lines[$];
+    line_t further[$];
+    int ids[$];
+    int id;
+    int base;
+    int n;
+    longint start;
+    int answers_data;
+    int answers_poison;
+    bit failed;
+    bit done;
+    quiet_device();
+    all_ready();
+    read_state(v);
+    if (v[2:0] != CS_ONLINE) go_online();
+    for (int i = 0; i < 32; i++) lines.push_back(fresh_line(i % 4));
+    for (int sl = 0; sl < 4; sl++) further.push_back(fresh_line(sl));
+    grant_all(lines, 1000);
+    grant_all(further, 1000);
+    foreach (lines[i]) dev.modify(lines[i]);
+    foreach (further[i]) dev.modify(further[i]);
+    set_timeout(20'(timeout));
+    dev.line_first = 1;
+    // the answer counts below decide, so FAILED answers are left to them
+    model.add_state(CS_FAILED);
+    answers_data = 0;
+    answers_poison = 0;
+    failed = 0;
+    done = 0;
+    fork
+      while (!done) begin
+        @(posedge core_clk);
+        if (host_d2h_rsp_valid && host_d2h_rsp_ready) begin
+          if (host_d2h_rsp_hdr[3:0] == OP_HRSP_I_D) answers_data++;
+          if (host_d2h_rsp_hdr[3:0] == OP_HRSP_POISON) answers_poison++;
+        end
+      end
+    join_none
+
+    // host data stalled
+    hdata_block = 1;
+    start = cycle;
+    fork
+      begin
+        wait_cycles(stall);
+        hdata_block = 0;
+      end
+    join_none
+    base = dev_rsp_count;
+    foreach (lines[i]) host_send(OP_SNP_INV, lines[i]);
+    n = 0;
+    while (dev_rsp_count < base + 32 && n < 500) begin
+      @(posedge core_clk);
+      n++;
+    end
+    @(posedge core_clk);
+    if (dev_rsp_count < base + 32) fail($sformatf("line first: %0d of 32 device messages taken %0d cycles into the stall", dev_rsp_count - base, cycle - start));
+    if (dev_d2h_data_ready) fail($sformatf("line first: dev_d2h_data_ready high with 32 lines for the stalled host, %0d cycles into the stall", cycle - start));
+
+    // four more snoops, one per slice
+    foreach (further[i]) host_send(OP_SNP_INV, further[i]);
+    foreach (further[i]) begin
+      wait_sent(further[i], id);
+      ids.push_back(id);
+    end
+    foreach (ids[i]) wait_forwarded(ids[i]);
+    if (dev.rsp_q.size() != 4) fail($sformatf("line first: %0d device messages waiting after the four forwards, expected 4", dev.rsp_q.size()));
+    while (hdata_block) begin
+      read_state(v);
+      if (v[2:0] != CS_ONLINE) begin
+        bit [31:0] cause;
+        csr_read(CSR_FAIL_CAUSE, cause);
+        fail($sformatf("line first: CSR_STATE %08h CSR_FAIL_CAUSE %08h %0d cycles into the stall, %0d after the first of the four forwards",
+                       v, cause, cycle - start, cycle - model.reqs[ids[0]].forward_cycle));
+        failed = 1;
+        model.only_state(CS_FAILED);
+        model.enter_failed();
+        break;
+      end
+    end
+    wait (!hdata_block);
+    drain(5000, "line first");
+    done = 1;
+    if (answers_data != 36 || answers_poison != 0)
+      fail($sformatf("line first: %0d OP_HRSP_I_D and %0d OP_HRSP_POISON, expected 36 and 0", answers_data, answers_poison));
+    dev.line_first = 0;
+    set_timeout(20'h1000);
+    if (!failed) begin
+      read_state(v);
+      if (v[2:0] != CS_ONLINE) begin
+        fail($sformatf("line first: CSR_STATE %08h after the host took its data", v));
+        failed = 1;
+        model.only_state(CS_FAILED);
+        model.enter_failed();
+      end else begin
+        model.only_state(CS_ONLINE);
+      end
+    end
+    if (failed) recover();
+    forget_views();
+  endtask
+
+  // Lines must reach the engine in the order of their messages, so staging is filled before the
+  // snoop to w is answered and the message of w waits in the east port registers with its line
+  // withheld. The timeout counts only the cycles in which staging could take that line.
+  task automatic timeout_line_withheld_host_stall();
+    bit [31:0] v;
+    int timeout = 417;
+    int stall = 600;
+    line_t lines[$];
+    line_t w;
+    int id_w;
+    int base;
+    int n;
+    longint start;
+    longint t_req;
+    int low_cycles;
+    int low_at_req;
+    bit seen_failed;
+    bit done;
+    string seen;
+    quiet_device();
+    all_ready();
+    read_state(v);
+    if (v[2:0] != CS_ONLINE) go_online();
+    for (int i = 0; i < 32; i++) lines.push_back(fresh_line(i % 4));
+    w = fresh_line(0);
+    grant_all(lines, 1000);
+    grant_all('{w}, 1000);
+    foreach (lines[i]) dev.modify(lines[i]);
+    dev.modify(w);
+    dev.withheld[w] = 1;
+    set_timeout(20'(timeout));
+    model.add_state(CS_FAILED);
+
+    // staging filled for the stalled host
+    hdata_block = 1;
+    base = dev_rsp_count;
+    foreach (lines[i]) host_send(OP_SNP_INV, lines[i]);
+    n = 0;
+    while (dev_rsp_count < base + 32 && n < 500) begin
+      @(posedge core_clk);
+      n++;
+    end
+    @(posedge core_clk);
+    if (dev_rsp_count < base + 32) fail($sformatf("line withheld, host stall: %0d of 32 device messages taken", dev_rsp_count - base));
+    if (dev_d2h_data_ready) fail("line withheld, host stall: dev_d2h_data_ready high with 32 lines for the stalled host");
+
+    // snoop to w, its message taken and its line withheld
+    host_send(OP_SNP_INV, w);
+    wait_sent(w, id_w);
+    wait_forwarded(id_w);
+    start = model.reqs[id_w].forward_cycle;
+    low_cycles = 0;
+    seen_failed = 0;
+    done = 0;
+    fork
+      while (!done) begin
+        @(posedge core_clk);
+        if (!dev_d2h_data_ready) low_cycles++;
+      end
+      begin
+        wait_cycles(stall);
+        hdata_block = 0;
+      end
+    join_none
+    wait_cycles(4);
+    if (dev.rsp_q.size() != 0) fail($sformatf("line withheld, host stall: the message of w not taken %0d cycles after the forward", cycle - start));
+    while (!seen_failed && cycle < start + 3 * timeout + stall) begin
+      t_req = cycle;
+      low_at_req = low_cycles;
+      read_state(v);
+      if (v[2:0] == CS_FAILED) begin
+        seen_failed = 1;
+        if (cycle < start + timeout + low_cycles)
+          fail($sformatf("line withheld, host stall: FAILED read %0d cycles after the forward, before %0d (%0d cycles of dev_d2h_data_ready low)",
+                         cycle - start, timeout + low_cycles, low_cycles));
+      end else if (t_req > start + timeout + 4 + low_at_req) begin
+        seen = v[2:0] == CS_ONLINE ? "ONLINE" : "not FAILED";
+        fail($sformatf("line withheld, host stall: %s at a read issued %0d cycles after the forward (%0d cycles of dev_d2h_data_ready low)",
+                       seen, t_req - start, low_at_req));
+        break;
+      end
+    end
+    done = 1;
+    if (low_cycles < stall / 2) fail($sformatf("line withheld, host stall: dev_d2h_data_ready low for only %0d cycles", low_cycles));
+    wait (!hdata_block);
+    if (!seen_failed) begin
+      csr_read(CSR_FAIL_CAUSE, v);
+      fail($sformatf("line withheld, host stall: not FAILED %0d cycles after the forward, CSR_FAIL_CAUSE %08h", cycle - start, v));
+      // a fail command answers the snoop, so that the run can go on
+      command(CMD_FAIL);
+    end else begin
+      model.only_state(CS_FAILED);
+      model.enter_failed();
+      csr_read(CSR_FAIL_CAUSE, v);
+      if (v != 32'h2) fail($sformatf("line withheld, host stall: CSR_FAIL_CAUSE %08h", v));
+    end
+    drain(5000, "line withheld, host stall");
+    recover();
+    forget_views();
+    set_timeout(20'h1000);
   endtask
 
   // Every tracker entry of every slice opens and is answered under a short timeout, so a
