@@ -102,3 +102,50 @@ runs/backend_c14.rst), with ``eco/`` left empty.
 Digest of the sources after this change (``sha256sum rtl/*.sv | sha256sum``)::
 
     97133b8987cfe95bf6d5ca1a761058987adfd5b936ee425b15b550b2093d82b6
+
+Change after the freeze: the completion timer's line and the engine's own backpressure
+---------------------------------------------------------------------------------------
+
+Two cases that the completion timer of the change above still failed, each
+shown by a test of the bench that fails on that RTL (``test=fail``, steps
+``timeout_line_withheld`` and ``timeout_line_first_host_stall``), were
+mended in one change of the top's RTL (commit ``a062dbd``). A third test
+(``timeout_line_withheld_host_stall``) guards the mend against a device
+that withholds a line while staging is full; it fails on that RTL as well.
+The slice's RTL did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Fault
+     - Cause
+     - Mend
+   * - A host request hung with the timeout enabled when the device sent a
+       response with data and never its line.
+     - The count stopped at the response's transfer, also for a response
+       whose line was still owed.
+     - Each entry notes its response (and whether it carries data) and the
+       line's second beat, in either order, and is timed until both are in.
+   * - A device that sends each line before its message was failed while
+       the host stalled its data port.
+     - Only the cycles with ``dev_d2h_rsp_ready`` low were left out; the
+       engine's own ``dev_d2h_data_ready`` low, with staging full of lines
+       for the host, was counted.
+     - A cycle is not counted while the engine holds off a channel that the
+       device may need, and the device's own debt (a message waiting for its
+       line, a line waiting for its message) does not count as holding off.
+
+The registers that report the port transfers to the timer were changed in
+the same commit: each now loads from the port alone and feeds one register
+beside the counts. In run c14 the register that reported responses sampled
+the port through logic and drove 32 comparators, and sign-off found it
+61 ps after the port registers' mean.
+
+The top is laid out from synthesis again in run c15 (runs/backend_c15.rst),
+with ``eco/`` left empty: c14's top had not passed sign-off, so there was
+no signed-off database to patch.
+
+Digest of the sources after this change (``sha256sum rtl/*.sv | sha256sum``)::
+
+    dd12fc8c8005ae3a9d8ea8e2a285a4b4bddbcf2fe879ca47bea3a8540bc1863c
