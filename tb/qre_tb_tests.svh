@@ -910,6 +910,81 @@
 
     step("completion timeout of a withheld line, counted while staging can take it");
     timeout_line_withheld_host_stall();
+
+    step("completion timeout of each tracker entry of every slice, alone");
+    for (int sl = 0; sl < 4; sl++) begin
+      for (int entry = 0; entry < 8; entry++) timeout_one_entry(sl, entry);
+    end
+  endtask
+
+  // Eight snoops open every entry of the slice, and all but the one in the given entry are
+  // answered, so that entry's count alone must fail the engine.
+  task automatic timeout_one_entry(int sl, int entry);
+    bit [31:0] v;
+    int timeout = 200;
+    line_t lines[$];
+    int ids[8];
+    int target;
+    longint start;
+    longint t_req;
+    bit seen_failed;
+    string where;
+    where = $sformatf("entry %0d of slice %0d", entry, sl);
+    quiet_device();
+    all_ready();
+    read_state(v);
+    if (v[2:0] != CS_ONLINE) go_online();
+    for (int i = 0; i < 8; i++) lines.push_back(fresh_line(sl));
+    grant_all(lines, 1000);
+    set_timeout(20'(timeout));
+    foreach (lines[i]) dev.stalled[lines[i]] = 1;
+    foreach (lines[i]) host_send(OP_SNP_CUR, lines[i]);
+    foreach (lines[i]) begin
+      wait_sent(lines[i], ids[i]);
+      wait_forwarded(ids[i]);
+    end
+    target = -1;
+    foreach (model.open_tags[t]) begin
+      foreach (ids[i]) if (model.open_tags[t].id == ids[i] && t[10:9] == 2'(sl) && t[4:0] == 5'(entry)) target = i;
+    end
+    model.add_state(CS_FAILED);
+    if (target < 0) begin
+      fail($sformatf("timeout of %s: no snoop of eight took that entry", where));
+      command(CMD_FAIL);
+      model.only_state(CS_FAILED);
+      model.enter_failed();
+      dev.stalled.delete();
+      drain(5000, where);
+      recover();
+      forget_views();
+      set_timeout(20'h1000);
+      return;
+    end
+    start = model.reqs[ids[target]].forward_cycle;
+    foreach (lines[i]) if (i != target) dev.stalled.delete(lines[i]);
+    seen_failed = 0;
+    while (!seen_failed && cycle < start + 3 * timeout) begin
+      t_req = cycle;
+      read_state(v);
+      if (v[2:0] == CS_FAILED) begin
+        seen_failed = 1;
+        if (cycle < start + timeout) fail($sformatf("timeout of %s: FAILED read %0d cycles after the forward", where, cycle - start));
+      end else if (t_req > start + timeout + 4) begin
+        fail($sformatf("timeout of %s: not FAILED at a read issued %0d cycles after the forward", where, t_req - start));
+        break;
+      end
+    end
+    if (!seen_failed) command(CMD_FAIL);
+    model.only_state(CS_FAILED);
+    model.enter_failed();
+    csr_read(CSR_FAIL_CAUSE, v);
+    if (seen_failed && v != 32'h2) fail($sformatf("timeout of %s: CSR_FAIL_CAUSE %08h", where, v));
+    wait_answer(ids[target]);
+    dev.stalled.delete();
+    drain(5000, where);
+    recover();
+    forget_views();
+    set_timeout(20'h1000);
   endtask
 
   // kind 0 line tag differs from its message, 1 unknown opcode, 2 snoop response tag bit 11,
