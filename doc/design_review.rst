@@ -563,8 +563,8 @@ Surviving mutants
 -----------------
 
 The sign-off command draws its mutants from the RTL text, so the draw below
-holds for the RTL of commit ``67c2d2f`` (the numbers of the top's draw moved
-by one with the completion timer). A mutant is named by its level, its draw
+holds for the RTL of commit ``a062dbd`` (the numbers of the top's draw moved
+with each change of the completion timer). A mutant is named by its level, its draw
 (all modules or control logic) and its number in the command's
 ``mutants.csv``. ``make mutant-proofs`` runs the proofs in ``tests/formal``:
 each builds a copy of one module with the mutant's change and proves with
@@ -580,7 +580,7 @@ change that must be told apart, and fails as required.
      - Change
      - Status
      - Evidence
-   * - top, all, 15 (W6)
+   * - top, all, 16 (W6)
      - Capture enable of the crossing's request fields inverted
        (``qre_csr_cdc``).
      - proved
@@ -594,17 +594,14 @@ change that must be told apart, and fails as required.
        By reasoning, a register clock faster than half the core clock could
        let the mutant capture a request one edge early. No proof was run
        without the assumption.
-   * - top, control, 109 up to ``3934444`` (W6)
+   * - top, control, 109 (W6)
      - ``init_busy`` stuck at 0 in the walker's start.
-     - proved, no longer drawn
+     - proved
      - ``walker_start_init``: with the containment controller, whose inputs
        are free except ``init_busy``, every output of the mutant walker
        equals the original's. The controller changes no state until the
-       reset-time invalidation has ended, so the term never decides. The
-       draw of ``67c2d2f`` does not hold it (its number 109 is now a
-       mutant of the completion timer, which is caught), and the proof still
-       runs.
-   * - top, all, 12 (W6)
+       reset-time invalidation has ended, so the term never decides.
+   * - top, all, 13 (W6)
      - Reset value of the park arbiter's last grant, 2 instead of 3
        (``qre_rr_arb``).
      - unproven
@@ -621,7 +618,7 @@ change that must be told apart, and fails as required.
        SRAM port, and so the timing of parks while replays flow. The
        specification sets no bound on parks during replays, so no check
        written from it can catch the change.
-   * - top, control, 99 (W6)
+   * - top, control, 98 (W6)
      - Walker's abort stuck at 0.
      - unproven
      - By reasoning: an abort always leads to FAILED, where no tracker entry
@@ -655,7 +652,7 @@ change that must be told apart, and fails as required.
        entry's host tag is reloaded before it is read again. Not proved.
        The victim step of ``test=collide`` makes this load, but in entry 4
        of slice 0.
-   * - top, all, 8
+   * - top, all, 9
      - Bit 1 of the walker's count of reads in flight stuck at 0.
      - unproven
      - The step of ``test=quiesce`` with device-held lines only in sets 253
@@ -673,6 +670,11 @@ change that must be told apart, and fails as required.
      - One line compare of the replay-open check stuck at 1.
      - unproven
      - Not examined.
+
+Top, all, 2 of the draw of ``a062dbd`` (the completion timer's expiry of
+entry 6 of slice 0 stuck at 0) is caught by the step of ``test=fail`` that
+times out each tracker entry of every slice alone; a copy of the RTL with
+the mutant fails it at that entry.
 
 Two earlier survivors are now caught. Slice control 106 (an entry whose
 last parked request is decided is never freed) fails the check that eight
