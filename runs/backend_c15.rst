@@ -50,7 +50,30 @@ From the logs (2026-12-28):
      - to 16:09: setup +6.5 ps, hold -37.8 ps at SS on its estimate
    * - detailed route
      - kept (c14)
-     - from 16:09 (12 threads; first iteration 24 minutes, 9,627 violations)
+     - 16:09 to 17:21 (12 threads), 0 violations
    * - ECO
-     - from 15:28 (8 threads), beside the top's route
-     -
+     - 15:28 to 16:59 (8 threads), beside the top's route
+     - from 17:21 (14 threads)
+
+The slice's ECO made exactly c14's changes, round for round (8 threads in
+both runs)::
+
+    round 1  eco before: setup +26.3 ps, hold +2.3 ps   148 cells added, 102 resized, full route
+    round 2  eco before: setup +23.4 ps, hold -3.6 ps   5 pins over the slew limit, 66 cells added, 3 resized
+    round 3  eco before: setup +21.0 ps, hold +8.6 ps   changes nothing
+
+The top's first round began at setup +36.8 ps and hold -70.7 ps (TNS
+-2,832.2 ps; c14 -32.3 ps), worst at ``u_core_reset/stage[0]``'s reset
+pin, and its repair added 1,337 hold buffers (c14 835).
+
+The slice
+---------
+
+``signoff run signoff/qre_slice.toml -j 3 --record`` on the slice's final
+database, within ``make signoff`` (runs/slice_c15_signoff.txt): **SIGNOFF
+PASS**, 27 checks passing, record not applicable (15 figures written to
+runs/signoff.csv), lock, frozen, antenna, rebuilt, levels and faults not
+applicable. Its figures equal c14's: setup +21.0 ps at SS, hold +8.6 ps at
+FF, port skew 34.6 ps at SS (0 of 2,778 port registers over), clock slew
+46.7 ps at TT, IR 0.636%, 34,790 cells, utilization 51.06%, mutants 27 of
+30 and 17 of 20, coverage 100% and 100%.

@@ -40,3 +40,4 @@ slice-c13,qre_slice,signoff,c05d13a (frozen),"run c13: make signoff BACKEND_CORE
 top-c13,qre_top,signoff,c05d13a with the slices' chains led in the top's RTL (digest c019c4a9),"run c13, the same make signoff: tree and routes on the slice's pre-ECO views, two ECO rounds (the port-clock step in the second) and the swap stage at 11 threads on the slice-c13 views; signoff run -j 10 ended 21:28","GDS and full sign-off, SIGNOFF FAIL (clocks: clock-pin slew 60.893 ps at TT on 5 pins; electrical: 1 pin at 0.3864 ns at SS)",+37.0,0,+2.8,0,0 router markers; sign-off drc and lvs pass,cell area 5642.9 (sign-off figure),54.29,36655,backend_c13.rst
 slice-c14,qre_slice,signoff,"slice RTL of c05d13a, unchanged (top RTL digest 97133b89)","run c14: the slice's stages from 05:55 in a fresh clone of 23be50c with an empty build folder and empty HOME (make slice-views-routed, 8 threads; eco.tcl of 4a67f4c, pulled before the ECO began), kept by their stamps in make signoff of 67c2d2f; ECO round 1 148 cells, round 2 66 cells, round 3 skipped; signoff run -j 4 into build/signoff/qre_slice_early beside the top's route, ended 09:05","GDS and full sign-off, SIGNOFF PASS",+21.0,0,+8.6,0,0 router markers; sign-off drc and lvs pass,cell area 4868.9 (sign-off figure),51.06,34790,backend_c14.rst
 top-c14,qre_top,signoff,top RTL of 67c2d2f (digest 97133b89),"run c14: make top-place and make top-route (7 threads) in a fresh clone of 67c2d2f with an empty build folder and empty HOME, then make signoff BACKEND_CORES=8 TOP_CORES=7 TOP_ECO_CORES=13 SLICE_SIGNOFF_JOBS=4 TOP_SIGNOFF_JOBS=10 from 09:27 keeping those stages; ECO round 1 835 cells, round 2 189 cells (port clocks), round 3 changed nothing; signoff run -j 10 ended 12:22","GDS and full sign-off, SIGNOFF FAIL (clocks: port skew 60.955 ps at SS on 3 of 2250 port registers, worst u_dev_ingress/answered; record: synthesis cells, cell area, timed endpoints and wire length over runs/signoff.csv)",+24.8,0,+5.7,0,0 router markers; sign-off drc and lvs pass,cell area 6278.2 (sign-off figure),54.77,40916,backend_c14.rst
+slice-c15,qre_slice,signoff,"slice RTL of c05d13a, unchanged (top RTL digest dd12fc8c)","run c15: make signoff NUM_CORES=12 BACKEND_CORES=8 TOP_CORES=12 TOP_ECO_CORES=14 SLICE_SIGNOFF_JOBS=3 TOP_SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record in a fresh clone of 0e09df1 on a copy of c14's build folder, empty HOME; synthesis to detailed route kept by their stamps, the ECO and later stages run again (flow/eco.tcl changed): the same changes as c14 in each round; signoff run -j 3 with --record","GDS and full sign-off, SIGNOFF PASS (record N/A: figures written)",+21.0,0,+8.6,0,0 router markers; sign-off drc and lvs pass,cell area 4868.9 (sign-off figure),51.06,34790,backend_c15.rst
