@@ -77,3 +77,36 @@ applicable. Its figures equal c14's: setup +21.0 ps at SS, hold +8.6 ps at
 FF, port skew 34.6 ps at SS (0 of 2,778 port registers over), clock slew
 46.7 ps at TT, IR 0.636%, 34,790 cells, utilization 51.06%, mutants 27 of
 30 and 17 of 20, coverage 100% and 100%.
+
+The top
+-------
+
+Placement: the new port registers of ``u_dev_ingress`` (``rsp_taken_hdr``,
+``line_taken_tag``) sat on leaves 62 to 68 ps after the port registers'
+mean after the tree (``port clocks: ... at 551.6 ps ... left``; mean
+485.9 ps). Global route read setup +6.5 ps and hold -37.8 ps; detailed
+route ended with 0 violations. The ECO's rounds on their extractions::
+
+    round 1  eco before: setup +36.8 ps, hold -70.7 ps (TNS -2,832.2 ps)   1,390 cells added, 0 markers
+    round 2  eco before: setup +45.8 ps, hold -3.8 ps                      port clocks: 8 groups fed, 476 cells added, 0 markers
+    round 3  eco before: setup +51.7 ps, hold -18.6 ps                     latest port register +54.0 ps: fed again, 128 cells added
+
+Round 2's port-clock step found 41 port registers more than 50 ps after the
+mean, none behind a clock gate this time, so the gate feed of ``f850a23``
+did not act. It fed 8 leaves, among them the three leaves of the new
+``u_dev_ingress`` registers, and read the farthest register +41.5 ps from
+the mean on its estimate. On round 3's own extraction the latest port
+register stood +54.0 ps after the mean, and the new check of ``f850a23``
+ran the step again: one group (the ``rsp_taken_hdr`` leaf, fed through a
+chain of round 2) was fed anew, and the farthest register read +47.6 ps on
+the estimate.
+
+Round 3's detailed route was running at landing (20:10; its first
+iteration at 80% with 4,482 violations), after which the swap, final and
+views stages, the top's ``signoff run`` and the project's own checks on
+c15's databases follow within the same ``make signoff``. None of them had
+run, so the top has no sign-off figure from c15. The build folder stays on
+the machine (``/var/cache/r16``); ``make signoff`` of ``0e09df1`` or of a
+later commit that leaves the stages' inputs as they are keeps every
+finished stage and starts a cut-off stage from its beginning. The clone
+there holds runs/signoff.csv as the slice's ``--record`` wrote it.

@@ -17,7 +17,10 @@ The block is built in ASAP7 at 850 MHz as `qre_top` with four copies of one hard
 - `qre_slice`: **SIGNOFF PASS**, 28 checks passing (runs/slice_c14_signoff.txt): setup +21.0 ps at SS, hold +8.6 ps at FF, port skew 34.6 ps, clock slew 46.7 ps at TT, IR 0.636%.
 - `qre_top`: **SIGNOFF FAIL** on two checks, 28 passing (runs/top_c14_signoff.txt): port skew at SS 60.955 ps against 58.8 ps, at `u_dev_ingress/answered`, a register of the first change that sampled the port through logic and drove 32 comparators; and record, since the change's netlist is larger than the figures of runs/signoff.csv. The clock-pin slew and the data-pin slew that failed run c13 pass (57.601 ps at TT; 0.2671 ns at SS).
 
-**Run c15** (runs/backend_c15.rst) is `make signoff SIGNOFF_FLAGS=--record` of `0e09df1` (RTL of the second change) in a fresh clone, started at 15:28 on a copy of c14's build folder: the slice's stages are kept by their content stamps, since its inputs did not change, and the top runs from synthesis. Its ECO runs two changes made after c14: late port registers behind a clock gate are fed through the gate, and a round after the port-clock round feeds them again when one is late on its own extraction (`f850a23`). `--record` renews runs/signoff.csv for the changed netlist. It had reached the top's route when this README was written.
+**Run c15** (runs/backend_c15.rst) is `make signoff SIGNOFF_FLAGS=--record` of `0e09df1` (RTL of the second change) in a fresh clone, started at 15:28 on a copy of c14's build folder, with the top from synthesis. `--record` renews runs/signoff.csv for the changed netlist, so the check record is not applicable in it. Its ECO runs two changes made after c14 (`f850a23`): late port registers behind a clock gate are fed through the gate, and a round after the port-clock round feeds them again when one is late on its own extraction. The clone was moved to `5caf2b3` during the top's route (bench and documents only, so every stage's stamp stands).
+
+- `qre_slice`: **SIGNOFF PASS**, 27 checks passing, record not applicable (runs/slice_c15_signoff.txt). Its ECO ran again, since `flow/eco.tcl` changed, and made exactly c14's changes, so the figures are c14's.
+- `qre_top`: detailed route with 0 violations, then three ECO rounds. Round 2 fed 8 leaves of late port registers (farthest +41.5 ps on its estimate); on round 3's own extraction the latest port register stood +54.0 ps after the mean, and round 3 fed it again. Round 3's detailed route was running when this README was written, so the top has no sign-off figure on the RTL as it now stands.
 
 Earlier passes: the slice signed off in c14, c13, c12, b12s, c11 and b10s; the top signed off only stage by stage, in pass b11 (b11t, a third ECO round run by hand; runs/backend_b11.rst). The release's figures come from pass b08 (runs/release_1_0.rst). Every own check that fails is listed in `signoff/pending` with its cause and the attempts made.
 
@@ -53,7 +56,7 @@ Closed: the specification, design review and integration notes in `doc/`, with t
 
 Open, each listed in `signoff/pending` or below:
 
-- The top's sign-off on the RTL as it now stands (run c15 under way), and with it a clean-checkout `make signoff` giving SIGNOFF PASS at both levels. The top's port skew has been thin in every run (c13 58.799 ps, c14 60.955 ps against 58.8 ps).
+- The top's sign-off on the RTL as it now stands (run c15 in its last ECO round at landing; its build folder stays in `/var/cache/r16`, and `make signoff` of the same commit there keeps every finished stage), and with it a clean-checkout `make signoff` giving SIGNOFF PASS at both levels. The top's port skew has been thin in every run (c13 58.799 ps, c14 60.955 ps against 58.8 ps).
 - The clock trees: the top's registers arrive up to 540.6 ps after `core_clk` at SS (budget 350 ps) and its hold buffers are 9.08% of its cells (budget 5%) in c14. The designed trunk of the design review (P1, P3) is still to build.
 - The slice's utilization (51.06% in c14, under its band's 51.63%, since the hold buffers fell in a frozen outline).
 - RC correlation: slice 98 and top 68 of 500 paths over 5% in c14.
