@@ -10,7 +10,7 @@ The block is built in ASAP7 at 850 MHz as `qre_top` with four copies of one hard
 
 **Release 1.0 is commit `a51584c`. The design is not signed off:** no single `make signoff` from a clean checkout has yet given SIGNOFF PASS at both levels, and the top has not passed sign-off on the RTL as it now stands.
 
-**RTL changes after the freeze** (runs/rtl_freeze.rst). Two changes of the top's RTL mend seven faults, each shown by a test that fails on the RTL before it. The first (`67c2d2f`) times each device transaction on its own, keeps `CSR_QUEUE`'s highest value at or above the occupancy, and orders the register crossing's resets. The second (`a062dbd`) times a transaction while the device owes its response or, for a response with data, its line, and leaves out the cycles in which the engine holds off a device channel for its own reasons. It also makes the timer's port registers load from the port alone. The slice's RTL is unchanged. The tests are in `test=fail`, `test=csr` and the crossing's own bench (`make cdc-check`). `eco/` is empty: neither change had a signed-off top database to patch, so each is laid out from synthesis (runs c14 and c15).
+**RTL changes after the freeze** (runs/rtl_freeze.rst). Two changes of the top's RTL mend seven faults, each shown by a test that fails on the RTL before it. The first (`67c2d2f`) times each device transaction on its own, keeps `CSR_QUEUE`'s highest value at or above the occupancy, and orders the register crossing's resets. The second (`a062dbd`) times a transaction while the device owes its response or, for a response with data, its line, and leaves out the cycles in which the engine holds off a device channel for its own reasons. It also makes the timer's port registers load from the port alone. The slice's RTL is unchanged. The tests are in `test=fail`, `test=csr` and the crossing's own bench (`make cdc-check`). On the RTL as it now stands `signoff run signoff/qre_top.toml --only mutants` catches 27 of 30 mutants over all modules and 17 of 20 in control logic (bars 26 and 14), and `--only lock,design,bench,coverage` passes with coverage 100% of lines and 99.7% of branches. `eco/` is empty: neither change had a signed-off top database to patch, so each is laid out from synthesis (runs c14 and c15).
 
 **Run c14** (runs/backend_c14.rst; RTL of the first change, `67c2d2f`, from an empty build folder in a fresh clone):
 
