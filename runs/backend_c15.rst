@@ -101,12 +101,12 @@ ran the step again: one group (the ``rsp_taken_hdr`` leaf, fed through a
 chain of round 2) was fed anew, and the farthest register read +47.6 ps on
 the estimate.
 
-Round 3's detailed route was running at landing (20:10; its first
-iteration at 80% with 4,482 violations), after which the swap, final and
-views stages, the top's ``signoff run`` and the project's own checks on
-c15's databases follow within the same ``make signoff``. None of them had
-run, so the top has no sign-off figure from c15. The build folder stays on
-the machine (``/var/cache/r16``); ``make signoff`` of ``0e09df1`` or of a
-later commit that leaves the stages' inputs as they are keeps every
-finished stage and starts a cut-off stage from its beginning. The clone
-there holds runs/signoff.csv as the slice's ``--record`` wrote it.
+Round 3's detailed route ended with 0 violations, and the ECO stage at
+20:29. The swap stage found setup +50.5 ps and hold +3.6 ps on its
+extraction and wrote 0 swaps (20:32); the final stage ended at 20:42. The
+top's ``signoff run`` and the project's own checks on c15's databases were
+running at landing, so the top has no sign-off figure from c15. The build
+folder stays on the machine (``/var/cache/r16``); ``make signoff`` of
+``0e09df1`` or of a later commit that leaves the stages' inputs as they are
+keeps every finished stage and runs the sign-off again. The clone there
+holds runs/signoff.csv as the slice's ``--record`` wrote it.

@@ -20,7 +20,7 @@ The block is built in ASAP7 at 850 MHz as `qre_top` with four copies of one hard
 **Run c15** (runs/backend_c15.rst) is `make signoff SIGNOFF_FLAGS=--record` of `0e09df1` (RTL of the second change) in a fresh clone, started at 15:28 on a copy of c14's build folder, with the top from synthesis. `--record` renews runs/signoff.csv for the changed netlist, so the check record is not applicable in it. Its ECO runs two changes made after c14 (`f850a23`): late port registers behind a clock gate are fed through the gate, and a round after the port-clock round feeds them again when one is late on its own extraction. The clone was moved to `5caf2b3` during the top's route (bench and documents only, so every stage's stamp stands).
 
 - `qre_slice`: **SIGNOFF PASS**, 27 checks passing, record not applicable (runs/slice_c15_signoff.txt). Its ECO ran again, since `flow/eco.tcl` changed, and made exactly c14's changes, so the figures are c14's.
-- `qre_top`: detailed route with 0 violations, then three ECO rounds. Round 2 fed 8 leaves of late port registers (farthest +41.5 ps on its estimate); on round 3's own extraction the latest port register stood +54.0 ps after the mean, and round 3 fed it again. Round 3's detailed route was running when this README was written, so the top has no sign-off figure on the RTL as it now stands.
+- `qre_top`: detailed route with 0 violations, then three ECO rounds. Round 2 fed 8 leaves of late port registers (farthest +41.5 ps on its estimate); on round 3's own extraction the latest port register stood +54.0 ps after the mean, and round 3 fed it again. Round 3's route ended with 0 violations, the swap stage read setup +50.5 ps and hold +3.6 ps on its extraction, and the final stage ended at 20:42. The top's `signoff run` was running when this README was written, so the top has no sign-off figure on the RTL as it now stands.
 
 Earlier passes: the slice signed off in c14, c13, c12, b12s, c11 and b10s; the top signed off only stage by stage, in pass b11 (b11t, a third ECO round run by hand; runs/backend_b11.rst). The release's figures come from pass b08 (runs/release_1_0.rst). Every own check that fails is listed in `signoff/pending` with its cause and the attempts made.
 
@@ -56,7 +56,7 @@ Closed: the specification, design review and integration notes in `doc/`, with t
 
 Open, each listed in `signoff/pending` or below:
 
-- The top's sign-off on the RTL as it now stands (run c15 in its last ECO round at landing; its build folder stays in `/var/cache/r16`, and `make signoff` of the same commit there keeps every finished stage), and with it a clean-checkout `make signoff` giving SIGNOFF PASS at both levels. The top's port skew has been thin in every run (c13 58.799 ps, c14 60.955 ps against 58.8 ps).
+- The top's sign-off on the RTL as it now stands (run c15 in the top's `signoff run` at landing; its build folder stays in `/var/cache/r16`, and `make signoff` of the same commit there keeps every finished stage), and with it a clean-checkout `make signoff` giving SIGNOFF PASS at both levels. The top's port skew has been thin in every run (c13 58.799 ps, c14 60.955 ps against 58.8 ps).
 - The clock trees: the top's registers arrive up to 540.6 ps after `core_clk` at SS (budget 350 ps) and its hold buffers are 9.08% of its cells (budget 5%) in c14. The designed trunk of the design review (P1, P3) is still to build.
 - The slice's utilization (51.06% in c14, under its band's 51.63%, since the hold buffers fell in a frozen outline).
 - RC correlation: slice 98 and top 68 of 500 paths over 5% in c14.
