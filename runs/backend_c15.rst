@@ -103,10 +103,69 @@ the estimate.
 
 Round 3's detailed route ended with 0 violations, and the ECO stage at
 20:29. The swap stage found setup +50.5 ps and hold +3.6 ps on its
-extraction and wrote 0 swaps (20:32); the final stage ended at 20:42. The
-top's ``signoff run`` and the project's own checks on c15's databases were
-running at landing, so the top has no sign-off figure from c15. The build
-folder stays on the machine (``/var/cache/r16``); ``make signoff`` of
-``0e09df1`` or of a later commit that leaves the stages' inputs as they are
-keeps every finished stage and runs the sign-off again. The clone there
-holds runs/signoff.csv as the slice's ``--record`` wrote it.
+extraction and wrote 0 swaps (20:32); the final stage ended at 20:42.
+
+Resumed sign-off
+----------------
+
+The top's ``signoff run`` began at 20:42 and was cut off, with the session,
+after its check grid had passed (``make_signoff`` log part 1); no verdict
+was written. The same command was started again at 21:27 in the same clone
+(``5caf2b3``, stamps unchanged, ``SLICE_SIGNOFF_JOBS=8 TOP_SIGNOFF_JOBS=12``,
+which set only how many checks run side by side). Every stage up to the
+final one was kept by its stamp; both levels' ``signoff run`` and the own
+checks ran again. The slice's second run gave the same verdict and figures
+as its first (27 checks passing, record not applicable).
+
+The top
+~~~~~~~
+
+``signoff run signoff/qre_top.toml -j 12 --record`` on the top's final
+database (runs/top_c15_signoff.txt, ended 22:12): **SIGNOFF PASS**, 29
+checks passing; record not applicable (16 figures written to
+runs/signoff.csv); lock, frozen, antenna and rebuilt not applicable (the
+clone's folder has no locked limits beside it). From its report:
+
+- setup +50.3 ps at SS (``dev_h2d_req_ready`` to a clock gate's enable in
+  ``u_egress``), hold +3.6 ps at FF (within ``u_park_queue``), removal
+  +31.8 ps at FF in shift mode, recovery +509.4 ps at SS;
+- port skew at SS 39.3 ps against 58.8 ps, 0 of 2,268 port registers over
+  (c14 60.955 ps at ``u_dev_ingress/answered``); clock slew 45.8 ps at TT
+  against 60 ps;
+- data-pin slew worst 0.2651 ns at SS against 0.32 ns, 0 pins over;
+- IR drop 0.759% (VDD) and 0.704% (VSS) against 1.5%; DRC and LVS pass;
+- 28,275 cells without buffers and ties (at most 48,000), power 119.9 mW on
+  ``test=workload`` at TT;
+- mutants 27 of 30 over all modules and 17 of 20 in control; coverage 100%
+  of lines and 99.655% of branches;
+- rtl: 11 of 27,490 compare points rest on 20,000 random cycles
+  (``u_csr_cdc.hold_rdata`` bits and others; not a full proof).
+
+runs/signoff.csv is committed as this run's ``--record`` wrote it at both
+levels, so a later ``signoff run`` without ``--record`` compares its figures
+with c15's.
+
+Own checks
+~~~~~~~~~~
+
+``make signoff``'s own-check runner on c15's databases (resumed run, ended
+23:04; ``own checks: every check passed or is listed as open``; make exit 0
+at 23:04):
+
+- scan shift: slice 8 of 8 chains, top 9 of 9 chains pass;
+- physical: top passes (die 298.512 x 447.36 um, channels 9.984 um,
+  utilization 55.00%, SLVT 0.77%); slice fails on utilization 51.06%
+  against 51.63% to 54% (as c14; listed);
+- flat timing passes: SS func setup +21.0 ps, hold +4.4 ps; FF func hold
+  +2.3 ps; both shift runs pass;
+- stage margins pass at both levels; reset X-check passes;
+- RC correlation fails: slice 98 of 500 paths over 5% (worst +10.74%, as
+  c14), top 58 of 500 (worst +25.93% at a clock-gate enable in
+  ``u_egress``); listed;
+- clock tree fails: top registers up to 561.1 ps after ``core_clk`` at SS
+  (``u_rsp_synth/g_lane[0].u_lane/skid_valid``) against 350 ps, 370.2 ps at
+  FF; top hold buffers 5,659 of 43,877 cells (12.90%) against 5%; inside a
+  slice up to 274.0 ps from its pin at SS against 200 ps; listed.
+
+The top's hold buffers rose from c14's 3,715 (9.08%) to 5,659: round 1
+of the ECO began at hold -70.7 ps (c14 -32.3 ps) and added 1,390 cells.

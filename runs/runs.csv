@@ -41,3 +41,4 @@ top-c13,qre_top,signoff,c05d13a with the slices' chains led in the top's RTL (di
 slice-c14,qre_slice,signoff,"slice RTL of c05d13a, unchanged (top RTL digest 97133b89)","run c14: the slice's stages from 05:55 in a fresh clone of 23be50c with an empty build folder and empty HOME (make slice-views-routed, 8 threads; eco.tcl of 4a67f4c, pulled before the ECO began), kept by their stamps in make signoff of 67c2d2f; ECO round 1 148 cells, round 2 66 cells, round 3 skipped; signoff run -j 4 into build/signoff/qre_slice_early beside the top's route, ended 09:05","GDS and full sign-off, SIGNOFF PASS",+21.0,0,+8.6,0,0 router markers; sign-off drc and lvs pass,cell area 4868.9 (sign-off figure),51.06,34790,backend_c14.rst
 top-c14,qre_top,signoff,top RTL of 67c2d2f (digest 97133b89),"run c14: make top-place and make top-route (7 threads) in a fresh clone of 67c2d2f with an empty build folder and empty HOME, then make signoff BACKEND_CORES=8 TOP_CORES=7 TOP_ECO_CORES=13 SLICE_SIGNOFF_JOBS=4 TOP_SIGNOFF_JOBS=10 from 09:27 keeping those stages; ECO round 1 835 cells, round 2 189 cells (port clocks), round 3 changed nothing; signoff run -j 10 ended 12:22","GDS and full sign-off, SIGNOFF FAIL (clocks: port skew 60.955 ps at SS on 3 of 2250 port registers, worst u_dev_ingress/answered; record: synthesis cells, cell area, timed endpoints and wire length over runs/signoff.csv)",+24.8,0,+5.7,0,0 router markers; sign-off drc and lvs pass,cell area 6278.2 (sign-off figure),54.77,40916,backend_c14.rst
 slice-c15,qre_slice,signoff,"slice RTL of c05d13a, unchanged (top RTL digest dd12fc8c)","run c15: make signoff NUM_CORES=12 BACKEND_CORES=8 TOP_CORES=12 TOP_ECO_CORES=14 SLICE_SIGNOFF_JOBS=3 TOP_SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record in a fresh clone of 0e09df1 on a copy of c14's build folder, empty HOME; synthesis to detailed route kept by their stamps, the ECO and later stages run again (flow/eco.tcl changed): the same changes as c14 in each round; signoff run -j 3 with --record","GDS and full sign-off, SIGNOFF PASS (record N/A: figures written)",+21.0,0,+8.6,0,0 router markers; sign-off drc and lvs pass,cell area 4868.9 (sign-off figure),51.06,34790,backend_c15.rst
+top-c15,qre_top,signoff,top RTL of a062dbd (digest dd12fc8c),"run c15: make signoff NUM_CORES=12 BACKEND_CORES=8 TOP_CORES=12 TOP_ECO_CORES=14 SIGNOFF_FLAGS=--record in a fresh clone of 0e09df1 (moved to 5caf2b3 during the top's route, stamps unchanged) on a copy of c14's build folder, empty HOME; the top from synthesis; ECO round 1 1390 cells, round 2 476 cells (port clocks, 8 groups), round 3 128 cells (port register +54.0 ps fed again); final 20:42; the sign-off cut off by the session end and run again from 21:27 in the same clone (SLICE_SIGNOFF_JOBS=8 TOP_SIGNOFF_JOBS=12), stages kept by stamps; signoff run -j 12 --record ended 22:12","GDS and full sign-off, SIGNOFF PASS (29 checks; record N/A: figures written)",+50.3,0,+3.6,0,0 router markers; sign-off drc and lvs pass,cell area 6582.9 (sign-off figure),55.00,43877,backend_c15.rst
