@@ -68,4 +68,5 @@ The top
 Global route read setup -86.2 ps and hold -22.3 ps at SS on its final
 estimate (c15: +6.5 ps and -37.8 ps); detailed route ended with 0
 violations at 00:46. ECO round 1 began at setup +59.0 ps and hold -58.0 ps
-(hold TNS -17,559.9 ps, c15 -2,832.2 ps). STATE_AT_LANDING
+(hold TNS -17,559.9 ps, c15 -2,832.2 ps). The first round was running at
+01:35, when this record was written; the top has no c16 verdict yet.
