@@ -10,20 +10,25 @@ covered each view. Behaviour at the ports is specified in *Ports and
 registers*, and the sizes, budgets and margins are derived in *Design plan*.
 The flow that writes the views is described in *Implementation flow*.
 
-Figures come from pass b08, the release 1.0 run (``make signoff`` from a
-clean checkout of commit ``a51584c``), with run slice-b08 for the slice and
-top-b08 for the top, their sign-off reports, their views and the own checks
-of that pass, unless a line names another run. Pass b08 built both levels
-from synthesis to GDS, the ECO stage included, and built the top's clock
-tree again on the views of the b08 slice (run record *Release 1.0: pass b08
-from a clean checkout*). A figure that pass b08 did not measure names the
-pass that did.
+Figures come from run c15, with run slice-c15 for the slice and top-c15 for
+the top, their sign-off reports, their views and the own checks that
+``make signoff`` ran on their databases, unless a line names another run.
+Run c15 lays out the top's RTL as it now stands, after the changes of
+commits ``67c2d2f`` and ``a062dbd``, and both levels end SIGNOFF PASS (run
+record *Run c15: the top from synthesis on the second RTL change*). It is a
+``make signoff`` of commit ``0e09df1``, moved to ``5caf2b3`` while the top
+was routed, in a fresh clone on a copy of run c14's build folder, and not a
+clean-checkout run. The slice's stages up to detailed route were kept from
+c14 by their content stamps. Its ECO and swap stages ran again and wrote the
+same database as in c14, so the slice's final stage and its views are c14's
+files, kept by their stamps. The top ran every stage from synthesis. A
+figure that run c15 did not measure names the run that did.
 
 Outline and layers
 ------------------
 
 The outline and routing layers are those of the sign-off reports of
-top-b08 and slice-b08, and the pins those of the LEF views of b08.
+top-c15 and slice-c15, and the pins those of the LEF views of c15.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +59,7 @@ Pins
 Every pin is placed on a routing track of its layer, at the layer's minimum
 width and 0.24 um deep into the die. Positions are the pin centres along the
 edge, from the south or west end. Every count, position and range below
-was read from the LEF views of top-b08 and slice-b08.
+was read from the LEF views of top-c15 and slice-c15.
 
 .. list-table:: ``qre_top``
    :header-rows: 1
@@ -149,9 +154,9 @@ as synchronous, with no hold check between them.
 Each level balances its own tree, so the level above drives one clock pin
 and sees the tree as the insertion delay of the Liberty view. The values
 below are the views' ``min_clock_tree_path`` and ``max_clock_tree_path``
-for a rising edge (views of top-b08 and slice-b08), together with the mean
+for a rising edge (views of top-c15 and slice-c15), together with the mean
 arrival at the port registers that the sign-off clocks check reports
-(top-b08 and slice-b08 sign-off).
+(top-c15 and slice-c15 sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -164,78 +169,79 @@ arrival at the port registers that the sign-off clocks check reports
      - Mean at port registers
    * - top ``core_clk``
      - SS
-     - 305.3 ps
-     - 568.9 ps
-     - 420.6 ps
+     - 304.2 ps
+     - 532.8 ps
+     - 443.4 ps
    * - 
      - TT
-     - 243.3 ps
-     - 463.5 ps
-     - 323.5 ps
+     - 242.2 ps
+     - 420.9 ps
+     - 339.5 ps
    * - 
      - FF
-     - 208.6 ps
-     - 406.1 ps
-     - 271.7 ps
+     - 208.1 ps
+     - 360.1 ps
+     - 284.0 ps
    * - top ``reg_clk``
      - SS
-     - 61.3 ps
-     - 67.9 ps
-     - 92.6 ps
+     - 69.1 ps
+     - 80.4 ps
+     - 102.5 ps
    * - 
      - TT
-     - 49.7 ps
-     - 55.3 ps
-     - 67.6 ps
+     - 56.6 ps
+     - 66.1 ps
+     - 75.7 ps
    * - 
      - FF
-     - 43.0 ps
-     - 47.7 ps
-     - 54.7 ps
+     - 49.1 ps
+     - 58.0 ps
+     - 62.3 ps
    * - slice ``core_clk``
      - SS
-     - 177.9 ps
-     - 307.7 ps
-     - 268.0 ps
+     - 177.2 ps
+     - 266.1 ps
+     - 258.5 ps
    * - 
      - TT
-     - 138.2 ps
-     - 247.0 ps
-     - 200.7 ps
+     - 137.8 ps
+     - 210.4 ps
+     - 192.7 ps
    * - 
      - FF
-     - 116.2 ps
-     - 213.0 ps
-     - 165.6 ps
+     - 116.0 ps
+     - 179.2 ps
+     - 158.3 ps
 
 The two columns are not measured alike. The views are written without a
 driving cell on the clock pin, while sign-off drives every pin with a
 ``BUFx4_ASAP7_75t_R`` and applies the SDC's 5% late derate. That is the
 likely reason, not traced, why the ``reg_clk`` mean lies above the view's
-maximum. The clock pins load their driver with 12.9 fF (top ``core_clk``),
-12.2 fF (``reg_clk``) and 21.0 fF (slice ``core_clk``) at SS (SS views of
-top-b08 and slice-b08).
+maximum. The clock pins load their driver with 13.2 fF (top ``core_clk``),
+13.7 fF (``reg_clk``) and 20.6 fF (slice ``core_clk``) at SS (SS views of
+top-c15 and slice-c15).
 
 The top feeds each slice's clock pin after its own tree is built, from the
 tree net that brings the slice's registers (pin arrival plus the midpoint of
-the slice's view) nearest the top's registers. In pass b08 the top's tree
-was built on the view of the b08 slice. On the routed top at SS the top's
-registers arrive 379.5 to 595.5 ps after the pin (mean 431.5 ps) and the
-slices' 377.7 to 523.6 ps, of which each slice's own tree takes 196.4 to
-315.5 ps from its pin (``make check-clock-tree`` in b08). The spread is wider than the balance suggests, and both levels exceed
-the insertion budgets of *Design plan*, section Clocking (350 ps and
+the slice's view) nearest the top's registers. In run c15 the top's tree was
+built on the views of the routed slice before its ECO, and the top's ECO
+and sign-off read the slice's final views. On the routed top at SS the
+top's registers arrive 415.5 to 561.1 ps after the pin (mean 454.5 ps) and
+the slices' 423.7 to 508.3 ps, of which each slice's own tree takes 195.7 to
+274.0 ps from its pin (``make check-clock-tree`` in c15). Both levels
+exceed the insertion budgets of *Design plan*, section Clocking (350 ps and
 200 ps), a listed miss.
 
-The sign-off port skew at SS is 164.7 ps on the top (25 of 2,238 port
-registers over the 58.8 ps limit, top-b08) and 67.8 ps on the slice (2 of
-2,778 over, worst ``u_issue/check_hdr[56]``, slice-b08), both listed misses.
-The slice also misses at TT (59.3 ps on 1 register) and passes at FF. The
-clock slew at the registers is 104.7 ps at TT on the top, on 2 of 7,420 pins
-over the 60 ps limit (top-b08), a listed miss, and 47.4 ps on the slice,
-which passes (slice-b08). The slew table of ``make check-clock-tree`` in b08
-reads higher figures in its SS session (107.6 ps on 7 of the top's pins and
-63.0 ps on 26 pins of each slice), which the check prints against the TT
-limit without judging them. They were not compared with the sign-off's.
+The sign-off port skew of ``core_clk`` at SS is 39.3 ps on the top (0 of
+2,268 port registers over the 58.8 ps limit, top-c15) and 34.6 ps on the
+slice (0 of 2,778 over, slice-c15), and both levels pass at TT and FF as
+well. The top's ``reg_clk`` port registers are within 2.9 ps of their mean
+(top-c15). The clock slew at the registers is 45.8 ps at TT on the top (0 of
+8,354 pins over the 60 ps limit, top-c15) and 46.7 ps on the slice
+(slice-c15), and both pass. The slew table of ``make check-clock-tree`` in
+c15 reads 56.0 ps on the top and 62.6 ps on 51 pins of each slice in its SS
+session, which the check prints against the TT limit without judging them.
+They were not compared with the sign-off's.
 
 Port timing
 -----------
@@ -244,13 +250,13 @@ Every port is registered inside its level, so each port path is one wire and
 one register. Input and output delays count from the mean clock arrival at
 the level's port registers (``at_mean_arrival`` in the SDC), not from the
 clock pin, so the register at the other end of a port is taken to be
-clocked at that same moment. At SS that arrival is 420.6 ps for
-``core_clk`` and 92.6 ps for ``reg_clk`` on the top (top-b08) and 268.0 ps
-on the slice (slice-b08), and section Clocks gives the other corners. The
+clocked at that same moment. At SS that arrival is 443.4 ps for
+``core_clk`` and 102.5 ps for ``reg_clk`` on the top (top-c15) and 258.5 ps
+on the slice (slice-c15), and section Clocks gives the other corners. The
 level above must deliver its side of each path within the outside budget,
 counted from its own register's clock edge. The inside budget is the period
 less the outside budget and the 35 ps setup uncertainty. The budgets are
-those of the project's SDC, and the flat ``func`` SDC files of the b08
+those of the project's SDC, and the flat ``func`` SDC files of the c15
 views carry the same values.
 
 .. list-table:: ``qre_top``, ``func``
@@ -342,12 +348,14 @@ must reach the core side's synchronizer before then. The 5,000 ps bound to
 ``u_reg_reset`` and the 1,176 ps bound from there to the core side give
 about 6.2 ns, and the chip's constraints must keep both. A core reset alone is allowed only while the
 device link is held in reset. In ``shift`` the synchronizers are bypassed
-and each pin drives its domain's reset directly. There the removal check
-from ``core_rst_n`` into the synchronizer's first stage misses by 14.4 ps at
-SS on 2 of 4 endpoints (top-b08, a listed miss). The ``func`` constraints
-cut hold from ``core_rst_n``, so neither the flow nor its ECO times this
-check. The slice's ``core_rst_n`` pin is driven by the top's synchronized
-reset and is timed as a data input.
+and each pin drives its domain's reset directly. The ``func`` constraints
+cut hold from both reset pins, so the top's ECO times removal from them as
+``shift`` does, with the 50 ps minimum input delay of ``shift``. The removal
+check in ``shift`` passes at every corner, worst +31.8 ps at FF from
+``core_rst_n`` into the synchronizer's first stage (top-c15 sign-off),
+where top-b08, whose ECO did not time it, missed by 14.4 ps at SS. The
+slice's ``core_rst_n`` pin is driven by the top's synchronized reset and is
+timed as a data input.
 
 Power
 -----
@@ -380,18 +388,17 @@ the bumps is not part of either share.
      - the top's M7 straps, with vias onto the slice's M6 pins
    * - sources of the drop analysis
      - 486 feed points on ``VDD`` and 240 on ``VSS``, three points on each
-       M9 strap under each bump (top-b08 sign-off)
-     - the 23 M6 pin shapes of each rail (slice-b08 sign-off)
+       M9 strap under each bump (top-c15 sign-off)
+     - the 23 M6 pin shapes of each rail (slice-c15 sign-off)
    * - drop at sign-off
-     - ``VDD`` 0.758% (5.31 mV at ``u_slice2``), ``VSS`` 1.105% (7.73 mV
-       at the clock buffer ``max_length17427`` in the west strip), both
-       pass (top-b08)
-     - ``VDD`` 0.614% (4.30 mV at the hold buffer
-       ``u_input/hold6921``), ``VSS`` 0.489% (3.43 mV at way 1's clock
-       buffer ``sram_clkbuf_1``), both pass (slice-b08)
+     - ``VDD`` 0.759% (5.31 mV at ``u_slice2``), ``VSS`` 0.704% (4.93 mV
+       at ``u_slice0``), both pass (top-c15)
+     - ``VDD`` 0.636% (4.45 mV at the clock buffer
+       ``clkbuf_leaf_42_core_clk_regs``), ``VSS`` 0.526% (3.68 mV at way
+       1's clock buffer ``sram_clkbuf_1``), both pass (slice-c15)
    * - power on the workload at TT
-     - 117.9 mW, each slice counted at its own 24.0 mW (top-b08)
-     - 24.0 mW (slice-b08)
+     - 119.9 mW, each slice counted at its own 24.0 mW (top-c15)
+     - 24.0 mW (slice-c15)
 
 M8 and M9 carry power only, each with a 2 um strap of each rail every
 6.25 um. The package feeds each rail through 16 um square bumps on a 50 um
@@ -408,9 +415,9 @@ activity of the gate-level workload run without cell delays, and the SRAMs
 at the power that the sign-off configuration states (2.5 mW for each
 ``fakeram_256x64``, 5 mW for each top SRAM). They are estimates for that
 reason, and the dynamic drop has not been analysed. The top's ``VSS`` drop
-was 0.704% at ``u_slice0`` in pass b05 (top-b05 sign-off), and its rise to
-1.093% (top-b07) and 1.105% (top-b08) at a clock buffer of the west strip
-was not traced.
+peaks at ``u_slice0`` at 0.704% in top-c15, as in top-b05. Its rise in
+between to 1.093% (top-b07) and 1.105% (top-b08) at a clock buffer of the
+west strip was not traced.
 
 Abstracts
 ---------
@@ -418,7 +425,7 @@ Abstracts
 Each LEF abstract blocks every layer that its level occupies over the whole
 outline, so the placed and the routed abstract of a level are the same and
 the level above is laid out with the abstract it is signed off with. The
-table was read from the LEF views of b08.
+table was read from the LEF views of c15.
 
 .. list-table::
    :header-rows: 1
@@ -493,12 +500,12 @@ inverts at every flop along a chain, and a pattern must be prepared for that.
      - 0 to 7
      - ``core_clk``
      - ``scan_in[k]``, chain *k* of ``u_slice0`` to ``u_slice3`` in turn
-       (2,432 or 2,436 flops), then the top's own 918 flops of band *k*,
-       to ``scan_out[k]``: 3,350 or 3,354 flops
+       (2,432 or 2,436 flops), then the top's own 1,034 or 1,035 flops of
+       band *k*, to ``scan_out[k]``: 3,466 to 3,471 flops
    * - top
      - 8
      - ``reg_clk``
-     - ``scan_in[8]`` to ``scan_out[8]`` through the 72 register-side flops
+     - ``scan_in[8]`` to ``scan_out[8]`` through the 74 register-side flops
    * - slice
      - 0 to 7
      - ``core_clk``
@@ -510,10 +517,11 @@ in horizontal bands from west to east, each band served in serpentine
 columns of 2 um. The order of each chain is in ``scan_chains.txt``, written
 with the netlist of its level. A shift through every chain of the final
 netlists passed at both levels (``make scan-shift-slice``, 8 of 8 chains,
-and ``scan-shift-top``, 9 of 9 chains, in b08), and the chain lengths above
+and ``scan-shift-top``, 9 of 9 chains, in c15), and the chain lengths above
 are from their reports. Chains 2, 5 and 7 of the slice hold 609 flops and
-deliver their pattern inverted at ``scan_out``. Every other chain of the
-slice and every chain of the top delivers it straight.
+deliver their pattern inverted at ``scan_out``, and so do chains 1, 3, 5
+and 7 of the top, which hold an odd number of flops. Every other chain
+delivers it straight.
 
 Views
 -----
@@ -526,9 +534,10 @@ writes the slice's views from its database as it stands, and with
 ``SLICE_VIEW_DB`` pointed at the clock-tree database it gives early views on
 placement parasitics, without SPEF, GDS or netlist. The top's own synthesis
 and placement read the views of the placed slice in ``build/views/placed/``
-(``make slice-views``), which are estimates. In pass b08 the views of both
-levels were written inside ``make signoff``, and ``make views-readback``
-read them back once after it.
+(``make slice-views``), which are estimates. In run c15 the top's views
+were written inside ``make signoff``, the slice's were kept from c14 by
+their stamps with its final database, and ``make views-readback`` read both
+back once after it.
 
 Each Liberty view is written by ``write_timing_model`` in a session of its
 own corner, because with several corners loaded every view gets the slow
@@ -552,7 +561,9 @@ integrates the slice's views should do the same or time the slice flat.
 The derate entered the top's constraints after pass b11t, whose sign-off
 ran without it. Run c13, the first to carry it through sign-off, passes
 flat timing at SS and FF in both modes (hold +1.4 ps at FF, setup +25.0 ps
-at SS; runs/backend_c13.rst).
+at SS, run record *Run c13: make signoff from a clean checkout, both levels
+in one run*), and so does run c15 (hold +2.3 ps at FF, setup +21.0 ps at
+SS).
 
 .. list-table::
    :header-rows: 1
@@ -560,91 +571,93 @@ at SS; runs/backend_c13.rst).
 
    * - View
      - Files
-     - Covered by (b08)
+     - Covered by (c15)
      - Not checked
    * - GDS
      - ``qre_slice.gds`` is the flow's GDS with its via cells (11 in
-       slice-b08) renamed with the prefix ``qre_slice_``, so that the top's
+       slice-c15) renamed with the prefix ``qre_slice_``, so that the top's
        merge joins no cell of the top in their place. ``qre_top.gds`` is
        the flow's GDS with the slices merged by name.
      - On the slice, ``drc`` and ``lvs`` pass, both run on this file
-       (slice-b08 sign-off). On the top, ``drc`` and ``lvs`` pass on the
-       flow's GDS (top-b08 sign-off), and ``qre_top.gds`` is byte for byte
-       that file. Read back in KLayout (``make views-readback`` on b08), the
+       (slice-c15 sign-off). On the top, ``drc`` and ``lvs`` pass on the
+       flow's GDS (top-c15 sign-off), and ``qre_top.gds`` is byte for byte
+       that file. Read back in KLayout (``make views-readback`` on c15), the
        top holds the four slice placements at x 70.416 um, all R0, and all
        11 prefixed via cells, and the slice cell's own shapes match the
        slice's GDS by XOR on every layer that the read-back lists.
      - DRC ran on 36 of 160 windows (slice) and 270 of 1,350 (top), and
-       markers of 13 and 19 rules that stock blocks also break were not
-       judged (b08). LVS traces metal and vias to the cells' pins only, as
+       markers of 13 and 18 rules that stock blocks also break were not
+       judged (c15). LVS traces metal and vias to the cells' pins only, as
        the kit has no device deck, and at the top it does not look inside
        the slices. The SRAMs have no layout and were taken as their LEF
        pins. ``qre_top.gds`` draws the kit cells that it shares with the
        slice's GDS twice, because the merge appends the slice's copy of each
        cell to the top's. The read-back of b05 found every shape of each of
        the 202 shared cells twice, with the same drawn geometry. In the
-       read-backs of b07 and b08 the slice cell of ``qre_top.gds`` holds exactly twice
-       the slice GDS's flattened shapes on 18 layers and between one and two
-       times on 19/0, 20/0 and 21/0, which was not traced.
+       read-backs of b07, b08 and c15 the slice cell of ``qre_top.gds``
+       holds exactly twice the slice GDS's flattened shapes on 18 layers
+       and between one and two times on 19/0, 20/0 and 21/0, which was not
+       traced.
    * - LEF abstract
      - ``qre_slice.lef``, ``qre_top.lef``
      - For the slice, the top's ``macros`` check finds no difference from
        the LEF that the top was laid out with and none between its pins and
-       the Liberty view (top-b08 sign-off). The top's routing, DRC and LVS
-       pass over it, and ``make views-readback`` on b08 read it as
+       the Liberty view (top-c15 sign-off). The top's routing, DRC and LVS
+       pass over it, and ``make views-readback`` on c15 read it as
        157.68 x 99.36 um with 605 terminals.
      - The top's LEF is read by no check. Its pins, supply shapes and
        obstructions were read as text for sections Pins and Abstracts
-       (LEF view of b08).
+       (LEF view of c15).
    * - Liberty SS, TT, FF
      - ``qre_<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - For the slice, the top's sign-off times the slices through these
        views at all three corners, and ``check-flat-timing`` times the top
-       with the slices' netlists and SPEF expanded at SS and FF. In b08 the
-       flat check passes setup (+13.9 ps at SS) and is open on hold, with
-       -0.1 ps at SS in ``func``, -23.5 ps at SS in ``shift`` and -24.8 ps
-       at FF in both modes (-3,194.0 ps in all in ``func``). The top's
+       with the slices' netlists and SPEF expanded at SS and FF. In c15 the
+       flat check passes at both corners in both modes, with setup
+       +21.0 ps at SS and hold +4.4 ps at SS and +2.3 ps at FF. The top's
        netlist and SPEF timed against the slice's SS and FF views (``make
-       views-readback`` on b08) gave the top-b08 sign-off's slacks (setup
-       +20.3 ps at SS, hold -16.8 ps at FF, -453.6 ps in all), but counted
-       132 hold endpoints below zero where the sign-off counts 131, which
-       was not traced.
+       views-readback`` on c15) gave the top-c15 sign-off's slacks (setup
+       +50.3 ps at SS, hold +4.4 ps at SS and +3.6 ps at FF), with no
+       endpoint below zero.
      - No check compares the views' arcs with flat timing path by path. In
        b07 the flat check's worst hold miss at FF, -6.9 ps from
        ``u_slice2``'s ``u_decide/ecc_way[1]`` into ``u_csr/way_seen[5]``,
        passed on the views, where no hold path through a slice pin was
-       under +4.5 ps (b07, not traced). The worst hold paths of the flat
-       check in b08 were not compared with the views. The view sessions
-       time the ``func`` constraints with the scan pins free, and report a
-       worst setup slack of -1,784.0 ps (slice-b08) and -2,846.5 ps
-       (top-b08) at SS (subsection Scan enable in the views). The top's Liberty is read by no check. The
-       SRAM views inside are typical only.
+       under +4.5 ps (b07, not traced). The flat check's worst hold path
+       in c15, +2.3 ps at FF from ``u_steer`` lane 0 ``out_data[72]`` into
+       ``u_slice0``'s request queue, passes a slice pin and was not
+       compared with the views. The view sessions time the ``func``
+       constraints with the scan pins free, and report a worst setup slack
+       of -1,772.4 ps (slice-c15) and -3,203.9 ps (top-c15) at SS
+       (subsection Scan enable in the views). The top's Liberty is read by
+       no check. The SRAM views inside are typical only.
    * - netlist
      - ``qre_slice.v``, ``qre_top.v``, the flow's final netlists
      - ``scan-shift-top``, ``check-flat-timing`` and ``check-clock-tree``
        read ``qre_slice.v``, and ``qre_top.v`` is byte for byte the final
-       netlist that they read (b08). The sign-off ``gatesim``, ``equiv`` and
+       netlist that they read (c15). The sign-off ``gatesim``, ``equiv`` and
        ``rtl`` checks ran on the final databases of both levels. Gate-level
        simulation, equivalence with the synthesized netlist and the RTL
-       check pass at both levels (slice-b08 and top-b08 sign-off).
+       check pass at both levels (slice-c15 and top-c15 sign-off).
      - ``equiv`` and ``rtl`` compare with ``scan_en`` and ``test_mode`` at 0
        only and leave the scan outputs out, which the scan shifts cover. The
-       RTL check rests 6 of 24,688 compare points of the top and 17 of
+       RTL check rests 11 of 27,490 compare points of the top and 15 of
        15,211 of the slice on 20,000 random cycles instead of a proof, not
-       traced (b08).
+       traced (c15).
    * - SPEF per corner
      - ``qre_<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - For the slice, ``check-flat-timing`` reads the slow and fast files
        and ``check-clock-tree`` the typical one, with every loaded driver
-       annotated (``check-flat-timing`` in b08). ``make views-readback`` on
-       b08 read the top's slow and fast files with the slice's Liberty
-       views. It reports 583 unannotated drivers. In b07, where the count
-       was the same, a second SS session of the same script, which sorts
-       them by net, found none with a load (497 cell outputs with no net,
-       30 unused outputs of the park queue SRAM, 28 unused slice outputs,
-       14 buffer outputs and 14 ports). That session was not run on b08.
+       annotated (``check-flat-timing`` in c15). ``make views-readback`` on
+       c15 read the top's slow and fast files with the slice's Liberty
+       views. It reports 646 unannotated drivers. In b07, where it reported
+       583, a second SS session of the same script, which sorts them by
+       net, found none with a load (497 cell outputs with no net, 30 unused
+       outputs of the park queue SRAM, 28 unused slice outputs, 14 buffer
+       outputs and 14 ports). That session was not run on b08 or c15, so
+       the 646 drivers of c15 were not sorted.
      - The three files of a level come from one extraction corner and are
-       the same apart from their date line (b08, both levels), so no RC
+       the same apart from their date line (c15, both levels), so no RC
        spread between corners is modelled. The top's typical file is read
        by no check.
    * - SDC per mode
@@ -653,17 +666,17 @@ at SS; runs/backend_c13.rst).
        ``qre_<level>.shift.sdc`` beside the Liberty views
        (``flow/view_sdc.tcl``)
      - The sign-off ``sdc``, ``constrained``, ``exceptions`` and
-       ``crossings`` checks pass in both modes at both levels (slice-b08 and
-       top-b08 sign-off). ``make slice-check-sdc`` and ``top-check-sdc``
+       ``crossings`` checks pass in both modes at both levels (slice-c15 and
+       top-c15 sign-off). ``make slice-check-sdc`` and ``top-check-sdc``
        pass in both modes on placed databases of earlier front-end runs.
-       The records of passes b04 to b08 do not show them run on those
-       passes' databases.
+       The records of passes b04 to b08 and of run c15 do not show them
+       run on those runs' databases.
      - The project's files source the sign-off command's ``sdc.tcl`` for
        ``at_mean_arrival``, so a tool without it cannot read them as they
        stand. The flat files hold what those procedures make (each port
        budget as a delay from one register's clock pin, measured on the
        view's slow-corner extraction) and call no procedure of the sign-off
-       command. The views of b08 hold flat files of both modes at both
+       command. The views of c15 hold flat files of both modes at both
        levels, and no check reads them (``make views-readback`` reads the
        top's ``func`` file from ``constraints/``). OpenSTA passes no rising
        edge through a clock gate whose test enable is held at 1, so the
@@ -676,8 +689,8 @@ Scan enable in the views
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The Liberty views keep ``scan_en`` and ``test_mode`` free, so their arcs are
-timed at the ``func`` period. In pass b08 the slow view sessions report a
-worst setup slack of -1,784.0 ps (slice-b08) and -2,846.5 ps (top-b08), and
+timed at the ``func`` period. In run c15 the slow view sessions report a
+worst setup slack of -1,772.4 ps (slice-c15) and -3,203.9 ps (top-c15), and
 their paths were not traced. The trace that follows is of pass b04, before
 the top's ``scan_en`` became a buffer tree. The worst path of the slice's
 slow view session (b04 database and SPEF, traced again in a session of its
@@ -709,10 +722,12 @@ and the block's power, are estimates.
 Open items
 ----------
 
-Both levels end pass b08 SIGNOFF OPEN. The items below are open, each with
-the run that measured it. All but the top's ``levels`` check are kept in the
-sign-off's pending list under the key shown, and the README lists them with
-the project's other open work.
+Both levels end run c15 SIGNOFF PASS. The items below are open in the
+project's own checks, which ``make signoff`` ran on the databases of c15.
+Each is kept in the sign-off's pending list under the key shown, and the
+README lists them with the project's other open work. Port skew and clock
+slew at both levels, the top's hold and removal, its ``levels`` check and
+flat timing, which pass b08 left open, pass on c15 and have left the list.
 
 .. list-table::
    :header-rows: 1
@@ -720,80 +735,39 @@ the project's other open work.
 
    * - Key
      - Item
-   * - ``qre_slice:clocks:*``
-     - Port skew 67.8 ps at SS against 58.8 ps on 2 of 2,778 port
-       registers, and 59.3 ps at TT on 1, while FF passes.
-       ``u_issue/check_hdr[56]`` arrives at 335.8 ps against the mean of
-       268.0 ps, behind the clock gate copy
-       ``u_issue/u_check_gate/u_cell_copy4`` (ICGx5) on
-       ``clkbuf_leaf_81_core_clk``. That leaf takes 76.4 ps at SS behind a
-       long wire from ``clkbuf_3_4_0_core_clk``, where the other leaves on
-       the path take 47 to 49 ps (probe of the b08 final database). The
-       cause lies in the upper tree, which no pass has built again since
-       b05. Clock slew passes at 47.4 ps (slice-b08 sign-off).
-   * - ``qre_top:slack:hold/*``
-     - Hold -16.8 ps at FF on 131 of 16,505 endpoints in both modes
-       (-453.6 ps in all) and -1.8 ps at TT on 1, from -4.0 ps on 4 in b07.
-       The worst is a scan hop from ``u_rsp_synth`` lane 2 ``out_data[21]``
-       to the SI pin of ``u_egress`` lane 0 ``out_valid``. The ECO repaired
-       hold to +10.0 ps on the old nets' parasitics with 292 hold buffers
-       and then routed the top again in full, clock nets included, which
-       moved the capture clocks. The swap stage made 3 swaps and found no
-       threshold-voltage twin for the scan hops. Keeping the clock wires
-       through the ECO's route and a second ECO round have not been tried
-       (top-b08 sign-off).
-   * - ``qre_top:slack:removal/*``
-     - Removal -14.4 ps at SS in ``shift`` on 2 of 4 endpoints (-28.7 ps in
-       all), ``core_rst_n`` to ``u_core_reset/stage[0]`` RESETN, from
-       -2.6 ps in b07. The input delay counts from the registers' mean
-       arrival, and the synchronizer's first stage is clocked after it. The
-       ``func`` constraints cut hold from ``core_rst_n``, so no stage of the
-       flow times this check, and the figure moves with the top's tree from
-       pass to pass (top-b08 sign-off).
-   * - ``qre_top:clocks:*``
-     - Port skew 164.7 ps at SS against 58.8 ps, 25 of 2,238 port registers
-       over (``u_egress`` lane 1 ``out_valid`` at 585.3 ps against a mean of
-       420.6 ps, a late branch of the register tree), from 144.5 ps on 20
-       in b07. Clock slew 104.7 ps at TT against 60 ps on 2 of 7,420 pins
-       (worst ``u_containment/dev_open_seen[1]``), from 116.0 ps on 11 in
-       b07. On the b07 top that pin sat on an upper net of the register
-       tree, which the ECO's clock-leaf repair passes over (probe of the
-       b07 top), and the register tree itself has not been rebuilt
-       (top-b08 sign-off).
-   * - ``levels`` (top)
-     - Open while the slice's sign-off is open (top-b08 sign-off).
-   * - ``qre_top.flat_timing``
-     - Hold -24.8 ps at FF in both modes (-3,194.0 ps in all in ``func``),
-       -23.5 ps at SS in ``shift`` and -0.1 ps at SS in ``func``, where the
-       top's sign-off on the slice's Liberty view reads -16.8 ps at FF.
-       Setup passes at +13.9 ps at SS (``make check-flat-timing`` in b08).
    * - ``qre_top.clock_tree``
-     - Fails at both levels and every corner. At SS the top's registers
-       arrive 379.5 to 595.5 ps after ``core_clk`` (mean 431.5 ps) against
-       350 ps, and a slice's 196.4 to 315.5 ps after its pin against
-       200 ps. Hold buffers are 13,591 of the top's 45,598 cells (29.81%)
-       against 5%, and the slice's 1,127 (3.21%) pass (``make
-       check-clock-tree`` in b08).
+     - Fails at the top at every corner and at the slice at SS and TT. At
+       SS the top's registers arrive 415.5 to 561.1 ps after ``core_clk``
+       (mean 454.5 ps, latest ``u_rsp_synth`` lane 0 ``skid_valid``)
+       against 350 ps, and a slice's 195.7 to 274.0 ps after its pin
+       against 200 ps. At TT the figures are 436.7 ps and 216.3 ps, and at
+       FF 370.2 ps and 184.0 ps, where the slice passes. Hold buffers are
+       5,659 of the top's 43,877 cells (12.90%) against 5%, after the ECO's
+       first round began at hold -70.7 ps, and the slice's 795 (2.29%)
+       pass (``make check-clock-tree`` in c15).
    * - ``qre_top.rc_correlation``
-     - 115 of 500 paths over 5%, worst -17.78% at the ENA pin of
-       ``u_dev_ingress/u_data/g_skid.g_gated.u_skid_gate/u_cell``, median
-       1.19%. The check compares the global route with the final
-       extraction, and the ECO routes the top again in full between them.
-       The RC table fitted to b04 was not fitted again (``make
-       check-rc-correlation-top`` in b08).
+     - 58 of 500 paths over 5%, worst +25.93% at the ENA pin of
+       ``u_egress/u_data/g_gated.u_gate/u_cell``, median 2.94%. The check
+       compares the extraction of the sign-off database with a global route
+       of that same database, so the ECO's changes no longer enter the
+       figure. The worst paths end on clock-gate enables, and the RC table
+       fitted to b04 was not fitted again (``make
+       check-rc-correlation-top`` in c15).
    * - ``qre_slice.rc_correlation``
-     - 183 of 500 paths over 5%, worst +14.22% at ``u_tracker/spare_q[7]``
-       D, median 2.11%, on the table fitted to b04. The ECO routes the
-       slice again in full after the global route that the check reads
-       (``make check-rc-correlation-slice`` in b08).
+     - 98 of 500 paths over 5%, worst +10.74% at ``u_response/hmsg_tag[2]``
+       D, median 1.75%, on the table fitted to b04, the same figures as c14
+       on the same slice layout (``make check-rc-correlation-slice`` in
+       c15).
    * - ``qre_slice.physical``
-     - Utilization 51.23% against the band of 51.63% to 54% of the frozen
-       core, because the hold buffers fell from 3,183 in b05 to 1,127
-       (3.21% of the cells), and the outline is fixed at RTL freeze
-       (``make check-phys-slice`` in b08).
+     - Utilization 51.06% against the band of 51.63% to 54% of the frozen
+       core, because the hold buffers fell from 3,183 in b05 to 795 (2.29%
+       of the cells), and the outline is fixed at RTL freeze (``make
+       check-phys-slice`` in c15).
 
-Pass b08 ran ``make signoff`` from a clean checkout of commit ``a51584c``
-with an empty build folder, and no stage was taken from an earlier build.
-``signoff run --release`` was not run, because neither level passes. The
-figures here belong to the views that pass b08 wrote, and a rebuild writes
-new ones.
+Run c15 is not a clean-checkout run. It ran ``make signoff`` with
+``SIGNOFF_FLAGS=--record`` in a fresh clone on a copy of run c14's build
+folder. The slice's stages up to detailed route, its final stage and its
+views were kept from c14 by their stamps, while its ECO and swap stages ran
+again. ``signoff run --release`` was not run,
+and release 1.0 stays commit ``a51584c`` with its run b08. The figures here
+belong to the views that run c15 holds, and a rebuild writes new ones.
