@@ -46,7 +46,7 @@ A fresh clone of `5caf2b3` passed `.ci/run` with an empty `HOME` in 27 minutes. 
 
 ## Closed and open
 
-Closed: the specification, design review and integration notes in `doc/`, with the flow library for the next block in `doc/flow.rst`, followed from a fresh clone through `make slice-place` (runs/flow_walkthrough.rst); two Murphi models (`make model-full` cut to fit 16 GB, `doc/models.rst`); the full RTL of both levels, frozen, with two changes of function after the freeze that mend the completion timeout, `CSR_QUEUE` and the register crossing's resets, each fault with a test that fails before its change (runs/rtl_freeze.rst); the self-checking testbench, with a run for every reset item of the specification, at both levels and on both final netlists; the constraints of both levels and modes; the slice's floorplan with mirrored way pairs; both levels routed to GDS in one `make signoff`; SIGNOFF PASS at both levels on the RTL as it now stands (c15); the slice signed off from a clean checkout (c12, c13); the ECO stage at both levels with a swap stage for the last hold misses; the project's own checks, each seen to fail on a bad input (runs/*_bad_input.rst); flat timing across both levels (c13 to c15); release 1.0 (runs/release_1_0.rst).
+Closed: the specification, design review and integration notes in `doc/`, with the flow library for the next block in `doc/flow.rst`, followed from a fresh clone through `make slice-place` (runs/flow_walkthrough.rst); two Murphi models (`make model-full` cut to fit 16 GB, `doc/models.rst`); the full RTL of both levels, frozen, with two changes of function after the freeze that mend the completion timeout, `CSR_QUEUE` and the register crossing's resets, each fault with a test that fails before its change (runs/rtl_freeze.rst); the self-checking testbench, with a run for every reset item of the specification, at both levels and on both final netlists; the constraints of both levels and modes; the slice's floorplan with mirrored way pairs; both levels routed to GDS in one `make signoff`; SIGNOFF PASS at both levels on the RTL as it now stands (c15); the slice signed off from a clean checkout (c12, c13); the ECO stage at both levels with a swap stage for the last hold misses; the project's own checks, each seen to fail on a bad input (runs/*_bad_input.rst); flat timing across both levels (c13 to c15); the integration notes (doc/integration.rst) on the views and figures of run c15, read back once with `make views-readback` (top at SS setup +50.3 ps, hold +4.4 ps; at FF hold +3.6 ps); release 1.0 (runs/release_1_0.rst).
 
 Open, each listed in `signoff/pending` or below:
 
@@ -55,7 +55,6 @@ Open, each listed in `signoff/pending` or below:
 - The slice's utilization (51.06%, under its band's 51.63%, since the hold buffers fell in a frozen outline).
 - RC correlation: slice 98 and top 58 of 500 paths over 5% in c15.
 - The RTL check of the top rests 11 of 27,490 compare points on random cycles in c15 (`u_csr_cdc.hold_rdata` bits among them), and that of the slice 15 of 15,211 in c15; not traced (doc/design_review.rst).
-- Hand-off views: doc/integration.rst carries the figures of release run b08, each naming its run.
 - In shift mode OpenSTA passes no rising edge through an ICG whose test enable is held at 1; the flat-timing check therefore holds the scan enable on the flops' SE pins instead (the sign-off command times these flops itself).
 - Known weaknesses of the design are listed in `doc/design_review.rst`.
 
