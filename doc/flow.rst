@@ -617,7 +617,11 @@ budgets count from the clock-tree stage's mean arrival (b06 slice: +4.2 ps
 of hold on the saved file where sign-off read -4.6 ps). It mends clock
 leaves and wide constant nets (below), repairs slew and capacitance (25%
 margin), hold (10 ps), setup without taking buffers out (10 ps) and hold
-again, places the new and resized cells with every other cell locked, and
+again. Each hold repair may insert hold buffers up to
+``QRE_ECO_HOLD_BUFFER_PERCENT`` of the instances (slice 5%, top 10%), since
+the resizer stops the stage when it reaches its cap (run c16's top: 2,615
+buffers at 5% with hold still at -18.6 ps). The round then places the new
+and resized cells with every other cell locked, and
 takes the wire off every net whose pins changed and every net of a cell that
 was added, moved or given another outline; a threshold-voltage twin with the
 same outline and pin shapes keeps its nets' wires. The nets on every cell

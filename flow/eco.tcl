@@ -501,10 +501,10 @@ if {$met_round} {
 # slew and capacitance on the routed wires, then hold, setup without taking
 # buffers out, and hold again for what the setup repair moved
 repair_design -slew_margin $::env(QRE_ECO_SLEW_MARGIN) -cap_margin 10
-repair_timing -hold -hold_margin $::env(QRE_ECO_HOLD_MARGIN) -max_buffer_percent 5
+repair_timing -hold -hold_margin $::env(QRE_ECO_HOLD_MARGIN) -max_buffer_percent $::env(QRE_ECO_HOLD_BUFFER_PERCENT)
 repair_timing -setup -setup_margin $::env(QRE_ECO_SETUP_MARGIN) -skip_buffer_removal \
     -max_buffer_percent 2 -repair_tns 100
-repair_timing -hold -hold_margin $::env(QRE_ECO_HOLD_MARGIN) -max_buffer_percent 5
+repair_timing -hold -hold_margin $::env(QRE_ECO_HOLD_MARGIN) -max_buffer_percent $::env(QRE_ECO_HOLD_BUFFER_PERCENT)
 slack_report "repaired, on the routed parasitics of the old nets"
 }
 
