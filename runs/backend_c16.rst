@@ -65,8 +65,31 @@ locked limits and the recorded figures compared.
 The top
 -------
 
-Global route read setup -86.2 ps and hold -22.3 ps at SS on its final
-estimate (c15: +6.5 ps and -37.8 ps); detailed route ended with 0
-violations at 00:46. ECO round 1 began at setup +59.0 ps and hold -58.0 ps
-(hold TNS -17,559.9 ps, c15 -2,832.2 ps). The first round was running at
-01:35, when this record was written; the top has no c16 verdict yet.
+Detailed route ended with 0 violations at 00:46. The ECO's first round
+began at setup +59.0 ps and hold -58.0 ps (hold TNS -17,559.9 ps; c15
+-70.7 ps and -2,832.2 ps), worst at ``u_core_reset/stage[0]``'s reset pin
+as in c15. Its first hold repair stopped the stage at 01:00::
+
+    [INFO RSZ-0046] Found 1334 endpoints with hold violations.
+            0 |       0 |       0 |  0 | +0.0% | -57.968 | -17491.752 | u_core_reset/stage[0]$_DFF_PN0_/RESETN
+        final |       0 |    2615 |  0 | +0.3% | -18.644 |   -989.121 | u_egress/g_lane[1].u_lane/skid_data[25]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 2615 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+``make signoff`` exited 2 (the slice's sign-off had passed, and the top's
+sign-off, views and own checks were not run). The ECO's hold repairs were
+capped at 5% of the instances at both levels; c15's first round had needed
+1,216 hold buffers for 1,222 endpoints, and this round needed more than
+2,615 for 1,334, so the hold misses at the top's registers are larger in
+this layout. Their cause was not traced in this run: the slice here is the
+layout built from synthesis (as in c12 and c13), whose final view's latest
+clock path at FF is 178.6 ps against 195.6 ps in its pre-ECO view, which
+the top's tree was balanced on.
+
+Change ``4cbf4f9`` makes the cap a level setting
+(``QRE_ECO_HOLD_BUFFER_PERCENT``: slice 5% as before, top 10%). The run was
+resumed at 02:21 with the same command in the same clone, moved to
+``4cbf4f9``: every stage up to detailed route kept by its stamp, and the ECO
+stages of both levels, which read the changed files, run again. The slice's
+ECO runs with the same settings as before. The resumed run was in both ECO
+stages when this record was written, so c16 has no top verdict yet.

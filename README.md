@@ -8,7 +8,7 @@ The block is built in ASAP7 at 850 MHz as `qre_top` with four copies of one hard
 
 ## Status
 
-**Both levels pass sign-off on the RTL as it now stands (run c15): `signoff run` gives SIGNOFF PASS for `qre_slice` (27 checks) and for `qre_top` (29 checks).** In c15 the check record was not applicable, since the run wrote its figures to runs/signoff.csv with `--record`, and lock was not applicable, since its clone had no locked limits beside it. c15 is not a sign-off from a clean checkout: it ran in a fresh clone on a copy of run c14's build folder (the slice's stages to detailed route kept from c14), and its sign-off step was cut off once and run again on the same databases. Release 1.0 is commit `a51584c`; no release has been made on the changed RTL. Run c16 (runs/backend_c16.rst) is `make signoff` of `caaf963` in a fresh clone with an empty build folder, with the locked limits and the recorded figures compared. In it the slice reached **SIGNOFF PASS** with 29 checks passing, lock and record among them (runs/slice_c16_signoff.txt: setup +25.0 ps, hold +2.5 ps, port skew 35.4 ps). The top was in its ECO when this README was written and has no c16 verdict.
+**Both levels pass sign-off on the RTL as it now stands (run c15): `signoff run` gives SIGNOFF PASS for `qre_slice` (27 checks) and for `qre_top` (29 checks).** In c15 the check record was not applicable, since the run wrote its figures to runs/signoff.csv with `--record`, and lock was not applicable, since its clone had no locked limits beside it. c15 is not a sign-off from a clean checkout: it ran in a fresh clone on a copy of run c14's build folder (the slice's stages to detailed route kept from c14), and its sign-off step was cut off once and run again on the same databases. Release 1.0 is commit `a51584c`; no release has been made on the changed RTL. Run c16 (runs/backend_c16.rst) is `make signoff` of `caaf963` in a fresh clone with an empty build folder, with the locked limits and the recorded figures compared. In it the slice reached **SIGNOFF PASS** with 29 checks passing, lock and record among them (runs/slice_c16_signoff.txt: setup +25.0 ps, hold +2.5 ps, port skew 35.4 ps). The top's ECO stopped at its first hold repair on the resizer's buffer cap (2,615 hold buffers, 5% of its instances, hold still -18.6 ps); the cap is now a level setting, 10% at the top (`4cbf4f9`), and the run was resumed from detailed route on the same build folder at 02:21. It had no top verdict when this README was written.
 
 **RTL changes after the freeze** (runs/rtl_freeze.rst). Two changes of the top's RTL mend seven faults, each shown by a test that fails on the RTL before it. The first (`67c2d2f`) times each device transaction on its own, keeps `CSR_QUEUE`'s highest value at or above the occupancy, and orders the register crossing's resets. The second (`a062dbd`) times a transaction while the device owes its response or, for a response with data, its line, and leaves out the cycles in which the engine holds off a device channel for its own reasons. It also makes the timer's port registers load from the port alone. The slice's RTL is unchanged. The tests are in `test=fail`, `test=csr` and the crossing's own bench (`make cdc-check`). `eco/` is empty: neither change had a signed-off top database to patch, so each was laid out from synthesis (runs c14 and c15), and no ECO script or patch of either change remains.
 
@@ -50,7 +50,7 @@ Closed: the specification, design review and integration notes in `doc/`, with t
 
 Open, each listed in `signoff/pending` or below:
 
-- SIGNOFF PASS at both levels from one `make signoff` in a clean checkout with an empty build folder, with record and lock compared. In run c16 (`caaf963`, build folder `/var/cache/r17`) the slice has passed so, and the top was in its ECO at this README's commit; `make signoff` of `caaf963` on that folder keeps every finished stage. The top's port skew met its limit by 19.5 ps in c15, after failing by 2.2 ps in c14; it depends on the ECO's port-clock rounds.
+- SIGNOFF PASS at both levels from one `make signoff` in a clean checkout with an empty build folder, with record and lock compared. In run c16 (build folder `/var/cache/r17`) the slice has passed so at `caaf963`, and the top's ECO was running again at `4cbf4f9` at this README's commit; `make signoff` of `4cbf4f9` on that folder keeps every finished stage. The top's port skew met its limit by 19.5 ps in c15, after failing by 2.2 ps in c14; it depends on the ECO's port-clock rounds.
 - The clock trees: the top's registers arrive up to 561.1 ps after `core_clk` at SS (budget 350 ps) and its hold buffers are 12.90% of its cells (budget 5%) in c15. The designed trunk of the design review (P1, P3) is still to build.
 - The slice's utilization (51.06%, under its band's 51.63%, since the hold buffers fell in a frozen outline).
 - RC correlation: slice 98 and top 58 of 500 paths over 5% in c15.
