@@ -88,7 +88,7 @@ the top's tree was balanced on.
 
 Change ``4cbf4f9`` makes the cap a level setting
 (``QRE_ECO_HOLD_BUFFER_PERCENT``: slice 5% as before, top 10%). The run was
-resumed at 02:21 with the same command in the same clone, moved to
+resumed at 02:03 with the same command in the same clone, moved to
 ``4cbf4f9``: every stage up to detailed route kept by its stamp, and the ECO
 stages of both levels, which read the changed files, run again. The slice's
 ECO runs with the same settings as before. The resumed run was in both ECO

@@ -8,7 +8,7 @@ The block is built in ASAP7 at 850 MHz as `qre_top` with four copies of one hard
 
 ## Status
 
-**Both levels pass sign-off on the RTL as it now stands (run c15): `signoff run` gives SIGNOFF PASS for `qre_slice` (27 checks) and for `qre_top` (29 checks).** In c15 the check record was not applicable, since the run wrote its figures to runs/signoff.csv with `--record`, and lock was not applicable, since its clone had no locked limits beside it. c15 is not a sign-off from a clean checkout: it ran in a fresh clone on a copy of run c14's build folder (the slice's stages to detailed route kept from c14), and its sign-off step was cut off once and run again on the same databases. Release 1.0 is commit `a51584c`; no release has been made on the changed RTL. Run c16 (runs/backend_c16.rst) is `make signoff` of `caaf963` in a fresh clone with an empty build folder, with the locked limits and the recorded figures compared. In it the slice reached **SIGNOFF PASS** with 29 checks passing, lock and record among them (runs/slice_c16_signoff.txt: setup +25.0 ps, hold +2.5 ps, port skew 35.4 ps). The top's ECO stopped at its first hold repair on the resizer's buffer cap (2,615 hold buffers, 5% of its instances, hold still -18.6 ps); the cap is now a level setting, 10% at the top (`4cbf4f9`), and the run was resumed from detailed route on the same build folder at 02:21. It had no top verdict when this README was written.
+**Both levels pass sign-off on the RTL as it now stands (run c15): `signoff run` gives SIGNOFF PASS for `qre_slice` (27 checks) and for `qre_top` (29 checks).** In c15 the check record was not applicable, since the run wrote its figures to runs/signoff.csv with `--record`, and lock was not applicable, since its clone had no locked limits beside it. c15 is not a sign-off from a clean checkout: it ran in a fresh clone on a copy of run c14's build folder (the slice's stages to detailed route kept from c14), and its sign-off step was cut off once and run again on the same databases. Release 1.0 is commit `a51584c`; no release has been made on the changed RTL. Run c16 (runs/backend_c16.rst) is `make signoff` of `caaf963` in a fresh clone with an empty build folder, with the locked limits and the recorded figures compared. In it the slice reached **SIGNOFF PASS** with 29 checks passing, lock and record among them (runs/slice_c16_signoff.txt: setup +25.0 ps, hold +2.5 ps, port skew 35.4 ps). The top's ECO stopped at its first hold repair on the resizer's buffer cap (2,615 hold buffers, 5% of its instances, hold still -18.6 ps); the cap is now a level setting, 10% at the top (`4cbf4f9`), and the run was resumed from detailed route on the same build folder at 02:03. It had no top verdict when this README was written.
 
 **RTL changes after the freeze** (runs/rtl_freeze.rst). Two changes of the top's RTL mend seven faults, each shown by a test that fails on the RTL before it. The first (`67c2d2f`) times each device transaction on its own, keeps `CSR_QUEUE`'s highest value at or above the occupancy, and orders the register crossing's resets. The second (`a062dbd`) times a transaction while the device owes its response or, for a response with data, its line, and leaves out the cycles in which the engine holds off a device channel for its own reasons. It also makes the timer's port registers load from the port alone. The slice's RTL is unchanged. The tests are in `test=fail`, `test=csr` and the crossing's own bench (`make cdc-check`). `eco/` is empty: neither change had a signed-off top database to patch, so each was laid out from synthesis (runs c14 and c15), and no ECO script or patch of either change remains.
 
