@@ -91,5 +91,9 @@ Change ``4cbf4f9`` makes the cap a level setting
 resumed at 02:03 with the same command in the same clone, moved to
 ``4cbf4f9``: every stage up to detailed route kept by its stamp, and the ECO
 stages of both levels, which read the changed files, run again. The slice's
-ECO runs with the same settings as before. The resumed run was in both ECO
-stages when this record was written, so c16 has no top verdict yet.
+ECO runs with the same settings as before, and its rounds 1 and 2 made the
+same changes as in part 1 (160 and 51 cells). The top's ECO reads the
+slice's final views, so it waits for the slice's ECO, swap, final and views
+stages (about 1 h 45 min in part 1). At 02:45, when this record was written,
+the slice was in its ECO and the top's ECO had not started, so c16 has no
+top verdict. The top's three ECO rounds took about 3 h in c15.

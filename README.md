@@ -50,7 +50,7 @@ Closed: the specification, design review and integration notes in `doc/`, with t
 
 Open, each listed in `signoff/pending` or below:
 
-- SIGNOFF PASS at both levels from one `make signoff` in a clean checkout with an empty build folder, with record and lock compared. In run c16 (build folder `/var/cache/r17`) the slice has passed so at `caaf963`, and the top's ECO was running again at `4cbf4f9` at this README's commit; `make signoff` of `4cbf4f9` on that folder keeps every finished stage. The top's port skew met its limit by 19.5 ps in c15, after failing by 2.2 ps in c14; it depends on the ECO's port-clock rounds.
+- SIGNOFF PASS at both levels from one `make signoff` in a clean checkout with an empty build folder, with record and lock compared. In run c16 (build folder `/var/cache/r17`) the slice has passed so at `caaf963`, and the run was resumed at `4cbf4f9` from detailed route, with the slice's ECO running again and the top's ECO waiting for the slice's final views at this README's commit; `make signoff` of `4cbf4f9` on that folder keeps every finished stage. The top's port skew met its limit by 19.5 ps in c15, after failing by 2.2 ps in c14; it depends on the ECO's port-clock rounds.
 - The clock trees: the top's registers arrive up to 561.1 ps after `core_clk` at SS (budget 350 ps) and its hold buffers are 12.90% of its cells (budget 5%) in c15. The designed trunk of the design review (P1, P3) is still to build.
 - The slice's utilization (51.06%, under its band's 51.63%, since the hold buffers fell in a frozen outline).
 - RC correlation: slice 98 and top 58 of 500 paths over 5% in c15.
