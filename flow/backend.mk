@@ -69,9 +69,11 @@ slice-detail-route: FORCE
 # settings are the block's eco.cfg, which adds the ECO's margins to
 # backend.cfg, so that they can change without rerunning the stages before.
 # ECO=0 passes the routed database through. The ECO's result is kept as
-# 5_route_eco.odb, and the swap stage (flow/eco_swap.tcl, settings in
-# eco_swap.cfg) mends the last hold misses of its route by threshold-voltage
-# swaps into 5_route.odb, which the final stage reads.
+# 5_route_eco.odb (at the top, after the clock-slew stage below, which
+# reads the rounds' result 5_route_eco_rounds.odb), and the swap stage
+# (flow/eco_swap.tcl, settings in eco_swap.cfg) mends the last hold misses
+# of its route by threshold-voltage swaps into 5_route.odb, which the final
+# stage reads.
 # Both levels run the ECO. The top's first ran in pass b07 (hold from
 # -35.9 ps on 483 endpoints to -4.0 ps on 4), and its full route takes about
 # an hour.
@@ -204,7 +206,7 @@ slice-views-pre-eco: slice-route FORCE
 # The top's synthesis and placement take the views of the placed slice; the
 # clock tree and routes read the routed slice's views before its ECO, and
 # the ECO and later stages its final views in build/views.
-.PHONY: top-backend-seed top-cts top-route top-detail-route top-eco top-eco-swap top-final top-backend
+.PHONY: top-backend-seed top-cts top-route top-detail-route top-eco top-eco-clock top-eco-swap top-final top-backend
 top-backend-seed: top-place FORCE
 	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/seed "" $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/3_place.odb -- \
 	bash -c 'mkdir -p $(TOP_BACKEND) && cd $(TOP_RESULTS) && cp -p 1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc 2_floorplan.odb \
@@ -231,10 +233,31 @@ top-eco: top-route slice-views-routed FORCE
 		if [ $(TOP_ECO) = 1 ]; then for round in $$(seq $(TOP_ECO_ROUNDS)); do \
 		$(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$round NUM_CORES=$(TOP_ECO_CORES),grt,eco.cfg) && \
 		QRE_ECO_ROUND=$$round $(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round NUM_CORES=$(TOP_ECO_CORES),grt,eco.cfg) || exit 1; done; fi && \
+		cp -p $(TOP_BACKEND)/5_route.odb $(TOP_BACKEND)/5_route_eco_rounds.odb'
+
+# The top's clock-slew stage (flow/eco_clock.tcl, settings in
+# eco_clock.cfg): clock pins at the typical corner, as sign-off reads them,
+# on the extraction of the ECO rounds' result (5_route_eco_rounds.odb, for
+# which the ECO's stamp stands), in rounds of an extraction and a mend with
+# its route; its result, 5_route_eco.odb, goes to the swap stage, which
+# mends hold misses that its clock changes leave. Each round reads the
+# typical Liberty alone: the kit's cells, the SRAMs and the slice's
+# typical view.
+TOP_ECO_CLOCK_ROUNDS ?= 2
+TOP_TYPICAL_LIBS = $(call std_libs,TT) $(TOP_VIEW_SRAM_LIBS) $(VIEW_DIR)/qre_slice_typical.lib
+
+top-eco-clock: top-eco FORCE
+	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/eco_clock "ECO=$(TOP_ECO) ROUNDS=$(TOP_ECO_CLOCK_ROUNDS) LIBS=$(TOP_TYPICAL_LIBS)" $(TOP_BACKEND_STAMPS)/eco $(SLICE_VIEWS) $(TOP_BACKEND_INPUTS) \
+		flow/qre_top/eco.cfg flow/qre_top/eco_clock.cfg flow/eco_clock.tcl flow/eco_load.tcl flow/eco_extract.tcl -- \
+	bash -c 'if [ ! -e $(TOP_BACKEND)/5_route_eco_rounds.odb ]; then echo "top-eco-clock: no 5_route_eco_rounds.odb; remove the stamp $(TOP_BACKEND_STAMPS)/eco and run again"; exit 1; fi && \
+		cp -p $(TOP_BACKEND)/5_route_eco_rounds.odb $(TOP_BACKEND)/5_route.odb && \
+		if [ $(TOP_ECO) = 1 ]; then for round in $$(seq $(TOP_ECO_CLOCK_ROUNDS)); do \
+		$(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_extract_$$round NUM_CORES=$(TOP_ECO_CORES),grt,eco_clock.cfg) && \
+		QRE_ECO_CLOCK_ROUND=$$round $(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_$$round NUM_CORES=$(TOP_ECO_CORES) CORNERS=typical TYPICAL_LIB_FILES="$(TOP_TYPICAL_LIBS)",grt,eco_clock.cfg) || exit 1; done; fi && \
 		cp -p $(TOP_BACKEND)/5_route.odb $(TOP_BACKEND)/5_route_eco.odb'
 
-top-eco-swap: top-eco FORCE
-	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/eco_swap "ECO=$(TOP_ECO)" $(TOP_BACKEND_STAMPS)/eco $(SLICE_VIEWS) $(TOP_BACKEND_INPUTS) flow/qre_top/eco.cfg flow/qre_top/eco_swap.cfg flow/eco_swap.tcl flow/eco_swap_apply.tcl flow/eco_load.tcl -- \
+top-eco-swap: top-eco-clock FORCE
+	@$(FLOW_STAGE) $(TOP_BACKEND_STAMPS)/eco_swap "ECO=$(TOP_ECO)" $(TOP_BACKEND_STAMPS)/eco_clock $(SLICE_VIEWS) $(TOP_BACKEND_INPUTS) flow/qre_top/eco.cfg flow/qre_top/eco_swap.cfg flow/eco_swap.tcl flow/eco_swap_apply.tcl flow/eco_load.tcl -- \
 	bash -c 'cp -p $(TOP_BACKEND)/5_route_eco.odb $(TOP_BACKEND)/5_route.odb && \
 		if [ $(TOP_ECO) = 1 ]; then $(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap NUM_CORES=$(TOP_ECO_CORES),grt,eco_swap.cfg) && \
 		$(call backend_orfs,qre_top,run RUN_SCRIPT=$(CURDIR)/flow/eco_swap_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_swap_apply NUM_CORES=$(TOP_ECO_CORES),grt,eco_swap.cfg); fi'
