@@ -703,6 +703,32 @@ register reads over 60 ps at SS the stronger master in place, ``ICGx5`` or
 ``u_rsp_synth/u_merge`` read 60.893 ps at TT after the second round, whose
 port-clock step had changed their stage's clock net.
 
+At the top, a clock-slew stage (``top-eco-clock``, ``flow/eco_clock.tcl``,
+settings in ``flow/qre_top/eco_clock.cfg``) runs between the ECO's rounds
+and the swap stage, since each round judges clock pins at SS before its
+own route, and that route moves the slews of clock nets that it does not
+change (coupling to new wires beside them, loads of moved cells). The
+stage reads the rounds' result, ``5_route_eco_rounds.odb``, on its own
+extraction (``flow/eco_extract.tcl``), timed with the typical Liberty alone
+(the kit's cells, the SRAMs and the slice's typical view), as sign-off
+reads clock slew, and holds every load pin of the clock network (register,
+clock-gate, macro and block clock pins and clock-buffer inputs) to
+``QRE_ECO_CLOCK_TT_SLEW_PS``, 57 ps, 3 ps under the specification's 60 ps
+for the difference between this extraction and sign-off's. A net with a
+pin over it has its driver made stronger in place (``BUFx24``, or the
+``ICGx5`` of its threshold voltage) or, where the driver is the strongest
+already, split: a copy fed from the same input nets (``A``, or ``CLK``,
+``ENA`` and ``SE``) takes the half of the net's register, macro and block
+loads that lies farther from the driver along the longer side of their
+spread, at that half's centre. Any other driver is reported and left. Only
+the changed cells move; the nets whose pins changed, the nets of the
+changed cells and the data nets within ``QRE_ECO_RIPUP_UM`` of them are
+routed again, as in the ECO's later rounds. The stage runs
+``TOP_ECO_CLOCK_ROUNDS`` (2) rounds of an extraction and a mend; a round
+that finds no pin over the limit writes nothing. Its result,
+``5_route_eco.odb``, goes to the swap stage, which mends the hold misses
+that the moved clock arrivals leave. The slice has no such stage.
+
 A register that sits on an upper tree net (one that also feeds clock
 buffers) and reads over the clock slew limit at SS moves, with the other
 registers of that net, to a copy of the net's driver placed beside the
@@ -910,6 +936,9 @@ sign-off configuration ``signoff/<block>.toml`` with its limits.
      - an include of ``backend.cfg`` and the ECO's margins
    * - ``eco_swap.cfg``
      - an include of ``eco.cfg`` and the swap stage's margins
+   * - ``eco_clock.cfg``
+     - top only, an include of ``eco.cfg`` and the clock-slew stage's
+       limit at typical
    * - ``floorplan.tcl``
      - macro placement, keep-outs and pins, ending with
        ``source flow/scan_insert.tcl``
@@ -1017,6 +1046,11 @@ Settings by stage
        (from pass b11t, which ran it as a third round); gated registers
        through their gate (from run c15)
      - ``eco.cfg``
+   * - clock-slew stage after the ECO's rounds (``flow/eco_clock.tcl``):
+       every clock load pin at TT on the extraction, rounds
+     - no
+     - 57 ps, 2 rounds
+     - ``eco_clock.cfg``, ``TOP_ECO_CLOCK_ROUNDS``
    * - slice clock pins fed after the tree
      - 
      - ``QRE_BALANCE_*``, ``QRE_GATE_*``

@@ -8,7 +8,9 @@ The block is built in ASAP7 at 850 MHz as `qre_top` with four copies of one hard
 
 ## Status
 
-**Both levels pass sign-off on the RTL as it now stands (run c15): `signoff run` gives SIGNOFF PASS for `qre_slice` (27 checks) and for `qre_top` (29 checks).** In c15 the check record was not applicable, since the run wrote its figures to runs/signoff.csv with `--record`, and lock was not applicable, since its clone had no locked limits beside it. c15 is not a sign-off from a clean checkout: it ran in a fresh clone on a copy of run c14's build folder (the slice's stages to detailed route kept from c14), and its sign-off step was cut off once and run again on the same databases. Release 1.0 is commit `a51584c`; no release has been made on the changed RTL. Run c16 (runs/backend_c16.rst) is `make signoff` of `caaf963` in a fresh clone with an empty build folder, with the locked limits and the recorded figures compared. In it the slice reached **SIGNOFF PASS** with 29 checks passing, lock and record among them (runs/slice_c16_signoff.txt: setup +25.0 ps, hold +2.5 ps, port skew 35.4 ps). The top's ECO stopped at its first hold repair on the resizer's buffer cap (2,615 hold buffers, 5% of its instances, hold still -18.6 ps); the cap is now a level setting, 10% at the top (`4cbf4f9`), and the run was resumed from detailed route on the same build folder at 02:03. It had no top verdict when this README was written.
+**The design is not signed off from a clean checkout.** `make signoff` of `6a9e4b1` in a clean checkout, run on two other machines, ended with SIGNOFF FAIL at the top on two items: `clocks` (clock-pin slew at TT 60.306 ps against 60 ps at `u_park_queue/write_word[3]$_DFF_P_/CLK`, 3 of 8,354 pins over, in both modes) and `record` (setup slack 24.14 ps against the 50.3 ps that runs/signoff.csv held from run c15, outside the 23.5 ps tolerance). c15's figures came from a run on a copy of c14's build folder, not from a clean checkout, so a clean run does not repeat them. `59cd79b` adds the top's clock-slew stage (`flow/eco_clock.tcl`, doc/flow.rst section Levels and stages), which holds every clock pin to 57 ps at TT on the routed top after the ECO's rounds; run c17 (`make signoff ... SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder) is to lay the top out with it and write runs/signoff.csv anew. Until then both items stay open, and the README's figures below are c15's.
+
+Earlier state: both levels passed sign-off on the RTL as it now stands in run c15 (SIGNOFF PASS for `qre_slice`, 27 checks, and `qre_top`, 29 checks), with record and lock not applicable; c15 is not a sign-off from a clean checkout: it ran in a fresh clone on a copy of run c14's build folder, and its sign-off step was cut off once and run again on the same databases. Release 1.0 is commit `a51584c`; no release has been made on the changed RTL. In run c16 (runs/backend_c16.rst; `make signoff` of `caaf963` in a fresh clone with an empty build folder) the slice reached **SIGNOFF PASS** with 29 checks passing, lock and record among them (runs/slice_c16_signoff.txt: setup +25.0 ps, hold +2.5 ps, port skew 35.4 ps); the top's ECO stopped at its first hold repair on the resizer's buffer cap, which is now a level setting, 10% at the top (`4cbf4f9`). c16's build folder did not survive, and c16 has no top verdict.
 
 **RTL changes after the freeze** (runs/rtl_freeze.rst). Two changes of the top's RTL mend seven faults, each shown by a test that fails on the RTL before it. The first (`67c2d2f`) times each device transaction on its own, keeps `CSR_QUEUE`'s highest value at or above the occupancy, and orders the register crossing's resets. The second (`a062dbd`) times a transaction while the device owes its response or, for a response with data, its line, and leaves out the cycles in which the engine holds off a device channel for its own reasons. It also makes the timer's port registers load from the port alone. The slice's RTL is unchanged. The tests are in `test=fail`, `test=csr` and the crossing's own bench (`make cdc-check`). `eco/` is empty: neither change had a signed-off top database to patch, so each was laid out from synthesis (runs c14 and c15), and no ECO script or patch of either change remains.
 
@@ -46,11 +48,11 @@ A fresh clone of `22b57a8` passed `.ci/run` with an empty `HOME` in 21 minutes; 
 
 ## Closed and open
 
-Closed: the specification, design review and integration notes in `doc/`, with the flow library for the next block in `doc/flow.rst`, followed from a fresh clone through `make slice-place` (runs/flow_walkthrough.rst); two Murphi models (`make model-full` cut to fit 16 GB, `doc/models.rst`); the full RTL of both levels, frozen, with two changes of function after the freeze that mend the completion timeout, `CSR_QUEUE` and the register crossing's resets, each fault with a test that fails before its change (runs/rtl_freeze.rst); the self-checking testbench, with a run for every reset item of the specification, at both levels and on both final netlists; the constraints of both levels and modes; the slice's floorplan with mirrored way pairs; both levels routed to GDS in one `make signoff`; SIGNOFF PASS at both levels on the RTL as it now stands (c15); the slice signed off from a clean checkout (c12, c13); the ECO stage at both levels with a swap stage for the last hold misses; the project's own checks, each seen to fail on a bad input (runs/*_bad_input.rst); flat timing across both levels (c13 to c15); the integration notes (doc/integration.rst) on the views and figures of run c15, read back once with `make views-readback` (top at SS setup +50.3 ps, hold +4.4 ps; at FF hold +3.6 ps); release 1.0 (runs/release_1_0.rst).
+Closed: the specification, design review and integration notes in `doc/`, with the flow library for the next block in `doc/flow.rst`, followed from a fresh clone through `make slice-place` (runs/flow_walkthrough.rst); two Murphi models (`make model-full` cut to fit 16 GB, `doc/models.rst`); the full RTL of both levels, frozen, with two changes of function after the freeze that mend the completion timeout, `CSR_QUEUE` and the register crossing's resets, each fault with a test that fails before its change (runs/rtl_freeze.rst); the self-checking testbench, with a run for every reset item of the specification, at both levels and on both final netlists; the constraints of both levels and modes; the slice's floorplan with mirrored way pairs; both levels routed to GDS in one `make signoff`; SIGNOFF PASS at both levels on the RTL as it now stands on c14's build folder (c15); the slice signed off from a clean checkout (c12, c13, c16); the ECO stage at both levels with a swap stage for the last hold misses; the project's own checks, each seen to fail on a bad input (runs/*_bad_input.rst); flat timing across both levels (c13 to c15); the integration notes (doc/integration.rst) on the views and figures of run c15, read back once with `make views-readback` (top at SS setup +50.3 ps, hold +4.4 ps; at FF hold +3.6 ps); release 1.0 (runs/release_1_0.rst).
 
 Open, each listed in `signoff/pending` or below:
 
-- SIGNOFF PASS at both levels from one `make signoff` in a clean checkout with an empty build folder, with record and lock compared. In run c16 (build folder `/var/cache/r17`) the slice has passed so at `caaf963`, and the run was resumed at `4cbf4f9` from detailed route, with the slice's ECO running again and the top's ECO waiting for the slice's final views at this README's commit; `make signoff` of `4cbf4f9` on that folder keeps every finished stage. The top's port skew met its limit by 19.5 ps in c15, after failing by 2.2 ps in c14; it depends on the ECO's port-clock rounds.
+- SIGNOFF PASS at both levels from one `make signoff` in a clean checkout with an empty build folder, with record and lock compared. `6a9e4b1` fails at the top on clock-pin slew at TT (60.306 ps, 3 pins) and on record (setup 24.14 ps against c15's 50.3 ps); the slice passed so in c16 at `caaf963`. Run c17 of the commit with the top's clock-slew stage had no result at this README's commit. The top's port skew met its limit by 19.5 ps in c15, after failing by 2.2 ps in c14; it depends on the ECO's port-clock rounds.
 - The clock trees: the top's registers arrive up to 561.1 ps after `core_clk` at SS (budget 350 ps) and its hold buffers are 12.90% of its cells (budget 5%) in c15. The designed trunk of the design review (P1, P3) is still to build.
 - The slice's utilization (51.06%, under its band's 51.63%, since the hold buffers fell in a frozen outline).
 - RC correlation: slice 98 and top 58 of 500 paths over 5% in c15.
