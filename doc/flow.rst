@@ -711,8 +711,10 @@ change (coupling to new wires beside them, loads of moved cells). The
 stage reads the rounds' result, ``5_route_eco_rounds.odb``, on its own
 extraction (``flow/eco_extract.tcl``), timed with the typical Liberty alone
 (the kit's cells, the SRAMs and the slice's typical view), as sign-off
-reads clock slew, and holds every load pin of the clock network (register,
-clock-gate, macro and block clock pins and clock-buffer inputs) to
+reads clock slew, and holds the clock pins of every register, clock gate,
+macro and block on the clock network (not the inputs of the upper tree's
+buffers, which sign-off does not judge and which read up to 159 ps at TT on
+the routed slice of c17 before its ECO) to
 ``QRE_ECO_CLOCK_TT_SLEW_PS``, 57 ps, 3 ps under the specification's 60 ps
 for the difference between this extraction and sign-off's. A net with a
 pin over it has its driver made stronger in place (``BUFx24``, or the

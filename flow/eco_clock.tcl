@@ -12,10 +12,9 @@
 # (CORNERS=typical from the stage), as sign-off reads clock slew, and
 # changes only the clock network.
 #
-# Every load pin of a clock net (a register's, clock gate's, macro's or
-# block's clock pin, or a clock buffer's input) whose slew at typical is
-# over QRE_ECO_CLOCK_TT_SLEW_PS is traced to its net's driver, and for each
-# such driver:
+# Every clock pin of a register, clock gate, macro or block on a net of the
+# clock network whose slew at typical is over QRE_ECO_CLOCK_TT_SLEW_PS is
+# traced to its net's driver, and for each such driver:
 # - a buffer that is not the kit's largest (BUFx24) gets the largest, and a
 #   clock gate under ICGx5 the ICGx5 of its threshold voltage, in place;
 # - a buffer or clock gate that is already the strongest is split: a copy
@@ -91,17 +90,21 @@ proc dummy_load {inst} {
     return 1
 }
 
-# every load pin of the clock network at typical
+# every register, clock-gate, macro and block pin on the clock network at
+# typical; the inputs of clock buffers are the upper tree's, which the
+# clock-tree stage builds and sign-off does not hold to the limit
 set clock_nets [clock_network_nets $block]
 set pins 0
 set over {}
 set worst 0.0
 set worst_name ""
 set unread 0
+set all_slews {}
 dict for {name net} $clock_nets {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        if {[dummy_load [$iterm getInst]]} continue
+        set load_master [[$iterm getInst] getMaster]
+        if {![$load_master isSequential] && ![$load_master isBlock] && ![string match ICG* [$load_master getName]]} continue
         set pin [iterm_pin $iterm]
         if {[llength $pin] != 1} {
             incr unread
@@ -113,6 +116,7 @@ dict for {name net} $clock_nets {
             continue
         }
         incr pins
+        lappend all_slews [list $slew [get_full_name $pin]]
         if {$slew > $worst} {
             set worst $slew
             set worst_name [get_full_name $pin]
@@ -127,8 +131,11 @@ if {$unread > 0} {
 }
 set over_pins 0
 dict for {name list} $over { incr over_pins [llength $list] }
-puts [format "eco clock: round %d, %d clock load pins at typical, the worst %.1f ps at %s, %d pins on %d nets over %.1f ps" \
+puts [format "eco clock: round %d, %d clock pins at typical, the worst %.1f ps at %s, %d pins on %d nets over %.1f ps" \
     $round $pins $worst $worst_name $over_pins [dict size $over] $limit]
+foreach entry [lrange [lsort -real -decreasing -index 0 $all_slews] 0 9] {
+    puts [format "eco clock:   %.1f ps at %s" {*}$entry]
+}
 if {$over_pins == 0} {
     puts "eco clock: nothing to change, the routed database stands"
     return
