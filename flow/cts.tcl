@@ -80,7 +80,11 @@ if {[info exists ::qre_sram_clocks]} {
                 lappend readers {*}[read_register_clocks $pin 2]
             }
         }
-        set readers [lsort -unique $readers]
+        # in the order of their instances' names: the database handles
+        # sort by their memory addresses, which differ from run to run
+        set by_name {}
+        foreach clock $readers { dict set by_name [[$clock getInst] getName] $clock }
+        set readers [lmap reader [lsort [dict keys $by_name]] { dict get $by_name $reader }]
         if {![llength $readers]} { error "cts: $name has no read register" }
         set sum 0.0
         foreach clock $readers { set sum [expr {$sum + [iterm_arrival $clock]}] }

@@ -96,8 +96,13 @@ proc port_clock_registers {block clock} {
             lappend registers {*}[port_clock_backward $net 3]
         }
     }
+    # in the order of the registers' names: the database handles sort by
+    # their memory addresses, which differ from run to run
+    set by_name {}
+    foreach inst $registers { dict set by_name [$inst getName] $inst }
     set kept {}
-    foreach inst [lsort -unique $registers] {
+    foreach name [lsort [dict keys $by_name]] {
+        set inst [dict get $by_name $name]
         set clock_pin [$inst findITerm CLK]
         if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
         if {![dict exists $clocked $inst]} continue
