@@ -8,7 +8,11 @@ The block is built in ASAP7 at 850 MHz as `qre_top` with four copies of one hard
 
 ## Status
 
-**The design is not signed off from a clean checkout.** `make signoff` of `6a9e4b1` in a clean checkout, run on two other machines, ended with SIGNOFF FAIL at the top on two items: `clocks` (clock-pin slew at TT 60.306 ps against 60 ps at `u_park_queue/write_word[3]$_DFF_P_/CLK`, 3 of 8,354 pins over, in both modes) and `record` (setup slack 24.14 ps against the 50.3 ps that runs/signoff.csv held from run c15, outside the 23.5 ps tolerance). c15's figures came from a run on a copy of c14's build folder, not from a clean checkout, so a clean run does not repeat them. `59cd79b` adds the top's clock-slew stage (`flow/eco_clock.tcl`, doc/flow.rst section Levels and stages), which holds every clock pin to 57 ps at TT on the routed top after the ECO's rounds; run c17 (`make signoff ... SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder) is to lay the top out with it and write runs/signoff.csv anew. Until then both items stay open, and the README's figures below are c15's.
+**The design is not signed off from a clean checkout.** `make signoff` of `6a9e4b1` in a clean checkout, run on two other machines, ended with SIGNOFF FAIL at the top on two items: `clocks` (clock-pin slew at TT 60.306 ps against 60 ps at `u_park_queue/write_word[3]$_DFF_P_/CLK`, 3 of 8,354 pins over, in both modes) and `record` (setup slack 24.14 ps against the 50.3 ps that runs/signoff.csv holds from run c15, outside the 23.5 ps tolerance). Both are now rows of `signoff/pending` with these figures, so a run that fails only on them ends SIGNOFF OPEN, which is not a sign-off. Changes since (runs/backend_c17.rst):
+
+- `59cd79b`, `1f98f8b`: the top's clock-slew stage (`flow/eco_clock.tcl`, doc/flow.rst section Levels and stages) holds the clock pins of every register, clock gate, macro and block to 57 ps at TT on the routed top after the ECO's rounds, making drivers stronger or splitting them. It was tried on a copy of a routed slice (worst 61.4 ps on nine pins of one clock-gate copy, made ICGx5); it has not run on the top.
+- `43a56fe`: the clock-tree stage chose an SRAM clock buffer's feed, and the top its port registers, in the order of database handles, which sort by memory address, so two builds of one commit gave different clock trees (a second build beside run c17 showed it). Both now go by instance name, and two builds then wrote equal clock-tree databases. This is a likely cause of the two slice layouts that clean checkouts have given (c12, c13, c16 against c14, c17) and of the top's setup moving between clean runs by more than the record's tolerance.
+- Run c17 (`make signoff ... SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder) was restarted at `43a56fe` at 04:36 from the clock-tree stages; a whole run takes six hours or more (c13: 5 h 24 min with two top ECO rounds; the top now runs three and the clock-slew stage), so it had no verdict at this README's commit, and runs/signoff.csv still holds c15's figures.
 
 Earlier state: both levels passed sign-off on the RTL as it now stands in run c15 (SIGNOFF PASS for `qre_slice`, 27 checks, and `qre_top`, 29 checks), with record and lock not applicable; c15 is not a sign-off from a clean checkout: it ran in a fresh clone on a copy of run c14's build folder, and its sign-off step was cut off once and run again on the same databases. Release 1.0 is commit `a51584c`; no release has been made on the changed RTL. In run c16 (runs/backend_c16.rst; `make signoff` of `caaf963` in a fresh clone with an empty build folder) the slice reached **SIGNOFF PASS** with 29 checks passing, lock and record among them (runs/slice_c16_signoff.txt: setup +25.0 ps, hold +2.5 ps, port skew 35.4 ps); the top's ECO stopped at its first hold repair on the resizer's buffer cap, which is now a level setting, 10% at the top (`4cbf4f9`). c16's build folder did not survive, and c16 has no top verdict.
 
@@ -52,7 +56,7 @@ Closed: the specification, design review and integration notes in `doc/`, with t
 
 Open, each listed in `signoff/pending` or below:
 
-- SIGNOFF PASS at both levels from one `make signoff` in a clean checkout with an empty build folder, with record and lock compared. `6a9e4b1` fails at the top on clock-pin slew at TT (60.306 ps, 3 pins) and on record (setup 24.14 ps against c15's 50.3 ps); the slice passed so in c16 at `caaf963`. Run c17 of the commit with the top's clock-slew stage had no result at this README's commit. The top's port skew met its limit by 19.5 ps in c15, after failing by 2.2 ps in c14; it depends on the ECO's port-clock rounds.
+- SIGNOFF PASS at both levels from one `make signoff` in a clean checkout with an empty build folder, with record and lock compared. `6a9e4b1` fails at the top on clock-pin slew at TT (60.306 ps, 3 pins) and on record (setup 24.14 ps against c15's 50.3 ps), both listed in `signoff/pending`; the slice passed so in c16 at `caaf963`. Run c17 of `43a56fe`, with the top's clock-slew stage and the repeatable clock tree, had no result at this README's commit; runs/signoff.csv is to be written anew from it. Only the clock-tree stage has been compared between two builds; the later stages have not. The top's port skew met its limit by 19.5 ps in c15, after failing by 2.2 ps in c14; it depends on the ECO's port-clock rounds.
 - The clock trees: the top's registers arrive up to 561.1 ps after `core_clk` at SS (budget 350 ps) and its hold buffers are 12.90% of its cells (budget 5%) in c15. The designed trunk of the design review (P1, P3) is still to build.
 - The slice's utilization (51.06%, under its band's 51.63%, since the hold buffers fell in a frozen outline).
 - RC correlation: slice 98 and top 58 of 500 paths over 5% in c15.
