@@ -46,8 +46,12 @@ its own extraction.
   ``u_tracker/g_entry[6].line_q[4]$_DFFE_PP_/CLK``; nine pins over 57 ps on
   one net, whose driver, the clock-gate copy
   ``u_tracker/g_entry[6].u_gate/u_cell_copy4``, went from ICGx3 to ICGx5;
-  4 nets changed, 93 more around the changed cell lost their wires.
-  (ROUTE RESULT)
+  4 nets changed, 93 more around the changed cell lost their wires. The
+  incremental global route and the detailed route's first iterations ran
+  (0th iteration 13,299 violations, as the ECO's incremental rounds show
+  before the router clears them); the detailed route had not ended at
+  06:15, under three other runs on 15 cores, so the stage's write and its
+  second round's reading are not yet seen.
 
 The stage has not yet run inside ``make signoff`` on the top, and its split
 of a driver that is already the strongest has not run on any database.
