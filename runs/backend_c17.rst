@@ -81,8 +81,13 @@ which sort by memory address, so the first register changed from run to
 run; ``flow/port_clocks.tcl`` ordered the top's port registers the same
 way. ``43a56fe`` sorts both by instance name. After it, the same pair of
 builds (part 2 of this run and the clone) wrote clock-tree databases equal
-byte for byte (``4_cts.odb``, 04:42 and 04:43). Both builds' routes were
-still running at 06:15, so the route has not been compared.
+byte for byte (``4_cts.odb``, 04:42 and 04:43). Their route stages ended
+with logs equal line for line except for run times (global route, its
+repairs, and every detailed-route iteration with its violation count and
+wire lengths), and the instances and their places in ``5_1_grt.odb`` equal,
+but the databases of global and detailed route differ byte for byte
+(``5_3_fillcell.odb``: 8d3e0f6f and 123e899b in their first digits); what
+differs in them (wires, guides or stored data) was not traced.
 
 This is a likely cause of the two slice layouts and of the top's setup
 figure moving between clean runs by more than the record's 2% of the
@@ -109,10 +114,16 @@ beside the clone, in three parts on one build folder:
   kept by its stamp, the clock tree of both levels and every later stage
   run again.
 
-At 06:15 part 2 was in the slice's detailed route (from 04:42, slowed by the
-second build and the trial beside it); the top's clock tree waits for the
-slice's routed views. Part 2 has no verdict at either level, and
+At 07:15 part 2 was in the slice's ECO, and the top's clock tree ran on the
+slice's routed views (the slice's detailed route took from 04:42 to about
+07:00 beside the second build and the trial). Part 2 has no verdict at either level, and
 runs/signoff.csv still holds c15's figures. On the same build folder
 (``/var/cache/r18``), ``make signoff`` with the same settings of ``43a56fe``
 or a later commit that leaves the stages' inputs unchanged keeps every
 finished stage.
+
+CI
+--
+
+A fresh clone of ``b1ea847`` ran ``.ci/run`` with an empty ``HOME`` to exit 0
+in 2,779 s (46 minutes, beside run c17, the second build and the trial).

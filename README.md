@@ -11,7 +11,7 @@ The block is built in ASAP7 at 850 MHz as `qre_top` with four copies of one hard
 **The design is not signed off from a clean checkout.** `make signoff` of `6a9e4b1` in a clean checkout, run on two other machines, ended with SIGNOFF FAIL at the top on two items: `clocks` (clock-pin slew at TT 60.306 ps against 60 ps at `u_park_queue/write_word[3]$_DFF_P_/CLK`, 3 of 8,354 pins over, in both modes) and `record` (setup slack 24.14 ps against the 50.3 ps that runs/signoff.csv holds from run c15, outside the 23.5 ps tolerance). Both are now rows of `signoff/pending` with these figures, so a run that fails only on them ends SIGNOFF OPEN, which is not a sign-off. Changes since (runs/backend_c17.rst):
 
 - `59cd79b`, `1f98f8b`: the top's clock-slew stage (`flow/eco_clock.tcl`, doc/flow.rst section Levels and stages) holds the clock pins of every register, clock gate, macro and block to 57 ps at TT on the routed top after the ECO's rounds, making drivers stronger or splitting them. It was tried on a copy of a routed slice (worst 61.4 ps on nine pins of one clock-gate copy, made ICGx5); it has not run on the top.
-- `43a56fe`: the clock-tree stage chose an SRAM clock buffer's feed, and the top its port registers, in the order of database handles, which sort by memory address, so two builds of one commit gave different clock trees (a second build beside run c17 showed it). Both now go by instance name, and two builds then wrote equal clock-tree databases. This is a likely cause of the two slice layouts that clean checkouts have given (c12, c13, c16 against c14, c17) and of the top's setup moving between clean runs by more than the record's tolerance.
+- `43a56fe`: the clock-tree stage chose an SRAM clock buffer's feed, and the top its port registers, in the order of database handles, which sort by memory address, so two builds of one commit gave different clock trees (a second build beside run c17 showed it). Both now go by instance name, and two builds then wrote equal clock-tree databases; their route stages then wrote equal logs but databases that differ byte for byte, not traced. This is a likely cause of the two slice layouts that clean checkouts have given (c12, c13, c16 against c14, c17) and of the top's setup moving between clean runs by more than the record's tolerance.
 - Run c17 (`make signoff ... SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder) was restarted at `43a56fe` at 04:36 from the clock-tree stages; a whole run takes six hours or more (c13: 5 h 24 min with two top ECO rounds; the top now runs three and the clock-slew stage), so it had no verdict at this README's commit, and runs/signoff.csv still holds c15's figures.
 
 Earlier state: both levels passed sign-off on the RTL as it now stands in run c15 (SIGNOFF PASS for `qre_slice`, 27 checks, and `qre_top`, 29 checks), with record and lock not applicable; c15 is not a sign-off from a clean checkout: it ran in a fresh clone on a copy of run c14's build folder, and its sign-off step was cut off once and run again on the same databases. Release 1.0 is commit `a51584c`; no release has been made on the changed RTL. In run c16 (runs/backend_c16.rst; `make signoff` of `caaf963` in a fresh clone with an empty build folder) the slice reached **SIGNOFF PASS** with 29 checks passing, lock and record among them (runs/slice_c16_signoff.txt: setup +25.0 ps, hold +2.5 ps, port skew 35.4 ps); the top's ECO stopped at its first hold repair on the resizer's buffer cap, which is now a level setting, 10% at the top (`4cbf4f9`). c16's build folder did not survive, and c16 has no top verdict.
@@ -26,7 +26,7 @@ Earlier state: both levels passed sign-off on the RTL as it now stands in run c1
 
 Run c14 (runs/backend_c14.rst, RTL of the first change) ended with the slice passing and the top failing on port skew (60.955 ps at `u_dev_ingress/answered`) and record. Earlier passes: the slice signed off in c14, c13, c12, b12s, c11 and b10s; the top in b11t (stage by stage). The release's figures come from pass b08 (runs/release_1_0.rst). Every own check that fails is listed in `signoff/pending` with its cause and the attempts made.
 
-A fresh clone of `22b57a8` passed `.ci/run` with an empty `HOME` in 21 minutes; the later commits change the ECO stage (not on CI's path), records and documents. The c15 column comes from run c15 (sign-off and own checks on c15's databases); the b08 column from the release run.
+A fresh clone of `b1ea847` passed `.ci/run` with an empty `HOME` in 46 minutes (beside other runs); the later commits change records and documents. The c15 column comes from run c15 (sign-off and own checks on c15's databases); the b08 column from the release run.
 
 | target | limit | release run b08 | run c15, RTL as it now stands (`a062dbd`) | run |
 |---|---|---|---|---|
