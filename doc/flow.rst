@@ -57,13 +57,17 @@ as 32,289 cells. The slice's floorplan settings and RC table changed in pass
 b05, so its floorplan and placement were not compared with those of pass
 b04. The checks and the report were not run on it.
 
-``NUM_CORES`` sets the threads of every front-end step (default 8), and
-``BACKEND_CORES`` (default 8) and ``TOP_CORES`` (default ``BACKEND_CORES``)
-those of the back end; ``TOP_ECO_CORES`` (default ``TOP_CORES``) those of the
-top's ECO, swap and final stages, which start after the slice's ECO, so that
-they may take the threads the slice held. The back-end stages run on ``BACKEND_CORES`` whatever
-``NUM_CORES`` says, and the view steps on 4 threads, so a back-end run on
-fewer threads must set ``BACKEND_CORES``. The steps of one
+``NUM_CORES`` sets the threads of every front-end step (default 12), and
+``BACKEND_CORES`` (default 8) and ``TOP_CORES`` (default 12) those of the
+back end; ``TOP_ECO_CORES`` (default 14) those of the top's ECO, clock-slew,
+swap and final stages, which start after the slice's ECO, so that they may
+take the threads the slice held. The back-end stages run on
+``BACKEND_CORES`` whatever ``NUM_CORES`` says, and the view steps on 4
+threads. The defaults are pinned to the counts at which the recorded
+sign-off figures (runs/signoff.csv) were made: the placer and the router
+divide their work by thread count, and whether their results stay equal at
+other counts has not been tested, so a run at other counts may end on
+figures other than the recorded ones. The steps of one
 stage always run in order, because each target calls the flow scripts with
 ``-j1``. Under ``make -j`` the copy into ``2_floorplan.odb`` once ran ahead
 of the grid step and kept the previous floorplan (run b03). Whole levels and
@@ -80,8 +84,8 @@ threads at 26.9 GB, and its two ECO rounds 52 and 62 minutes on 11 threads.
 The own checks run one after another after the top's final stage, and the
 top's scan-shift simulation alone runs for more than 40 minutes. The stamps
 hold no thread count, so a run cut off can be resumed on its build folder
-from a checkout of the same commit, with the same or other thread counts:
-finished stages are kept, and the cut-off stage runs again from its start.
+from a checkout of the same commit, with the same thread counts: finished
+stages are kept, and the cut-off stage runs again from its start.
 The top's detailed route beside the slice's ECO route needs about 42 GB.
 
 Platform

@@ -3,10 +3,10 @@
 # change (flow/stage.sh); remove its stamp to force a rerun.
 BACKEND_VARIANT ?= signoff
 BACKEND_CORES ?= 8
-TOP_CORES ?= $(BACKEND_CORES)
+TOP_CORES ?= 12
 # threads of the top's ECO, swap and final stages, which run after the
 # slice's own stages have ended and so may take the threads that those held
-TOP_ECO_CORES ?= $(TOP_CORES)
+TOP_ECO_CORES ?= 14
 
 
 SLICE_BACKEND = $(FLOW_WORK)/qre_slice/results/asap7/qre_slice/$(BACKEND_VARIANT)
