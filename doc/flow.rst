@@ -720,7 +720,8 @@ macro and block on the clock network (not the inputs of the upper tree's
 buffers, which sign-off does not judge and which read up to 159 ps at TT on
 the routed slice of c17 before its ECO) to
 ``QRE_ECO_CLOCK_TT_SLEW_PS``, 57 ps, 3 ps under the specification's 60 ps
-for the difference between this extraction and sign-off's. A net with a
+as an allowance for the difference between this extraction and sign-off's,
+which has not been measured. A net with a
 pin over it has its driver made stronger in place (``BUFx24``, or the
 ``ICGx5`` of its threshold voltage) or, where the driver is the strongest
 already, split: a copy fed from the same input nets (``A``, or ``CLK``,

@@ -10,9 +10,10 @@ The block is built in ASAP7 at 850 MHz as `qre_top` with four copies of one hard
 
 **The design is not signed off from a clean checkout.** `make signoff` of `6a9e4b1` in a clean checkout, run on two other machines, ended with SIGNOFF FAIL at the top on two items: `clocks` (clock-pin slew at TT 60.306 ps against 60 ps at `u_park_queue/write_word[3]$_DFF_P_/CLK`, 3 of 8,354 pins over, in both modes) and `record` (setup slack 24.14 ps against the 50.3 ps that runs/signoff.csv holds from run c15, outside the 23.5 ps tolerance). Both are now rows of `signoff/pending` with these figures, so a run that fails only on them ends SIGNOFF OPEN, which is not a sign-off. Changes since (runs/backend_c17.rst):
 
-- `59cd79b`, `1f98f8b`: the top's clock-slew stage (`flow/eco_clock.tcl`, doc/flow.rst section Levels and stages) holds the clock pins of every register, clock gate, macro and block to 57 ps at TT on the routed top after the ECO's rounds, making drivers stronger or splitting them. It was tried on a copy of a routed slice (worst 61.4 ps on nine pins of one clock-gate copy, made ICGx5); it has not run on the top.
-- `43a56fe`: the clock-tree stage chose an SRAM clock buffer's feed, and the top its port registers, in the order of database handles, which sort by memory address, so two builds of one commit gave different clock trees (a second build beside run c17 showed it). Both now go by instance name, and two builds then wrote equal clock-tree databases; their route stages then wrote equal logs but databases that differ byte for byte, not traced. This is a likely cause of the two slice layouts that clean checkouts have given (c12, c13, c16 against c14, c17) and of the top's setup moving between clean runs by more than the record's tolerance.
-- Run c17 (`make signoff ... SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder) was restarted at `43a56fe` at 04:36 from the clock-tree stages; a whole run takes six hours or more (c13: 5 h 24 min with two top ECO rounds; the top now runs three and the clock-slew stage), so it had no verdict at this README's commit, and runs/signoff.csv still holds c15's figures.
+- `59cd79b`, `1f98f8b`: the top's clock-slew stage (`flow/eco_clock.tcl`, doc/flow.rst section Levels and stages) holds the clock pins of every register, clock gate, macro and block to 57 ps at TT on the routed top after the ECO's rounds, making drivers stronger or splitting them. It has run only on copies of routed slices (runs/backend_c18.rst): it made clock-gate copies and a leaf buffer stronger, and a copy of it cut before its route split one clock-gate net; its route has not ended on any trial, and it has not run on the top. The 3 ps between its 57 ps and the limit are an allowance, not a measured difference between its extraction and sign-off's.
+- `43a56fe`: the clock-tree stage chose an SRAM clock buffer's feed, and the top its port registers, by name (it went by database handles, which sort by memory address, and two builds of one commit gave different clock trees). Two builds of the slice at one thread count are now equal byte for byte from synthesis to the routed database (runs/backend_c17.rst, runs/backend_c18.rst); the slice's ECO and the top's stages have not been compared between builds.
+- `19b9b8b`: make's thread counts are pinned to those of the recorded runs (front end 12, slice 8, top 12, top ECO 14; a plain `make signoff` ran at 8 throughout, while c15's record was made at these). Whether results change with the thread count has not been tested.
+- Run c18 (`make signoff ... SIGNOFF_FLAGS=--record` of `19b9b8b` at those counts, in a fresh clone with an empty build folder; runs/backend_c18.rst) started at 14:25; at this README's commit the slice was in its ECO and the top in its detailed route, with no verdict at either level. A whole run takes over seven hours here (the top's three ECO rounds alone about three), so runs/signoff.csv still holds c15's figures. Run c17 had no verdict; its build folder was lost with its machine.
 
 Earlier state: both levels passed sign-off on the RTL as it now stands in run c15 (SIGNOFF PASS for `qre_slice`, 27 checks, and `qre_top`, 29 checks), with record and lock not applicable; c15 is not a sign-off from a clean checkout: it ran in a fresh clone on a copy of run c14's build folder, and its sign-off step was cut off once and run again on the same databases. Release 1.0 is commit `a51584c`; no release has been made on the changed RTL. In run c16 (runs/backend_c16.rst; `make signoff` of `caaf963` in a fresh clone with an empty build folder) the slice reached **SIGNOFF PASS** with 29 checks passing, lock and record among them (runs/slice_c16_signoff.txt: setup +25.0 ps, hold +2.5 ps, port skew 35.4 ps); the top's ECO stopped at its first hold repair on the resizer's buffer cap, which is now a level setting, 10% at the top (`4cbf4f9`). c16's build folder did not survive, and c16 has no top verdict.
 
@@ -56,7 +57,7 @@ Closed: the specification, design review and integration notes in `doc/`, with t
 
 Open, each listed in `signoff/pending` or below:
 
-- SIGNOFF PASS at both levels from one `make signoff` in a clean checkout with an empty build folder, with record and lock compared. `6a9e4b1` fails at the top on clock-pin slew at TT (60.306 ps, 3 pins) and on record (setup 24.14 ps against c15's 50.3 ps), both listed in `signoff/pending`; the slice passed so in c16 at `caaf963`. Run c17 of `43a56fe`, with the top's clock-slew stage and the repeatable clock tree, had no result at this README's commit; runs/signoff.csv is to be written anew from it. Only the clock-tree stage has been compared between two builds; the later stages have not. The top's port skew met its limit by 19.5 ps in c15, after failing by 2.2 ps in c14; it depends on the ECO's port-clock rounds.
+- SIGNOFF PASS at both levels from one `make signoff` in a clean checkout with an empty build folder, with record and lock compared. `6a9e4b1` fails at the top on clock-pin slew at TT (60.306 ps, 3 pins) and on record (setup 24.14 ps against c15's 50.3 ps), both listed in `signoff/pending`; the slice passed so in c16 at `caaf963`. Run c18 of `19b9b8b`, with the top's clock-slew stage, the repeatable clock tree and the pinned thread counts, had no result at this README's commit; runs/signoff.csv is to be written anew from it. The slice has been compared between two builds from synthesis to its routed database; its ECO and the top's stages have not. The top's port skew met its limit by 19.5 ps in c15, after failing by 2.2 ps in c14; it depends on the ECO's port-clock rounds.
 - The clock trees: the top's registers arrive up to 561.1 ps after `core_clk` at SS (budget 350 ps) and its hold buffers are 12.90% of its cells (budget 5%) in c15. The designed trunk of the design review (P1, P3) is still to build.
 - The slice's utilization (51.06%, under its band's 51.63%, since the hold buffers fell in a frozen outline).
 - RC correlation: slice 98 and top 58 of 500 paths over 5% in c15.
