@@ -117,10 +117,9 @@ beside the clone, in three parts on one build folder:
 At 07:15 part 2 was in the slice's ECO, and the top's clock tree ran on the
 slice's routed views (the slice's detailed route took from 04:42 to about
 07:00 beside the second build and the trial). Part 2 has no verdict at either level, and
-runs/signoff.csv still holds c15's figures. On the same build folder
-(``/var/cache/r18``), ``make signoff`` with the same settings of ``43a56fe``
-or a later commit that leaves the stages' inputs unchanged keeps every
-finished stage.
+runs/signoff.csv still holds c15's figures. c17's build folder was lost
+with its machine before a verdict, and c17 has none; run c18
+(runs/backend_c18.rst) took its place from an empty build folder.
 
 CI
 --
