@@ -130,3 +130,10 @@ and two more), and whether the stage finds them over 57 ps on its own
 extraction, is not known until it runs on the top. How far the stage's
 extraction lies from sign-off's at TT has not been measured: the 3 ps
 between its 57 ps and the limit are an allowance, not a measured figure.
+
+CI
+--
+
+A fresh clone of ``19b9b8b``, with make's new thread counts, ran ``.ci/run``
+with an empty ``HOME`` to exit 0 in 3,244 s (from 18:33, beside c18's
+slice ECO and top detailed route).

@@ -27,7 +27,7 @@ Earlier state: both levels passed sign-off on the RTL as it now stands in run c1
 
 Run c14 (runs/backend_c14.rst, RTL of the first change) ended with the slice passing and the top failing on port skew (60.955 ps at `u_dev_ingress/answered`) and record. Earlier passes: the slice signed off in c14, c13, c12, b12s, c11 and b10s; the top in b11t (stage by stage). The release's figures come from pass b08 (runs/release_1_0.rst). Every own check that fails is listed in `signoff/pending` with its cause and the attempts made.
 
-A fresh clone of `b1ea847` passed `.ci/run` with an empty `HOME` in 46 minutes (beside other runs); the later commits change records and documents. The c15 column comes from run c15 (sign-off and own checks on c15's databases); the b08 column from the release run.
+A fresh clone of `19b9b8b` (the pinned thread counts) passed `.ci/run` with an empty `HOME` in 3,244 s (54 minutes, beside run c18); the later commits change records and documents. The c15 column comes from run c15 (sign-off and own checks on c15's databases); the b08 column from the release run.
 
 | target | limit | release run b08 | run c15, RTL as it now stands (`a062dbd`) | run |
 |---|---|---|---|---|
