@@ -38,15 +38,21 @@ only), during the slice's synthesis. Stage ends, from the databases' times:
 - slice: placement 14:36, clock tree 14:40, global route 15:04, detailed
   route 16:03 (beside the second build below), ECO round 1 written 17:36
   (it began at setup -79.6 ps and hold -15.1 ps on its extraction, as c12,
-  c13 and c16 did), round 2 from 17:38;
+  c13 and c16 did; 160 cells added, 112 resized, and after its repair
+  setup +2.5 ps, hold +3.5 ps on its estimates), round 2 (51 cells added,
+  3 resized; 0 markers after its route; setup +25.0 ps, hold +2.5 ps on
+  its estimates) written at 19:46, round 3 skipped (setup and hold met, no
+  pin over its slew or capacitance limit), then the swap, final and view
+  stages; the slice's sign-off was running at 20:12;
 - top: placement 14:52, clock tree 16:41 (it waits for the slice's routed,
   pre-ECO views), global route 17:16, detailed route from 17:16, in its
-  first optimization iteration at 18:23 (9,949 violations after the 0th).
+  first optimization iteration at 18:23 (9,949 violations after the 0th)
+  and still running at 20:12.
 
 The top's detailed route ran beside the slice's ECO and the trial below;
 at 18:17 the three held 47 GB of the 48 GB and 7 GB of swap, and the trial
 was stopped to keep the run alive. Neither level had a verdict when this
-record was written, and runs/signoff.csv still holds c15's figures. The
+record was last written (20:12), and runs/signoff.csv still holds c15's figures. The
 top's three ECO rounds take about three hours after its detailed route and
 the slice's final views, so the run cannot end within the session that
 started it; on the same build folder, ``make signoff`` of ``19b9b8b`` or a

@@ -13,7 +13,7 @@ The block is built in ASAP7 at 850 MHz as `qre_top` with four copies of one hard
 - `59cd79b`, `1f98f8b`: the top's clock-slew stage (`flow/eco_clock.tcl`, doc/flow.rst section Levels and stages) holds the clock pins of every register, clock gate, macro and block to 57 ps at TT on the routed top after the ECO's rounds, making drivers stronger or splitting them. It has run only on copies of routed slices (runs/backend_c18.rst): it made clock-gate copies and a leaf buffer stronger, and a copy of it cut before its route split one clock-gate net; its route has not ended on any trial, and it has not run on the top. The 3 ps between its 57 ps and the limit are an allowance, not a measured difference between its extraction and sign-off's.
 - `43a56fe`: the clock-tree stage chose an SRAM clock buffer's feed, and the top its port registers, by name (it went by database handles, which sort by memory address, and two builds of one commit gave different clock trees). Two builds of the slice at one thread count are now equal byte for byte from synthesis to the routed database (runs/backend_c17.rst, runs/backend_c18.rst); the slice's ECO and the top's stages have not been compared between builds.
 - `19b9b8b`: make's thread counts are pinned to those of the recorded runs (front end 12, slice 8, top 12, top ECO 14; a plain `make signoff` ran at 8 throughout, while c15's record was made at these). Whether results change with the thread count has not been tested.
-- Run c18 (`make signoff ... SIGNOFF_FLAGS=--record` of `19b9b8b` at those counts, in a fresh clone with an empty build folder; runs/backend_c18.rst) started at 14:25; at this README's commit the slice was in its ECO and the top in its detailed route, with no verdict at either level. A whole run takes over seven hours here (the top's three ECO rounds alone about three), so runs/signoff.csv still holds c15's figures. Run c17 had no verdict; its build folder was lost with its machine.
+- Run c18 (`make signoff ... SIGNOFF_FLAGS=--record` of `19b9b8b` at those counts, in a fresh clone with an empty build folder; runs/backend_c18.rst) started at 14:25; at this README's commit (20:12) the slice was in its sign-off after ECO rounds that ended at setup +25.0 ps and hold +2.5 ps on their own estimates, and the top in its detailed route; neither level had a verdict. A whole run takes over seven hours here (the top's three ECO rounds alone about three), so runs/signoff.csv still holds c15's figures. Run c17 had no verdict; its build folder was lost with its machine.
 
 Earlier state: both levels passed sign-off on the RTL as it now stands in run c15 (SIGNOFF PASS for `qre_slice`, 27 checks, and `qre_top`, 29 checks), with record and lock not applicable; c15 is not a sign-off from a clean checkout: it ran in a fresh clone on a copy of run c14's build folder, and its sign-off step was cut off once and run again on the same databases. Release 1.0 is commit `a51584c`; no release has been made on the changed RTL. In run c16 (runs/backend_c16.rst; `make signoff` of `caaf963` in a fresh clone with an empty build folder) the slice reached **SIGNOFF PASS** with 29 checks passing, lock and record among them (runs/slice_c16_signoff.txt: setup +25.0 ps, hold +2.5 ps, port skew 35.4 ps); the top's ECO stopped at its first hold repair on the resizer's buffer cap, which is now a level setting, 10% at the top (`4cbf4f9`). c16's build folder did not survive, and c16 has no top verdict.
 
